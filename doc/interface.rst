@@ -1,0 +1,358 @@
+mimo_det interface
+==================
+
+This page gives what is seen at the ports and registers of mimo_det, in enough detail to verify the block from them. The arithmetic behind the LLRs is in the specification (:doc:`spec`), and the Python model in ``model/`` is its executable form.
+
+Clocks and resets
+-----------------
+
+Both clocks come from one source with rising edges aligned. The chip must deliver them to the block's ports within 100 ps of each other, and the block's constraints add that skew to every path between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 150 MHz (6.667 ns), SDC clock ``core_clk``
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous at the pin
+   * - ``axi_aclk``
+     - in
+     - Register clock, 75 MHz (13.333 ns), SDC clock ``axi_clk``, every rising edge on a rising edge of ``clk``
+   * - ``axi_aresetn``
+     - in
+     - Register reset, active low, asynchronous at the pin
+
+Each reset must be held low for at least 8 register-clock periods (107 ns), with both clocks running. Both may be asserted together. What each reset alone does is described under Resets below.
+
+Ports
+-----
+
+Every input is sampled, and every output launched, on the rising edge of its clock. All buses are little-endian bit vectors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Description
+   * - ``sc_valid``
+     - 1
+     - in
+     - clk
+     - Subcarrier input valid
+   * - ``sc_ready``
+     - 1
+     - out
+     - clk
+     - Subcarrier input ready, driven by a flop
+   * - ``sc_sample``
+     - 48
+     - in
+     - clk
+     - Received vector: y0 real [11:0], y0 imaginary [23:12], y1 real [35:24], y1 imaginary [47:36], 12-bit two's complement each
+   * - ``sc_tone``
+     - 10
+     - in
+     - clk
+     - Tone index 0 to 1023. Bits [9:4] select the tone group
+   * - ``sc_qam``
+     - 4
+     - in
+     - clk
+     - Constellation of stream 0 [1:0] and stream 1 [3:2]: 0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM
+   * - ``mac_slot``
+     - 2
+     - in
+     - clk
+     - Noise slot index from the MAC, sampled on every clock edge
+   * - ``llr_valid``
+     - 1
+     - out
+     - clk
+     - LLR output valid
+   * - ``llr_ready``
+     - 1
+     - in
+     - clk
+     - LLR output ready
+   * - ``llr_data``
+     - 96
+     - out
+     - clk
+     - LLR k in bits [6k+5:6k], 6-bit two's complement, k < ``llr_count``. Higher bits are zero
+   * - ``llr_count``
+     - 5
+     - out
+     - clk
+     - Number of LLRs, 4 to 16
+   * - ``llr_tone``
+     - 10
+     - out
+     - clk
+     - Tone index of the subcarrier
+   * - ``tx_in``
+     - 96
+     - in
+     - clk
+     - Transmit pass-through input
+   * - ``tx_out``
+     - 96
+     - out
+     - clk
+     - ``tx_in`` delayed by exactly two ``clk`` cycles
+   * - ``s_axi_*``
+     -
+     -
+     - axi_aclk
+     - AXI4-Lite slave, listed below
+   * - ``bist_en``
+     - 1
+     - in
+     - clk
+     - Memory test owns the macros while high
+   * - ``bist_addr``
+     - 8
+     - in
+     - clk
+     - Memory test address, common to all macros
+   * - ``bist_wdata``
+     - 64
+     - in
+     - clk
+     - Memory test write data (48-bit macros take bits [47:0])
+   * - ``bist_wmask``
+     - 64
+     - in
+     - clk
+     - Memory test bit mask, 1 writes the bit
+   * - ``bist_men``, ``bist_wen``, ``bist_ren``
+     - 6 each
+     - in
+     - clk
+     - Memory enable, write strobe and read strobe, one bit a macro
+   * - ``bist_rdata``
+     - 64
+     - out
+     - clk
+     - Read data of the macro named by ``bist_ren`` two cycles earlier
+   * - ``scan_en``
+     - 1
+     - in
+     - clk
+     - Scan shift enable, low in functional use
+   * - ``scan_mode``
+     - 1
+     - in
+     - clk
+     - Scan test mode, low in functional use. Bypasses the reset synchronizers
+   * - ``scan_in``, ``scan_out``
+     - 4 each
+     -
+     - clk
+     - Scan chain inputs and outputs, four chains
+
+The AXI4-Lite port carries ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``, ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``. There are no protection signals.
+
+Macro numbering
+---------------
+
+The six macros are numbered as in the table below. Bit i of ``bist_men``, ``bist_wen`` and ``bist_ren`` belongs to macro i.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Table
+     - Contents
+     - Macro
+   * - 0
+     - A
+     - R word
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+   * - 1
+     - A
+     - W row 0
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+   * - 2
+     - A
+     - W row 1
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+   * - 3
+     - B
+     - R word
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+   * - 4
+     - B
+     - W row 0
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+   * - 5
+     - B
+     - W row 1
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+
+Subcarrier input
+----------------
+
+A subcarrier is accepted on a rising edge of ``clk`` at which ``sc_valid`` and ``sc_ready`` are both high. ``mac_slot`` is sampled on that same edge, and the table entry read for the subcarrier is {``mac_slot``, ``sc_tone[9:4]``} of the table that is active just before that edge.
+
+``sc_ready`` is high in a cycle only when all of the following hold:
+
+- a table is in use (see Tables),
+- ``bist_en`` was low at the previous edge and the core is out of reset,
+- an output buffer entry is free (see Output), and
+- the issue rate allows it. With two lanes at least four cycles lie between two accepts, so ``sc_ready`` is low for the three cycles after each accept. With three lanes the next lane in turn must have been idle for 8 cycles and at least two cycles lie between accepts, which gives gaps of 2, 2 and 4 cycles under sustained input.
+
+A source that holds ``sc_valid`` high therefore sees exactly one accept every 4 cycles with two lanes. ``sc_ready`` may fall without a transfer. The source may change its data while ``sc_ready`` is low.
+
+Output
+------
+
+Each accepted subcarrier produces exactly one output, in the order of acceptance. With ``llr_ready`` held high, ``llr_valid`` rises for a subcarrier exactly 32 cycles after the edge at which it was accepted, that is, the output transfer can happen at the 32nd edge after acceptance. An output is held until ``llr_valid`` and ``llr_ready`` are both high at an edge. Back-pressure never stalls the detector itself: the input stops accepting once every buffer entry holds or awaits a result. The buffer holds 10 entries with two lanes and 14 with three.
+
+``llr_count`` is 2(m0 + m1), where m is the bits per real dimension of each stream (1, 2, 3 or 4). The LLRs of stream 0 come first, then those of stream 1. Within a stream the bits of the real part come first, most significant bit first, then those of the imaginary part. A positive LLR favours a bit value of 0. The mapping of bits to levels is the Gray code given in the specification.
+
+Pass-through
+------------
+
+``tx_out`` is ``tx_in`` delayed by exactly two cycles of ``clk``. Neither reset affects it, and it has no other connection to the detector.
+
+Registers
+---------
+
+The registers sit on the AXI4-Lite port, 32-bit, word-aligned, at byte offsets from 0x000. The port serves one transaction at a time. When a write (address and data) and a read are both pending at an edge at which the slave is idle, the write is served first, so a read of the same register returns the written value. A write updates only the bytes whose ``s_axi_wstrb`` bit is set. A command register acts on any write with ``s_axi_wstrb[0]`` set and ignores a write without it. Reserved bits read 0. An address with no register returns DECERR (0b11), reads giving zero.
+
+Registers marked *core* hold or act on core-side state. While the core is in reset (``STATUS.CORE_RESET`` is 1), every access to a *core* register completes at once with SLVERR (0b10) and no effect, reads returning zero. Every other register stays fully usable during a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Side
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - register
+     - 0x4D49_4D4F
+   * - 0x004
+     - STATUS
+     - RO, W1C
+     - register
+     - See below
+   * - 0x010
+     - H00
+     - RW
+     - register
+     - Channel estimate h00 (stream 0 to receiver 0): real [11:0], imaginary [27:16]
+   * - 0x014
+     - H01
+     - RW
+     - register
+     - h01 (stream 1 to receiver 0), same layout
+   * - 0x018
+     - H10
+     - RW
+     - register
+     - h10 (stream 0 to receiver 1), same layout
+   * - 0x01C
+     - H11
+     - RW
+     - register
+     - h11 (stream 1 to receiver 1), same layout
+   * - 0x020
+     - NDIAG
+     - RW
+     - register
+     - Noise covariance n00 [11:0] and n11 [27:16]
+   * - 0x024
+     - NCROSS
+     - RW
+     - register
+     - Noise covariance n01: real [11:0], imaginary [27:16]
+   * - 0x030
+     - PREP
+     - RW
+     - core
+     - Write: start channel preparation of entry ``wdata[7:0]`` ({slot, group}) in the shadow table. Read: busy [31], last entry started [7:0]
+   * - 0x034
+     - SWAP
+     - RW
+     - core
+     - Write with ``wdata[0]`` = 1: request a table swap. Write with ``wdata[0]`` = 0 has no effect. Read: swap pending [0]
+
+Bits [15:12] and [31:28] of H00 to NCROSS are not stored and read 0. All 12-bit fields are two's complement.
+
+STATUS fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Description
+   * - 0
+     - CORE_RESET
+     - The core is in reset. Live
+   * - 1
+     - CORE_WAS_RESET
+     - Sticky. Set while the core is in reset, cleared by writing 1 once the core is out of reset. Set after power-up
+   * - 2
+     - PREP_BUSY
+     - Channel preparation is running
+   * - 3
+     - SWAP_PENDING
+     - A requested swap has not yet taken effect
+   * - 4
+     - TABLE_VALID
+     - A table is in use
+   * - 5
+     - ACTIVE_TABLE
+     - The table in use, 0 for A and 1 for B
+   * - 6
+     - BIST_ACTIVE
+     - ``bist_en`` is high
+
+Bits 2 to 6 are copies of core state taken on every register-clock edge. During a core reset they read as the core's reset values (all zero, ``ACTIVE_TABLE`` 0).
+
+Channel preparation command
+---------------------------
+
+A write to PREP copies the six staging registers into the core and starts channel preparation for the given entry of the shadow table. The write response is given once the copy is done, so the staging registers may be rewritten as soon as the response arrives. The write answers SLVERR with no effect if channel preparation is busy, if ``bist_en`` is high, or if the core is in reset. A group takes at most 128 core cycles. The entry is written in the shadow table only, and the result becomes visible to subcarriers after a swap.
+
+Tables
+------
+
+There are two tables, A and B. One is active and is only read by the pipeline. The other is the shadow and is only written by channel preparation. Each accepted subcarrier carries the active table's name, so a swap never mixes tables within one subcarrier.
+
+A write of 1 to SWAP sets the swap request. A pending swap takes effect at the first core clock edge at which ``mac_slot`` differs from its value at the previous edge and channel preparation is idle, or at the next edge while no table is in use. On a swap the shadow becomes active, the active becomes shadow, a table is in use, and the request clears. A subcarrier accepted on the edge of the swap uses the table that was active before it. A second write of 1 while a swap is pending has no further effect.
+
+No table is in use after power-up, after a core reset and after a memory test (``bist_en`` falling). While no table is in use, ``sc_ready`` stays low. Firmware must then prepare every entry that it will use in the shadow table and swap it in.
+
+After a swap, subcarriers in flight may still read the old table while channel preparation writes it. Each macro port serves one request a cycle and a read wins over a write, which waits. A subcarrier in flight therefore always reads the old contents of its entry if channel preparation writes that entry in the first few cycles after a swap.
+
+Memory test
+-----------
+
+While ``bist_en`` is high, the macros take their pins from ``bist_addr``, ``bist_wdata``, ``bist_wmask`` and the strobes, and ignore the detector. ``sc_ready`` is low, channel preparation takes no start, and a group in progress is aborted without further writes. The chip raises ``bist_en`` only while the detector is idle.
+
+A write strobed in the cycle before edge k writes the macro at k. A read strobed in the cycle before edge k is sampled by the macro at k and appears on ``bist_rdata`` in the cycle after edge k+1, that is, two cycles after the strobe cycle. If several ``bist_ren`` bits were set, ``bist_rdata`` is their OR. The read-back works with ``rst_n`` held low. On the falling edge of ``bist_en`` no table is in use.
+
+Resets
+------
+
+Each reset pin passes through a two-stage synchronizer in its own clock domain, so a reset starts and ends on a clock edge of its domain. ``scan_mode`` bypasses both synchronizers.
+
+A core reset alone (``rst_n`` low) empties the pipeline and the output buffer, drops subcarriers in flight, aborts a group in channel preparation and clears any pending swap. It leaves no table in use. ``llr_valid`` and ``sc_ready`` are low throughout. The register domain sees ``STATUS.CORE_RESET`` before the core logic resets, and sees it clear no later than the core leaves reset. An access to a *core* register that is in progress when the core enters reset completes with SLVERR. The memory contents are not changed by a reset.
+
+A register reset alone (``axi_aresetn`` low) clears the AXI slave, the staging registers and ``STATUS.CORE_WAS_RESET`` to 1. An AXI transaction in progress is dropped without a response. The core goes on detecting with the table in use, and a group in channel preparation completes from its own copy of the staging registers. A pending command handshake from the register domain is withdrawn before the register domain resets, so the core never acts on a half-issued command.
+
+The first access after a reset ends may come in the first cycle after ``STATUS.CORE_RESET`` reads 0 or the register reset is released. Power-up is both resets together.

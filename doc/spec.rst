@@ -1,0 +1,279 @@
+mimo_det specification
+======================
+
+mimo_det is the 2x2 MIMO detector of the powerline modem. It sits between the FFT and equalizer and the deinterleaver, takes one received subcarrier (two complex samples) at a time, and returns the max-log LLRs of both streams. The channel and the noise are tracked in four slots per half cycle of the mains, because impulsive noise follows the AC cycle, so every subcarrier is detected with the table entry of its tone group and the current slot.
+
+Detection follows the usual sorted-QR K-best scheme. Channel preparation turns each group's channel estimate H and noise covariance N into an upper-triangular R, a combined whitening and rotation matrix W with W H = R, and noise weights. For each subcarrier the rotation unit forms z = W y. A search lane then runs a K-best search over the four real levels of z = R s, keeping four survivors at each level, and the LLR unit turns the final list into LLRs. Two lanes work side by side, each taking one subcarrier every 8 cycles, so the block accepts one subcarrier every 4 cycles of the 150 MHz core clock. A 1,024-tone symbol then takes 4,096 cycles (27.3 us) of the 46.5 us symbol period.
+
+The ports, registers and their timing are in :doc:`interface`. The Python model in ``model/`` is the bit-exact form of the arithmetic below, and the testbench compares the RTL with vectors that it writes.
+
+Number formats
+--------------
+
+Samples and matrix entries are 12-bit two's complement. Partial distances are 20-bit unsigned. Every narrowing rounds half up (adds half an LSB of the result, then shifts right arithmetically) and then saturates to the range of the result. For a signed value x shifted right by k this is
+
+.. code-block:: text
+
+   round(x, k) = (x + 2^(k-1)) >> k         (arithmetic shift, k >= 1)
+   sat(x, n)   = min(max(x, -2^(n-1)), 2^(n-1) - 1)
+
+Constellations use the odd-integer grid in each real dimension. A stream with m bits per dimension (m = 1 to 4 for QPSK to 256-QAM) has M = 2^m levels a in {-(M-1), ..., -1, 1, ..., M-1}. The received vector relates to the symbols as y = H a / 16 + n, with y and H in the same units (sample LSBs), so H entries of about 1,000 leave room for 256-QAM on both streams.
+
+Gray mapping
+~~~~~~~~~~~~
+
+In each real dimension the level a has the index i = (a + M - 1) / 2, from 0 to M-1, and the bits g = i xor (i >> 1), listed most significant bit first. For 16-QAM (m = 2) the levels -3, -1, 1, 3 carry the bits 00, 01, 11, 10.
+
+Table entries
+-------------
+
+Each table entry holds one {slot, group} pair, at address {slot[1:0], group[5:0]}. The R macro word and the two W macro words are laid out as follows. All fields are 12-bit two's complement unless marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - R
+     - [11:0]
+     - r11 (real, not negative)
+   * - R
+     - [23:12]
+     - r22 (real, not negative)
+   * - R
+     - [35:24]
+     - r12 real
+   * - R
+     - [47:36]
+     - r12 imaginary
+   * - R
+     - [54:48]
+     - w0, noise weight of stream 0, 7-bit unsigned
+   * - R
+     - [61:55]
+     - w1, noise weight of stream 1, 7-bit unsigned
+   * - R
+     - [62]
+     - order, 1 when the columns were swapped by the sorted QR
+   * - R
+     - [63]
+     - reserved, written 0
+   * - W row k
+     - [11:0]
+     - w_k0 real
+   * - W row k
+     - [23:12]
+     - w_k0 imaginary
+   * - W row k
+     - [35:24]
+     - w_k1 real
+   * - W row k
+     - [47:36]
+     - w_k1 imaginary
+
+W entries are in units of 2^-10 (1024 is 1.0). R entries are in the units of z, so that z = R s / 16 for the grid points s. Row 0 of R and W belongs to the first column of the sorted channel, row 1 to the second. With order 0 the first column is stream 0, with order 1 it is stream 1.
+
+Rotation
+--------
+
+For each subcarrier the rotation unit forms, for k = 0 and 1,
+
+.. code-block:: text
+
+   p_re = w_k0.re * y0.re - w_k0.im * y0.im + w_k1.re * y1.re - w_k1.im * y1.im
+   p_im = w_k0.re * y0.im + w_k0.im * y0.re + w_k1.re * y1.im + w_k1.im * y1.re
+   z_k  = sat(round(p_re, 10), 12) + j sat(round(p_im, 10), 12)
+
+The sums are exact (26 bits) before the single narrowing.
+
+K-best search
+-------------
+
+With s1 the symbol of the first sorted column and s2 that of the second, z0 = r11 s1 + r12 s2 and z1 = r22 s2 (all over 16). The search visits four real levels in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Symbol
+     - Diagonal r
+     - Centre term b (in sixteenths of a z unit)
+   * - 1
+     - s2 real
+     - r22
+     - 16 z1.re
+   * - 2
+     - s2 imaginary
+     - r22
+     - 16 z1.im
+   * - 3
+     - s1 real
+     - r11
+     - 16 z0.re - r12.re s2.re + r12.im s2.im
+   * - 4
+     - s1 imaginary
+     - r11
+     - 16 z0.im - r12.im s2.re - r12.re s2.im
+
+At levels 3 and 4, s2 is the parent's decided symbol. The level's constellation size M is that of the stream that its symbol belongs to (stream 1 for s2 when order is 0).
+
+Children and their distances
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a parent with centre term b, the child with level a has the residual x = b - r a, the rounded residual u = sat(round(x, 4), 11) limited to -1023 to 1023 (not -1024), and the distance increment e = u^2, which fits in 20 bits. The child's distance is d = min(d_parent + e, 2^20 - 1). The root has d = 0.
+
+The first child a0 is the sliced point: a0 = -(M-1) + 2 c, where c counts the thresholds t in {r (2m - M) : m = 1 .. M-1} for which b >= t. With r = 0 this gives a0 = M-1 for b >= 0 and -(M-1) otherwise. The other children follow in zig-zag order. The step is +2 if b - r a0 >= 0 and -2 otherwise, and the levels visited are a0, a0 + step, a0 - step, a0 + 2 step, a0 - 2 step and so on, skipping levels outside the constellation, so that after one side ends the other side continues alone. For equally spaced levels this order has non-decreasing e, also after rounding.
+
+A child other than its parent's first whose rounded residual saturates (|round(x, 4)| > 1023) is pruned, and it ends its parent: the parent offers no further children. A parent also ends after its M-th child. The first child is never pruned, so each parent offers at least one child.
+
+Survivor selection
+~~~~~~~~~~~~~~~~~~
+
+Level 1 has one parent, the root, and its survivors are its first min(4, M) children in zig-zag order, less any that are pruned. At levels 2 to 4 the parents are the survivors of the level before, in list order, and the level keeps K = 4 survivors by merging. Each merge step compares the next child (the head) of every parent that has not ended, takes the one with the smallest d, ties going to the lowest parent position, appends it to the new list and advances that parent. The merge stops after 4 steps or when every parent has ended. The new list is therefore sorted by d, and holds between 1 and 4 survivors.
+
+A survivor carries its distance and the levels decided so far.
+
+LLRs
+----
+
+The final list has survivors L_0 (smallest d) to L_(n-1). For each bit of each stream, the bit value of L_0 is b_ml and its distance d_ml. The counter-hypothesis distance d_c is the smallest d among the survivors whose bit differs from b_ml. If one exists, the magnitude is
+
+.. code-block:: text
+
+   mag = min(31, round((d_c - d_ml) * w, 12))
+
+with w the noise weight of the bit's stream. If no survivor has the other bit value, mag = 31. The LLR is +mag when b_ml is 0 and -mag when b_ml is 1. Bits go back to stream order through the order bit, as listed in :doc:`interface`.
+
+Channel preparation
+-------------------
+
+*To be completed with the fixed-point program of the channel preparation unit: Cholesky whitening, sorted QR by column norm, W, noise weights and the reciprocal square root, bit for bit as in* ``model/``.
+
+Pipeline
+--------
+
+Edges are counted from the accept edge (0). With ``llr_ready`` high, a subcarrier's LLRs are in the output buffer at edge 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Unit
+     - Cycles
+     - Done at edge
+   * - Accept, tag, address register
+     - ingress
+     - 1
+     - 1
+   * - Macro samples the address
+     - coef_store
+     - 1
+     - 2
+   * - W read data in the register at the macro pins
+     - coef_store
+     - 1
+     - 3
+   * - Table select and transport
+     - coef_store
+     - 1
+     - 4
+   * - Rotation, round and saturate
+     - rotate
+     - 3
+     - 7
+   * - Dispatch to a lane, R word arrives
+     - coef_store, lane
+     - 1
+     - 8
+   * - Level 1
+     - lane
+     - 2
+     - 10
+   * - Level 2 (prepare, four merge steps)
+     - lane
+     - 5
+     - 15
+   * - Level 3 (interference cancellation, prepare, four merge steps)
+     - lane
+     - 6
+     - 21
+   * - Level 4 (interference cancellation, prepare, four merge steps)
+     - lane
+     - 6
+     - 27
+   * - LLR
+     - llr_unit
+     - 4
+     - 31
+   * - Output buffer
+     - egress
+     - 1
+     - 32
+
+The 36-cycle bound leaves four cycles in reserve.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+Every unit works on the core clock except ``axil_regs``. "At edge k" means that a registered output changes at edge k and holds through the following cycle, where the next unit samples it at edge k+1. Valid bits are ungated flops reset by the core reset. Data registers are behind clock gates and are not reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Takes
+     - Gives
+   * - ``ingress``
+     - ``sc_*``, ``mac_slot``, table in use and active table from ``table_ctrl``, ``bist_en``, one credit return a pop from ``egress``
+     - At edge 1: ``issue_valid``, ``issue_table``, ``issue_addr[7:0]`` ({slot, tone[9:4]}), ``issue_lane``, ``issue_tone[9:0]``, ``issue_qam[3:0]``, ``issue_sample[47:0]``
+   * - ``coef_store``
+     - ``issue_valid``, ``issue_table``, ``issue_addr`` at edge 1, the write port of ``chan_prep``, ``bist_*``
+     - At edge 4: ``w_valid``, ``w_row0[47:0]``, ``w_row1[47:0]``. At edge 7: ``r_valid``, ``r_word[63:0]``. ``bist_rdata``
+   * - ``rotate``
+     - ``issue_*`` at edge 1, W rows at edge 4
+     - At edge 7: ``z_valid``, ``z[47:0]`` (z0 real [11:0], z0 imaginary [23:12], z1 real [35:24], z1 imaginary [47:36]), ``z_lane``, ``z_tone``, ``z_qam``
+   * - ``kbest_lane``
+     - ``z_*`` and ``r_word`` at edge 7 when ``z_lane`` names it, registered at edge 8
+     - At edge 27: ``list_valid``, four survivors (valid, s2 real, s2 imaginary, s1 real, s1 imaginary as 5-bit odd levels, d as 20 bits) in list order, ``w0``, ``w1``, ``order``, ``qam``, ``tone``
+   * - ``llr_unit``
+     - The lane's list at edge 27
+     - At edge 31: ``out_valid``, ``out_data[95:0]``, ``out_count[4:0]``, ``out_tone[9:0]``
+   * - ``egress``
+     - Every LLR unit's output at edge 31
+     - Buffer written at edge 32, ``llr_*`` ports, ``credit_return``
+   * - ``chan_prep``
+     - Start, entry, shadow table and a copy of the staging registers from ``table_ctrl``, abort on ``bist_en``
+     - ``busy``, and three write requests (R word, W row 0, W row 1) with their own ready from ``coef_store``
+   * - ``table_ctrl``
+     - The command handshake from ``axil_regs``, ``mac_slot``, ``bist_en``, ``chan_prep`` busy
+     - Active table, table in use, swap pending, start of ``chan_prep``, command acknowledge and read data
+   * - ``axil_regs``
+     - AXI4-Lite, status copies of core state
+     - Staging registers, command handshake
+   * - ``tx_pipe``
+     - ``tx_in``
+     - One flop stage. Two instances, one at each edge of the block
+
+The ``chan_prep`` write port to ``coef_store`` has, for each of the three macros of an entry, a request ``prep_wr_valid[i]`` and a grant ``prep_wr_ready[i]``, with common ``prep_wr_table`` and ``prep_wr_addr[7:0]`` and the data ``prep_wr_r[63:0]``, ``prep_wr_w0[47:0]`` and ``prep_wr_w1[47:0]``. A word is written at an edge at which its request and grant are both high. A grant is low in a cycle in which the pipeline reads the same macro and while ``bist_en`` is high.
+
+Clocks, resets and clock gating
+-------------------------------
+
+``core_clk`` (port ``clk``, 6.667 ns) runs every unit but ``axil_regs``, which runs on ``axi_clk`` (port ``axi_aclk``, 13.333 ns). Both come from one source with rising edges aligned, so paths between them are ordinary synchronous paths, timed with the 100 ps port skew that the chip may add on top of the usual uncertainty. Every register-clock edge is a core-clock edge.
+
+Resets
+~~~~~~
+
+Each reset pin feeds the first stage of a synchronizer in its own domain, with asynchronous assertion of that first stage only. Everything after it is synchronous, so a reset starts and ends on a clock edge of its domain. ``scan_mode`` bypasses the synchronizers, so that scan test controls the reset pins directly.
+
+The partner domain is told first and the domain's own logic resets later. The core synchronizer has four stages. Its second stage is registered in the register domain, where it drives ``STATUS.CORE_RESET`` and the SLVERR path, and its fourth stage resets the core logic. The second stage asserts at some core edge k, the register domain has registered it by edge k+2 at the latest, and the core logic enters reset at edge k+2. Release follows the same order, so the register domain never acts on a core that has not yet left reset. The register synchronizer has three stages. Its second stage is registered in the core, where it withdraws any command handshake, and its third resets the register logic one register-clock period later.
+
+A reset must be held for at least 8 register-clock periods (107 ns). That covers the three to four stages of each synchronizer, the partner's capture flop and a full command handshake.
+
+*To be completed: clock gating, ungated flops.*
+
+Floorplan
+---------
+
+*To be completed.*
