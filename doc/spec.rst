@@ -271,7 +271,19 @@ The partner domain is told first and the domain's own logic resets later. The co
 
 A reset must be held for at least 8 register-clock periods (107 ns). That covers the three to four stages of each synchronizer, the partner's capture flop and a full command handshake.
 
-*To be completed: clock gating, ungated flops.*
+Clock gating
+~~~~~~~~~~~~
+
+Even at full load the detector is busy for only 59% of the cycles of a symbol period, and a pipeline step holds data in about a third of them, so flops that are always clocked weigh heavily in the idle and half-load figures. Every data register bank therefore sits behind a clock gate (``clock_gate``, the kit's sg13g2_slgcp_1 with its test enable on ``scan_en``). Gating has two levels. A unit gate is enabled while any subcarrier is inside the unit, including the one arriving, and it feeds the bank gates of the unit's pipeline steps, each enabled by the valid bit of the step before. In idle the clock tree therefore stops at the unit gates. Every gate enable comes straight from a flop, so it is early in the cycle.
+
+The registers of ``axil_regs`` are gated by transaction, and the staging registers by the write that changes them. The macro read registers open for a functional read and for the delayed memory-test strobe.
+
+The flops that stay on the free-running clock are those that decide when the others run: valid bits and step counters of the pipeline, credits and the issue counter of ``ingress``, the buffer pointers of ``egress``, the state machines of ``table_ctrl``, ``chan_prep`` and ``axil_regs``, the command handshake and the reset synchronizers. We plan 98% of the detector's flops behind gates, against the 90% that the statement of work requires. The two pass-through stages are not part of the detector and are not gated.
+
+Power runs
+~~~~~~~~~~
+
+Power is judged from three runs of the testbench on the routed netlist, each one symbol period of 46.5 us (6,975 core cycles) long: idle (no tones), half load (512 tones) and full load (1,024 tones, ``sc_valid`` held high from the first tone). The ratios compare the detector's own standard cells only. The pass-through is every cell on the nets from ``tx_in`` to ``tx_out``, found by tracing those nets in the routed netlist (both stages, their repeaters and their clock leaves), and all three runs drive ``tx_in`` alike. Macro power is left out of the ratios.
 
 Floorplan
 ---------

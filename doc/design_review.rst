@@ -1,0 +1,69 @@
+Design review
+=============
+
+The plan was reviewed before design work began, from the statement of work and the plan alone, by working concrete cases through it. A second pass over the plan followed later. Each row gives the failing case that was found, its severity, the fix in the design or the reason for none, and the testbench run or script that covers it. Testbench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A core reset during a refresh of the idle table, or power-up with no table ever written, left the pipeline reading a half-written or unwritten table, with ``llr_valid`` high and firmware not told.
+     - high
+     - A core reset, power-up and a memory test leave no table in use, ``sc_ready`` stays low until a table has been prepared and swapped in, and ``STATUS.CORE_WAS_RESET`` is sticky.
+     - pending
+   * - DR-2
+     - A memory-test read left ``bist_rdata`` stale because the read register's clock gate opened only for functional reads, and ``bist_en`` in traffic dropped channel-preparation writes.
+     - high
+     - The read register's gate also opens for the delayed memory-test strobe, which is not reset. Memory test is exclusive and leaves no table in use.
+     - pending
+   * - DR-3
+     - An asynchronous reset edge close to a clock edge could tear the staging copy or leave the register domain acting on a core that had already reset.
+     - high
+     - Both resets are synchronized at assertion and release, so every reset effect at a crossing, a macro pin or a port is a timed path.
+     - pending
+   * - DR-4
+     - A core reset close to a write edge changed a macro's address inside its hold window, so a write could land at another address.
+     - medium
+     - Macro strobes, address and data come only from flops reset by the synchronized reset.
+     - pending
+   * - DR-5
+     - A core-side register access during a core reset either waited without limit or was accepted and lost.
+     - medium
+     - Commands are core-side state. During a core reset such an access completes at once with SLVERR and no effect.
+     - pending
+   * - DR-6
+     - The latency table had the macro read one cycle too early.
+     - medium
+     - The pipeline table counts the macro's own sampling edge, giving 32 cycles with 4 in reserve.
+     - pending
+   * - DR-7
+     - With credits as the only acceptance rule, a source holding ``sc_valid`` high accepted tones on consecutive edges, colliding in rotation and in a lane.
+     - medium
+     - ``sc_ready`` also follows the issue rate, one accept every 4 cycles with two lanes.
+     - pending
+   * - DR-8
+     - With 90% of flops gated and the clock trunk always running, idle power was estimated at 23% and half load at 61% of full load.
+     - high
+     - 98% of flops gated, two-level gating with unit gates that stop the trunk in idle, register block gated by transaction.
+     - pending
+   * - DR-9
+     - Leaving out only the two pass-through stages left the corridor's repeaters and wire in every power run.
+     - medium
+     - The pass-through is every cell on the nets from ``tx_in`` to ``tx_out``, traced in the routed netlist, and all three power runs drive ``tx_in`` alike.
+     - pending
+   * - DR-10
+     - The skew that the chip adds between the ``clk`` and ``axi_aclk`` ports was in no budget. A register-to-core path repaired to zero hold slack fails hold by 100 ps if ``axi_aclk`` arrives 150 ps early.
+     - high
+     - The chip must deliver the two clocks within 100 ps of each other at the ports. The constraints add 100 ps to the setup and hold uncertainty between ``core_clk`` and ``axi_clk``, and hold is repaired with it.
+     - pending
+   * - DR-11
+     - The partner domain used the first reset synchronizer stage, which is either metastable or too late. The register domain could still trust core return signals that were already cleared, and answer a read with zero and OKAY.
+     - high
+     - The partner registers only the second stage, and each domain applies its own reset two stages later, on an edge by which the partner has stopped. The minimum reset length of 8 register-clock periods includes the added stages.
+     - pending
