@@ -49,10 +49,10 @@ Each table entry holds one {slot, group} pair, at address {slot[1:0], group[5:0]
      - r12 imaginary
    * - R
      - [54:48]
-     - w0, noise weight of stream 0, 7-bit unsigned
+     - w0, noise weight of stream 0, exponent [54:51] and mantissa [50:48]
    * - R
      - [61:55]
-     - w1, noise weight of stream 1, 7-bit unsigned
+     - w1, noise weight of stream 1, exponent [61:58] and mantissa [57:55]
    * - R
      - [62]
      - order, 1 when the columns were swapped by the sorted QR
@@ -141,9 +141,10 @@ The final list has survivors L_0 (smallest d) to L_(n-1). For each bit of each s
 
 .. code-block:: text
 
-   mag = min(31, round((d_c - d_ml) * w, 12))
+   mag = min(31, round((d_c - d_ml) * f, 16))
+   f   = (8 + w[2:0]) << w[6:3]
 
-with w the noise weight of the bit's stream. If no survivor has the other bit value, mag = 31. The LLR is +mag when b_ml is 0 and -mag when b_ml is 1. Bits go back to stream order through the order bit, as listed in :doc:`interface`.
+with w the 7-bit noise weight of the bit's stream. The weight is a small float because the whitened noise in z spans more than three decades between a low-SNR QPSK group and a clean 256-QAM group, while R always fills its 12 bits. Its scale f / 2^16 runs from 2^-13 to 7.5, and one LSB of the 6-bit LLR is half a natural-log unit, so f = 2^17 / sigma^2 for a whitened noise of sigma^2 z units squared. If no survivor has the other bit value, mag = 31. The LLR is +mag when b_ml is 0 and -mag when b_ml is 1. Bits go back to stream order through the order bit, as listed in :doc:`interface`.
 
 Channel preparation
 -------------------
@@ -186,21 +187,21 @@ Edges are counted from the accept edge (0). With ``llr_ready`` high, a subcarrie
      - coef_store, lane
      - 1
      - 8
-   * - Level 1
+   * - Level 1 (slice, residual, square)
      - lane
-     - 2
-     - 10
-   * - Level 2 (prepare, four merge steps)
+     - 4
+     - 12
+   * - Level 2 (children, four merge steps)
      - lane
      - 5
-     - 15
-   * - Level 3 (interference cancellation, prepare, four merge steps)
+     - 17
+   * - Level 3 (cancellation, slice, residual, four merges)
      - lane
-     - 6
-     - 21
-   * - Level 4 (interference cancellation, prepare, four merge steps)
+     - 5
+     - 22
+   * - Level 4 (rows, four merges)
      - lane
-     - 6
+     - 5
      - 27
    * - LLR
      - llr_unit
@@ -211,7 +212,7 @@ Edges are counted from the accept edge (0). With ``llr_ready`` high, a subcarrie
      - 1
      - 32
 
-The 36-cycle bound leaves four cycles in reserve.
+The output transfers at edge 33 with ``llr_ready`` high, so the 36-cycle bound leaves three cycles in reserve.
 
 Unit interfaces
 ~~~~~~~~~~~~~~~

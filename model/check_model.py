@@ -5,7 +5,7 @@ import itertools
 import random
 import sys
 
-from detect import (DIST_MAX, RESIDUAL_MAX, bits_per_dimension, detect, gray_bits, kbest,
+from detect import (DIST_MAX, weight_factor, RESIDUAL_MAX, bits_per_dimension, detect, gray_bits, kbest,
                     llr, llr_values, pack12, pack_r, round_half_up, rotate, saturate,
                     unpack_r, zigzag)
 
@@ -61,9 +61,16 @@ expect("rotate ties",
        (0, 0, 1, 0))
 
 
+# Weight format
+
+expect("weight smallest", weight_factor(0), 8)
+expect("weight 1.0", weight_factor(0b1101000), 65536)
+expect("weight largest", weight_factor(0x7F), 15 << 15)
+
+
 # Hand-worked 16-QAM subcarrier, identity W
 
-r_word = pack_r(320, 256, 0, 0, 64, 64, 0)
+r_word = pack_r(320, 256, 0, 0, 56, 56, 0)
 sample = sample_word(21, -3, -15, 50)
 survivors = kbest(rotate(IDENTITY_ROW0, IDENTITY_ROW1, sample), r_word, 0b0101)
 expect("16-QAM list", survivors,
@@ -73,13 +80,13 @@ count, data = detect(r_word, IDENTITY_ROW0, IDENTITY_ROW1, sample, 0b0101)
 expect("16-QAM count", count, 8)
 expect("16-QAM word", data, 0x7E1BCF844861)
 
-r_word = pack_r(320, 256, 0, 0, 32, 100, 1)
+r_word = pack_r(320, 256, 0, 0, 48, 60, 1)
 expect("16-QAM swapped LLRs", llr_values(survivors, r_word, 0b0101), [8, -9, -31, 31, -31, -31, 6, -31])
 
 
 # Zero R, every child ties
 
-r_word = pack_r(0, 0, 0, 0, 64, 64, 0)
+r_word = pack_r(0, 0, 0, 0, 56, 56, 0)
 survivors = kbest((0, 0, 0, 0), r_word, 0b0000)
 expect("zero R list", survivors,
        [(0, 1, 1, 1, 1), (0, 1, 1, 1, -1), (0, 1, 1, -1, 1), (0, 1, 1, -1, -1)])
@@ -88,7 +95,7 @@ expect("zero R LLRs", llr(survivors, r_word, 0b0000), (4, 0o4141 << 12))
 
 # Pruning and distance saturation
 
-r_word = pack_r(16, 16, 0, 0, 64, 64, 0)
+r_word = pack_r(16, 16, 0, 0, 56, 56, 0)
 survivors = kbest((-2048, 0, 2047, 0), r_word, 0b0101)
 expect("pruned list", survivors,
        [(DIST_MAX, 3, 1, -3, 1), (DIST_MAX, 3, 1, -3, -1),

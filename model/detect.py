@@ -167,6 +167,11 @@ def kbest(z, r_word, qam):
 
 # LLRs
 
+def weight_factor(weight):
+    """Scale of a 7-bit weight, exponent in bits 6:3 and mantissa in bits 2:0."""
+    return (8 + (weight & 7)) << (weight >> 3)
+
+
 def stream_bits(survivor, order, m0, m1):
     d, s2_re, s2_im, s1_re, s1_im = survivor
     if order == 0:
@@ -182,14 +187,14 @@ def stream_bits(survivor, order, m0, m1):
 def llr_values(survivors, r_word, qam):
     r = unpack_r(r_word)
     m0, m1 = bits_per_dimension(qam)
-    weights = [r["w0"]] * (2 * m0) + [r["w1"]] * (2 * m1)
+    weights = [weight_factor(r["w0"])] * (2 * m0) + [weight_factor(r["w1"])] * (2 * m1)
     lists = [stream_bits(s, r["order"], m0, m1) for s in survivors]
     d_ml = survivors[0][0]
     values = []
     for k, bit in enumerate(lists[0]):
         counter = [s[0] for s, bits in zip(survivors, lists) if bits[k] != bit]
         if counter:
-            mag = min(LLR_MAX, round_half_up((min(counter) - d_ml) * weights[k], 12))
+            mag = min(LLR_MAX, round_half_up((min(counter) - d_ml) * weights[k], 16))
         else:
             mag = LLR_MAX
         values.append(-mag if bit else mag)

@@ -46,11 +46,17 @@ module llr_unit (
     return bits;
   endfunction
 
-  // Weighted distance, round by 12 bits and saturate at 31
-  function automatic logic [4:0] scale(input logic [16:0] distance, input logic [6:0] weight);
-    logic [12:0] rounded;
-    rounded = 13'((distance * weight + 25'd2048) >> 12);
-    if (rounded[12:5] != 8'd0) begin
+  // Weighted distance, round by 16 bits and saturate at 31. The weight is
+  // a small float, (8 + mantissa) << exponent, so one cheap multiply and a
+  // shift cover the whole range of noise levels.
+  function automatic logic [4:0] scale(input logic [18:0] distance, input logic [6:0] weight);
+    logic [22:0] product;
+    logic [37:0] shifted;
+    logic [21:0] rounded;
+    product = distance * {1'b1, weight[2:0]};
+    shifted = {15'd0, product} << weight[6:3];
+    rounded = 22'((shifted + 38'd32768) >> 16);
+    if (rounded[21:5] != 17'd0) begin
       return 5'd31;
     end
     return rounded[4:0];
@@ -129,7 +135,7 @@ module llr_unit (
   // slot is 4 x dimension + position, with the dimensions stream 0 real,
   // stream 0 imaginary, stream 1 real and stream 1 imaginary.
   logic [15:0] survivor_bits [4];
-  logic [16:0] survivor_distance [1:3];
+  logic [18:0] survivor_distance [1:3];
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -149,19 +155,19 @@ module llr_unit (
     end
   end
 
-  // A distance above 2^17 scales to 31 with any weight but zero, so we clamp
-  // it there to keep the multipliers narrow.
+  // A distance of 2^19 or more scales to 31 even with the smallest weight,
+  // so we clamp it there to keep the multipliers narrow.
   for (genvar j = 1; j < 4; j++) begin : g_distance
     logic [19:0] above;
     assign above = list_distance[20*j +: 20] - list_distance[19:0];
-    assign survivor_distance[j] = (above[19:17] != 3'd0) ? 17'h1FFFF : above[16:0];
+    assign survivor_distance[j] = above[19] ? 19'h7FFFF : above[18:0];
   end
 
   // This bank is read until the output edge. The next list of the lane comes
   // eight cycles later, so it needs no second copy.
   logic [15:0] ml_bits;
   logic [15:0] differ [1:3];
-  logic [16:0] distance [1:3];
+  logic [18:0] distance [1:3];
   logic [6:0]  weight_1;
   logic [3:0]  qam;
   logic [9:0]  tone;
