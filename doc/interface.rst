@@ -1,7 +1,7 @@
 mimo_det interface
 ==================
 
-This page gives what is seen at the ports and registers of mimo_det, in enough detail to verify the block from them. The arithmetic behind the LLRs is in the specification (:doc:`spec`), and the Python model in ``model/`` is its executable form.
+This page gives what is seen at the ports and registers of mimo_det, in enough detail to verify the block from them. The arithmetic behind the LLRs is in the specification (*mimo_det specification*), and the Python model in ``model/`` is its executable form.
 
 Clocks and resets
 -----------------
@@ -289,7 +289,7 @@ Registers marked *core* hold or act on core-side state. While the core is in res
      - core
      - Write with ``wdata[0]`` = 1: request a table swap. Write with ``wdata[0]`` = 0 has no effect. Read: swap pending [0]
 
-Bits [15:12] and [31:28] of H00 to NCROSS are not stored and read 0. All 12-bit fields are two's complement.
+Bits [15:12] and [31:28] of H00 to NCROSS are not stored and read 0. All 12-bit fields are two's complement. H is in sample LSBs, with y = H a / 16 + n on the odd-integer grid a. The noise covariance fields count in units of 64 LSB squared, so a field of 1 is 8 LSB rms and 2047 is 362 LSB rms. A diagonal field of 0 or below is taken as 1.
 
 STATUS fields:
 

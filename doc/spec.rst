@@ -5,7 +5,7 @@ mimo_det is the 2x2 MIMO detector of the powerline modem. It sits between the FF
 
 Detection follows the usual sorted-QR K-best scheme. Channel preparation turns each group's channel estimate H and noise covariance N into an upper-triangular R, a combined whitening and rotation matrix W with W H = R, and noise weights. For each subcarrier the rotation unit forms z = W y. A search lane then runs a K-best search over the four real levels of z = R s, keeping four survivors at each level, and the LLR unit turns the final list into LLRs. Two lanes work side by side, each taking one subcarrier every 8 cycles, so the block accepts one subcarrier every 4 cycles of the 150 MHz core clock. A 1,024-tone symbol then takes 4,096 cycles (27.3 us) of the 46.5 us symbol period.
 
-The ports, registers and their timing are in :doc:`interface`. The Python model in ``model/`` is the bit-exact form of the arithmetic below, and the testbench compares the RTL with vectors that it writes.
+The ports, registers and their timing are in *mimo_det interface*. The Python model in ``model/`` is the bit-exact form of the arithmetic below, and the testbench compares the RTL with vectors that it writes.
 
 Number formats
 --------------
@@ -125,7 +125,7 @@ For a parent with centre term b, the child with level a has the residual x = b -
 
 The first child a0 is the sliced point: a0 = -(M-1) + 2 c, where c counts the thresholds t in {r (2m - M) : m = 1 .. M-1} for which b >= t. With r = 0 this gives a0 = M-1 for b >= 0 and -(M-1) otherwise. The other children follow in zig-zag order. The step is +2 if b - r a0 >= 0 and -2 otherwise, and the levels visited are a0, a0 + step, a0 - step, a0 + 2 step, a0 - 2 step and so on, skipping levels outside the constellation, so that after one side ends the other side continues alone. For equally spaced levels this order has non-decreasing e, also after rounding.
 
-A child other than its parent's first whose rounded residual saturates (|round(x, 4)| > 1023) is pruned, and it ends its parent: the parent offers no further children. A parent also ends after its M-th child. The first child is never pruned, so each parent offers at least one child.
+A child other than its parent's first whose rounded residual saturates (the magnitude of round(x, 4) exceeds 1023) is pruned, and it ends its parent: the parent offers no further children. A parent also ends after its M-th child. The first child is never pruned, so each parent offers at least one child.
 
 Survivor selection
 ~~~~~~~~~~~~~~~~~~
@@ -144,12 +144,133 @@ The final list has survivors L_0 (smallest d) to L_(n-1). For each bit of each s
    mag = min(31, round((d_c - d_ml) * f, 16))
    f   = (8 + w[2:0]) << w[6:3]
 
-with w the 7-bit noise weight of the bit's stream. The weight is a small float because the whitened noise in z spans more than three decades between a low-SNR QPSK group and a clean 256-QAM group, while R always fills its 12 bits. Its scale f / 2^16 runs from 2^-13 to 7.5, and one LSB of the 6-bit LLR is half a natural-log unit, so f = 2^17 / sigma^2 for a whitened noise of sigma^2 z units squared. If no survivor has the other bit value, mag = 31. The LLR is +mag when b_ml is 0 and -mag when b_ml is 1. Bits go back to stream order through the order bit, as listed in :doc:`interface`.
+with w the 7-bit noise weight of the bit's stream. The weight is a small float because the whitened noise in z spans more than three decades between a low-SNR QPSK group and a clean 256-QAM group, while R always fills its 12 bits. Its scale f / 2^16 runs from 2^-13 to 7.5, and one LSB of the 6-bit LLR is half a natural-log unit, so f = 2^17 / sigma^2 for a whitened noise of sigma^2 z units squared. If no survivor has the other bit value, mag = 31. The LLR is +mag when b_ml is 0 and -mag when b_ml is 1. Bits go back to stream order through the order bit, as listed in *mimo_det interface*.
 
 Channel preparation
 -------------------
 
-*To be completed with the fixed-point program of the channel preparation unit: Cholesky whitening, sorted QR by column norm, W, noise weights and the reciprocal square root, bit for bit as in* ``model/``.
+Channel preparation turns one group's H and N into the R word and the two W words of a table entry. We whiten with the adjugate of N rather than with the inverse of its Cholesky factor L. With N = L L^H, the matrix M = sqrt(det N) L^-1 satisfies M^H M = adj(N) = A, where
+
+.. code-block:: text
+
+   A = [ n11    -n01 ]        det N = n00 n11 - |n01|^2
+       [ -n01*   n00 ]
+
+so the whitened channel G = M H differs from L^-1 H only by the scalar sqrt(det N), which the output scale absorbs. Everything the QR needs then comes from integer products of H and A: the squared column norms p_j = h_j^H A h_j of G, the cross term c = h_u^H A h_v and the determinant of H. Only three reciprocal square roots are needed, of det N, of the weaker column norm and of ``|det H|^2``, and all of them use the one routine given below.
+
+Noise covariance
+~~~~~~~~~~~~~~~~
+
+The fields n00, n11 and n01 hold N = E[n n^H] in units of 64 LSB^2, that is ``n00 = E|n0|^2 / 64`` and ``n01 = E[n0 n1*] / 64``. A diagonal of 1 is 8 LSB rms of complex noise and 2047 is 362 LSB rms. Lower noise should be written as 1. It would add nothing, because a group with less noise than that and H at its usual scale of about 1,000 already fills R, and its weight is then set by R rather than by N. A diagonal field of 0 or below is taken as 1.
+
+Sort and outputs
+~~~~~~~~~~~~~~~~
+
+The column with the smaller whitened norm p_j goes first and is called u, the other v. Order is 1 when u is column 1. The norms are compared as their normalized exponent and mantissa (below), exponent first, so two norms that agree to within the mantissa's rounding count as equal, and on a tie column 0 stays first. With y_u = A h_u and Delta = h0u h1v - h1u h0v (the determinant of H with its columns sorted), the outputs are, before rounding,
+
+.. code-block:: text
+
+   r11 = 2^e sqrt(p_u)
+   r12 = 2^e c / sqrt(p_u)
+   r22 = 2^e sqrt(det N) |Delta| / sqrt(p_u)
+   W row 0 = 1024 * 2^e (y_u)^H / sqrt(p_u)
+   W row 1 = 1024 * 2^e (Delta* / |Delta|) sqrt(det N) [ -h1u  h0u ] / sqrt(p_u)
+
+Row 0 of W is q1^H M and row 1 is q2^H M, with q2 orthogonal to q1 and its phase chosen so that r22 is real and not negative. W H = R holds exactly before rounding. The noise in z is white, ``E|n_z|^2 = 64 * 4^e * det N`` in z units squared, so both streams take the same weight, and both weight fields hold the same value.
+
+The scale is the power of two e = min(10 - K_v, -k_W). The first term puts the strong column's norm 2^e sqrt(p_v) in [1024, 2048), and every R field is at most that norm. The second keeps every W entry below 2.0, because an entry of W is at most 2^e sqrt(max(n00, n11)) in magnitude, and k_W = floor(log4 max(n00, n11)). With H at its usual scale the first term is the smaller, and R fills its 12 bits. When the strong column of H has a norm below about 1,024, R fills less of its range, because the W limit binds.
+
+The weight is ``f = 2^17 / E|n_z|^2 = 2^(11 - 2e) / det N``, as the LLR section defines it, coded as (8 + w[2:0]) << w[6:3]. An f below 8 is written as w = 0 and one above 15 * 2^15 as w = 127. With R filling its range this happens for whitened noise above 128 z units or below 0.52 z units, and the LLRs are then over- or understated by the ratio.
+
+Fixed-point program
+~~~~~~~~~~~~~~~~~~~
+
+The program works on 16-bit two's complement values and 32-bit sums of exact products. Every result is one narrowing of an exact sum:
+
+.. code-block:: text
+
+   narrow(x, s)    round(x, s) for s > 0, x for s = 0, x * 2^-s for s < 0,
+                   then saturated to 16 bits, or to 12 bits for R and W fields
+   bits(x)         bit length of x for x >= 0 and of ~x for x < 0 (bits(-2048) = 11)
+   normalize(x)    x' = max(x, 1), k = floor((bits(x') - 1) / 2),
+                   m = narrow(x', 2k - 13), so that x' ~ m 2^(2k-13) and m in [2^13, 2^15)
+   rsqrt(m)        y = seed[m >> 10], then twice
+                     a = narrow(y * y, 14)
+                     b = narrow(3 * 2^27 - m * a, 14)
+                     y = narrow(y * b, 14)
+                   so that 1/sqrt(x') ~ y * 2^(-14-k)
+
+The seed of index i (8 to 31) is round(2^14 (i (i+1) / 64)^(-1/4)):
+
+.. code-block:: text
+
+   15909 15045 14309 13672 13112 12617 12173 11774 11411 11080 10776 10496
+   10237  9995  9771  9560  9363  9178  9003  8838  8681  8533  8392  8257
+
+The routine is accurate to 2^-12.7 of its result over all mantissas. The program runs in the order of the table, which the model follows step by step. A complex product stands for its real products, and each sum is exact until its narrowing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Operation
+   * - Block exponents
+     - b_N = bits of the largest of n00, n11, n01 re and im. b_j = bits of the largest part of column j of H, b_H = max(b_0, b_1). s_j = b_N + b_j - 13 raised to the next even number, s_D = 2 b_H - 13, k_W = floor((bits(max(n00, n11)) - 1) / 2)
+   * - det N
+     - (m_d, k_d) = normalize(n00 n11 - n01re^2 - n01im^2), inv_d = rsqrt(m_d)
+   * - A H
+     - For each column j, y0j = narrow(n11 h0j - n01 h1j, s_j) and y1j = narrow(n00 h1j - n01* h0j, s_j), each real and imaginary part separately
+   * - Norms
+     - p_j = Re(h0j* y0j + h1j* y1j) in units of 2^s_j, (m_j, k_j) = normalize(p_j), K_j = k_j + s_j / 2
+   * - Sort
+     - order = 1 when (K_1, m_1) < (K_0, m_0). Then u, v, K_u, K_v and m_u follow, and inv_u = rsqrt(m_u)
+   * - det H
+     - Delta = h00 h11 - h10 h01, Dn = narrow(Delta, s_D) in each part, (m_D, k_D) = normalize(Dn_re^2 + Dn_im^2), inv_D = rsqrt(m_D). With order 1, Dn is negated in the uses below
+   * - Cross term
+     - c = y0u* h0v + y1u* h1v, cn = narrow(c, K_u + K_v - s_u - 13)
+   * - Scalars
+     - e = min(10 - K_v, -k_W), q = narrow(m_d inv_d, 13), t = narrow(q inv_u, 14), g = narrow(t inv_D, 14)
+   * - R
+     - r11 = narrow(m_u inv_u, 27 - K_u - e), r12 = narrow(cn inv_u, 27 - K_v - e), r22 = narrow(m_D g, 27 + K_u - k_d - k_D - s_D - e), or 0 when Dn = 0
+   * - W row 0
+     - narrow(y0u* inv_u, s0) and narrow(y1u* inv_u, s0), s0 = 4 + K_u - s_u - e
+   * - W row 1
+     - z = (narrow(Dn_re g, k_D), narrow(-Dn_im g, k_D)), then narrow(-z h1u, s1) and narrow(z h0u, s1), s1 = 4 + K_u - k_d - e
+   * - Weight
+     - f2 = inv_d^2, p = bits(f2) - 1, m = narrow(f2, p - 3), and when m = 16, m = 8 and p = p + 1. x = p - 20 - 2 (e + k_d). w = 0 for x < 0, w = 127 for x > 15, else w = {x[3:0], m - 8}
+
+The shifts s_j and s_D keep the exact sums within 16 bits, and the normalized exponents carry the scale from there to the outputs, so no value loses more than its rounding except through the bound in the first row. That bound is set by the largest input, so a column of A H that cancels strongly (noise correlated along the channel) keeps fewer significant bits.
+
+Special cases
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - n00 or n11 of 0 or below
+     - Taken as 1
+   * - det N of 0 or below, that is ``n11 - |l10|^2 <= 0``, including an N that is not positive definite
+     - normalize takes det N as 1, so sqrt(det N) = 1 and k_d = 0. W H = R still holds, with row 1 weighted as for det N = 1, and the weight is that of det N = 1
+   * - Singular H, or Dn = 0 after its narrowing
+     - r22 = 0 and W row 1 = 0, so z1 is zero and the stream found at levels 1 and 2 carries no information. The square root of ``|Dn|^2`` still takes it as 1, and r22 is then set to 0. Near a singular H, the phase of row 1 is only as precise as Dn, which turns z1 but leaves W H = R within a few LSB of r22
+   * - A column of H that is zero
+     - It is the weaker column, its norm is taken as 1, and R and W come out all zero, so neither stream can be detected. Firmware must not prepare a group in which a stream has no channel
+   * - Rounding of a field at the top of its range
+     - Saturated to 2047, for example r11 when the strong norm rounds up from 2047.5
+
+Accuracy
+~~~~~~~~
+
+Against floating-point whitening and QR at the same scale 2^e, over 40,000 random groups with noise correlations up to 0.99, R is within 0.88 LSB in 99% of the groups and 7.8 LSB at worst (0.63% of the largest field), and W within 1.4 LSB in 99% and 16 LSB at worst (1.3%). The worst cases have noise correlations above 0.9 along a column of H, where the whitened noise is tens of z units, so the errors stay far below it. The weight's f is within its 3-bit mantissa's 6.25%.
+
+Unit
+~~~~
+
+``chan_prep`` runs the program on one 16 x 16 multiplier and a 32-bit accumulator, issuing one product a cycle from a fixed microprogram of 118 steps with 105 products. A product is Booth coded and reduced to a carry-save pair in its issue cycle, added in the next, shifted in the third and rounded and saturated in the fourth, so its result is available to a product issued four cycles after it. Twelve 16-bit scratch registers, the exponents and the output fields each sit behind their own clock gate, and the unit gate runs while ``busy`` is high or ``start`` arrives.
+
+A start is taken at an edge at which ``start`` is high and ``busy`` and ``bist_en`` are low. At that edge the unit copies the six staging registers, ``start_entry`` and ``start_table``, and ``busy`` rises. After the last step all three write requests rise together, and each falls at the edge at which its grant is high. ``busy`` falls at the edge of the last write. With every grant given at once, the last write is 119 edges after the start edge, and each cycle in which a request waits for its grant adds one. A start while ``busy`` is high is ignored. ``bist_en`` high at an edge stops a group at once. The program and any pending requests are dropped at that edge and nothing more is written.
 
 Pipeline
 --------

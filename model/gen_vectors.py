@@ -73,7 +73,8 @@ class Case:
         return (pick(level_range(m0)), pick(level_range(m0))), (pick(level_range(m1)), pick(level_range(m1)))
 
     def noise(self, n):
-        n00, n11, n01 = max(n[0], 0), max(n[1], 0), complex(*n[2])
+        # Covariance fields count in units of 64 LSB squared
+        n00, n11, n01 = 64 * max(n[0], 0), 64 * max(n[1], 0), 64 * complex(*n[2])
         l00 = math.sqrt(n00)
         l10 = n01.conjugate() / l00 if l00 else 0
         l11 = math.sqrt(max(n11 - abs(l10) ** 2, 0))
@@ -128,7 +129,7 @@ def random_channel(rng, snr_db, m0, m1):
     if noise > 1800:
         noise = rng.uniform(1200, 1800)
         power = noise * snr
-    noise = max(noise, 2.0)
+    noise = max(noise, 64.0)
 
     h = [[None, None], [None, None]]
     for col, m in enumerate((m0, m1)):
@@ -139,8 +140,8 @@ def random_channel(rng, snr_db, m0, m1):
             value = cmath.rect(scale, rng.uniform(-math.pi, math.pi))
             h[row][col] = (clamp12(value.real), clamp12(value.imag))
 
-    n00 = clamp12(noise * rng.uniform(0.7, 1.3))
-    n11 = clamp12(noise * rng.uniform(0.7, 1.3))
+    n00 = clamp12(noise / 64 * rng.uniform(0.7, 1.3))
+    n11 = clamp12(noise / 64 * rng.uniform(0.7, 1.3))
     rho = cmath.rect(rng.uniform(0, 0.6), rng.uniform(-math.pi, math.pi))
     n01 = rho * math.sqrt(n00 * n11)
     return h, (max(n00, 1), max(n11, 1), (clamp12(n01.real), clamp12(n01.imag)))

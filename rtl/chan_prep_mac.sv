@@ -1,0 +1,142 @@
+// Shared 16 x 16 multiplier and 32-bit accumulator of channel preparation.
+// The multiplier operand is Booth coded with a product's sign folded in, and
+// the rows are reduced to a carry-save pair in the issue cycle. A cycle
+// later the pair is added to zero, to the accumulator or to the Newton
+// constant.
+module chan_prep_mac (
+  input  logic        clk,
+  input  logic        scan_en,
+
+  input  logic        issue,
+  input  logic [15:0] multiplicand,
+  input  logic [15:0] multiplier,
+  input  logic        negate,
+
+  input  logic [1:0]  mode,
+  output logic [31:0] acc
+);
+
+  localparam logic [1:0] MODE_NONE = 2'd0;
+  localparam logic [1:0] MODE_ADD = 2'd2;
+  localparam logic [1:0] MODE_NEWTON = 2'd3;
+
+  // 3 in units of 2^27, the Newton step's constant for mantissas of 13 fraction bits
+  localparam logic [31:0] NEWTON = 32'h1800_0000;
+
+  // Less 2^16 for each of the 8 rows, whose sign bits are inverted
+  localparam logic [31:0] OFFSET = 32'hAAAB_0000;
+
+  // Clock gates
+  logic product_clk;
+  logic acc_clk;
+
+  clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (issue),
+    .test_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  clock_gate u_acc_gate (
+    .clk       (clk),
+    .enable    (mode != MODE_NONE),
+    .test_en   (scan_en),
+    .gated_clk (acc_clk)
+  );
+
+  // Booth digits (negative, one, two), negated by inverting every triplet
+  logic [23:0] digits;
+
+  always_comb begin
+    logic [16:0] padded;
+    padded = {multiplier, 1'b0};
+    for (int i = 0; i < 8; i++) begin
+      logic [2:0] triplet;
+      triplet = padded[2*i +: 3] ^ {3{negate}};
+      digits[3*i] = triplet[2] & ~(triplet[1] & triplet[0]);
+      digits[3*i+1] = triplet[1] ^ triplet[0];
+      digits[3*i+2] = (triplet[2] & ~triplet[1] & ~triplet[0]) | (~triplet[2] & triplet[1] & triplet[0]);
+    end
+  end
+
+  // Rows with the sign inverted, the negation carries and the offset
+  logic [9:0][31:0] vectors;
+
+  always_comb begin
+    logic [31:0] correction;
+    correction = 32'd0;
+    for (int i = 0; i < 8; i++) begin
+      logic [16:0] multiple;
+      logic [16:0] row;
+      multiple = 17'd0;
+      if (digits[3*i+1]) begin
+        multiple = {multiplicand[15], multiplicand};
+      end
+      if (digits[3*i+2]) begin
+        multiple = {multiplicand, 1'b0};
+      end
+      row = multiple ^ {17{digits[3*i]}};
+      vectors[i] = 32'({~row[16], row[15:0]}) << (2 * i);
+      correction[2*i] = digits[3*i];
+    end
+    vectors[8] = correction;
+    vectors[9] = OFFSET;
+  end
+
+  // 3:2 reduction to a sum and a carry vector
+  logic [31:0] sum_next;
+  logic [31:0] carry_next;
+
+  always_comb begin
+    logic [9:0][31:0] level;
+    int count;
+    level = vectors;
+    count = 10;
+    for (int step = 0; step < 5; step++) begin
+      int next;
+      next = 0;
+      for (int i = 0; i + 2 < count; i += 3) begin
+        logic [31:0] a;
+        logic [31:0] b;
+        logic [31:0] c;
+        a = level[i];
+        b = level[i+1];
+        c = level[i+2];
+        level[next] = a ^ b ^ c;
+        level[next+1] = ((a & b) | (a & c) | (b & c)) << 1;
+        next += 2;
+      end
+      for (int i = count - count % 3; i < count; i++) begin
+        level[next] = level[i];
+        next += 1;
+      end
+      count = next;
+    end
+    sum_next = level[0];
+    carry_next = level[1];
+  end
+
+  logic [31:0] sum_q;
+  logic [31:0] carry_q;
+
+  always_ff @(posedge product_clk) begin
+    sum_q <= sum_next;
+    carry_q <= carry_next;
+  end
+
+  // Accumulate
+  logic [31:0] base;
+
+  always_comb begin
+    case (mode)
+      MODE_ADD:    base = acc;
+      MODE_NEWTON: base = NEWTON;
+      default:     base = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge acc_clk) begin
+    acc <= base + sum_q + carry_q;
+  end
+
+endmodule
