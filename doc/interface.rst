@@ -335,7 +335,7 @@ There are two tables, A and B. One is active and is only read by the pipeline. T
 
 A write of 1 to SWAP sets the swap request. A pending swap takes effect at the first core clock edge at which ``mac_slot`` differs from its value at the previous edge and channel preparation is idle, or at the next edge while no table is in use. On a swap the shadow becomes active, the active becomes shadow, a table is in use, and the request clears. A subcarrier accepted on the edge of the swap uses the table that was active before it. A second write of 1 while a swap is pending has no further effect.
 
-No table is in use after power-up, after a core reset and after a memory test (``bist_en`` falling). While no table is in use, ``sc_ready`` stays low. Firmware must then prepare every entry that it will use in the shadow table and swap it in.
+No table is in use after power-up, after a core reset and from the start of a memory test. While no table is in use, ``sc_ready`` stays low. Firmware must then prepare every entry that it will use in the shadow table and swap it in.
 
 After a swap, subcarriers in flight may still read the old table while channel preparation writes it. Each macro port serves one request a cycle and a read wins over a write, which waits. A subcarrier in flight therefore always reads the old contents of its entry if channel preparation writes that entry in the first few cycles after a swap.
 
@@ -344,7 +344,7 @@ Memory test
 
 While ``bist_en`` is high, the macros take their pins from ``bist_addr``, ``bist_wdata``, ``bist_wmask`` and the strobes, and ignore the detector. ``sc_ready`` is low, channel preparation takes no start, and a group in progress is aborted without further writes. The chip raises ``bist_en`` only while the detector is idle.
 
-A write strobed in the cycle before edge k writes the macro at k. A read strobed in the cycle before edge k is sampled by the macro at k and appears on ``bist_rdata`` in the cycle after edge k+1, that is, two cycles after the strobe cycle. If several ``bist_ren`` bits were set, ``bist_rdata`` is their OR. The read-back works with ``rst_n`` held low. On the falling edge of ``bist_en`` no table is in use.
+A write strobed in the cycle before edge k writes the macro at k. A read strobed in the cycle before edge k is sampled by the macro at k and appears on ``bist_rdata`` in the cycle after edge k+1, that is, two cycles after the strobe cycle. If several ``bist_ren`` bits were set, ``bist_rdata`` is their OR. The read-back works with ``rst_n`` held low. From the first edge at which ``bist_en`` is high no table is in use, and a swap requested during the test is dropped, so that ingress can never accept a subcarrier against a table that the test has overwritten.
 
 Resets
 ------

@@ -35,14 +35,12 @@ module table_ctrl (
   logic       regs_reset_q;
   logic [1:0] slot_q;
   logic       bist_q;
-  logic       start_q;
   logic       accept;
   logic       prep_refused;
   logic       prep_go;
   logic       swap_request;
   logic       slot_change;
   logic       swap_now;
-  logic       bist_fall;
   logic       entry_clk;
   logic [7:0] entry_q;
   logic       read_clk;
@@ -58,7 +56,7 @@ module table_ctrl (
   end
 
   // Command decode
-  assign prep_running = start_q | prep_busy;
+  assign prep_running = prep_busy;
   assign accept = cmd_req & ~cmd_ack & ~regs_reset_q;
   assign prep_refused = prep_running | bist_en;
   assign prep_go = accept & cmd_write & ~cmd_swap & ~prep_refused;
@@ -97,15 +95,7 @@ module table_ctrl (
 
   assign cmd_rdata = {read_q[8], 23'd0, read_q[7:0]};
 
-  // Channel preparation start
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      start_q <= 1'b0;
-    end else begin
-      start_q <= prep_go;
-    end
-  end
-
+  // Last entry started, for the PREP read-back
   clock_gate u_entry_gate (
     .clk       (clk),
     .enable    (prep_go),
@@ -121,8 +111,11 @@ module table_ctrl (
     end
   end
 
-  assign prep_start = start_q;
-  assign prep_entry = entry_q;
+  // chan_prep copies the staging registers on the accept edge itself. A
+  // register reset can clear them one core edge later, and the command is
+  // already answered OKAY by then.
+  assign prep_start = prep_go;
+  assign prep_entry = cmd_wdata;
   assign prep_table = ~active_table;
 
   // Slot and memory test edges
@@ -137,21 +130,19 @@ module table_ctrl (
   end
 
   assign slot_change = mac_slot != slot_q;
-  assign bist_fall = bist_q & ~bist_en;
   assign bist_active = bist_q;
 
   // Table swap
-  // A start in this same cycle does not hold the swap off. The new group
-  // then goes to the table that is the shadow after the swap, because
-  // chan_prep samples prep_table one edge later.
-  assign swap_now = swap_pending & (~table_valid | (slot_change & ~prep_running));
+  // A start in the same cycle holds the swap off, so that the group always
+  // goes to the table that stays the shadow.
+  assign swap_now = swap_pending & ~prep_go & (~table_valid | (slot_change & ~prep_running));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_valid <= 1'b0;
       active_table <= 1'b0;
       swap_pending <= 1'b0;
-    end else if (bist_fall) begin
+    end else if (bist_en) begin
       table_valid <= 1'b0;
       swap_pending <= 1'b0;
     end else if (swap_pending) begin
