@@ -1287,7 +1287,7 @@ module mimo_det_tb;
     int lines_first [$];
     int lines_second [$];
     int leads [6] = '{0, 1, 0, 1, 2, 3};
-    int active_is_first;
+    bit active_is_first;
 
     load_case("slots", first_case);
     load_case("workload", second_case);

@@ -1,0 +1,90 @@
+# mimo_det build
+
+DESIGN := mimo_det
+BUILD := build/$(DESIGN)
+OPENROAD := openroad -exit -no_init
+STAMP := scripts/stamp
+export QT_QPA_PLATFORM := offscreen
+
+.PHONY: all flow synth floorplan pdn global_place detail_place check-floorplan early clean-flow FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: flow
+
+# Flow stages
+# Each stage reruns when the content of its inputs changes. The stamps
+# compare hashes, because the checkout is laid anew while build/ survives.
+RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_COMMON := flow/setup.tcl flow/lib.tcl constraints/mimo_det_func.sdc
+
+flow: detail_place check-floorplan
+
+synth: $(BUILD)/synth/$(DESIGN).v
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+pdn: $(BUILD)/pdn/$(DESIGN).odb
+global_place: $(BUILD)/global_place/$(DESIGN).odb
+detail_place: $(BUILD)/detail_place/$(DESIGN).odb
+
+$(BUILD)/synth/inputs.sha: FORCE
+	@$(STAMP) $@ $(RTL) flow/setup.tcl flow/synth.tcl flow/abc.script
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/floorplan.tcl flow/scan_replace.tcl
+$(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/pdn.tcl
+$(BUILD)/global_place/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl
+$(BUILD)/detail_place/inputs.sha: $(BUILD)/global_place/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/detail_place.tcl
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
+	@echo synth
+	@start=$$(date +%s); \
+	yosys -c flow/synth.tcl > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }; \
+	echo "runtime_s $$(( $$(date +%s) - start ))" >> $(BUILD)/synth/counts.txt
+	@cat $(BUILD)/synth/counts.txt
+
+$(BUILD)/%/$(DESIGN).odb: $(BUILD)/%/inputs.sha
+	@echo "$*"
+	@start=$$(date +%s); \
+	$(OPENROAD) flow/$*.tcl > $(BUILD)/$*/$*.log 2>&1 || { tail -20 $(BUILD)/$*/$*.log; exit 1; }; \
+	echo "runtime_s            $$(( $$(date +%s) - start ))" >> $(BUILD)/$*/figures.txt
+	@STAGE=$* $(OPENROAD) flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || echo "no picture for $*"
+	@cat $(BUILD)/$*/figures.txt
+
+# Checks
+check-floorplan: $(BUILD)/detail_place/$(DESIGN).odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+early: $(BUILD)/detail_place/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml --early $< --out build/signoff_early
+
+clean-flow:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/detail_place
+
+FORCE:
+
+# Model and vectors
+.PHONY: vectors vectors-check
+vectors:
+	python3 model/check_model.py
+	python3 model/gen_vectors.py
+
+vectors-check:
+	python3 model/check_model.py
+	rm -rf build/model/cases
+	python3 model/gen_vectors.py --out build/model/cases
+	diff -r build/model/cases tests/cases
+
+# Landing checks, run by .ci/run
+.PHONY: ci-function ci-early ci-floorplan
+SIGNOFF_RUN := signoff run signoff/$(DESIGN).toml -j 8
+
+ci-function:
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff_function
+
+ci-early: $(BUILD)/global_place/$(DESIGN).odb
+	$(SIGNOFF_RUN) --early $< --out build/signoff_early
+
+ci-floorplan: $(BUILD)/global_place/$(DESIGN).odb
+	FLOORPLAN_DB=$< $(OPENROAD) scripts/check_floorplan.tcl

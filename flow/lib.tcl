@@ -1,0 +1,112 @@
+# Flow library: loading, timing setup, reports and saving a stage
+
+source [file join [file dirname [info script]] setup.tcl]
+
+proc stage_dir {stage} {
+  global build
+  file mkdir [file join $build $stage]
+  return [file join $build $stage]
+}
+
+# Both corners carry the macros' own views
+proc read_corners {} {
+  global corner_libs
+  define_corners {*}[dict keys $corner_libs]
+  dict for {corner libs} $corner_libs {
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_views {} {
+  global tech_lef cell_lef macro_lefs
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  read_corners
+}
+
+proc setup_timing {} {
+  global func_sdc dont_use threads
+  set_thread_count $threads
+  read_sdc $func_sdc
+  set_wire_rc -signal -layers {Metal2 Metal3}
+  set_wire_rc -clock -layers {Metal4 Metal5}
+  set_dont_use $dont_use
+}
+
+proc open_stage {stage} {
+  global design signal_layers
+  read_corners
+  read_db [file join [stage_dir $stage] $design.odb]
+  setup_timing
+  set_routing_layers -signal [lindex $signal_layers 1]-[lindex $signal_layers end]
+}
+
+proc supply_connect {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
+}
+
+# Cells, area and timing of a stage, one value a line
+proc report_stage {stage {placed 1}} {
+  global design
+  set dir [stage_dir $stage]
+  set block [ord::get_db_block]
+
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+
+  if {$placed} {
+    estimate_parasitics -placement
+  }
+  set figures [list \
+    stage $stage \
+    cells $cells \
+    cell_area_um2 [format %.0f $cell_area] \
+    macro_area_um2 [format %.0f $macro_area] \
+    core_area_um2 [format %.0f $core_area] \
+    utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
+    setup_wns_slow_ns [format %.3f [sta::worst_slack -max -corner slow]] \
+    setup_tns_slow_ns [format %.3f [sta::total_negative_slack -max -corner slow]] \
+    hold_wns_fast_ns [format %.3f [sta::worst_slack -min -corner fast]]]
+  set report [open [file join $dir figures.txt] w]
+  foreach {name value} $figures {
+    puts $report [format "%-20s %s" $name $value]
+    puts [format "%-20s %s" $name $value]
+  }
+  close $report
+
+  report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -sort_by_slack \
+    -format end > [file join $dir setup_endpoints.txt]
+  report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} \
+    -format full_clock_expanded > [file join $dir setup_paths.txt]
+  report_checks -path_delay min -corner fast -group_path_count 5 > [file join $dir hold_paths.txt]
+  report_cell_usage -file [file join $dir cell_usage.txt]
+}
+
+proc save_stage {stage} {
+  global design
+  set dir [stage_dir $stage]
+  write_db [file join $dir $design.odb]
+}

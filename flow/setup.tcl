@@ -1,0 +1,35 @@
+# mimo_det block settings shared by the stages
+
+set design mimo_det
+set root [file normalize [file join [file dirname [info script]] ..]]
+set build [file join $root build $design]
+set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
+
+# Views
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set w_macro RM_IHPSG13_1P_256x48_c2_bm_bist
+set r_macro RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_lefs [list $kit/sg13g2_sram/lef/$w_macro.lef $kit/sg13g2_sram/lef/$r_macro.lef]
+set corner_libs [dict create \
+  slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $kit/sg13g2_sram/lib/${w_macro}_slow_1p08V_125C.lib \
+             $kit/sg13g2_sram/lib/${r_macro}_slow_1p08V_125C.lib] \
+  fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $kit/sg13g2_sram/lib/${w_macro}_fast_1p32V_m55C.lib \
+             $kit/sg13g2_sram/lib/${r_macro}_fast_1p32V_m55C.lib]]
+set func_sdc $root/constraints/mimo_det_func.sdc
+
+# Physical targets
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set macro_halo 10.0
+
+# Scan
+set scan_chains 4
+set lockup_latch sg13g2_dllrq_1
+
+# Runs repeat exactly only with a fixed thread count
+set threads 8
+
+# Clock gates come only from the RTL, and latches only from scan stitching
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
