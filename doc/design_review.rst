@@ -16,54 +16,54 @@ The plan was reviewed before design work began, from the statement of work and t
      - A core reset during a refresh of the idle table, or power-up with no table ever written, left the pipeline reading a half-written or unwritten table, with ``llr_valid`` high and firmware not told.
      - high
      - A core reset, power-up and a memory test leave no table in use, ``sc_ready`` stays low until a table has been prepared and swapped in, and ``STATUS.CORE_WAS_RESET`` is sticky.
-     - pending
+     - ``core_reset`` (core reset during channel preparation in traffic, ``sc_ready`` low until the swap, no LLR from the torn table) and the ``sc_ready`` monitor of every run from power-up
    * - DR-2
      - A memory-test read left ``bist_rdata`` stale because the read register's clock gate opened only for functional reads, and ``bist_en`` in traffic dropped channel-preparation writes.
      - high
      - The read register's gate also opens for the delayed memory-test strobe, which is not reset. Memory test is exclusive and leaves no table in use.
-     - pending
+     - ``memory`` (all six macros written and read with ``rst_n`` low, read-back two cycles after the strobe, then a new table needed), and ``resets``
    * - DR-3
      - An asynchronous reset edge close to a clock edge could tear the staging copy or leave the register domain acting on a core that had already reset.
      - high
      - Both resets are synchronized at assertion and release, so every reset effect at a crossing, a macro pin or a port is a timed path.
-     - pending
+     - ``resets`` (each reset alone and both at the minimum length from random states, swept over every cycle of a command and a staging copy, an access in the first cycle after each reset). Recovery and removal in sign-off timing are not run yet
    * - DR-4
      - A core reset close to a write edge changed a macro's address inside its hold window, so a write could land at another address.
      - medium
      - Macro strobes, address and data come only from flops reset by the synchronized reset.
-     - pending
+     - ``core_reset`` (core reset at each cycle of a channel-preparation write, other entries read back unchanged through the memory-test pins)
    * - DR-5
      - A core-side register access during a core reset either waited without limit or was accepted and lost.
      - medium
      - Commands are core-side state. During a core reset such an access completes at once with SLVERR and no effect.
-     - pending
+     - ``core_reset`` and ``registers`` (status, staging and command registers during and right after a core reset)
    * - DR-6
      - The latency table had the macro read one cycle too early.
      - medium
      - The pipeline table counts the macro's own sampling edge, giving 32 cycles with 4 in reserve.
-     - pending
+     - ``workload``, figure ``bench_latency_cycles`` = 33, with the exact latency asserted on every subcarrier
    * - DR-7
      - With credits as the only acceptance rule, a source holding ``sc_valid`` high accepted tones on consecutive edges, colliding in rotation and in a lane.
      - medium
      - ``sc_ready`` also follows the issue rate, one accept every 4 cycles with two lanes.
-     - pending
+     - ``workload`` with ``sc_valid`` held high, figure ``bench_symbol_cycles`` = 4,093
    * - DR-8
      - With 90% of flops gated and the clock trunk always running, idle power was estimated at 23% and half load at 61% of full load.
      - high
      - 98% of flops gated, two-level gating with unit gates that stop the trunk in idle, register block gated by transaction.
-     - pending
+     - Trial synthesis count of gated flops (98.1%). The trial power estimate and the power-ratio script on the routed design are still open
    * - DR-9
      - Leaving out only the two pass-through stages left the corridor's repeaters and wire in every power run.
      - medium
      - The pass-through is every cell on the nets from ``tx_in`` to ``tx_out``, traced in the routed netlist, and all three power runs drive ``tx_in`` alike.
-     - pending
+     - The power-ratio script's traced exclusion list, still open
    * - DR-10
      - The skew that the chip adds between the ``clk`` and ``axi_aclk`` ports was in no budget. A register-to-core path repaired to zero hold slack fails hold by 100 ps if ``axi_aclk`` arrives 150 ps early.
      - high
      - The chip must deliver the two clocks within 100 ps of each other at the ports. The constraints add 100 ps to the setup and hold uncertainty between ``core_clk`` and ``axi_clk``, and hold is repaired with it.
-     - pending
+     - ``constraints/mimo_det_func.sdc`` (0.3 ns setup and 0.15 ns hold uncertainty between the clocks), ``signoff run --early`` (trial-1). Hold repair with it comes after the clock tree
    * - DR-11
      - The partner domain used the first reset synchronizer stage, which is either metastable or too late. The register domain could still trust core return signals that were already cleared, and answer a read with zero and OKAY.
      - high
      - The partner registers only the second stage, and each domain applies its own reset two stages later, on an edge by which the partner has stopped. The minimum reset length of 8 register-clock periods includes the added stages.
-     - pending
+     - ``resets`` (ordering of the partner's view against each domain's own reset, swept over both phases of the pin edge)

@@ -382,7 +382,7 @@ The ``chan_prep`` write port to ``coef_store`` has, for each of the three macros
 Clocks, resets and clock gating
 -------------------------------
 
-``core_clk`` (port ``clk``, 6.667 ns) runs every unit but ``axil_regs``, which runs on ``axi_clk`` (port ``axi_aclk``, 13.333 ns). Both come from one source with rising edges aligned, so paths between them are ordinary synchronous paths, timed with the 100 ps port skew that the chip may add on top of the usual uncertainty. Every register-clock edge is a core-clock edge.
+``core_clk`` (port ``clk``, 6.667 ns) runs every unit but ``axil_regs``, which runs on ``axi_clk`` (port ``axi_aclk``, 13.333 ns). The functional constraints give ``core_clk`` a period of 6.6665 ns, exactly half of 13.333 ns, because with 6.667 ns the timer finds no common period for the two clocks and times the crossings with no margin at all. Both come from one source with rising edges aligned, so paths between them are ordinary synchronous paths, timed with the 100 ps port skew that the chip may add on top of the usual uncertainty. Every register-clock edge is a core-clock edge.
 
 Resets
 ~~~~~~
@@ -400,14 +400,60 @@ Even at full load the detector is busy for only 59% of the cycles of a symbol pe
 
 The registers of ``axil_regs`` are gated by transaction, and the staging registers by the write that changes them. The macro read registers open for a functional read and for the delayed memory-test strobe.
 
-The flops that stay on the free-running clock are those that decide when the others run: valid bits and step counters of the pipeline, credits and the issue counter of ``ingress``, the buffer pointers of ``egress``, the state machines of ``table_ctrl``, ``chan_prep`` and ``axil_regs``, the command handshake and the reset synchronizers. We plan 98% of the detector's flops behind gates, against the 90% that the statement of work requires. The two pass-through stages are not part of the detector and are not gated.
+The flops that stay on the free-running clock are those that decide when the others run: valid bits and step counters of the pipeline, credits and the issue counter of ``ingress``, the buffer pointers of ``egress``, the state machines of ``table_ctrl``, ``chan_prep`` and ``axil_regs``, the command handshake and the reset synchronizers. We plan 98% of the detector's flops behind gates, against the 90% that the statement of work requires. The two pass-through stages are not part of the detector and are not gated. A hierarchical trial synthesis counted 8,880 of 9,072 flops behind the 165 gates, that is 98.1% without the pass-through. The input bank of ``ingress`` is the one gate enabled straight from a port (``sc_valid`` and ``sc_ready``), which keeps 66 flops from running in every idle cycle in which ``sc_ready`` is high. It has 3.35 ns of slack before layout.
 
 Power runs
 ~~~~~~~~~~
 
 Power is judged from three runs of the testbench on the routed netlist, each one symbol period of 46.5 us (6,975 core cycles) long: idle (no tones), half load (512 tones) and full load (1,024 tones, ``sc_valid`` held high from the first tone). The ratios compare the detector's own standard cells only. The pass-through is every cell on the nets from ``tx_in`` to ``tx_out``, found by tracing those nets in the routed netlist (both stages, their repeaters and their clock leaves), and all three runs drive ``tx_in`` alike. Macro power is left out of the ratios.
 
+Size
+----
+
+The first full synthesis (flow run ``trial-1``, recorded in ``runs/``) gave 68,602 logic cells and 8,827 flops with two lanes, buffers and ties aside. Each lane is about 16,400 to 20,800 cells depending on the mapping, the rotation about 5,200, each LLR unit about 2,900, channel preparation about 6,300 and the output buffer about 1,500. Two lanes is the fewest that the throughput allows and already lands at twice the planned 32,000 cells, so ``LANES`` stays at 2. Three lanes would add about 20,000 cells and take the block further from the plan. The locked ceiling of 64,000 cells (with the allowance of 1.5 times at synthesis) still holds.
+
+The lanes are large because IHP SG13G2 has no full-adder cell, so every adder and squarer is built from two-input gates, and because the level units keep two children of every parent ready to hold the merge loop to one compare.
+
 Floorplan
 ---------
 
-*To be completed.*
+The block is a 3:2 rectangle with its long side west to east. The core is derived from the trial netlist. Standard cells after scan replacement take 1.123 mm2, and placement repair adds about 7% to that, while the six macros take 4 x 596.48 x 118.78 um2 plus 2 x 784.48 x 118.78 um2, or 0.470 mm2. At 54% utilization the core is (1.123 x 1.07 + 0.470) / 0.54 = 3.03 mm2. Rounded to whole sites (0.48 um) and rows (3.78 um), that gives a core of 2,131.20 x 1,421.28 um inside a die of 2,151.36 x 1,443.96 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Place
+     - Orientation
+   * - W macros of table A
+     - North core edge, from x = 70 um, 4.8 um apart
+     - R0, pins down
+   * - W macros of table B
+     - Below table A across a 123 um channel
+     - MX, pins up
+   * - R macros of tables A and B
+     - South core edge, centred, 1,574 um wide
+     - MX, pins up
+   * - ``ingress`` and ``rotate``
+     - West, between the mouth of the W channel and the subcarrier pins
+     -
+   * - Lanes and LLR units
+     - Middle, west to east, with ``egress`` at the east edge
+     -
+   * - ``axil_regs`` and ``chan_prep``
+     - North-east beside the W block
+     -
+
+The 60 um gap west of the W block keeps the channel's west mouth open for the read data that goes to the rotation. The channel holds both tables' W read registers, the table select and the write drivers. Every macro has a 10 um halo with no rows, and a soft blockage 30 um deep sits in front of each W macro's address, clock and strobe pins, where an early global route overflowed.
+
+Pins are placed by edge. The west edge takes ``sc_*``, ``mac_slot`` and ``tx_in``, the east edge ``llr_*`` and ``tx_out``, and the north edge, east of the W block, the AXI4-Lite port, the memory-test pins, clocks, resets and scan pins (339 pins in 853 um).
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 rails, 1 um Metal5 straps between the rails and 2.2 um TopMetal1 straps on a 75.6 um pitch, at least 5 um apart, which carry the block's supply pins. Each SRAM gets 3 um Metal5 stripes on a 24 um pitch across its Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``). Signals use Metal1 to Metal5, and nothing is drawn on TopMetal2, which belongs to the chip. Static drop is judged with the block's own 2% limit, with feed points where the chip's TopMetal2 rails cross the TopMetal1 straps.
+
+Scan
+~~~~
+
+Every flop is replaced by its scan twin before the power grid is built, and global placement stitches four chains in placement order, of 2,206 or 2,207 flops each (flow run ``trial-1``). The register domain comes first in chain 0, with a lockup latch (sg13g2_dllrq_1) where the chain passes to the core domain, so every chain ends in the core domain and none ends on a synchronizer's first stage. In shift mode both clocks run at 20 ns and ``scan_mode`` bypasses the reset synchronizers.

@@ -1,0 +1,28 @@
+Runs
+====
+
+One row a run of the flow that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.2 ns setup uncertainty, hold at the fast corner. Figures before the clock tree use ideal clocks and estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - trial-1
+     - ff6f6cc
+     - detailed placement with repair
+     - -0.079
+     - -0.551
+     - -0.288 (not repaired yet)
+     - not routed
+     - not routed
+     - 1.210
+     - `trial-1 <trial-1.rst>`_
