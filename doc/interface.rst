@@ -349,10 +349,10 @@ A write strobed in the cycle before edge k writes the macro at k. A read strobed
 Resets
 ------
 
-Each reset pin passes through a two-stage synchronizer in its own clock domain, so a reset starts and ends on a clock edge of its domain. ``scan_mode`` bypasses both synchronizers.
+Each reset pin passes through a synchronizer in its own clock domain (four stages in the core, three in the register domain), so a reset starts and ends on a clock edge of its domain. ``scan_mode`` bypasses both synchronizers.
 
-A core reset alone (``rst_n`` low) empties the pipeline and the output buffer, drops subcarriers in flight, aborts a group in channel preparation and clears any pending swap. It leaves no table in use. ``llr_valid`` and ``sc_ready`` are low throughout. The register domain sees ``STATUS.CORE_RESET`` before the core logic resets, and sees it clear no later than the core leaves reset. An access to a *core* register that is in progress when the core enters reset completes with SLVERR. The memory contents are not changed by a reset.
+A core reset alone (``rst_n`` low) empties the pipeline and the output buffer, drops subcarriers in flight, aborts a group in channel preparation and clears any pending swap. It leaves no table in use. ``llr_valid`` and ``sc_ready`` are low throughout. The register domain sees ``STATUS.CORE_RESET`` no later than the core logic resets, and sees it clear no later than the core leaves reset. An access to a *core* register that is in progress when the core enters reset completes with SLVERR. The memory contents are not changed by a reset.
 
-A register reset alone (``axi_aresetn`` low) clears the AXI slave, the staging registers and ``STATUS.CORE_WAS_RESET`` to 1. An AXI transaction in progress is dropped without a response. The core goes on detecting with the table in use, and a group in channel preparation completes from its own copy of the staging registers. A pending command handshake from the register domain is withdrawn before the register domain resets, so the core never acts on a half-issued command.
+A register reset alone (``axi_aresetn`` low) clears the AXI slave and the staging registers, and sets ``STATUS.CORE_WAS_RESET``. An AXI transaction in progress is dropped without a response. A PREP write cut off this way may already have started its group, so firmware should read PREP after a register reset. The core goes on detecting with the table in use, and a group in channel preparation completes from its own copy of the staging registers. A pending command handshake from the register domain is withdrawn before the register domain resets, so the core never acts on a half-issued command.
 
 The first access after a reset ends may come in the first cycle after ``STATUS.CORE_RESET`` reads 0 or the register reset is released. Power-up is both resets together.
