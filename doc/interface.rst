@@ -349,7 +349,7 @@ A write strobed in the cycle before edge k writes the macro at k. A read strobed
 Resets
 ------
 
-Each reset pin passes through a synchronizer in its own clock domain (four stages in the core, three in the register domain), so a reset starts and ends on a clock edge of its domain. ``scan_mode`` bypasses both synchronizers.
+Each reset pin passes through a synchronizer in its own clock domain (four stages in the core, three in the register domain), so a reset starts and ends on a clock edge of its domain. ``scan_mode`` bypasses both synchronizers. With ``scan_mode`` high, ``rst_n`` low resets the core logic at once, so ``sc_ready`` and ``llr_valid`` fall in the same cycle, and ``axi_aresetn`` low resets the register logic at once, so ``s_axi_rvalid`` falls in the same cycle.
 
 A core reset alone (``rst_n`` low) empties the pipeline and the output buffer, drops subcarriers in flight, aborts a group in channel preparation and clears any pending swap. It leaves no table in use. ``llr_valid`` and ``sc_ready`` are low throughout. The register domain sees ``STATUS.CORE_RESET`` no later than the core logic resets, and sees it clear no later than the core leaves reset. An access to a *core* register that is in progress when the core enters reset completes with SLVERR. The memory contents are not changed by a reset.
 

@@ -914,13 +914,14 @@ module mimo_det_tb;
     bist_ops.push_back(op);
   endtask
 
-  task automatic bist_queue_read(input logic [5:0] strobes, input int address);
+  task automatic bist_queue_read(input logic [5:0] strobes, input int address, input logic [63:0] data = '0,
+                                 input logic [63:0] mask = '0);
     bist_op_t op;
     op.write_strobes = 0;
     op.read_strobes = strobes;
     op.address = 8'(address);
-    op.data = '0;
-    op.mask = '0;
+    op.data = data;
+    op.mask = mask;
     bist_ops.push_back(op);
   endtask
 
@@ -1532,6 +1533,13 @@ module mimo_det_tb;
     bist_queue_known(6'b111111);
     for (int a = 0; a < 256; a += 17) bist_queue_read(6'b000011 << (a % 5), a);
     bist_run();
+
+    // Reads with write data and mask on the pins, which must leave every word as it was
+    for (int m = 0; m < 6; m++) begin
+      for (int a = m; a < 256; a += 3) bist_queue_read(6'(1 << m), a, ~macro_word[m][a], pattern_word(m, a, 6) | 64'h1);
+    end
+    bist_queue_known(6'b111111);
+    bist_run();
     bist_end();
     expect_status(32'h3, "with the core in reset after memory test");
     rst_n = 1;
@@ -1587,6 +1595,7 @@ module mimo_det_tb;
     int sweep_state [$];
     int window_first;
     int window_last;
+    int polls;
     load_case("basic", id);
     for (int i = 0; i < cases[id].group_count; i++) lines.push_back(cases[id].group_base + i);
 
@@ -1653,6 +1662,65 @@ module mimo_det_tb;
     program_lines(lines);
     swap_now();
     wait_drain();
+
+    // Core reset with scan_mode high, which must act on the core at once
+    sink_stall = 1;
+    for (int i = 0; i < 3; i++) source_queue.push_back(make_item(id, i));
+    wait_source_idle();
+    while (llr_valid !== 1'b1) next_edge();
+    wait_cycles(4);
+    if (sc_ready !== 1'b1) fail("sc_ready low with three outputs buffered and the source idle");
+    scan_mode = 1;
+    rst_n = 0;
+    core_reset_edge = edge_count;
+    no_table_edge = core_reset_edge;
+    swap_issued = 0;
+    #(drive_ns);
+    if (sc_ready !== 1'b0 || llr_valid !== 1'b0) fail("rst_n low with scan_mode high did not reach the core at once");
+    wait_core_in_reset();
+    wait_cycles(RESET_CYCLES);
+    rst_n = 1;
+    #(drive_ns);
+    if (llr_valid !== 1'b0) fail("llr_valid high after a core reset in scan mode");
+    wait_cycles(8);
+    scan_mode = 0;
+    sink_stall = 0;
+    wait_core_running();
+    expect_status(32'h2, "after a core reset in scan mode");
+    program_lines(lines);
+    swap_now();
+    queue_case(id);
+    wait_drain();
+
+    // Register reset with scan_mode high, taken with a read response held
+    axi_sync();
+    s_axi_araddr = ID_ADDR;
+    s_axi_arvalid = 1;
+    s_axi_rready = 0;
+    polls = 0;
+    do begin
+      bit address_fire;
+      axi_sample();
+      address_fire = s_axi_arvalid && s_axi_arready;
+      axi_next();
+      if (address_fire) s_axi_arvalid = 0;
+      if (++polls > AXI_TIMEOUT) fail("no read response to hold for the scan-mode register reset");
+    end while (s_axi_rvalid !== 1'b1);
+    scan_mode = 1;
+    axi_aresetn = 0;
+    register_quiet_edge = axi_edge_count;
+    staging_line = -1;
+    #(drive_ns);
+    if (s_axi_rvalid !== 1'b0) fail("axi_aresetn low with scan_mode high did not reach the register logic at once");
+    axi_idle_pins();
+    wait_cycles(RESET_CYCLES);
+    axi_aresetn = 1;
+    wait_cycles(8);
+    scan_mode = 0;
+    axi_next();
+    expect_read(ID_ADDR, OKAY, ID_VALUE);
+    for (int k = 0; k < 6; k++) expect_read(STAGING_ADDR[k], OKAY, 32'h0);
+    expect_status(32'h12, "after a register reset in scan mode", 32'hFFFF_FFDF);
 
     // Accesses while the core is in reset
     expect_write(STATUS_ADDR, 32'h2, 4'hF, OKAY);
@@ -1887,6 +1955,7 @@ module mimo_det_tb;
             if (!completed && !registers) fail($sformatf("transfer %0d dropped by a core reset %0d cycles in", transfer, delay));
             if (completed && response !== OKAY && response !== SLVERR) fail($sformatf("transfer %0d answered %s", transfer, response_name(response)));
             if (completed && response === SLVERR && transfer == 1 && data !== 0) fail("PREP read answered SLVERR with data");
+            if (registers && !core) expect_read(PREP_ADDR, OKAY, 32'h0, 32'h7FFF_FF00);
             if (registers) begin
               axi_next();
               expect_read(ID_ADDR, OKAY, ID_VALUE);
