@@ -14,7 +14,7 @@ The design is not signed off. It is placed and timed at full size, and the clock
 | Latency, accept to LLR transfer | at most 36 cycles | 33 cycles | bench `test=workload` |
 | Bit-exact against the model | all runs | 12 of 12 runs pass | `signoff run --only lock,design,bench` |
 | Coverage of lines and branches | 90% | passes (3 of 3 items) | `signoff run --only coverage` |
-| Mutants caught | 26 of 30 and 14 of 20 | passes, 6 survivors listed | `signoff run --only mutants` |
+| Mutants caught | 26 of 30 and 14 of 20 | passes, 47 caught, 1 proved equivalent, 3 survivors | `signoff run --only mutants` |
 | Core clock, slow corner with OCV | 6.667 ns | WNS -0.079 ns after placement | flow run trial-1 |
 | Register clock | 13.333 ns | met after placement | flow run trial-1 |
 | Hold at the fast corner | 0 ns | not repaired yet (-0.288 ns, ideal clocks) | flow run trial-1 |
@@ -27,6 +27,14 @@ The design is not signed off. It is placed and timed at full size, and the clock
 | Size | about 32,000 cells planned | 68,602 logic cells | synthesis of trial-1 |
 
 The size is twice the plan because the kit has no full-adder cell and each lane keeps two children of every parent ready for its one-cycle merge. Two lanes is the fewest that the throughput allows, so `LANES` is 2. The specification's Size section has the breakdown.
+
+## Open items
+
+- Clock trees, routing, GDS and the full sign-off run have not been done. A first tree on an earlier placement gave WNS -0.443 ns and hold +0.048 ns at 59.1% utilization, and its global route overflowed by one or two tracks beside the table-A W macros' read-data pins, where the read data and the `bist_rdata` nets share the W channel. That is the next floorplan change.
+- The trial power estimate of the gating plan and the power-ratio script are not finished. The gated share (98.1%) comes from a trial synthesis count.
+- `signoff/pending` lists what a full run would find open.
+- Three mutants survive, each with a reason that no port can show it. A slicing compare in `kbest_children` whose low bits the centre's factor of 16 fixes, an acknowledge in `table_ctrl` that falls one cycle later but inside the register reset, and a clock gate in `chan_prep` that only reloads a bank with the value it already holds.
+- Only `LANES` = 2 is simulated by the testbench.
 
 ## Layout of the repository
 
