@@ -51,12 +51,12 @@ The plan was reviewed before design work began, from the statement of work and t
      - With 90% of flops gated and the clock trunk always running, idle power was estimated at 23% and half load at 61% of full load.
      - high
      - 98% of flops gated, two-level gating with unit gates that stop the trunk in idle, register block gated by transaction.
-     - Trial synthesis count of gated flops (98.1%). The trial power estimate and the power-ratio script on the routed design are still open
+     - Trial estimate with ``scripts/power_ratio.tcl`` on the placed trial-1 database (typical corner, no clock tree): idle 5.85%, half load 54.42% of full load, 97.9% of flops gated. The routed figure is still open, and half load has only 0.6 points of margin
    * - DR-9
      - Leaving out only the two pass-through stages left the corridor's repeaters and wire in every power run.
      - medium
      - The pass-through is every cell on the nets from ``tx_in`` to ``tx_out``, traced in the routed netlist, and all three power runs drive ``tx_in`` alike.
-     - The power-ratio script's traced exclusion list, still open
+     - ``scripts/power_ratio.tcl`` traces the pass-through from the ports (863 cells on trial-1) and fails when the trace finds no cell, seen on a copy with ``tx_out`` cut
    * - DR-10
      - The skew that the chip adds between the ``clk`` and ``axi_aclk`` ports was in no budget. A register-to-core path repaired to zero hold slack fails hold by 100 ps if ``axi_aclk`` arrives 150 ps early.
      - high

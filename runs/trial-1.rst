@@ -49,4 +49,35 @@ Checks
 
 ``make ci-early`` on this database gave SIGNOFF PARTIAL with lock, exceptions (3 of 3), constrained (19 of 19) and sdc (23 of 23) passing. The floorplan check passed: core 2,131.2 x 1,421.3 um (ratio 1.499), utilization 55.41% at global placement, all six macros in their rows and orientations, and four chains of 2,206 or 2,207 flops with one lockup latch.
 
-Not checked here: hold (repaired after the clock tree), clock trees, routing, parasitics and power.
+Power estimate
+--------------
+
+``scripts/power_ratio.tcl`` read the placed database with zero-delay gate activity of the three bench runs over the symbol window, at the typical corner with wires estimated from placement and no clock tree. These are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock (mW)
+     - Sequential (mW)
+     - Combinational (mW)
+     - Total (mW)
+   * - idle
+     - 0.070
+     - 1.141
+     - 0.009
+     - 1.220
+   * - half
+     - 0.594
+     - 7.319
+     - 3.427
+     - 11.340
+   * - full
+     - 1.112
+     - 12.980
+     - 6.747
+     - 20.839
+
+Idle is 5.85% and half load 54.42% of full load, and 8,453 of 8,635 detector flops (97.9%) are behind gates. The pass-through trace found 863 cells. Without that exclusion idle would read 19.6%. Half load has 0.6 points of margin, and every 0.27 mW that all runs share costs about one point, so the clock tree will likely push it over. Most of the idle power is the 182 ungated flops.
+
+Not checked here: hold (repaired after the clock tree), clock trees, routing and extracted parasitics.

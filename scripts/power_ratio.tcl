@@ -1,0 +1,355 @@
+# Power ratios and clock-gating share of the detector's own standard cells; exits 1 on any miss
+source [file join [file dirname [info script]] .. flow setup.tcl]
+
+proc fail {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+# Inputs
+proc input_path {variable default} {
+  if {[info exists ::env($variable)]} {
+    return $::env($variable)
+  }
+  return $default
+}
+
+set db_path [input_path POWER_DB [file join $build final $design.odb]]
+set activity_dir [file join $root build power]
+set runs {idle half full}
+set activity [dict create \
+  idle [input_path POWER_IDLE_VCD [file join $activity_dir idle.vcd]] \
+  half [input_path POWER_HALF_VCD [file join $activity_dir half.vcd]] \
+  full [input_path POWER_FULL_VCD [file join $activity_dir workload.vcd]]]
+set scope [input_path POWER_SCOPE power_window/gates]
+set spef_path [input_path POWER_SPEF ""]
+foreach path [list $db_path {*}[dict values $activity]] {
+  if {![file readable $path]} {
+    fail "$path is missing"
+  }
+}
+if {$spef_path ne "" && ![file readable $spef_path]} {
+  fail "$spef_path is missing"
+}
+
+# Typical corner
+foreach lib [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $kit/sg13g2_sram/lib/${w_macro}_typ_1p20V_25C.lib \
+                  $kit/sg13g2_sram/lib/${r_macro}_typ_1p20V_25C.lib] {
+  read_liberty $lib
+}
+read_db $db_path
+set block [ord::get_db_block]
+set_thread_count 4
+
+# The tree builder names its buffers clkbuf_*, so their presence tells a
+# database with a clock tree, which is timed with propagated clocks.
+set ::clock_tree_built 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set ::clock_tree_built 1
+    break
+  }
+}
+read_sdc $func_sdc
+if {$spef_path ne ""} {
+  read_spef $spef_path
+} else {
+  set_wire_rc -signal -layers {Metal2 Metal3}
+  set_wire_rc -clock -layers {Metal4 Metal5}
+  estimate_parasitics -placement
+}
+
+# Cell kinds
+# A register is a cell with a register clock pin (CLK of a flop, GATE_N of a
+# latch). A clock gate has a clock pin that clocks no register of its own.
+set register_clocks [dict create]
+set clock_gates {}
+foreach lib_cell [get_lib_cells */*] {
+  set name [get_name $lib_cell]
+  foreach port [get_lib_pins -quiet */$name/*] {
+    if {[get_property $port is_register_clock]} {
+      dict set register_clocks $name [get_name $port]
+    } elseif {[get_property $port is_clock]} {
+      lappend clock_gates $name
+    }
+  }
+}
+
+proc is_sequential {inst} {
+  global register_clocks
+  return [dict exists $register_clocks [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate {inst} {
+  global clock_gates
+  return [expr {[[$inst getMaster] getName] in $clock_gates}]
+}
+
+proc signal_iterms {inst direction} {
+  set iterms {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {$direction eq "input" && [$iterm isInputSignal] || $direction eq "output" && [$iterm isOutputSignal]} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+proc driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Pass-through trace
+# A cell is part of the pass-through when it lies on a path from tx_in to
+# tx_out. Flops are crossed only from D to Q, because the scan chains join
+# the stages to the detector's flops over SCD.
+set forward [dict create]
+set pending {}
+foreach bterm [$block getBTerms] {
+  if {[string match {tx_in\[*\]} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    lappend pending [$bterm getNet]
+  }
+}
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [dict exists $forward [$inst getId]]} {
+      continue
+    }
+    if {[is_sequential $inst] && [[$iterm getMTerm] getName] ne "D"} {
+      continue
+    }
+    dict set forward [$inst getId] $inst
+    foreach output [signal_iterms $inst output] {
+      lappend pending [$output getNet]
+    }
+  }
+}
+
+set passthrough [dict create]
+set pending {}
+foreach bterm [$block getBTerms] {
+  if {[string match {tx_out\[*\]} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    lappend pending [$bterm getNet]
+  }
+}
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  set inst [driver $net]
+  if {$inst eq "" || ![dict exists $forward [$inst getId]] || [dict exists $passthrough [$inst getId]]} {
+    continue
+  }
+  dict set passthrough [$inst getId] $inst
+  foreach input [signal_iterms $inst input] {
+    if {![is_sequential $inst] || [[$input getMTerm] getName] eq "D"} {
+      lappend pending [$input getNet]
+    }
+  }
+}
+if {[dict size $passthrough] == 0} {
+  fail "the pass-through trace from tx_in to tx_out finds no cell"
+}
+
+# Clock leaves of the pass-through: every clock cell whose loads all belong to it
+set pending {}
+dict for {id inst} $passthrough {
+  if {[is_sequential $inst]} {
+    lappend pending [[$inst findITerm [dict get $register_clocks [[$inst getMaster] getName]]] getNet]
+  }
+}
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  set inst [driver $net]
+  if {$inst eq "" || [dict exists $passthrough [$inst getId]] || [is_sequential $inst]} {
+    continue
+  }
+  set private 1
+  foreach output [signal_iterms $inst output] {
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && ![dict exists $passthrough [[$load getInst] getId]]} {
+        set private 0
+      }
+    }
+    if {[[$output getNet] getBTerms] ne ""} {
+      set private 0
+    }
+  }
+  if {$private} {
+    dict set passthrough [$inst getId] $inst
+    foreach input [signal_iterms $inst input] {
+      lappend pending [$input getNet]
+    }
+  }
+}
+
+set passthrough_flops 0
+dict for {id inst} $passthrough {
+  if {[is_sequential $inst]} {
+    incr passthrough_flops
+  }
+}
+puts "pass-through: [dict size $passthrough] cells, $passthrough_flops flops"
+
+# Detector cells
+# Macros and the pass-through are left out, and so are cells without Liberty
+# power (fill).
+set detector [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [dict exists $passthrough [$inst getId]]} {
+    continue
+  }
+  if {[get_lib_cells -quiet */[$master getName]] eq ""} {
+    continue
+  }
+  dict set detector [$inst getId] $inst
+}
+
+# Clock network and gating share
+# Each flop's clock is followed back through buffers and inverters. A flop
+# counts as gated when the first cell that is not a buffer is a clock gate.
+proc is_repeater {inst} {
+  return [expr {![is_sequential $inst] && [llength [signal_iterms $inst input]] == 1
+                && [llength [signal_iterms $inst output]] == 1}]
+}
+
+set clock_cells [dict create]
+set flops 0
+set gated 0
+set latches 0
+dict for {id inst} $detector {
+  if {![is_sequential $inst]} {
+    continue
+  }
+  set clock [$inst findITerm [dict get $register_clocks [[$inst getMaster] getName]]]
+  if {[[$clock getMTerm] getName] ne "CLK"} {
+    incr latches
+    continue
+  }
+  incr flops
+  set source [driver [$clock getNet]]
+  while {$source ne "" && [is_repeater $source]} {
+    dict set clock_cells [$source getId] 1
+    set source [driver [[lindex [signal_iterms $source input] 0] getNet]]
+  }
+  if {$source ne "" && [is_clock_gate $source]} {
+    incr gated
+  }
+}
+
+# Clock gates and the trees above them belong to the clock network too
+dict for {id inst} $detector {
+  if {![is_clock_gate $inst]} {
+    continue
+  }
+  dict set clock_cells $id 1
+  set source [driver [[$inst findITerm CLK] getNet]]
+  while {$source ne ""} {
+    if {[is_clock_gate $source]} {
+      set next [$source findITerm CLK]
+    } elseif {[is_repeater $source]} {
+      set next [lindex [signal_iterms $source input] 0]
+    } else {
+      break
+    }
+    dict set clock_cells [$source getId] 1
+    set source [driver [$next getNet]]
+  }
+}
+set gated_pct [expr {100.0 * $gated / $flops}]
+puts [format "detector: %d cells, %d flops, %d behind clock gates, %d latches" \
+  [dict size $detector] $flops $gated $latches]
+
+# Power of each run
+set sta_cells [dict create]
+foreach cell [get_cells *] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[dict exists $detector [$inst getId]]} {
+    dict set sta_cells [$inst getId] $cell
+  }
+}
+set detector_pins {}
+dict for {id cell} $sta_cells {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] in {input output}} {
+      lappend detector_pins $pin
+    }
+  }
+}
+set scene [sta::cmd_scene]
+set power_rows {}
+foreach run $runs {
+  read_vcd -scope $scope [dict get $activity $run]
+
+  # Annotation over the detector's signal pins
+  set annotated 0
+  foreach pin $detector_pins {
+    if {[lindex [get_property $pin activity] 2] eq "vcd"} {
+      incr annotated
+    }
+  }
+  set coverage [expr {100.0 * $annotated / [llength $detector_pins]}]
+
+  set totals [dict create clock 0.0 sequential 0.0 combinational 0.0]
+  dict for {id inst} $detector {
+    lassign [sta::instance_power [dict get $sta_cells $id] $scene] internal switching leakage total
+    if {[dict exists $clock_cells $id]} {
+      set group clock
+    } elseif {[is_sequential $inst]} {
+      set group sequential
+    } else {
+      set group combinational
+    }
+    dict set totals $group [expr {[dict get $totals $group] + $total * 1e3}]
+  }
+  set total_mw [expr {[dict get $totals clock] + [dict get $totals sequential] + [dict get $totals combinational]}]
+  lappend power_rows [list $run {*}[dict values $totals] $total_mw $coverage]
+
+  # Annotations stay until they are unset, and a later file that misses a pin
+  # would otherwise inherit the earlier run's activity there.
+  foreach pin $detector_pins {
+    sta::unset_power_pin_activity $pin
+  }
+  if {$coverage < 95.0} {
+    fail [format "%s activity covers %.1f %% of the detector's pins, under 95 %%" $run $coverage]
+  }
+}
+
+# Results
+puts [format "%-6s %9s %11s %14s %9s %10s" run clock_mw sequential_mw combinational_mw total_mw annotated]
+foreach row $power_rows {
+  puts [format "%-6s %9.3f %11.3f %14.3f %9.3f %9.1f%%" {*}$row]
+}
+set full_mw [lindex $power_rows 2 4]
+set idle_pct [expr {100.0 * [lindex $power_rows 0 4] / $full_mw}]
+set half_pct [expr {100.0 * [lindex $power_rows 1 4] / $full_mw}]
+
+set misses 0
+foreach {name value relation limit} [list power_idle_pct $idle_pct <= 15.0 power_half_pct $half_pct <= 55.0 \
+                                          gated_flops_pct $gated_pct >= 90.0] {
+  set met [expr "$value $relation $limit"]
+  puts [format "%-16s %6.2f  limit %s %.0f  %s" $name $value $relation $limit [expr {$met ? "met" : "MISS"}]]
+  if {!$met} {
+    incr misses
+  }
+}
+puts [format "power_full_mw    %6.3f" $full_mw]
+if {$misses} {
+  exit 1
+}

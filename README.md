@@ -20,8 +20,8 @@ The design is not signed off. It is placed and timed at full size, and the clock
 | Hold at the fast corner | 0 ns | not repaired yet (-0.288 ns, ideal clocks) | flow run trial-1 |
 | Outline | 3:2, long side west to east | 2,131.2 x 1,421.3 um core | flow run trial-1 |
 | Utilization | 54% | 55.4% | flow run trial-1 |
-| Flops behind clock gates | at least 90% | 98.1% (trial synthesis) | hierarchical trial synthesis |
-| Idle and half-load power | 15% and 55% of full load | not measured yet | |
+| Flops behind clock gates | at least 90% | 97.9% (estimate, placed, no tree) | `scripts/power_ratio.tcl` on trial-1 |
+| Idle and half-load power | 15% and 55% of full load | 5.85% and 54.42% of 20.8 mW (estimate, placed, no tree) | `scripts/power_ratio.tcl` on trial-1 |
 | Static IR drop | 2% per rail | not measured yet | |
 | DRC and LVS | clean | not run yet | |
 | Size | about 32,000 cells planned | 68,602 logic cells | synthesis of trial-1 |
@@ -31,7 +31,7 @@ The size is twice the plan because the kit has no full-adder cell and each lane 
 ## Open items
 
 - Clock trees, routing, GDS and the full sign-off run have not been done. A first tree on an earlier placement gave WNS -0.443 ns and hold +0.048 ns at 59.1% utilization, and its global route overflowed by one or two tracks beside the table-A W macros' read-data pins, where the read data and the `bist_rdata` nets share the W channel. That is the next floorplan change.
-- The trial power estimate of the gating plan and the power-ratio script are not finished. The gated share (98.1%) comes from a trial synthesis count.
+- The power figures are an estimate on the placed trial database, at the typical corner with estimated wires and no clock tree, from zero-delay gate activity of the three bench runs replayed outside the bench. Half load has only 0.6 points of margin, and the tree above the unit gates adds power to every run, so the routed figure will likely miss 55%. Most idle power comes from the 182 ungated flops, which is where the next gating work goes. The activity flow lives outside the repository so far, so `make` does not yet rebuild it.
 - `signoff/pending` lists what a full run would find open.
 - Three mutants survive, each with a reason that no port can show it. A slicing compare in `kbest_children` whose low bits the centre's factor of 16 fixes, an acknowledge in `table_ctrl` that falls one cycle later but inside the register reset, and a clock gate in `chan_prep` that only reloads a bank with the value it already holds.
 - Only `LANES` = 2 is simulated by the testbench.
