@@ -439,7 +439,9 @@ module mimo_det_tb;
         mac_slot = item.slot;
         slot_change_edge = edge_count + 1;
       end
-      fire = sc_ready === 1'b1 && mac_slot == item.slot;
+      // The core's reset takes POWER_UP_EDGES edges to act, and a transfer
+      // before then meets power-up state, so it is not counted.
+      fire = sc_ready === 1'b1 && mac_slot == item.slot && edge_count >= POWER_UP_EDGES;
       next_edge();
     end while (!fire);
     record_accept(item, edge_count);
