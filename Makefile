@@ -64,6 +64,8 @@ clean-flow:
 
 FORCE:
 
+include flow/route.mk
+
 # Model and vectors
 .PHONY: vectors vectors-check
 vectors:

@@ -417,7 +417,7 @@ The lanes are large because IHP SG13G2 has no full-adder cell, so every adder an
 Floorplan
 ---------
 
-The block is a 3:2 rectangle with its long side west to east. The core is derived from the trial netlist. Standard cells after scan replacement take 1.123 mm2, and placement repair adds about 7% to that, while the six macros take 4 x 596.48 x 118.78 um2 plus 2 x 784.48 x 118.78 um2, or 0.470 mm2. At 54% utilization the core is (1.123 x 1.07 + 0.470) / 0.54 = 3.03 mm2. Rounded to whole sites (0.48 um) and rows (3.78 um), that gives a core of 2,131.20 x 1,421.28 um inside a die of 2,151.36 x 1,443.96 um.
+The block is a 3:2 rectangle with its long side west to east, sized for 54% utilization of the routed block, counted as standard cells without fill plus macros over the core. The first sizing used the placed netlist and gave 62.5% once routed (flow run ``route-trial``), because the clock trees, hold buffers and repair after the tree grew the standard-cell area from 1.209 mm2 at global placement to 1.423 mm2, or by 17.75%. With the six macros at 4 x 596.48 x 118.78 um2 plus 2 x 784.48 x 118.78 um2, or 0.470 mm2, the core is (1.423 + 0.470) / 0.54 = 3.51 mm2. Rounded to whole sites (0.48 um) and rows (3.78 um), that gives a core of 2,293.44 x 1,530.90 um inside a die of 2,313.60 x 1,553.58 um. The floorplan check holds the placed design to the routed utilization that the same growth projects.
 
 .. list-table::
    :header-rows: 1

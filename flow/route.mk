@@ -1,0 +1,46 @@
+# mimo_det stages after placement, included by the Makefile
+
+.PHONY: cts global_route detail_route eco final gds clean-route
+
+cts: $(BUILD)/cts/$(DESIGN).odb
+global_route: $(BUILD)/global_route/$(DESIGN).odb
+detail_route: $(BUILD)/detail_route/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
+final: $(BUILD)/final/$(DESIGN).odb
+gds: $(BUILD)/final/$(DESIGN).gds
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/detail_place/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/clock.tcl
+$(BUILD)/global_route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/global_route.tcl
+$(BUILD)/detail_route/inputs.sha: $(BUILD)/global_route/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/detail_route.tcl
+$(BUILD)/eco/inputs.sha: $(BUILD)/detail_route/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/eco.tcl
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/finish.tcl flow/stream_gds.py
+
+# The clock and final stages are named apart from their scripts, so they get
+# their own rules. global_route, detail_route and eco use the Makefile's pattern.
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
+	@echo cts
+	@start=$$(date +%s); \
+	$(OPENROAD) flow/clock.tcl > $(BUILD)/cts/cts.log 2>&1 || { tail -20 $(BUILD)/cts/cts.log; exit 1; }; \
+	echo "runtime_s            $$(( $$(date +%s) - start ))" >> $(BUILD)/cts/figures.txt
+	@STAGE=cts $(OPENROAD) flow/picture.tcl > $(BUILD)/cts/picture.log 2>&1 || echo "no picture for cts"
+	@cat $(BUILD)/cts/figures.txt
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
+	@echo final
+	@start=$$(date +%s); \
+	$(OPENROAD) flow/finish.tcl > $(BUILD)/final/final.log 2>&1 || { tail -20 $(BUILD)/final/final.log; exit 1; }; \
+	echo "runtime_s            $$(( $$(date +%s) - start ))" >> $(BUILD)/final/figures.txt
+	@STAGE=final $(OPENROAD) flow/picture.tcl > $(BUILD)/final/picture.log 2>&1 || echo "no picture for final"
+	@cat $(BUILD)/final/figures.txt
+
+# finish.tcl streams the GDS after it has written the database
+$(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb
+	@test -f $@ || { echo "$@ was not written"; exit 1; }
+
+clean-route:
+	rm -rf $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/eco $(BUILD)/final
