@@ -351,7 +351,7 @@ Resets
 
 Each reset pin passes through a synchronizer in its own clock domain (four stages in the core, three in the register domain), so a reset starts and ends on a clock edge of its domain. ``scan_mode`` bypasses both synchronizers. With ``scan_mode`` high, ``rst_n`` low resets the core logic at once, so ``sc_ready`` and ``llr_valid`` fall in the same cycle, and ``axi_aresetn`` low resets the register logic at once, so ``s_axi_rvalid`` falls in the same cycle.
 
-A core reset alone (``rst_n`` low) empties the pipeline and the output buffer, drops subcarriers in flight, aborts a group in channel preparation and clears any pending swap. It leaves no table in use. ``llr_valid`` and ``sc_ready`` are low throughout. The register domain sees ``STATUS.CORE_RESET`` no later than the core logic resets, and sees it clear no later than the core leaves reset. An access to a *core* register that is in progress when the core enters reset completes with SLVERR. The memory contents are not changed by a reset.
+A core reset alone (``rst_n`` low) empties the pipeline and the output buffer, drops subcarriers in flight, aborts a group in channel preparation and clears any pending swap. It leaves no table in use. ``llr_valid`` and ``sc_ready`` are low throughout, and ``llr_data``, ``llr_tone`` and ``llr_count`` read zero until the first transfer after the reset. ``scan_out`` follows the last flop of each scan chain and carries meaning only in shift mode. The register domain sees ``STATUS.CORE_RESET`` no later than the core logic resets, and sees it clear no later than the core leaves reset. An access to a *core* register that is in progress when the core enters reset completes with SLVERR. The memory contents are not changed by a reset.
 
 A register reset alone (``axi_aresetn`` low) clears the AXI slave and the staging registers, and sets ``STATUS.CORE_WAS_RESET``. An AXI transaction in progress is dropped without a response. A PREP write cut off this way may already have started its group, so firmware should read PREP after a register reset. The core goes on detecting with the table in use, and a group in channel preparation completes from its own copy of the staging registers. A pending command handshake from the register domain is withdrawn before the register domain resets, so the core never acts on a half-issued command.
 

@@ -123,8 +123,10 @@ module egress #(
   // Head entry
   logic [WIDTH-1:0] head;
 
-  always_ff @(posedge unit_clk) begin
-    if (from_fifo) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else if (from_fifo) begin
       head <= entry[read_pointer];
     end else if (head_free) begin
       head <= incoming;
