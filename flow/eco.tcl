@@ -16,19 +16,7 @@ set spef [file join $dir before.spef]
 write_spef $spef
 
 # Extracted wires for every net that the repair leaves alone, and estimates
-# for the nets that it creates or splits, with the layer values fitted to
-# an earlier extraction of this block
-foreach {layer resistance capacitance} {
-  Metal1 3.87e-3 1.54e-4
-  Metal2 3.87e-3 1.54e-4
-  Metal3 1.28e-3 1.88e-4
-  Metal4 0.90e-3 1.48e-4
-  Metal5 0.87e-3 2.01e-4
-} {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-}
-set_wire_rc -signal -layers {Metal2 Metal3}
-set_wire_rc -clock -layers {Metal4 Metal5}
+# for the nets that it creates or splits
 estimate_parasitics -placement -spef_file $spef
 read_sdc $func_sdc
 

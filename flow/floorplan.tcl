@@ -153,6 +153,50 @@ set_io_pin_constraint -pin_names [ports {s_axi_* bist_* clk rst_n axi_aclk axi_a
   -region top:[expr {$w_block_east + $macro_halo}]-[expr {$core_x1 - $macro_halo}]
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
+# Pass-through stages
+# Each stage's flops are fixed at their own edge, on the row nearest their
+# pin, because the placer pulled the west stage towards the east one and the
+# 3.6 ns port budget went on 1 mm of port wire. The hop between the stages
+# then crosses the die in a whole cycle. A 10 um strip by the core edge is
+# left for the port buffers, a whole number of sites wide.
+set port_strip 10.08
+set rows_by_y {}
+foreach row [$block getRows] {
+  dict set rows_by_y [[$row getBBox] yMin] [$row getOrient]
+}
+proc place_stage {stage port edge} {
+  global block dbu core_x0 core_x1 core_y0 row_height port_strip rows_by_y
+  set taken {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp "^$port\\\[(\\d+)\\\]\$" [$bterm getName] -> bit]} {
+      continue
+    }
+    set flop [$block findInst "$stage.data_out\[$bit\]\$_DFF_P_"]
+    if {$flop eq "NULL"} {
+      set flop [$block findInst "$stage.data_out\\\[$bit\\\]\$_DFF_P_"]
+    }
+    if {$flop eq "NULL"} {
+      error "no flop for [$bterm getName] in $stage"
+    }
+    set width [expr {[[$flop getMaster] getWidth] / double($dbu)}]
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set row [expr {round(($pin_y / double($dbu) - $core_y0 - $row_height / 2) / $row_height)}]
+    set column [expr {[dict exists $taken $row] ? [dict get $taken $row] : 0}]
+    dict set taken $row [expr {$column + 1}]
+    set y [expr {round(($core_y0 + $row * $row_height) * $dbu)}]
+    if {$edge eq "west"} {
+      set x [expr {$core_x0 + $port_strip + $column * $width}]
+    } else {
+      set x [expr {$core_x1 - $port_strip - ($column + 1) * $width}]
+    }
+    $flop setOrient [dict get $rows_by_y $y]
+    $flop setLocation [expr {round($x * $dbu)}] $y
+    $flop setPlacementStatus FIRM
+  }
+}
+place_stage u_tx_west tx_in west
+place_stage u_tx_east tx_out east
+
 supply_connect
 report_stage floorplan 0
 save_stage floorplan

@@ -5,22 +5,6 @@ set ::clock_tree_built 1
 open_stage cts
 set dir [stage_dir global_route]
 
-# Wire parasitics
-# The technology LEF gives about half the capacitance that extraction finds
-# on this block, so estimates use values fitted to the extracted routes of an
-# earlier run (28,000 nets, via resistance folded into each layer).
-foreach {layer resistance capacitance} {
-  Metal1 3.87e-3 1.54e-4
-  Metal2 3.87e-3 1.54e-4
-  Metal3 1.28e-3 1.88e-4
-  Metal4 0.90e-3 1.48e-4
-  Metal5 0.87e-3 2.01e-4
-} {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-}
-set_wire_rc -signal -layers {Metal2 Metal3}
-set_wire_rc -clock -layers {Metal4 Metal5}
-
 # Layer adjustments
 # Metal2 gives up the most capacity, since detailed routing slows most where
 # it is crowded. With 0.65 on Metal2 and 0.5 on Metal3 the W channel and the

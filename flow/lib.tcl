@@ -33,6 +33,21 @@ proc setup_timing {} {
   global func_sdc dont_use threads
   set_thread_count $threads
   read_sdc $func_sdc
+
+  # The technology LEF gives about half the capacitance that extraction
+  # finds on this block, and placement repaired on it missed setup by up to
+  # 3 ns once routed. Estimates therefore use values fitted to the extracted
+  # routes of an earlier run (28,000 nets, via resistance folded into each
+  # layer).
+  foreach {layer resistance capacitance} {
+    Metal1 3.87e-3 1.54e-4
+    Metal2 3.87e-3 1.54e-4
+    Metal3 1.28e-3 1.88e-4
+    Metal4 0.90e-3 1.48e-4
+    Metal5 0.87e-3 2.01e-4
+  } {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
   set_wire_rc -signal -layers {Metal2 Metal3}
   set_wire_rc -clock -layers {Metal4 Metal5}
   set_dont_use $dont_use
