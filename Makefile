@@ -65,6 +65,9 @@ clean-flow:
 FORCE:
 
 include flow/route.mk
+include scripts/reports.mk
+include scripts/netlist_sims.mk
+include scripts/power.mk
 
 # Model and vectors
 .PHONY: vectors vectors-check
@@ -90,3 +93,39 @@ ci-early: $(BUILD)/global_place/$(DESIGN).odb
 
 ci-floorplan: $(BUILD)/global_place/$(DESIGN).odb
 	FLOORPLAN_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# Sign-off
+# The command judges the routed block, then each of the project's own
+# checks runs. Every check runs even after a failure, the summary lists each
+# result, and the target fails if anything failed.
+.PHONY: signoff own-checks own-check-faults
+SIGNOFF_RESULTS := build/signoff_results
+OWN_CHECKS := utilization clock-report scan-shift reset-xprop power-ratio
+
+signoff: SHELL := /bin/bash
+signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v
+	@mkdir -p $(SIGNOFF_RESULTS)
+	@rm -f $(SIGNOFF_RESULTS)/summary.txt
+	@signoff run signoff/$(DESIGN).toml -j 8 > $(SIGNOFF_RESULTS)/signoff.log 2>&1; \
+	status=$$?; tail -1 $(SIGNOFF_RESULTS)/signoff.log | tee -a $(SIGNOFF_RESULTS)/summary.txt; \
+	echo "signoff exit $$status" >> $(SIGNOFF_RESULTS)/summary.txt
+	@for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_RESULTS)/$$check.log 2>&1; then \
+	    echo "PASS $$check" >> $(SIGNOFF_RESULTS)/summary.txt; \
+	  else \
+	    echo "FAIL $$check" >> $(SIGNOFF_RESULTS)/summary.txt; \
+	  fi; \
+	done
+	@cat $(SIGNOFF_RESULTS)/summary.txt
+	@! grep -q "^FAIL\|signoff exit [^0]\|SIGNOFF \(FAIL\|OPEN\|ERROR\)" $(SIGNOFF_RESULTS)/summary.txt
+
+own-checks: SHELL := /bin/bash
+own-checks: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v
+	@mkdir -p $(SIGNOFF_RESULTS)
+	@failed=0; for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_RESULTS)/$$check.log 2>&1; then \
+	    echo "PASS $$check"; else echo "FAIL $$check"; failed=1; fi; \
+	done; exit $$failed
+
+# Each own check is seen to fail on a bad input
+own-check-faults: scan-shift-bad reset-xprop-bad

@@ -47,17 +47,19 @@ foreach inst [$block getInsts] {
 # Trees
 # IHP's Liberty limits every pin to a fanout of 8, the clock tree's too, so
 # leaf clusters hold 8 sinks at most. A buffer distance of 200 um halves the
-# chains of repeaters that the default leaves on the long trunks.
-clock_tree_synthesis -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+# chains of repeaters that the default leaves on the long trunks. Leaves get
+# sg13g2_buf_4, because a tree of buf_16 alone took 72% of the idle power
+# and 41% at full load on the route trial.
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-  -distance_between_buffers 200 -repair_clock_nets
+  -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 200 -repair_clock_nets
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Ungated core tree
 # Nets of the tree above the gates, and the registers right on them
-set tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 proc ungated_tree {} {
   global tree_buffers
   set nets {}

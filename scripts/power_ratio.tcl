@@ -15,13 +15,13 @@ proc input_path {variable default} {
 }
 
 set db_path [input_path POWER_DB [file join $build final $design.odb]]
-set activity_dir [file join $root build power]
+set activity_dir [file join $root build power_flow]
 set runs {idle half full}
 set activity [dict create \
   idle [input_path POWER_IDLE_VCD [file join $activity_dir idle.vcd]] \
   half [input_path POWER_HALF_VCD [file join $activity_dir half.vcd]] \
   full [input_path POWER_FULL_VCD [file join $activity_dir workload.vcd]]]
-set scope [input_path POWER_SCOPE power_window/gates]
+set scope [input_path POWER_SCOPE power_replay/gates]
 set spef_path [input_path POWER_SPEF ""]
 foreach path [list $db_path {*}[dict values $activity]] {
   if {![file readable $path]} {
@@ -230,6 +230,7 @@ proc is_repeater {inst} {
 }
 
 set clock_cells [dict create]
+set ungated_flops [dict create]
 set flops 0
 set gated 0
 set latches 0
@@ -250,6 +251,8 @@ dict for {id inst} $detector {
   }
   if {$source ne "" && [is_clock_gate $source]} {
     incr gated
+  } else {
+    dict set ungated_flops $id 1
   }
 }
 
@@ -273,8 +276,8 @@ dict for {id inst} $detector {
   }
 }
 set gated_pct [expr {100.0 * $gated / $flops}]
-puts [format "detector: %d cells, %d flops, %d behind clock gates, %d latches" \
-  [dict size $detector] $flops $gated $latches]
+puts [format "detector: %d cells, %d flops, %d behind clock gates, %d latches, %d clock network cells" \
+  [dict size $detector] $flops $gated $latches [dict size $clock_cells]]
 
 # Power of each run
 set sta_cells [dict create]
@@ -298,28 +301,49 @@ foreach run $runs {
   read_vcd -scope $scope [dict get $activity $run]
 
   # Annotation over the detector's signal pins
+  # The reader leaves pins on a clock's own source net to the clock's
+  # activity, which is exact for the free-running tree, so those count too.
   set annotated 0
   foreach pin $detector_pins {
-    if {[lindex [get_property $pin activity] 2] eq "vcd"} {
+    if {[lindex [get_property $pin activity] 2] in {vcd clock}} {
       incr annotated
     }
   }
   set coverage [expr {100.0 * $annotated / [llength $detector_pins]}]
 
-  set totals [dict create clock 0.0 sequential 0.0 combinational 0.0]
+  set totals [dict create tree 0.0 gates 0.0 flops 0.0 ungated 0.0 logic 0.0]
+  set by_master [dict create]
   dict for {id inst} $detector {
     lassign [sta::instance_power [dict get $sta_cells $id] $scene] internal switching leakage total
-    if {[dict exists $clock_cells $id]} {
-      set group clock
+    if {[is_clock_gate $inst]} {
+      set group gates
+    } elseif {[dict exists $clock_cells $id]} {
+      set group tree
+    } elseif {[dict exists $ungated_flops $id]} {
+      set group ungated
     } elseif {[is_sequential $inst]} {
-      set group sequential
+      set group flops
     } else {
-      set group combinational
+      set group logic
     }
     dict set totals $group [expr {[dict get $totals $group] + $total * 1e3}]
+    set key "$group [[$inst getMaster] getName]"
+    if {![dict exists $by_master $key]} {
+      dict set by_master $key {0 0.0}
+    }
+    lassign [dict get $by_master $key] count power_mw
+    dict set by_master $key [list [incr count] [expr {$power_mw + $total * 1e3}]]
   }
-  set total_mw [expr {[dict get $totals clock] + [dict get $totals sequential] + [dict get $totals combinational]}]
+  set total_mw [::tcl::mathop::+ {*}[dict values $totals]]
   lappend power_rows [list $run {*}[dict values $totals] $total_mw $coverage]
+
+  # Largest cell kinds of the run
+  set ranked [lsort -real -decreasing -index 3 [lmap {key value} $by_master {list {*}$key {*}$value}]]
+  foreach row [lrange $ranked 0 7] {
+    lassign $row group master count power_mw
+    puts [format "%-4s %-8s %-18s %6d cells %8.3f mW %5.1f%%" $run $group $master $count $power_mw \
+      [expr {100.0 * $power_mw / $total_mw}]]
+  }
 
   # Annotations stay until they are unset, and a later file that misses a pin
   # would otherwise inherit the earlier run's activity there.
@@ -332,13 +356,15 @@ foreach run $runs {
 }
 
 # Results
-puts [format "%-6s %9s %11s %14s %9s %10s" run clock_mw sequential_mw combinational_mw total_mw annotated]
+# Clock tree and clock gates make up the clock network, and the ungated
+# flops are counted apart from the flops behind gates.
+puts [format "%-6s %9s %9s %9s %10s %9s %9s %10s" run tree_mw gates_mw flops_mw ungated_mw logic_mw total_mw annotated]
 foreach row $power_rows {
-  puts [format "%-6s %9.3f %11.3f %14.3f %9.3f %9.1f%%" {*}$row]
+  puts [format "%-6s %9.3f %9.3f %9.3f %10.3f %9.3f %9.3f %9.1f%%" {*}$row]
 }
-set full_mw [lindex $power_rows 2 4]
-set idle_pct [expr {100.0 * [lindex $power_rows 0 4] / $full_mw}]
-set half_pct [expr {100.0 * [lindex $power_rows 1 4] / $full_mw}]
+set full_mw [lindex $power_rows 2 6]
+set idle_pct [expr {100.0 * [lindex $power_rows 0 6] / $full_mw}]
+set half_pct [expr {100.0 * [lindex $power_rows 1 6] / $full_mw}]
 
 set misses 0
 foreach {name value relation limit} [list power_idle_pct $idle_pct <= 15.0 power_half_pct $half_pct <= 55.0 \

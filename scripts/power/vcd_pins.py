@@ -1,0 +1,74 @@
+"""Rewrites a netlist VCD so that every cell pin on a dumped net has a variable of its own."""
+import re
+import sys
+
+netlist_path, in_path, out_path, scope_text = sys.argv[1:5]
+scope = scope_text.split("/")
+
+# Pins of every instance, and the net on each
+instance_pins = {}
+pin_net = {}
+statement = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[\w\[\]]+)\s*\)")
+text = open(netlist_path).read()
+body = text[text.index(");") + 2:]
+for match in statement.finditer(body):
+    master, instance, ports = match.groups()
+    if master in ("module", "input", "output", "wire", "assign"):
+        continue
+    instance = instance.lstrip("\\")
+    for pin, net in connection.findall(ports):
+        net = net.strip().lstrip("\\")
+        instance_pins.setdefault(instance, []).append((pin, net))
+        pin_net[(instance, pin)] = net
+if not instance_pins:
+    raise SystemExit("vcd_pins: no instance found in %s" % netlist_path)
+
+# Header
+# A net takes its code from its own variable in the scope, or from any pin
+# on it that the simulator dumped under the instance's scope.
+source = open(in_path)
+header = []
+stack = []
+net_code = {}
+for line in source:
+    words = line.split()
+    if words[:1] == ["$scope"]:
+        stack.append(words[2])
+    elif words[:1] == ["$var"] and words[2] == "1":
+        if stack == scope:
+            net_code.setdefault(words[4], words[3])
+        elif stack[:-1] == scope and (stack[-1], words[4]) in pin_net:
+            net_code.setdefault(pin_net[(stack[-1], words[4])], words[3])
+    header.append((list(stack), line))
+    if words[:1] == ["$upscope"]:
+        stack.pop()
+    if words[:1] == ["$enddefinitions"]:
+        break
+if not net_code:
+    raise SystemExit("vcd_pins: %s has no 1-bit variable in scope %s" % (in_path, scope_text))
+
+# Instance scopes are written anew, just before the scope closes
+out = open(out_path, "w")
+instances = 0
+pins = 0
+for where, line in header:
+    words = line.split()
+    if where[:len(scope)] == scope and len(where) > len(scope):
+        continue
+    if where == scope and words[:1] == ["$upscope"]:
+        for instance, connections in instance_pins.items():
+            dumped = [(pin, net_code[net]) for pin, net in connections if net in net_code]
+            if not dumped:
+                continue
+            instances += 1
+            pins += len(dumped)
+            out.write("$scope module %s $end\n" % instance)
+            for pin, code in dumped:
+                out.write("$var wire 1 %s %s $end\n" % (code, pin))
+            out.write("$upscope $end\n")
+    out.write(line)
+for chunk in iter(lambda: source.read(1 << 24), ""):
+    out.write(chunk)
+out.close()
+print("vcd_pins: %d nets dumped, %d pins on %d instances" % (len(net_code), pins, instances))
