@@ -457,3 +457,17 @@ Scan
 ~~~~
 
 Every flop is replaced by its scan twin before the power grid is built, and global placement stitches four chains in placement order, of 2,206 or 2,207 flops each (flow run ``trial-1``). The register domain comes first in chain 0, with a lockup latch (sg13g2_dllrq_1) where the chain passes to the core domain, so every chain ends in the core domain and none ends on a synchronizer's first stage. In shift mode both clocks run at 20 ns and ``scan_mode`` bypasses the reset synchronizers.
+
+Clock trees
+~~~~~~~~~~~
+
+Both trees are built by flow/clock.tcl after detailed placement. The kit limits every pin to a fanout of 8, so leaf clusters hold 8 sinks at most, driven by sg13g2_buf_4, with sg13g2_buf_8 and sg13g2_buf_16 higher up and 200 um between trunk buffers. The two levels of clock gates stay in the tree, each unit gate near the mean of its registers' clock arrival. Buffers ahead of a unit gate that the builder left early bring its registers to the core mean, and the ungated registers are brought from the latest unit to the mean by taking links out of their delay chain.
+
+The six macros come off the core clock while the tree is built and hang on their own taps afterwards, each chosen so that ``A_CLK`` arrives about 0.3 ns ahead of the mean of the macro's read registers. The SRAM read path from ``A_CLK`` binds, while the address has several nanoseconds to spare. The register tree is small, so buffers at its root bring its mean arrival within 50 ps of the core mean at the slow corner, inside the 100 ps that the port budgets allow between the two clocks. Once the trees exist, the constraints are read again, because the port delays count from the mean arrival, and setup and hold are repaired.
+
+Routing and ECO
+~~~~~~~~~~~~~~~
+
+Global routing gives up half of Metal2's tracks, a quarter of Metal3's and a tenth above, which routed the W channel without overflow (run ``route-trial``). Antennas are repaired with sg13g2_antennanp diodes after global routing and again after detailed routing. Wires are estimated throughout with layer values fitted to an extraction of this block, because the technology LEF's values gave half the capacitance and a placement that missed setup by up to 3 ns once routed.
+
+flow/eco.tcl then extracts the routed database and repairs electrical limits, hold (with a 50 ps margin) and setup on the extracted wires. Only new and resized cells move, their nets lose their wires, and the router routes those nets again. Fill follows (sg13g2_fill cells only, because the kit's decap cells break M1.b beside routed wires), and the GDS is streamed by KLayout from the final database.

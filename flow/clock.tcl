@@ -126,8 +126,11 @@ foreach iterm $ungated {
   lappend ungated_pins [get_pins [[$iterm getInst] getName]/CLK]
 }
 set excess [expr {round(([mean_arrival $ungated_pins] - [mean_arrival $core_registers]) / $link_delay)}]
-if {$excess > 0} {
-  remove_buffers [lrange $chain 0 [expr {min($excess, [llength $chain]) - 1}]]
+# remove_buffers strips every buffer of the block, the trees too, when its
+# argument is empty or matches nothing, so the names go one by one.
+set removed [lrange $chain 0 [expr {min($excess, [llength $chain]) - 1}]]
+if {$excess > 0 && [llength $removed] > 0} {
+  remove_buffers {*}$removed
   estimate_parasitics -placement
   lassign [ungated_tree] root_nets ungated
 }

@@ -15,9 +15,11 @@ extract_parasitics -ext_model_file $extraction_rules
 set spef [file join $dir before.spef]
 write_spef $spef
 
-# Extracted wires for every net that the repair leaves alone, and estimates
-# for the nets that it creates or splits
-estimate_parasitics -placement -spef_file $spef
+# The repair sees the extracted wires. Estimates are left out, because
+# estimate_parasitics -spef_file dropped the extracted values of some nets
+# (a 0.25 pF detour read 1.9 ns faster), so the nets that the repair creates
+# or splits go without wires until the database is extracted again.
+read_spef $spef
 read_sdc $func_sdc
 
 set setup_before [sta::worst_slack -max -corner slow]
@@ -35,7 +37,9 @@ foreach inst [$block getInsts] {
 
 repair_design
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
-repair_timing -setup -repair_tns 100
+# Pin swaps keep the cell but trade its nets, whose old wires then end on
+# the wrong pins, so the ECO leaves them out.
+repair_timing -setup -repair_tns 100 -skip_pin_swap
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -65,6 +69,31 @@ foreach inst $changed {
     }
   }
 }
+
+# The router stops with DRT-1010 when it reads back a wire that starts on
+# an extended point (a pin off the track grid, as on the macros and ports),
+# because it joins that point to the next segment diagonally. The first ECO
+# trial stopped so on nets that it had not touched, so every such net is
+# routed again as well.
+proc extended_wire {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT_EXT} {
+      return 1
+    }
+  }
+  return 0
+}
+set extended 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]] && [extended_wire $wire]} {
+    dict set touched [$net getName] $net
+    incr extended
+  }
+}
+puts "ECO reroutes [dict size $touched] nets, $extended of them for an extended point"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

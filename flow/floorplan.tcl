@@ -160,12 +160,13 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_i
 # then crosses the die in a whole cycle. A 10 um strip by the core edge is
 # left for the port buffers, a whole number of sites wide.
 set port_strip 10.08
+set column_gap 0.96
 set rows_by_y {}
 foreach row [$block getRows] {
   dict set rows_by_y [[$row getBBox] yMin] [$row getOrient]
 }
 proc place_stage {stage port edge} {
-  global block dbu core_x0 core_x1 core_y0 row_height port_strip rows_by_y
+  global block dbu core_x0 core_x1 core_y0 row_height port_strip column_gap rows_by_y
   set taken {}
   foreach bterm [$block getBTerms] {
     if {![regexp "^$port\\\[(\\d+)\\\]\$" [$bterm getName] -> bit]} {
@@ -185,9 +186,9 @@ proc place_stage {stage port edge} {
     dict set taken $row [expr {$column + 1}]
     set y [expr {round(($core_y0 + $row * $row_height) * $dbu)}]
     if {$edge eq "west"} {
-      set x [expr {$core_x0 + $port_strip + $column * $width}]
+      set x [expr {$core_x0 + $port_strip + $column * ($width + $column_gap)}]
     } else {
-      set x [expr {$core_x1 - $port_strip - ($column + 1) * $width}]
+      set x [expr {$core_x1 - $port_strip - ($column + 1) * $width - $column * $column_gap}]
     }
     $flop setOrient [dict get $rows_by_y $y]
     $flop setLocation [expr {round($x * $dbu)}] $y

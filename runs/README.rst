@@ -26,3 +26,13 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - not routed
      - 1.210
      - `trial-1 <trial-1.rst>`_
+   * - route-trial
+     - scratch copy of the flow
+     - detailed route, then sign-off timing only
+     - -3.085 (sign-off, extracted)
+     - -588.5 (1,385 endpoints)
+     - -0.034
+     - none
+     - 0
+     - 1.423
+     - `route-trial <route-trial.rst>`_
