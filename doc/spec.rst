@@ -470,4 +470,6 @@ Routing and ECO
 
 Global routing gives up half of Metal2's tracks, a quarter of Metal3's and a tenth above, which routed the W channel without overflow (run ``route-trial``). Antennas are repaired with sg13g2_antennanp diodes after global routing and again after detailed routing. Wires are estimated throughout with layer values fitted to an extraction of this block, because the technology LEF's values gave half the capacitance and a placement that missed setup by up to 3 ns once routed.
 
-flow/eco.tcl then extracts the routed database and repairs electrical limits, hold (with a 50 ps margin) and setup on the extracted wires. Only new and resized cells move, their nets lose their wires, and the router routes those nets again. Fill follows (sg13g2_fill cells only, because the kit's decap cells break M1.b beside routed wires), and the GDS is streamed by KLayout from the final database.
+Fill follows detailed routing (sg13g2_fill cells only, because the kit's decap cells break M1.b beside routed wires), and the GDS is streamed by KLayout from the final database.
+
+The flow has no timing ECO on the routed database yet. A scripted ECO that repaired hold and setup on the extracted wires and routed the changed nets again was tried on the route trial and left 838,435 router violations after its first pass, because the router routed every net again from fresh guides on top of the existing wires (run ``route-trial``).

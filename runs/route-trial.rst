@@ -27,14 +27,14 @@ Results
      - -0.431
      - -18.25
      - +0.030
-   * - Detailed route, extracted
+   * - Detailed route, sign-off timing
      - 93,379
      - 62.50%
-     - +0.332
-     - 0
-     - -0.268
+     - -3.085
+     - -588.5
+     - -0.024
 
-Setup and hold before detailed routing rest on estimated wires. The last row is timed on the router's wires, extracted with OpenRCX and the kit's rules (one nominal corner read into both timing corners).
+Setup and hold before detailed routing rest on estimated wires. The last row is the sign-off command's own extraction and timing of the routed database.
 
 Clock trees
 -----------
@@ -58,21 +58,19 @@ Detailed routing took 92 minutes. The first pass left 35,080 violations, the nin
 Hold after extraction
 ---------------------
 
-Hold was met on global-route estimates and missed by 0.268 ns once extracted. Every worst path ends at a data pin of the table-B R macro, whose hold time at the fast corner is 0.40 ns, and starts at a ``chan_prep`` register::
-
-   1.00    1.05   clock uncertainty
-   1.05 ^ u_coef_store.g_table[1].u_r.u_macro/A_CLK (RM_IHPSG13_1P_256x64_c2_bm_bist)
-   0.40    1.45   library hold time
-          -1.18   data arrival time
-          -0.27   slack (VIOLATED)
-
-The register port's read data (``s_axi_rdata``) missed hold by 0.09 ns as well.
+Read in the routing session right after extraction, hold missed by 0.268 ns at the data pins of the table-B R macro, whose hold time at the fast corner is 0.40 ns, and setup read +0.332 ns. A fresh session reading the same database and extraction gave setup -2.555 ns and hold -0.092 ns, and the sign-off command's own extraction gave hold -0.024 ns at 16 endpoints (register port to ``chan_prep`` staging copies) and -0.034 ns in shift mode. The routing session's figures are therefore not used, and the run table gives sign-off's.
 
 What followed
 -------------
 
 - The routed block came out at 62.5% utilization against the 54% target. The core was enlarged to 2,293.44 x 1,530.90 um, sized from this run's routed cell area, and the floorplan check now projects the routed utilization from the placed design.
-- A scripted ECO stage (flow/eco.tcl) repairs hold and setup on the extracted wires of the routed database and routes the changed nets again, before fill.
+- A scripted ECO was tried on this run's routed database. It extracted the wires, repaired electrical limits, hold and setup on them (239 hold buffers, 2,192 resized cells), took the wires off the 6,882 nets that the changes touched or that start on extended points, and ran the global router over the whole block for guides. Three problems came up in turn. Repair on global-route parasitics stopped with RSZ-0074 on a net whose global route reached 1 of its 8 pins, so the repair used the extracted wires alone. The detailed router then stopped with DRT-1010 on wires that start on extended points (2,067 nets at macro and port pins). With those nets routed again too, its first pass left 838,435 violations, because it routed every net from the fresh guides over the existing wires. The ECO was left out of the flow, and hold and setup misses after routing stay open until an incremental route is made to work.
+- Sign-off timing of this run's database (``signoff run --only parasitics,slack`` on a configuration pointed at it) found setup -3.085 ns at 1,385 of 18,904 endpoints and hold -0.024 ns at the fast corner.
 - Wire estimates in the clock and global-route stages use layer values fitted to this run's extraction.
 
-Not checked in this run: fill, GDS, the sign-off decks, power and both modes at sign-off.
+Layout checks
+-------------
+
+Fill was added to this run's database in a scratch session and the GDS streamed with flow/stream_gds.py, and ``signoff run --only layout,decks`` was pointed at the result. Placement, macros, routing, antenna, power, IR drop, LVS and DRC passed, with the macros as the kit's black boxes. DRC took 2,391 s on 6 cores and LVS 625 s. The grid check failed only because the scratch session did not connect the fill cells' supply pins, which flow/finish.tcl does.
+
+Not checked in this run: both modes' timing after an ECO, gate-level simulation, equivalence and crossings.
