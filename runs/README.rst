@@ -36,3 +36,13 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - 0
      - 1.423
      - `route-trial <route-trial.rst>`_
+   * - full-1
+     - dad0b07
+     - clock trees and repair (global routing not finished)
+     - -0.813
+     - -78.19
+     - +0.050
+     - not routed
+     - not routed
+     - 1.415
+     - `full-1 <full-1.rst>`_
