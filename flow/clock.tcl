@@ -285,6 +285,8 @@ detailed_placement
 # by up to 100 um, so setup is repaired once more on the legal placement.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+remove_rebuffer_chains
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement

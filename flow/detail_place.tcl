@@ -6,6 +6,7 @@ open_stage global_place
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+remove_rebuffer_chains
 detailed_placement
 supply_connect
 check_placement

@@ -6,51 +6,9 @@ open_stage cts
 set dir [stage_dir global_route]
 
 # Rebuffer chains
-# Setup repair can string dozens of rebuffer cells in a row on a side path
-# and then fail on that path. On the placed block 304 such cells cost a lane
-# path 0.74 ns (WNS -1.20 ns with them, -0.46 ns without), so chains of more
-# than three are taken out before routing.
-set block [ord::get_db_block]
-set next {}
-set has_previous {}
-foreach inst [$block getInsts] {
-  if {![string match rebuffer* [$inst getName]]} {
-    continue
-  }
-  set output [[$inst findITerm X] getNet]
-  if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
-    dict set next [$inst getName] [[lindex $loads 0] getName]
-    dict set has_previous [[lindex $loads 0] getName] 1
-  }
-}
-set removed {}
-dict for {head following} $next {
-  if {[dict exists $has_previous $head]} {
-    continue
-  }
-  set chain [list $head]
-  set name $head
-  while {[dict exists $next $name]} {
-    set name [dict get $next $name]
-    lappend chain $name
-  }
-  if {[llength $chain] > 3} {
-    lappend removed {*}$chain
-  }
-}
-puts "rebuffer chains: [llength $removed] cells removed"
-if {[llength $removed] > 0} {
-  remove_buffers {*}$removed
-}
+# On the placed block 304 chain cells cost a lane path 0.74 ns (WNS -1.20 ns
+# with them, -0.46 ns without), and the clock stage's repair leaves more.
+remove_rebuffer_chains
 
 # Layer adjustments
 # Metal2 gives up the most capacity, since detailed routing slows most where

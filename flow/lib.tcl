@@ -120,6 +120,54 @@ proc report_stage {stage {placed 1}} {
   report_cell_usage -file [file join $dir cell_usage.txt]
 }
 
+# Setup repair can string dozens of rebuffer cells in a row on a side path
+# and then fail on that path. Chains of more than three are taken out, and
+# the names go to remove_buffers one by one, because an empty or unmatched
+# argument strips every buffer of the block.
+proc remove_rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set next {}
+  set has_previous {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      dict set next [$inst getName] [[lindex $loads 0] getName]
+      dict set has_previous [[lindex $loads 0] getName] 1
+    }
+  }
+  set removed {}
+  dict for {head following} $next {
+    if {[dict exists $has_previous $head]} {
+      continue
+    }
+    set chain [list $head]
+    set name $head
+    while {[dict exists $next $name]} {
+      set name [dict get $next $name]
+      lappend chain $name
+    }
+    if {[llength $chain] > 3} {
+      lappend removed {*}$chain
+    }
+  }
+  puts "rebuffer chains: [llength $removed] cells removed"
+  if {[llength $removed] > 0} {
+    remove_buffers {*}$removed
+  }
+}
+
 proc save_stage {stage} {
   global design
   set dir [stage_dir $stage]
