@@ -42,6 +42,11 @@ Stages
 
 Synthesis gave 68,739 logic cells, 8,827 flops and 166 clock gates. Timing is at the slow corner with 5% OCV and estimated wires.
 
+Global routing
+--------------
+
+The first global route had no overflow with the stage's layer adjustments (Metal2 0.5, Metal3 0.25, 0.1 above), after 382 rebuffer chain cells were taken out. On global-route wires setup started at -1.835 ns (1,477 endpoints) and ended at -1.046 ns (926 endpoints) after 1,304 buffers and 1,807 resized cells. Hold started at -0.350 ns (1,955 endpoints), and repair stopped with RSZ-0064 after 18 buffers. The antenna repair on the global routes found 154 violations and inserted 76 jumpers, then ran for over an hour in its diode rounds without finishing. The router warned of the tie net (``GRT-0281 Net _129430_ has a large fanout of 8732 terminals``), which is the most likely cause, but this was not confirmed. The stage was stopped there.
+
 Rebuffer chains
 ---------------
 

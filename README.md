@@ -33,7 +33,7 @@ The size is twice the plan because the kit has no full-adder cell and each lane 
 
 ## Open items
 
-- Routing of full-1, fill, GDS and a whole `make signoff` have not run. `make signoff` exists and runs the command and the own checks, but no run of it has finished, so no run is recorded in `runs/signoff.csv`.
+- full-1's global route had no overflow, and read setup -1.046 ns and unrepaired hold misses (from -0.350 ns) on global-route wires, but its antenna repair had not finished after an hour and the stage was stopped. Detailed routing, fill, GDS and a whole `make signoff` have not run on it. `make signoff` exists and runs the command and the own checks, but no run of it has finished, so no run is recorded in `runs/signoff.csv`.
 - Setup misses by 0.81 ns after the clock trees, mostly in the lanes' level-two and cancel paths and in the `chan_prep` multiply-accumulate. Setup repair strings long chains of rebuffer cells on side paths, and removing them after placement gave 0.74 ns back (runs/full-1.rst), so that step moves ahead of the clock stage next.
 - There is no working ECO on the routed database. The one tried on the route trial left 838,435 router violations (runs/route-trial.rst).
 - Power misses both ratios. The clock tree is built of sg13g2_buf_16 even where a leaf needs far less, and takes 5.2 mW of the 6.7 mW of idle power. The 181 ungated flops take most of the rest. A smaller tree and gating of `chan_prep`'s step counter, the lanes' phase registers and the memory-test read registers are the next work, and that RTL change is why RTL freeze is not declared yet.
