@@ -51,7 +51,7 @@ The plan was reviewed before design work began, from the statement of work and t
      - With 90% of flops gated and the clock trunk always running, idle power was estimated at 23% and half load at 61% of full load.
      - high
      - 98% of flops gated, two-level gating with unit gates that stop the trunk in idle, register block gated by transaction.
-     - Trial estimate with ``scripts/power_ratio.tcl`` on the placed trial-1 database (typical corner, no clock tree): idle 5.85%, half load 54.42% of full load, 97.9% of flops gated. The routed figure is still open, and half load has only 0.6 points of margin
+     - ``make power-ratio`` (bench activity replayed on the netlist, typical corner): idle 15.48% and half load 58.63% on the routed route trial, idle 17.55% and half load 59.63% on full-1's clock stage, 97.89% of flops gated. Both ratios miss, because the clock tree of sg13g2_buf_16 takes most of the idle power. The trial-1 estimate (5.85% and 54.42%) had no clock tree and a replay whose clock periods were truncated to whole nanoseconds
    * - DR-9
      - Leaving out only the two pass-through stages left the corridor's repeaters and wire in every power run.
      - medium
