@@ -81,3 +81,5 @@ Power estimate
 Idle is 5.85% and half load 54.42% of full load, and 8,453 of 8,635 detector flops (97.9%) are behind gates. The pass-through trace found 863 cells. Without that exclusion idle would read 19.6%. Half load has 0.6 points of margin, and every 0.27 mW that all runs share costs about one point, so the clock tree will likely push it over. Most of the idle power is the 182 ungated flops.
 
 Not checked here: hold (repaired after the clock tree), clock trees, routing and extracted parasitics.
+
+The recorder behind these figures took its times from a real-valued clock that Verilator truncated to whole nanoseconds, so the replayed core clock alternated between 6 and 7 ns periods. The committed activity flow keeps time in picoseconds, and its figures on the route trial and on full-1 supersede these.
