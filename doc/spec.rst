@@ -417,7 +417,7 @@ The lanes are large because IHP SG13G2 has no full-adder cell, so every adder an
 Floorplan
 ---------
 
-The block is a 3:2 rectangle with its long side west to east, sized for 54% utilization of the routed block, counted as standard cells without fill plus macros over the core. The first sizing used the placed netlist and gave 62.5% once routed (flow run ``route-trial``), because the clock trees, hold buffers and repair after the tree grew the standard-cell area from 1.209 mm2 at global placement to 1.423 mm2, or by 17.75%. With the six macros at 4 x 596.48 x 118.78 um2 plus 2 x 784.48 x 118.78 um2, or 0.470 mm2, the core is (1.423 + 0.470) / 0.54 = 3.51 mm2. Rounded to whole sites (0.48 um) and rows (3.78 um), that gives a core of 2,293.44 x 1,530.90 um inside a die of 2,313.60 x 1,553.58 um. The floorplan check holds the placed design to the routed utilization that the same growth projects.
+The block is a 3:2 rectangle with its long side west to east, sized for 54% utilization of the routed block, counted as standard cells without fill plus macros over the core. The first sizing used the placed netlist and gave 62.5% once routed (flow run ``route-trial``), because the clock trees, hold buffers and repair after the tree grew the standard-cell area by 17.75% from global placement. After the clock trees of flow run ``full-1`` the standard cells took 1.415 mm2. One tie cell for each of the 8,745 constant pins adds 0.064 mm2, and the six macros take 4 x 596.48 x 118.78 um2 plus 2 x 784.48 x 118.78 um2, or 0.470 mm2. At 54% that is (1.415 + 0.064 + 0.470) / 0.54 = 3.61 mm2, and 1% more for the repair at global routing gives 3.65 mm2. Rounded to whole sites (0.48 um) and rows (3.78 um), the core is 2,340.00 x 1,561.14 um inside a die of 2,360.16 x 1,583.82 um. The floorplan check holds the placed design to the routed utilization that the trial's growth projects.
 
 .. list-table::
    :header-rows: 1

@@ -46,3 +46,13 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - not routed
      - 1.415
      - `full-1 <full-1.rst>`_
+   * - full-2
+     - this commit's flow
+     - global placement only
+     - -0.842 (ideal clocks)
+     - -85.69
+     - -0.305 (ideal clocks)
+     - not routed
+     - not routed
+     - 1.322
+     - `full-1 <full-1.rst>`_, What followed

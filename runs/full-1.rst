@@ -94,7 +94,12 @@ Found by reading the database
 
 One sg13g2_tiehi drives the RESET_B pins of all 8,401 flops without a reset (8,732 loads), because nothing in the flow splits tie nets. The electrical check will fail on its fanout. Splitting it with repair_tie_fanout gives one tie cell a load (8,745 cells, about 63,500 um2, -max_fanout was not honoured), which moves utilization by 1.8 points, so the core size and the floorplan check's growth factor must be set again with it.
 
+What followed
+-------------
+
+Global placement splits the tie net now (8,745 tie cells, two pins a net at most), and the core grew to 2,340.00 x 1,561.14 um to keep the routed utilization at 54% with them. Global placement on that core (``make global_place`` at the next commit) gave 90,802 cells, 49.06% utilization and WNS -0.842 ns (TNS -85.7 ns) with ideal clocks, and the floorplan check passed with 55.48% projected. No later stage has run on it.
+
 Not run
 -------
 
-Detailed routing, fill, GDS, the clock report on extracted wires, utilization of the routed design and the full sign-off run.
+Detailed routing, fill, GDS, the clock report on extracted wires, utilization of the routed design and the full sign-off run, on either core.

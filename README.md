@@ -19,7 +19,7 @@ The design is not signed off. The full design has been placed and given its cloc
 | Core clock, slow corner with OCV | 6.667 ns | WNS -0.813 ns after the clock trees (estimated wires) | flow run full-1 |
 | Hold at the fast corner | 0 ns | +0.050 ns after the clock trees (estimated wires) | flow run full-1 |
 | Setup and hold after routing | 0 ns | -3.085 ns and -0.034 ns at sign-off on the earlier placement | route-trial |
-| Outline | 3:2, long side west to east | 2,293.44 x 1,530.90 um core | flow run full-1 |
+| Outline | 3:2, long side west to east | 2,340.00 x 1,561.14 um core (ratio 1.499) | global placement after full-1 |
 | Utilization of the routed block | 54% | 53.67% after the clock trees | flow run full-1 |
 | Flops behind clock gates | at least 90% | 97.89% | `make power-ratio` on full-1's clock stage |
 | Idle and half-load power | 15% and 55% of full load | 17.55% and 59.63% of 38.3 mW (estimated wires) | same |
@@ -37,7 +37,7 @@ The size is twice the plan because the kit has no full-adder cell and each lane 
 - Setup misses by 0.81 ns after the clock trees, mostly in the lanes' level-two and cancel paths and in the `chan_prep` multiply-accumulate. Setup repair strings long chains of rebuffer cells on side paths, and removing them after placement gave 0.74 ns back (runs/full-1.rst), so that step moves ahead of the clock stage next.
 - There is no working ECO on the routed database. The one tried on the route trial left 838,435 router violations (runs/route-trial.rst).
 - Power misses both ratios. The clock tree is built of sg13g2_buf_16 even where a leaf needs far less, and takes 5.2 mW of the 6.7 mW of idle power. The 181 ungated flops take most of the rest. A smaller tree and gating of `chan_prep`'s step counter, the lanes' phase registers and the memory-test read registers are the next work, and that RTL change is why RTL freeze is not declared yet.
-- One tie cell drives all 8,732 constant RESET_B pins, which the electrical check will fail. Splitting it adds 1.8 points of utilization, so it comes with the next sizing of the core.
+- In full-1 one tie cell drove all 8,732 constant RESET_B pins, which the electrical check would fail. Global placement now gives each pin its own tie cell, and the core grew to 2,340.00 x 1,561.14 um for them, but only global placement has run on that core (WNS -0.842 ns with ideal clocks).
 - The clock report on the route trial found clock slew above 150 ps at 14 register clock pins (typical corner) and the register tree's mean 224 ps early. full-1's tree is 11 ps apart at the slow corner on estimated wires, and its slew is not yet measured on extracted wires.
 - Three mutants survive, each with a reason that no port can show it. A slicing compare in `kbest_children` whose low bits the centre's factor of 16 fixes, an acknowledge in `table_ctrl` that falls one cycle later but inside the register reset, and a clock gate in `chan_prep` that only reloads a bank with the value it already holds.
 - Only `LANES` = 2 is simulated by the testbench.
