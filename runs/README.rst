@@ -47,7 +47,7 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - 1.415
      - `full-1 <full-1.rst>`_
    * - full-2
-     - this commit's flow
+     - e2fd004
      - global placement only
      - -0.842 (ideal clocks)
      - -85.69
