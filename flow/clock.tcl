@@ -47,16 +47,14 @@ foreach inst [$block getInsts] {
 # Trees
 # IHP's Liberty limits every pin to a fanout of 8, the clock tree's too, so
 # leaf clusters hold 8 sinks at most. A buffer distance of 200 um halves the
-# chains of repeaters that the default leaves on the long trunks.
-# The builder uses the root buffer for every level of the H-tree and for the
-# balancing buffers, not only for the root. With sg13g2_buf_16 there the
-# tree took 2,334 buf_16 (108,300 um2) and 39.4 mW in the clock group of
-# report_power at the slow corner; with sg13g2_buf_4 alone, 2,509 buf_4
-# (36,500 um2) and 17.8 mW, for a mean core insertion of 5.10 ns against
-# 4.15 ns (tree built alone on the full-2 placement, same options). The tree
-# is all sg13g2_buf_4: on the route trial a tree of buf_16 took 72% of the
-# idle power and 41% at full load.
-clock_tree_synthesis -buf_list {sg13g2_buf_4} -root_buf sg13g2_buf_4 \
+# chains of repeaters that the default leaves on the long trunks. Leaves get
+# sg13g2_buf_4, because a tree of buf_16 alone took 72% of the idle power
+# and 41% at full load on the route trial. The builder still uses the root
+# buffer for the levels above the leaves. A tree of buf_4 alone had a third
+# of the area and 45% of the clock power, but after this script its
+# register arrivals spread over 2.15 ns at the slow corner (0.41 ns with
+# buf_16), which cost setup 0.4 ns and took 2,145 hold buffers.
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 200 -repair_clock_nets
 detailed_placement
