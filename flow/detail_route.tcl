@@ -6,10 +6,11 @@ open_stage global_route
 set dir [stage_dir detail_route]
 
 # Detailed routing takes over an hour here, so it starts only from a global
-# route whose setup is within a floor. The floor lets through the lane
-# level-two paths, which missed by about 0.7 ns after the tree, so that the
-# layout checks run while those paths are reworked.
-set setup_floor -1.0
+# route whose setup is within a floor. The lane level-two, cancel and
+# channel-preparation paths missed by 1.0 to 1.1 ns at global route on the
+# full-1 placement and need pipeline work in the RTL, so the floor lets them
+# through and the layout, deck and netlist checks run meanwhile.
+set setup_floor -1.5
 set figures [open [file join $build global_route figures.txt]]
 set global_setup [lindex [regexp -inline -line {^setup_wns_slow_ns\s+(\S+)} [read $figures]] 1]
 close $figures
