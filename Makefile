@@ -95,9 +95,9 @@ ci-floorplan: $(BUILD)/global_place/$(DESIGN).odb
 	FLOORPLAN_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 # Sign-off
-# The command judges the routed block, then each of the project's own
-# checks runs. Every check runs even after a failure, the summary lists each
-# result, and the target fails if anything failed.
+# The command judges the routed block while the project's own checks run
+# beside it, each after the other. Every check runs even after a failure,
+# the summary lists each result, and the target fails if anything failed.
 .PHONY: signoff own-checks own-check-faults
 SIGNOFF_RESULTS := build/signoff_results
 OWN_CHECKS := utilization clock-report scan-shift reset-xprop power-ratio
@@ -105,17 +105,19 @@ OWN_CHECKS := utilization clock-report scan-shift reset-xprop power-ratio
 signoff: SHELL := /bin/bash
 signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v
 	@mkdir -p $(SIGNOFF_RESULTS)
-	@rm -f $(SIGNOFF_RESULTS)/summary.txt
-	@signoff run signoff/$(DESIGN).toml -j 8 > $(SIGNOFF_RESULTS)/signoff.log 2>&1; \
-	status=$$?; tail -1 $(SIGNOFF_RESULTS)/signoff.log | tee -a $(SIGNOFF_RESULTS)/summary.txt; \
-	echo "signoff exit $$status" >> $(SIGNOFF_RESULTS)/summary.txt
-	@for check in $(OWN_CHECKS); do \
+	@rm -f $(SIGNOFF_RESULTS)/summary.txt $(SIGNOFF_RESULTS)/own.txt
+	@signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) > $(SIGNOFF_RESULTS)/signoff.log 2>&1 & command=$$!; \
+	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_RESULTS)/$$check.log 2>&1; then \
-	    echo "PASS $$check" >> $(SIGNOFF_RESULTS)/summary.txt; \
+	    echo "PASS $$check" >> $(SIGNOFF_RESULTS)/own.txt; \
 	  else \
-	    echo "FAIL $$check" >> $(SIGNOFF_RESULTS)/summary.txt; \
+	    echo "FAIL $$check" >> $(SIGNOFF_RESULTS)/own.txt; \
 	  fi; \
-	done
+	done; \
+	wait $$command; status=$$?; \
+	tail -1 $(SIGNOFF_RESULTS)/signoff.log >> $(SIGNOFF_RESULTS)/summary.txt; \
+	echo "signoff exit $$status" >> $(SIGNOFF_RESULTS)/summary.txt; \
+	cat $(SIGNOFF_RESULTS)/own.txt >> $(SIGNOFF_RESULTS)/summary.txt
 	@cat $(SIGNOFF_RESULTS)/summary.txt
 	@! grep -q "^FAIL\|signoff exit [^0]\|SIGNOFF \(FAIL\|OPEN\|ERROR\)" $(SIGNOFF_RESULTS)/summary.txt
 
