@@ -461,7 +461,7 @@ Every flop is replaced by its scan twin before the power grid is built, and glob
 Clock trees
 ~~~~~~~~~~~
 
-Both trees are built by flow/clock.tcl after detailed placement. The kit limits every pin to a fanout of 8, so leaf clusters hold 8 sinks at most, with 200 um between trunk buffers. The leaves are meant to be sg13g2_buf_4, because a tree of sg13g2_buf_16 takes most of the idle power, but the builder still chose sg13g2_buf_16 for them in flow run ``full-1``. The two levels of clock gates stay in the tree, each unit gate near the mean of its registers' clock arrival. Buffers ahead of a unit gate that the builder left early bring its registers to the core mean, and the ungated registers are brought from the latest unit to the mean by taking links out of their delay chain.
+Both trees are built by flow/clock.tcl after detailed placement. The kit limits every pin to a fanout of 8, so leaf clusters hold 8 sinks at most, with 200 um between trunk buffers. The leaves are meant to be sg13g2_buf_4, because a tree of sg13g2_buf_16 takes most of the idle power, but the builder uses its root buffer for every level above the leaves and for its balancing buffers, so the tree is still mostly sg13g2_buf_16 (2,445 of them in flow run ``full-2``). A tree of sg13g2_buf_4 alone was tried in ``full-2``. It had a third of the area and 45% of the clock power, but the units behind two levels of gates came out up to 1.5 ns late, and the tree went back to sg13g2_buf_16 until the gated branches can be balanced. The two levels of clock gates stay in the tree, each unit gate near the mean of its registers' clock arrival. Buffers ahead of a unit gate that the builder left early bring its registers to the core mean, and the ungated registers are brought from the latest unit to the mean by taking links out of their delay chain.
 
 The six macros come off the core clock while the tree is built and hang on their own taps afterwards, each chosen so that ``A_CLK`` arrives about 0.3 ns ahead of the mean of the macro's read registers. The SRAM read path from ``A_CLK`` binds, while the address has several nanoseconds to spare. The register tree is small, so buffers at its root bring its mean arrival within 50 ps of the core mean at the slow corner, inside the 100 ps that the port budgets allow between the two clocks. Once the trees exist, the constraints are read again, because the port delays count from the mean arrival, and setup and hold are repaired.
 

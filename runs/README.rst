@@ -47,12 +47,12 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - 1.415
      - `full-1 <full-1.rst>`_
    * - full-2
-     - e2fd004
-     - global placement only
-     - -0.842 (ideal clocks)
-     - -85.69
-     - -0.305 (ideal clocks)
-     - not routed
-     - not routed
-     - 1.322
-     - `full-1 <full-1.rst>`_, What followed
+     - e2fd004 placement, e711961 flow
+     - routed, fill, GDS, whole ``make signoff``
+     - -0.875 (sign-off, extracted)
+     - -86.82 (375 endpoints)
+     - -0.016
+     - none
+     - 0 (router and deck)
+     - 1.516
+     - `full-2 <full-2.rst>`_

@@ -30,6 +30,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the four scan chains are inserted after synthesis and stitched in placement order"
 
+# Lockup latch and unused register bits
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latch where scan chain 0 passes from the register domain to the core domain"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rdata[12]", "s_axi_rdata[13]", "s_axi_rdata[15]", "s_axi_rdata[28]", "s_axi_rdata[29]"]
+reason = "no register has a field in these bits, and reserved bits read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+         "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]",
+         "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "the registers are 32-bit and word-aligned, so the two low address bits are not decoded, and no writable field lies in data bits 15:12 or 31:28"
+
 # Reset pins
 [[crossing]]
 scheme = "reset"

@@ -2,46 +2,52 @@
 
 mimo_det is the 2x2 MIMO sphere-decoding detector of a powerline modem, built as a clock-gated hard macro in IHP SG13G2 at 150 MHz. It takes one received subcarrier every four cycles, whitens and rotates it with a per-group table prepared on the block, runs a K-best search (K = 4) over the four real levels in two lanes, and returns up to 16 max-log LLRs of 6 bits. The channel tables sit in six single-port SRAM macros, written by the block's own channel-preparation unit from estimates that firmware loads over AXI4-Lite.
 
-![Clock trees built, flow run full-1](runs/full1_cts.png)
+![Routed layout, flow run full-2](runs/full2_routed.png)
 
-The design is not signed off. The full design has been placed and given its clock trees on the final core (flow run full-1), and an earlier placement was routed with no DRC or LVS error (run route-trial). Routing of full-1 and the full sign-off run are still open, and so is RTL freeze.
+The design is not signed off. The full design was routed with no router violation in flow run full-2 (runs/full-2.rst), and a whole `make signoff` ran on it, including every check of the `signoff` command in both modes. The command's verdict was SIGNOFF FAIL, only because eleven checks that now pass were still listed as pending from before routing. With those rows removed, slack, clocks, electrical and rtl stay open, and structure passes once the lockup latch and the unused register bits are listed as allowed. Setup misses by 0.875 ns inside the core and 1.597 ns at the `bist_rdata` outputs, power misses both ratios, and RTL freeze is not declared.
 
 ## Targets and results
 
+Figures from `make signoff SIGNOFF_ARGS=--record` on flow run full-2 (flow of commit 8dd32c1, RTL of 020f68a) are marked full-2 sign-off. That run reused the cached stages of the same flow. It did not start from an empty `build/`.
+
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput, one 1,024-tone symbol | at most 4,096 cycles | 4,093 cycles | `signoff run --only bench`, 020f68a |
+| Throughput, one 1,024-tone symbol | at most 4,096 cycles | 4,093 cycles | full-2 sign-off, bench |
 | Latency, accept to LLR transfer | at most 36 cycles | 33 cycles | same |
-| Bit-exact against the model | all runs | 12 of 12 runs pass | same |
-| Gate-level bench, synthesized netlist | all runs, random and all-ones starts | 12 of 12 runs pass | `signoff run --only gatesim`, 020f68a |
-| Coverage of lines and branches | 90% | passes (3 of 3 items) | `signoff run --only coverage`, 020f68a |
-| Mutants caught | 85% and 70% | passes, 3 survivors | `signoff run --only mutants`, 020f68a |
-| Core clock, slow corner with OCV | 6.667 ns | WNS -0.813 ns after the clock trees (estimated wires) | flow run full-1 |
-| Hold at the fast corner | 0 ns | +0.050 ns after the clock trees (estimated wires) | flow run full-1 |
-| Setup and hold after routing | 0 ns | -3.085 ns and -0.034 ns at sign-off on the earlier placement | route-trial |
-| Outline | 3:2, long side west to east | 2,340.00 x 1,561.14 um core (ratio 1.499) | global placement after full-1 |
-| Utilization of the routed block | 54% | 53.67% after the clock trees | flow run full-1 |
-| Flops behind clock gates | at least 90% | 97.89% | `make power-ratio` on full-1's clock stage |
-| Idle and half-load power | 15% and 55% of full load | 17.55% and 59.63% of 38.3 mW (estimated wires) | same |
-| Static IR drop | 2% per rail | passes on the earlier placement | route-trial |
-| DRC and LVS | clean | both pass on the earlier placement | route-trial |
-| Scan chains | four, balanced | four of 2,206 or 2,207 flops, flushed without error | `make scan-shift` on full-1's clock stage |
-| Control outputs after reset | known | known from core cycle 3 | `make reset-xprop` on full-1's clock stage |
-| Size | about 32,000 cells planned | 68,739 logic cells | synthesis of full-1 |
+| Bit-exact against the model | all runs | 16 of 16 items pass | same |
+| Gate-level bench, routed netlist | all runs, random and all-ones starts | passes (24 of 25 items, the 25th a pending row to remove) | full-2 sign-off, gatesim |
+| Coverage of lines and branches | 90% | passes (3 of 3 items) | full-2 sign-off, coverage |
+| Mutants caught | 85% and 70% | passes, 3 survivors | full-2 sign-off, mutants |
+| Core clock, slow corner with OCV | 6.667 ns | setup -0.875 ns inside the core (375 of 18,903 endpoints), -1.597 ns at the `bist_rdata` outputs (58 endpoints) | full-2 sign-off, slack |
+| Hold at the fast corner | 0 ns | -0.016 ns at one SRAM data pin (func), -0.106 ns on `rst_n` in shift mode, removal -0.103 ns on `axi_aresetn` in shift mode | same |
+| Outline | 3:2, long side west to east | 2,340.00 x 1,561.14 um core (ratio 1.499) | full-2 |
+| Utilization of the routed block | 54% | 54.35% | full-2 sign-off, `make utilization` |
+| Flops behind clock gates | at least 90% | 97.89% | full-2 sign-off, `make power-ratio` |
+| Idle and half-load power | 15% and 55% of full load | 17.70% and 59.70% of 39.46 mW | same, extracted wires |
+| Clock skew between domains | register tree within 100 ps of the core tree | 213 ps at the slow corner, 38 ps fast, 79 ps typical | full-2 sign-off, `make clock-report` |
+| Clock slew | 150 ps at the typical corner | 250.55 ps, 4 of 8,828 clock pins over | full-2 sign-off, clocks |
+| Static IR drop | 2% per rail | passes | full-2 sign-off, ir |
+| DRC and LVS | clean | both pass | full-2 sign-off, drc and lvs |
+| Scan chains | four, balanced | four of 2,206 or 2,207 flops, flushed without error | full-2 sign-off, `make scan-shift` |
+| Control outputs after reset | known | known from core cycle 3 | full-2 sign-off, `make reset-xprop` |
+| Size | about 32,000 cells planned | 68,739 logic cells | synthesis of full-2 |
 
 The size is twice the plan because the kit has no full-adder cell and each lane keeps two children of every parent ready for its one-cycle merge. Two lanes is the fewest that the throughput allows, so `LANES` is 2. The specification's Size section has the breakdown.
 
 ## Open items
 
-- full-1's global route had no overflow, and read setup -1.046 ns and unrepaired hold misses (from -0.350 ns) on global-route wires, but its antenna repair had not finished after an hour and the stage was stopped. Detailed routing, fill, GDS and a whole `make signoff` have not run on it. `make signoff` exists and runs the command and the own checks, but no run of it has finished, so no run is recorded in `runs/signoff.csv`.
-- Setup misses by 0.81 ns after the clock trees, mostly in the lanes' level-two and cancel paths and in the `chan_prep` multiply-accumulate. Setup repair strings long chains of rebuffer cells on side paths, and removing them after placement gave 0.74 ns back (runs/full-1.rst), so that step moves ahead of the clock stage next.
-- There is no working ECO on the routed database. The one tried on the route trial left 838,435 router violations (runs/route-trial.rst).
-- Power misses both ratios. The clock tree is built of sg13g2_buf_16 even where a leaf needs far less, and takes 5.2 mW of the 6.7 mW of idle power. The 181 ungated flops take most of the rest. A smaller tree and gating of `chan_prep`'s step counter, the lanes' phase registers and the memory-test read registers are the next work, and that RTL change is why RTL freeze is not declared yet.
-- In full-1 one tie cell drove all 8,732 constant RESET_B pins, which the electrical check would fail. Global placement now gives each pin its own tie cell, and the core grew to 2,340.00 x 1,561.14 um for them, but only global placement has run on that core (WNS -0.842 ns with ideal clocks).
-- The clock report on the route trial found clock slew above 150 ps at 14 register clock pins (typical corner) and the register tree's mean 224 ps early. full-1's tree is 11 ps apart at the slow corner on estimated wires, and its slew is not yet measured on extracted wires.
+- **Setup.** Inside the core the misses are add-and-compare chains of 30 to 40 gates (`u_llr.distance`, the lanes' tables, the `chan_prep` multiply-accumulate and narrowing). An ABC script that maps with `&nf` between rounds of restructuring gave these paths a third fewer stages on the synthesized netlist, with 57,635 logic cells instead of 68,739 and 5.5% less area. It has not been through placement, so it is not in the flow yet. The `bist_rdata` outputs are an AND-OR mux of the six memories' capture registers, 1.5 mm from the ports. They need a register near the ports, which changes the memory-test read latency, so it is an RTL and interface change.
+- **Power.** The clock tree takes 16.3 mW of the 39.5 mW at full load and 5.5 mW of the 7.0 mW at idle. It is built of sg13g2_buf_16 because the builder uses the root buffer for every level. A tree of sg13g2_buf_4 alone had 45% of the clock power, but its gated branches came out up to 1.5 ns late (runs/full-2.rst). Balancing that tree, by delaying the early branches, is the next flow change. Gating the 180 ungated flops (1.1 mW) is the RTL change that the power report asks for.
+- **Electrical.** 16 clock pins drive more than 8 loads (the root buffers of small gated nets, up to 32), 32 pins miss the slew limit (up to 3.29 ns at the slow corner) and 3 the capacitance limit, all on extracted wires that the global-route repair did not see.
+- **Clocks.** The register tree is 213 ps late against the core tree at the slow corner on extracted wires (81 ps on estimates), and four register clock pins have a slew over 150 ps.
+- **Hold and removal in shift mode.** `rst_n` into `u_axil_regs.core_reset_q` and `axi_aresetn` into `u_regs_reset.first_q` miss by about 0.1 ns at the fast corner.
+- **ECO.** A scripted ECO on the routed database now routes only the changed nets (global route in incremental mode, parasitics from the routing stage's SPEF), but on the route trial it left 546 router violations in one 120 x 40 um spot after 12 iterations. It is not in the flow.
+- **RTL against netlist.** The `rtl` check finds 333 registers whose next state differs from the RTL and 311 without a partner, mostly `chan_prep`'s scratch registers and the lanes' third-level lists, while `equiv` (routed against synthesized netlist), gatesim and the bench pass. The cause is not found yet.
+- **Structure** failed in the full-2 sign-off on the lockup latch, five constant `s_axi_rdata` bits and twelve unread address and data bits. They are now listed under `[[allow]]` with their reasons, and `signoff run --only structure` on the same layout passes (7 of 7 items).
+- **RTL freeze** is not declared, because the `bist_rdata` register and the flop gating above are RTL changes that these reports call for.
 - Three mutants survive, each with a reason that no port can show it. A slicing compare in `kbest_children` whose low bits the centre's factor of 16 fixes, an acknowledge in `table_ctrl` that falls one cycle later but inside the register reset, and a clock gate in `chan_prep` that only reloads a bank with the value it already holds.
 - Only `LANES` = 2 is simulated by the testbench.
-- `signoff/pending` lists every item that a full run is expected to find open, with its figure.
+- `signoff/pending` lists every item that the sign-off run found open, with its figure.
 
 ## Layout of the repository
 
@@ -66,7 +72,7 @@ The test command, which `.ci/run` calls, is
 
 It runs the model's self-check and the vector comparison (`make vectors-check`), `signoff run signoff/mimo_det.toml --only lock,design,bench,coverage,mutants` (`make ci-function`), the flow through global placement (`make global_place`), `signoff run --early` on the placed database (`make ci-early`) and the floorplan and scan check (`make ci-floorplan`). `make flow` runs the flow through detailed placement and `make final` through fill and the GDS. Each stage reruns when the content of its inputs changes, so `build/` may be a link to a cache folder.
 
-`make signoff` builds the GDS from a clean checkout, runs `signoff run signoff/mimo_det.toml` and then the project's own checks, and leaves the verdict and each check's result in `build/signoff_results/summary.txt`. The own checks are `make utilization` (standard cells without fill plus macros over the core, 52 to 56%), `make clock-report` (insertion, skew and slew of both clocks at each corner and mode, from the extracted wires), `make scan-shift` (a pattern flushed through every chain of the routed netlist), `make reset-xprop` (a four-state Icarus run in which no handshake output is unknown after reset) and `make power-ratio` (idle and half-load power against full load, and the share of gated flops, from the bench's three runs replayed on the routed netlist). `make own-check-faults` shows the netlist simulations failing on a cut chain, a chain with its scan enable tied low and a flop with its reset tied off.
+`make signoff` builds the GDS from a clean checkout, runs `signoff run signoff/mimo_det.toml` with the project's own checks beside it, and leaves the verdict and each check's result in `build/signoff_results/summary.txt`. The own checks are `make utilization` (standard cells without fill plus macros over the core, 52 to 56%), `make clock-report` (insertion, skew and slew of both clocks at each corner and mode, from the extracted wires), `make scan-shift` (a pattern flushed through every chain of the routed netlist), `make reset-xprop` (a four-state Icarus run in which no handshake output is unknown after reset) and `make power-ratio` (idle and half-load power against full load, and the share of gated flops, from the bench's three runs replayed on the routed netlist). `make own-check-faults` shows the netlist simulations failing on a cut chain, a chain with its scan enable tied low and a flop with its reset tied off.
 
 ## Tools
 
