@@ -497,15 +497,21 @@ module chan_prep (
   logic signed [4:0] shift_y0;
   logic signed [4:0] shift_y1;
   logic signed [4:0] shift_d;
+  logic signed [3:0] shift_d_upper;
   logic [2:0]        exp_w;
 
   // The y shifts are rounded up to even so that half of them is exact
   always_ff @(posedge setup_clk) begin
     shift_y0 <= 5'(y0_raw + 6'(y0_raw[0]));
     shift_y1 <= 5'(y1_raw + 6'(y1_raw[0]));
-    shift_d <= 5'($signed({1'b0, h_bits, 1'b0}) - 6'sd13);
+    shift_d_upper <= 4'(h_bits - 4'd7);
     exp_w <= 3'((bit_length(n00[10:0] | n11[10:0]) - 4'd1) >> 1);
   end
+
+  // shift_d = 2 h_bits - 13 is always odd. Its low bit is tied rather than
+  // held in a flop, because synthesis folds a constant flop with no reset
+  // and the RTL comparison then sees an unmatched register.
+  assign shift_d = {shift_d_upper, 1'b1};
 
   // Scratch registers
   logic [15:0] x0;
@@ -749,14 +755,14 @@ module chan_prep (
 
   // Stages C and D: narrow
   logic        normalize_c;
-  logic [1:0]  width_c;
+  logic        width_12_c;
   logic [15:0] result;
   logic [4:0]  result_msb;
   logic        result_clamped;
   logic [3:0]  result_exp;
 
   assign normalize_c = form_c == F_NORM;
-  assign width_c = (form_c >= F_R11) ? 2'd1 : 2'd0;
+  assign width_12_c = form_c >= F_R11;
 
   chan_prep_narrow u_narrow (
     .clk       (unit_clk),
@@ -766,7 +772,7 @@ module chan_prep (
     .normalize (normalize_c),
     .top_four  (form_c == F_WT),
     .shift     (shift_c),
-    .width     (width_c),
+    .width_12  (width_12_c),
     .value     (result),
     .msb       (result_msb),
     .clamped   (result_clamped)

@@ -1,7 +1,7 @@
 // Narrowing of the channel preparation accumulator in two stages. The first
 // shifts by a signed amount, normalizes to a mantissa in [2^13, 2^15) with
 // an even shift, or keeps the top 4 bits, and holds twice the result,
-// floored. The second rounds half up and saturates to 16, 12 or 8 bits.
+// floored. The second rounds half up and saturates to 16 or 12 bits.
 module chan_prep_narrow (
   input  logic        clk,
   input  logic        scan_en,
@@ -11,15 +11,12 @@ module chan_prep_narrow (
   input  logic        normalize,
   input  logic        top_four,
   input  logic [6:0]  shift,
-  input  logic [1:0]  width,
+  input  logic        width_12,
 
   output logic [15:0] value,
   output logic [4:0]  msb,
   output logic        clamped
 );
-
-  localparam logic [1:0] WIDTH_12 = 2'd1;
-  localparam logic [1:0] WIDTH_8 = 2'd2;
 
   // A value to normalize is taken as at least 1
   logic        at_most_zero;
@@ -81,7 +78,7 @@ module chan_prep_narrow (
   logic [17:0] twice_q;
   logic        fits_q;
   logic        negative_q;
-  logic [1:0]  width_q;
+  logic        width_12_q;
 
   clock_gate u_stage_gate (
     .clk       (clk),
@@ -94,7 +91,7 @@ module chan_prep_narrow (
     twice_q <= twice;
     fits_q <= fits;
     negative_q <= operand[31];
-    width_q <= width;
+    width_12_q <= width_12;
     msb <= below[4:0];
     clamped <= normalize & at_most_zero;
   end
@@ -110,22 +107,10 @@ module chan_prep_narrow (
   assign result = rounded[18:1];
   assign sign = fits_q ? result[17] : negative_q;
 
-  always_comb begin
-    case (width_q)
-      WIDTH_12: in_range = (&result[17:11]) | ~(|result[17:11]);
-      WIDTH_8:  in_range = (&result[17:7]) | ~(|result[17:7]);
-      default:  in_range = (&result[17:15]) | ~(|result[17:15]);
-    endcase
-  end
+  logic [15:0] limit;
 
-  always_comb begin
-    logic [15:0] limit;
-    case (width_q)
-      WIDTH_12: limit = 16'h07FF;
-      WIDTH_8:  limit = 16'h007F;
-      default:  limit = 16'h7FFF;
-    endcase
-    value = (fits_q & in_range) ? result[15:0] : (limit ^ {16{sign}});
-  end
+  assign in_range = width_12_q ? ((&result[17:11]) | ~(|result[17:11])) : ((&result[17:15]) | ~(|result[17:15]));
+  assign limit = width_12_q ? 16'h07FF : 16'h7FFF;
+  assign value = (fits_q & in_range) ? result[15:0] : (limit ^ {16{sign}});
 
 endmodule

@@ -321,6 +321,7 @@ module kbest_lane (
   logic             third_row_clk;
   logic             third_row_parent_valid;
   logic [13:0]      third_row_payload;
+  logic [3:1]       third_row_tail_valid;
   logic [3:0]       third_row_valid;
   logic [3:0][4:0]  third_row_level;
   logic [3:0][20:0] third_row_sum;
@@ -335,10 +336,14 @@ module kbest_lane (
   always_ff @(posedge third_row_clk) begin
     third_row_parent_valid <= third_parent_valid;
     third_row_payload <= third_parent_payload;
-    third_row_valid <= third_child_valid;
+    third_row_tail_valid <= third_child_valid[3:1];
     third_row_level <= third_child_level;
     third_row_sum <= third_child_sum;
   end
+
+  // The nearest child is never pruned, so its flag is tied high instead of
+  // held in a flop with no reset that synthesis would fold away.
+  assign third_row_valid = {third_row_tail_valid, 1'b1};
 
   // The level-3 list is complete at edge 22 and then shifts out one entry a cycle from edge 23.
   logic             third_list_clk;
@@ -410,7 +415,7 @@ module kbest_lane (
 
   for (genvar n = 0; n < 4; n++) begin : g_fourth_row
     logic             row_clk;
-    logic [3:0]       valid;
+    logic [3:1]       tail_valid;
     logic [3:0][4:0]  level;
     logic [3:0][19:0] increment;
 
@@ -422,14 +427,14 @@ module kbest_lane (
     );
 
     always_ff @(posedge row_clk) begin
-      valid <= fourth_child_valid;
+      tail_valid <= fourth_child_valid[3:1];
       level <= fourth_child_level;
       for (int k = 0; k < 4; k++) begin
         increment[k] <= fourth_child_sum[k][19:0];
       end
     end
 
-    assign fourth_row_valid[n] = valid;
+    assign fourth_row_valid[n] = {tail_valid, 1'b1};
     assign fourth_row_level[n] = level;
     assign fourth_row_increment[n] = increment;
   end

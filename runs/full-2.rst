@@ -164,7 +164,7 @@ Sign-off
    * - structure
      - open: the lockup latch, 5 constant ``s_axi_rdata`` bits and 12 unread address and data bits were not listed. They are listed under ``[[allow]]`` now, with reasons
    * - rtl
-     - open: 333 registers' next states differ from the RTL and 311 have no partner, while equiv, gatesim and the bench pass
+     - open: 333 registers' next states differ from the RTL and 311 have no partner, while equiv, gatesim and the bench pass. The cause was four groups of registers without reset whose next state is constant, which synthesis folds. With the RTL tying those bits instead, ``signoff run --only rtl`` against this run's netlist passes
    * - record
      - figures written to runs/signoff.csv
 

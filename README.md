@@ -4,7 +4,7 @@ mimo_det is the 2x2 MIMO sphere-decoding detector of a powerline modem, built as
 
 ![Routed layout, flow run full-2](runs/full2_routed.png)
 
-The design is not signed off. The full design was routed with no router violation in flow run full-2 (runs/full-2.rst), and a whole `make signoff` ran on it, including every check of the `signoff` command in both modes. The command's verdict was SIGNOFF FAIL, only because eleven checks that now pass were still listed as pending from before routing. With those rows removed, slack, clocks, electrical and rtl stay open, and structure passes once the lockup latch and the unused register bits are listed as allowed. Setup misses by 0.875 ns inside the core and 1.597 ns at the `bist_rdata` outputs, power misses both ratios, and RTL freeze is not declared.
+The design is not signed off. The full design was routed with no router violation in flow run full-2 (runs/full-2.rst), and a whole `make signoff` ran on it, including every check of the `signoff` command in both modes. The command's verdict was SIGNOFF FAIL, only because eleven checks that now pass were still listed as pending from before routing. With those rows removed, slack, clocks and electrical stay open, rtl passes with the RTL change below, and structure passes once the lockup latch and the unused register bits are listed as allowed. Setup misses by 0.875 ns inside the core and 1.597 ns at the `bist_rdata` outputs, power misses both ratios, and RTL freeze is not declared.
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ The size is twice the plan because the kit has no full-adder cell and each lane 
 - **Clocks.** The register tree is 213 ps late against the core tree at the slow corner on extracted wires (81 ps on estimates), and four register clock pins have a slew over 150 ps.
 - **Hold and removal in shift mode.** `rst_n` into `u_axil_regs.core_reset_q` and `axi_aresetn` into `u_regs_reset.first_q` miss by about 0.1 ns at the fast corner.
 - **ECO.** A scripted ECO on the routed database now routes only the changed nets (global route in incremental mode, parasitics from the routing stage's SPEF), but on the route trial it left 546 router violations in one 120 x 40 um spot after 12 iterations. It is not in the flow.
-- **RTL against netlist.** The `rtl` check finds 333 registers whose next state differs from the RTL and 311 without a partner, mostly `chan_prep`'s scratch registers and the lanes' third-level lists, while `equiv` (routed against synthesized netlist), gatesim and the bench pass. The cause is not found yet.
+- **RTL against netlist.** The `rtl` check of the full-2 sign-off found 333 registers whose next state differed from the RTL and 311 without a partner. Four groups of registers without reset had a constant next state, which synthesis folds while the check keeps the RTL's flop (for example the narrowing unit's 8-bit width bit, which the microprogram never selects). The RTL now ties those bits instead (commit after 275b0dc), and `signoff run --only rtl` with that RTL against the full-2 netlist passes, so the check needs no new layout.
 - **Structure** failed in the full-2 sign-off on the lockup latch, five constant `s_axi_rdata` bits and twelve unread address and data bits. They are now listed under `[[allow]]` with their reasons, and `signoff run --only structure` on the same layout passes (7 of 7 items).
 - **RTL freeze** is not declared, because the `bist_rdata` register and the flop gating above are RTL changes that these reports call for.
 - Three mutants survive, each with a reason that no port can show it. A slicing compare in `kbest_children` whose low bits the centre's factor of 16 fixes, an acknowledge in `table_ctrl` that falls one cycle later but inside the register reset, and a clock gate in `chan_prep` that only reloads a bank with the value it already holds.
