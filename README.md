@@ -42,7 +42,7 @@ The size is twice the plan because the kit has no full-adder cell and each lane 
 - **Clocks.** The register tree is 213 ps late against the core tree at the slow corner on extracted wires (81 ps on estimates), and four register clock pins have a slew over 150 ps.
 - **Hold and removal in shift mode.** `rst_n` into `u_axil_regs.core_reset_q` and `axi_aresetn` into `u_regs_reset.first_q` miss by about 0.1 ns at the fast corner.
 - **ECO.** A scripted ECO on the routed database now routes only the changed nets (global route in incremental mode, parasitics from the routing stage's SPEF), but on the route trial it left 546 router violations in one 120 x 40 um spot after 12 iterations. It is not in the flow.
-- **RTL against netlist.** The `rtl` check of the full-2 sign-off found 333 registers whose next state differed from the RTL and 311 without a partner. Four groups of registers without reset had a constant next state, which synthesis folds while the check keeps the RTL's flop (for example the narrowing unit's 8-bit width bit, which the microprogram never selects). The RTL now ties those bits instead (commit after 275b0dc), and `signoff run --only rtl` with that RTL against the full-2 netlist passes, so the check needs no new layout.
+- **RTL against netlist.** The `rtl` check of the full-2 sign-off found 333 registers whose next state differed from the RTL and 311 without a partner. Four groups of registers without reset had a constant next state, which synthesis folds while the check keeps the RTL's flop (for example the narrowing unit's 8-bit width bit, which the microprogram never selects). The RTL now ties those bits instead (commit 92ffad3), and `signoff run --only rtl` with that RTL against the full-2 netlist passes, so the check needs no new layout.
 - **Structure** failed in the full-2 sign-off on the lockup latch, five constant `s_axi_rdata` bits and twelve unread address and data bits. They are now listed under `[[allow]]` with their reasons, and `signoff run --only structure` on the same layout passes (7 of 7 items).
 - **RTL freeze** is not declared, because the `bist_rdata` register and the flop gating above are RTL changes that these reports call for.
 - Three mutants survive, each with a reason that no port can show it. A slicing compare in `kbest_children` whose low bits the centre's factor of 16 fixes, an acknowledge in `table_ctrl` that falls one cycle later but inside the register reset, and a clock gate in `chan_prep` that only reloads a bank with the value it already holds.
