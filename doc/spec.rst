@@ -410,7 +410,7 @@ Power is judged from three runs of the testbench on the routed netlist, each one
 Size
 ----
 
-The first full synthesis (flow run ``trial-1``, recorded in ``runs/``) gave 68,602 logic cells and 8,827 flops with two lanes, buffers and ties aside. Each lane is about 16,400 to 20,800 cells depending on the mapping, the rotation about 5,200, each LLR unit about 2,900, channel preparation about 6,300 and the output buffer about 1,500. Two lanes is the fewest that the throughput allows and already lands at twice the planned 32,000 cells, so ``LANES`` stays at 2. Three lanes would add about 20,000 cells and take the block further from the plan. The locked ceiling of 64,000 cells (with the allowance of 1.5 times at synthesis) still holds.
+The first full synthesis (flow run ``trial-1``, recorded in ``runs/``) gave 68,602 logic cells and 8,827 flops with two lanes, buffers and ties aside. Each lane is about 16,400 to 20,800 cells depending on the mapping, the rotation about 5,200, each LLR unit about 2,900, channel preparation about 6,300 and the output buffer about 1,500. Two lanes is the fewest that the throughput allows and already lands at twice the planned 32,000 cells, so ``LANES`` stays at 2. Three lanes would add about 20,000 cells and take the block further from the plan. The locked ceiling of 64,000 cells (with the allowance of 1.5 times at synthesis) still holds. Since flow run ``full-2``, ABC maps with ``&nf`` between rounds of restructuring, which left 57,635 logic cells and 5% less cell area, and cut the worst add-and-compare chains from 30 to 40 gates to about 24 (flow run ``nf-trial``).
 
 The lanes are large because IHP SG13G2 has no full-adder cell, so every adder and squarer is built from two-input gates, and because the level units keep two children of every parent ready to hold the merge loop to one compare.
 

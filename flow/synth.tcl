@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] setup.tcl]
 set out $build/synth
 file mkdir $out
 set cell_lib [lindex [dict get $corner_libs slow] 0]
-set core_period_ps 6667
 
 # Cells and macros as black boxes
 read_liberty -lib $cell_lib
@@ -39,8 +38,11 @@ set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 6.0"
 close $constraints
+
+# ABC maps with &nf between rounds of restructuring, because a single map
+# pass left the lanes' 20-bit adds and compares as chains of 35 to 40 gates.
 abc -script [file join $root flow abc.script] -liberty $cell_lib {*}$dont_use_args \
-  -constr $out/abc.constr -D $core_period_ps
+  -constr $out/abc.constr
 
 splitnets
 opt_clean -purge

@@ -56,3 +56,13 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - 0 (router and deck)
      - 1.516
      - `full-2 <full-2.rst>`_
+   * - nf-trial
+     - scratch copy, ``&nf`` synthesis
+     - clock trees, global route started
+     - -0.888 (clock stage)
+     - -46.75
+     - +0.050
+     - not finished
+     - not routed
+     - 1.429
+     - `full-2 <full-2.rst>`_, What followed

@@ -197,3 +197,35 @@ What was not run
 ----------------
 
 No ECO ran on this database. The scripted ECO that routes only the changed nets was tried on the route trial's database and left 546 router violations in one spot, so it is not in the flow. The stricter antenna deck of the kit was not run on the GDS.
+
+What followed
+-------------
+
+Three things were tried on this run's results before the next full pass.
+
+**Synthesis.** ABC mapped with one ``map`` pass, and Yosys does not pass ``-D`` into a script file, so the period target had no effect. A script that maps with ``&nf`` between rounds of restructuring gave 57,635 logic cells instead of 68,739 and cut the worst chains to about 24 gates. Flow run ``nf-trial`` took it through the clock trees in a scratch copy of this flow (4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - full-2
+     - nf-trial
+   * - Detailed placement: WNS, TNS (ns), failing endpoints of the 200 listed
+     - -0.429, -21.0, 127
+     - -0.531, -19.2, 73
+   * - Clock trees: WNS, TNS (ns)
+     - -0.913, -69.3
+     - -0.888, -46.8
+   * - Clock trees: cells, utilization
+     - 97,825, 53.58%
+     - 87,019, 51.99%
+   * - Global route before repair: WNS, TNS (ns), endpoints
+     - -2.106, -511.9, 1,479
+     - -2.253, -483.8, 1,270
+
+TNS and the count of failing endpoints fall by a third, while the worst path (the ``chan_prep`` multiply-accumulate) moves little, so the script is in the flow from the next pass on. Its global route had not finished its repair when this record was written.
+
+**ECO.** The incremental ECO script ran on this run's routed database in a scratch copy (4 threads). It read setup -1.287 ns and hold -0.024 ns from the routing stage's SPEF, added 33 hold buffers, resized 494 cells for setup (estimated -0.617 ns afterwards), and its router reached no violation in the first pass. Three rounds of diodes followed, each routed to no violation, with one antenna net left after the third. The stage had not saved its database when this record was written, so it is not in the flow yet.
+
+**RTL.** The ``rtl`` finding above was fixed in the RTL, and the check passes against this run's netlist.
