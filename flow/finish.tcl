@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] lib.tcl]
 
 set ::clock_tree_built 1
-open_stage detail_route
+open_stage eco
 set dir [stage_dir final]
 
 # Fill

@@ -1,10 +1,11 @@
 # mimo_det stages after placement, included by the Makefile
 
-.PHONY: cts global_route detail_route final gds clean-route
+.PHONY: cts global_route detail_route eco final gds clean-route
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 global_route: $(BUILD)/global_route/$(DESIGN).odb
 detail_route: $(BUILD)/detail_route/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
@@ -14,11 +15,14 @@ $(BUILD)/global_route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/global_route.tcl
 $(BUILD)/detail_route/inputs.sha: $(BUILD)/global_route/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/detail_route.tcl
-$(BUILD)/final/inputs.sha: $(BUILD)/detail_route/$(DESIGN).odb FORCE
+# The ECO reads the routing stage's extraction, which is written with its database
+$(BUILD)/eco/inputs.sha: $(BUILD)/detail_route/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $< $(BUILD)/detail_route/$(DESIGN).spef $(FLOW_COMMON) flow/eco.tcl
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/finish.tcl flow/stream_gds.py
 
 # The clock and final stages are named apart from their scripts, so they get
-# their own rules. global_route and detail_route use the Makefile's pattern.
+# their own rules. global_route, detail_route and eco use the Makefile's pattern.
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	@echo cts
 	@start=$$(date +%s); \
@@ -40,4 +44,4 @@ $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIG
 	@test -f $@ || { echo "$@ was not written"; exit 1; }
 
 clean-route:
-	rm -rf $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/final
+	rm -rf $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/eco $(BUILD)/final

@@ -226,6 +226,27 @@ Three things were tried on this run's results before the next full pass.
 
 TNS and the count of failing endpoints fall by a third, while the worst path (the ``chan_prep`` multiply-accumulate) moves little, so the script is in the flow from the next pass on. Its global route had not finished its repair when this record was written.
 
-**ECO.** The incremental ECO script ran on this run's routed database in a scratch copy (4 threads). It read setup -1.287 ns and hold -0.024 ns from the routing stage's SPEF, added 33 hold buffers, resized 494 cells for setup (estimated -0.617 ns afterwards), and its router reached no violation in the first pass. Three rounds of diodes followed, each routed to no violation, with one antenna net left after the third. The stage had not saved its database when this record was written, so it is not in the flow yet.
+**ECO.** The incremental ECO script ran on this run's routed database in a scratch copy (4 threads). It read setup -1.287 ns and hold -0.024 ns from the routing stage's SPEF, added 33 hold buffers, resized 494 cells for setup (estimated -0.617 ns afterwards), and its router reached no violation in the first pass. Three rounds of diodes followed, each routed to no violation, and one net stayed over the antenna ratio (260 against 200). From ``eco.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Setup WNS, TNS (ns, slow)
+     - -1.287, -127.6
+     - -0.741, -83.7
+   * - Hold WNS (ns, fast)
+     - -0.024
+     - +0.046
+   * - Cells changed, nets routed again
+     - 
+     - 447, 2,261
+   * - Router violations
+     - 0
+     - 0
+
+The stage took 73 minutes on 4 threads and is in the flow between detailed routing and fill. No sign-off ran on its database.
 
 **RTL.** The ``rtl`` finding above was fixed in the RTL, and the check passes against this run's netlist.

@@ -1,0 +1,149 @@
+# mimo_det timing ECO on the routed database
+source [file join [file dirname [info script]] lib.tcl]
+
+set ::clock_tree_built 1
+open_stage detail_route
+set dir [stage_dir eco]
+set block [ord::get_db_block]
+
+# Extracted parasitics
+# We read the SPEF that the routing stage wrote from this same database.
+# Extraction in this session would reorder every wire and drop the router's
+# patches, and the router then stops with DRT-1010 on wires that turn into an
+# off-grid pin (822 nets on the route trial).
+set routed_db [file join $build detail_route $design.odb]
+set spef [file join $build detail_route $design.spef]
+if {![file exists $spef] || [file mtime $spef] < [file mtime $routed_db]} {
+  error "$spef is missing or older than $routed_db"
+}
+read_spef $spef
+read_sdc $func_sdc
+
+proc slack_figures {} {
+  return [list \
+    [sta::worst_slack -max -corner slow] \
+    [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast] \
+    [sta::total_negative_slack -min -corner fast]]
+}
+set before [slack_figures]
+puts [format "before ECO: setup %.3f ns (TNS %.1f), hold %.3f ns (TNS %.2f)" {*}$before]
+
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+set unrouted [unrouted_nets]
+
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair
+# The global router follows every edit from here on and takes the wires off
+# each net whose pins change. Its layer adjustments are cleared, because the
+# existing wires already take their own tracks. Buffer removal is left out,
+# because merging two nets that have detailed wires and no global route can
+# stop the router (GRT-703).
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer 0
+}
+global_route -start_incremental
+
+repair_design
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name $inst
+  }
+}
+set removed 0
+dict for {name master} $masters {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "ECO: [dict size $changed] cells new or resized, $removed removed"
+
+# Legalize
+# Only new and resized cells may move. The others are locked for the
+# legalizer and released afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Guides for the changed nets
+# Congestion is allowed, or the router would take the wires off every net
+# that crosses a full gcell and route them all again.
+set congestion_report [file join $dir congestion.rpt]
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+supply_connect
+
+set rerouted [expr {[unrouted_nets] - $unrouted}]
+puts "ECO: $rerouted nets to route"
+
+# Route
+# The router keeps every net that still has its wires through its first
+# passes and routes only the others.
+set drc_report [file join $dir drc.rpt]
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+
+# Antennas
+for {set round 0} {$round < 3 && [check_antennas -report_file [file join $dir antennas.txt]]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  supply_connect
+  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+}
+check_placement
+
+# Figures before the ECO and the router's result, one value a line
+set violations [drt::detailed_route_num_drvs]
+set report [open [file join $dir eco.txt] w]
+foreach name {setup_wns_before_ns setup_tns_before_ns hold_wns_before_ns hold_tns_before_ns} value $before {
+  puts $report [format "%-22s %.3f" $name $value]
+}
+puts $report [format "%-22s %d" cells_changed [dict size $changed]]
+puts $report [format "%-22s %d" nets_rerouted $rerouted]
+puts $report [format "%-22s %d" drc_violations $violations]
+close $report
+if {$violations > 0} {
+  error "ECO routing left $violations violations, see $drc_report"
+}
+save_stage eco
+
+# Timing on extracted parasitics, after saving for the same reason as above
+set spef [file join $dir $design.spef]
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+read_sdc $func_sdc
+report_stage eco 0
+
+set report [open [file join $dir eco.txt] a]
+foreach name {setup_wns_after_ns setup_tns_after_ns hold_wns_after_ns hold_tns_after_ns} value [slack_figures] {
+  puts $report [format "%-22s %.3f" $name $value]
+}
+close $report
+set report [open [file join $dir figures.txt] a]
+puts $report [format "%-20s %s" drc_violations $violations]
+close $report

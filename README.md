@@ -41,7 +41,7 @@ The size is twice the plan because the kit has no full-adder cell and each lane 
 - **Electrical.** 16 clock pins drive more than 8 loads (the root buffers of small gated nets, up to 32), 32 pins miss the slew limit (up to 3.29 ns at the slow corner) and 3 the capacitance limit, all on extracted wires that the global-route repair did not see.
 - **Clocks.** The register tree is 213 ps late against the core tree at the slow corner on extracted wires (81 ps on estimates), and four register clock pins have a slew over 150 ps.
 - **Hold and removal in shift mode.** `rst_n` into `u_axil_regs.core_reset_q` and `axi_aresetn` into `u_regs_reset.first_q` miss by about 0.1 ns at the fast corner.
-- **ECO.** A scripted ECO on the routed database routes only the changed nets (global route in incremental mode, parasitics from the routing stage's SPEF). On the route trial it left 546 router violations in one 120 x 40 um spot after 12 iterations. On full-2 it added 33 hold buffers and resized 494 cells, and its router reached no violation, but the run had not saved its database when this was written. It is not in the flow yet.
+- **ECO.** `make final` now runs a timing ECO on the routed database (flow/eco.tcl) before fill. It reads the routing stage's SPEF, repairs hold and setup with only new and resized cells free to move, and routes only the changed nets. On full-2's routed database, in a scratch copy on 4 threads, it changed 447 cells, routed 2,261 nets again with no router violation, and moved setup from -1.287 to -0.741 ns (TNS -127.6 to -83.7 ns) and hold from -0.024 to +0.046 ns on the flow's own extraction, in 73 minutes. One net stayed over the antenna ratio (260 against 200) after three rounds of diodes. No sign-off has run on an ECO database yet.
 - **RTL against netlist.** The `rtl` check of the full-2 sign-off found 333 registers whose next state differed from the RTL and 311 without a partner. Four groups of registers without reset had a constant next state, which synthesis folds while the check keeps the RTL's flop (for example the narrowing unit's 8-bit width bit, which the microprogram never selects). The RTL now ties those bits instead (commit 92ffad3), and `signoff run --only rtl` with that RTL against the full-2 netlist passes, so the check needs no new layout.
 - **Structure** failed in the full-2 sign-off on the lockup latch, five constant `s_axi_rdata` bits and twelve unread address and data bits. They are now listed under `[[allow]]` with their reasons, and `signoff run --only structure` on the same layout passes (7 of 7 items).
 - **RTL freeze** is not declared, because the `bist_rdata` register and the flop gating above are RTL changes that these reports call for.
