@@ -470,6 +470,6 @@ Routing and ECO
 
 Global routing gives up half of Metal2's tracks, a quarter of Metal3's and a tenth above, which routed the W channel without overflow (run ``route-trial``). Antennas are repaired with sg13g2_antennanp diodes after global routing and again after detailed routing. Wires are estimated throughout with layer values fitted to an extraction of this block, because the technology LEF's values gave half the capacitance and a placement that missed setup by up to 3 ns once routed.
 
-Fill follows detailed routing (sg13g2_fill cells only, because the kit's decap cells break M1.b beside routed wires), and the GDS is streamed by KLayout from the final database.
+Fill follows the ECO (sg13g2_fill cells only, because the kit's decap cells break M1.b beside routed wires), and the GDS is streamed by KLayout from the final database.
 
 A timing ECO on the routed database (flow/eco.tcl) runs between detailed routing and fill. A first scripted ECO on the route trial left 838,435 router violations, because a full global route gave every net fresh guides on top of its existing wires. Its earlier stop with DRT-1010 came from extracting parasitics in the same session, which reorders the wires of 822 nets so that the router reads a diagonal segment back. A second script reads the routing stage's SPEF instead, repairs hold and setup with only new and resized cells free to move, and wraps the edits in an incremental global route, so that only the 6,734 nets it touched were routed again. On the route trial it changed 2,048 cells, and the router was still clearing 546 violations in one spot of 120 x 40 um after 12 iterations, where the hold buffers of the register-port staging had landed. On full-2's routed database the same script changed 447 cells, routed 2,261 nets again with no violation and moved setup from -1.287 to -0.741 ns and hold from -0.024 to +0.046 ns (flow run ``full-2``, What followed).
