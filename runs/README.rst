@@ -58,9 +58,9 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - `full-2 <full-2.rst>`_
    * - nf-trial
      - scratch copy, ``&nf`` synthesis
-     - clock trees, global route started
-     - -0.888 (clock stage)
-     - -46.75
+     - global route, setup repaired
+     - -1.090 (global route)
+     - -238.6 (384 endpoints)
      - +0.050
      - not finished
      - not routed

@@ -223,8 +223,11 @@ Three things were tried on this run's results before the next full pass.
    * - Global route before repair: WNS, TNS (ns), endpoints
      - -2.106, -511.9, 1,479
      - -2.253, -483.8, 1,270
+   * - Global route after setup repair: WNS, TNS (ns), endpoints
+     - -1.116, -477.8, 1,466
+     - -1.090, -238.6, 384
 
-TNS and the count of failing endpoints fall by a third, while the worst path (the ``chan_prep`` multiply-accumulate) moves little, so the script is in the flow from the next pass on. Its global route had not finished its repair when this record was written.
+After the clock trees TNS falls by a third, and after setup repair on the global routes by half, with a quarter of the failing endpoints, while the worst path (the ``chan_prep`` multiply-accumulate) moves little. The script is in the flow from the next pass on. The trial's global route was still in hold and antenna repair when this record was written.
 
 **ECO.** The incremental ECO script ran on this run's routed database in a scratch copy (4 threads). It read setup -1.287 ns and hold -0.024 ns from the routing stage's SPEF, added 33 hold buffers, resized 494 cells for setup (estimated -0.617 ns afterwards), and its router reached no violation in the first pass. Three rounds of diodes followed, each routed to no violation, and one net stayed over the antenna ratio (260 against 200). From ``eco.txt``:
 

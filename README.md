@@ -36,7 +36,7 @@ The size is twice the plan because the kit has no full-adder cell and each lane 
 
 ## Open items
 
-- **Setup.** Inside the core the misses are add-and-compare chains of 30 to 40 gates (`u_llr.distance`, the lanes' tables, the `chan_prep` multiply-accumulate and narrowing). An ABC script that maps with `&nf` between rounds of restructuring gave these paths a third fewer stages on the synthesized netlist, with 57,635 logic cells instead of 68,739 and 5.5% less area. In flow run nf-trial it took a third off the TNS after the clock trees (-46.8 ns against -69.3 ns) with 11,000 fewer cells, so it is in the flow from commit 28c0111 on. No routed run has used it yet. The `bist_rdata` outputs are an AND-OR mux of the six memories' capture registers, 1.5 mm from the ports. They need a register near the ports, which changes the memory-test read latency, so it is an RTL and interface change.
+- **Setup.** Inside the core the misses are add-and-compare chains of 30 to 40 gates (`u_llr.distance`, the lanes' tables, the `chan_prep` multiply-accumulate and narrowing). An ABC script that maps with `&nf` between rounds of restructuring gave these paths a third fewer stages on the synthesized netlist, with 57,635 logic cells instead of 68,739 and 5.5% less area. In flow run nf-trial it took a third off the TNS after the clock trees (-46.8 ns against -69.3 ns) and half after setup repair on the global routes (-238.6 ns at 384 endpoints against -477.8 ns at 1,466), with 11,000 fewer cells, so it is in the flow from commit 28c0111 on. No routed run has used it yet. The `bist_rdata` outputs are an AND-OR mux of the six memories' capture registers, 1.5 mm from the ports. They need a register near the ports, which changes the memory-test read latency, so it is an RTL and interface change.
 - **Power.** The clock tree takes 16.3 mW of the 39.5 mW at full load and 5.5 mW of the 7.0 mW at idle. It is built of sg13g2_buf_16 because the builder uses the root buffer for every level. A tree of sg13g2_buf_4 alone had 45% of the clock power, but its gated branches came out up to 1.5 ns late (runs/full-2.rst). Balancing that tree, by delaying the early branches, is the next flow change. Gating the 180 ungated flops (1.1 mW) is the RTL change that the power report asks for.
 - **Electrical.** 16 clock pins drive more than 8 loads (the root buffers of small gated nets, up to 32), 32 pins miss the slew limit (up to 3.29 ns at the slow corner) and 3 the capacitance limit, all on extracted wires that the global-route repair did not see.
 - **Clocks.** The register tree is 213 ps late against the core tree at the slow corner on extracted wires (81 ps on estimates), and four register clock pins have a slew over 150 ps.
