@@ -1,5 +1,6 @@
 # mimo_det clock trees, post-tree timing repair and legalization
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] clock_split.tcl]
 
 open_stage detail_place
 set block [ord::get_db_block]
@@ -57,6 +58,12 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 200 -repair_clock_nets
+detailed_placement
+
+# The root buffer of each gated net's tree drives all of that tree's
+# first-level buffers (16 or 32 on full-2, over the fanout limit of 8): they
+# are split into groups of 8 here, before the arrivals below are measured.
+split_wide_clock_nets clock_split
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 # mimo_det timing ECO on the routed database
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] clock_split.tcl]
 
 set ::clock_tree_built 1
 open_stage detail_route
@@ -18,6 +19,7 @@ if {![file exists $spef] || [file mtime $spef] < [file mtime $routed_db]} {
 }
 read_spef $spef
 read_sdc $func_sdc
+set shift_sdc [file join [file dirname $func_sdc] mimo_det_shift.sdc]
 
 proc slack_figures {} {
   return [list \
@@ -56,9 +58,33 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
 }
 global_route -start_incremental
 
+# Antenna diodes that routing put on clock nets count as loads, and took one
+# leaf net of full-2 to a fanout of 10 (limit 8).
+split_wide_clock_nets eco_clock_split
+
 repair_design
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
+
+# Shift mode
+# The flow repairs hold in the functional mode only. With scan_mode high the
+# reset synchronizers are bypassed, and on full-2 sign-off found hold
+# -0.106 ns from rst_n and removal -0.103 ns from axi_aresetn at the fast
+# corner. Hold is repaired once more under the shift constraints, and the
+# functional constraints are read again; they set every value that the
+# shift constraints set, except the reset inputs' exceptions, which go first.
+set resets [get_ports {rst_n axi_aresetn}]
+unset_path_exceptions -setup -from $resets
+unset_path_exceptions -hold -from $resets
+read_sdc $shift_sdc
+report_checks -path_delay min -from $resets -corner fast -format end
+set shift_before [list [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
+puts [format "shift mode before repair: hold %.3f ns (TNS %.2f)" {*}$shift_before]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+set shift_after [list [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
+puts [format "shift mode after repair: hold %.3f ns (TNS %.2f)" {*}$shift_after]
+read_sdc $func_sdc
+puts [format "functional mode after the shift repair: setup %.3f ns (TNS %.1f), hold %.3f ns (TNS %.2f)" {*}[slack_figures]]
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -119,6 +145,12 @@ check_placement
 set violations [drt::detailed_route_num_drvs]
 set report [open [file join $dir eco.txt] w]
 foreach name {setup_wns_before_ns setup_tns_before_ns hold_wns_before_ns hold_tns_before_ns} value $before {
+  puts $report [format "%-22s %.3f" $name $value]
+}
+foreach name {shift_hold_wns_before_ns shift_hold_tns_before_ns} value $shift_before {
+  puts $report [format "%-22s %.3f" $name $value]
+}
+foreach name {shift_hold_wns_repaired_ns shift_hold_tns_repaired_ns} value $shift_after {
   puts $report [format "%-22s %.3f" $name $value]
 }
 puts $report [format "%-22s %d" cells_changed [dict size $changed]]

@@ -10,14 +10,14 @@ final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/detail_place/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/clock.tcl
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/clock.tcl flow/clock_split.tcl
 $(BUILD)/global_route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/global_route.tcl
 $(BUILD)/detail_route/inputs.sha: $(BUILD)/global_route/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/detail_route.tcl
 # The ECO reads the routing stage's extraction, which is written with its database
 $(BUILD)/eco/inputs.sha: $(BUILD)/detail_route/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(BUILD)/detail_route/$(DESIGN).spef $(FLOW_COMMON) flow/eco.tcl
+	@$(STAMP) $@ $< $(BUILD)/detail_route/$(DESIGN).spef $(FLOW_COMMON) flow/eco.tcl flow/clock_split.tcl
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/finish.tcl flow/stream_gds.py
 
