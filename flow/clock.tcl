@@ -64,6 +64,23 @@ detailed_placement
 # first-level buffers (16 or 32 on full-2, over the fanout limit of 8): they
 # are split into groups of 8 here, before the arrivals below are measured.
 split_wide_clock_nets clock_split
+
+# Delay buffers
+# The builder balances the shallow ungated branches against the gated ones
+# with chains of its root buffer. On full-2 these were 206 sg13g2_buf_16,
+# always on, 3.79 mW of 45.5 mW in sign-off's power run and most of the
+# idle power. Each drives only the next one, and sg13g2_buf_8 gives about
+# the same delay there: swapped on the full-2 final database with its
+# extracted parasitics, the core tree's mean arrival moved by 26 ps at the
+# slow corner (buf_4 moved it by 0.65 ns).
+set delay_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_16"} {
+    replace_cell [$inst getName] sg13g2_buf_8
+    incr delay_buffers
+  }
+}
+puts "delay buffers swapped to sg13g2_buf_8: $delay_buffers"
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
