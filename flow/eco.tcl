@@ -1,10 +1,12 @@
 # mimo_det timing ECO on the routed database
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] eco_open.tcl]
 source [file join [file dirname [info script]] clock_split.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
 
 set ::clock_tree_built 1
-open_stage detail_route
 set dir [stage_dir eco]
+open_stage_unconstrained detail_route
 set block [ord::get_db_block]
 
 # Extracted parasitics
@@ -83,8 +85,10 @@ puts [format "shift mode before repair: hold %.3f ns (TNS %.2f)" {*}$shift_befor
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 set shift_after [list [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
 puts [format "shift mode after repair: hold %.3f ns (TNS %.2f)" {*}$shift_after]
-read_sdc $func_sdc
-puts [format "functional mode after the shift repair: setup %.3f ns (TNS %.1f), hold %.3f ns (TNS %.2f)" {*}[slack_figures]]
+# Nothing below reads timing in this session: reading the functional
+# constraints again would leave the shift mode's input delays on rst_n and
+# axi_aresetn, which they don't set and OpenSTA can't unset, since each was
+# given against a reference pin (seen as setup -8.6 ns on the full-2 trial).
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -162,20 +166,12 @@ if {$violations > 0} {
 }
 save_stage eco
 
-# Timing on extracted parasitics, after saving for the same reason as above
+# Extraction, after saving for the same reason as above
 set spef [file join $dir $design.spef]
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $spef
-read_spef $spef
-read_sdc $func_sdc
-report_stage eco 0
 
-set report [open [file join $dir eco.txt] a]
-foreach name {setup_wns_after_ns setup_tns_after_ns hold_wns_after_ns hold_tns_after_ns} value [slack_figures] {
-  puts $report [format "%-22s %.3f" $name $value]
-}
-close $report
-set report [open [file join $dir figures.txt] a]
-puts $report [format "%-20s %s" drc_violations $violations]
-close $report
+# Timing on the extracted wires, in a session with the functional
+# constraints alone
+exec openroad -exit -no_init [file join $flow_dir eco_report.tcl] >@ stdout 2>@ stderr
