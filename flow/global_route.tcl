@@ -48,6 +48,12 @@ global_route -end_incremental -congestion_report_file $congestion_report
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+# In full-3 this repair left a chain of 48 sg13g2_buf_1 rebuffer cells
+# (6.4 ns) on what became the worst path once hold was repaired, and the
+# stage ended at -2.009 ns after -1.148 ns. Chains are taken out, and the
+# setup repair that follows only sizes, so that it builds none again.
+remove_rebuffer_chains
+repair_timing -setup -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 detailed_placement
