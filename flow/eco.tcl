@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] eco_open.tcl]
 source [file join [file dirname [info script]] clock_split.tcl]
+source [file join [file dirname [info script]] eco_drivers.tcl]
 set flow_dir [file dirname [file normalize [info script]]]
 
 set ::clock_tree_built 1
@@ -19,6 +20,14 @@ set spef [file join $build detail_route $design.spef]
 if {![file exists $spef] || [file mtime $spef] < [file mtime $routed_db]} {
   error "$spef is missing or older than $routed_db"
 }
+# Placement estimates first, so that a net that an edit changes is estimated
+# again from the placement instead of losing its wire: read after them, the
+# SPEF gives every other net its extracted values. Without the estimates
+# the resizer read no wire on changed nets (EST-0027) and could not buffer
+# (RSZ-0075); with them, on full-2's ECO database, 126 strengthened drivers
+# left no slew or capacitance violation in the session, where without them
+# the extracted long wire stayed on the driver's side.
+estimate_parasitics -placement
 read_spef $spef
 read_sdc $func_sdc
 set shift_sdc [file join [file dirname $func_sdc] mimo_det_shift.sdc]
@@ -63,10 +72,25 @@ global_route -start_incremental
 # Antenna diodes that routing put on clock nets count as loads, and took one
 # leaf net of full-2 to a fanout of 10 (limit 8).
 split_wide_clock_nets eco_clock_split
+strengthen_slow_clock_leaves 0.15 eco_clock_twin
+balance_register_clock eco_axi_delay
 
+# Scan enable and scan mode are constant under the functional constraints,
+# so the resizer leaves their trees alone, and on full-2's extracted wires
+# sign-off found slews near 3 ns at their pins (fanout43579 into SCE pins
+# and gates). They are freed for the electrical repair.
+set scan_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $scan_ports
+repair_design
+set_case_analysis 0 $scan_ports
 repair_design
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
+if {[strengthen_slow_drivers 0.5 1.2 0.5 eco_drive] > 0} {
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+}
+puts [format "after the functional repair: setup %.3f ns (TNS %.1f), hold %.3f ns (TNS %.2f)" {*}[slack_figures]]
 
 # Shift mode
 # The flow repairs hold in the functional mode only. With scan_mode high the
