@@ -44,7 +44,7 @@ The size is twice the plan because the kit has no full-adder cell and each lane 
 - **ECO.** `make final` now runs a timing ECO on the routed database (flow/eco.tcl) before fill. It reads the routing stage's SPEF, repairs hold and setup with only new and resized cells free to move, and routes only the changed nets. On full-2's routed database, in a scratch copy on 4 threads, it changed 447 cells, routed 2,261 nets again with no router violation, and moved setup from -1.287 to -0.741 ns (TNS -127.6 to -83.7 ns) and hold from -0.024 to +0.046 ns on the flow's own extraction, in 73 minutes. One net stayed over the antenna ratio (260 against 200) after three rounds of diodes. No sign-off has run on an ECO database yet.
 - **RTL against netlist.** The `rtl` check of the full-2 sign-off found 333 registers whose next state differed from the RTL and 311 without a partner. Four groups of registers without reset had a constant next state, which synthesis folds while the check keeps the RTL's flop (for example the narrowing unit's 8-bit width bit, which the microprogram never selects). The RTL now ties those bits instead (commit 92ffad3), and `signoff run --only rtl` with that RTL against the full-2 netlist passes, so the check needs no new layout.
 - **Structure** failed in the full-2 sign-off on the lockup latch, five constant `s_axi_rdata` bits and twelve unread address and data bits. They are now listed under `[[allow]]` with their reasons, and `signoff run --only structure` on the same layout passes (7 of 7 items).
-- **RTL freeze** is not declared, because the `bist_rdata` register and the flop gating above are RTL changes that these reports call for.
+- **RTL freeze** is declared at commit 92ffad3. The RTL has not changed since, and flow run full-3 is built from it. From here on an RTL change needs a reason from a report, a review or a failing test. Two RTL changes that the full-2 reports pointed at were weighed and not made. A register for `bist_rdata` near the ports would make a memory-test read show three cycles after its strobe instead of the interface's two, and the full-2 path report puts the miss in the drive of the long wires (a `sg13g2_nand2_2` into 0.27 pF at a slew of 1.3 ns, a `sg13g2_buf_1` at the port), which the ECO now strengthens. Gating the ungated flops would save at most their 1.1 mW: they are the lanes' valid shift registers, the reset synchronizers, handshake and credit flops and the memory-test strobes, and the clock tree's always-on delay buffers (3.79 mW on full-2) are the larger part of the idle power.
 - Three mutants survive, each with a reason that no port can show it. A slicing compare in `kbest_children` whose low bits the centre's factor of 16 fixes, an acknowledge in `table_ctrl` that falls one cycle later but inside the register reset, and a clock gate in `chan_prep` that only reloads a bank with the value it already holds.
 - Only `LANES` = 2 is simulated by the testbench.
 - `signoff/pending` lists every item that the sign-off run found open, with its figure.
