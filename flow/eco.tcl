@@ -85,9 +85,13 @@ repair_design
 set_case_analysis 0 $scan_ports
 repair_design
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+# Setup repair only sizes here. With the placement estimates it can buffer,
+# and on full-2's ECO trial it strung 40 sg13g2_buf_1 rebuffer cells on one
+# path, which read -1.80 ns once routed and extracted (-0.774 ns without).
+# Long nets get their drivers below instead.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering
 if {[strengthen_slow_drivers 0.5 1.2 0.5 eco_drive] > 0} {
-  repair_timing -setup -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 }
 puts [format "after the functional repair: setup %.3f ns (TNS %.1f), hold %.3f ns (TNS %.2f)" {*}[slack_figures]]
