@@ -69,12 +69,6 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
 }
 global_route -start_incremental
 
-# Antenna diodes that routing put on clock nets count as loads, and took one
-# leaf net of full-2 to a fanout of 10 (limit 8).
-split_wide_clock_nets eco_clock_split
-strengthen_slow_clock_leaves 0.15 eco_clock_twin
-balance_register_clock eco_axi_delay
-
 # Scan enable and scan mode are constant under the functional constraints,
 # so the resizer leaves their trees alone, and on full-2's extracted wires
 # sign-off found slews near 3 ns at their pins (fanout43579 into SCE pins
@@ -83,6 +77,18 @@ set scan_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_ports
 repair_design
 set_case_analysis 0 $scan_ports
+
+# The clock edits below work on the database directly. The resizer takes
+# them in its parasitics only once it has run in this session: on full-3,
+# where no clock net needed splitting by insert_buffer first, the first
+# repair after them stopped with EST-0104 (inconsistent parasitics state).
+#
+# Antenna diodes that routing put on clock nets count as loads, and took one
+# leaf net of full-2 to a fanout of 10 (limit 8).
+split_wide_clock_nets eco_clock_split
+strengthen_slow_clock_leaves 0.15 eco_clock_twin
+balance_register_clock eco_axi_delay
+
 repair_design
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 # Setup repair only sizes here. With the placement estimates it can buffer,
