@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] eco_open.tcl]
 source [file join [file dirname [info script]] clock_split.tcl]
+source [file join [file dirname [info script]] eco_clock.tcl]
 source [file join [file dirname [info script]] eco_drivers.tcl]
 set flow_dir [file dirname [file normalize [info script]]]
 
