@@ -172,6 +172,48 @@ puts "ECO: $rerouted nets to route"
 set drc_report [file join $dir drc.rpt]
 detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
 
+# Nets that the router leaves in violation get new global routes: their
+# wires are taken off, one load of each is connected again so that the
+# global router takes the net as changed, and both routers run again. On
+# full-3 one net (a mux into u_coef_store.w_row1[26]) kept a Metal4 short
+# with VDD at the edge of a W macro through all 64 iterations.
+for {set attempt 0} {$attempt < 2 && [drt::detailed_route_num_drvs] > 0} {incr attempt} {
+  set names {}
+  set channel [open $drc_report]
+  foreach line [split [read $channel] \n] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni {VDD VSS}} {
+        dict set names $name 1
+      }
+    }
+  }
+  close $channel
+  if {[dict size $names] == 0} {
+    break
+  }
+  puts "ECO: router violations on [dict size $names] nets, which are routed again: [dict keys $names]"
+  global_route -start_incremental
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "net $name of $drc_report is not in the design"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+  supply_connect
+  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+}
+
 # Antennas
 for {set round 0} {$round < 3 && [check_antennas -report_file [file join $dir antennas.txt]]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1
