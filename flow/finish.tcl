@@ -2,7 +2,15 @@
 source [file join [file dirname [info script]] lib.tcl]
 
 set ::clock_tree_built 1
-open_stage eco
+# The timing ECO's database, or with ECO=0 the routing stage's
+set source eco
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set source $::env(FINAL_SOURCE)
+}
+if {$source ni {eco detail_route}} {
+  error "FINAL_SOURCE=$source is neither eco nor detail_route"
+}
+open_stage $source
 set dir [stage_dir final]
 
 # Fill

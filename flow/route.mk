@@ -18,8 +18,15 @@ $(BUILD)/detail_route/inputs.sha: $(BUILD)/global_route/$(DESIGN).odb FORCE
 # The ECO reads the routing stage's extraction, which is written with its database
 $(BUILD)/eco/inputs.sha: $(BUILD)/detail_route/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $< $(BUILD)/detail_route/$(DESIGN).spef $(FLOW_COMMON) flow/eco.tcl flow/eco_open.tcl flow/eco_report.tcl flow/eco_drivers.tcl flow/clock_split.tcl flow/eco_clock.tcl
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/finish.tcl flow/stream_gds.py
+# ECO=0 fills and streams the routed database without the timing ECO, for a
+# run whose ECO cannot finish. The stamp names the source stage, so that
+# switching between the two rebuilds the final stage.
+ECO ?= 1
+FINAL_SOURCE := $(if $(filter 0,$(ECO)),detail_route,eco)
+export FINAL_SOURCE
+$(BUILD)/final/inputs.sha: $(BUILD)/$(FINAL_SOURCE)/$(DESIGN).odb FORCE
+	@echo $(FINAL_SOURCE) > $(BUILD)/final_source.txt
+	@$(STAMP) $@ $< $(BUILD)/final_source.txt $(FLOW_COMMON) flow/finish.tcl flow/stream_gds.py
 
 # The clock and final stages are named apart from their scripts, so they get
 # their own rules. global_route, detail_route and eco use the Makefile's pattern.
