@@ -26,7 +26,7 @@ The plan was reviewed before design work began, from the statement of work and t
      - An asynchronous reset edge close to a clock edge could tear the staging copy or leave the register domain acting on a core that had already reset.
      - high
      - Both resets are synchronized at assertion and release, so every reset effect at a crossing, a macro pin or a port is a timed path.
-     - ``resets`` (each reset alone and both at the minimum length from random states, swept over every cycle of a command and a staging copy, an access in the first cycle after each reset). Recovery and removal in sign-off timing are not run yet
+     - ``resets`` (each reset alone and both at the minimum length from random states, swept over every cycle of a command and a staging copy, an access in the first cycle after each reset). Recovery and removal run in sign-off timing: in full-3 removal misses by 0.000125 ns from ``axi_aresetn`` in shift mode at the fast corner (0.103 ns in full-2) and passes in the functional mode, where the reset inputs are timed by a maximum delay
    * - DR-4
      - A core reset close to a write edge changed a macro's address inside its hold window, so a write could land at another address.
      - medium
@@ -51,7 +51,7 @@ The plan was reviewed before design work began, from the statement of work and t
      - With 90% of flops gated and the clock trunk always running, idle power was estimated at 23% and half load at 61% of full load.
      - high
      - 98% of flops gated, two-level gating with unit gates that stop the trunk in idle, register block gated by transaction.
-     - ``make power-ratio`` (bench activity replayed on the netlist, typical corner): idle 15.48% and half load 58.63% on the routed route trial, idle 17.55% and half load 59.63% on full-1's clock stage, idle 17.70% and half load 59.70% of 39.46 mW on the routed full-2 (extracted wires), 97.89% of flops gated. Both ratios miss, because the clock tree of sg13g2_buf_16 takes 5.5 of the 7.0 mW at idle and 16.3 mW at full load. A tree of sg13g2_buf_4 had 45% of the clock power but was not balanced (runs/full-2.rst). The trial-1 estimate (5.85% and 54.42%) had no clock tree and a replay whose clock periods were truncated to whole nanoseconds
+     - ``make power-ratio`` (bench activity replayed on the netlist, typical corner): idle 15.48% and half load 58.63% on the routed route trial, idle 17.55% and half load 59.63% on full-1's clock stage, idle 17.70% and half load 59.70% of 39.46 mW on the routed full-2 (extracted wires), idle 16.50% and half load 58.60% of 36.49 mW on the routed full-3, 97.89% of flops gated. Both ratios miss, because the clock tree of sg13g2_buf_16 takes 5.5 of the 7.0 mW at idle and 16.3 mW at full load. A tree of sg13g2_buf_4 had 45% of the clock power but was not balanced (runs/full-2.rst). The trial-1 estimate (5.85% and 54.42%) had no clock tree and a replay whose clock periods were truncated to whole nanoseconds
    * - DR-9
      - Leaving out only the two pass-through stages left the corridor's repeaters and wire in every power run.
      - medium
@@ -61,7 +61,7 @@ The plan was reviewed before design work began, from the statement of work and t
      - The skew that the chip adds between the ``clk`` and ``axi_aclk`` ports was in no budget. A register-to-core path repaired to zero hold slack fails hold by 100 ps if ``axi_aclk`` arrives 150 ps early.
      - high
      - The chip must deliver the two clocks within 100 ps of each other at the ports. The constraints add 100 ps to the setup and hold uncertainty between ``core_clk`` and ``axi_clk``, and hold is repaired with it.
-     - ``constraints/mimo_det_func.sdc`` (0.3 ns setup and 0.15 ns hold uncertainty between the clocks), ``signoff run --early`` (trial-1). In the full-2 sign-off no hold check between the clocks misses (the one func hold miss, -0.016 ns, is at an SRAM data pin), while ``make clock-report`` finds the register tree's mean 213 ps late at the slow corner on extracted wires
+     - ``constraints/mimo_det_func.sdc`` (0.3 ns setup and 0.15 ns hold uncertainty between the clocks), ``signoff run --early`` (trial-1). In the full-2 sign-off no hold check between the clocks misses (the one func hold miss, -0.016 ns, is at an SRAM data pin), while ``make clock-report`` finds the register tree's mean 213 ps late at the slow corner on extracted wires (205 ps in full-3, whose ECO, which sets the register tree's delay on the extracted wires, did not finish; 25 ps in that ECO's trial on full-2's database)
    * - DR-11
      - The partner domain used the first reset synchronizer stage, which is either metastable or too late. The register domain could still trust core return signals that were already cleared, and answer a read with zero and OKAY.
      - high

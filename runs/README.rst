@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run of the flow that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.2 ns setup uncertainty, hold at the fast corner. Figures before the clock tree use ideal clocks and estimated wires.
+One row a run of the flow that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.2 ns setup uncertainty, hold at the fast corner. Figures before the clock tree use ideal clocks and estimated wires. The layout pictures here are generated: the flow's own picture of the final stage (flow/picture.tcl), reduced to a palette by scripts/png_palette.py.
 
 .. list-table::
    :header-rows: 1
@@ -66,3 +66,13 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - not routed
      - 1.429
      - `full-2 <full-2.rst>`_, What followed
+   * - full-3
+     - 92ffad3 RTL, 9c38169 flow (build started empty)
+     - routed, ECO not finished, fill, GDS, whole ``make signoff ECO=0``
+     - -1.259 (sign-off, extracted)
+     - -95.6 (225 endpoints)
+     - -0.046
+     - none
+     - 0 (router and deck)
+     - 1.463
+     - `full-3 <full-3.rst>`_
