@@ -74,3 +74,8 @@ max = 4096
 [[goal]]
 figure = "bench_latency_cycles"
 max = 36
+
+# outline: 3:2 rectangle sized for 54% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 3740000
