@@ -287,7 +287,7 @@ Registers marked *core* hold or act on core-side state. While the core is in res
      - SWAP
      - RW
      - core
-     - Write with ``wdata[0]`` = 1: request a table swap. Write with ``wdata[0]`` = 0 has no effect. Read: swap pending [0]
+     - Write with ``wdata[0]`` = 1: request a table swap (SLVERR with no effect while ``STATUS.CORE_WAS_RESET`` is set). Write with ``wdata[0]`` = 0 has no effect. Read: swap pending [0]
 
 Bits [15:12] and [31:28] of H00 to NCROSS are not stored and read 0. All 12-bit fields are two's complement. H is in sample LSBs, with y = H a / 16 + n on the odd-integer grid a. The noise covariance fields count in units of 64 LSB squared, so a field of 1 is 8 LSB rms and 2047 is 362 LSB rms. A diagonal field of 0 or below is taken as 1.
 
@@ -304,7 +304,7 @@ STATUS fields:
      - The core is in reset. Live
    * - 1
      - CORE_WAS_RESET
-     - Sticky. Set while the core is in reset, cleared by writing 1 once the core is out of reset. Set after power-up
+     - Sticky. Set while the core is in reset, by a register reset and while ``BIST_ACTIVE`` is high. Cleared by writing 1 once none of these holds. Set after power-up. While it is set, writes to PREP and SWAP answer SLVERR with no effect
    * - 2
      - PREP_BUSY
      - Channel preparation is running
@@ -326,16 +326,18 @@ Bits 2 to 6 are copies of core state taken on every register-clock edge. During 
 Channel preparation command
 ---------------------------
 
-A write to PREP copies the six staging registers into the core and starts channel preparation for the given entry of the shadow table. The write response is given once the copy is done, so the staging registers may be rewritten as soon as the response arrives. The write answers SLVERR with no effect if channel preparation is busy, if ``bist_en`` is high, or if the core is in reset. A group takes at most 128 core cycles. The entry is written in the shadow table only, and the result becomes visible to subcarriers after a swap.
+A write to PREP copies the six staging registers into the core and starts channel preparation for the given entry of the shadow table. The write response is given once the copy is done, so the staging registers may be rewritten as soon as the response arrives. The write answers SLVERR with no effect if channel preparation is busy, if a swap is pending, if ``bist_en`` is high, if the core is in reset or if ``STATUS.CORE_WAS_RESET`` is set. Refusing a start while a swap is pending keeps every group of an update in the table that is the shadow after the swap, because the swap may wait up to a slot period for its slot change. A group takes at most 128 core cycles. The entry is written in the shadow table only, and the result becomes visible to subcarriers after a swap.
 
 Tables
 ------
 
 There are two tables, A and B. One is active and is only read by the pipeline. The other is the shadow and is only written by channel preparation. Each accepted subcarrier carries the active table's name, so a swap never mixes tables within one subcarrier.
 
-A write of 1 to SWAP sets the swap request. A pending swap takes effect at the first core clock edge at which ``mac_slot`` differs from its value at the previous edge and channel preparation is idle, or at the next edge while no table is in use. On a swap the shadow becomes active, the active becomes shadow, a table is in use, and the request clears. A subcarrier accepted on the edge of the swap uses the table that was active before it. A second write of 1 while a swap is pending has no further effect.
+A write of 1 to SWAP sets the swap request. A pending swap takes effect at the first core clock edge at which channel preparation is idle, no start is accepted and ``mac_slot`` differs from its value at the previous edge. While no table is in use, the wait for a slot change is waived, but the swap still waits for channel preparation to finish. On a swap the shadow becomes active, the active becomes shadow, a table is in use, and the request clears. A subcarrier accepted on the edge of the swap uses the table that was active before it. A second write of 1 while a swap is pending has no further effect.
 
 No table is in use after power-up, after a core reset and from the start of a memory test. While no table is in use, ``sc_ready`` stays low. Firmware must then prepare every entry that it will use in the shadow table and swap it in.
+
+A core reset or a memory test can abort a group half written, and it can fall after firmware's last status read. Both therefore set ``STATUS.CORE_WAS_RESET``, and while it is set the core takes no start and no swap (SLVERR). Firmware clears it by writing 1 once the reset or the test has ended, and then prepares the shadow table again before it swaps. A swap written between the aborted group and the clear is refused, so a half-prepared table is never put in use.
 
 After a swap, subcarriers in flight may still read the old table while channel preparation writes it. Each macro port serves one request a cycle and a read wins over a write, which waits. A subcarrier in flight therefore always reads the old contents of its entry if channel preparation writes that entry in the first few cycles after a swap.
 
