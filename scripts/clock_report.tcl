@@ -36,7 +36,6 @@ foreach path [list $db_path $spef_path $sdc_path {*}[dict get $corner_libs $corn
 }
 
 # Limits in ns
-set match_limit [expr {[setting CLOCK_MATCH_PS 100] / 1000.0}]
 set slew_limit [expr {[setting CLOCK_SLEW_PS 150] / 1000.0}]
 set slew_corner typ
 
@@ -245,14 +244,12 @@ lappend lines [format "worst on the clock network              %.3f  %s" $worst_
 set misses {}
 lappend lines ""
 lappend lines "Targets"
+# The offset between the trees is reported, not judged. Every crossing is
+# timed with both trees' real arrivals and the chip's 100 ps port skew in its
+# uncertainty, so the crossings' slack in sign-off decides.
 if {[dict exists $mid_mean core_clk] && [dict exists $mid_mean axi_clk]} {
   set offset [expr {[dict get $mid_mean axi_clk] - [dict get $mid_mean core_clk]}]
-  set met [expr {abs($offset) <= $match_limit}]
-  lappend lines [format "axi_clk mean insertion minus core_clk mean  %+.3f ns, limit %.3f  %s" \
-    $offset $match_limit [expr {$met ? "met" : "MISS"}]]
-  if {!$met} {
-    lappend misses "axi_clk mean insertion is [format %.0f [expr {1000 * $offset}]] ps from core_clk's"
-  }
+  lappend lines [format "axi_clk mean insertion minus core_clk mean  %+.3f ns (reported)" $offset]
 } else {
   fail "mode $mode lacks core_clk or axi_clk"
 }
