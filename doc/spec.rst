@@ -407,6 +407,32 @@ Power runs
 
 Power is judged from three runs of the testbench on the routed netlist, each one symbol period of 46.5 us (6,975 core cycles) long: idle (no tones), half load (512 tones) and full load (1,024 tones, ``sc_valid`` held high from the first tone). The ratios compare the detector's own standard cells only. The pass-through is every cell on the nets from ``tx_in`` to ``tx_out``, found by tracing those nets in the routed netlist (both stages, their repeaters and their clock leaves), and all three runs drive ``tx_in`` alike. Macro power is left out of the ratios.
 
+The half-load limit sets the idle budget. In flow run ``full-3`` half load sat 50.4% of the way from idle to full load (21.38 = 6.02 + 0.504 x 30.47 mW), as the clock gates open for about half the symbol period's work. With that share, half load stays at or below 55% of full load only while idle stays at or below (0.55 - 0.504) / (1 - 0.504) = 9.3% of full load, so we budget 9.2%. Full load is about 36.5 mW today and falls by whatever the always-on tree gives up, so the idle budget is about 3 mW. It is split by group as follows, against the idle figures of ``full-3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group at idle
+     - full-3 (mW)
+     - Budget (mW)
+   * - Always-on clock tree (root to the unit gates, ungated leaves, macro taps)
+     - 4.43
+     - 1.2
+   * - Ungated flops
+     - 1.08
+     - 1.0
+   * - Clock gates
+     - 0.07
+     - 0.1
+   * - Gated flops and logic
+     - 0.45
+     - 0.5
+   * - Total
+     - 6.02
+     - 2.8
+
+In ``full-3`` the always-on tree was mostly balancing: 247 delay buffers (1.96 mW) and the sg13g2_buf_16 levels above the gates (1.90 mW). The budget leaves room for neither, so balancing delay must sit below the gates, where it stops in idle.
+
 Size
 ----
 
