@@ -37,23 +37,51 @@ utilization: $(REPORT_DB)
 	exit $${PIPESTATUS[0]}
 
 # Hand-off views
-# Each Liberty view is written in a session of its own, for the same reason
-# as the clock report. The LEF is read back in openroad, the Liberty in sta.
+# Each view is written in a session of its own and read back once, so that
+# a view that can't be written fails at once and one that reads back wrong
+# fails at the end. Each Liberty view gets its own session for the same
+# reason as the clock report.
 VIEW_CORNERS := slow typ fast
+VIEW_WRITES := lef netlist sdc:func sdc:shift $(addprefix liberty:,$(VIEW_CORNERS))
+VIEW_CHECKS := lef_check physical_check sdc_check:func sdc_check:shift liberty_check gds
+VIEW_SESSION = VIEWS_DIR=$(VIEWS_DIR) $(REPORT_INPUTS)
 
 views: SHELL := /bin/bash
 utilization: SHELL := /bin/bash
 views: $(REPORT_DB) $(REPORT_SPEF) $(HANDOFF_FILES)
 	@mkdir -p $(VIEWS_DIR)/work
-	@for view in lef $(addprefix liberty:,$(VIEW_CORNERS)); do \
-	  corner=$${view#liberty:}; log=$(VIEWS_DIR)/work/$${view/:/_}.log; \
+	@start=$$(date +%s); \
+	cp $(BUILD)/final/$(DESIGN).gds $(VIEWS_DIR)/ && \
+	for corner in $(VIEW_CORNERS); do cp $(REPORT_SPEF) $(VIEWS_DIR)/$(DESIGN)_$$corner.spef || exit 1; done; \
+	echo "gds spef  runtime_s $$(( $$(date +%s) - start ))"
+	@for step in $(VIEW_WRITES); do \
+	  view=$${step%%:*}; option=$${step#*:}; log=$(VIEWS_DIR)/work/$${step/:/_}.log; \
 	  start=$$(date +%s); \
-	  VIEW=$${view%%:*} CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(REPORT_INPUTS) $(OPENROAD) flow/views.tcl > $$log 2>&1 \
-	    || { tail -5 $$log; exit 1; }; \
-	  echo "$$view  runtime_s $$(( $$(date +%s) - start ))"; \
+	  VIEW=$$view CORNER=$$option MODE=$$option $(VIEW_SESSION) $(OPENROAD) flow/views.tcl > $$log 2>&1 \
+	    || { tail -5 $$log; echo "FAIL $$step was not written"; exit 1; }; \
+	  echo "$$step  runtime_s $$(( $$(date +%s) - start ))"; \
 	done
-	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(REPORT_SPEF) $(HANDOFF_FILES) $(VIEWS_DIR)/
-	@VIEW=lef_check VIEWS_DIR=$(VIEWS_DIR) $(REPORT_INPUTS) $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/work/lef_check.log 2>&1; \
-	status=$$?; grep -E '^(FAIL|MISS|abstract)' $(VIEWS_DIR)/work/lef_check.log; exit $$status
-	@VIEW=liberty_check VIEWS_DIR=$(VIEWS_DIR) sta -no_init -exit flow/views.tcl > $(VIEWS_DIR)/work/liberty_check.log 2>&1; \
-	status=$$?; grep -E '^(FAIL|MISS|slow|typ|fast)' $(VIEWS_DIR)/work/liberty_check.log; exit $$status
+	@$(MAKE) --no-print-directory view-checks
+
+# Read back
+# lef_check and physical_check run in openroad, the Liberty, netlist, SPEF
+# and SDC in sta, the GDS in KLayout. sdc_check:func writes the netlist's
+# ports for liberty_check, so it comes first.
+.PHONY: view-checks
+view-checks: SHELL := /bin/bash
+view-checks:
+	@failed=0; \
+	for step in $(VIEW_CHECKS); do \
+	  view=$${step%%:*}; option=$${step#*:}; log=$(VIEWS_DIR)/work/$${step/:/_}.log; \
+	  start=$$(date +%s); \
+	  case $$view in \
+	    gds) klayout -b -r scripts/gds_view.py -rd gds=$(VIEWS_DIR)/$(DESIGN).gds -rd lef=$(VIEWS_DIR)/$(DESIGN).lef > $$log 2>&1 ;; \
+	    sdc_check|liberty_check) VIEW=$$view MODE=$$option $(VIEW_SESSION) sta -no_init -exit flow/views.tcl > $$log 2>&1 ;; \
+	    *) VIEW=$$view $(VIEW_SESSION) $(OPENROAD) flow/views.tcl > $$log 2>&1 ;; \
+	  esac; \
+	  status=$$?; \
+	  grep -E '^(FAIL|MISS|abstract|physical|func|shift|slow|typ|fast|gds)' $$log; \
+	  if [ $$status -ne 0 ]; then echo "FAIL $$step (exit $$status, $$log)"; failed=1; fi; \
+	  echo "$$step  runtime_s $$(( $$(date +%s) - start ))"; \
+	done; \
+	exit $$failed
