@@ -100,7 +100,7 @@ ci-floorplan: $(BUILD)/global_place/$(DESIGN).odb
 # the summary lists each result, and the target fails if anything failed.
 .PHONY: signoff own-checks own-check-faults
 SIGNOFF_RESULTS := build/signoff_results
-OWN_CHECKS := utilization clock-report scan-shift reset-xprop power-ratio
+OWN_CHECKS := utilization clock-report views topmetal2 scan-shift reset-xprop power-ratio
 
 signoff: SHELL := /bin/bash
 signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v
@@ -130,4 +130,4 @@ own-checks: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v
 	done; exit $$failed
 
 # Each own check is seen to fail on a bad input
-own-check-faults: scan-shift-bad reset-xprop-bad
+own-check-faults: scan-shift-bad reset-xprop-bad topmetal2-bad views-bad

@@ -1,6 +1,6 @@
 # mimo_det reports on the routed design and the hand-off views, included by the Makefile
 
-.PHONY: clock-report utilization views
+.PHONY: clock-report utilization views view-checks
 
 REPORT_DB ?= $(BUILD)/final/$(DESIGN).odb
 REPORT_SPEF ?= $(BUILD)/final/$(DESIGN).spef
@@ -67,7 +67,6 @@ views: $(REPORT_DB) $(REPORT_SPEF) $(HANDOFF_FILES)
 # lef_check and physical_check run in openroad, the Liberty, netlist, SPEF
 # and SDC in sta, the GDS in KLayout. sdc_check:func writes the netlist's
 # ports for liberty_check, so it comes first.
-.PHONY: view-checks
 view-checks: SHELL := /bin/bash
 view-checks:
 	@failed=0; \
@@ -85,3 +84,59 @@ view-checks:
 	  echo "$$step  runtime_s $$(( $$(date +%s) - start ))"; \
 	done; \
 	exit $$failed
+
+# Read-back faults
+# Each check must fail on a copy of the views with one file broken, and for
+# that file's fault, so that a crash or a fault of the good views can't
+# stand in for it.
+VIEW_FAULTS_DIR := build/view_faults
+PYTHON_EXE ?= python3
+
+define view_fault
+	@$(PYTHON_EXE) scripts/view_faults.py $(1) $(VIEWS_DIR) $(VIEW_FAULTS_DIR)/$(1)
+	@if $(MAKE) --no-print-directory view-checks VIEWS_DIR=$(VIEW_FAULTS_DIR)/$(1) VIEW_CHECKS=$(2) \
+	  > $(VIEW_FAULTS_DIR)/$(1).log 2>&1; then \
+	  cat $(VIEW_FAULTS_DIR)/$(1).log; echo "$(1): a bad view passed"; exit 1; \
+	fi
+	@grep -E '^(MISS|FAIL)' $(VIEW_FAULTS_DIR)/$(1).log | head -4
+	@grep -q '$(3)' $(VIEW_FAULTS_DIR)/$(1).log || { echo "$(1): failed, but not at $(3)"; exit 1; }
+	@echo "$(1): failed as expected"
+endef
+
+.PHONY: views-bad topmetal2 topmetal2-bad pin-table
+
+views-bad:
+	$(call view_fault,lef_pin,lef_check,^MISS port llr_valid has no pin)
+	$(call view_fault,lef_edge,lef_check,^MISS pin tx_in\[0\] .* is not on the west edge)
+	$(call view_fault,lef_topmetal2,lef_check,^MISS obstruction on TopMetal2)
+	$(call view_fault,physical,physical_check,^MISS .* has [0-9]* instances)
+	$(call view_fault,netlist,sdc_check:func,^MISS LEF pin llr_valid is no netlist port)
+	$(call view_fault,spef,sdc_check:func,^MISS .* loaded drivers unannotated)
+	$(call view_fault,sdc,sdc_check:func,^MISS reading .*sc_vaild)
+	$(call view_fault,liberty,liberty_check,^MISS .*mimo_det_slow.lib has no pin llr_ready)
+	$(call view_fault,gds,gds,^MISS pin llr_valid has no label)
+
+# TopMetal2
+# The chip routes its own TopMetal2 over the block, so the block's GDS must
+# hold no shape there. The layer comes from the kit's layer properties.
+TOPMETAL2_DIR := build/topmetal2
+
+topmetal2: $(BUILD)/final/$(DESIGN).gds
+	klayout -b -r scripts/topmetal2.py -rd gds=$<
+
+topmetal2-bad: $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(TOPMETAL2_DIR)
+	klayout -b -r scripts/topmetal2.py -rd gds=$< -rd plant=$(TOPMETAL2_DIR)/planted.gds
+	@if klayout -b -r scripts/topmetal2.py -rd gds=$(TOPMETAL2_DIR)/planted.gds > $(TOPMETAL2_DIR)/planted.log 2>&1; then \
+	  cat $(TOPMETAL2_DIR)/planted.log; echo "topmetal2: a GDS with a TopMetal2 shape passed"; exit 1; \
+	fi
+	@cat $(TOPMETAL2_DIR)/planted.log
+	@grep -q '^FAIL TopMetal2 is drawn' $(TOPMETAL2_DIR)/planted.log || { echo "topmetal2: failed, but not on the planted shape"; exit 1; }
+	@rm -f $(TOPMETAL2_DIR)/planted.gds
+	@echo "topmetal2: failed as expected"
+
+# Pin table of the integration notes, from the views' LEF
+# PIN_TABLE_RUN names the flow run whose LEF it is.
+pin-table: $(VIEWS_DIR)/$(DESIGN).lef
+	@test -n "$(PIN_TABLE_RUN)" || { echo "pin-table: name the run, e.g. PIN_TABLE_RUN=full-3"; exit 1; }
+	python3 scripts/pin_table.py $< doc/integration_pins.rst --run $(PIN_TABLE_RUN)
