@@ -102,7 +102,46 @@ switch $view {
     foreach layer $signal_layers {
       odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
     }
+
+    # TopMetal1 carries the block's grid, so the gaps between the supply
+    # straps are obstructed too. They are added to the written text, because
+    # the abstract writer turns any obstruction on a layer into one over the
+    # whole outline and would cover the supply pins.
+    set top_metal [$tech findLayer TopMetal1]
+    set straps {}
+    foreach supply {VDD VSS} {
+      foreach bpin [[$block findBTerm $supply] getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box getTechLayer] eq $top_metal} {
+            lappend straps [list [$box xMin] [$box xMax]]
+          }
+        }
+      }
+    }
+    if {![llength $straps]} {
+      fail "the database has no supply pin on TopMetal1"
+    }
+    set units [$block getDbUnitsPerMicron]
+    set gaps {}
+    set x [$die xMin]
+    foreach strap [concat [lsort -integer -index 0 $straps] [list [list [$die xMax] [$die xMax]]]] {
+      lassign $strap x0 x1
+      if {$x0 > $x} {
+        lappend gaps [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double($x) / $units}] [expr {double([$die yMin]) / $units}] \
+          [expr {double($x0) / $units}] [expr {double([$die yMax]) / $units}]]
+      }
+      set x [expr {max($x, $x1)}]
+    }
     write_abstract_lef $lef_path
+    set text [read_text $lef_path]
+    if {[string first "    LAYER TopMetal1 ;\n" $text [string first "  OBS\n" $text]] < 0} {
+      set found [regsub {(\n  OBS\n)} $text "\\1    LAYER TopMetal1 ;\n" text]
+    }
+    set found [regsub {(\n  OBS\n.*?    LAYER TopMetal1 ;\n)} $text "\\1[join $gaps \n]\n" text]
+    if {!$found} {
+      fail "$lef_path has no obstruction section"
+    }
+    write_text $lef_path $text
   }
 
   netlist {
@@ -380,6 +419,37 @@ switch $view {
       if {$layer ni $covered} {
         lappend misses "$layer is not obstructed over the outline"
       }
+    }
+
+    # TopMetal1 is closed from edge to edge by the straps and the
+    # obstructions between them
+    set spans {}
+    foreach box [$master getObstructions] {
+      if {[[$box getTechLayer] getName] eq "TopMetal1" && [$box yMin] <= 0 && [$box yMax] >= $height} {
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+    foreach supply {VDD VSS} {
+      set mterm [$master findMTerm $supply]
+      if {$mterm eq "NULL"} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend spans [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+    set x 0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x0 x1
+      if {$x0 > $x} {
+        break
+      }
+      set x [expr {max($x, $x1)}]
+    }
+    if {$x < $width} {
+      lappend misses "TopMetal1 is open at x = $x between the straps"
     }
     foreach mterm [$master getMTerms] {
       foreach mpin [$mterm getMPins] {

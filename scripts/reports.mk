@@ -108,6 +108,7 @@ endef
 views-bad:
 	$(call view_fault,lef_pin,lef_check,^MISS port llr_valid has no pin)
 	$(call view_fault,lef_edge,lef_check,^MISS pin tx_in\[0\] .* is not on the west edge)
+	$(call view_fault,lef_topmetal1,lef_check,^MISS TopMetal1 is open at x = 0)
 	$(call view_fault,lef_topmetal2,lef_check,^MISS obstruction on TopMetal2)
 	$(call view_fault,physical,physical_check,^MISS .* has [0-9]* instances)
 	$(call view_fault,netlist,sdc_check:func,^MISS LEF pin llr_valid is no netlist port)
@@ -139,4 +140,4 @@ topmetal2-bad: $(BUILD)/final/$(DESIGN).gds
 # PIN_TABLE_RUN names the flow run whose LEF it is.
 pin-table: $(VIEWS_DIR)/$(DESIGN).lef
 	@test -n "$(PIN_TABLE_RUN)" || { echo "pin-table: name the run, e.g. PIN_TABLE_RUN=full-3"; exit 1; }
-	python3 scripts/pin_table.py $< doc/integration_pins.rst --run $(PIN_TABLE_RUN)
+	python3 scripts/pin_table.py $< doc/integration_pins.inc --run $(PIN_TABLE_RUN)

@@ -9,6 +9,7 @@ import sys
 cases = {
     "lef_pin": ("mimo_det.lef", "LEF without the pin llr_valid"),
     "lef_edge": ("mimo_det.lef", "LEF with tx_in[0] moved 10 um off the west edge"),
+    "lef_topmetal1": ("mimo_det.lef", "LEF without the obstruction west of the first TopMetal1 strap"),
     "lef_topmetal2": ("mimo_det.lef", "LEF with an obstruction on TopMetal2"),
     "physical": ("mimo_det_physical.v", "physical netlist without its first fill cell"),
     "netlist": ("mimo_det.v", "netlist without the port llr_valid"),
@@ -54,6 +55,8 @@ if arguments.case == "lef_pin":
     edit(r"  PIN llr_valid\n.*?  END llr_valid\n", "", re.S)
 elif arguments.case == "lef_edge":
     edit(r"(PIN tx_in\[0\]\n.*?RECT\s+)0 (\S+) 0.72 ", r"\g<1>10 \2 10.72 ", re.S)
+elif arguments.case == "lef_topmetal1":
+    edit(r"(\n  OBS\n.*?    LAYER TopMetal1 ;\n)     RECT  0\.000 [^\n]*\n", r"\1", re.S)
 elif arguments.case == "lef_topmetal2":
     edit(r"  OBS\n", "  OBS\n    LAYER TopMetal2 ;\n     RECT  100 100 110 110 ;\n")
 elif arguments.case == "physical":
