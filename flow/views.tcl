@@ -606,12 +606,6 @@ switch $view {
         lappend misses "$clock has a period of [get_property $found period] ns, not $period"
       }
     }
-    set inputs 0
-    foreach port [all_inputs] {
-      if {[get_full_name $port] ni {clk axi_aclk}} {
-        incr inputs
-      }
-    }
     set slack [sta::format_time [sta::worst_slack_cmd max] 3]
     puts "$mode: [llength $ports] ports, $cells cells, [llength [all_clocks]] clocks, slow setup WNS $slack ns"
     finish $misses
