@@ -54,7 +54,7 @@ The block is a rectangle with its origin at the lower-left corner of the die, so
    * - Die (LEF ``SIZE``, GDS ``prBoundary``)
      - 0, 0
      - 2,360.16, 1,583.82
-   * - Core rows
+   * - Core area
      - 10.08, 11.34
      - 2,350.08, 1,572.48
 
