@@ -116,13 +116,19 @@ module kbest_lane (
   logic [10:0]        r22;
   logic signed [11:0] r12_re;
   logic signed [11:0] r12_im;
+  logic signed [13:0] r11_triple;
+  logic signed [13:0] r22_triple;
+  logic signed [13:0] r12_re_triple;
+  logic signed [13:0] r12_im_triple;
   logic [6:0]         w0;
   logic [6:0]         w1;
   logic               order;
   logic [3:0]         qam;
   logic [9:0]         tone;
 
-  // The diagonal entries are never negative, so their sign bit is left out.
+  // The diagonal entries are never negative, so their sign bit is left out. The triples are formed
+  // ahead of the register, where the R word has most of a cycle to spare, so that every odd multiple
+  // is later a single two-operand sum.
   always_ff @(posedge input_clk) begin
     z0_re <= in_z[11:0];
     z0_im <= in_z[23:12];
@@ -132,6 +138,10 @@ module kbest_lane (
     r22 <= in_r[22:12];
     r12_re <= in_r[35:24];
     r12_im <= in_r[47:36];
+    r11_triple <= 14'(in_r[10:0]) + 14'({in_r[10:0], 1'b0});
+    r22_triple <= 14'(in_r[22:12]) + 14'({in_r[22:12], 1'b0});
+    r12_re_triple <= 14'(signed'(in_r[35:24])) + 14'(signed'({in_r[35:24], 1'b0}));
+    r12_im_triple <= 14'(signed'(in_r[47:36])) + 14'(signed'({in_r[47:36], 1'b0}));
     w0 <= in_r[54:48];
     w1 <= in_r[61:55];
     order <= in_r[62];
@@ -146,23 +156,34 @@ module kbest_lane (
   assign pair_size = order ? qam[1:0] : qam[3:2];
   assign single_size = order ? qam[3:2] : qam[1:0];
 
-  // Odd multiples of r22 at edge 9, and of r11 and r12 at edge 14
-  logic signed [7:0][16:0] diagonal_multiple;
+  // Odd multiples of r22 at edge 9, and of r11 and r12 at edge 14. Each diagonal entry has its own
+  // multiples, because a shared set behind a mux put the select's fanout in front of the adders.
+  logic signed [7:0][16:0] near_multiple;
+  logic signed [7:0][16:0] far_multiple;
   logic signed [7:0][16:0] r12_re_multiple;
   logic signed [7:0][16:0] r12_im_multiple;
 
-  kbest_multiples u_diagonal_multiples (
-    .value    (phase[14] ? {1'b0, r11} : {1'b0, r22}),
-    .multiple (diagonal_multiple)
+  kbest_multiples u_near_multiples (
+    .value    ({1'b0, r22}),
+    .triple   (r22_triple),
+    .multiple (near_multiple)
+  );
+
+  kbest_multiples u_far_multiples (
+    .value    ({1'b0, r11}),
+    .triple   (r11_triple),
+    .multiple (far_multiple)
   );
 
   kbest_multiples u_r12_re_multiples (
     .value    (r12_re),
+    .triple   (r12_re_triple),
     .multiple (r12_re_multiple)
   );
 
   kbest_multiples u_r12_im_multiples (
     .value    (r12_im),
+    .triple   (r12_im_triple),
     .multiple (r12_im_multiple)
   );
 
@@ -170,7 +191,7 @@ module kbest_lane (
 
   always_ff @(posedge near_table_clk) begin
     for (int i = 0; i < 8; i++) begin
-      near_table[i] <= diagonal_multiple[i][14:0];
+      near_table[i] <= near_multiple[i][14:0];
     end
   end
 
@@ -189,7 +210,7 @@ module kbest_lane (
 
   always_ff @(posedge context_clk) begin
     for (int i = 0; i < 8; i++) begin
-      far_table[i] <= diagonal_multiple[i][14:0];
+      far_table[i] <= far_multiple[i][14:0];
     end
     held_r12_re <= r12_re_multiple;
     held_r12_im <= r12_im_multiple;
