@@ -259,22 +259,26 @@ module kbest_lane (
   logic [3:0][19:0] second_distance;
   logic [3:0][4:0]  second_re;
   logic [3:0][4:0]  second_im;
+  logic [15:0]      second_head_re;
+  logic [15:0]      second_head_im;
 
   kbest_level_two u_level_two (
-    .clk             (pair_clk),
-    .scan_en         (scan_en),
-    .first_enable    (phase[12]),
-    .second_enable   (phase[13]),
-    .row_enable      (|phase[16:14]),
-    .sum_step        (phase[14]),
-    .list_enable     (|phase[17:14]),
-    .child_valid     (pair_valid),
-    .child_level     (pair_level),
-    .child_sum       (pair_sum),
-    .list_valid      (second_valid),
-    .list_distance   (second_distance),
-    .list_real       (second_re),
-    .list_imaginary  (second_im)
+    .clk                   (pair_clk),
+    .scan_en               (scan_en),
+    .first_enable          (phase[12]),
+    .second_enable         (phase[13]),
+    .row_enable            (|phase[16:14]),
+    .sum_step              (phase[14]),
+    .list_enable           (|phase[17:14]),
+    .child_valid           (pair_valid),
+    .child_level           (pair_level),
+    .child_sum             (pair_sum),
+    .list_valid            (second_valid),
+    .list_distance         (second_distance),
+    .list_real             (second_re),
+    .list_imaginary        (second_im),
+    .head_real_select      (second_head_re),
+    .head_imaginary_select (second_head_im)
   );
 
   // Centre terms of levels 3 and 4 at edges 15 to 18, one level-2 survivor a cycle
@@ -282,17 +286,17 @@ module kbest_lane (
   logic signed [17:0] fourth_centre;
 
   kbest_cancel u_cancel (
-    .clk                (third_clk),
-    .scan_en            (scan_en),
-    .enable             (|phase[18:15]),
-    .z0_real            (held_z0_re),
-    .z0_imaginary       (held_z0_im),
-    .real_multiple      (held_r12_re),
-    .imaginary_multiple (held_r12_im),
-    .parent_real        (second_re[0]),
-    .parent_imaginary   (second_im[0]),
-    .centre_real        (third_centre),
-    .centre_imaginary   (fourth_centre)
+    .clk                     (third_clk),
+    .scan_en                 (scan_en),
+    .enable                  (|phase[18:15]),
+    .z0_real                 (held_z0_re),
+    .z0_imaginary            (held_z0_im),
+    .real_multiple           (held_r12_re),
+    .imaginary_multiple      (held_r12_im),
+    .parent_real_select      (second_head_re),
+    .parent_imaginary_select (second_head_im),
+    .centre_real             (third_centre),
+    .centre_imaginary        (fourth_centre)
   );
 
   // Level 3. Level-2 survivor n is the parent at edge 17 + n, so that its distance joins the squares

@@ -2,7 +2,8 @@
 // Every parent shares the same level-2 children and both child lists are sorted, so pair (i, k) has at
 // least (i+1)(k+1)-1 candidates ahead of it and only eight pairs can survive. Pair (0, 0) comes first,
 // and the other three survivors are popped one a cycle from four short rows, ties going to the lower
-// parent. The list shifts in each survivor at entry 0.
+// parent. The list shifts in each survivor at entry 0, and the levels of that newest entry are also
+// kept one-hot for the cancellation that follows.
 module kbest_level_two (
   input  logic                  clk,
   input  logic                  scan_en,
@@ -17,7 +18,9 @@ module kbest_level_two (
   output logic [3:0]            list_valid,
   output logic [3:0][19:0]      list_distance,
   output logic [3:0][4:0]       list_real,
-  output logic [3:0][4:0]       list_imaginary
+  output logic [3:0][4:0]       list_imaginary,
+  output logic [15:0]           head_real_select,
+  output logic [15:0]           head_imaginary_select
 );
 
   logic first_clk;
@@ -160,6 +163,42 @@ module kbest_level_two (
     end
   end
 
+  // One-hot levels: bit i for 2i+1 and bit 8+i for -(2i+1). Each is decoded from a register that
+  // holds still through the merge, so that the compare only steers the selection.
+  function automatic logic [15:0] one_hot(input logic [4:0] level);
+    logic [2:0] index;
+    index = level[4] ? ~level[3:1] : level[3:1];
+    return 16'd1 << {level[4], index};
+  endfunction
+
+  logic [15:0] first_select [4];
+  logic [15:0] second_select [4];
+  logic [15:0] pop_real_select;
+  logic [15:0] pop_imaginary_select;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      first_select[k] = one_hot(first_level[k]);
+      second_select[k] = one_hot(second_level[k]);
+    end
+  end
+
+  always_comb begin
+    pop_real_select = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (win[p]) begin
+        pop_real_select = first_select[p];
+      end
+    end
+    if (win[0]) begin
+      pop_imaginary_select = second_select[zero_child[0]];
+    end else if (win[1]) begin
+      pop_imaginary_select = second_select[one_child[0]];
+    end else begin
+      pop_imaginary_select = second_select[0];
+    end
+  end
+
   // Row update: load the candidates, then shift the row that was popped
   always_ff @(posedge row_clk) begin
     if (sum_step) begin
@@ -199,6 +238,8 @@ module kbest_level_two (
     list_distance <= {list_distance[2:0], sum_step ? corner : pop_distance};
     list_real <= {list_real[2:0], sum_step ? first_level[0] : pop_real};
     list_imaginary <= {list_imaginary[2:0], sum_step ? second_level[0] : pop_imaginary};
+    head_real_select <= sum_step ? first_select[0] : pop_real_select;
+    head_imaginary_select <= sum_step ? second_select[0] : pop_imaginary_select;
   end
 
 endmodule
