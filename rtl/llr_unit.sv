@@ -1,7 +1,8 @@
 // Max-log LLRs of one lane's final list. The first cycle maps every
 // survivor's levels to Gray bits in stream order and takes each survivor's
-// distance above the first. Three multipliers then scale those distances by
-// the weight of stream 0 and, a cycle later, by that of stream 1. Each bit
+// distance above the first. Three multipliers then weigh those distances by
+// the mantissa of stream 0 and, a cycle later, of stream 1, and each product
+// is shifted, rounded and saturated in the cycle after its multiply. Each bit
 // takes the magnitude of the first survivor in the list whose bit differs,
 // which is the closest because the list is sorted by distance.
 module llr_unit (
@@ -46,20 +47,34 @@ module llr_unit (
     return bits;
   endfunction
 
-  // Weighted distance, round by 16 bits and saturate at 31. The weight is
-  // a small float, (8 + mantissa) << exponent, so one cheap multiply and a
-  // shift cover the whole range of noise levels.
-  function automatic logic [4:0] scale(input logic [18:0] distance, input logic [6:0] weight);
-    logic [22:0] product;
+  // The weight is a small float, (8 + mantissa) << exponent, so one cheap
+  // multiply and a shift cover the whole range of noise levels. The multiply
+  // is written as shifted copies because synthesis Booth-codes a product
+  // and puts the coder's fanout in front of the adders.
+  function automatic logic [22:0] weigh(input logic [18:0] distance, input logic [2:0] mantissa);
+    logic [22:0] eight;
+    logic [22:0] one;
+    logic [22:0] two;
+    logic [22:0] four;
+    eight = {1'b0, distance, 3'd0};
+    one = mantissa[0] ? 23'(distance) : 23'd0;
+    two = mantissa[1] ? 23'({distance, 1'b0}) : 23'd0;
+    four = mantissa[2] ? 23'({distance, 2'b0}) : 23'd0;
+    return eight + one + two + four;
+  endfunction
+
+  // Shift, round by 16 bits and saturate at 31. Only bits 20 to 15 of the
+  // shifted product reach the result, so the rounding is a 6-bit increment
+  // and every higher bit saturates.
+  function automatic logic [4:0] scale(input logic [22:0] product, input logic [3:0] exponent);
     logic [37:0] shifted;
-    logic [21:0] rounded;
-    product = distance * {1'b1, weight[2:0]};
-    shifted = {15'd0, product} << weight[6:3];
-    rounded = 22'((shifted + 38'd32768) >> 16);
-    if (rounded[21:5] != 17'd0) begin
+    logic [5:0]  window;
+    shifted = {15'd0, product} << exponent;
+    window = shifted[20:15];
+    if (shifted[37:21] != 17'd0 || window == 6'h3F) begin
       return 5'd31;
     end
-    return rounded[4:0];
+    return 5'(({1'b0, window} + 7'd1) >> 1);
   endfunction
 
   // Valid bits
@@ -85,8 +100,8 @@ module llr_unit (
   logic unit_clk;
   logic bits_clk;
   logic weight_clk;
-  logic scale_clk;
-  logic stream_0_clk;
+  logic product_clk;
+  logic magnitude_clk;
   logic pack_clk;
 
   clock_gate u_unit_gate (
@@ -110,18 +125,18 @@ module llr_unit (
     .gated_clk (weight_clk)
   );
 
-  clock_gate u_scale_gate (
+  clock_gate u_product_gate (
     .clk       (unit_clk),
     .enable    (valid_1 | valid_2),
     .test_en   (scan_en),
-    .gated_clk (scale_clk)
+    .gated_clk (product_clk)
   );
 
-  clock_gate u_stream_0_gate (
+  clock_gate u_magnitude_gate (
     .clk       (unit_clk),
     .enable    (valid_2),
     .test_en   (scan_en),
-    .gated_clk (stream_0_clk)
+    .gated_clk (magnitude_clk)
   );
 
   clock_gate u_pack_gate (
@@ -190,12 +205,30 @@ module llr_unit (
     weight <= valid_1 ? weight_1 : list_w0;
   end
 
-  // Weighted magnitudes
-  logic [4:0] magnitude [1:3];
+  // Products, stream 0 then stream 1
+  logic [22:0] product [1:3];
+  logic [3:0]  exponent;
 
-  always_ff @(posedge scale_clk) begin
+  always_ff @(posedge product_clk) begin
     for (int j = 1; j < 4; j++) begin
-      magnitude[j] <= scale(distance[j], weight);
+      product[j] <= weigh(distance[j], weight[2:0]);
+    end
+    exponent <= weight[6:3];
+  end
+
+  // Magnitudes of stream 0. Those of stream 1 are formed in the output cycle.
+  logic [4:0] magnitude_0 [1:3];
+  logic [4:0] magnitude_1 [1:3];
+
+  always_ff @(posedge magnitude_clk) begin
+    for (int j = 1; j < 4; j++) begin
+      magnitude_0[j] <= scale(product[j], exponent);
+    end
+  end
+
+  always_comb begin
+    for (int j = 1; j < 4; j++) begin
+      magnitude_1[j] = scale(product[j], exponent);
     end
   end
 
@@ -229,18 +262,13 @@ module llr_unit (
     endcase
   endfunction
 
-  // Stream 0, real before imaginary
+  // Streams, real before imaginary
   logic [47:0] stream_0;
-
-  always_ff @(posedge stream_0_clk) begin
-    stream_0 <= stream_llrs(ml_bits[7:0], differ[1][7:0], differ[2][7:0], differ[3][7:0], magnitude[1], magnitude[2], magnitude[3], qam[1:0]);
-  end
-
-  // Stream 1 and the output
   logic [47:0] stream_1;
   logic [95:0] packed_llr;
 
-  assign stream_1 = stream_llrs(ml_bits[15:8], differ[1][15:8], differ[2][15:8], differ[3][15:8], magnitude[1], magnitude[2], magnitude[3], qam[3:2]);
+  assign stream_0 = stream_llrs(ml_bits[7:0], differ[1][7:0], differ[2][7:0], differ[3][7:0], magnitude_0[1], magnitude_0[2], magnitude_0[3], qam[1:0]);
+  assign stream_1 = stream_llrs(ml_bits[15:8], differ[1][15:8], differ[2][15:8], differ[3][15:8], magnitude_1[1], magnitude_1[2], magnitude_1[3], qam[3:2]);
 
   always_comb begin
     case (qam[1:0])
