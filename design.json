@@ -46,15 +46,14 @@
       "+test=workload",
       "+test=half",
       "+test=idle",
-      "+test=basic",
-      "+test=extreme",
-      "+test=slots",
+      "+test=vectors",
       "+test=backpressure +seed=1",
       "+test=swap +seed=2",
       "+test=registers +seed=3",
       "+test=memory",
       "+test=core_reset +seed=4",
-      "+test=resets +seed=5"
+      "+test=resets +seed=5",
+      "+test=table_rules +seed=6"
     ]
   },
   "spec": "doc/spec.rst",

@@ -581,6 +581,7 @@ module mimo_det_tb;
   longint core_reset_edge = POWER_UP_EDGES;
   bit swap_issued = 0;
   longint no_table_edge = POWER_UP_EDGES;
+  longint ready_rise_edge = -1;
   bit bist_en_sampled = 0;
   logic [95:0] tx_state = 96'h1;
   logic [95:0] tx_history [4];
@@ -597,6 +598,7 @@ module mimo_det_tb;
         fail($sformatf("tx_out is %h, expected %h from two cycles earlier", tx_out, tx_history[(edge_count - 1) % 4]));
       end
       if (edge_count >= POWER_UP_EDGES && sc_ready !== 1'b0) begin
+        if (ready_rise_edge < 0) ready_rise_edge = edge_count;
         if (!swap_issued && edge_count >= no_table_edge) fail("sc_ready is high with no table in use");
         if (bist_en_sampled) fail("sc_ready is high in the cycle after an edge with bist_en high");
         if (!rst_n && edge_count >= core_reset_edge) fail("sc_ready is high with the core in reset");
@@ -1094,6 +1096,19 @@ module mimo_det_tb;
     end while (status_value[PREP_BUSY]);
   endtask
 
+  // Firmware clears the flag only once the reset or memory test is over
+  task automatic clear_was_reset();
+    int polls;
+    polls = 0;
+    do begin
+      read_status();
+      if (++polls > 40) fail($sformatf("STATUS reads %h, the core reset or memory test does not end", status_value));
+    end while (status_value[CORE_RESET] || status_value[BIST_ACTIVE]);
+    expect_write(STATUS_ADDR, 32'h2, 4'hF, OKAY);
+    read_status();
+    if (status_value[CORE_WAS_RESET]) fail($sformatf("STATUS reads %h after writing 1 to CORE_WAS_RESET", status_value));
+  endtask
+
   task automatic write_staging(input int line);
     for (int k = 0; k < 6; k++) expect_write(STAGING_ADDR[k], staging_value(line, k), 4'hF, OKAY);
     staging_line = line;
@@ -1177,13 +1192,19 @@ module mimo_det_tb;
     release_resets();
   endtask
 
-  task automatic power_up(input bit hold_core = 0);
-    wait_until_edge(RESET_CYCLES + 1);
+  task automatic power_up(input bit hold_core = 0, input bit clear = 1);
+    if (edge_count > POWER_UP_EDGES) begin
+      assert_resets(1, 1);
+      wait_cycles(RESET_CYCLES);
+    end else begin
+      wait_until_edge(RESET_CYCLES + 1);
+    end
     axi_aresetn = 1;
     if (!hold_core) begin
       rst_n = 1;
       wait_core_running();
       expect_status(32'h2, "after power-up");
+      if (clear) clear_was_reset();
     end
   endtask
 
@@ -1230,13 +1251,15 @@ module mimo_det_tb;
   endtask
 
   // Vector cases, with the first subcarrier held from power-up
-  task automatic test_vectors();
+  task automatic test_vectors(input string name);
     int id;
-    load_case(test_name, id);
+    int accepted;
+    load_case(name, id);
+    accepted = accepted_total;
     queue_case(id);
     power_up();
     wait_cycles(64);
-    if (accepted_total != 0) fail("a subcarrier was accepted before any swap");
+    if (accepted_total != accepted) fail("a subcarrier was accepted before any swap");
     program_case(id);
     swap_now();
     wait_drain();
@@ -1368,24 +1391,29 @@ module mimo_det_tb;
       // Request while subcarriers of the other slot flow
       for (int i = 0; i < 8; i++) source_queue.push_back(make_item(first_case, other_items[$urandom_range(0, other_items.size() - 1)]));
       while (accepted_total == 0 || source_idle) next_edge();
+
+      // A start is refused while a swap is pending, so this group goes first
+      if (round == 6) begin
+        wait_source_idle();
+        write_staging(first_line[subcarrier_entry(cases[first_case].sub_base + other_items[0])]);
+        start_prep(subcarrier_entry(cases[first_case].sub_base + other_items[0]));
+      end
+
       read_status();
       previous_active = status_value[ACTIVE_TABLE];
       request_swap();
       read_status();
       if (!status_value[SWAP_PENDING] || status_value[ACTIVE_TABLE] != previous_active) begin
-        fail($sformatf("STATUS %h right second_case a swap request with mac_slot unchanged", status_value));
+        fail($sformatf("STATUS %h right after a swap request with mac_slot unchanged", status_value));
       end
 
       if (round == 6) begin
         // Channel preparation running across the slot change holds the swap
-        wait_source_idle();
-        write_staging(first_line[subcarrier_entry(cases[first_case].sub_base + other_items[0])]);
-        start_prep(subcarrier_entry(cases[first_case].sub_base + other_items[0]));
         source_queue.push_back(make_item(old_case, old_list[0], 0));
         source_queue.push_back(make_item(old_case, old_list[1]));
         wait_source_idle();
         read_status();
-        if (!status_value[PREP_BUSY]) fail("channel preparation ended first_case the slot change that it should hold off");
+        if (!status_value[PREP_BUSY]) fail("channel preparation ended before the slot change that it should hold off");
         if (!status_value[SWAP_PENDING] || status_value[ACTIVE_TABLE] != previous_active) begin
           fail("swap took effect at a slot change while channel preparation was busy");
         end
@@ -1405,7 +1433,7 @@ module mimo_det_tb;
       wait_source_idle();
       read_status();
       if (status_value[SWAP_PENDING] || status_value[ACTIVE_TABLE] == previous_active) begin
-        fail($sformatf("STATUS %h second_case the slot change, swap expected", status_value));
+        fail($sformatf("STATUS %h after the slot change, swap expected", status_value));
       end
       note($sformatf("swap %0d at the slot change of edge %0d", round, slot_change_edge));
       active_is_first = !active_is_first;
@@ -1422,7 +1450,7 @@ module mimo_det_tb;
     longint prep_edge;
     load_case("basic", id);
     axi_random = 1;
-    power_up();
+    power_up(0, 0);
 
     // Identification and status
     expect_read(ID_ADDR, OKAY, ID_VALUE);
@@ -1432,6 +1460,13 @@ module mimo_det_tb;
     expect_status(32'h2, "after writing 1 to every bit but CORE_WAS_RESET");
     expect_write(STATUS_ADDR, 32'h2, 4'b1110, OKAY);
     expect_status(32'h2, "after a write without strobe 0");
+
+    // Commands refused until firmware clears CORE_WAS_RESET
+    expect_write(PREP_ADDR, 32'h0000_0011, 4'hF, SLVERR);
+    expect_write(SWAP_ADDR, 32'h1, 4'hF, SLVERR);
+    expect_read(PREP_ADDR, OKAY, 32'h0);
+    expect_read(SWAP_ADDR, OKAY, 32'h0);
+    expect_status(32'h2, "after PREP and SWAP writes with CORE_WAS_RESET set");
     expect_write(STATUS_ADDR, 32'h2, 4'b0001, OKAY);
     expect_status(32'h0, "after clearing CORE_WAS_RESET");
 
@@ -1488,10 +1523,11 @@ module mimo_det_tb;
 
     // Commands refused during memory test
     bist_begin();
-    expect_status(32'h40, "with bist_en high");
+    expect_status(32'h42, "with bist_en high");
     expect_write(PREP_ADDR, 32'h0000_0033, 4'hF, SLVERR);
     bist_end();
-    expect_status(32'h0, "after memory test");
+    expect_status(32'h2, "after memory test");
+    clear_was_reset();
 
     // Swap commands
     expect_read(SWAP_ADDR, OKAY, 32'h0);
@@ -1547,6 +1583,7 @@ module mimo_det_tb;
     rst_n = 1;
     wait_core_running();
     expect_status(32'h2, "after the core left reset");
+    clear_was_reset();
 
     // Memory test with the core running idle
     bist_begin();
@@ -1559,6 +1596,7 @@ module mimo_det_tb;
     bist_run();
     bist_end();
     expect_status(32'h2, "after memory test");
+    clear_was_reset();
 
     // Channel preparation aborted by bist_en, without further writes
     line = cases[id].group_base;
@@ -1581,6 +1619,7 @@ module mimo_det_tb;
     queue_case(id);
     wait_cycles(64);
     if (accepted_total != 0) fail("a subcarrier was accepted after memory test before any swap");
+    clear_was_reset();
     program_case(id);
     swap_now();
     wait_drain();
@@ -1613,6 +1652,7 @@ module mimo_det_tb;
     queue_case(id);
     wait_cycles(200);
     if (accepted_total != 0) fail("a subcarrier was accepted after power-up before any swap");
+    clear_was_reset();
     program_lines(lines);
     swap_now();
     repeat (4) queue_case(id);
@@ -1637,6 +1677,7 @@ module mimo_det_tb;
     expect_status(32'h2, "after a core reset");
     wait_cycles(100);
     check_tables();
+    clear_was_reset();
     program_lines(lines);
     swap_now();
     wait_drain();
@@ -1661,6 +1702,7 @@ module mimo_det_tb;
     wait_core_running();
     expect_read(PREP_ADDR, OKAY, 32'h0, 32'h8000_0000);
     wait_cycles(50);
+    clear_was_reset();
     program_lines(lines);
     swap_now();
     wait_drain();
@@ -1689,6 +1731,7 @@ module mimo_det_tb;
     sink_stall = 0;
     wait_core_running();
     expect_status(32'h2, "after a core reset in scan mode");
+    clear_was_reset();
     program_lines(lines);
     swap_now();
     queue_case(id);
@@ -1773,6 +1816,7 @@ module mimo_det_tb;
         end
         bist_run();
         bist_end();
+        clear_was_reset();
         axi_write(PREP_ADDR, {24'b0, entry});
         if (!axi_completed || axi_response !== OKAY) fail("PREP refused with channel preparation idle");
         model_entry(target, entry, line, 0);
@@ -1812,6 +1856,7 @@ module mimo_det_tb;
     end
     for (int i = 0; i < cases[id].group_count; i++) lines.push_back(cases[id].group_base + i);
     wait_cycles(50);
+    clear_was_reset();
     program_lines(lines);
     swap_now();
     wait_drain();
@@ -1856,7 +1901,7 @@ module mimo_det_tb;
     wait_prep_idle();
     wait_drain();
     check_tables();
-    expect_write(STATUS_ADDR, 32'h2, 4'hF, OKAY);
+    clear_was_reset();
     program_case(id);
     swap_now();
 
@@ -1928,6 +1973,7 @@ module mimo_det_tb;
           end
           bist_run();
           bist_end();
+          clear_was_reset();
           if (staging_line != spare_line) write_staging(spare_line);
           if (transfer == 0) model_entry(target, entry, spare_line, 0);
           axi_sync();
@@ -1992,6 +2038,236 @@ module mimo_det_tb;
     end
   endtask
 
+  // Start while a swap waits for its slot change
+  task automatic test_swap_pending_start();
+    int id;
+    int other;
+    int lines [$];
+    int line;
+    int spare_line;
+    logic [7:0] entry;
+    logic [7:0] last_entry;
+    logic [31:0] pending_status;
+    logic previous_active;
+    load_case("basic", id);
+    load_case("slots", other);
+    for (int i = 0; i < cases[id].group_count; i++) lines.push_back(cases[id].group_base + i);
+    last_entry = group_entry(lines[lines.size() - 1]);
+
+    // A group of the slots case with other contents for one entry
+    line = lines[$urandom_range(0, lines.size() - 1)];
+    entry = group_entry(line);
+    spare_line = -1;
+    for (int i = 0; i < cases[other].group_count; i++) begin
+      if (group_entry(cases[other].group_base + i) == entry) spare_line = cases[other].group_base + i;
+    end
+    if (spare_line < 0 || table_line[spare_line][159:0] == table_line[line][159:0]) begin
+      fail($sformatf("slots case has no group for entry %0d that differs from the basic case", entry));
+    end
+
+    // Both tables hold the basic case
+    power_up();
+    mac_slot = entry[7:6];
+    program_lines(lines);
+    swap_now();
+    program_lines(lines);
+
+    // Swap held by an unchanged mac_slot
+    mac_slot = entry[7:6] ^ 2'd1;
+    wait_cycles(8);
+    read_status();
+    previous_active = status_value[ACTIVE_TABLE];
+    request_swap();
+    pending_status = 32'h18 | (32'(previous_active) << ACTIVE_TABLE);
+    expect_status(pending_status, "with a swap waiting for the slot change");
+
+    // The start is refused and nothing is written
+    write_staging(spare_line);
+    note($sformatf("PREP of entry %0d with a swap pending", entry));
+    expect_write(PREP_ADDR, {24'b0, entry}, 4'hF, SLVERR);
+    expect_read(PREP_ADDR, OKAY, {24'b0, last_entry});
+    expect_status(pending_status, "after a start refused with a swap pending");
+    wait_cycles(PREP_CYCLES + 8);
+    expect_read(PREP_ADDR, OKAY, {24'b0, last_entry});
+    expect_status(pending_status, "a group time after the refused start");
+
+    // The slot change takes the swap, and every subcarrier reads the basic case
+    mac_slot = entry[7:6];
+    wait_cycles(2);
+    expect_status(32'h10 | (32'(!previous_active) << ACTIVE_TABLE), "after the slot change");
+    queue_case(id);
+    wait_drain();
+
+    // Once the swap is done the start is taken, into the new shadow only
+    read_status();
+    expect_write(PREP_ADDR, {24'b0, entry}, 4'hF, OKAY);
+    model_entry(shadow_table, entry, spare_line, 1);
+    wait_prep_idle();
+    queue_case(id);
+    wait_drain();
+    check_tables();
+  endtask
+
+  // Swap written after a core reset or memory test
+  task automatic test_reset_before_swap();
+    int id;
+    int lines [$];
+    int last_line;
+    logic [7:0] last_entry;
+    int delay;
+    int accepted;
+    logic previous_active;
+    load_case("basic", id);
+    for (int i = 0; i < cases[id].group_count; i++) lines.push_back(cases[id].group_base + i);
+    last_line = lines[lines.size() - 1];
+    last_entry = group_entry(last_line);
+
+    // Test patterns in both tables, so that a torn entry shows in the LLRs
+    power_up(1);
+    bist_begin();
+    bist_fill(6'b111111, 9);
+    bist_end();
+    rst_n = 1;
+    wait_core_running();
+    expect_status(32'h2, "after power-up");
+    clear_was_reset();
+
+    // Last group aborted by a core reset of the minimum length
+    read_status();
+    for (int i = 0; i < lines.size() - 1; i++) begin
+      write_staging(lines[i]);
+      start_prep(group_entry(lines[i]));
+      model_entry(shadow_table, group_entry(lines[i]), lines[i], 1);
+    end
+    wait_prep_idle();
+    write_staging(last_line);
+    expect_write(PREP_ADDR, {24'b0, last_entry}, 4'hF, OKAY);
+    model_entry(shadow_table, last_entry, last_line, 0);
+    delay = $urandom_range(0, 64);
+    wait_cycles(delay);
+    note($sformatf("core reset %0d cycles after the last group's PREP response", delay));
+    pulse_resets(1, 0);
+    wait_core_running();
+
+    // Swap and start refused in the first access after the reset and later
+    accepted = accepted_total;
+    expect_write(SWAP_ADDR, 32'h1, 4'hF, SLVERR);
+    expect_status(32'h2, "after a swap written with CORE_WAS_RESET set");
+    expect_write(PREP_ADDR, {24'b0, last_entry}, 4'hF, SLVERR);
+    expect_read(PREP_ADDR, OKAY, 32'h0, 32'h8000_0000);
+    queue_case(id);
+    wait_cycles(PREP_CYCLES + 8);
+    expect_write(SWAP_ADDR, 32'h1, 4'hF, SLVERR);
+    wait_cycles(16);
+    expect_status(32'h2, "a group time after the core reset");
+    if (accepted_total != accepted) fail("a subcarrier was accepted after the core reset before the table was prepared again");
+    stop_source();
+    check_tables();
+
+    // Firmware clears the flag and prepares the table again
+    clear_was_reset();
+    program_lines(lines);
+    swap_now();
+    queue_case(id);
+    wait_drain();
+
+    // Swap pending when the memory test starts
+    program_lines(lines);
+    read_status();
+    previous_active = status_value[ACTIVE_TABLE];
+    request_swap();
+    expect_status(32'h18 | (32'(previous_active) << ACTIVE_TABLE), "with a swap waiting for the slot change");
+    bist_begin();
+    expect_status(32'h42, "with bist_en high after a swap request", 32'hFFFF_FFDF);
+
+    // Flag, swap and start during the test
+    expect_write(STATUS_ADDR, 32'h2, 4'hF, OKAY);
+    expect_status(32'h42, "after writing 1 to CORE_WAS_RESET during the memory test", 32'hFFFF_FFDF);
+    expect_write(SWAP_ADDR, 32'h1, 4'hF, SLVERR);
+    expect_write(PREP_ADDR, {24'b0, last_entry}, 4'hF, SLVERR);
+    bist_fill(6'b111111, 10);
+    expect_status(32'h42, "after a swap written during the memory test", 32'hFFFF_FFDF);
+    bist_end();
+
+    // No swap after the test until the flag is cleared
+    accepted = accepted_total;
+    expect_status(32'h2, "after the memory test", 32'hFFFF_FFDF);
+    expect_write(SWAP_ADDR, 32'h1, 4'hF, SLVERR);
+    queue_case(id);
+    wait_cycles(16);
+    mac_slot = mac_slot ^ 2'd1;
+    wait_cycles(PREP_CYCLES);
+    expect_status(32'h2, "a group time after the memory test", 32'hFFFF_FFDF);
+    if (accepted_total != accepted) fail("a subcarrier was accepted against the memory-test patterns");
+    stop_source();
+
+    clear_was_reset();
+    program_lines(lines);
+    swap_now();
+    queue_case(id);
+    wait_drain();
+    check_tables();
+  endtask
+
+  // First swap requested while the last group is being prepared
+  task automatic test_first_swap_waits();
+    int id;
+    int lines [$];
+    int last_line;
+    logic [7:0] last_entry;
+    int polls;
+    load_case("basic", id);
+    for (int i = 0; i < cases[id].group_count; i++) lines.push_back(cases[id].group_base + i);
+    last_line = lines.pop_back();
+    last_entry = group_entry(last_line);
+
+    // Test patterns in both tables, so that an early swap shows in the LLRs
+    power_up(1);
+    bist_begin();
+    bist_fill(6'b111111, 11);
+    bist_end();
+    rst_n = 1;
+    wait_core_running();
+    expect_status(32'h2, "after power-up");
+    clear_was_reset();
+
+    // Subcarriers of the last group wait at the head of the queue
+    for (int i = 0; i < cases[id].sub_count; i++) begin
+      if (subcarrier_entry(cases[id].sub_base + i) == last_entry) source_queue.push_back(make_item(id, i));
+    end
+    queue_case(id);
+    program_lines(lines);
+    write_staging(last_line);
+    expect_write(PREP_ADDR, {24'b0, last_entry}, 4'hF, OKAY);
+    model_entry(shadow_table, last_entry, last_line, 1);
+    wait_cycles(10);
+
+    // The swap waits for the group, with no table in use
+    ready_rise_edge = -1;
+    swap_issued = 1;
+    expect_write(SWAP_ADDR, 32'h1, 4'hF, OKAY);
+    expect_status(32'h0C, "right after a swap request with the last group running");
+    polls = 0;
+    forever begin
+      axi_read(PREP_ADDR);
+      if (!axi_completed || axi_response !== OKAY) fail("PREP read not answered OKAY");
+      if (!axi_read_data[31]) break;
+      if (ready_rise_edge >= 0 && ready_rise_edge <= axi_start_edge) begin
+        fail($sformatf("sc_ready rose at edge %0d, channel preparation still busy at edge %0d", ready_rise_edge, axi_start_edge));
+      end
+      if (++polls > 100) fail("PREP stays busy");
+    end
+    polls = 0;
+    do begin
+      read_status();
+      if (++polls > 3) fail($sformatf("swap has not taken effect after the last group, STATUS %h", status_value));
+    end while (!status_value[TABLE_VALID] || status_value[SWAP_PENDING]);
+    if (!status_value[ACTIVE_TABLE]) fail("ACTIVE_TABLE did not change on the first swap");
+    note($sformatf("sc_ready rose at edge %0d", ready_rise_edge));
+    wait_drain();
+    check_tables();
+  endtask
+
   // Main
   initial begin : main
     rst_n = 1;
@@ -2038,9 +2314,12 @@ module mimo_det_tb;
         watchdog_cycles = SYMBOL_START + SYMBOL_CYCLES + 4000;
         test_symbol();
       end
-      "basic", "extreme", "slots": begin
-        watchdog_cycles = 120000;
-        test_vectors();
+      "basic", "extreme", "slots", "vectors": begin
+        string names [$];
+        watchdog_cycles = 300000;
+        if (test_name == "vectors") names = '{"basic", "extreme", "slots"};
+        else names.push_back(test_name);
+        foreach (names[i]) test_vectors(names[i]);
       end
       "backpressure": test_backpressure();
       "swap": test_swap();
@@ -2053,6 +2332,11 @@ module mimo_det_tb;
       "resets": begin
         watchdog_cycles = 300000;
         test_resets();
+      end
+      "swap_pending_start", "reset_before_swap", "first_swap_waits", "table_rules": begin
+        if (test_name inside {"swap_pending_start", "table_rules"}) test_swap_pending_start();
+        if (test_name inside {"reset_before_swap", "table_rules"}) test_reset_before_swap();
+        if (test_name inside {"first_swap_waits", "table_rules"}) test_first_swap_waits();
       end
       default: fail({"unknown test ", test_name});
     endcase
