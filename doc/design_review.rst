@@ -67,3 +67,18 @@ The plan was reviewed before design work began, from the statement of work and t
      - high
      - The partner registers only the second stage, and each domain applies its own reset two stages later, on an edge by which the partner has stopped. The minimum reset length of 8 register-clock periods includes the added stages.
      - ``resets`` (ordering of the partner's view against each domain's own reset, swept over both phases of the pin edge)
+   * - DR-12
+     - A PREP write while a swap waited for its slot change was accepted. The group went to the table that became active at the swap, and the later groups of the same update went to the other table.
+     - high
+     - A start answers SLVERR with no effect while a swap is pending, so every group of an update lands in the table that is the shadow after the swap.
+     - ``table_rules``, part ``swap_pending_start`` (start refused with the swap held by an unchanged ``mac_slot``, PREP read-back and STATUS unchanged a group time later, every subcarrier checked against the prepared table after the slot change, then the start taken into the new shadow and both tables read back through the memory-test pins)
+   * - DR-13
+     - Firmware started the last group of a table, a core reset of the minimum length aborted it, and firmware then wrote SWAP. With no table in use the swap took effect at once and ``sc_ready`` rose on a half-written table. A swap pending when a memory test began, or written during or after the test, could put the test patterns in use in the same way.
+     - high
+     - A core reset, a register reset and a memory test set ``STATUS.CORE_WAS_RESET``, and while it is set PREP and SWAP writes answer SLVERR with no effect. Firmware clears it by writing 1 after the reset or the test has ended, and then prepares the table again. A memory test leaves no table in use and drops the swap request.
+     - ``table_rules``, part ``reset_before_swap`` (swap and start refused in the first access after the reset and a group time later, flag kept through a write of 1 during the memory test, no accept against test patterns over a slot change, LLRs checked after the table is prepared again), ``registers`` (PREP and SWAP refused after power-up until the flag is cleared) and ``memory`` (flag set by a memory test with the core running)
+   * - DR-14
+     - After power-up, firmware started the last group and wrote SWAP about 10 cycles later. With no table in use the swap took effect at once, and ``sc_ready`` rose while the group was still being written.
+     - high
+     - Every swap waits until channel preparation is idle and no start is accepted at the same edge. With no table in use only the wait for a slot change is waived.
+     - ``table_rules``, part ``first_swap_waits`` (STATUS shows the swap pending with the group running, ``sc_ready`` low while PREP reads busy, the last group's subcarriers first in the queue and checked against the model), and ``swap`` (a group running across the slot change holds the swap)
