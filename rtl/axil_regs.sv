@@ -3,7 +3,7 @@
 // edge completes the handshake with ready flops, a write winning over a read.
 // Registers of the core side are passed to table_ctrl as a held request and
 // answered from its acknowledge, or at once with SLVERR while the core is in
-// reset.
+// reset (writes also while STATUS.CORE_WAS_RESET is set).
 module axil_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -141,7 +141,7 @@ module axil_regs (
         finish = 1'b1;
         if (!mapped) begin
           finish_resp = DECERR;
-        end else if (core_access && core_reset_q) begin
+        end else if (core_access && (core_reset_q || was_reset_q)) begin
           finish_resp = SLVERR;
         end else if (core_access && s_axi_wstrb[0]) begin
           forward = 1'b1;
@@ -264,7 +264,7 @@ module axil_regs (
       was_reset_q <= 1'b1;
       core_status_q <= 5'd0;
     end else begin
-      if (core_reset_q) begin
+      if (core_reset_q || bist_active) begin
         was_reset_q <= 1'b1;
       end else if (status_clear) begin
         was_reset_q <= 1'b0;

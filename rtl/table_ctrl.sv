@@ -1,8 +1,8 @@
 // Core side of the register commands, and the choice of active table.
 // A command from axil_regs is a held request that we act on once, answered
 // by an acknowledge held until the request drops. A requested swap flips the
-// active table at the first mac_slot change with channel preparation idle,
-// or at once while no table is in use.
+// active table at the first mac_slot change with channel preparation idle.
+// While no table is in use only the wait for the slot change is waived.
 module table_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -35,6 +35,7 @@ module table_ctrl (
   logic       regs_reset_q;
   logic [1:0] slot_q;
   logic       bist_q;
+  logic       bist_held_q;
   logic       accept;
   logic       prep_refused;
   logic       prep_go;
@@ -58,7 +59,9 @@ module table_ctrl (
   // Command decode
   assign prep_running = prep_busy;
   assign accept = cmd_req & ~cmd_ack & ~regs_reset_q;
-  assign prep_refused = prep_running | bist_en;
+  // A start waits behind a pending swap, so that all groups of an update go
+  // to the table that is the shadow after it
+  assign prep_refused = prep_running | bist_en | swap_pending;
   assign prep_go = accept & cmd_write & ~cmd_swap & ~prep_refused;
   assign swap_request = accept & cmd_write & cmd_swap & cmd_wdata[0];
 
@@ -123,19 +126,23 @@ module table_ctrl (
     if (!rst_n) begin
       slot_q <= 2'd0;
       bist_q <= 1'b0;
+      bist_held_q <= 1'b0;
     end else begin
       slot_q <= mac_slot;
       bist_q <= bist_en;
+      bist_held_q <= bist_q;
     end
   end
 
+  // The register domain samples every second core edge and keeps a sticky
+  // bit for a memory test, so even a test of one cycle is shown for two.
   assign slot_change = mac_slot != slot_q;
-  assign bist_active = bist_q;
+  assign bist_active = bist_q | bist_held_q;
 
   // Table swap
-  // A start in the same cycle holds the swap off, so that the group always
-  // goes to the table that stays the shadow.
-  assign swap_now = swap_pending & ~prep_go & (~table_valid | (slot_change & ~prep_running));
+  // Every swap waits for the group in preparation, and no start is taken
+  // while one is pending.
+  assign swap_now = swap_pending & ~prep_running & (~table_valid | slot_change);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
