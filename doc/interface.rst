@@ -287,7 +287,7 @@ Registers marked *core* hold or act on core-side state. While the core is in res
      - SWAP
      - RW
      - core
-     - Write with ``wdata[0]`` = 1: request a table swap (SLVERR with no effect while ``STATUS.CORE_WAS_RESET`` is set). Write with ``wdata[0]`` = 0 has no effect. Read: swap pending [0]
+     - Write with ``wdata[0]`` = 1: request a table swap. Write with ``wdata[0]`` = 0 has no effect. Every write answers SLVERR with no effect while ``STATUS.CORE_WAS_RESET`` is set. Read: swap pending [0]
 
 Bits [15:12] and [31:28] of H00 to NCROSS are not stored and read 0. All 12-bit fields are two's complement. H is in sample LSBs, with y = H a / 16 + n on the odd-integer grid a. The noise covariance fields count in units of 64 LSB squared, so a field of 1 is 8 LSB rms and 2047 is 362 LSB rms. A diagonal field of 0 or below is taken as 1.
 
@@ -304,7 +304,7 @@ STATUS fields:
      - The core is in reset. Live
    * - 1
      - CORE_WAS_RESET
-     - Sticky. Set while the core is in reset, by a register reset and while ``BIST_ACTIVE`` is high. Cleared by writing 1 once none of these holds. Set after power-up. While it is set, writes to PREP and SWAP answer SLVERR with no effect
+     - Sticky. Set after power-up, by a register reset, while the core is in reset and while a memory test runs (from the second register-clock edge after ``bist_en`` rises at the latest). Cleared by writing 1 once the core is out of reset and no memory test runs. While it is set, every write to PREP or SWAP answers SLVERR with no effect
    * - 2
      - PREP_BUSY
      - Channel preparation is running
@@ -346,7 +346,7 @@ Memory test
 
 While ``bist_en`` is high, the macros take their pins from ``bist_addr``, ``bist_wdata``, ``bist_wmask`` and the strobes, and ignore the detector. ``sc_ready`` is low, channel preparation takes no start, and a group in progress is aborted without further writes. The chip raises ``bist_en`` only while the detector is idle.
 
-A write strobed in the cycle before edge k writes the macro at k. A read strobed in the cycle before edge k is sampled by the macro at k and appears on ``bist_rdata`` in the cycle after edge k+1, that is, two cycles after the strobe cycle. If several ``bist_ren`` bits were set, ``bist_rdata`` is their OR. The read-back works with ``rst_n`` held low. From the first edge at which ``bist_en`` is high no table is in use, and a swap requested during the test is dropped, so that ingress can never accept a subcarrier against a table that the test has overwritten.
+A write strobed in the cycle before edge k writes the macro at k. A read strobed in the cycle before edge k is sampled by the macro at k and appears on ``bist_rdata`` in the cycle after edge k+1, that is, two cycles after the strobe cycle. If several ``bist_ren`` bits were set, ``bist_rdata`` is their OR. The read-back works with ``rst_n`` held low. From the first edge at which ``bist_en`` is high no table is in use, and a swap that is pending at that edge or requested during the test is dropped, so that ingress can never accept a subcarrier against a table that the test has overwritten.
 
 Resets
 ------
