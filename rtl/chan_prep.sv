@@ -1,8 +1,8 @@
 // Channel preparation of one tone group: whitening by the adjugate of N,
 // sorted QR of the whitened channel, W, R and the noise weight, written to
-// the shadow table. A fixed microprogram of 118 steps issues one product a
+// the shadow table. A fixed microprogram of 125 steps issues one product a
 // cycle into a shared multiplier-accumulator, and each result is narrowed
-// into a scratch, exponent or output register three cycles after its last
+// into a scratch, exponent or output register five cycles after its last
 // product.
 module chan_prep (
   input  logic        clk,
@@ -147,7 +147,7 @@ module chan_prep (
   localparam logic [3:0] F_W0 = 4'd14;
   localparam logic [3:0] F_W1 = 4'd15;
 
-  localparam logic [6:0] LAST_STEP = 7'd117;
+  localparam logic [6:0] LAST_STEP = 7'd124;
 
   // Sequencer
   logic       running;
@@ -185,152 +185,153 @@ module chan_prep (
 
   assign prep_wr_valid = pending;
 
-  // Microprogram, fetched a step ahead so that the operand selects come from flops
+  // Microprogram, fetched a step ahead so that the operand selects come from
+  // flops. Independent groups are interleaved, because a product can read a
+  // result only six cycles after the last product of the group that writes
+  // it. A register may be rewritten once its last reader has issued, so the
+  // steps must not be moved without checking both distances.
+  function automatic logic [23:0] microcode(input logic [6:0] index);
+    case (index)
+      7'd0: return {A_N00, B_N11, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd1: return {A_N01R, B_N01R, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
+      7'd2: return {A_N01I, B_N01I, M_ACC, S_MINUS, D_X0, F_NORM, 1'b0};
+      7'd3: return {A_N11, B_H00I, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd4: return {A_N01R, B_H10I, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
+      7'd5: return {A_N01I, B_H10R, M_ACC, S_MINUS, D_B1, F_Y0, 1'b0};
+      7'd6: return {A_N00, B_H10I, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd7: return {A_N01R, B_H00I, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
+      7'd8: return {A_N01I, B_H00R, M_ACC, S_PLUS, D_B3, F_Y0, 1'b0};
+      7'd9: return {A_N00, B_H10R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd10: return {A_N01R, B_H00R, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
+      7'd11: return {A_N01I, B_H00I, M_ACC, S_MINUS, D_B2, F_Y0, 1'b0};
+      7'd12: return {A_N11, B_H00R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd13: return {A_N01R, B_H10R, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
+      7'd14: return {A_N01I, B_H10I, M_ACC, S_PLUS, D_B0, F_Y0, 1'b0};
+      7'd15: return {A_SEEDD, B_SEED, M_FIRST, S_PLUS, D_X1, F_Q14, 1'b0};
+      7'd16: return {A_H00R, B_H11I, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd17: return {A_H00I, B_H11R, M_ACC, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd18: return {A_H10R, B_H01I, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
+      7'd19: return {A_H10I, B_H01R, M_ACC, S_MINUS, D_DI, F_D, 1'b0};
+      7'd20: return {A_B0, B_H00R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd21: return {A_B1, B_H00I, M_ACC, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd22: return {A_B2, B_H10R, M_ACC, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd23: return {A_B3, B_H10I, M_ACC, S_PLUS, D_M0, F_NORM, 1'b0};
+      7'd24: return {A_X0, B_X1, M_NEWTON, S_PLUS, D_X1, F_Q14, 1'b0};
+      7'd25: return {A_N00, B_H11R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd26: return {A_N01R, B_H01R, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
+      7'd27: return {A_N01I, B_H01I, M_ACC, S_MINUS, D_B2, F_Y1, 1'b0};
+      7'd28: return {A_N11, B_H01R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd29: return {A_N01R, B_H11R, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
+      7'd30: return {A_N01I, B_H11I, M_ACC, S_PLUS, D_B0, F_Y1, 1'b0};
+      7'd31: return {A_SEEDD, B_X1, M_FIRST, S_PLUS, D_X2, F_Q14, 1'b0};
+      7'd32: return {A_N00, B_H11I, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd33: return {A_N01R, B_H01I, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
+      7'd34: return {A_N01I, B_H01R, M_ACC, S_PLUS, D_B3, F_Y1, 1'b0};
+      7'd35: return {A_N11, B_H01I, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd36: return {A_N01R, B_H11I, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
+      7'd37: return {A_N01I, B_H11R, M_ACC, S_MINUS, D_B1, F_Y1, 1'b0};
+      7'd38: return {A_X2, B_X2, M_FIRST, S_PLUS, D_X1, F_Q14, 1'b0};
+      7'd39: return {A_H00R, B_H11R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd40: return {A_H00I, B_H11I, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
+      7'd41: return {A_H10R, B_H01R, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
+      7'd42: return {A_H10I, B_H01I, M_ACC, S_PLUS, D_DR, F_D, 1'b0};
+      7'd43: return {A_B0, B_H01R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd44: return {A_B1, B_H01I, M_ACC, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd45: return {A_B2, B_H11R, M_ACC, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd46: return {A_B3, B_H11I, M_ACC, S_PLUS, D_M1, F_NORM, 1'b0};
+      7'd47: return {A_X0, B_X1, M_NEWTON, S_PLUS, D_X1, F_Q14, 1'b0};
+      7'd48: return {A_DR, B_DR, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd49: return {A_DI, B_DI, M_ACC, S_PLUS, D_MD, F_NORM, 1'b0};
+      7'd50: return {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd51: return {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
+
+      // Sort
+      7'd52: return {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b1};
+      7'd53: return {A_X2, B_X1, M_FIRST, S_PLUS, D_X2, F_Q14, 1'b0};
+      7'd54: return {A_SEEDU, B_SEED, M_FIRST, S_PLUS, D_B1, F_Q14, 1'b0};
+      7'd55: return {A_SEEDQ, B_SEED, M_FIRST, S_PLUS, D_X1, F_Q14, 1'b0};
+      7'd56: return {A_N11, B_HU0I, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd57: return {A_N01R, B_HU1I, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
+      7'd58: return {A_N01I, B_HU1R, M_ACC, S_MINUS, D_B2, F_YU, 1'b0};
+      7'd59: return {A_X0, B_X2, M_FIRST, S_PLUS, D_X0, F_Q13, 1'b0};
+      7'd60: return {A_MU, B_B1, M_NEWTON, S_PLUS, D_B1, F_Q14, 1'b0};
+      7'd61: return {A_MD, B_X1, M_NEWTON, S_PLUS, D_X1, F_Q14, 1'b0};
+      7'd62: return {A_X2, B_X2, M_FIRST, S_PLUS, D_WT, F_WT, 1'b0};
+      7'd63: return {A_N00, B_HU1R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd64: return {A_N01R, B_HU0R, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
+      7'd65: return {A_N01I, B_HU0I, M_ACC, S_MINUS, D_B3, F_YU, 1'b0};
+      7'd66: return {A_SEEDU, B_B1, M_FIRST, S_PLUS, D_B0, F_Q14, 1'b0};
+      7'd67: return {A_SEEDQ, B_X1, M_FIRST, S_PLUS, D_X2, F_Q14, 1'b0};
+      7'd68: return {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd69: return {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd70: return {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd71: return {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd72: return {A_B0, B_B0, M_FIRST, S_PLUS, D_B1, F_Q14, 1'b0};
+      7'd73: return {A_X2, B_X2, M_FIRST, S_PLUS, D_X1, F_Q14, 1'b0};
+      7'd74: return {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd75: return {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd76: return {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd77: return {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd78: return {A_MU, B_B1, M_NEWTON, S_PLUS, D_B1, F_Q14, 1'b0};
+      7'd79: return {A_MD, B_X1, M_NEWTON, S_PLUS, D_X1, F_Q14, 1'b0};
+      7'd80: return {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd81: return {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd82: return {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd83: return {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd84: return {A_B0, B_B1, M_FIRST, S_PLUS, D_B0, F_Q14, 1'b0};
+      7'd85: return {A_X2, B_X1, M_FIRST, S_PLUS, D_X2, F_Q14, 1'b0};
+      7'd86: return {A_N11, B_HU0R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd87: return {A_N01R, B_HU1R, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
+      7'd88: return {A_N01I, B_HU1I, M_ACC, S_PLUS, D_X1, F_YU, 1'b0};
+      7'd89: return {A_N00, B_HU1I, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd90: return {A_N01R, B_HU0I, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
+      7'd91: return {A_N01I, B_HU0R, M_ACC, S_PLUS, D_B1, F_YU, 1'b0};
+      7'd92: return {A_X0, B_B0, M_FIRST, S_PLUS, D_X0, F_Q14, 1'b0};
+      7'd93: return {A_MU, B_B0, M_FIRST, S_PLUS, D_R11, F_R11, 1'b0};
+      7'd94: return {A_X1, B_HV0R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd95: return {A_B2, B_HV0I, M_ACC, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd96: return {A_B3, B_HV1R, M_ACC, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd97: return {A_B1, B_HV1I, M_ACC, S_PLUS, D_MV, F_C, 1'b0};
+      7'd98: return {A_X0, B_X2, M_FIRST, S_PLUS, D_X0, F_Q14, 1'b0};
+      7'd99: return {A_B2, B_B0, M_FIRST, S_MINUS, D_W00I, F_W0, 1'b0};
+      7'd100: return {A_X1, B_B0, M_FIRST, S_PLUS, D_W00R, F_W0, 1'b0};
+      7'd101: return {A_B1, B_B0, M_FIRST, S_MINUS, D_W01I, F_W0, 1'b0};
+      7'd102: return {A_B3, B_B0, M_FIRST, S_PLUS, D_W01R, F_W0, 1'b0};
+      7'd103: return {A_MV, B_B0, M_FIRST, S_PLUS, D_R12R, F_R12, 1'b0};
+      7'd104: return {A_DI, B_X0, M_FIRST, S_NOT_ORDER, D_DI, F_Z, 1'b0};
+      7'd105: return {A_DR, B_X0, M_FIRST, S_ORDER, D_DR, F_Z, 1'b0};
+      7'd106: return {A_X1, B_HV0I, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd107: return {A_B2, B_HV0R, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
+      7'd108: return {A_B3, B_HV1I, M_ACC, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd109: return {A_B1, B_HV1R, M_ACC, S_MINUS, D_MV, F_C, 1'b0};
+      7'd110: return {A_MD, B_X0, M_FIRST, S_PLUS, D_R22, F_R22, 1'b0};
+      7'd111: return {A_DR, B_HU1R, M_FIRST, S_MINUS, D_NONE, F_NONE, 1'b0};
+      7'd112: return {A_DI, B_HU1I, M_ACC, S_PLUS, D_W10R, F_W1, 1'b0};
+      7'd113: return {A_DR, B_HU1I, M_FIRST, S_MINUS, D_NONE, F_NONE, 1'b0};
+      7'd114: return {A_DI, B_HU1R, M_ACC, S_MINUS, D_W10I, F_W1, 1'b0};
+      7'd115: return {A_DR, B_HU0I, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd116: return {A_DI, B_HU0R, M_ACC, S_PLUS, D_W11I, F_W1, 1'b0};
+      7'd117: return {A_DR, B_HU0R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd118: return {A_DI, B_HU0I, M_ACC, S_MINUS, D_W11R, F_W1, 1'b0};
+      7'd119: return {A_MV, B_B0, M_FIRST, S_PLUS, D_R12I, F_R12, 1'b0};
+
+      // Drain
+      7'd120: return {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd121: return {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd122: return {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd123: return {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
+      7'd124: return {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
+
+      default: return {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
+    endcase
+  endfunction
+
+  // The first word is a constant, so that the late launch only selects it
   logic [6:0]  step_next;
   logic [23:0] fetched;
 
-  assign step_next = launch ? 7'd0 : step + 7'd1;
-
-  always_comb begin
-    case (step_next)
-
-      // Determinants of N and H
-      7'd0: fetched = {A_N00, B_N11, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd1: fetched = {A_N01R, B_N01R, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
-      7'd2: fetched = {A_N01I, B_N01I, M_ACC, S_MINUS, D_X0, F_NORM, 1'b0};
-      7'd3: fetched = {A_H00R, B_H11R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd4: fetched = {A_H00I, B_H11I, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
-      7'd5: fetched = {A_H10R, B_H01R, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
-      7'd6: fetched = {A_H10I, B_H01I, M_ACC, S_PLUS, D_DR, F_D, 1'b0};
-      7'd7: fetched = {A_H00R, B_H11I, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd8: fetched = {A_H00I, B_H11R, M_ACC, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd9: fetched = {A_H10R, B_H01I, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
-      7'd10: fetched = {A_H10I, B_H01R, M_ACC, S_MINUS, D_DI, F_D, 1'b0};
-
-      // Column 0 of adj(N) H and its norm, rsqrt of det N
-      7'd11: fetched = {A_SEEDD, B_SEED, M_FIRST, S_PLUS, D_X1, F_Q14, 1'b0};
-      7'd12: fetched = {A_N11, B_H00R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd13: fetched = {A_N01R, B_H10R, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
-      7'd14: fetched = {A_N01I, B_H10I, M_ACC, S_PLUS, D_B0, F_Y0, 1'b0};
-      7'd15: fetched = {A_X0, B_X1, M_NEWTON, S_PLUS, D_X1, F_Q14, 1'b0};
-      7'd16: fetched = {A_N11, B_H00I, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd17: fetched = {A_N01R, B_H10I, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
-      7'd18: fetched = {A_N01I, B_H10R, M_ACC, S_MINUS, D_B1, F_Y0, 1'b0};
-      7'd19: fetched = {A_SEEDD, B_X1, M_FIRST, S_PLUS, D_X2, F_Q14, 1'b0};
-      7'd20: fetched = {A_N00, B_H10R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd21: fetched = {A_N01R, B_H00R, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
-      7'd22: fetched = {A_N01I, B_H00I, M_ACC, S_MINUS, D_B2, F_Y0, 1'b0};
-      7'd23: fetched = {A_X2, B_X2, M_FIRST, S_PLUS, D_X1, F_Q14, 1'b0};
-      7'd24: fetched = {A_N00, B_H10I, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd25: fetched = {A_N01R, B_H00I, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
-      7'd26: fetched = {A_N01I, B_H00R, M_ACC, S_PLUS, D_B3, F_Y0, 1'b0};
-      7'd27: fetched = {A_X0, B_X1, M_NEWTON, S_PLUS, D_X1, F_Q14, 1'b0};
-      7'd28: fetched = {A_B0, B_H00R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd29: fetched = {A_B1, B_H00I, M_ACC, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd30: fetched = {A_B2, B_H10R, M_ACC, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd31: fetched = {A_B3, B_H10I, M_ACC, S_PLUS, D_M0, F_NORM, 1'b0};
-      7'd32: fetched = {A_X2, B_X1, M_FIRST, S_PLUS, D_X2, F_Q14, 1'b0};
-      7'd33: fetched = {A_DR, B_DR, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd34: fetched = {A_DI, B_DI, M_ACC, S_PLUS, D_MD, F_NORM, 1'b0};
-      7'd35: fetched = {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
-
-      // Square root of det N and the noise weight
-      7'd36: fetched = {A_X0, B_X2, M_FIRST, S_PLUS, D_X0, F_Q13, 1'b0};
-      7'd37: fetched = {A_X2, B_X2, M_FIRST, S_PLUS, D_WT, F_WT, 1'b0};
-
-      // Column 1 and its norm, rsqrt of |det H|^2
-      7'd38: fetched = {A_SEEDQ, B_SEED, M_FIRST, S_PLUS, D_X1, F_Q14, 1'b0};
-      7'd39: fetched = {A_N11, B_H01R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd40: fetched = {A_N01R, B_H11R, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
-      7'd41: fetched = {A_N01I, B_H11I, M_ACC, S_PLUS, D_B0, F_Y1, 1'b0};
-      7'd42: fetched = {A_MD, B_X1, M_NEWTON, S_PLUS, D_X1, F_Q14, 1'b0};
-      7'd43: fetched = {A_N11, B_H01I, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd44: fetched = {A_N01R, B_H11I, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
-      7'd45: fetched = {A_N01I, B_H11R, M_ACC, S_MINUS, D_B1, F_Y1, 1'b0};
-      7'd46: fetched = {A_SEEDQ, B_X1, M_FIRST, S_PLUS, D_X2, F_Q14, 1'b0};
-      7'd47: fetched = {A_N00, B_H11R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd48: fetched = {A_N01R, B_H01R, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
-      7'd49: fetched = {A_N01I, B_H01I, M_ACC, S_MINUS, D_B2, F_Y1, 1'b0};
-      7'd50: fetched = {A_X2, B_X2, M_FIRST, S_PLUS, D_X1, F_Q14, 1'b0};
-      7'd51: fetched = {A_N00, B_H11I, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd52: fetched = {A_N01R, B_H01I, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
-      7'd53: fetched = {A_N01I, B_H01R, M_ACC, S_PLUS, D_B3, F_Y1, 1'b0};
-      7'd54: fetched = {A_MD, B_X1, M_NEWTON, S_PLUS, D_X1, F_Q14, 1'b0};
-      7'd55: fetched = {A_B0, B_H01R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd56: fetched = {A_B1, B_H01I, M_ACC, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd57: fetched = {A_B2, B_H11R, M_ACC, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd58: fetched = {A_B3, B_H11I, M_ACC, S_PLUS, D_M1, F_NORM, 1'b0};
-      7'd59: fetched = {A_X2, B_X1, M_FIRST, S_PLUS, D_X2, F_Q14, 1'b0};
-
-      // Sort
-      7'd60: fetched = {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd61: fetched = {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd62: fetched = {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b1};
-
-      // Rsqrt of the weak column norm, adj(N) h_u
-      7'd63: fetched = {A_SEEDU, B_SEED, M_FIRST, S_PLUS, D_B1, F_Q14, 1'b0};
-      7'd64: fetched = {A_N11, B_HU0R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd65: fetched = {A_N01R, B_HU1R, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
-      7'd66: fetched = {A_N01I, B_HU1I, M_ACC, S_PLUS, D_X1, F_YU, 1'b0};
-      7'd67: fetched = {A_MU, B_B1, M_NEWTON, S_PLUS, D_B1, F_Q14, 1'b0};
-      7'd68: fetched = {A_N11, B_HU0I, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd69: fetched = {A_N01R, B_HU1I, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
-      7'd70: fetched = {A_N01I, B_HU1R, M_ACC, S_MINUS, D_B2, F_YU, 1'b0};
-      7'd71: fetched = {A_SEEDU, B_B1, M_FIRST, S_PLUS, D_B0, F_Q14, 1'b0};
-      7'd72: fetched = {A_N00, B_HU1R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd73: fetched = {A_N01R, B_HU0R, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
-      7'd74: fetched = {A_N01I, B_HU0I, M_ACC, S_MINUS, D_B3, F_YU, 1'b0};
-      7'd75: fetched = {A_B0, B_B0, M_FIRST, S_PLUS, D_B1, F_Q14, 1'b0};
-      7'd76: fetched = {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd77: fetched = {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd78: fetched = {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd79: fetched = {A_MU, B_B1, M_NEWTON, S_PLUS, D_B1, F_Q14, 1'b0};
-      7'd80: fetched = {A_N00, B_HU1I, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd81: fetched = {A_N01R, B_HU0I, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
-      7'd82: fetched = {A_N01I, B_HU0R, M_ACC, S_PLUS, D_B1, F_YU, 1'b0};
-      7'd83: fetched = {A_B0, B_B1, M_FIRST, S_PLUS, D_B0, F_Q14, 1'b0};
-      7'd84: fetched = {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd85: fetched = {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd86: fetched = {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
-
-      // R and W
-      7'd87: fetched = {A_X0, B_B0, M_FIRST, S_PLUS, D_X0, F_Q14, 1'b0};
-      7'd88: fetched = {A_MU, B_B0, M_FIRST, S_PLUS, D_R11, F_R11, 1'b0};
-      7'd89: fetched = {A_X1, B_B0, M_FIRST, S_PLUS, D_W00R, F_W0, 1'b0};
-      7'd90: fetched = {A_B2, B_B0, M_FIRST, S_MINUS, D_W00I, F_W0, 1'b0};
-      7'd91: fetched = {A_B3, B_B0, M_FIRST, S_PLUS, D_W01R, F_W0, 1'b0};
-      7'd92: fetched = {A_X0, B_X2, M_FIRST, S_PLUS, D_X0, F_Q14, 1'b0};
-      7'd93: fetched = {A_X1, B_HV0R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd94: fetched = {A_B2, B_HV0I, M_ACC, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd95: fetched = {A_B3, B_HV1R, M_ACC, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd96: fetched = {A_B1, B_HV1I, M_ACC, S_PLUS, D_MV, F_C, 1'b0};
-      7'd97: fetched = {A_MD, B_X0, M_FIRST, S_PLUS, D_R22, F_R22, 1'b0};
-      7'd98: fetched = {A_DR, B_X0, M_FIRST, S_ORDER, D_DR, F_Z, 1'b0};
-      7'd99: fetched = {A_DI, B_X0, M_FIRST, S_NOT_ORDER, D_DI, F_Z, 1'b0};
-      7'd100: fetched = {A_MV, B_B0, M_FIRST, S_PLUS, D_R12R, F_R12, 1'b0};
-      7'd101: fetched = {A_X1, B_HV0I, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd102: fetched = {A_B2, B_HV0R, M_ACC, S_MINUS, D_NONE, F_NONE, 1'b0};
-      7'd103: fetched = {A_B3, B_HV1I, M_ACC, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd104: fetched = {A_B1, B_HV1R, M_ACC, S_MINUS, D_MV, F_C, 1'b0};
-      7'd105: fetched = {A_B1, B_B0, M_FIRST, S_MINUS, D_W01I, F_W0, 1'b0};
-      7'd106: fetched = {A_DR, B_HU1R, M_FIRST, S_MINUS, D_NONE, F_NONE, 1'b0};
-      7'd107: fetched = {A_DI, B_HU1I, M_ACC, S_PLUS, D_W10R, F_W1, 1'b0};
-      7'd108: fetched = {A_DR, B_HU1I, M_FIRST, S_MINUS, D_NONE, F_NONE, 1'b0};
-      7'd109: fetched = {A_DI, B_HU1R, M_ACC, S_MINUS, D_W10I, F_W1, 1'b0};
-      7'd110: fetched = {A_MV, B_B0, M_FIRST, S_PLUS, D_R12I, F_R12, 1'b0};
-      7'd111: fetched = {A_DR, B_HU0R, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd112: fetched = {A_DI, B_HU0I, M_ACC, S_MINUS, D_W11R, F_W1, 1'b0};
-      7'd113: fetched = {A_DR, B_HU0I, M_FIRST, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd114: fetched = {A_DI, B_HU0R, M_ACC, S_PLUS, D_W11I, F_W1, 1'b0};
-
-      // Drain
-      7'd115: fetched = {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd116: fetched = {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
-      7'd117: fetched = {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
-
-      default: fetched = {A_NONE, B_NONE, M_NONE, S_PLUS, D_NONE, F_NONE, 1'b0};
-    endcase
-  end
+  assign step_next = step + 7'd1;
+  assign fetched = launch ? microcode(7'd0) : microcode(step_next);
 
   logic [23:0] word;
   logic [4:0]  source_a;
@@ -349,37 +350,56 @@ module chan_prep (
   assign form_a = word[4:1];
   assign sort_a = running & word[0];
 
-  // Pipeline control: stage B accumulates, C shifts, D rounds and writes
+  // Pipeline control: stage B reduces the product, C accumulates, D finds
+  // the shift, E shifts, F rounds and writes
   logic [1:0] mode_b;
+  logic [1:0] mode_c;
+  logic       accumulate_c;
   logic [4:0] dest_b;
   logic [3:0] form_b;
   logic [4:0] dest_c;
   logic [3:0] form_c;
-  logic [6:0] shift_c;
   logic [4:0] dest_d;
   logic [3:0] form_d;
+  logic [6:0] shift_amount;
+  logic [4:0] dest_e;
+  logic [3:0] form_e;
+  logic [4:0] dest_f;
+  logic [3:0] form_f;
 
-  logic [6:0] shift_b;
+  logic [6:0] shift_c;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode_b <= M_NONE;
+      mode_c <= M_NONE;
+      accumulate_c <= 1'b0;
       dest_b <= D_NONE;
       form_b <= F_NONE;
       dest_c <= D_NONE;
       form_c <= F_NONE;
-      shift_c <= 7'd0;
       dest_d <= D_NONE;
       form_d <= F_NONE;
+      shift_amount <= 7'd0;
+      dest_e <= D_NONE;
+      form_e <= F_NONE;
+      dest_f <= D_NONE;
+      form_f <= F_NONE;
     end else begin
       mode_b <= mode_a;
+      mode_c <= mode_b;
+      accumulate_c <= mode_b == M_ACC;
       dest_b <= dest_a;
       form_b <= form_a;
       dest_c <= dest_b;
       form_c <= form_b;
-      shift_c <= shift_b;
       dest_d <= dest_c;
       form_d <= form_c;
+      shift_amount <= shift_c;
+      dest_e <= dest_d;
+      form_e <= form_d;
+      dest_f <= dest_e;
+      form_f <= form_e;
     end
   end
 
@@ -670,7 +690,7 @@ module chan_prep (
     endcase
   end
 
-  // Stages A and B: multiply and accumulate
+  // Stages A to C: multiply and accumulate
   logic [31:0] acc;
 
   chan_prep_mac u_mac (
@@ -680,11 +700,14 @@ module chan_prep (
     .multiplicand (operand_a),
     .multiplier   (operand_b),
     .negate       (negate_a | (mode_a == M_NEWTON)),
-    .mode         (mode_b),
+    .reduce       (mode_b != M_NONE),
+    .newton       (mode_b == M_NEWTON),
+    .add          (mode_c != M_NONE),
+    .accumulate   (accumulate_c),
     .acc          (acc)
   );
 
-  // Stage B: shift of the result that stage C narrows
+  // Stage C: shift of the result that stages D to F narrow
   logic signed [7:0] term_1;
   logic signed [7:0] term_2;
   logic signed [7:0] term_3;
@@ -694,7 +717,7 @@ module chan_prep (
     term_1 = 8'sd0;
     term_2 = 8'sd0;
     term_3 = 8'sd0;
-    case (form_b)
+    case (form_c)
       F_Y0: begin
         term_1 = 8'(shift_y0);
       end
@@ -751,31 +774,32 @@ module chan_prep (
 
   // A shift beyond 32 gives zero and one beyond -16 saturates, so both are clamped
   assign shift_sum = term_1 + term_2 + term_3;
-  assign shift_b = (shift_sum > 8'sd32) ? 7'sd32 : ((shift_sum < -8'sd16) ? -7'sd16 : 7'(shift_sum));
+  assign shift_c = (shift_sum > 8'sd32) ? 7'sd32 : ((shift_sum < -8'sd16) ? -7'sd16 : 7'(shift_sum));
 
-  // Stages C and D: narrow
-  logic        normalize_c;
-  logic        width_12_c;
+  // Stages D to F: narrow
+  logic        normalize_d;
+  logic        width_12_d;
   logic [15:0] result;
   logic [4:0]  result_msb;
   logic        result_clamped;
   logic [3:0]  result_exp;
 
-  assign normalize_c = form_c == F_NORM;
-  assign width_12_c = form_c >= F_R11;
+  assign normalize_d = form_d == F_NORM;
+  assign width_12_d = form_d >= F_R11;
 
   chan_prep_narrow u_narrow (
-    .clk       (unit_clk),
-    .scan_en   (scan_en),
-    .enable    (dest_c != D_NONE),
-    .acc       (acc),
-    .normalize (normalize_c),
-    .top_four  (form_c == F_WT),
-    .shift     (shift_c),
-    .width_12  (width_12_c),
-    .value     (result),
-    .msb       (result_msb),
-    .clamped   (result_clamped)
+    .clk           (unit_clk),
+    .scan_en       (scan_en),
+    .enable_amount (dest_d != D_NONE),
+    .enable_shift  (dest_e != D_NONE),
+    .acc           (acc),
+    .normalize     (normalize_d),
+    .top_four      (form_d == F_WT),
+    .shift         (shift_amount),
+    .width_12      (width_12_d),
+    .value         (result),
+    .msb           (result_msb),
+    .clamped       (result_clamped)
   );
 
   assign result_exp = result_msb[4:1];
@@ -785,8 +809,8 @@ module chan_prep (
 
   always_comb begin
     write = '0;
-    if (dest_d != D_NONE) begin
-      write[dest_d] = 1'b1;
+    if (dest_f != D_NONE) begin
+      write[dest_f] = 1'b1;
     end
   end
 
@@ -864,7 +888,7 @@ module chan_prep (
   logic [3:0] exp_clk;
   logic [3:0] enable_exp;
 
-  assign enable_exp = {write[D_MD], write[D_M1], write[D_M0], write[D_X0]} & {4{form_d == F_NORM}};
+  assign enable_exp = {write[D_MD], write[D_M1], write[D_M0], write[D_X0]} & {4{form_f == F_NORM}};
 
   for (genvar k = 0; k < 4; k++) begin : g_exp_gate
     clock_gate u_gate (
@@ -901,22 +925,31 @@ module chan_prep (
 
   // Sort and output scale: the weaker column goes first, column 0 on a tie.
   // The scale 2^-exp_e is the largest that keeps R and W in 12 bits.
+  function automatic logic [3:0] output_scale(input logic signed [5:0] exp_v_next);
+    logic signed [5:0] scale_r;
+    scale_r = exp_v_next - 6'sd10;
+    return 4'((scale_r > $signed({3'b000, exp_w})) ? scale_r : $signed({3'b000, exp_w}));
+  endfunction
+
+  // Both outcomes are formed beside the mantissa compare, which is the long path
   logic              swap;
-  logic signed [5:0] next_u;
-  logic signed [5:0] next_v;
-  logic signed [5:0] scale_r;
+  logic [3:0]        e_kept;
+  logic [3:0]        e_swapped;
+  logic signed [5:0] ue_kept;
+  logic signed [5:0] ue_swapped;
   logic [3:0]        next_e;
 
   assign swap = (exp_p1 < exp_p0) | ((exp_p1 == exp_p0) & (m1 < m0));
-  assign next_u = swap ? exp_p1 : exp_p0;
-  assign next_v = swap ? exp_p0 : exp_p1;
-  assign scale_r = next_v - 6'sd10;
-  assign next_e = 4'((scale_r > $signed({3'b000, exp_w})) ? scale_r : $signed({3'b000, exp_w}));
+  assign e_kept = output_scale(exp_p1);
+  assign e_swapped = output_scale(exp_p0);
+  assign ue_kept = exp_p0 + $signed({2'b00, e_kept});
+  assign ue_swapped = exp_p1 + $signed({2'b00, e_swapped});
+  assign next_e = swap ? e_swapped : e_kept;
 
   always_ff @(posedge sort_clk) begin
     order <= swap;
     exp_e <= next_e;
-    exp_ue <= next_u + $signed({2'b00, next_e});
+    exp_ue <= swap ? ue_swapped : ue_kept;
   end
 
   // Output fields

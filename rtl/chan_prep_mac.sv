@@ -1,8 +1,9 @@
 // Shared 16 x 16 multiplier and 32-bit accumulator of channel preparation.
-// The multiplier operand is Booth coded with a product's sign folded in, and
-// the rows are reduced to a carry-save pair in the issue cycle. A cycle
-// later the pair is added to zero, to the accumulator or to the Newton
-// constant.
+// In the issue cycle the multiplier operand is Booth coded, with a product's
+// sign folded in, and the digits are registered with the multiplicand. The
+// next cycle reduces the rows, with the Newton constant for a Newton step,
+// to a carry-save pair, and the one after adds the pair to zero or to the
+// accumulator.
 module chan_prep_mac (
   input  logic        clk,
   input  logic        scan_en,
@@ -12,13 +13,12 @@ module chan_prep_mac (
   input  logic [15:0] multiplier,
   input  logic        negate,
 
-  input  logic [1:0]  mode,
+  input  logic        reduce,
+  input  logic        newton,
+  input  logic        add,
+  input  logic        accumulate,
   output logic [31:0] acc
 );
-
-  localparam logic [1:0] MODE_NONE = 2'd0;
-  localparam logic [1:0] MODE_ADD = 2'd2;
-  localparam logic [1:0] MODE_NEWTON = 2'd3;
 
   // 3 in units of 2^27, the Newton step's constant for mantissas of 13 fraction bits
   localparam logic [31:0] NEWTON = 32'h1800_0000;
@@ -27,19 +27,27 @@ module chan_prep_mac (
   localparam logic [31:0] OFFSET = 32'hAAAB_0000;
 
   // Clock gates
+  logic digit_clk;
   logic product_clk;
   logic acc_clk;
 
-  clock_gate u_product_gate (
+  clock_gate u_digit_gate (
     .clk       (clk),
     .enable    (issue),
+    .test_en   (scan_en),
+    .gated_clk (digit_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (reduce),
     .test_en   (scan_en),
     .gated_clk (product_clk)
   );
 
   clock_gate u_acc_gate (
     .clk       (clk),
-    .enable    (mode != MODE_NONE),
+    .enable    (add),
     .test_en   (scan_en),
     .gated_clk (acc_clk)
   );
@@ -59,6 +67,15 @@ module chan_prep_mac (
     end
   end
 
+  // Issue register
+  logic [23:0] digits_q;
+  logic [15:0] multiplicand_q;
+
+  always_ff @(posedge digit_clk) begin
+    digits_q <= digits;
+    multiplicand_q <= multiplicand;
+  end
+
   // Rows with the sign inverted, the negation carries and the offset
   logic [9:0][31:0] vectors;
 
@@ -69,18 +86,18 @@ module chan_prep_mac (
       logic [16:0] multiple;
       logic [16:0] row;
       multiple = 17'd0;
-      if (digits[3*i+1]) begin
-        multiple = {multiplicand[15], multiplicand};
+      if (digits_q[3*i+1]) begin
+        multiple = {multiplicand_q[15], multiplicand_q};
       end
-      if (digits[3*i+2]) begin
-        multiple = {multiplicand, 1'b0};
+      if (digits_q[3*i+2]) begin
+        multiple = {multiplicand_q, 1'b0};
       end
-      row = multiple ^ {17{digits[3*i]}};
+      row = multiple ^ {17{digits_q[3*i]}};
       vectors[i] = 32'({~row[16], row[15:0]}) << (2 * i);
-      correction[2*i] = digits[3*i];
+      correction[2*i] = digits_q[3*i];
     end
     vectors[8] = correction;
-    vectors[9] = OFFSET;
+    vectors[9] = newton ? OFFSET + NEWTON : OFFSET;
   end
 
   // 3:2 reduction to a sum and a carry vector
@@ -125,18 +142,8 @@ module chan_prep_mac (
   end
 
   // Accumulate
-  logic [31:0] base;
-
-  always_comb begin
-    case (mode)
-      MODE_ADD:    base = acc;
-      MODE_NEWTON: base = NEWTON;
-      default:     base = 32'd0;
-    endcase
-  end
-
   always_ff @(posedge acc_clk) begin
-    acc <= base + sum_q + carry_q;
+    acc <= (acc & {32{accumulate}}) + sum_q + carry_q;
   end
 
 endmodule
