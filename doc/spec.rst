@@ -268,7 +268,7 @@ Against floating-point whitening and QR at the same scale 2^e, over 40,000 rando
 Unit
 ~~~~
 
-``chan_prep`` runs the program on one 16 x 16 multiplier and a 32-bit accumulator, issuing one product a cycle from a fixed microprogram of 125 steps with 105 products. A product is Booth coded in its issue cycle, reduced to a carry-save pair in the next and added in the third. The result of a group is then narrowed in three cycles: the shift is found (a normalization needs the bit length of the sum), the sum is shifted, and it is rounded and saturated. A product issued six cycles after the last product of a group can therefore use its result. We interleave independent groups to fill those six cycles. Twenty steps issue no product, five of them at the end while the last results are narrowed. Twelve 16-bit scratch registers, the exponents and the output fields each sit behind their own clock gate, and the unit gate runs while ``busy`` is high or ``start`` arrives.
+``chan_prep`` runs the program on one 16 x 16 multiplier and a 32-bit accumulator, issuing one product a cycle from a fixed microprogram of 125 steps with 105 products. A product is Booth coded in its issue cycle, reduced to a carry-save pair in the next and added in the third. The sum of a group is then narrowed in three more cycles. The first counts its magnitude bits, which a normalization needs, the second shifts it and the third rounds and saturates it. A product issued six cycles after the last product of a group can therefore use its result. We interleave independent groups to fill those six cycles. Twenty steps issue no product, five of them at the end while the last results are narrowed. Twelve 16-bit scratch registers, the exponents and the output fields each sit behind their own clock gate, and the unit gate runs while ``busy`` is high or ``start`` arrives.
 
 A start is taken at an edge at which ``start`` is high and ``busy`` and ``bist_en`` are low. At that edge the unit copies the six staging registers, ``start_entry`` and ``start_table``, and ``busy`` rises. After the last step all three write requests rise together, and each falls at the edge at which its grant is high. ``busy`` falls at the edge of the last write. With every grant given at once, the last write is 126 edges after the start edge, and each cycle in which a request waits for its grant adds one. A start while ``busy`` is high is ignored. ``bist_en`` high at an edge stops a group at once. The program and any pending requests are dropped at that edge and nothing more is written.
 

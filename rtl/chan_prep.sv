@@ -350,8 +350,8 @@ module chan_prep (
   assign form_a = word[4:1];
   assign sort_a = running & word[0];
 
-  // Pipeline control: stage B reduces the product, C accumulates, D finds
-  // the shift, E shifts, F rounds and writes
+  // Pipeline control: stage B reduces the product, C accumulates, D counts
+  // the bits of the sum, E shifts, F rounds and writes
   logic [1:0] mode_b;
   logic [1:0] mode_c;
   logic       accumulate_c;
@@ -790,7 +790,7 @@ module chan_prep (
   chan_prep_narrow u_narrow (
     .clk           (unit_clk),
     .scan_en       (scan_en),
-    .enable_amount (dest_d != D_NONE),
+    .enable_count  (dest_d != D_NONE),
     .enable_shift  (dest_e != D_NONE),
     .acc           (acc),
     .normalize     (normalize_d),

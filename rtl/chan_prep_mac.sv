@@ -3,7 +3,7 @@
 // sign folded in, and the digits are registered with the multiplicand. The
 // next cycle reduces the rows, with the Newton constant for a Newton step,
 // to a carry-save pair, and the one after adds the pair to zero or to the
-// accumulator.
+// accumulator, whose halves are kept apart by a held carry.
 module chan_prep_mac (
   input  logic        clk,
   input  logic        scan_en,
@@ -141,9 +141,36 @@ module chan_prep_mac (
     carry_q <= carry_next;
   end
 
-  // Accumulate
+  // Accumulate. The carry out of the low half is held in its own flop and
+  // enters the high half one add later, so the loop holds two 16-bit adds
+  // side by side rather than one 32-bit carry chain.
+  logic [15:0] acc_low;
+  logic [15:0] acc_high;
+  logic [15:0] acc_high_next;
+  logic        acc_carry;
+  logic [31:0] base;
+  logic [31:0] half_sum;
+  logic [31:0] half_carry;
+  logic [16:0] low_total;
+  logic [16:0] high_total;
+  logic [15:0] high_next;
+
+  assign base = {acc_high, acc_low} & {32{accumulate}};
+  assign half_sum = base ^ sum_q ^ carry_q;
+  assign half_carry = ((base & sum_q) | (base & carry_q) | (sum_q & carry_q)) << 1;
+  assign low_total = {1'b0, half_sum[15:0]} + {1'b0, half_carry[15:0]};
+  assign high_total = {half_sum[31:16], 1'b1} + {half_carry[31:16], acc_carry & accumulate};
+  assign high_next = half_sum[31:16] + half_carry[31:16] + 16'(acc_carry & accumulate) + 16'd1;
+
   always_ff @(posedge acc_clk) begin
-    acc <= (acc & {32{accumulate}}) + sum_q + carry_q;
+    acc_low <= low_total[15:0];
+    acc_high <= high_total[16:1];
+    acc_high_next <= high_next;
+    acc_carry <= low_total[16];
   end
+
+  // The held carry picks the high half on the way out to the narrowing, from
+  // a copy that was formed with one more
+  assign acc = {acc_carry ? acc_high_next : acc_high, acc_low};
 
 endmodule
