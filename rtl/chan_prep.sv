@@ -354,33 +354,37 @@ module chan_prep (
   // the bits of the sum, E shifts, F rounds and writes
   logic [1:0] mode_b;
   logic [1:0] mode_c;
-  logic       accumulate_c;
   logic [4:0] dest_b;
   logic [3:0] form_b;
   logic [4:0] dest_c;
   logic [3:0] form_c;
   logic [4:0] dest_d;
   logic [3:0] form_d;
-  logic [6:0] shift_amount;
+  logic signed [7:0] term_1_d;
+  logic signed [7:0] term_2_d;
+  logic signed [7:0] term_3_d;
   logic [4:0] dest_e;
   logic [3:0] form_e;
   logic [4:0] dest_f;
   logic [3:0] form_f;
 
-  logic [6:0] shift_c;
+  logic signed [7:0] term_1;
+  logic signed [7:0] term_2;
+  logic signed [7:0] term_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode_b <= M_NONE;
       mode_c <= M_NONE;
-      accumulate_c <= 1'b0;
       dest_b <= D_NONE;
       form_b <= F_NONE;
       dest_c <= D_NONE;
       form_c <= F_NONE;
       dest_d <= D_NONE;
       form_d <= F_NONE;
-      shift_amount <= 7'd0;
+      term_1_d <= 8'sd0;
+      term_2_d <= 8'sd0;
+      term_3_d <= 8'sd0;
       dest_e <= D_NONE;
       form_e <= F_NONE;
       dest_f <= D_NONE;
@@ -388,14 +392,15 @@ module chan_prep (
     end else begin
       mode_b <= mode_a;
       mode_c <= mode_b;
-      accumulate_c <= mode_b == M_ACC;
       dest_b <= dest_a;
       form_b <= form_a;
       dest_c <= dest_b;
       form_c <= form_b;
       dest_d <= dest_c;
       form_d <= form_c;
-      shift_amount <= shift_c;
+      term_1_d <= term_1;
+      term_2_d <= term_2;
+      term_3_d <= term_3;
       dest_e <= dest_d;
       form_e <= form_d;
       dest_f <= dest_e;
@@ -703,16 +708,11 @@ module chan_prep (
     .reduce       (mode_b != M_NONE),
     .newton       (mode_b == M_NEWTON),
     .add          (mode_c != M_NONE),
-    .accumulate   (accumulate_c),
+    .accumulate_next (mode_b == M_ACC),
     .acc          (acc)
   );
 
-  // Stage C: shift of the result that stages D to F narrow
-  logic signed [7:0] term_1;
-  logic signed [7:0] term_2;
-  logic signed [7:0] term_3;
-  logic signed [7:0] shift_sum;
-
+  // Stage C: terms of the shift of the result that stages D to F narrow
   always_comb begin
     term_1 = 8'sd0;
     term_2 = 8'sd0;
@@ -772,9 +772,13 @@ module chan_prep (
     endcase
   end
 
-  // A shift beyond 32 gives zero and one beyond -16 saturates, so both are clamped
-  assign shift_sum = term_1 + term_2 + term_3;
-  assign shift_c = (shift_sum > 8'sd32) ? 7'sd32 : ((shift_sum < -8'sd16) ? -7'sd16 : 7'(shift_sum));
+  // Stage D adds the terms. A shift beyond 32 gives zero and one beyond -16
+  // saturates, so both are clamped.
+  logic signed [7:0] shift_sum;
+  logic [6:0]        shift_clamped;
+
+  assign shift_sum = term_1_d + term_2_d + term_3_d;
+  assign shift_clamped = (shift_sum > 8'sd32) ? 7'sd32 : ((shift_sum < -8'sd16) ? -7'sd16 : 7'(shift_sum));
 
   // Stages D to F: narrow
   logic        normalize_d;
@@ -795,7 +799,7 @@ module chan_prep (
     .acc           (acc),
     .normalize     (normalize_d),
     .top_four      (form_d == F_WT),
-    .shift         (shift_amount),
+    .shift         (shift_clamped),
     .width_12      (width_12_d),
     .value         (result),
     .msb           (result_msb),

@@ -16,7 +16,7 @@ module chan_prep_mac (
   input  logic        reduce,
   input  logic        newton,
   input  logic        add,
-  input  logic        accumulate,
+  input  logic        accumulate_next,
   output logic [31:0] acc
 );
 
@@ -144,23 +144,33 @@ module chan_prep_mac (
   // Accumulate. The carry out of the low half is held in its own flop and
   // enters the high half one add later, so the loop holds two 16-bit adds
   // side by side rather than one 32-bit carry chain.
-  logic [15:0] acc_low;
-  logic [15:0] acc_high;
-  logic [15:0] acc_high_next;
-  logic        acc_carry;
-  logic [31:0] base;
+  logic [31:0] loop_sum;
+  logic        loop_carry;
   logic [31:0] half_sum;
   logic [31:0] half_carry;
   logic [16:0] low_total;
   logic [16:0] high_total;
   logic [15:0] high_next;
 
-  assign base = {acc_high, acc_low} & {32{accumulate}};
-  assign half_sum = base ^ sum_q ^ carry_q;
-  assign half_carry = ((base & sum_q) | (base & carry_q) | (sum_q & carry_q)) << 1;
+  assign half_sum = loop_sum ^ sum_q ^ carry_q;
+  assign half_carry = ((loop_sum & sum_q) | (loop_sum & carry_q) | (sum_q & carry_q)) << 1;
   assign low_total = {1'b0, half_sum[15:0]} + {1'b0, half_carry[15:0]};
-  assign high_total = {half_sum[31:16], 1'b1} + {half_carry[31:16], acc_carry & accumulate};
-  assign high_next = half_sum[31:16] + half_carry[31:16] + 16'(acc_carry & accumulate) + 16'd1;
+  assign high_total = {half_sum[31:16], 1'b1} + {half_carry[31:16], loop_carry};
+  assign high_next = half_sum[31:16] + half_carry[31:16] + 16'(loop_carry) + 16'd1;
+
+  // The adds read their own copy of the sum, which is written on every edge
+  // and cleared unless the next product accumulates. That keeps the clear
+  // off the front of the adds, but it needs the products of a group on
+  // consecutive steps.
+  always_ff @(posedge clk) begin
+    loop_sum <= {high_total[16:1], low_total[15:0]} & {32{accumulate_next}};
+    loop_carry <= low_total[16] & accumulate_next;
+  end
+
+  logic [15:0] acc_low;
+  logic [15:0] acc_high;
+  logic [15:0] acc_high_next;
+  logic        acc_carry;
 
   always_ff @(posedge acc_clk) begin
     acc_low <= low_total[15:0];
