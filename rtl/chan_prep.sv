@@ -699,17 +699,17 @@ module chan_prep (
   logic [31:0] acc;
 
   chan_prep_mac u_mac (
-    .clk          (unit_clk),
-    .scan_en      (scan_en),
-    .issue        (mode_a != M_NONE),
-    .multiplicand (operand_a),
-    .multiplier   (operand_b),
-    .negate       (negate_a | (mode_a == M_NEWTON)),
-    .reduce       (mode_b != M_NONE),
-    .newton       (mode_b == M_NEWTON),
-    .add          (mode_c != M_NONE),
+    .clk             (unit_clk),
+    .scan_en         (scan_en),
+    .issue           (mode_a != M_NONE),
+    .multiplicand    (operand_a),
+    .multiplier      (operand_b),
+    .negate          (negate_a | (mode_a == M_NEWTON)),
+    .reduce          (mode_b != M_NONE),
+    .newton          (mode_b == M_NEWTON),
+    .add             (mode_c != M_NONE),
     .accumulate_next (mode_b == M_ACC),
-    .acc          (acc)
+    .acc             (acc)
   );
 
   // Stage C: terms of the shift of the result that stages D to F narrow
