@@ -1,8 +1,9 @@
 // Shared 16 x 16 multiplier and 32-bit accumulator of channel preparation.
-// The multiplier operand is Booth coded with a product's sign folded in, and
-// the rows are reduced to a carry-save pair in the issue cycle. A cycle
-// later the pair is added to zero, to the accumulator or to the Newton
-// constant.
+// In the issue cycle the multiplier operand is Booth coded, with a product's
+// sign folded in, and the digits are registered with the multiplicand. The
+// next cycle reduces the rows, with the Newton constant for a Newton step,
+// to a carry-save pair, and the one after adds the pair to zero or to the
+// accumulator, whose halves are kept apart by a held carry.
 module chan_prep_mac (
   input  logic        clk,
   input  logic        scan_en,
@@ -12,13 +13,12 @@ module chan_prep_mac (
   input  logic [15:0] multiplier,
   input  logic        negate,
 
-  input  logic [1:0]  mode,
+  input  logic        reduce,
+  input  logic        newton,
+  input  logic        add,
+  input  logic        accumulate_next,
   output logic [31:0] acc
 );
-
-  localparam logic [1:0] MODE_NONE = 2'd0;
-  localparam logic [1:0] MODE_ADD = 2'd2;
-  localparam logic [1:0] MODE_NEWTON = 2'd3;
 
   // 3 in units of 2^27, the Newton step's constant for mantissas of 13 fraction bits
   localparam logic [31:0] NEWTON = 32'h1800_0000;
@@ -27,19 +27,27 @@ module chan_prep_mac (
   localparam logic [31:0] OFFSET = 32'hAAAB_0000;
 
   // Clock gates
+  logic digit_clk;
   logic product_clk;
   logic acc_clk;
 
-  clock_gate u_product_gate (
+  clock_gate u_digit_gate (
     .clk       (clk),
     .enable    (issue),
+    .test_en   (scan_en),
+    .gated_clk (digit_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (reduce),
     .test_en   (scan_en),
     .gated_clk (product_clk)
   );
 
   clock_gate u_acc_gate (
     .clk       (clk),
-    .enable    (mode != MODE_NONE),
+    .enable    (add),
     .test_en   (scan_en),
     .gated_clk (acc_clk)
   );
@@ -59,6 +67,15 @@ module chan_prep_mac (
     end
   end
 
+  // Issue register
+  logic [23:0] digits_q;
+  logic [15:0] multiplicand_q;
+
+  always_ff @(posedge digit_clk) begin
+    digits_q <= digits;
+    multiplicand_q <= multiplicand;
+  end
+
   // Rows with the sign inverted, the negation carries and the offset
   logic [9:0][31:0] vectors;
 
@@ -69,18 +86,18 @@ module chan_prep_mac (
       logic [16:0] multiple;
       logic [16:0] row;
       multiple = 17'd0;
-      if (digits[3*i+1]) begin
-        multiple = {multiplicand[15], multiplicand};
+      if (digits_q[3*i+1]) begin
+        multiple = {multiplicand_q[15], multiplicand_q};
       end
-      if (digits[3*i+2]) begin
-        multiple = {multiplicand, 1'b0};
+      if (digits_q[3*i+2]) begin
+        multiple = {multiplicand_q, 1'b0};
       end
-      row = multiple ^ {17{digits[3*i]}};
+      row = multiple ^ {17{digits_q[3*i]}};
       vectors[i] = 32'({~row[16], row[15:0]}) << (2 * i);
-      correction[2*i] = digits[3*i];
+      correction[2*i] = digits_q[3*i];
     end
     vectors[8] = correction;
-    vectors[9] = OFFSET;
+    vectors[9] = newton ? OFFSET + NEWTON : OFFSET;
   end
 
   // 3:2 reduction to a sum and a carry vector
@@ -124,19 +141,46 @@ module chan_prep_mac (
     carry_q <= carry_next;
   end
 
-  // Accumulate
-  logic [31:0] base;
+  // Accumulate. The carry out of the low half is held in its own flop and
+  // enters the high half one add later, so the loop holds two 16-bit adds
+  // side by side rather than one 32-bit carry chain.
+  logic [31:0] loop_sum;
+  logic        loop_carry;
+  logic [31:0] half_sum;
+  logic [31:0] half_carry;
+  logic [16:0] low_total;
+  logic [16:0] high_total;
+  logic [15:0] high_next;
 
-  always_comb begin
-    case (mode)
-      MODE_ADD:    base = acc;
-      MODE_NEWTON: base = NEWTON;
-      default:     base = 32'd0;
-    endcase
+  assign half_sum = loop_sum ^ sum_q ^ carry_q;
+  assign half_carry = ((loop_sum & sum_q) | (loop_sum & carry_q) | (sum_q & carry_q)) << 1;
+  assign low_total = {1'b0, half_sum[15:0]} + {1'b0, half_carry[15:0]};
+  assign high_total = {half_sum[31:16], 1'b1} + {half_carry[31:16], loop_carry};
+  assign high_next = half_sum[31:16] + half_carry[31:16] + 16'(loop_carry) + 16'd1;
+
+  // The adds read their own copy of the sum, which is written on every edge
+  // and cleared unless the next product accumulates. That keeps the clear
+  // off the front of the adds, but it needs the products of a group on
+  // consecutive steps.
+  always_ff @(posedge clk) begin
+    loop_sum <= {high_total[16:1], low_total[15:0]} & {32{accumulate_next}};
+    loop_carry <= low_total[16] & accumulate_next;
   end
+
+  logic [15:0] acc_low;
+  logic [15:0] acc_high;
+  logic [15:0] acc_high_next;
+  logic        acc_carry;
 
   always_ff @(posedge acc_clk) begin
-    acc <= base + sum_q + carry_q;
+    acc_low <= low_total[15:0];
+    acc_high <= high_total[16:1];
+    acc_high_next <= high_next;
+    acc_carry <= low_total[16];
   end
+
+  // The held carry picks the high half on the way out to the narrowing, from
+  // a copy that was formed with one more
+  assign acc = {acc_carry ? acc_high_next : acc_high, acc_low};
 
 endmodule
