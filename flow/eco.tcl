@@ -29,7 +29,7 @@ if {![file exists $spef] || [file mtime $spef] < [file mtime $routed_db]} {
 # left no slew or capacitance violation in the session, where without them
 # the extracted long wire stayed on the driver's side.
 estimate_parasitics -placement
-read_spef $spef
+read_parasitics $spef
 read_sdc $func_sdc
 set shift_sdc [file join [file dirname $func_sdc] mimo_det_shift.sdc]
 

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] eco_open.tcl]
 set ::clock_tree_built 1
 set dir [stage_dir eco]
 open_stage_unconstrained eco
-read_spef [file join $dir $design.spef]
+read_parasitics [file join $dir $design.spef]
 read_sdc $func_sdc
 report_stage eco 0
 

@@ -29,13 +29,13 @@ write_verilog -remove_cells $fillers [file join $dir $design.v]
 exec klayout -b -r [file join $root flow stream_gds.py] -rd def_file=[file join $dir $design.def] \
   -rd gds_file=[file join $dir $design.gds] -rd top=$design > [file join $dir stream_gds.log] 2>@1
 
-# Timing on extracted parasitics, read back as SPEF so that both corners
-# get them, and with the constraints read again on top
+# Timing on extracted parasitics, read back as SPEF so that each corner
+# gets them at its own scale, and with the constraints read again on top
 set spef [file join $dir $design.spef]
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $spef
-read_spef $spef
+read_parasitics $spef
 read_sdc $func_sdc
 report_stage final 0
 

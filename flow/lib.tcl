@@ -2,6 +2,9 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# Capacitance of each corner against the nominal extraction
+set capacitance_scale [dict create slow 1.12 fast 0.88]
+
 proc stage_dir {stage} {
   global build
   file mkdir [file join $build $stage]
@@ -30,7 +33,7 @@ proc read_views {} {
 }
 
 proc setup_timing {} {
-  global func_sdc dont_use threads
+  global func_sdc dont_use threads capacitance_scale
   set_thread_count $threads
   read_sdc $func_sdc
 
@@ -38,19 +41,46 @@ proc setup_timing {} {
   # finds on this block, and placement repaired on it missed setup by up to
   # 3 ns once routed. Estimates therefore use values fitted to the extracted
   # routes of an earlier run (28,000 nets, via resistance folded into each
-  # layer).
-  foreach {layer resistance capacitance} {
-    Metal1 3.87e-3 1.54e-4
-    Metal2 3.87e-3 1.54e-4
-    Metal3 1.28e-3 1.88e-4
-    Metal4 0.90e-3 1.48e-4
-    Metal5 0.87e-3 2.01e-4
-  } {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  # layer), scaled for each corner as the extraction is.
+  dict for {corner scale} $capacitance_scale {
+    foreach {layer resistance capacitance} {
+      Metal1 3.87e-3 1.54e-4
+      Metal2 3.87e-3 1.54e-4
+      Metal3 1.28e-3 1.88e-4
+      Metal4 0.90e-3 1.48e-4
+      Metal5 0.87e-3 2.01e-4
+    } {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+    set_wire_rc -corner $corner -signal -layers {Metal2 Metal3}
+    set_wire_rc -corner $corner -clock -layers {Metal4 Metal5}
   }
-  set_wire_rc -signal -layers {Metal2 Metal3}
-  set_wire_rc -clock -layers {Metal4 Metal5}
   set_dont_use $dont_use
+}
+
+# Extracted parasitics
+# The extraction rules are nominal. Sign-off times the slow corner with 1.12
+# times the extracted capacitance and the fast corner with 0.88 times (the
+# C_UNIT of its SPEF), and read unscaled, the flow's slow corner read the
+# memory-test read-back 0.3 ns better than sign-off on flow run full-3. Each
+# corner therefore reads a copy of the SPEF with its own capacitance unit.
+proc read_parasitics {spef} {
+  global capacitance_scale
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  if {![regexp -indices -line {^\*C_UNIT\s+(\S+)\s+PF\s*$} $text -> unit]} {
+    error "$spef has no C_UNIT line in pF"
+  }
+  set nominal [string range $text {*}$unit]
+  dict for {corner scale} $capacitance_scale {
+    set copy "[file rootname $spef]_$corner.spef"
+    set file [open $copy w]
+    puts -nonewline $file [string replace $text {*}$unit [expr {$nominal * $scale}]]
+    close $file
+    read_spef -corner $corner $copy
+  }
 }
 
 proc open_stage {stage} {
