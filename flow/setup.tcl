@@ -11,11 +11,15 @@ set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set w_macro RM_IHPSG13_1P_256x48_c2_bm_bist
 set r_macro RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_lefs [list $kit/sg13g2_sram/lef/$w_macro.lef $kit/sg13g2_sram/lef/$r_macro.lef]
+# The cells' Liberty is the OpenROAD flow platform's, which sign-off reads.
+# The PDK's own later revision timed flow run full-3's worst path 0.19 ns
+# slower and its worst hold 0.05 ns tighter than sign-off did.
+set cell_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set corner_libs [dict create \
-  slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  slow [list $cell_libs/sg13g2_stdcell_slow_1p08V_125C.lib \
              $kit/sg13g2_sram/lib/${w_macro}_slow_1p08V_125C.lib \
              $kit/sg13g2_sram/lib/${r_macro}_slow_1p08V_125C.lib] \
-  fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  fast [list $cell_libs/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $kit/sg13g2_sram/lib/${w_macro}_fast_1p32V_m55C.lib \
              $kit/sg13g2_sram/lib/${r_macro}_fast_1p32V_m55C.lib]]
 set func_sdc $root/constraints/mimo_det_func.sdc

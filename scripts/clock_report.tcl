@@ -16,7 +16,7 @@ proc setting {variable default} {
 # Session
 set corner [setting CORNER slow]
 set mode [setting MODE func]
-dict set corner_libs typ [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+dict set corner_libs typ [list $cell_libs/sg13g2_stdcell_typ_1p20V_25C.lib \
                                $kit/sg13g2_sram/lib/${w_macro}_typ_1p20V_25C.lib \
                                $kit/sg13g2_sram/lib/${r_macro}_typ_1p20V_25C.lib]
 set mode_sdc [dict create func $func_sdc shift [file join $root constraints mimo_det_shift.sdc]]
