@@ -82,3 +82,33 @@ The plan was reviewed before design work began, from the statement of work and t
      - high
      - Every swap waits until channel preparation is idle and no start is accepted at the same edge. With no table in use only the wait for a slot change is waived.
      - ``table_rules``, part ``first_swap_waits`` (STATUS shows the swap pending with the group running, ``sc_ready`` low while PREP reads busy, the last group's subcarriers first in the queue and checked against the model), and ``swap`` (a group running across the slot change holds the swap)
+   * - DR-15
+     - In an idle symbol the always-on part of the new trees takes 2.19 mW against a budget of 1.2 mW, and the ungated flops 1.10 mW against 1.0 mW. Idle is 3.61 mW, or 12.47% of a 28.97 mW full load, and half load 57.34%. Half load also sits further from idle than in ``full-3`` (51.3% of the way instead of 50.4%), so the idle bound is now 7.7%, about 2.2 mW. The largest always-on items are the sg13g2_buf_4 of the ungated registers' own leaf trees (about 1.1 mW), the four sg13g2_buf_16 of the trunk (0.48 mW) and the delay cells that balance the ungated heads, the macro taps and the register tree (0.27 mW).
+     - high
+     - Open. The structure has to give up about 1.4 mW at idle before it is routed, mainly in the ungated leaf trees, and the idle budget in Power runs has to be derived again from the new half-load share. Moving the 42 flops listed under Ungated registers behind their unit gates covers only part of it.
+     - ``make power-ratio`` on the clock stage (trial ``t6``: idle 12.47%, half load 57.34%), open
+   * - DR-16
+     - A unit gate takes its clock straight off the trunk tap, while the register that launches its enable hangs on an ungated head that is balanced to the gated registers' mean. In lane 1 the clock of ``u_third_gate`` arrives at 0.93 ns and that of ``phase[19]`` at 3.34 ns at the slow corner, so the enable path loses 2.4 ns of its 6.667 ns period and misses by 0.41 ns before repair. The unit gates of ``chan_prep``, ``ingress`` and ``table_ctrl`` are left with 0.02, 0.11 and 0.24 ns, and the ``ingress`` input bank, whose gate is enabled from ``sc_valid``, with 0.39 ns of the 3.35 ns it had before layout. The ungated registers cannot simply be clocked earlier as a whole, because setup into ``table_ctrl.active_table`` already has only 0.04 ns.
+     - medium
+     - Open. The enable of every unit gate has to be checked after the clock stage's repair, with the gate's real clock. The gap shrinks if the gated subtrees get fewer levels (the builder makes up to six sg13g2_buf_4 levels below a bank gate, and the 250 um cuts add one), and where setup into an enable register allows (lane ``phase``), its head can carry less delay.
+     - Clock stage setup at the slow corner on the clock-gating checks. After the stage's repair the unit gates of ``chan_prep``, ``table_ctrl`` and ``ingress`` keep 0.17, 0.25 and 0.29 ns and ``u_third_gate`` 0.36 ns on estimated wires. Open until routed
+   * - DR-17
+     - To measure the two delay steps, the script leaves a long and a short delay cell (0.80 ns) on the earliest unit of either clock. That unit was the byte gate of ``u_axil_regs.g_stage[1].g_byte[3]``, which needed less than 0.1 ns and would otherwise have got no delay cell. Its four ``byte_q`` registers become the latest of the register clock, at 3.61 ns at the slow corner against the tree's mean of 2.88 ns (both midway between early and late). Hold from ``s_axi_wdata`` into them misses by 0.58 ns at the slow corner, and the scan shift into them by 0.17 ns at the fast corner.
+     - low
+     - The calibration cells are taken out after measuring, or the steps are measured on a core-clock unit whose shortfall is larger than both.
+     - Clock stage hold repair (the stage meets hold at the fast corner), but the bank stays 0.77 ns after the mean. Open
+   * - DR-18
+     - The four delay cells ahead of ``axi_clk_root`` (1.99 ns) bring the register tree's mean to the core mean at the slow corner (2.88 ns for both), but at the fast corner the register tree is 103 ps early (1.23 against 1.34 ns). sg13g2_dlygate4sd3_1 falls to 0.46 of its slow delay at the fast corner and sg13g2_buf_4 only to 0.50. The mean also says nothing about the registers that cross. The staging bytes (1.15 ns at the fast corner) feed the ``chan_prep`` input bank (1.63 ns) with no logic between them, so hold from ``axi_clk`` to ``core_clk`` fails on 158 endpoints at the fast corner (worst -0.38 ns) and on 134 at the slow corner (worst -0.45 ns) before repair. These figures include the 100 ps port skew. Setup from ``axi_clk`` to ``core_clk`` has at least 1.39 ns to spare.
+     - low
+     - The register tree's delay is set from the slack of the crossings at both corners instead of from the slow mean, and what the clock cannot take is left to hold repair. This crossing needs 0.45 ns at the slow corner and 0.38 ns at the fast corner, where delay cells give less than half their slow delay, and setup allows at most 1.39 ns at the slow corner.
+     - Clock stage hold repair. After it the register tree is still 88 ps early at the fast corner, hold between the clocks has at least 0.06 ns at both corners and setup from ``axi_clk`` to ``core_clk`` 1.20 ns, on estimated wires. The hold buffers on this crossing are what the fix would save
+   * - DR-19
+     - Below a unit gate with more than 8 lower gates, each group of lower gates gets a sg13g2_buf_4, whatever the distance it has to cover. In ``chan_prep`` the second group buffer drives its output gates with a slew of 0.38 ns at the typical corner, and the clock pin of ``g_output_gate[3]`` sees 0.43 ns, against at most 0.10 ns at any register clock pin.
+     - low
+     - The group buffers are sized by the span of their net, like the trunk buffers.
+     - Open
+   * - DR-20
+     - Each macro tap is set on its own and rounded to the nearest whole delay cell (about 0.2 ns), and ``A_CLK`` ends up leading the mean of the read registers by 0.17 to 0.30 ns instead of 0.30 ns. ``g_table[1].u_w1`` has the 0.17 ns lead, which takes 0.13 ns from its SRAM read path.
+     - low
+     - The chain is rounded down and the leads are checked once all six taps are in, so that no lead is under 0.3 ns. The address side has several nanoseconds to spare.
+     - Clock stage report (``A_CLK`` against its read registers), still 0.17 ns after the stage's repair. Open
