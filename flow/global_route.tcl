@@ -1,9 +1,11 @@
 # mimo_det global routing, repair on routed parasitics and antenna repair
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 set ::clock_tree_built 1
 open_stage cts
 set dir [stage_dir global_route]
+file delete -force [file join $dir figures.txt]
 
 # Rebuffer chains
 # On the placed block 304 chain cells cost a lane path 0.74 ns (WNS -1.20 ns
@@ -12,13 +14,23 @@ remove_rebuffer_chains
 
 # Layer adjustments
 # Metal2 gives up the most capacity, since detailed routing slows most where
-# it is crowded. With 0.65 on Metal2 and 0.5 on Metal3 the W channel and the
-# lower W row overflowed by up to 40 tracks and got worse with every
-# iteration, so Metal3 keeps three quarters of its tracks here.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+# it is crowded. On full-3's clock tree, 0.65 on Metal2, 0.35 on Metal3 and
+# 0.15 above routed without overflow after 14 extra iterations, with a fifth
+# less demand on Metal2 than 0.5, 0.25 and 0.1. With 0.5 on Metal3 the router
+# still overflowed after its 50 extra iterations.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Clock layers
+# Clock nets are routed on Metal4 and Metal5, where the tree's wire
+# estimates already put them. Left on every layer, the clock port's net read
+# 0.32 ns to the core root buffer on full-3's global routes and 0.10 ns
+# extracted, which made hold at the macro data pins look 0.18 ns better here
+# than at sign-off (+0.13 ns against -0.046 ns at A_DIN[37] of
+# u_coef_store.g_table[1].u_w1). On Metal4 and Metal5 it read 0.16 ns.
+set_routing_layers -signal [lindex $signal_layers 1]-[lindex $signal_layers end] -clock Metal4-Metal5
 
 # Route
 # Congestion is allowed so that the map and the report are written, and the
@@ -41,7 +53,7 @@ if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
 # once the parasitics are in.
 estimate_parasitics -global_routing
 read_sdc $func_sdc
-repair_design
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
@@ -54,7 +66,8 @@ repair_timing -setup -repair_tns 100
 # setup repair that follows only sizes, so that it builds none again.
 remove_rebuffer_chains
 repair_timing -setup -repair_tns 100 -skip_buffering
-repair_timing -hold -hold_margin 0.1
+repair_hold_modes 0.1
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
@@ -65,9 +78,34 @@ check_placement
 supply_connect
 check_antennas -report_file [file join $dir antennas.txt]
 
-if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
-  error "global routing overflows after repair, see $congestion_report"
-}
+# Figures
+# Detailed routing starts only when these are clean (see detail_route.tcl).
+# An overflow after repair is recorded rather than stopped on, so that the
+# database can be looked at.
 estimate_parasitics -global_routing
 report_stage global_route 0
+set overflow 0
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  set report [open $congestion_report]
+  set overflow [expr {max(1, [regexp -all -line {^violation type} [read $report]])}]
+  close $report
+}
+set figures [open [file join $dir figures.txt] a]
+puts $figures [format "%-20s %d" overflow_regions $overflow]
+puts $figures [format "%-20s %.3f" hold_wns_slow_ns [sta::worst_slack -min -corner slow]]
+enter_shift_mode
+puts $figures [format "%-20s %.3f" shift_hold_slow_ns [sta::worst_slack -min -corner slow]]
+puts $figures [format "%-20s %.3f" shift_hold_fast_ns [sta::worst_slack -min -corner fast]]
+leave_shift_mode
+foreach corner {slow fast} {
+  foreach {name check} {slew -max_slew capacitance -max_capacitance fanout -max_fanout} {
+    set electrical [file join $dir ${name}_$corner.txt]
+    report_check_types $check -violators -corner $corner > $electrical
+    set report [open $electrical]
+    puts $figures [format "%-20s %d" ${name}_$corner [regexp -all {VIOLATED} [read $report]]]
+    close $report
+  }
+}
+puts $figures [format "%-20s %d" fanout_diodes [nets_over_fanout 8]]
+close $figures
 save_stage global_route
