@@ -1,22 +1,13 @@
 # mimo_det detailed routing and antenna clean-up
 source [file join [file dirname [info script]] lib.tcl]
 
+# Routing gate
+set route_figures [file join $build global_route figures.txt]
+source [file join [file dirname [info script]] route_gate.tcl]
+
 set ::clock_tree_built 1
 open_stage global_route
 set dir [stage_dir detail_route]
-
-# Detailed routing takes over an hour here, so it starts only from a global
-# route whose setup is within a floor. The lane level-two, cancel and
-# channel-preparation paths missed by 1.0 to 1.1 ns at global route on the
-# full-1 placement and need pipeline work in the RTL, so the floor lets them
-# through and the layout, deck and netlist checks run meanwhile.
-set setup_floor -1.5
-set figures [open [file join $build global_route figures.txt]]
-set global_setup [lindex [regexp -inline -line {^setup_wns_slow_ns\s+(\S+)} [read $figures]] 1]
-close $figures
-if {$global_setup < $setup_floor} {
-  error "global route setup WNS $global_setup ns is below $setup_floor ns"
-}
 
 # Route
 set drc_report [file join $dir drc.rpt]

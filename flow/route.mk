@@ -14,7 +14,7 @@ $(BUILD)/cts/inputs.sha: $(BUILD)/detail_place/$(DESIGN).odb FORCE
 $(BUILD)/global_route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/global_route.tcl flow/repair.tcl
 $(BUILD)/detail_route/inputs.sha: $(BUILD)/global_route/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/detail_route.tcl
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/detail_route.tcl flow/route_gate.tcl
 # The ECO reads the routing stage's extraction, which is written with its database
 $(BUILD)/eco/inputs.sha: $(BUILD)/detail_route/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $< $(BUILD)/detail_route/$(DESIGN).spef $(FLOW_COMMON) flow/eco.tcl flow/eco_open.tcl flow/eco_report.tcl flow/eco_drivers.tcl flow/clock_split.tcl flow/eco_clock.tcl
