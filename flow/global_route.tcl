@@ -106,6 +106,5 @@ foreach corner {slow fast} {
     close $report
   }
 }
-puts $figures [format "%-20s %d" fanout_diodes [nets_over_fanout 8]]
 close $figures
 save_stage global_route

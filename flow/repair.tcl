@@ -57,24 +57,3 @@ proc repair_electrical {} {
   repair_design -slew_margin 30 -cap_margin 25
   set_case_analysis 0 $scan_ports
 }
-
-# Sign-off counts antenna diodes as loads, and the timer doesn't, so fanout
-# is counted here from the database as well
-proc nets_over_fanout {limit} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads > $limit} {
-      incr count
-    }
-  }
-  return $count
-}

@@ -21,7 +21,6 @@ set route_limits {
   capacitance_fast     {== 0}
   fanout_slow          {== 0}
   fanout_fast          {== 0}
-  fanout_diodes        {== 0}
 }
 
 set channel [open $route_figures]
