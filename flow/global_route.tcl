@@ -98,13 +98,14 @@ puts $figures [format "%-20s %.3f" shift_hold_slow_ns [sta::worst_slack -min -co
 puts $figures [format "%-20s %.3f" shift_hold_fast_ns [sta::worst_slack -min -corner fast]]
 leave_shift_mode
 foreach corner {slow fast} {
-  foreach {name check} {slew -max_slew capacitance -max_capacitance fanout -max_fanout} {
+  foreach {name check} {slew -max_slew capacitance -max_capacitance} {
     set electrical [file join $dir ${name}_$corner.txt]
     report_check_types $check -violators -corner $corner > $electrical
     set report [open $electrical]
     puts $figures [format "%-20s %d" ${name}_$corner [regexp -all {VIOLATED} [read $report]]]
     close $report
   }
+  puts $figures [format "%-20s %d" fanout_$corner [fanout_violations $corner [file join $dir fanout_$corner.txt]]]
 }
 close $figures
 save_stage global_route

@@ -57,3 +57,34 @@ proc repair_electrical {} {
   repair_design -slew_margin 30 -cap_margin 25
   set_case_analysis 0 $scan_ports
 }
+
+# Fanout violations, antenna diodes aside
+# The timer counts a diode as a load, and sign-off does not: on full-3 it
+# passed place26603/X, which drove 6 cells and 7 diodes.
+proc fanout_violations {corner report_file} {
+  report_check_types -max_fanout -violators -corner $corner > $report_file
+  set channel [open $report_file]
+  set text [read $channel]
+  close $channel
+  set block [ord::get_db_block]
+  set count 0
+  foreach {line pin limit fanout} [regexp -all -inline -line {^(\S+)\s+(\d+)\s+(\d+)\s.*VIOLATED.*$} $text] {
+    set slash [string last / $pin]
+    if {$slash < 0} {
+      incr count
+      continue
+    }
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        incr diodes
+      }
+    }
+    if {$fanout - $diodes > $limit} {
+      incr count
+    }
+  }
+  return $count
+}
