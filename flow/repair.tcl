@@ -74,7 +74,17 @@ proc fanout_violations {corner report_file} {
       incr count
       continue
     }
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    # The report drops the escapes that the database keeps in bus-like
+    # names, and a pin that can't be found counts as a violation.
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      incr count
+      continue
+    }
     set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
     set diodes 0
     foreach iterm [$net getITerms] {
