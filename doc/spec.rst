@@ -468,7 +468,13 @@ The six macros come off the core clock while the tree is built and hang on their
 Routing and ECO
 ~~~~~~~~~~~~~~~
 
-Global routing gives up half of Metal2's tracks, a quarter of Metal3's and a tenth above, which routed the W channel without overflow (run ``route-trial``). Antennas are repaired with sg13g2_antennanp diodes after global routing and again after detailed routing. Wires are estimated throughout with layer values fitted to an extraction of this block, because the technology LEF's values gave half the capacitance and a placement that missed setup by up to 3 ns once routed.
+Global routing gives up 65% of Metal2's tracks, 35% of Metal3's and 15% above, because crowding on Metal2 slows detailed routing most. On full-3's clock tree this routed without overflow with a fifth less demand on Metal2 than the earlier 50%, 25% and 10%, while 50% on Metal3 still overflowed after 50 extra iterations (flow run ``gr-repair``). Clock nets are routed on Metal4 and Metal5 only. With every layer open to them, the clock port's net read 0.32 ns to the core root buffer at the fast corner in full-3's global route, against 0.10 ns extracted, so hold at the macro data pins looked 0.18 ns better at global routing than at sign-off. On Metal4 and Metal5 it read 0.16 ns.
+
+After global routing, slew and capacitance are repaired to 30% and 25% below the kit's limits, because the global-route estimates read low on long nets. A ``sg13g2_nor2_1`` driving the enable of a channel-preparation output gate 775 um away read 2.06 ns there and 2.74 ns extracted, against a limit of 2.51 ns. ``scan_en`` and ``scan_mode`` are freed for this repair, since the resizer skips nets under case analysis. Hold is then repaired with a margin of 0.1 ns in the functional mode and again in the shift mode. The shift constraints can't be read into the session, because their input delays on the reset ports could not be taken off again, so the stage sets the shift mode's differences on top of the functional constraints (both scan ports high, hold from ``rst_n`` and ``axi_aresetn`` timed from the mean register) and removes them afterwards. On full-3's global routes this found the same worst shift-mode path as the shift constraints (-0.141 ns at the fast corner).
+
+Detailed routing starts only from a global route with setup within 50 ps of the target at the slow corner, no overflow, hold met in both modes at the slow and fast corners, and no slew, capacitance or fanout violation at either corner. The global routing stage writes these figures, and the routing stage reads them before it opens the database.
+
+Antennas are repaired with sg13g2_antennanp diodes after global routing and again after detailed routing. Wires are estimated throughout with layer values fitted to an extraction of this block, because the technology LEF's values gave half the capacitance and a placement that missed setup by up to 3 ns once routed.
 
 Fill follows the ECO (sg13g2_fill cells only, because the kit's decap cells break M1.b beside routed wires), and the GDS is streamed by KLayout from the final database.
 

@@ -76,3 +76,13 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - 0 (router and deck)
      - 1.463
      - `full-3 <full-3.rst>`_
+   * - gr-repair
+     - d8bab92 flow, from full-3's clock trees
+     - global routing and repair only
+     - -1.241 (global route)
+     - -130.6
+     - +0.070 (shift mode +0.070)
+     - none
+     - not routed
+     - 1.460
+     - `gr-repair <gr-repair.rst>`_
