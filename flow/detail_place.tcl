@@ -15,6 +15,14 @@ estimate_parasitics -placement
 set_output_delay -clock core_clk -max [expr {2.7 + 0.7}] [get_ports {bist_rdata[*]}]
 repair_timing -setup -repair_tns 100
 remove_rebuffer_chains
+
+# Repeaters again
+# Setup repair and the chain removal take out repeaters that global placement
+# put on long wires. A read-back net crossed 1.2 mm from the R row to the W
+# channel without one, and read 0.9 ns on the placement estimates. The second
+# setup repair keeps every buffer, so that it sizes the new repeaters.
+repair_design -max_wire_length 400
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 read_sdc $func_sdc
 detailed_placement
 supply_connect
