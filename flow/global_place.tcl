@@ -18,7 +18,6 @@ set row_height [[$first_row getSite] getHeight]
 set site_width [[$first_row getSite] getWidth]
 set halo [expr {round($macro_halo * $dbu)}]
 set read_registers {}
-set macro_rows {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -37,7 +36,6 @@ foreach macro [$block getInsts] {
       lappend outputs [list [[$iterm getBBox] xCenter] $iterm]
     }
   }
-  lappend macro_rows $macro $row_ys $outputs
   set index 0
   foreach output [lsort -integer -index 0 $outputs] {
     lassign $output pin_x iterm
@@ -55,33 +53,6 @@ foreach macro [$block getInsts] {
   }
 }
 puts "read registers placed at their macros: [llength $read_registers]"
-
-# Read-back selects
-# bist_show_q gates one macro's read registers onto bist_rdata (bit 3t is
-# table t's R macro, 3t+1 and 3t+2 its W macros). Each goes one row beyond
-# those registers, in the middle of their span, because the placer left them
-# near the die centre and the select took 0.77 ns to fan out to its AND gates.
-set roles {r w0 w1}
-foreach {macro row_ys outputs} $macro_rows {
-  if {![regexp {g_table\\?\[(\d)\\?\]\.u_(r|w0|w1)\.} [$macro getName] -> table role]} {
-    error "macro [$macro getName] is in no table"
-  }
-  set index [expr {3 * $table + [lsearch $roles $role]}]
-  set select [$block findInst "u_coef_store.bist_show_q\\\[$index\\\]\$_DFF_P_"]
-  if {$select eq "NULL"} {
-    set select [$block findInst "u_coef_store.bist_show_q\[$index\]\$_DFF_P_"]
-  }
-  if {$select eq "NULL"} {
-    error "no bist_show_q register for bit $index"
-  }
-  set xs [lmap output $outputs { lindex $output 0 }]
-  set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set x [expr {($middle - [[$select getMaster] getWidth] / 2) / $site_width * $site_width}]
-  set step [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
-  $select setLocation $x [expr {[lindex $row_ys 1] + $step}]
-  $select setPlacementStatus FIRM
-  lappend read_registers $select
-}
 
 global_placement -timing_driven -routability_driven -density 0.62
 foreach register $read_registers {
