@@ -446,6 +446,10 @@ The block is a 3:2 rectangle with its long side west to east, sized for 54% util
 
 The 60 um gap west of the W block keeps the channel's west mouth open for the read data that goes to the rotation. The channel holds both tables' W read registers, the table select and the write drivers. Every macro has a 10 um halo with no rows, and a soft blockage 30 um deep sits in front of each W macro's address, clock and strobe pins, where an early global route overflowed.
 
+Each macro's read registers sit at its data pins, in the two rows just outside the halo. The pins are 11.24 um apart and a register is 16.8 um wide, so neighbouring bits alternate between the rows. The registers are fixed through global placement and legalized with the rest. Left to the placer, table B's R macro drove registers up to 300 um away, and six of its ``A_DOUT`` pins carried up to 78.4 fF at the typical corner against the macro's 64 fF limit (flow run ``full-3``). Every ``A_DOUT`` net has the read register as its only load, because the memory-test read-back and the table select both take the register's output.
+
+The memory-test read-back (``bist_rdata``) runs up to 1.5 mm from the R row to the north pins, through an AND-OR of the six read registers gated by ``bist_show_q``. Its 2.7 ns output budget leaves 3.77 ns from the mean clock arrival. In ``full-3`` the launching ``bist_show_q`` register was clocked 0.51 ns after the mean, and the read-back that placement repair had left at +0.01 ns read -0.755 ns at sign-off, so setup repair at detailed placement works to an output budget 0.7 ns tighter on these ports. Repeaters must be in place before routing, because the ECO cannot add them on extracted wires. Setup repair had taken them off a 1.2 mm read-back net, so wires over 400 um get repeaters again after it, and a second setup repair sizes them.
+
 Pins are placed by edge. The west edge takes ``sc_*``, ``mac_slot`` and ``tx_in``, the east edge ``llr_*`` and ``tx_out``, and the north edge, east of the W block, the AXI4-Lite port, the memory-test pins, clocks, resets and scan pins (339 pins in 853 um).
 
 Power grid
@@ -469,6 +473,8 @@ Routing and ECO
 ~~~~~~~~~~~~~~~
 
 Global routing gives up half of Metal2's tracks, a quarter of Metal3's and a tenth above, which routed the W channel without overflow (run ``route-trial``). Antennas are repaired with sg13g2_antennanp diodes after global routing and again after detailed routing. Wires are estimated throughout with layer values fitted to an extraction of this block, because the technology LEF's values gave half the capacitance and a placement that missed setup by up to 3 ns once routed.
+
+The extraction rules are nominal. Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner with 0.88 times, so the flow scales its wire estimates the same way and reads the extracted SPEF once for each corner, with the capacitance unit of that corner. The standard cells are timed with the OpenROAD platform's Liberty for IHP SG13G2, which sign-off also reads, and not with the PDK's later revision. On ``full-3``'s final database the nominal capacitance made the flow read the ``bist_rdata`` outputs 0.31 ns better than sign-off, while the PDK's Liberty read the worst core path 0.19 ns worse, so that the flow's worst slack came out near sign-off's by chance. With both settings the flow reads setup and hold within 5 ps of sign-off there (run record ``flow-io``).
 
 Fill follows the ECO (sg13g2_fill cells only, because the kit's decap cells break M1.b beside routed wires), and the GDS is streamed by KLayout from the final database.
 

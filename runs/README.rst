@@ -76,3 +76,13 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - 0 (router and deck)
      - 1.463
      - `full-3 <full-3.rst>`_
+   * - flow-io
+     - 6a98394
+     - detailed placement with repair
+     - -0.603
+     - -16.15
+     - -0.283 (ideal clocks)
+     - not routed
+     - not routed
+     - 1.300
+     - `flow-io <flow-io.rst>`_
