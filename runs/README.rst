@@ -86,3 +86,13 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - not routed
      - 1.460
      - `gr-repair <gr-repair.rst>`_
+   * - flow-io
+     - 6a98394
+     - detailed placement with repair
+     - -0.603
+     - -16.15
+     - -0.283 (ideal clocks)
+     - not routed
+     - not routed
+     - 1.300
+     - `flow-io <flow-io.rst>`_
