@@ -27,7 +27,7 @@ remove_rebuffer_chains
 # channel without one, and read 0.9 ns on the placement estimates. The second
 # setup repair keeps every buffer, so that it sizes the new repeaters.
 repair_design -max_wire_length 400
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal
 read_sdc $func_sdc
 detailed_placement
 supply_connect
