@@ -461,9 +461,116 @@ Every flop is replaced by its scan twin before the power grid is built, and glob
 Clock trees
 ~~~~~~~~~~~
 
-Both trees are built by flow/clock.tcl after detailed placement. The kit limits every pin to a fanout of 8, so leaf clusters hold 8 sinks at most, with 200 um between trunk buffers. The leaves are meant to be sg13g2_buf_4, because a tree of sg13g2_buf_16 takes most of the idle power, but the builder uses its root buffer for every level above the leaves and for its balancing buffers, so the tree is still mostly sg13g2_buf_16 (2,445 of them in flow run ``full-2``). A tree of sg13g2_buf_4 alone was tried in ``full-2``. It had a third of the area and 45% of the clock power, but the units behind two levels of gates came out up to 1.5 ns late, and the tree went back to sg13g2_buf_16 until the gated branches can be balanced. The builder's root buffer of each gated net drove all first-level buffers of that net's tree, 16 or 32 of them in ``full-2``, over the fanout limit, so such nets are split into groups of 8 with a buffer each (15 nets, 40 buffers in ``full-3``). The builder's delay buffers, which balance the shallow branches against the gated ones, are always on: in ``full-2`` 206 sg13g2_buf_16 took 3.79 mW of 45.5 mW in sign-off's power run. Each drives only the next, and they are now sg13g2_buf_8, which moved the core tree's mean arrival by 26 ps on full-2's extracted wires. The two levels of clock gates stay in the tree, each unit gate near the mean of its registers' clock arrival. Buffers ahead of a unit gate that the builder left early bring its registers to the core mean, and the ungated registers are brought from the latest unit to the mean by taking links out of their delay chain.
+Each clock has a short always-on trunk that ends at the unit gates, and everything below a gate is built and balanced so that it stops with the gate. The trees are made by flow/clock_tree.tcl, which finds the gates and registers from the netlist. Only the leaf nets are left to OpenROAD's tree builder, named one by one with ``-clk_nets``.
 
-The six macros come off the core clock while the tree is built and hang on their own taps afterwards, each chosen so that ``A_CLK`` arrives about 0.3 ns ahead of the mean of the macro's read registers. The SRAM read path from ``A_CLK`` binds, while the address has several nanoseconds to spare. The register tree is small, so buffers at its root bring its mean arrival within 50 ps of the core mean at the slow corner, inside the 100 ps that the port budgets allow between the two clocks. Once the trees exist, the constraints are read again, because the port delays count from the mean arrival, and setup and hold are repaired.
+``core_clk`` enters at ``clk`` on the north edge and ``axi_clk`` at ``axi_aclk`` beside it. Every load of a clock port is either a unit gate (sg13g2_slgcp_1) or a register that runs on the free clock. The structure from the port down is the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Placed at
+   * - Root
+     - One buffer per clock
+     - 10 um inside the core below the port
+   * - Branches
+     - One buffer for each group of up to 8 taps
+     - Centre of the group
+   * - Unit taps
+     - One buffer per unit (two or more where a unit has over 8 root sinks, as ``axil_regs`` does)
+     - Centre of the unit's gates and ungated head
+   * - Unit gates
+     - The RTL's unit gates, moved to the centre of what they drive
+     - Centre of the bank gates and registers below
+   * - Gate drivers
+     - A buffer at the output of every gate that drives lower gates, with further buffers for groups of 8
+     - Beside the gate, at the centre of each group
+   * - Leaves
+     - The builder's clusters of at most 8 registers within 60 um, sg13g2_buf_4 only
+     - Centre of the cluster
+
+A unit here is the top-level instance, or the lane or LLR unit below ``g_lane``. The pass-through stages get taps of their own, so that their clock leaves are counted with them and not with the detector.
+
+Buffers are sized by the net they drive. Trunk buffers get sg13g2_buf_16 only where the net spans more than 600 um, sg13g2_buf_8 above 250 um and sg13g2_buf_4 otherwise, and the builder is given sg13g2_buf_4 alone. A gate cell is too weak for the wire across a unit, so a gate that feeds lower gates always drives a single buffer beside it. Two rules keep every pin within the kit's fanout of 8 and every register clock pin within 150 ps at the typical corner. The builder's own root buffer can drive all first-level buffers of a leaf net, so such nets are split into groups of 8 (flow/clock_split.tcl). The builder also puts registers that lie far apart into one cluster, which in an early trial left 49 pins between 150 and 500 ps, so any leaf net whose registers span more than 250 um is cut in halves, with a buffer for each part, until each part lies within 250 um.
+
+Balancing
+^^^^^^^^^
+
+The builder balances each leaf net on its own, so the units come out as far apart as their depths. We balance them by measured arrivals at the slow corner with sg13g2_dlygate4sd1_1 delay cells (about 0.2 ns each on this block). The latest unit's mean register arrival is the target of its clock. Cells go right below each unit gate until the mean of all its registers meets the target, then below each bank gate level by level, and last ahead of the registers that a unit gate drives beside its bank gates. All of these stop with their gate in idle.
+
+The ungated registers of each unit hang on a head of their own, a delay cell that takes them off the trunk, and they get delay cells there up to the same target. Those cells are always on, but they are the smallest delay cell, and an ungated register that is early would cost setup on every path into it from a gated one. The trunk itself carries no balancing delay.
+
+Macros and the register clock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The six macros come off the core clock while the trees are built. Each then gets an sg13g2_buf_8 beside its clock pins, fed from the nearest trunk net with room through delay cells, so that ``A_CLK`` arrives 0.3 ns ahead of the mean of the macro's read registers. The SRAM read path from ``A_CLK`` binds, while the address has several nanoseconds to spare.
+
+The register tree is short. Delay cells ahead of its root buffer bring its mean arrival to the core mean at the slow corner, because the crossings are timed with real arrivals and an early register clock costs setup on every path from the core. Once the trees exist, the constraints are read again (the port delays count from the mean arrival) and setup and hold are repaired.
+
+Ungated registers
+^^^^^^^^^^^^^^^^^
+
+The 176 ungated flops of the detector take about 1.1 mW at idle, the largest part of what remains. Most decide when the others run and have to stay on the free clock. Two groups could sit behind their unit's gate with a change to the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Ungated registers
+     - Could sit behind the unit gate
+   * - ``table_ctrl``
+     - ``table_valid``, ``swap_pending``, ``slot_q``, ``active_table``, command handshake, ``bist_q`` (9)
+     - No
+   * - ``ingress``
+     - ``sc_ready``, ``in_valid``, ``issue_valid``, ``lane``, ``gap``, ``credits`` (10)
+     - No
+   * - ``rotate``
+     - ``step_valid`` (6)
+     - No
+   * - Lanes
+     - ``phase`` (20 each), which enables the lane's gates
+     - No
+   * - LLR units
+     - ``valid_1`` to ``valid_3``, ``out_valid`` (4 each)
+     - No
+   * - ``egress``
+     - Pointers, ``used``, ``llr_valid``, ``credit_return`` (14)
+     - No
+   * - ``coef_store``
+     - Read and select pipelines (10), ``bist_read_q`` (6), ``bist_show_q`` (6)
+     - ``bist_show_q``, which follows ``bist_read_q`` and so only changes while the unit gate is open
+   * - ``chan_prep``
+     - ``step``, ``running``, ``pending`` (11), ``dest_b`` to ``dest_d``, ``form_b`` to ``form_d``, ``shift_c``, ``mode_b`` (36)
+     - ``dest_*``, ``form_*``, ``shift_c`` and ``mode_b``, if the unit's ``busy`` covers their flush to ``D_NONE`` and ``F_NONE``
+   * - Reset synchronizers, ``axil_regs``
+     - Synchronizer stages, state, response flags, command handshake (22 in the register domain)
+     - No
+
+Moving those 42 would save about 0.25 mW at idle, at about 6 uW each in the trials below.
+
+Trial figures
+^^^^^^^^^^^^^
+
+The figures below are trials on the placement of flow run ``full-3`` (its ``detail_place`` database). Power comes from the project's power script at the typical corner, with each run's activity replayed on the trial's own netlist and wires estimated from placement, and the baseline is the same measurement on ``full-3``'s own ``cts`` database. Slew is read at the typical corner and arrivals at the slow corner, both on estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``full-3`` clock stage
+     - Trial ``tree-1``
+   * - Clock tree at idle, full load (mW)
+     - 4.54, 15.30
+     - 2.27, 7.47
+   * - Detector at idle, full load (mW)
+     - 6.14, 36.07
+     - 3.73, 29.55
+   * - Idle, half load (% of full load)
+     - 17.02, 58.84
+     - 12.60, 57.39
+
+Trial ``tree-1`` still let the builder use sg13g2_buf_8 (785 of them) and had no limit on the span of a leaf net. Later trials follow as they finish.
 
 Routing and ECO
 ~~~~~~~~~~~~~~~

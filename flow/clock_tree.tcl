@@ -1,0 +1,544 @@
+# mimo_det clock trees: always-on trunks to the unit gates, subtrees below the gates, balancing and macro taps
+source [file join [file dirname [info script]] clock_split.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_gate_cell sg13g2_slgcp_1
+set delay_cell sg13g2_dlygate4sd1_1
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc centroid {iterms} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+proc is_gate {inst} {
+  return [expr {[[$inst getMaster] getName] eq $::clock_gate_cell}]
+}
+
+# Unit of a cell: the top-level instance, or the lane's own unit below g_lane
+proc unit_of {inst} {
+  set parts [split [$inst getName] .]
+  if {[string match g_lane* [lindex $parts 0]]} {
+    return [join [lrange $parts 0 1] .]
+  }
+  return [lindex $parts 0]
+}
+
+# A buffer of our own in front of the given loads of a clock net, at a
+# location in database units. The tool may number the names, so the new net
+# is taken from the first load.
+proc clock_buffer {net loads cell name location} {
+  set pins [lmap iterm $loads {pin_name $iterm}]
+  lassign $location x y
+  insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell \
+    -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
+  set output [[lindex $loads 0] getNet]
+  $output setSigType CLOCK
+  return $output
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Chain of delay cells ahead of the given loads of a net, placed at a
+# location in database units. Each new cell goes between the last one and
+# the loads.
+proc delay_chain {net loads count location} {
+  global delay_cell
+  for {set i 0} {$i < $count} {incr i} {
+    set net [clock_buffer $net $loads $delay_cell clock_delay_$::delay_index $location]
+    set loads [net_loads $net]
+    incr ::delay_index
+  }
+  return $net
+}
+
+proc output_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [centroid [list $iterm]]
+    }
+  }
+}
+
+set delay_index 0
+
+# Registers below a net, through buffers and gates, and the gates passed
+proc registers_below {net} {
+  set registers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set branch [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [net_loads $branch] {
+      set inst [$load getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set output [$inst findITerm X]
+      if {[is_gate $inst]} {
+        set output [$inst findITerm GCLK]
+      }
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      } elseif {[[$load getMTerm] getName] in {CLK GATE_N}} {
+        lappend registers [get_pins [pin_name $load]]
+      }
+    }
+  }
+  return $registers
+}
+
+# Macro clock pins
+# The macros come off the core clock while the trees are built and go back
+# on at taps of their own afterwards.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    foreach pin {A_CLK A_BIST_CLK} {
+      [$inst findITerm $pin] disconnect
+    }
+  }
+}
+
+# Root sinks by unit
+# Every load of a clock port is a unit gate or a register that runs on the
+# free clock (ungated). Each unit gets one tap on the trunk, which drives its
+# unit gates and the head of its ungated registers.
+set leaf_nets {}
+set unit_gates {}
+set ungated_heads {}
+set trunk_nets {}
+foreach {clock port} {core_clk clk axi_clk axi_aclk} {
+  set root [[$block findBTerm $port] getNet]
+  set gates [dict create]
+  set registers [dict create]
+  foreach load [net_loads $root] {
+    set inst [$load getInst]
+    if {[is_gate $inst]} {
+      dict lappend gates [unit_of $inst] $load
+      dict lappend unit_gates $clock $inst
+    } else {
+      dict lappend registers [unit_of $inst] $load
+    }
+  }
+
+  # Unit gates sit at the centre of what they drive
+  foreach inst [dict get $unit_gates $clock] {
+    lassign [centroid [net_loads [[$inst findITerm GCLK] getNet]]] x y
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+  }
+
+  # Ungated registers of each unit hang on a head of their own. Heads are
+  # delay cells, because the tree builder skips a net that one of its own
+  # buffer types drives, and the registers there need delay anyway.
+  set taps {}
+  foreach unit [lsort -unique [concat [dict keys $gates] [dict keys $registers]]] {
+    set loads {}
+    if {[dict exists $gates $unit]} {
+      set loads [dict get $gates $unit]
+    }
+    if {[dict exists $registers $unit]} {
+      set members [dict get $registers $unit]
+      set name ${clock}_ungated_[llength $ungated_heads]
+      set head [clock_buffer $root $members $delay_cell $name [centroid $members]]
+      lappend leaf_nets $head
+      lappend ungated_heads [list $clock $unit $head]
+      lappend loads [[driver_of $head] findITerm A]
+    }
+    foreach group [split_group $loads] {
+      set name ${clock}_tap_[llength $taps]
+      lappend taps [clock_buffer $root $group sg13g2_buf_8 $name [centroid $group]]
+    }
+  }
+
+  # Trunk
+  # A root buffer just inside the core below the port, and a branch buffer
+  # at the centre of each group of up to 8 taps.
+  lassign [[$block findBTerm $port] getFirstPinLocation] found port_x port_y
+  set core [$block getCoreArea]
+  set location [list $port_x [expr {min($port_y, [$core yMax] - round(10 * $dbu))}]]
+  set trunk [clock_buffer $root [net_loads $root] sg13g2_buf_16 ${clock}_root $location]
+  lappend trunk_nets $trunk
+  set groups [split_group [net_loads $trunk]]
+  if {[llength $groups] > 1} {
+    set index 0
+    foreach group $groups {
+      lappend trunk_nets [clock_buffer $trunk $group sg13g2_buf_16 ${clock}_branch_$index [centroid $group]]
+      incr index
+    }
+  }
+  lappend trunk_nets {*}$taps
+}
+
+# Below the gates
+# A gate's registers go to the tree builder as they are. Where a gate drives
+# other gates, its registers get a head buffer, and a buffer at the gate's
+# output drives the lower gates in groups of up to 8, because the gate cell
+# is too weak for the wire across a unit.
+set gate_nets {}
+set register_heads {}
+foreach inst [$block getInsts] {
+  if {![is_gate $inst]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  set registers {}
+  set lower {}
+  foreach load [net_loads $output] {
+    if {[is_gate [$load getInst]]} {
+      lappend lower $load
+    } else {
+      lappend registers $load
+    }
+  }
+  set name [string map {.u_cell {} \\ {} . _ [ _ ] _} [$inst getName]]
+  if {![llength $lower]} {
+    lappend leaf_nets $output
+    continue
+  }
+  if {[llength $registers]} {
+    set head [clock_buffer $output $registers $delay_cell ${name}_registers [centroid $registers]]
+    lappend leaf_nets $head
+    set clock [get_property [lindex [get_property [get_pins [pin_name [lindex $registers 0]]] clocks] 0] name]
+    lappend register_heads $clock $head
+  }
+  lappend gate_nets $output
+  set driven [clock_buffer $output [net_loads $output] sg13g2_buf_8 ${name}_drive [centroid [list [$inst findITerm GCLK]]]]
+  set groups [split_group [net_loads $driven]]
+  if {[llength $groups] > 1} {
+    set index 0
+    foreach group $groups {
+      clock_buffer $driven $group sg13g2_buf_4 ${name}_group_$index [centroid $group]
+      incr index
+    }
+  }
+}
+detailed_placement
+
+# Leaf trees
+# The builder clusters the registers of each leaf net in eights within
+# 60 um, which keeps the clock pins under 150 ps at the typical corner with
+# sg13g2_buf_4, and it balances each leaf net on its own.
+clock_tree_synthesis -clk_nets [join [lmap net $leaf_nets {$net getName}] " "] \
+  -buf_list {sg13g2_buf_4} -root_buf sg13g2_buf_4 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 150 -repair_clock_nets
+
+# The builder's root buffer can drive all first-level buffers of a leaf net,
+# over the fanout limit, and it skips a net with a single register, which
+# the head's delay cell would then drive. Wide nets are split in eights, and
+# a lone register gets a buffer of its own.
+split_wide_clock_nets clock_split
+foreach net $leaf_nets {
+  set loads [net_loads $net]
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] in {CLK GATE_N}} {
+    clock_buffer $net $loads sg13g2_buf_4 clock_single [centroid $loads]
+  }
+}
+
+# Registers scattered over a unit (ungated ones mostly) end up in clusters
+# that span up to 1,100 um, and sg13g2_buf_4 then leaves their clock pins at
+# up to 500 ps. Every leaf net is cut by halving until its loads lie within
+# 250 um, with a buffer at the centre of each part.
+proc load_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc split_span {iterms limit} {
+  if {[llength $iterms] < 2 || [load_span $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set halves {}
+  foreach group [split_group $iterms] {
+    lappend halves $group
+  }
+  if {[llength $halves] == 1} {
+    set sorted [lsort -command {apply {{a b} {
+      lassign [$a getAvgXY] f ax ay
+      lassign [$b getAvgXY] f bx by
+      expr {$ax + $ay < $bx + $by ? -1 : 1}
+    }}} $iterms]
+    set half [expr {[llength $sorted] / 2}]
+    set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  }
+  set parts {}
+  foreach half $halves {
+    lappend parts {*}[split_span $half $limit]
+  }
+  return $parts
+}
+
+set cut 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  foreach load [net_loads $net] {
+    if {[[$load getMTerm] getName] in {CLK GATE_N} && ![is_gate [$load getInst]]} {
+      lappend registers $load
+    }
+  }
+  if {[llength $registers] < 2 || [llength $registers] != [llength [net_loads $net]]} {
+    continue
+  }
+  set parts [split_span $registers 250]
+  if {[llength $parts] > 1} {
+    foreach part $parts {
+      clock_buffer $net $part sg13g2_buf_4 clock_cut_$cut [centroid $part]
+      incr cut
+    }
+  }
+}
+puts "leaf nets cut to 250 um: $cut buffers"
+detailed_placement
+
+# Trunk sizes
+# Each trunk buffer is sized for the net it drives: sg13g2_buf_16 only where
+# the net spans more than 600 um, sg13g2_buf_8 above 250 um.
+proc net_span {net} {
+  set box [$net getTermBBox]
+  if {$box eq "NULL"} {
+    return 0.0
+  }
+  return [um [expr {[$box dx] + [$box dy]}]]
+}
+foreach net $trunk_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set span [net_span $net]
+      set cell [expr {$span > 600 ? "sg13g2_buf_16" : ($span > 250 ? "sg13g2_buf_8" : "sg13g2_buf_4")}]
+      replace_cell [[$iterm getInst] getName] $cell
+    }
+  }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balancing below the gates
+# The builder balances each leaf net on its own, so the units and banks come
+# out as far apart as their depths. Delay cells go right below each unit
+# gate, and then below each bank gate, until the mean arrival of its
+# registers at the slow corner meets the latest unit of its clock. They stop
+# with their gate in idle. The delay of one cell is measured on the first
+# chain.
+proc gate_output {inst} {
+  return [[$inst findITerm GCLK] getNet]
+}
+
+proc place_chain {net count} {
+  if {$count <= 0} {
+    return
+  }
+  set loads [net_loads $net]
+  delay_chain $net $loads $count [output_location $net]
+}
+
+set delay_step 0.0
+proc calibrate_step {net} {
+  set registers [registers_below $net]
+  set before [mean_arrival $registers]
+  place_chain $net 1
+  estimate_parasitics -placement
+  set ::delay_step [expr {[mean_arrival $registers] - $before}]
+  puts [format "delay cell step %.3f ns" $::delay_step]
+}
+
+proc balance {targets} {
+  foreach {net target} $targets {
+    set registers [registers_below $net]
+    set count [expr {round(($target - [mean_arrival $registers]) / $::delay_step)}]
+    place_chain $net $count
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set target [dict create]
+foreach clock {core_clk axi_clk} {
+  set latest 0.0
+  foreach inst [dict get $unit_gates $clock] {
+    set latest [expr {max($latest, [mean_arrival [registers_below [gate_output $inst]]])}]
+  }
+  dict set target $clock $latest
+}
+puts "latest unit: $target"
+
+set units {}
+foreach clock {core_clk axi_clk} {
+  foreach inst [dict get $unit_gates $clock] {
+    lappend units [gate_output $inst] [dict get $target $clock]
+  }
+}
+calibrate_step [lindex $units 0]
+balance $units
+
+# Lower gates level by level, then the registers that a gate drives beside
+# its lower gates
+proc gate_depth {inst} {
+  set depth 0
+  set source [driver_of [[$inst findITerm CLK] getNet]]
+  while {$source ne ""} {
+    if {[is_gate $source]} {
+      incr depth
+      set source [driver_of [[$source findITerm CLK] getNet]]
+    } elseif {[$source findITerm A] ne "NULL"} {
+      set source [driver_of [[$source findITerm A] getNet]]
+    } else {
+      break
+    }
+  }
+  return $depth
+}
+
+set levels [dict create]
+foreach inst [$block getInsts] {
+  if {[is_gate $inst]} {
+    set depth [gate_depth $inst]
+    if {$depth > 0} {
+      dict lappend levels $depth $inst
+    }
+  }
+}
+foreach depth [lsort -integer [dict keys $levels]] {
+  set nets {}
+  foreach inst [dict get $levels $depth] {
+    set clock [get_property [lindex [get_property [lindex [registers_below [gate_output $inst]] 0] clocks] 0] name]
+    lappend nets [gate_output $inst] [dict get $target $clock]
+  }
+  balance $nets
+}
+set heads {}
+foreach {clock net} $register_heads {
+  lappend heads $net [dict get $target $clock]
+}
+balance $heads
+
+# Ungated registers
+# Their chains are always on, so they take the smallest delay cell, and
+# they are brought to the same mean as the gated registers, because an
+# early ungated register costs setup on every path into it from a gated one.
+set heads {}
+foreach item $ungated_heads {
+  lassign $item clock unit net
+  lappend heads $net [dict get $target $clock]
+}
+balance $heads
+
+# Macro taps
+# Each macro gets a buffer beside its clock pins, fed through delay cells
+# from the nearest trunk net that has room, so that A_CLK arrives the lead
+# ahead of the mean of the macro's read registers. The read path from A_CLK
+# binds, while the address has several nanoseconds to spare.
+set macro_lead 0.30
+set read_registers [dict create]
+set index 0
+foreach inst $macros {
+  set name [$inst getName]
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [net_loads [$iterm getNet]] {
+      if {[[$load getInst] findITerm CLK] ne "NULL"} {
+        lappend registers [get_pins [[$load getInst] getName]/CLK]
+      }
+    }
+  }
+  dict set read_registers $name $registers
+
+  lassign [[$inst findITerm A_CLK] getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach net $trunk_nets {
+    if {[llength [net_loads $net]] >= 8} {
+      continue
+    }
+    lassign [output_location $net] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set offset [expr {$pin_y > [[$block getCoreArea] yCenter] ? -12.0 : 12.0}]
+  set location [list $pin_x [expr {$pin_y + round($offset * $dbu)}]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] macro_clkbuf_$index]
+  set macro_net [odb::dbNet_create $block macro_clk_$index]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $macro_net
+  foreach pin {A_CLK A_BIST_CLK} {
+    [$inst findITerm $pin] connect $macro_net
+  }
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set short [expr {[mean_arrival $registers] - $macro_lead - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
+  delay_chain $best [list [$buffer findITerm A]] [expr {round($short / $delay_step)}] $location
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Register clock delay
+# The register tree is short, so delay cells ahead of its root buffer bring
+# its mean arrival to the core mean. The crossings are timed with real
+# arrivals, and an early register clock would cost setup on every path from
+# the core.
+set root [[$block findBTerm axi_aclk] getNet]
+set short [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
+lassign [[$block findBTerm axi_aclk] getFirstPinLocation] found x y
+delay_chain $root [net_loads $root] [expr {round($short / $delay_step)}] [list $x [expr {$y - round(10 * $dbu)}]]
+detailed_placement
+estimate_parasitics -placement
