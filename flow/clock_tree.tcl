@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_gate_cell sg13g2_slgcp_1
 set delay_cell sg13g2_dlygate4sd1_1
+set delay_step [dict create]
 
 proc um {value} {
   return [expr {$value / double($::dbu)}]
@@ -80,12 +81,17 @@ proc driver_of {net} {
 }
 
 # Chain of delay cells ahead of the given loads of a net, placed at a
-# location in database units. Each new cell goes between the last one and
+# location in database units, for a delay in ns. Long cells come first and
+# short ones make up the rest. Each new cell goes between the last one and
 # the loads.
-proc delay_chain {net loads count location} {
-  global delay_cell
-  for {set i 0} {$i < $count} {incr i} {
-    set net [clock_buffer $net $loads $delay_cell clock_delay_$::delay_index $location]
+proc delay_chain {net loads delay location} {
+  global delay_step
+  set long [expr {max(0, int(($delay + 0.5 * [dict get $delay_step short]) / [dict get $delay_step long]))}]
+  set rest [expr {$delay - $long * [dict get $delay_step long]}]
+  set short [expr {max(0, round($rest / [dict get $delay_step short]))}]
+  set cells [concat [lrepeat $short sg13g2_dlygate4sd1_1] [lrepeat $long sg13g2_dlygate4sd3_1]]
+  foreach cell $cells {
+    set net [clock_buffer $net $loads $cell clock_delay_$::delay_index $location]
     set loads [net_loads $net]
     incr ::delay_index
   }
@@ -147,7 +153,6 @@ foreach inst [$block getInsts] {
 # unit gates and the head of its ungated registers.
 set leaf_nets {}
 set unit_gates {}
-set ungated_heads {}
 set trunk_nets {}
 foreach {clock port} {core_clk clk axi_clk axi_aclk} {
   set root [[$block findBTerm $port] getNet]
@@ -181,10 +186,9 @@ foreach {clock port} {core_clk clk axi_clk axi_aclk} {
     }
     if {[dict exists $registers $unit]} {
       set members [dict get $registers $unit]
-      set name ${clock}_ungated_[llength $ungated_heads]
+      set name ${clock}_ungated_[string map {\\ {} [ _ ] _ . _} $unit]
       set head [clock_buffer $root $members $delay_cell $name [centroid $members]]
       lappend leaf_nets $head
-      lappend ungated_heads [list $clock $unit $head]
       lappend loads [[driver_of $head] findITerm A]
     }
     foreach group [split_group $loads] {
@@ -264,14 +268,30 @@ detailed_placement
 clock_tree_synthesis -clk_nets [join [lmap net $leaf_nets {$net getName}] " "] \
   -buf_list {sg13g2_buf_4} -root_buf sg13g2_buf_4 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 150 -repair_clock_nets
+  -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 150
 
 # The builder's root buffer can drive all first-level buffers of a leaf net,
 # over the fanout limit, and it skips a net with a single register, which
 # the head's delay cell would then drive. Wide nets are split in eights, and
 # a lone register gets a buffer of its own.
 split_wide_clock_nets clock_split
-foreach net $leaf_nets {
+
+# The builder can also give a register of an ungated head a driver of its
+# own, a copy of the head cell on the tap net, so the heads are collected
+# again from the taps.
+set ungated_heads {}
+foreach net $trunk_nets {
+  foreach load [net_loads $net] {
+    set inst [$load getInst]
+    if {[[$inst getMaster] getName] eq $delay_cell} {
+      set output [[$inst findITerm X] getNet]
+      set clock [get_property [lindex [get_property [lindex [registers_below $output] 0] clocks] 0] name]
+      lappend ungated_heads [list $clock $output]
+      lappend leaf_nets $output
+    }
+  }
+}
+foreach net [lsort -unique $leaf_nets] {
   set loads [net_loads $net]
   if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] in {CLK GATE_N}} {
     clock_buffer $net $loads sg13g2_buf_4 clock_single [centroid $loads]
@@ -281,7 +301,9 @@ foreach net $leaf_nets {
 # Registers scattered over a unit (ungated ones mostly) end up in clusters
 # that span up to 1,100 um, and sg13g2_buf_4 then leaves their clock pins at
 # up to 500 ps. Every leaf net is cut by halving until its loads lie within
-# 250 um, with a buffer at the centre of each part.
+# 250 um, with a buffer at the centre of each part, and a net whose
+# registers lie together far from their driver gets one buffer beside them.
+# The builder's own buffers on such a net go with their part.
 proc load_span {iterms} {
   set xs {}
   set ys {}
@@ -291,6 +313,14 @@ proc load_span {iterms} {
     lappend ys $y
   }
   return [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc net_span {net} {
+  set box [$net getTermBBox]
+  if {$box eq "NULL"} {
+    return 0.0
+  }
+  return [um [expr {[$box dx] + [$box dy]}]]
 }
 
 proc split_span {iterms limit} {
@@ -322,17 +352,18 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  set registers {}
-  foreach load [net_loads $net] {
+  set loads [net_loads $net]
+  set registers 0
+  foreach load $loads {
     if {[[$load getMTerm] getName] in {CLK GATE_N} && ![is_gate [$load getInst]]} {
-      lappend registers $load
+      incr registers
     }
   }
-  if {[llength $registers] < 2 || [llength $registers] != [llength [net_loads $net]]} {
+  if {$registers == 0 || [llength $loads] < 2} {
     continue
   }
-  set parts [split_span $registers 250]
-  if {[llength $parts] > 1} {
+  set parts [split_span $loads 250]
+  if {[llength $parts] > 1 || [net_span $net] > 250} {
     foreach part $parts {
       clock_buffer $net $part sg13g2_buf_4 clock_cut_$cut [centroid $part]
       incr cut
@@ -344,19 +375,13 @@ detailed_placement
 
 # Trunk sizes
 # Each trunk buffer is sized for the net it drives: sg13g2_buf_16 only where
-# the net spans more than 600 um, sg13g2_buf_8 above 250 um.
-proc net_span {net} {
-  set box [$net getTermBBox]
-  if {$box eq "NULL"} {
-    return 0.0
-  }
-  return [um [expr {[$box dx] + [$box dy]}]]
-}
+# the net spans more than 1,200 um, sg13g2_buf_8 above 250 um. At 600 um,
+# four sg13g2_buf_16 took 0.48 mW at idle, most of it their own.
 foreach net $trunk_nets {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set span [net_span $net]
-      set cell [expr {$span > 600 ? "sg13g2_buf_16" : ($span > 250 ? "sg13g2_buf_8" : "sg13g2_buf_4")}]
+      set cell [expr {$span > 1200 ? "sg13g2_buf_16" : ($span > 250 ? "sg13g2_buf_8" : "sg13g2_buf_4")}]
       replace_cell [[$iterm getInst] getName] $cell
     }
   }
@@ -369,35 +394,31 @@ estimate_parasitics -placement
 # out as far apart as their depths. Delay cells go right below each unit
 # gate, and then below each bank gate, until the mean arrival of its
 # registers at the slow corner meets the latest unit of its clock. They stop
-# with their gate in idle. The delay of one cell is measured on the first
-# chain.
+# with their gate in idle. Chains are made of sg13g2_dlygate4sd3_1, which
+# gives about 0.6 ns for the power of 0.2 ns in sg13g2_dlygate4sd1_1, and
+# short cells for the rest. Both delays are measured on the earliest unit.
 proc gate_output {inst} {
   return [[$inst findITerm GCLK] getNet]
 }
 
-proc place_chain {net count} {
-  if {$count <= 0} {
-    return
-  }
-  set loads [net_loads $net]
-  delay_chain $net $loads $count [output_location $net]
+proc place_chain {net delay} {
+  delay_chain $net [net_loads $net] $delay [output_location $net]
 }
 
-set delay_step 0.0
-proc calibrate_step {net} {
+# The delay of each cell is measured where it is first used
+proc calibrate_step {net kind cell} {
   set registers [registers_below $net]
   set before [mean_arrival $registers]
-  place_chain $net 1
+  clock_buffer $net [net_loads $net] $cell clock_delay_$::delay_index [output_location $net]
+  incr ::delay_index
   estimate_parasitics -placement
-  set ::delay_step [expr {[mean_arrival $registers] - $before}]
-  puts [format "delay cell step %.3f ns" $::delay_step]
+  dict set ::delay_step $kind [expr {[mean_arrival $registers] - $before}]
+  puts [format "%s delay cell %s: %.3f ns" $kind $cell [dict get $::delay_step $kind]]
 }
 
 proc balance {targets} {
   foreach {net target} $targets {
-    set registers [registers_below $net]
-    set count [expr {round(($target - [mean_arrival $registers]) / $::delay_step)}]
-    place_chain $net $count
+    place_chain $net [expr {$target - [mean_arrival [registers_below $net]]}]
   }
   detailed_placement
   estimate_parasitics -placement
@@ -419,7 +440,16 @@ foreach clock {core_clk axi_clk} {
     lappend units [gate_output $inst] [dict get $target $clock]
   }
 }
-calibrate_step [lindex $units 0]
+set earliest ""
+foreach {net goal} $units {
+  set mean [mean_arrival [registers_below $net]]
+  if {$earliest eq "" || $mean < $earliest_mean} {
+    set earliest $net
+    set earliest_mean $mean
+  }
+}
+calibrate_step $earliest long sg13g2_dlygate4sd3_1
+calibrate_step $earliest short sg13g2_dlygate4sd1_1
 balance $units
 
 # Lower gates level by level, then the registers that a gate drives beside
@@ -464,12 +494,12 @@ foreach {clock net} $register_heads {
 balance $heads
 
 # Ungated registers
-# Their chains are always on, so they take the smallest delay cell, and
-# they are brought to the same mean as the gated registers, because an
-# early ungated register costs setup on every path into it from a gated one.
+# Their chains are always on. They are brought to the same mean as the
+# gated registers all the same, because an early ungated register costs
+# setup on every path into it from a gated one.
 set heads {}
 foreach item $ungated_heads {
-  lassign $item clock unit net
+  lassign $item clock net
   lappend heads $net [dict get $target $clock]
 }
 balance $heads
@@ -525,7 +555,7 @@ foreach inst $macros {
   $buffer setPlacementStatus PLACED
   estimate_parasitics -placement
   set short [expr {[mean_arrival $registers] - $macro_lead - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
-  delay_chain $best [list [$buffer findITerm A]] [expr {round($short / $delay_step)}] $location
+  delay_chain $best [list [$buffer findITerm A]] $short $location
   incr index
 }
 detailed_placement
@@ -539,6 +569,6 @@ estimate_parasitics -placement
 set root [[$block findBTerm axi_aclk] getNet]
 set short [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
 lassign [[$block findBTerm axi_aclk] getFirstPinLocation] found x y
-delay_chain $root [net_loads $root] [expr {round($short / $delay_step)}] [list $x [expr {$y - round(10 * $dbu)}]]
+delay_chain $root [net_loads $root] $short [list $x [expr {$y - round(10 * $dbu)}]]
 detailed_placement
 estimate_parasitics -placement
