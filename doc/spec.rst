@@ -463,7 +463,7 @@ Clock trees
 
 Each clock has a short always-on trunk that ends at the unit gates, and everything below a gate is built and balanced so that it stops with the gate. The trees are made by flow/clock_tree.tcl, which finds the gates and registers from the netlist. Only the leaf nets are left to OpenROAD's tree builder, named one by one with ``-clk_nets``.
 
-``core_clk`` enters at ``clk`` on the north edge and ``axi_clk`` at ``axi_aclk`` beside it. Every load of a clock port is either a unit gate (sg13g2_slgcp_1) or a register that runs on the free clock. The structure from the port down is the following:
+``core_clk`` enters at ``clk`` on the north edge and ``axi_clk`` at ``axi_aclk`` beside it. Every load of a clock port is either a unit gate (sg13g2_slgcp_1) or a register that runs on the free clock. A unit here is a top-level instance, or the lane or LLR unit below ``g_lane``. From the port down, the tree has these levels:
 
 .. list-table::
    :header-rows: 1
@@ -478,40 +478,48 @@ Each clock has a short always-on trunk that ends at the unit gates, and everythi
      - One buffer for each group of up to 8 taps
      - Centre of the group
    * - Unit taps
-     - One buffer per unit (two or more where a unit has over 8 root sinks, as ``axil_regs`` does)
+     - One buffer per unit, or one for each group of 8 where a unit has more root loads (``axil_regs`` has 27 gates)
      - Centre of the unit's gates and ungated head
    * - Unit gates
      - The RTL's unit gates, moved to the centre of what they drive
      - Centre of the bank gates and registers below
    * - Gate drivers
-     - A buffer at the output of every gate that drives lower gates, with further buffers for groups of 8
-     - Beside the gate, at the centre of each group
+     - A buffer at the output of every gate that drives lower gates, and one for each group of 8 of those
+     - Beside the gate, and at the centre of each group
+   * - Ungated heads
+     - One delay cell per unit ahead of the unit's ungated registers
+     - Centre of those registers
    * - Leaves
-     - The builder's clusters of at most 8 registers within 60 um, sg13g2_buf_4 only
+     - The builder's clusters of at most 8 registers within 60 um
      - Centre of the cluster
 
-A unit here is the top-level instance, or the lane or LLR unit below ``g_lane``. The pass-through stages get taps of their own, so that their clock leaves are counted with them and not with the detector.
+The pass-through stages get taps of their own, so that their clock leaves are counted with them and not with the detector.
 
-Buffers are sized by the net they drive. Trunk buffers get sg13g2_buf_16 only where the net spans more than 600 um, sg13g2_buf_8 above 250 um and sg13g2_buf_4 otherwise, and the builder is given sg13g2_buf_4 alone. A gate cell is too weak for the wire across a unit, so a gate that feeds lower gates always drives a single buffer beside it. Two rules keep every pin within the kit's fanout of 8 and every register clock pin within 150 ps at the typical corner. The builder's own root buffer can drive all first-level buffers of a leaf net, so such nets are split into groups of 8 (flow/clock_split.tcl). The builder also puts registers that lie far apart into one cluster, which in an early trial left 49 pins between 150 and 500 ps, so any leaf net whose registers span more than 250 um is cut in halves, with a buffer for each part, until each part lies within 250 um.
+Buffers are sized by the net that they drive. Trunk buffers get sg13g2_buf_16 only where the net spans more than 1,200 um, sg13g2_buf_8 above 250 um and sg13g2_buf_4 below. The builder is given sg13g2_buf_4 alone. A gate cell is too weak for the wire across a unit, so a gate that feeds lower gates drives a single buffer beside it. Two rules keep every pin within the kit's fanout of 8 and every register clock pin within 150 ps at the typical corner:
+
+- The builder's own root buffer can drive all first-level buffers of a leaf net, so such nets are split into groups of 8 (flow/clock_split.tcl).
+- The builder puts registers that lie far apart into one cluster, which in an early trial left 49 pins between 150 and 500 ps. Every clock net with a register load is therefore cut in halves, with a buffer for each part, until each part lies within 250 um, and registers that lie together far from their driver get a buffer beside them.
+
+The builder's dummy loads are turned off, because the units are balanced by delay cells below the gates and the dummies only add capacitance. The builder's wire repair is off too, because it put sg13g2_buf_16 repeaters on the trunk.
 
 Balancing
 ^^^^^^^^^
 
-The builder balances each leaf net on its own, so the units come out as far apart as their depths. We balance them by measured arrivals at the slow corner with sg13g2_dlygate4sd1_1 delay cells (about 0.2 ns each on this block). The latest unit's mean register arrival is the target of its clock. Cells go right below each unit gate until the mean of all its registers meets the target, then below each bank gate level by level, and last ahead of the registers that a unit gate drives beside its bank gates. All of these stop with their gate in idle.
+The builder balances each leaf net on its own, so the units come out as far apart as their depths. We balance them by measured arrivals at the slow corner. The latest unit's mean register arrival is the target of its clock. Delay cells go right below each unit gate until the mean of all the unit's registers meets the target, then below each bank gate level by level, and last ahead of the registers that a unit gate drives beside its bank gates. All of these stop with their gate in idle. A chain takes sg13g2_dlygate4sd3_1 (0.60 ns each on this block, measured on the earliest unit) and sg13g2_dlygate4sd1_1 (0.20 ns) for the rest, because the long cell gives three times the delay for about twice the power.
 
-The ungated registers of each unit hang on a head of their own, a delay cell that takes them off the trunk, and they get delay cells there up to the same target. Those cells are always on, but they are the smallest delay cell, and an ungated register that is early would cost setup on every path into it from a gated one. The trunk itself carries no balancing delay.
+The ungated registers of each unit hang on their head, which takes them off the trunk, and get delay cells there up to the same target. These chains are always on, but an ungated register that is early would cost setup on every path into it from a gated one, and hold buffers on every path out. The trunk carries no balancing delay.
 
 Macros and the register clock
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The six macros come off the core clock while the trees are built. Each then gets an sg13g2_buf_8 beside its clock pins, fed from the nearest trunk net with room through delay cells, so that ``A_CLK`` arrives 0.3 ns ahead of the mean of the macro's read registers. The SRAM read path from ``A_CLK`` binds, while the address has several nanoseconds to spare.
+The six macros come off the core clock while the trees are built. Each then gets an sg13g2_buf_8 beside its clock pins, fed through delay cells from the nearest trunk net with room, so that ``A_CLK`` arrives about 0.3 ns ahead of the mean of the macro's read registers. The SRAM read path from ``A_CLK`` binds, while the address has several nanoseconds to spare.
 
-The register tree is short. Delay cells ahead of its root buffer bring its mean arrival to the core mean at the slow corner, because the crossings are timed with real arrivals and an early register clock costs setup on every path from the core. Once the trees exist, the constraints are read again (the port delays count from the mean arrival) and setup and hold are repaired.
+The register tree is short. Delay cells ahead of its root buffer bring its mean arrival to the core mean at the slow corner, because the crossings are timed with real arrivals and an early register clock costs setup on every path from the core. At the fast corner it then lies about 0.1 ns ahead. Once the trees exist, the constraints are read again (the port delays count from the mean arrival) and setup and hold are repaired.
 
 Ungated registers
 ^^^^^^^^^^^^^^^^^
 
-The 176 ungated flops of the detector take about 1.1 mW at idle, the largest part of what remains. Most decide when the others run and have to stay on the free clock. Two groups could sit behind their unit's gate with a change to the RTL:
+What stays on in idle is the trunk, the ungated registers with their leaves and heads, and the macro and register-clock chains. In the trials below the detector's 181 ungated flops took 1.10 mW at idle themselves, and their leaves about 1.2 mW more, because the registers are spread over their units. Most of them decide when the others run and have to stay on the free clock. Two groups could sit behind their unit's gate with a change to the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -539,38 +547,24 @@ The 176 ungated flops of the detector take about 1.1 mW at idle, the largest par
      - No
    * - ``coef_store``
      - Read and select pipelines (10), ``bist_read_q`` (6), ``bist_show_q`` (6)
-     - ``bist_show_q``, which follows ``bist_read_q`` and so only changes while the unit gate is open
+     - ``bist_show_q``, which follows ``bist_read_q``, a term of the unit gate's enable
    * - ``chan_prep``
      - ``step``, ``running``, ``pending`` (11), ``dest_b`` to ``dest_d``, ``form_b`` to ``form_d``, ``shift_c``, ``mode_b`` (36)
-     - ``dest_*``, ``form_*``, ``shift_c`` and ``mode_b``, if the unit's ``busy`` covers their flush to ``D_NONE`` and ``F_NONE``
+     - ``dest_*``, ``form_*``, ``shift_c`` and ``mode_b``, if ``busy`` stays high until they have flushed to ``D_NONE`` and ``F_NONE``
    * - Reset synchronizers, ``axil_regs``
-     - Synchronizer stages, state, response flags, command handshake (22 in the register domain)
+     - Synchronizer stages, state, response flags, command handshake (3 and 19 in the register domain)
      - No
 
-Moving those 42 would save about 0.25 mW at idle, at about 6 uW each in the trials below.
+Moving those 42 flops would save about 0.5 mW at idle, half in the flops and half in their leaves. This is an RTL change that has not been made.
 
 Trial figures
 ^^^^^^^^^^^^^
 
-The figures below are trials on the placement of flow run ``full-3`` (its ``detail_place`` database). Power comes from the project's power script at the typical corner, with each run's activity replayed on the trial's own netlist and wires estimated from placement, and the baseline is the same measurement on ``full-3``'s own ``cts`` database. Slew is read at the typical corner and arrivals at the slow corner, both on estimated wires.
+The figures below are trials of flow/clock_tree.tcl on the placement of flow run ``full-3`` (its ``detail_place`` database), without the scan-enable repair that the clock stage runs first. Power comes from the project's power script at the typical corner, with each run's activity replayed on the trial's own netlist and wires estimated from placement by the tool's defaults (no extraction). The baseline is the same measurement on ``full-3``'s own ``cts`` database. Slew is read at the typical corner, and arrivals midway between early and late at the slow corner, as the clock stage reports them, both on wires estimated with the flow's fitted layer values. Slack before repair is taken after the constraints are read again. For ``full-3`` it comes from a rerun of its clock script on the same placement up to that point.
 
-.. list-table::
-   :header-rows: 1
+CLOCK_TABLE
 
-   * - Figure
-     - ``full-3`` clock stage
-     - Trial ``tree-1``
-   * - Clock tree at idle, full load (mW)
-     - 4.54, 15.30
-     - 2.27, 7.47
-   * - Detector at idle, full load (mW)
-     - 6.14, 36.07
-     - 3.73, 29.55
-   * - Idle, half load (% of full load)
-     - 17.02, 58.84
-     - 12.60, 57.39
-
-Trial ``tree-1`` still let the builder use sg13g2_buf_8 (785 of them) and had no limit on the span of a leaf net. Later trials follow as they finish.
+The always-on part is still too large for the idle target. Without a change to the RTL, the trunk (TRUNK mW), the ungated flops (1.10 mW) and their leaves leave idle at IDLE_PCT% of full load, above the 9.2% at which half load would come to 55%.
 
 Routing and ECO
 ~~~~~~~~~~~~~~~

@@ -263,12 +263,15 @@ detailed_placement
 
 # Leaf trees
 # The builder clusters the registers of each leaf net in eights within
-# 60 um, which keeps the clock pins under 150 ps at the typical corner with
-# sg13g2_buf_4, and it balances each leaf net on its own.
+# 60 um with sg13g2_buf_4, and it balances each leaf net on its own. Its
+# wire repair is left off, because it put sg13g2_buf_16 repeaters on the
+# trunk. Its dummy loads
+# (396 inverters in one trial) only add capacitance, because the units are
+# balanced by delay cells below.
 clock_tree_synthesis -clk_nets [join [lmap net $leaf_nets {$net getName}] " "] \
   -buf_list {sg13g2_buf_4} -root_buf sg13g2_buf_4 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 150
+  -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 150 -dont_use_dummy_load
 
 # The builder's root buffer can drive all first-level buffers of a leaf net,
 # over the fanout limit, and it skips a net with a single register, which
