@@ -519,7 +519,7 @@ The register tree is short. Delay cells ahead of its root buffer bring its mean 
 Ungated registers
 ^^^^^^^^^^^^^^^^^
 
-What stays on in idle is the trunk, the ungated registers with their leaves and heads, and the macro and register-clock chains. In the trials below the detector's 181 ungated flops took 1.10 mW at idle themselves, and their leaves about 1.2 mW more, because the registers are spread over their units. Most of them decide when the others run and have to stay on the free clock. Two groups could sit behind their unit's gate with a change to the RTL:
+What stays on in idle is the trunk, the ungated registers with their leaves and heads, and the macro and register-clock chains. In the trials below the detector's 181 ungated flops took 1.10 mW at idle themselves, and their leaves about 1.1 mW more, because the registers are spread over their units. The trunk took 0.81 mW, mostly in wires of up to 2.4 mm that reach the pass-through stages in the south corners and the R macros on the south edge. Most of them decide when the others run and have to stay on the free clock. Two groups could sit behind their unit's gate with a change to the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -560,11 +560,48 @@ Moving those 42 flops would save about 0.5 mW at idle, half in the flops and hal
 Trial figures
 ^^^^^^^^^^^^^
 
-The figures below are trials of flow/clock_tree.tcl on the placement of flow run ``full-3`` (its ``detail_place`` database), without the scan-enable repair that the clock stage runs first. Power comes from the project's power script at the typical corner, with each run's activity replayed on the trial's own netlist and wires estimated from placement by the tool's defaults (no extraction). The baseline is the same measurement on ``full-3``'s own ``cts`` database. Slew is read at the typical corner, and arrivals midway between early and late at the slow corner, as the clock stage reports them, both on wires estimated with the flow's fitted layer values. Slack before repair is taken after the constraints are read again. For ``full-3`` it comes from a rerun of its clock script on the same placement up to that point.
+The figures below come from flow run ``clock-trial``, which rebuilt the clock stage on the placement of flow run ``full-3`` (its ``detail_place`` database). Power comes from the project's power script at the typical corner, with each run's activity replayed on the trial's own netlist and wires estimated from placement by the tool's defaults (no extraction). The baseline is the same measurement on ``full-3``'s own ``cts`` database. Slew is read at the typical corner, and arrivals midway between early and late at the slow corner, as the clock stage reports them, both on wires estimated with the flow's fitted layer values. Slack before repair is taken once the constraints are read again, from a run of flow/clock_tree.tcl alone without the scan-enable repair that the clock stage runs first, and for ``full-3`` from a rerun of its clock script on the same placement up to that point.
 
-CLOCK_TABLE
+.. list-table::
+   :header-rows: 1
 
-The always-on part is still too large for the idle target. Without a change to the RTL, the trunk (TRUNK mW), the ungated flops (1.10 mW) and their leaves leave idle at IDLE_PCT% of full load, above the 9.2% at which half load would come to 55%.
+   * - Figure
+     - ``full-3`` clock stage
+     - Clock stage of flow run ``clock-trial``
+   * - Clock tree at idle, full load (mW)
+     - 4.54, 15.30
+     - 2.21, 6.96
+   * - Detector at idle, full load (mW)
+     - 6.14, 36.07
+     - 3.63, 29.13
+   * - Idle, half load (% of full load)
+     - 17.02, 58.84
+     - 12.46, 57.34
+   * - Register clock pins over 150 ps at typical (worst)
+     - 3 (0.272 ns)
+     - 0 (0.101 ns)
+   * - ``core_clk`` register arrivals at slow, min, mean, max (ns)
+     - 3.866, 4.190, 4.617
+     - 2.648, 2.884, 3.435
+   * - Register tree mean less core mean, slow and fast (ns)
+     - +0.051, -0.017
+     - +0.043, -0.088
+   * - Setup WNS, TNS before repair (ns)
+     - -1.378, -118.5
+     - -0.817, -63.5 (tree alone)
+   * - Setup WNS, TNS after repair (ns)
+     - -0.927, -46.5
+     - -0.803, -36.7
+   * - Hold WNS before and after repair (ns)
+     - -0.443, 0.050
+     - -0.378, 0.050
+   * - Clock buffers
+     - 2,185 buf_16, 253 buf_8, 167 buf_4
+     - 4 buf_16, 26 buf_8, 2,675 buf_4, 152 delay cells
+
+The clock stage of ``clock-trial`` ran at commit 3df73ef on 3 threads in 1,302 s, with the builder's dummy loads still on (396 inverters). The crossings between the two clocks met there with at least 1.197 ns of setup slack at the slow corner and 0.058 ns of hold at the fast corner. The run record gives the trials that led to this structure.
+
+The always-on part is still too large for the idle target. Without a change to the RTL, the trunk (0.81 mW), the ungated flops (1.10 mW) and their leaves (about 1.1 mW) leave idle at 12.5% of full load, above the 9.2% at which half load would come to 55%.
 
 Routing and ECO
 ~~~~~~~~~~~~~~~

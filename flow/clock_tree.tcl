@@ -108,7 +108,7 @@ proc output_location {net} {
 
 set delay_index 0
 
-# Registers below a net, through buffers and gates, and the gates passed
+# Registers below a net, through buffers and gates
 proc registers_below {net} {
   set registers {}
   set pending [list $net]
@@ -265,9 +265,8 @@ detailed_placement
 # The builder clusters the registers of each leaf net in eights within
 # 60 um with sg13g2_buf_4, and it balances each leaf net on its own. Its
 # wire repair is left off, because it put sg13g2_buf_16 repeaters on the
-# trunk. Its dummy loads
-# (396 inverters in one trial) only add capacitance, because the units are
-# balanced by delay cells below.
+# trunk, and so are its dummy loads (396 inverters in one trial), because
+# the units are balanced by delay cells below.
 clock_tree_synthesis -clk_nets [join [lmap net $leaf_nets {$net getName}] " "] \
   -buf_list {sg13g2_buf_4} -root_buf sg13g2_buf_4 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
@@ -378,8 +377,7 @@ detailed_placement
 
 # Trunk sizes
 # Each trunk buffer is sized for the net it drives: sg13g2_buf_16 only where
-# the net spans more than 1,200 um, sg13g2_buf_8 above 250 um. At 600 um,
-# four sg13g2_buf_16 took 0.48 mW at idle, most of it their own.
+# the net spans more than 1,200 um, sg13g2_buf_8 above 250 um.
 foreach net $trunk_nets {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -444,7 +442,7 @@ foreach clock {core_clk axi_clk} {
   }
 }
 set earliest ""
-foreach {net goal} $units {
+foreach {net unused} $units {
   set mean [mean_arrival [registers_below $net]]
   if {$earliest eq "" || $mean < $earliest_mean} {
     set earliest $net
