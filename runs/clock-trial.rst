@@ -99,5 +99,5 @@ Not done or open
 ----------------
 
 - Idle stays above the 9.2% of full load at which half load would meet 55%. See the specification, Clock trees, Ungated registers.
-- Trial 9 turned the builder's dummy loads off (396 inverters on clock nets in trial 8). Its three replays passed, but the power script stopped in ``read_vcd`` with ``stoll`` on its idle activity, so its power is not measured. Its slew and arrivals match trial 8's within 30 ps. The clock stage above ran before that change.
+- Trial 9 turned the builder's dummy loads off (396 inverters on clock nets in trial 8). Its slew and arrivals match trial 8's within 30 ps, and it took idle to 3.57 mW and full load to 28.83 mW (12.39%, half load 57.31%). The power script first stopped on it in ``read_vcd`` with ``stoll``: the replay's identifier of the real variable ``to_ns`` happened to begin with ``#``, and the reader takes that for a time stamp. The identifier was renamed in the three activity files of this trial only, and the script then ran. The identifiers are Verilator's, which scripts/power/vcd_pins.py keeps, so any netlist can meet this.
 - Nothing here was routed or extracted, and sign-off was not run on these databases.
