@@ -570,38 +570,38 @@ The figures below come from flow run ``clock-trial``, which rebuilt the clock st
      - Clock stage of flow run ``clock-trial``
    * - Clock tree at idle, full load (mW)
      - 4.54, 15.30
-     - 2.21, 6.96
+     - 2.18, 6.86
    * - Detector at idle, full load (mW)
      - 6.14, 36.07
-     - 3.63, 29.13
+     - 3.58, 28.96
    * - Idle, half load (% of full load)
      - 17.02, 58.84
-     - 12.46, 57.34
+     - 12.36, 57.30
    * - Register clock pins over 150 ps at typical (worst)
      - 3 (0.272 ns)
      - 0 (0.101 ns)
    * - ``core_clk`` register arrivals at slow, min, mean, max (ns)
      - 3.866, 4.190, 4.617
-     - 2.648, 2.884, 3.435
+     - 2.610, 2.885, 3.441
    * - Register tree mean less core mean, slow and fast (ns)
      - +0.051, -0.017
-     - +0.043, -0.088
+     - +0.039, -0.089
    * - Setup WNS, TNS before repair (ns)
      - -1.378, -118.5
      - -0.817, -63.5 (tree alone)
    * - Setup WNS, TNS after repair (ns)
      - -0.927, -46.5
-     - -0.803, -36.7
+     - -0.903, -35.6
    * - Hold WNS before and after repair (ns)
      - -0.443, 0.050
      - -0.378, 0.050
    * - Clock buffers
      - 2,185 buf_16, 253 buf_8, 167 buf_4
-     - 4 buf_16, 26 buf_8, 2,675 buf_4, 152 delay cells
+     - 4 buf_16, 26 buf_8, 2,663 buf_4, 151 delay cells
 
-The clock stage of ``clock-trial`` ran at commit 3df73ef on 3 threads in 1,302 s, with the builder's dummy loads still on (396 inverters). The crossings between the two clocks met there with at least 1.197 ns of setup slack at the slow corner and 0.058 ns of hold at the fast corner. The run record gives the trials that led to this structure.
+The clock stage of ``clock-trial`` ran at commit 02f43e8 on 3 threads in 1,246 s. The crossings between the two clocks met there with at least 1.201 ns of setup slack at the slow corner and 0.067 ns of hold at the fast corner. An earlier run of the stage with the builder's dummy loads still on reached -0.803 ns after repair, so the repair moves the worst slack by about 0.1 ns between close starting points. The run record gives the trials that led to this structure.
 
-The always-on part is still too large for the idle target. Without a change to the RTL, the trunk (0.81 mW), the ungated flops (1.10 mW) and their leaves (about 1.1 mW) leave idle at 12.5% of full load, above the 9.2% at which half load would come to 55%.
+The always-on part is still too large for the idle target. Without a change to the RTL, the trunk (0.81 mW), the ungated flops (1.10 mW) and their leaves (about 1.1 mW) leave idle at 12.4% of full load, above the 9.2% at which half load would come to 55%.
 
 Routing and ECO
 ~~~~~~~~~~~~~~~

@@ -77,12 +77,12 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - 1.463
      - `full-3 <full-3.rst>`_
    * - clock-trial
-     - 3df73ef (clock stage only, on full-3's placement)
+     - 02f43e8 (clock stage only, on full-3's placement)
      - clock stage
-     - -0.803 (estimated wires)
-     - -36.7
+     - -0.903 (estimated wires)
+     - -35.6
      - 0.050
      - not routed
      - not routed
-     - 1.358
+     - 1.355
      - `clock-trial <clock-trial.rst>`_
