@@ -491,9 +491,147 @@ Every flop is replaced by its scan twin before the power grid is built, and glob
 Clock trees
 ~~~~~~~~~~~
 
-Both trees are built by flow/clock.tcl after detailed placement. The kit limits every pin to a fanout of 8, so leaf clusters hold 8 sinks at most, with 200 um between trunk buffers. The leaves are meant to be sg13g2_buf_4, because a tree of sg13g2_buf_16 takes most of the idle power, but the builder uses its root buffer for every level above the leaves and for its balancing buffers, so the tree is still mostly sg13g2_buf_16 (2,445 of them in flow run ``full-2``). A tree of sg13g2_buf_4 alone was tried in ``full-2``. It had a third of the area and 45% of the clock power, but the units behind two levels of gates came out up to 1.5 ns late, and the tree went back to sg13g2_buf_16 until the gated branches can be balanced. The builder's root buffer of each gated net drove all first-level buffers of that net's tree, 16 or 32 of them in ``full-2``, over the fanout limit, so such nets are split into groups of 8 with a buffer each (15 nets, 40 buffers in ``full-3``). The builder's delay buffers, which balance the shallow branches against the gated ones, are always on: in ``full-2`` 206 sg13g2_buf_16 took 3.79 mW of 45.5 mW in sign-off's power run. Each drives only the next, and they are now sg13g2_buf_8, which moved the core tree's mean arrival by 26 ps on full-2's extracted wires. The two levels of clock gates stay in the tree, each unit gate near the mean of its registers' clock arrival. Buffers ahead of a unit gate that the builder left early bring its registers to the core mean, and the ungated registers are brought from the latest unit to the mean by taking links out of their delay chain.
+Each clock has a short always-on trunk that ends at the unit gates, and everything below a gate is built and balanced so that it stops with the gate. The trees are made by flow/clock_tree.tcl, which finds the gates and registers from the netlist. Only the leaf nets are left to OpenROAD's tree builder, named one by one with ``-clk_nets``.
 
-The six macros come off the core clock while the tree is built and hang on their own taps afterwards, each chosen so that ``A_CLK`` arrives about 0.3 ns ahead of the mean of the macro's read registers. The SRAM read path from ``A_CLK`` binds, while the address has several nanoseconds to spare. The register tree is small, so buffers at its root bring its mean arrival within 50 ps of the core mean at the slow corner, inside the 100 ps that the port budgets allow between the two clocks. Once the trees exist, the constraints are read again, because the port delays count from the mean arrival, and setup and hold are repaired.
+``core_clk`` enters at ``clk`` on the north edge and ``axi_clk`` at ``axi_aclk`` beside it. Every load of a clock port is either a unit gate (sg13g2_slgcp_1) or a register that runs on the free clock. A unit here is a top-level instance, or the lane or LLR unit below ``g_lane``. From the port down, the tree has these levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Placed at
+   * - Root
+     - One buffer per clock
+     - 10 um inside the core below the port
+   * - Branches
+     - One buffer for each group of up to 8 taps
+     - Centre of the group
+   * - Unit taps
+     - One buffer per unit, or one for each group of 8 where a unit has more root loads (``axil_regs`` has 27 gates)
+     - Centre of the unit's gates and ungated head
+   * - Unit gates
+     - The RTL's unit gates, moved to the centre of what they drive
+     - Centre of the bank gates and registers below
+   * - Gate drivers
+     - A buffer at the output of every gate that drives lower gates, and one for each group of 8 of those
+     - Beside the gate, and at the centre of each group
+   * - Ungated heads
+     - One delay cell per unit ahead of the unit's ungated registers
+     - Centre of those registers
+   * - Leaves
+     - The builder's clusters of at most 8 registers within 60 um
+     - Centre of the cluster
+
+The pass-through stages get taps of their own, so that their clock leaves are counted with them and not with the detector.
+
+Buffers are sized by the net that they drive. Trunk buffers get sg13g2_buf_16 only where the net spans more than 1,200 um, sg13g2_buf_8 above 250 um and sg13g2_buf_4 below. The builder is given sg13g2_buf_4 alone. A gate cell is too weak for the wire across a unit, so a gate that feeds lower gates drives a single buffer beside it. Two rules keep every pin within the kit's fanout of 8 and every register clock pin within 150 ps at the typical corner:
+
+- The builder's own root buffer can drive all first-level buffers of a leaf net, so such nets are split into groups of 8 (flow/clock_split.tcl).
+- The builder puts registers that lie far apart into one cluster, which in an early trial left 49 pins between 150 and 500 ps. Every clock net with a register load is therefore cut in halves, with a buffer for each part, until each part lies within 250 um, and registers that lie together far from their driver get a buffer beside them.
+
+The builder's dummy loads are turned off, because the units are balanced by delay cells below the gates and the dummies only add capacitance. The builder's wire repair is off too, because it put sg13g2_buf_16 repeaters on the trunk.
+
+Balancing
+^^^^^^^^^
+
+The builder balances each leaf net on its own, so the units come out as far apart as their depths. We balance them by measured arrivals at the slow corner. The latest unit's mean register arrival is the target of its clock. Delay cells go right below each unit gate until the mean of all the unit's registers meets the target, then below each bank gate level by level, and last ahead of the registers that a unit gate drives beside its bank gates. All of these stop with their gate in idle. A chain takes sg13g2_dlygate4sd3_1 (0.60 ns each on this block, measured on the earliest unit) and sg13g2_dlygate4sd1_1 (0.20 ns) for the rest, because the long cell gives three times the delay for about twice the power.
+
+The ungated registers of each unit hang on their head, which takes them off the trunk, and get delay cells there up to the same target. These chains are always on, but an ungated register that is early would cost setup on every path into it from a gated one, and hold buffers on every path out. The trunk carries no balancing delay.
+
+Macros and the register clock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The six macros come off the core clock while the trees are built. Each then gets an sg13g2_buf_8 beside its clock pins, fed through delay cells from the nearest trunk net with room, so that ``A_CLK`` arrives about 0.3 ns ahead of the mean of the macro's read registers. The SRAM read path from ``A_CLK`` binds, while the address has several nanoseconds to spare.
+
+The register tree is short. Delay cells ahead of its root buffer bring its mean arrival to the core mean at the slow corner, because the crossings are timed with real arrivals and an early register clock costs setup on every path from the core. At the fast corner it then lies about 0.1 ns ahead. Once the trees exist, the constraints are read again (the port delays count from the mean arrival) and setup and hold are repaired.
+
+Ungated registers
+^^^^^^^^^^^^^^^^^
+
+What stays on in idle is the trunk, the ungated registers with their leaves and heads, and the macro and register-clock chains. In the trials below the detector's 181 ungated flops took 1.10 mW at idle themselves, and their leaves about 1.1 mW more, because the registers are spread over their units. The trunk took 0.81 mW, mostly in wires of up to 2.4 mm that reach the pass-through stages in the south corners and the R macros on the south edge. Most of them decide when the others run and have to stay on the free clock. Two groups could sit behind their unit's gate with a change to the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Ungated registers
+     - Could sit behind the unit gate
+   * - ``table_ctrl``
+     - ``table_valid``, ``swap_pending``, ``slot_q``, ``active_table``, command handshake, ``bist_q`` (9)
+     - No
+   * - ``ingress``
+     - ``sc_ready``, ``in_valid``, ``issue_valid``, ``lane``, ``gap``, ``credits`` (10)
+     - No
+   * - ``rotate``
+     - ``step_valid`` (6)
+     - No
+   * - Lanes
+     - ``phase`` (20 each), which enables the lane's gates
+     - No
+   * - LLR units
+     - ``valid_1`` to ``valid_3``, ``out_valid`` (4 each)
+     - No
+   * - ``egress``
+     - Pointers, ``used``, ``llr_valid``, ``credit_return`` (14)
+     - No
+   * - ``coef_store``
+     - Read and select pipelines (10), ``bist_read_q`` (6), ``bist_show_q`` (6)
+     - ``bist_show_q``, which follows ``bist_read_q``, a term of the unit gate's enable
+   * - ``chan_prep``
+     - ``step``, ``running``, ``pending`` (11), ``dest_b`` to ``dest_d``, ``form_b`` to ``form_d``, ``shift_c``, ``mode_b`` (36)
+     - ``dest_*``, ``form_*``, ``shift_c`` and ``mode_b``, if ``busy`` stays high until they have flushed to ``D_NONE`` and ``F_NONE``
+   * - Reset synchronizers, ``axil_regs``
+     - Synchronizer stages, state, response flags, command handshake (3 and 19 in the register domain)
+     - No
+
+Moving those 42 flops would save about 0.5 mW at idle, half in the flops and half in their leaves. This is an RTL change that has not been made.
+
+Trial figures
+^^^^^^^^^^^^^
+
+The figures below come from flow run ``clock-trial``, which rebuilt the clock stage on the placement of flow run ``full-3`` (its ``detail_place`` database). Power comes from the project's power script at the typical corner, with each run's activity replayed on the trial's own netlist and wires estimated from placement by the tool's defaults (no extraction). The baseline is the same measurement on ``full-3``'s own ``cts`` database. Slew is read at the typical corner, and arrivals midway between early and late at the slow corner, as the clock stage reports them, both on wires estimated with the flow's fitted layer values. Slack before repair is taken once the constraints are read again, from a run of flow/clock_tree.tcl alone without the scan-enable repair that the clock stage runs first, and for ``full-3`` from a rerun of its clock script on the same placement up to that point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``full-3`` clock stage
+     - Clock stage of flow run ``clock-trial``
+   * - Clock tree at idle, full load (mW)
+     - 4.54, 15.30
+     - 2.18, 6.86
+   * - Detector at idle, full load (mW)
+     - 6.14, 36.07
+     - 3.58, 28.96
+   * - Idle, half load (% of full load)
+     - 17.02, 58.84
+     - 12.36, 57.30
+   * - Register clock pins over 150 ps at typical (worst)
+     - 3 (0.272 ns)
+     - 0 (0.101 ns)
+   * - ``core_clk`` register arrivals at slow, min, mean, max (ns)
+     - 3.866, 4.190, 4.617
+     - 2.610, 2.885, 3.441
+   * - Register tree mean less core mean, slow and fast (ns)
+     - +0.051, -0.017
+     - +0.039, -0.089
+   * - Setup WNS, TNS before repair (ns)
+     - -1.378, -118.5
+     - -0.817, -63.5 (tree alone)
+   * - Setup WNS, TNS after repair (ns)
+     - -0.927, -46.5
+     - -0.903, -35.6
+   * - Hold WNS before and after repair (ns)
+     - -0.443, 0.050
+     - -0.378, 0.050
+   * - Clock buffers
+     - 2,185 buf_16, 253 buf_8, 167 buf_4
+     - 4 buf_16, 26 buf_8, 2,663 buf_4, 151 delay cells
+
+The clock stage of ``clock-trial`` ran at commit 02f43e8 on 3 threads in 1,246 s. The crossings between the two clocks met there with at least 1.201 ns of setup slack at the slow corner and 0.067 ns of hold at the fast corner. An earlier run of the stage with the builder's dummy loads still on reached -0.803 ns after repair, so the repair moves the worst slack by about 0.1 ns between close starting points. The run record gives the trials that led to this structure.
+
+The always-on part is still too large for the idle target. Without a change to the RTL, the trunk (0.81 mW), the ungated flops (1.10 mW) and their leaves (about 1.1 mW) leave idle at 12.4% of full load, above the 9.2% at which half load would come to 55%.
 
 Routing and ECO
 ~~~~~~~~~~~~~~~

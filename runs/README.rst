@@ -96,3 +96,13 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - not routed
      - 1.300
      - `flow-io <flow-io.rst>`_
+   * - clock-trial
+     - 02f43e8 (clock stage only, on full-3's placement)
+     - clock stage
+     - -0.903 (estimated wires)
+     - -35.6
+     - 0.050
+     - not routed
+     - not routed
+     - 1.355
+     - `clock-trial <clock-trial.rst>`_
