@@ -1,5 +1,6 @@
 # mimo_det clock trees, post-tree timing repair and legalization
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 open_stage detail_place
 
@@ -36,7 +37,7 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 remove_rebuffer_chains
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.05
+repair_hold_modes 0.05
 detailed_placement
 check_placement
 supply_connect

@@ -10,7 +10,7 @@ final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/detail_place/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/clock.tcl flow/clock_tree.tcl flow/clock_split.tcl
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/clock.tcl flow/clock_tree.tcl flow/clock_split.tcl flow/repair.tcl
 $(BUILD)/global_route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/global_route.tcl flow/repair.tcl
 $(BUILD)/detail_route/inputs.sha: $(BUILD)/global_route/$(DESIGN).odb FORCE
