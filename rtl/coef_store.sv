@@ -3,7 +3,8 @@
 // and selected by table a cycle later. The R word is read three cycles after
 // the W rows, so that it reaches the lane together with z. chan_prep writes
 // a macro only in a cycle in which the pipeline does not read it, and memory
-// test takes the macros over through their own BIST pins.
+// test takes the macros over through their own BIST pins. Its read data is
+// registered again near the north pins before it leaves the block.
 module coef_store (
   input  logic        clk,
   input  logic        rst_n,
@@ -268,19 +269,40 @@ module coef_store (
   end
 
   // Memory test read-back
+  logic [63:0] read_back;
+
   always_comb begin
-    bist_rdata = 64'd0;
+    read_back = 64'd0;
     for (int t = 0; t < 2; t++) begin
       if (bist_show_q[3*t]) begin
-        bist_rdata = bist_rdata | r_capture[t];
+        read_back = read_back | r_capture[t];
       end
       if (bist_show_q[3*t+1]) begin
-        bist_rdata = bist_rdata | {16'd0, w0_capture[t]};
+        read_back = read_back | {16'd0, w0_capture[t]};
       end
       if (bist_show_q[3*t+2]) begin
-        bist_rdata = bist_rdata | {16'd0, w1_capture[t]};
+        read_back = read_back | {16'd0, w1_capture[t]};
       end
     end
+  end
+
+  // Read-back register near the pins
+  // The AND-OR crosses up to 1.5 mm from the R row and gets a whole cycle to
+  // this register, because driving the pins directly missed the output
+  // budget once routed. The gate takes the free-running clock, since the
+  // unit gate can already be closed while bist_show_q is set. Like the
+  // strobes it has no reset, and it holds the last read-back until the next.
+  logic read_back_clk;
+
+  clock_gate u_read_back_gate (
+    .clk       (clk),
+    .enable    (|bist_show_q),
+    .test_en   (scan_en),
+    .gated_clk (read_back_clk)
+  );
+
+  always_ff @(posedge read_back_clk) begin
+    bist_rdata <= read_back;
   end
 
 endmodule
