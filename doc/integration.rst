@@ -180,12 +180,12 @@ Every port delay counts from the clock arrival at one register of the block, the
      - 10.0
      - 10.0
 
-A budget is the time that the chip's side of the path takes, so an input with 2.7 ns must arrive at the pin at most 2.7 ns after the clock edge reaches the reference register, and an output leaves the chip's side 2.7 ns to reach its register. In full-3 the block still misses its own side of the ``bist_rdata`` outputs by 0.755 ns at the slow corner.
+A budget is the time that the chip's side of the path takes, so an input with 2.7 ns must arrive at the pin at most 2.7 ns after the clock edge reaches the reference register, and an output leaves the chip's side 2.7 ns to reach its register. In full-3 the block still misses its own side of the ``bist_rdata`` outputs by 0.755 ns at the slow corner. The read data has since been given a register beside the pins, and no flow run has built that yet.
 
 Memory test
 -----------
 
-The chip's memory-test controller drives the six macros through the ``bist_*`` pins on the north edge while ``bist_en`` is high, and the chip raises ``bist_en`` only while the detector is idle. ``bist_men``, ``bist_wen`` and ``bist_ren`` carry one bit a macro, numbered as in *mimo_det interface*, Macro numbering, and ``bist_addr``, ``bist_wdata`` and ``bist_wmask`` are common to all six. A read strobed in one cycle shows on ``bist_rdata`` two cycles later, and several read strobes at once give the OR of their data. The read-back works with ``rst_n`` held low. The memory-test pins run on ``core_clk`` with the 2.7 ns budgets above.
+The chip's memory-test controller drives the six macros through the ``bist_*`` pins on the north edge while ``bist_en`` is high, and the chip raises ``bist_en`` only while the detector is idle. ``bist_men``, ``bist_wen`` and ``bist_ren`` carry one bit a macro, numbered as in *mimo_det interface*, Macro numbering, and ``bist_addr``, ``bist_wdata`` and ``bist_wmask`` are common to all six. A read strobed in one cycle shows on ``bist_rdata`` three cycles later and stays there until the next read shows, and several read strobes at once give the OR of their data. The read-back works with ``rst_n`` held low. The memory-test pins run on ``core_clk`` with the 2.7 ns budgets above.
 
 Scan
 ----

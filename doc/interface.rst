@@ -141,7 +141,7 @@ Every input is sampled, and every output launched, on the rising edge of its clo
      - 64
      - out
      - clk
-     - Read data of the macro named by ``bist_ren`` two cycles earlier
+     - Read data of the macros named by ``bist_ren`` three cycles earlier, held until the next read
    * - ``scan_en``
      - 1
      - in
@@ -346,7 +346,7 @@ Memory test
 
 While ``bist_en`` is high, the macros take their pins from ``bist_addr``, ``bist_wdata``, ``bist_wmask`` and the strobes, and ignore the detector. ``sc_ready`` is low, channel preparation takes no start, and a group in progress is aborted without further writes. The chip raises ``bist_en`` only while the detector is idle.
 
-A write strobed in the cycle before edge k writes the macro at k. A read strobed in the cycle before edge k is sampled by the macro at k and appears on ``bist_rdata`` in the cycle after edge k+1, that is, two cycles after the strobe cycle. If several ``bist_ren`` bits were set, ``bist_rdata`` is their OR. The read-back works with ``rst_n`` held low. From the first edge at which ``bist_en`` is high no table is in use, and a swap that is pending at that edge or requested during the test is dropped, so that ingress can never accept a subcarrier against a table that the test has overwritten.
+A write strobed in the cycle before edge k writes the macro at k. A read strobed in the cycle before edge k is sampled by the macro at k and appears on ``bist_rdata`` in the cycle after edge k+2, that is, three cycles after the strobe cycle. Reads strobed in consecutive cycles appear in consecutive cycles. If several ``bist_ren`` bits were set, ``bist_rdata`` is their OR. ``bist_rdata`` then holds that value until the next read appears, and it is unknown after power-up and after scan shift until the first read appears. The read data leaves the block from a register beside the north pins, because the path from the R macros at the south edge does not meet the 2.7 ns output budget once routed. The read-back works with ``rst_n`` held low. From the first edge at which ``bist_en`` is high no table is in use, and a swap that is pending at that edge or requested during the test is dropped, so that ingress can never accept a subcarrier against a table that the test has overwritten.
 
 Resets
 ------

@@ -351,7 +351,7 @@ Every unit works on the core clock except ``axil_regs``. "At edge k" means that 
      - At edge 1: ``issue_valid``, ``issue_table``, ``issue_addr[7:0]`` ({slot, tone[9:4]}), ``issue_lane``, ``issue_tone[9:0]``, ``issue_qam[3:0]``, ``issue_sample[47:0]``
    * - ``coef_store``
      - ``issue_valid``, ``issue_table``, ``issue_addr`` at edge 1, the write port of ``chan_prep``, ``bist_*``
-     - At edge 4: ``w_valid``, ``w_row0[47:0]``, ``w_row1[47:0]``. At edge 7: ``r_valid``, ``r_word[63:0]``. ``bist_rdata``
+     - At edge 4: ``w_valid``, ``w_row0[47:0]``, ``w_row1[47:0]``. At edge 7: ``r_valid``, ``r_word[63:0]``. ``bist_rdata`` from a register near the north pins
    * - ``rotate``
      - ``issue_*`` at edge 1, W rows at edge 4
      - At edge 7: ``z_valid``, ``z[47:0]`` (z0 real [11:0], z0 imaginary [23:12], z1 real [35:24], z1 imaginary [47:36]), ``z_lane``, ``z_tone``, ``z_qam``
@@ -398,7 +398,7 @@ Clock gating
 
 Even at full load the detector is busy for only 59% of the cycles of a symbol period, and a pipeline step holds data in about a third of them, so flops that are always clocked weigh heavily in the idle and half-load figures. Every data register bank therefore sits behind a clock gate (``clock_gate``, the kit's sg13g2_slgcp_1 with its test enable on ``scan_en``). Gating has two levels. A unit gate is enabled while any subcarrier is inside the unit, including the one arriving, and it feeds the bank gates of the unit's pipeline steps, each enabled by the valid bit of the step before. In idle the clock tree therefore stops at the unit gates. Every gate enable comes straight from a flop, so it is early in the cycle.
 
-The registers of ``axil_regs`` are gated by transaction, and the staging registers by the write that changes them. The macro read registers open for a functional read and for the delayed memory-test strobe.
+The registers of ``axil_regs`` are gated by transaction, and the staging registers by the write that changes them. The macro read registers open for a functional read and for the delayed memory-test strobe. The read-back register behind ``bist_rdata`` opens only while ``bist_show_q`` is set. Its gate is fed by the free-running clock, because the unit gate of ``coef_store`` follows ``bist_read_q`` and can already be closed in that cycle.
 
 The flops that stay on the free-running clock are those that decide when the others run: valid bits and step counters of the pipeline, credits and the issue counter of ``ingress``, the buffer pointers of ``egress``, the state machines of ``table_ctrl``, ``chan_prep`` and ``axil_regs``, the command handshake and the reset synchronizers. We plan 98% of the detector's flops behind gates, against the 90% that the statement of work requires. The two pass-through stages are not part of the detector and are not gated. A hierarchical trial synthesis counted 8,880 of 9,072 flops behind the 165 gates, that is 98.1% without the pass-through. The input bank of ``ingress`` is the one gate enabled straight from a port (``sc_valid`` and ``sc_ready``), which keeps 66 flops from running in every idle cycle in which ``sc_ready`` is high. It has 3.35 ns of slack before layout.
 
@@ -474,7 +474,7 @@ The 60 um gap west of the W block keeps the channel's west mouth open for the re
 
 Each macro's read registers sit at its data pins, in the two rows just outside the halo. The pins are 11.24 um apart and a register is 16.8 um wide, so neighbouring bits alternate between the rows. The registers are fixed through global placement and legalized with the rest. Left to the placer, table B's R macro drove registers up to 300 um away, and six of its ``A_DOUT`` pins carried up to 78.4 fF at the typical corner against the macro's 64 fF limit (flow run ``full-3``). Every ``A_DOUT`` net has the read register as its only load, because the memory-test read-back and the table select both take the register's output.
 
-The memory-test read-back (``bist_rdata``) runs up to 1.5 mm from the R row to the north pins, through an AND-OR of the six read registers gated by ``bist_show_q``. Its 2.7 ns output budget leaves 3.77 ns from the mean clock arrival. In ``full-3`` the launching ``bist_show_q`` register was clocked 0.51 ns after the mean, and the read-back that placement repair had left at +0.01 ns read -0.755 ns at sign-off, so setup repair at detailed placement works to an output budget 0.7 ns tighter on these ports. Repeaters must be in place before routing, because the ECO cannot add them on extracted wires. Setup repair had taken them off a 1.2 mm read-back net, so wires over 400 um get repeaters again after it, and a second setup repair sizes them.
+The memory-test read data is registered twice. The read registers at the macro pins feed an AND-OR selected by ``bist_show_q``, and a 64-bit register takes its result and drives ``bist_rdata`` directly. The AND-OR crosses up to 1.5 mm from the R row, but it now has a whole cycle, and the register is meant to sit near the north pins with only a short hop left to the port. This costs one cycle of read latency and 64 gated flops. The flow does not fix the register's place, and no flow run has built it yet. Without the register, the AND-OR drove the ports within their 2.7 ns output budget, which leaves 3.77 ns from the mean clock arrival. In ``full-3`` the launching ``bist_show_q`` register was clocked 0.51 ns after the mean, and the read-back that placement repair had left at +0.01 ns read -0.755 ns at sign-off. The best placement repair tried since reached +0.234 ns at detailed placement (run record ``flow-io``), while ``full-3`` lost 0.3 to 0.5 ns on these paths after placement to the clock tree and the routed wires, and the ECO cannot add repeaters on extracted wires. Setup repair at detailed placement still works to an output budget 0.7 ns tighter on these ports. Setup repair had taken the repeaters off a 1.2 mm read-back net, so wires over 400 um get repeaters again after it, and a second setup repair sizes them.
 
 Pins are placed by edge. The west edge takes ``sc_*``, ``mac_slot`` and ``tx_in``, the east edge ``llr_*`` and ``tx_out``, and the north edge, east of the W block, the AXI4-Lite port, the memory-test pins, clocks, resets and scan pins (339 pins in 853 um).
 
