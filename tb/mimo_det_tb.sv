@@ -940,20 +940,23 @@ module mimo_det_tb;
   endtask
 
   // A read strobed in the cycle before edge k is judged in the cycle after
-  // edge k + 1, two drive points later.
+  // edge k + 2, three drive points later.
+  localparam int BIST_READ_LATENCY = 3;
+  localparam int BIST_SLOTS = BIST_READ_LATENCY + 1;
+
   task automatic bist_run();
     bist_op_t op;
-    bit check [3];
-    logic [5:0] strobes [3];
-    logic [7:0] addresses [3];
-    logic [63:0] expected [3];
-    logic [63:0] alternative [3];
+    bit check [BIST_SLOTS];
+    logic [5:0] strobes [BIST_SLOTS];
+    logic [7:0] addresses [BIST_SLOTS];
+    logic [63:0] expected [BIST_SLOTS];
+    logic [63:0] alternative [BIST_SLOTS];
     int total;
     int slot;
-    total = bist_ops.size() + 2;
-    for (int i = 0; i < 3; i++) check[i] = 0;
+    total = bist_ops.size() + BIST_READ_LATENCY;
+    for (int i = 0; i < BIST_SLOTS; i++) check[i] = 0;
     for (int i = 0; i < total; i++) begin
-      slot = i % 3;
+      slot = i % BIST_SLOTS;
       check[slot] = 0;
       if (bist_ops.size() != 0) begin
         op = bist_ops.pop_front();
@@ -997,8 +1000,8 @@ module mimo_det_tb;
         bist_ren = 0;
       end
       #(drive_ns);
-      slot = (i + 1) % 3;
-      if (i >= 2 && check[slot]) begin
+      slot = (i + 1) % BIST_SLOTS;
+      if (i >= BIST_READ_LATENCY && check[slot]) begin
         if (bist_rdata !== expected[slot] && bist_rdata !== alternative[slot]) begin
           fail($sformatf("bist_rdata for strobes %b at address %0d is %h, expected %h%s",
                          strobes[slot], addresses[slot], bist_rdata, expected[slot],
