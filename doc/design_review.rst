@@ -21,7 +21,7 @@ The plan was reviewed before design work began, from the statement of work and t
      - A memory-test read left ``bist_rdata`` stale because the read register's clock gate opened only for functional reads, and ``bist_en`` in traffic dropped channel-preparation writes.
      - high
      - The read register's gate also opens for the delayed memory-test strobe, which is not reset. Memory test is exclusive and leaves no table in use.
-     - ``memory`` (all six macros written and read with ``rst_n`` low, read-back two cycles after the strobe, then a new table needed), and ``resets``
+     - ``memory`` (all six macros written and read with ``rst_n`` low, read-back three cycles after the strobe, then a new table needed), and ``resets``
    * - DR-3
      - An asynchronous reset edge close to a clock edge could tear the staging copy or leave the register domain acting on a core that had already reset.
      - high

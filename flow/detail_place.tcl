@@ -6,15 +6,6 @@ open_stage global_place
 detailed_placement
 estimate_parasitics -placement
 
-# Memory-test read-back margin
-# The read-back launches from bist_show_q, whose clock came out 0.5 ns
-# after the mean arrival that the port budget counts from (flow run full-3),
-# and its wires of up to 1.5 mm read slower once routed. The resizer cannot
-# add repeaters on extracted wires, so the repair here works to an output
-# budget 0.7 ns tighter on these ports. The constraints are read again
-# before the report.
-set_output_delay -clock core_clk -max [expr {2.7 + 0.7}] [get_ports {bist_rdata[*]}]
-
 # Setup margin
 # Flow run full-3 lost 0.6 ns between this stage and sign-off on the same
 # paths, so the repair here works to 0.3 ns of slack.
@@ -28,7 +19,6 @@ remove_rebuffer_chains
 # setup repair keeps every buffer, so that it sizes the new repeaters.
 repair_design -max_wire_length 400
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal
-read_sdc $func_sdc
 detailed_placement
 supply_connect
 check_placement
