@@ -155,12 +155,15 @@ module chan_prep (
   logic [2:0] pending;
   logic       launch;
   logic       finish;
+  logic       unit_clk;
 
   assign busy = running | (|pending);
   assign launch = start & ~busy & ~bist_en;
   assign finish = running & (step == LAST_STEP);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The sequencer runs on the unit clock. Out of busy it holds step at 0 and
+  // pending at 0, and it leaves that state only on a start.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       step <= 7'd0;
@@ -184,6 +187,9 @@ module chan_prep (
   end
 
   assign prep_wr_valid = pending;
+
+  // Unit gate cover
+  assert property (@(posedge clk) disable iff (!rst_n) !u_unit_gate.enable |-> !running && step == 7'd0 && pending == 3'b000 && !launch);
 
   // Microprogram, fetched a step ahead so that the operand selects come from
   // flops. Independent groups are interleaved, because a product can read a
@@ -409,7 +415,6 @@ module chan_prep (
   end
 
   // Clock gates
-  logic unit_clk;
   logic input_clk;
   logic setup_clk;
   logic sort_clk;

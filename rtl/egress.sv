@@ -58,28 +58,16 @@ module egress #(
   assign from_fifo = head_free & ~fifo_empty;
   assign push = arrive & ~(head_free & fifo_empty);
 
+  // The head valid and the credit follow llr_ready, so they stay on the free
+  // clock. The count and pointers move only on a push or a FIFO read, both
+  // inside the unit gate's enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_valid <= 1'b0;
-      used <= 4'd0;
-      write_pointer <= 4'd0;
-      read_pointer <= 4'd0;
       credit_return <= 1'b0;
     end else begin
       if (head_free) begin
         llr_valid <= arrive | ~fifo_empty;
-      end
-      if (push && !from_fifo) begin
-        used <= used + 4'd1;
-      end
-      if (!push && from_fifo) begin
-        used <= used - 4'd1;
-      end
-      if (push) begin
-        write_pointer <= (write_pointer == 4'(DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
-      end
-      if (from_fifo) begin
-        read_pointer <= (read_pointer == 4'(DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
       end
       credit_return <= pop;
     end
@@ -95,6 +83,30 @@ module egress #(
     .test_en   (scan_en),
     .gated_clk (unit_clk)
   );
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      used <= 4'd0;
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+    end else begin
+      if (push && !from_fifo) begin
+        used <= used + 4'd1;
+      end
+      if (!push && from_fifo) begin
+        used <= used - 4'd1;
+      end
+      if (push) begin
+        write_pointer <= (write_pointer == 4'(DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
+      end
+      if (from_fifo) begin
+        read_pointer <= (read_pointer == 4'(DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
+      end
+    end
+  end
+
+  // Unit gate cover
+  assert property (@(posedge clk) disable iff (!rst_n) !u_unit_gate.enable |-> !push && !from_fifo);
 
   // An arriving result is written at the write pointer even when it goes to
   // the head. The entry is free then, and the enable stays off llr_ready.

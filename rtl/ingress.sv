@@ -45,6 +45,18 @@ module ingress #(
   logic [LANE_BITS-1:0] lane_next;
   logic                 lane_idle_next;
   logic                 ready_next;
+  logic                 unit_clk;
+
+  // Credits and sc_ready follow credit_return and the table state from
+  // outside, so they stay on the free clock. The rest of the control moves
+  // only after an accept, and the unit gate stays open until the spacing
+  // count and both valid bits have cleared.
+  clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (accept | in_valid | issue_valid | (|gap)),
+    .test_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
 
   assign accept = sc_valid & sc_ready;
 
@@ -77,7 +89,7 @@ module ingress #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       gap <= 2'd0;
     end else begin
@@ -93,7 +105,7 @@ module ingress #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane <= '0;
     end else begin
@@ -137,26 +149,27 @@ module ingress #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sc_ready <= 1'b0;
+    end else begin
+      sc_ready <= ready_next;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
       in_valid <= 1'b0;
       issue_valid <= 1'b0;
     end else begin
-      sc_ready <= ready_next;
       in_valid <= accept;
       issue_valid <= in_valid;
     end
   end
 
+  // Unit gate cover
+  assert property (@(posedge clk) disable iff (!rst_n) !u_unit_gate.enable |-> gap_next == gap && lane_next == lane && !accept && !in_valid && !issue_valid);
+
   // Clock gates
-  logic unit_clk;
   logic in_clk;
   logic issue_clk;
-
-  clock_gate u_unit_gate (
-    .clk       (clk),
-    .enable    (accept | in_valid),
-    .test_en   (scan_en),
-    .gated_clk (unit_clk)
-  );
 
   // The input bank opens on sc_valid itself, so that an idle source with
   // sc_ready high clocks nothing. sc_valid comes from a source flop with

@@ -28,8 +28,16 @@ module kbest_lane (
 
   // Phase bits
   logic [28:9] phase;
+  logic        phase_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_phase_gate (
+    .clk       (clk),
+    .enable    (in_valid | (|phase)),
+    .test_en   (scan_en),
+    .gated_clk (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
     end else begin
@@ -38,6 +46,9 @@ module kbest_lane (
   end
 
   assign list_valid = phase[28];
+
+  // Phase gate cover
+  assert property (@(posedge clk) disable iff (!rst_n) !u_phase_gate.enable |-> ({phase[27:9], in_valid} == phase));
 
   // Unit gates
   logic front_clk;

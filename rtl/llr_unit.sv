@@ -81,8 +81,12 @@ module llr_unit (
   logic valid_1;
   logic valid_2;
   logic valid_3;
+  logic unit_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The valid bits run on the unit clock, so its enable takes out_valid too,
+  // which lets the last bit clear.
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
@@ -96,8 +100,10 @@ module llr_unit (
     end
   end
 
+  // Unit gate cover
+  assert property (@(posedge clk) disable iff (!rst_n) !u_unit_gate.enable |-> ({list_valid, valid_1, valid_2, valid_3} == {valid_1, valid_2, valid_3, out_valid}));
+
   // Clock gates
-  logic unit_clk;
   logic bits_clk;
   logic weight_clk;
   logic product_clk;
@@ -106,7 +112,7 @@ module llr_unit (
 
   clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (list_valid | valid_1 | valid_2 | valid_3),
+    .enable    (list_valid | valid_1 | valid_2 | valid_3 | out_valid),
     .test_en   (scan_en),
     .gated_clk (unit_clk)
   );

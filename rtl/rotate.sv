@@ -34,8 +34,11 @@ module rotate #(
 
   // Step valid bits, index = edge after the accept
   logic [7:2] step_valid;
+  logic       unit_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The step valid bits run on the unit clock, so its enable also takes
+  // step_valid[7], which lets the last bit clear.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid <= '0;
     end else begin
@@ -45,8 +48,10 @@ module rotate #(
 
   assign z_valid = step_valid[7];
 
+  // Unit gate cover
+  assert property (@(posedge clk) disable iff (!rst_n) !u_unit_gate.enable |-> ({step_valid[6:2], issue_valid} == step_valid));
+
   // Clock gates
-  logic       unit_clk;
   logic [7:2] step_clk;
   logic       operand_clk;
   logic       product_clk;
@@ -56,7 +61,7 @@ module rotate #(
 
   clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (|step_enable),
+    .enable    (|step_enable | step_valid[7]),
     .test_en   (scan_en),
     .gated_clk (unit_clk)
   );
