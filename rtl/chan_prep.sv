@@ -155,6 +155,7 @@ module chan_prep (
   logic [2:0] pending;
   logic       launch;
   logic       finish;
+  logic [2:0] drain;
   logic       unit_clk;
 
   assign busy = running | (|pending);
@@ -188,8 +189,22 @@ module chan_prep (
 
   assign prep_wr_valid = pending;
 
+  // The stage B to F control and the shift terms run on the unit clock and
+  // settle six edges after the last step, so the unit gate stays open for six
+  // edges after running falls. The count also starts at 6 out of reset,
+  // because the fetched word is not reset and the form fields follow it.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain <= 3'd6;
+    end else if (running) begin
+      drain <= 3'd6;
+    end else if (drain != 3'd0) begin
+      drain <= drain - 3'd1;
+    end
+  end
+
   // Unit gate cover
-  assert property (@(posedge clk) disable iff (!rst_n) !u_unit_gate.enable |-> !running && step == 7'd0 && pending == 3'b000 && !launch);
+  assert property (@(posedge clk) disable iff (!rst_n) !u_unit_gate.enable |-> !running && step == 7'd0 && pending == 3'b000 && !launch && drain == 3'd0);
 
   // Microprogram, fetched a step ahead so that the operand selects come from
   // flops. Independent groups are interleaved, because a product can read a
@@ -378,7 +393,7 @@ module chan_prep (
   logic signed [7:0] term_2;
   logic signed [7:0] term_3;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       mode_b <= M_NONE;
       mode_c <= M_NONE;
@@ -414,6 +429,9 @@ module chan_prep (
     end
   end
 
+  // Pipeline control cover
+  assert property (@(posedge clk) disable iff (!rst_n) !u_unit_gate.enable |-> {mode_a, mode_b, dest_a, form_a, dest_b, form_b, dest_c, form_c, term_1, term_2, term_3, dest_d, form_d, dest_e, form_e} == {mode_b, mode_c, dest_b, form_b, dest_c, form_c, dest_d, form_d, term_1_d, term_2_d, term_3_d, dest_e, form_e, dest_f, form_f});
+
   // Clock gates
   logic input_clk;
   logic setup_clk;
@@ -421,7 +439,7 @@ module chan_prep (
 
   clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (busy | start),
+    .enable    (busy | start | (|drain)),
     .test_en   (scan_en),
     .gated_clk (unit_clk)
   );
