@@ -48,7 +48,29 @@ module coef_store (
   assign w_read[0] = issue_valid & ~issue_table;
   assign w_read[1] = issue_valid & issue_table;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock gates
+  logic       unit_clk;
+  logic       address_2_clk;
+  logic       address_3_clk;
+  logic       w_select_clk;
+  logic       r_select_clk;
+  logic [5:0] capture_clk;
+  logic       unit_busy;
+  logic [5:0] bist_read_q;
+  logic [5:0] bist_show_q;
+
+  // The read strobes run on the unit clock, so the enable takes every one of
+  // them, which lets the last one clear.
+  assign unit_busy = issue_valid | (|w_read_q) | (|w_select_q) | w_valid | (|r_read) | (|r_read_q) | (|r_select_q) | r_valid | (|bist_read_q);
+
+  clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_busy),
+    .test_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       w_read_q <= 2'b00;
       w_select_q <= 2'b00;
@@ -70,37 +92,20 @@ module coef_store (
 
   // Delayed BIST read strobes. They have no reset, so that read-back works
   // while the core is held in reset.
-  logic [5:0] bist_read_q;
-  logic [5:0] bist_show_q;
-
   always_ff @(posedge clk) begin
     bist_read_q <= bist_ren;
     bist_show_q <= bist_read_q;
   end
+
+  // Unit gate cover
+  assert property (@(posedge clk) disable iff (!rst_n) !u_unit_gate.enable |-> {w_read, w_read_q, |w_select_q, w_select_q, r_read, r_read_q, |r_select_q} == {w_read_q, w_select_q, w_valid, r_read, r_read_q, r_select_q, r_valid});
 
   // Functional strobe of each macro after its sampling edge
   logic [5:0] read_done;
 
   assign read_done = {w_read_q[1], w_read_q[1], r_read_q[1], w_read_q[0], w_read_q[0], r_read_q[0]};
 
-  // Clock gates
-  logic       unit_clk;
-  logic       address_2_clk;
-  logic       address_3_clk;
-  logic       w_select_clk;
-  logic       r_select_clk;
-  logic [5:0] capture_clk;
-  logic       unit_busy;
-
-  assign unit_busy = issue_valid | (|w_read_q) | (|w_select_q) | (|r_read_q) | (|r_select_q) | (|bist_read_q);
-
-  clock_gate u_unit_gate (
-    .clk       (clk),
-    .enable    (unit_busy),
-    .test_en   (scan_en),
-    .gated_clk (unit_clk)
-  );
-
+  // Bank gates
   clock_gate u_address_2_gate (
     .clk       (unit_clk),
     .enable    (|w_read),
