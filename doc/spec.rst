@@ -268,7 +268,7 @@ Against floating-point whitening and QR at the same scale 2^e, over 40,000 rando
 Unit
 ~~~~
 
-``chan_prep`` runs the program on one 16 x 16 multiplier and a 32-bit accumulator, issuing one product a cycle from a fixed microprogram of 125 steps with 105 products. A product is Booth coded in its issue cycle, reduced to a carry-save pair in the next and added in the third. The sum of a group is then narrowed in three more cycles. The first counts its magnitude bits, which a normalization needs, the second shifts it and the third rounds and saturates it. A product issued six cycles after the last product of a group can therefore use its result. We interleave independent groups to fill those six cycles. Twenty steps issue no product, five of them at the end while the last results are narrowed. Twelve 16-bit scratch registers, the exponents and the output fields each sit behind their own clock gate, and the unit gate runs while ``busy`` is high or ``start`` arrives.
+``chan_prep`` runs the program on one 16 x 16 multiplier and a 32-bit accumulator, issuing one product a cycle from a fixed microprogram of 125 steps with 105 products. A product is Booth coded in its issue cycle, reduced to a carry-save pair in the next and added in the third. The sum of a group is then narrowed in three more cycles. The first counts its magnitude bits, which a normalization needs, the second shifts it and the third rounds and saturates it. A product issued six cycles after the last product of a group can therefore use its result. We interleave independent groups to fill those six cycles. Twenty steps issue no product, five of them at the end while the last results are narrowed. Twelve 16-bit scratch registers, the exponents and the output fields each sit behind their own clock gate, and the unit gate runs while ``busy`` is high or ``start`` arrives, and for six more cycles after the last step while the stage B to F control settles.
 
 A start is taken at an edge at which ``start`` is high and ``busy`` and ``bist_en`` are low. At that edge the unit copies the six staging registers, ``start_entry`` and ``start_table``, and ``busy`` rises. After the last step all three write requests rise together, and each falls at the edge at which its grant is high. ``busy`` falls at the edge of the last write. With every grant given at once, the last write is 126 edges after the start edge, and each cycle in which a request waits for its grant adds one. A start while ``busy`` is high is ignored. ``bist_en`` high at an edge stops a group at once. The program and any pending requests are dropped at that edge and nothing more is written.
 
@@ -338,7 +338,7 @@ The output transfers at edge 33 with ``llr_ready`` high, so the 36-cycle bound l
 Unit interfaces
 ~~~~~~~~~~~~~~~
 
-Every unit works on the core clock except ``axil_regs``. "At edge k" means that a registered output changes at edge k and holds through the following cycle, where the next unit samples it at edge k+1. Valid bits are ungated flops reset by the core reset. Data registers are behind clock gates and are not reset.
+Every unit works on the core clock except ``axil_regs``. "At edge k" means that a registered output changes at edge k and holds through the following cycle, where the next unit samples it at edge k+1. Valid bits are flops reset by the core reset, clocked by their unit's gate (see Clock gating). Data registers are behind clock gates and are not reset.
 
 .. list-table::
    :header-rows: 1
@@ -396,11 +396,31 @@ A reset must be held for at least 8 register-clock periods (107 ns). That covers
 Clock gating
 ~~~~~~~~~~~~
 
-Even at full load the detector is busy for only 59% of the cycles of a symbol period, and a pipeline step holds data in about a third of them, so flops that are always clocked weigh heavily in the idle and half-load figures. Every data register bank therefore sits behind a clock gate (``clock_gate``, the kit's sg13g2_slgcp_1 with its test enable on ``scan_en``). Gating has two levels. A unit gate is enabled while any subcarrier is inside the unit, including the one arriving, and it feeds the bank gates of the unit's pipeline steps, each enabled by the valid bit of the step before. In idle the clock tree therefore stops at the unit gates. Every gate enable comes straight from a flop, so it is early in the cycle.
+Even at full load the detector is busy for only 59% of the cycles of a symbol period, and a pipeline step holds data in about a third of them, so flops that are always clocked weigh heavily in the idle and half-load figures. Every data register bank therefore sits behind a clock gate (``clock_gate``, the kit's sg13g2_slgcp_1 with its test enable on ``scan_en``). Gating has two levels. A unit gate is enabled while any subcarrier is inside the unit, including the one arriving, and it feeds the bank gates of the unit's pipeline steps, each enabled by the valid bit of the step before. In idle the clock tree therefore stops at the unit gates. Every gate enable comes from a flop or a small OR of flops, so it is early in the cycle. Note that a control flop behind a unit gate is clocked about as late as the data banks, and the gates that it enables take their clock earlier, so such an enable has less of the cycle than one from a free-running flop.
 
 The registers of ``axil_regs`` are gated by transaction, and the staging registers by the write that changes them. The macro read registers open for a functional read and for the delayed memory-test strobe.
 
-The flops that stay on the free-running clock are those that decide when the others run: valid bits and step counters of the pipeline, credits and the issue counter of ``ingress``, the buffer pointers of ``egress``, the state machines of ``table_ctrl``, ``chan_prep`` and ``axil_regs``, the command handshake and the reset synchronizers. We plan 98% of the detector's flops behind gates, against the 90% that the statement of work requires. The two pass-through stages are not part of the detector and are not gated. A hierarchical trial synthesis counted 8,880 of 9,072 flops behind the 165 gates, that is 98.1% without the pass-through. The input bank of ``ingress`` is the one gate enabled straight from a port (``sc_valid`` and ``sc_ready``), which keeps 66 flops from running in every idle cycle in which ``sc_ready`` is high. It has 3.35 ns of slack before layout.
+Control registers sit behind their unit gate too, wherever its enable covers every edge at which they can change. A valid shift register can only clear while the gate is open, so each unit enable also takes the last valid bit (or the spacing count in ``ingress``). The lane phase bits have a gate of their own, enabled by any phase bit or the arriving valid. ``chan_prep`` holds its unit gate open with a 3-bit count for six edges after the last step, and for six edges after reset, because its stage B to F control follows the microcode word, which has no reset. Each of these units contains an assertion that at every edge at which its gate is closed, the registers behind it already hold what they would load. The bench runs them.
+
+The flops that stay on the free-running clock follow a signal from outside their unit or keep memory test and reset working. They are the reset synchronizers, the credits and ``sc_ready`` of ``ingress``, ``llr_valid`` and the credit return of ``egress`` (both follow ``llr_ready``), the delayed memory-test strobes of ``coef_store`` (not reset, and needed while the core is held in reset), the table state of ``table_ctrl`` (it follows ``mac_slot`` and the commands), and the state machine, response flops and command handshake of ``axil_regs``. The two pass-through stages are not part of the detector and are not gated. A flat synthesis of the RTL (``make synth``) counts the flops as follows, with the pass-through left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - Free-running flops
+     - Flops behind gates
+     - Gated share
+   * - Commit d248c7f, control on the free clock
+     - 219
+     - 8,818
+     - 97.6%
+   * - Control behind the unit gates
+     - 55
+     - 8,987
+     - 99.4%
+
+The statement of work requires 90%. The input bank of ``ingress`` is the one gate enabled straight from a port (``sc_valid`` and ``sc_ready``), which keeps 66 flops from running in every idle cycle in which ``sc_ready`` is high. It has 3.35 ns of slack before layout.
 
 Power runs
 ~~~~~~~~~~
