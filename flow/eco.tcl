@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] eco_open.tcl]
 source [file join [file dirname [info script]] clock_split.tcl]
 source [file join [file dirname [info script]] eco_clock.tcl]
 source [file join [file dirname [info script]] eco_drivers.tcl]
+source [file join [file dirname [info script]] macro_edges.tcl]
 set flow_dir [file dirname [file normalize [info script]]]
 
 set ::clock_tree_built 1
@@ -58,6 +59,12 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# Macro edges
+# The power-grid stage closes these tracks. A database built before it did
+# gets them here, ahead of the global router so that it counts them too. No
+# wire of full-3's routed database lies on them or within spacing.
+puts "macro edge tracks closed on Metal5: [close_macro_edge_tracks]"
 
 # Repair
 # The global router follows every edit from here on and takes the wires off
@@ -171,48 +178,6 @@ puts "ECO: $rerouted nets to route"
 # passes and routes only the others.
 set drc_report [file join $dir drc.rpt]
 detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
-
-# Nets that the router leaves in violation get new global routes: their
-# wires are taken off, one load of each is connected again so that the
-# global router takes the net as changed, and both routers run again. On
-# full-3 one net (a mux into u_coef_store.w_row1[26]) kept a Metal4 short
-# with VDD at the edge of a W macro through all 64 iterations.
-for {set attempt 0} {$attempt < 2 && [drt::detailed_route_num_drvs] > 0} {incr attempt} {
-  set names {}
-  set channel [open $drc_report]
-  foreach line [split [read $channel] \n] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      if {$name ni {VDD VSS}} {
-        dict set names $name 1
-      }
-    }
-  }
-  close $channel
-  if {[dict size $names] == 0} {
-    break
-  }
-  puts "ECO: router violations on [dict size $names] nets, which are routed again: [dict keys $names]"
-  global_route -start_incremental
-  foreach name [dict keys $names] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "net $name of $drc_report is not in the design"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $net
-        break
-      }
-    }
-  }
-  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
-  supply_connect
-  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
-}
 
 # Antennas
 for {set round 0} {$round < 3 && [check_antennas -report_file [file join $dir antennas.txt]]} {incr round} {
