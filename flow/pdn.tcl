@@ -1,5 +1,6 @@
 # mimo_det power grid: Metal1 rails, Metal5 and TopMetal1 straps, SRAM grids
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] macro_edges.tcl]
 
 open_stage floorplan
 supply_connect
@@ -29,5 +30,8 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 supply_connect
+
+# Metal5 beside the SRAM edges, where a via's Metal4 pad would reach the macro
+close_macro_edge_tracks
 report_stage pdn 0
 save_stage pdn
