@@ -31,7 +31,7 @@ $(BUILD)/synth/inputs.sha: FORCE
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/floorplan.tcl flow/scan_replace.tcl
 $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/pdn.tcl flow/macro_edges.tcl
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/pdn.tcl flow/macro_metal.tcl
 $(BUILD)/global_place/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl
 $(BUILD)/detail_place/inputs.sha: $(BUILD)/global_place/$(DESIGN).odb FORCE

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] eco_open.tcl]
 source [file join [file dirname [info script]] clock_split.tcl]
 source [file join [file dirname [info script]] eco_clock.tcl]
 source [file join [file dirname [info script]] eco_drivers.tcl]
-source [file join [file dirname [info script]] macro_edges.tcl]
+source [file join [file dirname [info script]] macro_metal.tcl]
 set flow_dir [file dirname [file normalize [info script]]]
 
 set ::clock_tree_built 1
@@ -60,11 +60,12 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Macro edges
-# The power-grid stage closes these tracks. A database built before it did
-# gets them here, ahead of the global router so that it counts them too. No
-# wire of full-3's routed database lies on them or within spacing.
-puts "macro edge tracks closed on Metal5: [close_macro_edge_tracks]"
+# Macro metal
+# The power-grid stage closes Metal4 over the SRAMs and the Metal5 tracks
+# beside their edges. A database built before it did gets them here, ahead
+# of the global router so that it counts them too. No wire of full-3's
+# routed database lies on them.
+puts "SRAM obstructions on Metal4 and Metal5: [close_macro_metal]"
 
 # Repair
 # The global router follows every edit from here on and takes the wires off

@@ -1,6 +1,6 @@
 # mimo_det power grid: Metal1 rails, Metal5 and TopMetal1 straps, SRAM grids
 source [file join [file dirname [info script]] lib.tcl]
-source [file join [file dirname [info script]] macro_edges.tcl]
+source [file join [file dirname [info script]] macro_metal.tcl]
 
 open_stage floorplan
 supply_connect
@@ -31,7 +31,7 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 supply_connect
 
-# Metal5 beside the SRAM edges, where a via's Metal4 pad would reach the macro
-close_macro_edge_tracks
+# Metal4 over the SRAMs and Metal5 beside their edges, for the router
+close_macro_metal
 report_stage pdn 0
 save_stage pdn
