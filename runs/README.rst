@@ -76,3 +76,13 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - 0 (router and deck)
      - 1.463
      - `full-3 <full-3.rst>`_
+   * - full-3-eco
+     - 83fab78 (ECO stage on full-3's routed database)
+     - ECO routed with 0 router violations, antenna rounds not finished
+     - -1.012 (ECO session, before routing)
+     - -64.4
+     - +0.050 (ECO session)
+     - four gcells on one net (incremental route)
+     - 0 (router, before antenna rounds)
+     - not measured
+     - `full-3-eco <full-3-eco.rst>`_

@@ -134,7 +134,7 @@ The timing ECO ran three times on this run's routed database and did not finish:
 2. Read setup -1.235 ns (TNS -110.7 ns) and hold -0.076 ns, inserted 10 buffers in the electrical repair, twinned or resized 4 clock leaves whose register pins were over 150 ps, took 2 links out of the register tree's delay chain (it was 207 ps after the core tree at the slow corner, 65 ps fast), strengthened 79 drivers (73 sg13g2_buf_16 inserted, 6 buffers resized), and after the repairs read setup -1.012 ns (TNS -64.4 ns) and hold +0.050 ns, with 5 hold buffers for the shift mode (-0.060 ns before). 236 cells were new or resized and 1,344 nets were routed again. The router came down to 2 violations by its ninth iteration and kept them through all 64: two Metal4 shorts of net ``_085738_`` (a ``sg13g2_mux2_1`` into ``u_coef_store.w_row1[26]``) with VDD and with the obstruction of ``u_coef_store.g_table[1].u_w1.u_macro``, 0.065 um into the macro's top edge.
 3. The same, with up to two more attempts that take the failing nets' wires off and route them from new global routes. The first attempt ended after 64 iterations with that net still short against the same macro edge (4 violations, 3.7 um and 24 um from the first spot), and the run was stopped during the second.
 
-The final stage and the sign-off therefore ran on the routing stage's database with ``make signoff ECO=0``. The ECO stays open: the failing net's guide takes it over the W macro's top edge, where Metal1 to Metal4 are blocked, and neither the router nor a new global route moved it.
+The final stage and the sign-off therefore ran on the routing stage's database with ``make signoff ECO=0``. The ECO stayed open here. Its guide did not cross the macro, as was first thought. The router had put a via on the Metal5 track just above the macro's edge, whose Metal4 pad reaches the macro's supply stripes (see full-3-eco).
 
 Sign-off
 --------

@@ -37,7 +37,7 @@ The size is nearly twice the plan because the kit has no full-adder cell and eac
 
 ## Open items
 
-- **ECO.** `make final` runs a timing ECO on the routed database (flow/eco.tcl, with eco_open.tcl, eco_clock.tcl, eco_drivers.tcl and eco_report.tcl) before fill. It opens the stage with placement estimates under the routing stage's SPEF, splits clock nets over a fanout of 8, twins or resizes clock leaves whose register pins are over 150 ps, takes links out of the register tree's delay chain until it sits at the core tree's mean on the extracted wires, repairs the electrical limits with the scan ports free, repairs hold and (by sizing only) setup, strengthens overloaded drivers, repairs hold again in the shift mode, and routes only the changed nets. On full-2's routed database (scratch trials, not flow runs) it left 0 router violations, setup -0.774 ns (TNS -70.8 ns), hold +0.044 ns, the register tree 25 ps from the core tree and every register clock pin under 150 ps; a later trial with driver strengthening everywhere and placement estimates left no slew or capacitance violation, but its setup repair, able to buffer there, strung 40 sg13g2_buf_1 on one path (-1.80 ns), so setup repair in the ECO now only sizes. The ECO as it stands has not finished on any database. On full-3 it did not finish: the router kept one net (a `sg13g2_mux2_1` into `u_coef_store.w_row1[26]`) short against the top edge of a W macro on Metal4 through 64 iterations and a further attempt from a new global route. Until it routes, `make signoff ECO=0` signs off the routed database without it, which leaves the figures below open.
+- **ECO.** `make final` runs a timing ECO on the routed database (flow/eco.tcl, with eco_open.tcl, eco_clock.tcl, eco_drivers.tcl and eco_report.tcl) before fill. It opens the stage with placement estimates under the routing stage's SPEF, splits clock nets over a fanout of 8, twins or resizes clock leaves whose register pins are over 150 ps, takes links out of the register tree's delay chain until it sits at the core tree's mean on the extracted wires, repairs the electrical limits with the scan ports free, repairs hold and (by sizing only) setup, strengthens overloaded drivers, repairs hold again in the shift mode, and routes only the changed nets. On full-2's routed database (scratch trials, not flow runs) it left 0 router violations, setup -0.774 ns (TNS -70.8 ns), hold +0.044 ns, the register tree 25 ps from the core tree and every register clock pin under 150 ps; a later trial with driver strengthening everywhere and placement estimates left no slew or capacitance violation, but its setup repair, able to buffer there, strung 40 sg13g2_buf_1 on one path (-1.80 ns), so setup repair in the ECO now only sizes. The ECO as it stands has not finished on any database. On full-3 it did not finish: the router kept one net (from an ECO buffer into `u_coef_store.w_row1[26]`) short against the top edge of a W macro on Metal4 through 64 iterations and a further attempt from a new global route. The router had put a via on the Metal5 track 0.08 um above the macro, whose Metal4 pad reaches the macro's supply stripes, and it only costs those stripes. The flow now covers each SRAM with a Metal4 obstruction and closes the Metal5 track beside each north and south edge (runs/full-3-eco.rst). With them the ECO's router reached 0 violations on full-3's database at its eleventh iteration. The rest of that stage (antenna rounds, extraction and timing) had not ended when this was recorded. Until it routes, `make signoff ECO=0` signs off the routed database without it, which leaves the figures below open.
 - **Setup.** Inside the core the misses are add-and-compare chains: the narrowing unit of `chan_prep` (-1.259 ns, from `form_c` into `u_narrow.twice_q`), its multiply-accumulate, the lanes' tables, `u_cancel` and `u_llr.magnitude`. The `bist_rdata` outputs miss by 0.755 ns (1.597 ns in full-2); their drivers are what the ECO strengthens.
 - **Hold and removal.** Hold misses by 0.046 ns at SRAM data pins at the fast corner. In shift mode, `rst_n` into `u_axil_regs.core_reset_q` misses hold by 0.074 ns and `axi_aresetn` into `u_regs_reset.first_q` removal by 0.000125 ns. The ECO repairs both modes; in the full-2 trial hold ended at +0.044 ns on the extracted wires in the functional mode and at +0.050 ns in the session's shift-mode repair.
 - **Power.** Idle 16.50% and half load 58.60% of 36.49 mW (17.70% and 59.70% of 39.46 mW in full-2). The builder's delay buffers are now sg13g2_buf_8 and take 1.96 mW at idle, the upper tree's sg13g2_buf_16 1.90 mW and the 176 ungated flops 1.04 mW. Half load at 55% needs the idle share near 10%, so the always-on part of the tree has to shrink further: fewer delay buffers (balancing the gated branches otherwise) or a tree of smaller buffers.
