@@ -45,7 +45,7 @@ flow/macro_metal.tcl covers each SRAM with an obstruction on Metal4 and closes e
 Result
 ------
 
-With the Metal4 cover and the edge tracks (commit 83fab78) the router came down to 2 violations by its eighth iteration, two Metal2 shorts of ``_085713_`` at the macro's north-east corner (about 1265.7, 1329.3 um), and cleared them at its eleventh, 38 minutes after the stage started. The antenna check then found 37 nets (39 pins) in violation, and the stage went on with its antenna rounds, each a diode repair and another detailed route.
+With the Metal4 cover and the edge tracks (commit 83fab78) the router came down to 2 violations by its eighth iteration, two Metal2 shorts of ``_085713_`` at the macro's north-east corner (about 1265.7, 1329.3 um), and cleared them at its eleventh, 38 minutes after the stage started. The antenna check then found 37 nets (39 pins) in violation, and the stage went on with its antenna rounds, each a diode repair and another detailed route. The first round inserted 72 diodes.
 
 .. list-table::
    :header-rows: 1
