@@ -51,12 +51,17 @@ if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
 # The port delays are set against the register nearest the mean arrival,
 # which is chosen when the constraints are read, so they are read again
 # once the parasitics are in.
+# The incremental routes after each repair allow congestion too: an overflow
+# that is left at the end goes into the figures, and the routing gate refuses
+# it. On the first trial of the new clock trees one gcell at the mouth of the
+# W channel read 26 tracks of 25 after the electrical repair and stopped the
+# stage.
 estimate_parasitics -global_routing
 read_sdc $func_sdc
 repair_electrical
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
@@ -70,7 +75,7 @@ repair_hold_modes 0.1
 repair_electrical
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 
 # Antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
