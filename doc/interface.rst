@@ -214,7 +214,7 @@ A source that holds ``sc_valid`` high therefore sees exactly one accept every 4 
 Output
 ------
 
-Each accepted subcarrier produces exactly one output, in the order of acceptance. With ``llr_ready`` held high, ``llr_valid`` rises at the 32nd edge after the accept edge and the output transfers at the 33rd, so the latency from accept to transfer is exactly 33 cycles. An output is held until ``llr_valid`` and ``llr_ready`` are both high at an edge. Back-pressure never stalls the detector itself: the input stops accepting once every buffer entry holds or awaits a result. The buffer holds 10 entries with two lanes and 14 with three.
+Each accepted subcarrier produces exactly one output, in the order of acceptance. With ``llr_ready`` held high, ``llr_valid`` rises at the 34th edge after the accept edge and the output transfers at the 35th, so the latency from accept to transfer is exactly 35 cycles. An output is held until ``llr_valid`` and ``llr_ready`` are both high at an edge. Back-pressure never stalls the detector itself: the input stops accepting once every buffer entry holds or awaits a result. The buffer holds 10 entries with two lanes and 14 with three.
 
 ``llr_count`` is 2(m0 + m1), where m is the bits per real dimension of each stream (1, 2, 3 or 4). The LLRs of stream 0 come first, then those of stream 1. Within a stream the bits of the real part come first, most significant bit first, then those of the imaginary part. A positive LLR favours a bit value of 0. The mapping of bits to levels is the Gray code given in the specification.
 

@@ -275,7 +275,7 @@ A start is taken at an edge at which ``start`` is high and ``busy`` and ``bist_e
 Pipeline
 --------
 
-Edges are counted from the accept edge (0). With ``llr_ready`` high, a subcarrier's LLRs are in the output buffer at edge 32.
+Edges are counted from the accept edge (0). With ``llr_ready`` high, a subcarrier's LLRs are in the output buffer at edge 34.
 
 .. list-table::
    :header-rows: 1
@@ -318,22 +318,22 @@ Edges are counted from the accept edge (0). With ``llr_ready`` high, a subcarrie
      - 17
    * - Level 3 (cancellation, slice, residual, four merges)
      - lane
-     - 5
-     - 22
+     - 6
+     - 23
    * - Level 4 (rows, four merges)
      - lane
      - 5
-     - 27
-   * - LLR
+     - 28
+   * - LLR (differences, weighted products, packing)
      - llr_unit
-     - 4
-     - 31
+     - 5
+     - 33
    * - Output buffer
      - egress
      - 1
-     - 32
+     - 34
 
-The output transfers at edge 33 with ``llr_ready`` high, so the 36-cycle bound leaves three cycles in reserve.
+The output transfers at edge 35 with ``llr_ready`` high, so the 36-cycle bound leaves one cycle in reserve. Two cycles of the reserve are spent on sums that do not fit a cycle together with their operand selection. The cancellation selects its two products and reduces them with 16 z0 to a carry-save pair in one cycle and adds the pair in the next, so levels 3 and 4 start a cycle later. The LLR unit shifts each distance by the weight's exponent and reduces its product with the mantissa to a carry-save pair in one cycle, and adds the pair to a magnitude in the next. Stream 1 follows stream 0 a cycle later through the same three multipliers, and the LLRs are packed in a cycle of their own.
 
 Unit interfaces
 ~~~~~~~~~~~~~~~
@@ -357,13 +357,13 @@ Every unit works on the core clock except ``axil_regs``. "At edge k" means that 
      - At edge 7: ``z_valid``, ``z[47:0]`` (z0 real [11:0], z0 imaginary [23:12], z1 real [35:24], z1 imaginary [47:36]), ``z_lane``, ``z_tone``, ``z_qam``
    * - ``kbest_lane``
      - ``z_*`` and ``r_word`` at edge 7 when ``z_lane`` names it, registered at edge 8
-     - At edge 27: ``list_valid``, four survivors (valid, s2 real, s2 imaginary, s1 real, s1 imaginary as 5-bit odd levels, d as 20 bits) in list order, ``w0``, ``w1``, ``order``, ``qam``, ``tone``
+     - At edge 28: ``list_valid``, four survivors (valid, s2 real, s2 imaginary, s1 real, s1 imaginary as 5-bit odd levels, d as 20 bits) in list order, ``w0``, ``w1``, ``order``, ``qam``, ``tone``
    * - ``llr_unit``
-     - The lane's list at edge 27
-     - At edge 31: ``out_valid``, ``out_data[95:0]``, ``out_count[4:0]``, ``out_tone[9:0]``
+     - The lane's list at edge 28
+     - At edge 33: ``out_valid``, ``out_data[95:0]``, ``out_count[4:0]``, ``out_tone[9:0]``
    * - ``egress``
-     - Every LLR unit's output at edge 31
-     - Buffer written at edge 32, ``llr_*`` ports, ``credit_return``
+     - Every LLR unit's output at edge 33
+     - Buffer written at edge 34, ``llr_*`` ports, ``credit_return``
    * - ``chan_prep``
      - Start, entry, shadow table and a copy of the staging registers from ``table_ctrl``, abort on ``bist_en``
      - ``busy``, and three write requests (R word, W row 0, W row 1) with their own ready from ``coef_store``
