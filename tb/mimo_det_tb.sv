@@ -3,7 +3,7 @@ module mimo_det_tb;
 
   // Interface figures
   localparam int BUFFER_ENTRIES = 10;
-  localparam int VALID_EDGE = 32;
+  localparam int VALID_EDGE = 34;
   localparam int ACCEPT_SPACING = 4;
   localparam int SYMBOL_CYCLES = 6975;
   localparam int RESET_CYCLES = 16;
