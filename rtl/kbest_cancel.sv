@@ -2,12 +2,13 @@
 // Every s2 level is odd, so each product r12 s is an entry of the odd-multiple tables of r12 re and
 // r12 im, negated for a negative level. The level arrives one-hot by magnitude and sign (bit i for
 // 2i+1, bit 8+i for -(2i+1)), so each operand is an and-or of entries and their ones' complements.
-// A centre term is then one three-operand sum, with the carries of the complements in the low bits
-// of 16 z0, which are zero.
+// The first cycle reduces 16 z0 and the two operands to a carry-save pair, with the carries of the
+// complements in the low bits of 16 z0, which are zero, and the second cycle adds the pair.
 module kbest_cancel (
   input  logic                      clk,
   input  logic                      scan_en,
-  input  logic                      enable,
+  input  logic                      select_enable,
+  input  logic                      sum_enable,
   input  logic signed [11:0]        z0_real,
   input  logic signed [11:0]        z0_imaginary,
   input  logic signed [7:0][16:0]   real_multiple,
@@ -18,13 +19,21 @@ module kbest_cancel (
   output logic signed [17:0]        centre_imaginary
 );
 
-  logic centre_clk;
+  logic select_clk;
+  logic sum_clk;
 
-  clock_gate u_centre_gate (
+  clock_gate u_select_gate (
     .clk       (clk),
-    .enable    (enable),
+    .enable    (select_enable),
     .test_en   (scan_en),
-    .gated_clk (centre_clk)
+    .gated_clk (select_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (sum_enable),
+    .test_en   (scan_en),
+    .gated_clk (sum_clk)
   );
 
   // centre_real = 16 z0 re - r12 re s2 re + r12 im s2 im
@@ -67,9 +76,29 @@ module kbest_cancel (
   assign real_base = {{2{z0_real[11]}}, z0_real, 2'd0, real_carry};
   assign imaginary_base = {{2{z0_imaginary[11]}}, z0_imaginary, 2'd0, imaginary_carry};
 
-  always_ff @(posedge centre_clk) begin
-    centre_real <= signed'(real_base + real_first + real_second);
-    centre_imaginary <= signed'(imaginary_base + imaginary_first + imaginary_second);
+  // Carry-save pairs
+  function automatic logic [35:0] compress(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c);
+    logic [17:0] sum;
+    logic [17:0] carry;
+    sum = a ^ b ^ c;
+    carry = {(a[16:0] & b[16:0]) | (a[16:0] & c[16:0]) | (b[16:0] & c[16:0]), 1'b0};
+    return {sum, carry};
+  endfunction
+
+  logic [17:0] real_partial_sum;
+  logic [17:0] real_partial_carry;
+  logic [17:0] imaginary_partial_sum;
+  logic [17:0] imaginary_partial_carry;
+
+  always_ff @(posedge select_clk) begin
+    {real_partial_sum, real_partial_carry} <= compress(real_base, real_first, real_second);
+    {imaginary_partial_sum, imaginary_partial_carry} <= compress(imaginary_base, imaginary_first, imaginary_second);
+  end
+
+  // Final sums
+  always_ff @(posedge sum_clk) begin
+    centre_real <= signed'(real_partial_sum + real_partial_carry);
+    centre_imaginary <= signed'(imaginary_partial_sum + imaginary_partial_carry);
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// One K-best search lane. A subcarrier is registered at edge 8, its four survivors leave at edge 27, and
+// One K-best search lane. A subcarrier is registered at edge 8, its four survivors leave at edge 28, and
 // the next one may follow 8 cycles later. A shift register of phase bits (phase[k] is high in the cycle
 // that ends at edge k) drives every bank. Levels 1 and 2 depend on z1 alone, so they are sliced back to
 // back and merged from eight candidates, and each level-2 survivor then yields its level-3 and level-4
@@ -27,17 +27,17 @@ module kbest_lane (
 );
 
   // Phase bits
-  logic [28:9] phase;
+  logic [29:9] phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
     end else begin
-      phase <= {phase[27:9], in_valid};
+      phase <= {phase[28:9], in_valid};
     end
   end
 
-  assign list_valid = phase[28];
+  assign list_valid = phase[29];
 
   // Unit gates
   logic front_clk;
@@ -61,14 +61,14 @@ module kbest_lane (
 
   clock_gate u_third_gate (
     .clk       (clk),
-    .enable    (|phase[25:15]),
+    .enable    (|phase[26:15]),
     .test_en   (scan_en),
     .gated_clk (third_clk)
   );
 
   clock_gate u_fourth_gate (
     .clk       (clk),
-    .enable    (|phase[27:16]),
+    .enable    (|phase[28:16]),
     .test_en   (scan_en),
     .gated_clk (fourth_clk)
   );
@@ -281,14 +281,15 @@ module kbest_lane (
     .head_imaginary_select (second_head_im)
   );
 
-  // Centre terms of levels 3 and 4 at edges 15 to 18, one level-2 survivor a cycle
+  // Centre terms of levels 3 and 4 at edges 16 to 19, one level-2 survivor a cycle
   logic signed [17:0] third_centre;
   logic signed [17:0] fourth_centre;
 
   kbest_cancel u_cancel (
     .clk                     (third_clk),
     .scan_en                 (scan_en),
-    .enable                  (|phase[18:15]),
+    .select_enable           (|phase[18:15]),
+    .sum_enable              (|phase[19:16]),
     .z0_real                 (held_z0_re),
     .z0_imaginary            (held_z0_im),
     .real_multiple           (held_r12_re),
@@ -299,9 +300,9 @@ module kbest_lane (
     .centre_imaginary        (fourth_centre)
   );
 
-  // Level 3. Level-2 survivor n is the parent at edge 17 + n, so that its distance joins the squares
-  // of its children, whose row is registered at edge 18 + n and merged in the cycle after. The list is
-  // complete at edge 22 and has entry n at its head at edge 22 + n.
+  // Level 3. Level-2 survivor n is the parent at edge 18 + n, so that its distance joins the squares
+  // of its children, whose row is registered at edge 19 + n and merged in the cycle after. The list is
+  // complete at edge 23 and has entry n at its head at edge 23 + n.
   logic        third_parent_clk;
   logic        third_parent_valid;
   logic [19:0] third_parent_distance;
@@ -309,18 +310,19 @@ module kbest_lane (
 
   clock_gate u_third_parent_gate (
     .clk       (third_clk),
-    .enable    (|phase[20:17]),
+    .enable    (|phase[21:18]),
     .test_en   (scan_en),
     .gated_clk (third_parent_clk)
   );
 
-  // Survivor n sits at entry 2, 2, 1, 0 of the level-2 list in these cycles.
+  // The level-2 list holds still from edge 17 until the next subcarrier's at edge 22, with survivor n
+  // at entry 3 - n.
   always_ff @(posedge third_parent_clk) begin
     for (int n = 0; n < 4; n++) begin
-      if (phase[17 + n]) begin
-        third_parent_valid <= second_valid[n < 2 ? 2 : 3 - n];
-        third_parent_distance <= second_distance[n < 2 ? 2 : 3 - n];
-        third_parent_payload <= {4'b0001 << n, second_re[n < 2 ? 2 : 3 - n], second_im[n < 2 ? 2 : 3 - n]};
+      if (phase[18 + n]) begin
+        third_parent_valid <= second_valid[3 - n];
+        third_parent_distance <= second_distance[3 - n];
+        third_parent_payload <= {4'b0001 << n, second_re[3 - n], second_im[3 - n]};
       end
     end
   end
@@ -332,8 +334,8 @@ module kbest_lane (
   kbest_children u_third_children (
     .clk             (third_clk),
     .scan_en         (scan_en),
-    .slice_enable    (|phase[19:16]),
-    .residual_enable (|phase[20:17]),
+    .slice_enable    (|phase[20:17]),
+    .residual_enable (|phase[21:18]),
     .centre          (third_centre),
     .size            (held_size),
     .multiple        (far_table),
@@ -353,7 +355,7 @@ module kbest_lane (
 
   clock_gate u_third_row_gate (
     .clk       (third_clk),
-    .enable    (|phase[21:18]),
+    .enable    (|phase[22:19]),
     .test_en   (scan_en),
     .gated_clk (third_row_clk)
   );
@@ -370,7 +372,7 @@ module kbest_lane (
   // held in a flop with no reset that synthesis would fold away.
   assign third_row_valid = {third_row_tail_valid, 1'b1};
 
-  // The level-3 list is complete at edge 22 and then shifts out one entry a cycle from edge 23.
+  // The level-3 list is complete at edge 23 and then shifts out one entry a cycle from edge 24.
   logic             third_list_clk;
   logic [3:0]       third_valid;
   logic [3:0][19:0] third_distance;
@@ -382,7 +384,7 @@ module kbest_lane (
   kbest_insert #(
     .PAYLOAD_WIDTH (14)
   ) u_third_insert (
-    .first          (phase[19]),
+    .first          (phase[20]),
     .list_valid     (third_valid),
     .list_distance  (third_distance),
     .list_payload   (third_payload),
@@ -398,13 +400,13 @@ module kbest_lane (
 
   clock_gate u_third_list_gate (
     .clk       (third_clk),
-    .enable    (|phase[25:19]),
+    .enable    (|phase[26:20]),
     .test_en   (scan_en),
     .gated_clk (third_list_clk)
   );
 
   always_ff @(posedge third_list_clk) begin
-    if (|phase[22:19]) begin
+    if (|phase[23:20]) begin
       third_valid <= third_next_valid;
       third_distance <= third_next_distance;
       third_payload <= third_next_payload;
@@ -423,8 +425,8 @@ module kbest_lane (
   kbest_children u_fourth_children (
     .clk             (fourth_clk),
     .scan_en         (scan_en),
-    .slice_enable    (|phase[19:16]),
-    .residual_enable (|phase[20:17]),
+    .slice_enable    (|phase[20:17]),
+    .residual_enable (|phase[21:18]),
     .centre          (fourth_centre),
     .size            (held_size),
     .multiple        (far_table),
@@ -446,7 +448,7 @@ module kbest_lane (
 
     clock_gate u_row_gate (
       .clk       (fourth_clk),
-      .enable    (phase[18 + n]),
+      .enable    (phase[19 + n]),
       .test_en   (scan_en),
       .gated_clk (row_clk)
     );
@@ -476,7 +478,7 @@ module kbest_lane (
 
   clock_gate u_prepare_gate (
     .clk       (fourth_clk),
-    .enable    (|phase[26:23]),
+    .enable    (|phase[27:24]),
     .test_en   (scan_en),
     .gated_clk (prepare_clk)
   );
@@ -512,7 +514,7 @@ module kbest_lane (
   kbest_insert #(
     .PAYLOAD_WIDTH (15)
   ) u_fourth_insert (
-    .first          (phase[24]),
+    .first          (phase[25]),
     .list_valid     (list_survivor_valid),
     .list_distance  (list_distance),
     .list_payload   (final_payload),
@@ -531,7 +533,7 @@ module kbest_lane (
 
   clock_gate u_fourth_list_gate (
     .clk       (fourth_clk),
-    .enable    (|phase[27:24]),
+    .enable    (|phase[28:25]),
     .test_en   (scan_en),
     .gated_clk (fourth_list_clk)
   );

@@ -1,10 +1,9 @@
-// Max-log LLRs of one lane's final list. The first cycle maps every
-// survivor's levels to Gray bits in stream order and takes each survivor's
-// distance above the first. Three multipliers then weigh those distances by
-// the mantissa of stream 0 and, a cycle later, of stream 1, and each product
-// is shifted, rounded and saturated in the cycle after its multiply. Each bit
-// takes the magnitude of the first survivor in the list whose bit differs,
-// which is the closest because the list is sorted by distance.
+// Max-log LLRs of one lane's final list. The first cycle maps every survivor's levels to Gray bits in
+// stream order and takes each survivor's distance above the first. Each weight's exponent is applied
+// as a shift ahead of its mantissa, so that rounding and saturation sit at fixed bits, and every
+// product is reduced to a carry-save pair in one cycle and added in the next, stream 0 a cycle ahead
+// of stream 1. Each bit takes the magnitude of the first survivor whose bit differs, which is the
+// closest because the list is sorted by distance.
 module llr_unit (
   input  logic        clk,
   input  logic        rst_n,
@@ -47,52 +46,68 @@ module llr_unit (
     return bits;
   endfunction
 
-  // The weight is a small float, (8 + mantissa) << exponent, so one cheap
-  // multiply and a shift cover the whole range of noise levels. The multiply
-  // is written as shifted copies because synthesis Booth-codes a product
-  // and puts the coder's fanout in front of the adders.
-  function automatic logic [22:0] weigh(input logic [18:0] distance, input logic [2:0] mantissa);
-    logic [22:0] eight;
-    logic [22:0] one;
-    logic [22:0] two;
-    logic [22:0] four;
-    eight = {1'b0, distance, 3'd0};
-    one = mantissa[0] ? 23'(distance) : 23'd0;
-    two = mantissa[1] ? 23'({distance, 1'b0}) : 23'd0;
-    four = mantissa[2] ? 23'({distance, 2'b0}) : 23'd0;
-    return eight + one + two + four;
+  // The weight is a small float, (8 + mantissa) << exponent. The magnitude is
+  // min(31, round(distance x weight, 16)), and a distance that reaches 2^18
+  // once shifted gives 31 with any mantissa, so we shift first and keep 18
+  // bits and a saturation flag.
+  function automatic logic [18:0] spread(input logic [19:0] above, input logic [3:0] exponent);
+    logic [34:0] shifted;
+    shifted = 35'(above) << exponent;
+    return {|shifted[34:18], shifted[17:0]};
   endfunction
 
-  // Shift, round by 16 bits and saturate at 31. Only bits 20 to 15 of the
-  // shifted product reach the result, so the rounding is a 6-bit increment
-  // and every higher bit saturates.
-  function automatic logic [4:0] scale(input logic [22:0] product, input logic [3:0] exponent);
-    logic [37:0] shifted;
-    logic [5:0]  window;
-    shifted = {15'd0, product} << exponent;
-    window = shifted[20:15];
-    if (shifted[37:21] != 17'd0 || window == 6'h3F) begin
-      return 5'd31;
-    end
-    return 5'(({1'b0, window} + 7'd1) >> 1);
+  function automatic logic [43:0] compress(input logic [21:0] a, input logic [21:0] b, input logic [21:0] c);
+    logic [21:0] sum;
+    logic [21:0] carry;
+    sum = a ^ b ^ c;
+    carry = {(a[20:0] & b[20:0]) | (a[20:0] & c[20:0]) | (b[20:0] & c[20:0]), 1'b0};
+    return {sum, carry};
+  endfunction
+
+  // The mantissa as shifted copies, with the rounding half as a fifth operand.
+  // The total stays below 2^22, so the pair needs no wider sum.
+  function automatic logic [43:0] weigh(input logic [17:0] scaled, input logic [2:0] mantissa);
+    logic [21:0] eight;
+    logic [21:0] one;
+    logic [21:0] two;
+    logic [21:0] four;
+    logic [21:0] sum;
+    logic [21:0] carry;
+    eight = {1'b0, scaled, 3'd0};
+    one = mantissa[0] ? 22'(scaled) : 22'd0;
+    two = mantissa[1] ? 22'({scaled, 1'b0}) : 22'd0;
+    four = mantissa[2] ? 22'({scaled, 2'b0}) : 22'd0;
+    {sum, carry} = compress(eight, one, two);
+    {sum, carry} = compress(sum, carry, four);
+    return compress(sum, carry, 22'h008000);
+  endfunction
+
+  // Bits 21 to 16 of the completed sum are the rounded magnitude.
+  function automatic logic [4:0] magnitude(input logic saturated, input logic [21:0] sum, input logic [21:0] carry);
+    logic [21:0] total;
+    total = sum + carry;
+    return (saturated || total[21]) ? 5'd31 : total[20:16];
   endfunction
 
   // Valid bits
   logic valid_1;
   logic valid_2;
   logic valid_3;
+  logic valid_4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
+      valid_4 <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       valid_1 <= list_valid;
       valid_2 <= valid_1;
       valid_3 <= valid_2;
-      out_valid <= valid_3;
+      valid_4 <= valid_3;
+      out_valid <= valid_4;
     end
   end
 
@@ -100,13 +115,14 @@ module llr_unit (
   logic unit_clk;
   logic bits_clk;
   logic weight_clk;
-  logic product_clk;
-  logic magnitude_clk;
+  logic partial_clk;
+  logic magnitude_0_clk;
+  logic magnitude_1_clk;
   logic pack_clk;
 
   clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (list_valid | valid_1 | valid_2 | valid_3),
+    .enable    (list_valid | valid_1 | valid_2 | valid_3 | valid_4),
     .test_en   (scan_en),
     .gated_clk (unit_clk)
   );
@@ -125,32 +141,38 @@ module llr_unit (
     .gated_clk (weight_clk)
   );
 
-  clock_gate u_product_gate (
+  clock_gate u_partial_gate (
     .clk       (unit_clk),
     .enable    (valid_1 | valid_2),
     .test_en   (scan_en),
-    .gated_clk (product_clk)
+    .gated_clk (partial_clk)
   );
 
-  clock_gate u_magnitude_gate (
+  clock_gate u_magnitude_0_gate (
     .clk       (unit_clk),
     .enable    (valid_2),
     .test_en   (scan_en),
-    .gated_clk (magnitude_clk)
+    .gated_clk (magnitude_0_clk)
+  );
+
+  clock_gate u_magnitude_1_gate (
+    .clk       (unit_clk),
+    .enable    (valid_3),
+    .test_en   (scan_en),
+    .gated_clk (magnitude_1_clk)
   );
 
   clock_gate u_pack_gate (
     .clk       (unit_clk),
-    .enable    (valid_3),
+    .enable    (valid_4),
     .test_en   (scan_en),
     .gated_clk (pack_clk)
   );
 
-  // Bits in stream order and distances above the first survivor. A bit's
-  // slot is 4 x dimension + position, with the dimensions stream 0 real,
-  // stream 0 imaginary, stream 1 real and stream 1 imaginary.
+  // Bits in stream order. A bit's slot is 4 x dimension + position, with the
+  // dimensions stream 0 real, stream 0 imaginary, stream 1 real and stream 1
+  // imaginary.
   logic [15:0] survivor_bits [4];
-  logic [18:0] survivor_distance [1:3];
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -170,19 +192,16 @@ module llr_unit (
     end
   end
 
-  // A distance of 2^19 or more scales to 31 even with the smallest weight,
-  // so we clamp it there to keep the multipliers narrow.
-  for (genvar j = 1; j < 4; j++) begin : g_distance
-    logic [19:0] above;
-    assign above = list_distance[20*j +: 20] - list_distance[19:0];
-    assign survivor_distance[j] = above[19] ? 19'h7FFFF : above[18:0];
-  end
-
   // This bank is read until the output edge. The next list of the lane comes
-  // eight cycles later, so it needs no second copy.
+  // eight cycles later, so it needs no second copy. Each distance above the
+  // first is taken in halves, with the upper half also one less, and the low
+  // half's borrow picks between them in the next cycle. Synthesis maps a lone
+  // 20-bit subtract as a ripple that does not fit the cycle.
   logic [15:0] ml_bits;
   logic [15:0] differ [1:3];
-  logic [18:0] distance [1:3];
+  logic [10:0] low_above [1:3];
+  logic [9:0]  high_above [1:3];
+  logic [9:0]  high_above_less [1:3];
   logic [6:0]  weight_1;
   logic [3:0]  qam;
   logic [9:0]  tone;
@@ -191,44 +210,51 @@ module llr_unit (
     ml_bits <= survivor_bits[0];
     for (int j = 1; j < 4; j++) begin
       differ[j] <= (survivor_bits[j] ^ survivor_bits[0]) & {16{list_survivor_valid[j]}};
-      distance[j] <= survivor_distance[j];
+      low_above[j] <= {1'b0, list_distance[20*j +: 10]} - {1'b0, list_distance[9:0]};
+      high_above[j] <= list_distance[20*j+10 +: 10] - list_distance[19:10];
+      high_above_less[j] <= list_distance[20*j+10 +: 10] + ~list_distance[19:10];
     end
     weight_1 <= list_w1;
     qam <= list_qam;
     tone <= list_tone;
   end
 
-  // Weight of the stream being scaled, stream 0 then stream 1
+  // Weight of the stream being reduced, stream 0 then stream 1
   logic [6:0] weight;
 
   always_ff @(posedge weight_clk) begin
     weight <= valid_1 ? weight_1 : list_w0;
   end
 
-  // Products, stream 0 then stream 1
-  logic [22:0] product [1:3];
-  logic [3:0]  exponent;
+  // Carry-save products, stream 0 then stream 1
+  logic        partial_saturated [1:3];
+  logic [21:0] partial_sum [1:3];
+  logic [21:0] partial_carry [1:3];
 
-  always_ff @(posedge product_clk) begin
+  always_ff @(posedge partial_clk) begin
     for (int j = 1; j < 4; j++) begin
-      product[j] <= weigh(distance[j], weight[2:0]);
+      logic [19:0] above;
+      logic [18:0] scaled;
+      above = {low_above[j][10] ? high_above_less[j] : high_above[j], low_above[j][9:0]};
+      scaled = spread(above, weight[6:3]);
+      partial_saturated[j] <= scaled[18];
+      {partial_sum[j], partial_carry[j]} <= weigh(scaled[17:0], weight[2:0]);
     end
-    exponent <= weight[6:3];
   end
 
-  // Magnitudes of stream 0. Those of stream 1 are formed in the output cycle.
+  // Magnitudes of stream 0, then of stream 1
   logic [4:0] magnitude_0 [1:3];
   logic [4:0] magnitude_1 [1:3];
 
-  always_ff @(posedge magnitude_clk) begin
+  always_ff @(posedge magnitude_0_clk) begin
     for (int j = 1; j < 4; j++) begin
-      magnitude_0[j] <= scale(product[j], exponent);
+      magnitude_0[j] <= magnitude(partial_saturated[j], partial_sum[j], partial_carry[j]);
     end
   end
 
-  always_comb begin
+  always_ff @(posedge magnitude_1_clk) begin
     for (int j = 1; j < 4; j++) begin
-      magnitude_1[j] = scale(product[j], exponent);
+      magnitude_1[j] <= magnitude(partial_saturated[j], partial_sum[j], partial_carry[j]);
     end
   end
 
