@@ -3,7 +3,8 @@
 // r12 im, negated for a negative level. The level arrives one-hot by magnitude and sign (bit i for
 // 2i+1, bit 8+i for -(2i+1)), so each operand is an and-or of entries and their ones' complements.
 // The first cycle reduces 16 z0 and the two operands to a carry-save pair, with the carries of the
-// complements in the low bits of 16 z0, which are zero, and the second cycle adds the pair.
+// complements in the low bits of 16 z0, which are zero, and adds the low 8 bits of the pair. The
+// second cycle adds the upper 10 bits with the carry out of the low ones.
 module kbest_cancel (
   input  logic                      clk,
   input  logic                      scan_en,
@@ -85,20 +86,35 @@ module kbest_cancel (
     return {sum, carry};
   endfunction
 
-  logic [17:0] real_partial_sum;
-  logic [17:0] real_partial_carry;
-  logic [17:0] imaginary_partial_sum;
-  logic [17:0] imaginary_partial_carry;
+  logic [17:0] real_sum;
+  logic [17:0] real_carry_vector;
+  logic [17:0] imaginary_sum;
+  logic [17:0] imaginary_carry_vector;
+
+  assign {real_sum, real_carry_vector} = compress(real_base, real_first, real_second);
+  assign {imaginary_sum, imaginary_carry_vector} = compress(imaginary_base, imaginary_first, imaginary_second);
+
+  // Low bits summed, upper bits still a pair
+  logic [8:0] real_low;
+  logic [9:0] real_high_sum;
+  logic [9:0] real_high_carry;
+  logic [8:0] imaginary_low;
+  logic [9:0] imaginary_high_sum;
+  logic [9:0] imaginary_high_carry;
 
   always_ff @(posedge select_clk) begin
-    {real_partial_sum, real_partial_carry} <= compress(real_base, real_first, real_second);
-    {imaginary_partial_sum, imaginary_partial_carry} <= compress(imaginary_base, imaginary_first, imaginary_second);
+    real_low <= 9'(real_sum[7:0]) + 9'(real_carry_vector[7:0]);
+    real_high_sum <= real_sum[17:8];
+    real_high_carry <= real_carry_vector[17:8];
+    imaginary_low <= 9'(imaginary_sum[7:0]) + 9'(imaginary_carry_vector[7:0]);
+    imaginary_high_sum <= imaginary_sum[17:8];
+    imaginary_high_carry <= imaginary_carry_vector[17:8];
   end
 
   // Final sums
   always_ff @(posedge sum_clk) begin
-    centre_real <= signed'(real_partial_sum + real_partial_carry);
-    centre_imaginary <= signed'(imaginary_partial_sum + imaginary_partial_carry);
+    centre_real <= signed'({real_high_sum + real_high_carry + 10'(real_low[8]), real_low[7:0]});
+    centre_imaginary <= signed'({imaginary_high_sum + imaginary_high_carry + 10'(imaginary_low[8]), imaginary_low[7:0]});
   end
 
 endmodule
