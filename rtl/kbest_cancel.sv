@@ -2,12 +2,14 @@
 // Every s2 level is odd, so each product r12 s is an entry of the odd-multiple tables of r12 re and
 // r12 im, negated for a negative level. The level arrives one-hot by magnitude and sign (bit i for
 // 2i+1, bit 8+i for -(2i+1)), so each operand is an and-or of entries and their ones' complements.
-// A centre term is then one three-operand sum, with the carries of the complements in the low bits
-// of 16 z0, which are zero.
+// The first cycle reduces 16 z0 and the two operands to a carry-save pair, with the carries of the
+// complements in the low bits of 16 z0, which are zero, and adds the low 8 bits of the pair. The
+// second cycle adds the upper 10 bits with the carry out of the low ones.
 module kbest_cancel (
   input  logic                      clk,
   input  logic                      scan_en,
-  input  logic                      enable,
+  input  logic                      select_enable,
+  input  logic                      sum_enable,
   input  logic signed [11:0]        z0_real,
   input  logic signed [11:0]        z0_imaginary,
   input  logic signed [7:0][16:0]   real_multiple,
@@ -18,13 +20,21 @@ module kbest_cancel (
   output logic signed [17:0]        centre_imaginary
 );
 
-  logic centre_clk;
+  logic select_clk;
+  logic sum_clk;
 
-  clock_gate u_centre_gate (
+  clock_gate u_select_gate (
     .clk       (clk),
-    .enable    (enable),
+    .enable    (select_enable),
     .test_en   (scan_en),
-    .gated_clk (centre_clk)
+    .gated_clk (select_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (sum_enable),
+    .test_en   (scan_en),
+    .gated_clk (sum_clk)
   );
 
   // centre_real = 16 z0 re - r12 re s2 re + r12 im s2 im
@@ -67,9 +77,44 @@ module kbest_cancel (
   assign real_base = {{2{z0_real[11]}}, z0_real, 2'd0, real_carry};
   assign imaginary_base = {{2{z0_imaginary[11]}}, z0_imaginary, 2'd0, imaginary_carry};
 
-  always_ff @(posedge centre_clk) begin
-    centre_real <= signed'(real_base + real_first + real_second);
-    centre_imaginary <= signed'(imaginary_base + imaginary_first + imaginary_second);
+  // Carry-save pairs
+  function automatic logic [35:0] compress(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c);
+    logic [17:0] sum;
+    logic [17:0] carry;
+    sum = a ^ b ^ c;
+    carry = {(a[16:0] & b[16:0]) | (a[16:0] & c[16:0]) | (b[16:0] & c[16:0]), 1'b0};
+    return {sum, carry};
+  endfunction
+
+  logic [17:0] real_sum;
+  logic [17:0] real_carry_vector;
+  logic [17:0] imaginary_sum;
+  logic [17:0] imaginary_carry_vector;
+
+  assign {real_sum, real_carry_vector} = compress(real_base, real_first, real_second);
+  assign {imaginary_sum, imaginary_carry_vector} = compress(imaginary_base, imaginary_first, imaginary_second);
+
+  // Low bits summed, upper bits still a pair
+  logic [8:0] real_low;
+  logic [9:0] real_high_sum;
+  logic [9:0] real_high_carry;
+  logic [8:0] imaginary_low;
+  logic [9:0] imaginary_high_sum;
+  logic [9:0] imaginary_high_carry;
+
+  always_ff @(posedge select_clk) begin
+    real_low <= 9'(real_sum[7:0]) + 9'(real_carry_vector[7:0]);
+    real_high_sum <= real_sum[17:8];
+    real_high_carry <= real_carry_vector[17:8];
+    imaginary_low <= 9'(imaginary_sum[7:0]) + 9'(imaginary_carry_vector[7:0]);
+    imaginary_high_sum <= imaginary_sum[17:8];
+    imaginary_high_carry <= imaginary_carry_vector[17:8];
+  end
+
+  // Final sums
+  always_ff @(posedge sum_clk) begin
+    centre_real <= signed'({real_high_sum + real_high_carry + 10'(real_low[8]), real_low[7:0]});
+    centre_imaginary <= signed'({imaginary_high_sum + imaginary_high_carry + 10'(imaginary_low[8]), imaginary_low[7:0]});
   end
 
 endmodule
