@@ -43,7 +43,15 @@ The size is nearly twice the plan because the kit has no full-adder cell and eac
 - **Power.** Idle 16.50% and half load 58.60% of 36.49 mW (17.70% and 59.70% of 39.46 mW in full-2). The builder's delay buffers are now sg13g2_buf_8 and take 1.96 mW at idle, the upper tree's sg13g2_buf_16 1.90 mW and the 176 ungated flops 1.04 mW. Half load at 55% needs the idle share near 10%, so the always-on part of the tree has to shrink further: fewer delay buffers (balancing the gated branches otherwise) or a tree of smaller buffers.
 - **Clocks.** The register tree is 205 ps late against the core tree at the slow corner on extracted wires (51 ps on the clock stage's estimates), and 17 register clock pins (55 clock-network pins) have a slew over 150 ps at the typical corner. Both are what the ECO's clock edits repair.
 - **Electrical.** 13 pins over the slew limit and 36 over the capacitance limit at the slow corner, and one SRAM output pin over its 64 fF at the typical and fast corners, all on extracted wires. Fanout passes.
-- **RTL freeze** is declared at commit 92ffad3. The RTL has not changed since, and flow run full-3 is built from it. From here on an RTL change needs a reason from a report, a review or a failing test. Two RTL changes that the full-2 reports pointed at were weighed and not made. A register for `bist_rdata` near the ports would make a memory-test read show three cycles after its strobe instead of the interface's two, and the full-2 path report puts the miss in the drive of the long wires (a `sg13g2_nand2_2` into 0.27 pF at a slew of 1.3 ns, a `sg13g2_buf_1` at the port), which the ECO now strengthens. Gating the ungated flops would save at most their 1.1 mW: they are the lanes' valid shift registers, the reset synchronizers, handshake and credit flops and the memory-test strobes, and the clock tree's always-on delay buffers (3.79 mW on full-2) are the larger part of the idle power.
+- **RTL freeze** was declared at commit 92ffad3, and flow run full-3 was built from it. Each RTL change since has its reason in a full-3 report or a review case:
+
+  | Change | Reason |
+  |---|---|
+  | A PREP start is refused while a swap is pending, every swap waits for channel preparation, and a memory test sets `CORE_WAS_RESET`, which refuses PREP and SWAP writes until cleared (`table_ctrl`, `axil_regs`) | Review cases DR-12 to DR-14: groups of one update split across both tables, a swap after a reset or memory test putting a half-written table in use, the first swap not waiting for its group |
+  | A pipeline stage in the narrowing unit and in the multiply-accumulate of `chan_prep`, and the microprogram rescheduled for a product latency of six (126 of 128 cycles a group) | full-3: `u_chan_prep.u_narrow.twice_q` -1.24 ns and `u_chan_prep.u_mac` -0.88 ns at sign-off, already the worst at detailed placement |
+  | The lanes' table multiples and cancellation operands restructured, and the cancellation and LLR products given a second cycle each (latency 33 to 35 cycles of the 36 allowed) | full-3: `u_cancel` -0.87 ns, `u_llr` -0.76 ns, `far_table` and `near_table` -0.71 ns at sign-off |
+  | `bist_rdata` leaves a register, so a memory-test read shows three cycles after its strobe instead of two | full-3: -0.755 ns at the `bist_rdata` outputs at sign-off, and at best +0.23 ns at detailed placement on the direct path, with 0.3 to 0.5 ns lost after placement |
+  | Valid bits, phase registers, pointers and sequencers moved behind their unit's clock gate (free-running flops of the detector from 219 to 55) | full-3: idle 16.50% and half load 58.60% of full load; each free-running flop costs about 12 uW at idle with its clock leaf |
 - Three mutants survive, each with a reason that no port can show it. A slicing compare in `kbest_children` whose low bits the centre's factor of 16 fixes, an acknowledge in `table_ctrl` that falls one cycle later but inside the register reset, and a clock gate in `chan_prep` that only reloads a bank with the value it already holds.
 - Only `LANES` = 2 is simulated by the testbench.
 - `signoff/pending` lists every item that the sign-off run found open, with its figure.
