@@ -1,4 +1,5 @@
 """Rewrites a netlist VCD so that every cell pin on a dumped net has a variable of its own."""
+import itertools
 import re
 import sys
 
@@ -24,14 +25,54 @@ for match in statement.finditer(body):
 if not instance_pins:
     raise SystemExit("vcd_pins: no instance found in %s" % netlist_path)
 
+# Identifiers
+# Verilator can hand out an identifier that begins with '#', which the
+# timing tool's VCD reader takes for a time stamp after a real value. Such
+# identifiers are renamed throughout the file.
+source = open(in_path)
+lines = []
+for line in source:
+    lines.append(line)
+    if line.startswith("$enddefinitions") or line.split()[:1] == ["$enddefinitions"]:
+        break
+codes = set(line.split()[3] for line in lines if line.split()[:1] == ["$var"])
+
+
+def identifier(number):
+    text = ""
+    while True:
+        number, digit = divmod(number, 94)
+        text += chr(33 + digit)
+        if not number:
+            return text
+
+
+fresh = (code for code in map(identifier, itertools.count()) if code[0] != "#" and code not in codes)
+rename = {code: next(fresh) for code in sorted(codes) if code.startswith("#")}
+
+
+def renamed(line):
+    words = line.split()
+    if not rename or not words:
+        return line
+    if words[0] == "$var" and words[3] in rename:
+        words[3] = rename[words[3]]
+        return " " * (len(line) - len(line.lstrip())) + " ".join(words) + "\n"
+    if line[0] in "bBrR" and len(words) == 2 and words[1] in rename:
+        return "%s %s\n" % (words[0], rename[words[1]])
+    if line[0] in "01xXzZ" and len(words) == 1 and words[0][1:] in rename:
+        return line[0] + rename[words[0][1:]] + "\n"
+    return line
+
+
 # Header
 # A net takes its code from its own variable in the scope, or from any pin
 # on it that the simulator dumped under the instance's scope.
-source = open(in_path)
 header = []
 stack = []
 net_code = {}
-for line in source:
+for line in lines:
+    line = renamed(line)
     words = line.split()
     if words[:1] == ["$scope"]:
         stack.append(words[2])
@@ -68,7 +109,11 @@ for where, line in header:
                 out.write("$var wire 1 %s %s $end\n" % (code, pin))
             out.write("$upscope $end\n")
     out.write(line)
-for chunk in iter(lambda: source.read(1 << 24), ""):
-    out.write(chunk)
+if rename:
+    for line in source:
+        out.write(renamed(line))
+else:
+    for chunk in iter(lambda: source.read(1 << 24), ""):
+        out.write(chunk)
 out.close()
-print("vcd_pins: %d nets dumped, %d pins on %d instances" % (len(net_code), pins, instances))
+print("vcd_pins: %d nets dumped, %d pins on %d instances, %d identifiers renamed" % (len(net_code), pins, instances, len(rename)))
