@@ -95,8 +95,8 @@ The plan was reviewed before design work began, from the statement of work and t
    * - DR-17
      - To measure the two delay steps, the script leaves a long and a short delay cell (0.80 ns) on the earliest unit of either clock. That unit was the byte gate of ``u_axil_regs.g_stage[1].g_byte[3]``, which needed less than 0.1 ns and would otherwise have got no delay cell. Its four ``byte_q`` registers become the latest of the register clock, at 3.61 ns at the slow corner against the tree's mean of 2.88 ns (both midway between early and late). Hold from ``s_axi_wdata`` into them misses by 0.58 ns at the slow corner, and the scan shift into them by 0.17 ns at the fast corner.
      - low
-     - The calibration cells are taken out after measuring, or the steps are measured on a core-clock unit whose shortfall is larger than both.
-     - Clock stage hold repair (the stage meets hold at the fast corner), but the bank stays 0.77 ns after the mean. Open
+     - The two cells are taken out again after measuring (flow/clock_tree.tcl), and the unit is then balanced like every other.
+     - Clock stage report. In the tree-only runs of flow run ``clock-review`` the latest register clock pin sits 0.15 ns after the register tree's mean at the slow corner (3.28 against 3.13 ns), against 0.73 ns before
    * - DR-18
      - The four delay cells ahead of ``axi_clk_root`` (1.99 ns) bring the register tree's mean to the core mean at the slow corner (2.88 ns for both), but at the fast corner the register tree is 103 ps early (1.23 against 1.34 ns). sg13g2_dlygate4sd3_1 falls to 0.46 of its slow delay at the fast corner and sg13g2_buf_4 only to 0.50. The mean also says nothing about the registers that cross. The staging bytes (1.15 ns at the fast corner) feed the ``chan_prep`` input bank (1.63 ns) with no logic between them, so hold from ``axi_clk`` to ``core_clk`` fails on 158 endpoints at the fast corner (worst -0.38 ns) and on 134 at the slow corner (worst -0.45 ns) before repair. These figures include the 100 ps port skew. Setup from ``axi_clk`` to ``core_clk`` has at least 1.39 ns to spare.
      - low

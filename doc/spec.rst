@@ -535,7 +535,7 @@ The builder's dummy loads are turned off, because the units are balanced by dela
 Balancing
 ^^^^^^^^^
 
-The builder balances each leaf net on its own, so the units come out as far apart as their depths. We balance them by measured arrivals at the slow corner. The latest unit's mean register arrival is the target of its clock. Delay cells go right below each unit gate until the mean of all the unit's registers meets the target, then below each bank gate level by level, and last ahead of the registers that a unit gate drives beside its bank gates. All of these stop with their gate in idle. A chain takes sg13g2_dlygate4sd3_1 (0.60 ns each on this block, measured on the earliest unit) and sg13g2_dlygate4sd1_1 (0.20 ns) for the rest, because the long cell gives three times the delay for about twice the power.
+The builder balances each leaf net on its own, so the units come out as far apart as their depths. We balance them by measured arrivals at the slow corner. The latest unit's mean register arrival is the target of its clock. Delay cells go right below each unit gate until the mean of all the unit's registers meets the target, then below each bank gate level by level, and last ahead of the registers that a unit gate drives beside its bank gates. All of these stop with their gate in idle. A chain takes sg13g2_dlygate4sd3_1 (0.60 ns each on this block) and sg13g2_dlygate4sd1_1 (0.20 ns) for the rest, because the long cell gives three times the delay for about twice the power. Both delays are measured by putting one cell of each kind below the earliest unit gate, and the two cells are taken out again before that unit is balanced like the others.
 
 The ungated registers of each unit hang on their head, which takes them off the trunk, and get delay cells there up to the same target. These chains are always on, but an ungated register that is early would cost setup on every path into it from a gated one, and hold buffers on every path out. The trunk carries no balancing delay.
 

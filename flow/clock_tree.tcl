@@ -98,6 +98,18 @@ proc delay_chain {net loads delay location} {
   return $net
 }
 
+# Takes a buffer or delay cell out of a clock net again
+proc remove_clock_cell {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach load [net_loads $output] {
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 proc output_location {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -406,15 +418,18 @@ proc place_chain {net delay} {
   delay_chain $net [net_loads $net] $delay [output_location $net]
 }
 
-# The delay of each cell is measured where it is first used
+# The delay of each cell is measured on the earliest unit, and the cell is
+# taken out again before balancing.
 proc calibrate_step {net kind cell} {
   set registers [registers_below $net]
   set before [mean_arrival $registers]
-  clock_buffer $net [net_loads $net] $cell clock_delay_$::delay_index [output_location $net]
+  set output [clock_buffer $net [net_loads $net] $cell clock_delay_$::delay_index [output_location $net]]
   incr ::delay_index
   estimate_parasitics -placement
   dict set ::delay_step $kind [expr {[mean_arrival $registers] - $before}]
   puts [format "%s delay cell %s: %.3f ns" $kind $cell [dict get $::delay_step $kind]]
+  remove_clock_cell [driver_of $output]
+  estimate_parasitics -placement
 }
 
 proc balance {targets} {
