@@ -105,8 +105,8 @@ The plan was reviewed before design work began, from the statement of work and t
    * - DR-19
      - Below a unit gate with more than 8 lower gates, each group of lower gates gets a sg13g2_buf_4, whatever the distance it has to cover. In ``chan_prep`` the second group buffer drives its output gates with a slew of 0.38 ns at the typical corner, and the clock pin of ``g_output_gate[3]`` sees 0.43 ns, against at most 0.10 ns at any register clock pin.
      - low
-     - The group buffers are sized by the span of their net, like the trunk buffers.
-     - Open
+     - The group buffers are sized by the span of their net, like the trunk buffers (flow/clock_tree.tcl).
+     - Slew at the typical corner on the tree of flow run ``clock-review`` (trial 1, estimated wires): the worst gate clock pin is ``g_output_gate[3]`` of ``chan_prep`` at 0.21 ns instead of 0.43 ns, and 14 gate clock pins remain between 150 and 210 ps, all below bank and output gates. Register clock pins stay within 0.101 ns
    * - DR-20
      - Each macro tap is set on its own and rounded to the nearest whole delay cell (about 0.2 ns), and ``A_CLK`` ends up leading the mean of the read registers by 0.17 to 0.30 ns instead of 0.30 ns. ``g_table[1].u_w1`` has the 0.17 ns lead, which takes 0.13 ns from its SRAM read path.
      - low

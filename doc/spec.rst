@@ -525,7 +525,7 @@ Each clock has a short always-on trunk that ends at the unit gates, and everythi
 
 The pass-through stages get taps of their own, so that their clock leaves are counted with them and not with the detector.
 
-Buffers are sized by the net that they drive. Trunk buffers get sg13g2_buf_16 only where the net spans more than 1,200 um, sg13g2_buf_8 above 250 um and sg13g2_buf_4 below. The builder is given sg13g2_buf_4 alone. A gate cell is too weak for the wire across a unit, so a gate that feeds lower gates drives a single buffer beside it. Two rules keep every pin within the kit's fanout of 8 and every register clock pin within 150 ps at the typical corner:
+Buffers are sized by the net that they drive. Trunk buffers, and the group buffers below a gate that drives more than 8 lower gates, get sg13g2_buf_16 only where the net spans more than 1,200 um, sg13g2_buf_8 above 250 um and sg13g2_buf_4 below. The builder is given sg13g2_buf_4 alone. A gate cell is too weak for the wire across a unit, so a gate that feeds lower gates drives a single buffer beside it. Two rules keep every pin within the kit's fanout of 8 and every register clock pin within 150 ps at the typical corner:
 
 - The builder's own root buffer can drive all first-level buffers of a leaf net, so such nets are split into groups of 8 (flow/clock_split.tcl).
 - The builder puts registers that lie far apart into one cluster, which in an early trial left 49 pins between 150 and 500 ps. Every clock net with a register load is therefore cut in halves, with a buffer for each part, until each part lies within 250 um, and registers that lie together far from their driver get a buffer beside them.

@@ -234,6 +234,7 @@ foreach {clock port} {core_clk clk axi_clk axi_aclk} {
 # output drives the lower gates in groups of up to 8, because the gate cell
 # is too weak for the wire across a unit.
 set gate_nets {}
+set group_nets {}
 set register_heads {}
 foreach inst [$block getInsts] {
   if {![is_gate $inst]} {
@@ -266,7 +267,7 @@ foreach inst [$block getInsts] {
   if {[llength $groups] > 1} {
     set index 0
     foreach group $groups {
-      clock_buffer $driven $group sg13g2_buf_4 ${name}_group_$index [centroid $group]
+      lappend group_nets [clock_buffer $driven $group sg13g2_buf_4 ${name}_group_$index [centroid $group]]
       incr index
     }
   }
@@ -387,10 +388,11 @@ foreach net [$block getNets] {
 puts "leaf nets cut to 250 um: $cut buffers"
 detailed_placement
 
-# Trunk sizes
-# Each trunk buffer is sized for the net it drives: sg13g2_buf_16 only where
-# the net spans more than 1,200 um, sg13g2_buf_8 above 250 um.
-foreach net $trunk_nets {
+# Trunk and group sizes
+# Each trunk buffer, and each group buffer below a gate, is sized for the
+# net it drives: sg13g2_buf_16 only where the net spans more than 1,200 um,
+# sg13g2_buf_8 above 250 um.
+foreach net [concat $trunk_nets $group_nets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set span [net_span $net]
