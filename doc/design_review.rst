@@ -111,4 +111,4 @@ The plan was reviewed before design work began, from the statement of work and t
      - Each macro tap is set on its own and rounded to the nearest whole delay cell (about 0.2 ns), and ``A_CLK`` ends up leading the mean of the read registers by 0.17 to 0.30 ns instead of 0.30 ns. ``g_table[1].u_w1`` has the 0.17 ns lead, which takes 0.13 ns from its SRAM read path.
      - low
      - The chain is rounded down and the leads are checked once all six taps are in, so that no lead is under 0.3 ns. The address side has several nanoseconds to spare.
-     - Clock stage report (``A_CLK`` against its read registers), still 0.17 ns after the stage's repair. Open
+     - Clock stage report (``A_CLK`` against its read registers). On the trees of flow run ``clock-review`` the six leads are 0.303, 0.331, 0.322, 0.325, 0.441 and 0.466 ns at the slow corner. The longest comes from ``g_table[0].u_w0``, whose chain ended in a long cell that the check replaced by short ones

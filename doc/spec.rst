@@ -542,7 +542,7 @@ The ungated registers of each unit hang on their head, which takes them off the 
 Macros and the register clock
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The six macros come off the core clock while the trees are built. Each then gets an sg13g2_buf_8 beside its clock pins, fed through delay cells from the nearest trunk net with room, so that ``A_CLK`` arrives about 0.3 ns ahead of the mean of the macro's read registers. The SRAM read path from ``A_CLK`` binds, while the address has several nanoseconds to spare.
+The six macros come off the core clock while the trees are built. Each then gets an sg13g2_buf_8 beside its clock pins, fed through delay cells from the nearest trunk net with room, so that ``A_CLK`` arrives at least 0.3 ns ahead of the mean of the macro's read registers. The chain is rounded down to whole cells, and once all six taps are in, a tap whose lead came out under 0.3 ns loses the cell next to its buffer and gets short cells back for what that cell gave beyond the lead. On the trial tree the leads are 0.30 to 0.47 ns. The SRAM read path from ``A_CLK`` binds, while the address has several nanoseconds to spare.
 
 The register tree is short. Delay cells ahead of its root buffer bring its mean arrival to the core mean at the slow corner, because the crossings are timed with real arrivals and an early register clock costs setup on every path from the core. At the fast corner it then lies about 0.1 ns ahead. Once the trees exist, the constraints are read again (the port delays count from the mean arrival) and setup and hold are repaired.
 

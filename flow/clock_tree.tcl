@@ -82,14 +82,21 @@ proc driver_of {net} {
 
 # Chain of delay cells ahead of the given loads of a net, placed at a
 # location in database units, for a delay in ns. Long cells come first and
-# short ones make up the rest. Each new cell goes between the last one and
-# the loads.
-proc delay_chain {net loads delay location} {
+# short ones make up the rest, rounded to the nearest cell or down. Each new
+# cell goes between the last one and the loads, so the short cells end up
+# next to the loads.
+proc delay_chain {net loads delay location {rounding nearest}} {
   global delay_step
-  set long [expr {max(0, int(($delay + 0.5 * [dict get $delay_step short]) / [dict get $delay_step long]))}]
-  set rest [expr {$delay - $long * [dict get $delay_step long]}]
-  set short [expr {max(0, round($rest / [dict get $delay_step short]))}]
-  set cells [concat [lrepeat $short sg13g2_dlygate4sd1_1] [lrepeat $long sg13g2_dlygate4sd3_1]]
+  set long_step [dict get $delay_step long]
+  set short_step [dict get $delay_step short]
+  if {$rounding eq "down"} {
+    set long [expr {max(0, int(floor($delay / $long_step)))}]
+    set short [expr {max(0, int(floor(($delay - $long * $long_step) / $short_step)))}]
+  } else {
+    set long [expr {max(0, int(($delay + 0.5 * $short_step) / $long_step))}]
+    set short [expr {max(0, round(($delay - $long * $long_step) / $short_step))}]
+  }
+  set cells [concat [lrepeat $long sg13g2_dlygate4sd3_1] [lrepeat $short sg13g2_dlygate4sd1_1]]
   foreach cell $cells {
     set net [clock_buffer $net $loads $cell clock_delay_$::delay_index $location]
     set loads [net_loads $net]
@@ -529,6 +536,7 @@ balance $heads
 # binds, while the address has several nanoseconds to spare.
 set macro_lead 0.30
 set read_registers [dict create]
+set macro_buffers [dict create]
 set index 0
 foreach inst $macros {
   set name [$inst getName]
@@ -573,8 +581,34 @@ foreach inst $macros {
   $buffer setPlacementStatus PLACED
   estimate_parasitics -placement
   set short [expr {[mean_arrival $registers] - $macro_lead - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
-  delay_chain $best [list [$buffer findITerm A]] $short $location
+  delay_chain $best [list [$buffer findITerm A]] $short $location down
+  dict set macro_buffers $name $buffer
   incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Leads once all six taps are in
+# A tap whose lead came out short loses the delay cell at the buffer's end
+# of its chain, and short cells make up what that cell gave beyond the
+# lead, less 20 ps so that the next pass does not take them out again.
+proc read_lead {name} {
+  expr {[mean_arrival [dict get $::read_registers $name]] - [get_property [get_pins $name/A_CLK] arrival_max_rise]}
+}
+
+dict for {name buffer} $macro_buffers {
+  set input [$buffer findITerm A]
+  for {set pass 0} {$pass < 4 && [read_lead $name] < $macro_lead} {incr pass} {
+    set cell [driver_of [$input getNet]]
+    if {![string match sg13g2_dlygate* [[$cell getMaster] getName]]} {
+      break
+    }
+    remove_clock_cell $cell
+    estimate_parasitics -placement
+    delay_chain [$input getNet] [list $input] [expr {[read_lead $name] - $macro_lead - 0.02}] [centroid [list $input]] down
+    estimate_parasitics -placement
+  }
+  puts [format "%s A_CLK lead %.3f ns" $name [read_lead $name]]
 }
 detailed_placement
 estimate_parasitics -placement
