@@ -537,7 +537,7 @@ Balancing
 
 The builder balances each leaf net on its own, so the units come out as far apart as their depths. We balance them by measured arrivals at the slow corner. The latest unit's mean register arrival is the target of its clock. Delay cells go right below each unit gate until the mean of all the unit's registers meets the target, then below each bank gate level by level, and last ahead of the registers that a unit gate drives beside its bank gates. All of these stop with their gate in idle. A chain takes sg13g2_dlygate4sd3_1 (0.60 ns each on this block) and sg13g2_dlygate4sd1_1 (0.20 ns) for the rest, because the long cell gives three times the delay for about twice the power. Both delays are measured by putting one cell of each kind below the earliest unit gate, and the two cells are taken out again before that unit is balanced like the others.
 
-The ungated registers of each unit hang on their head, which takes them off the trunk, and get delay cells there up to the same target. These chains are always on, but an ungated register that is early would cost setup on every path into it from a gated one, and hold buffers on every path out. The trunk carries no balancing delay.
+The ungated registers of each unit hang on their head, which takes them off the trunk, and get delay cells there up to the same target. These chains are always on, but an ungated register that is early would cost setup on every path into it from a gated one, and hold buffers on every path out. A unit gate takes its clock straight off its tap, however, while the registers that launch its enable sit on a head balanced to the target, so the enable loses most of the tree's latency. Where a unit gate's enable has less than 0.3 ns of setup slack, the heads of the registers that launch it give back delay cells, as far as setup into those heads' own registers leaves 0.3 ns. On the trial tree this took 1.0 ns off the head of lane 1 and 0.6 ns off that of lane 0, and so the ``phase`` registers of lane 1 are the earliest of the core clock (1.84 ns at the slow corner against a mean of 3.01 ns). The trunk carries no balancing delay.
 
 Macros and the register clock
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

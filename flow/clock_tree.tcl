@@ -529,6 +529,82 @@ foreach item $ungated_heads {
 }
 balance $heads
 
+# Enables of the unit gates
+# A unit gate takes its clock straight off its tap, while the registers that
+# launch its enable hang on an ungated head balanced to the gated target, so
+# the enable loses most of the tree's latency. Where a gate's enable has
+# less than the setup margin, the delay chains of those heads give back
+# cells, as far as setup into the heads' own registers allows.
+set enable_margin 0.3
+set head_of [dict create]
+foreach item $ungated_heads {
+  set net [lindex $item 1]
+  foreach pin [registers_below $net] {
+    dict set head_of [get_full_name [get_cells -of_objects $pin]] $net
+  }
+}
+
+proc head_chain {net} {
+  set cells {}
+  while {1} {
+    set loads [net_loads $net]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend cells $inst
+    set net [[$inst findITerm X] getNet]
+  }
+  return $cells
+}
+
+proc worst_setup_into {pins} {
+  set paths [find_timing_paths -to [get_cells -of_objects $pins] -path_delay max -group_path_count 1]
+  if {![llength $paths]} {
+    return 1e3
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+foreach clock {core_clk axi_clk} {
+  foreach inst [dict get $unit_gates $clock] {
+    set enable [get_pins [$inst getName]/GATE]
+    set slack [get_property $enable slack_max]
+    if {$slack >= $enable_margin} {
+      continue
+    }
+    set heads {}
+    set paths [find_timing_paths -to $enable -path_delay max -group_path_count 50 -endpoint_path_count 50 -unique_paths_to_endpoint]
+    foreach path $paths {
+      if {[get_property $path slack] >= $enable_margin
+          || [catch {get_full_name [get_cells -of_objects [get_property $path startpoint]]} name]} {
+        continue
+      }
+      if {[dict exists $head_of $name]} {
+        lappend heads [dict get $head_of $name]
+      }
+    }
+    foreach net [lsort -unique $heads] {
+      set allowed [expr {[worst_setup_into [registers_below $net]] - $enable_margin}]
+      set needed [expr {$enable_margin - $slack}]
+      set removed 0.0
+      foreach cell [head_chain $net] {
+        set step [dict get $delay_step [expr {[[$cell getMaster] getName] eq "sg13g2_dlygate4sd3_1" ? "long" : "short"}]]
+        if {$removed < $needed && $removed + $step <= $allowed} {
+          remove_clock_cell $cell
+          set removed [expr {$removed + $step}]
+        }
+      }
+      estimate_parasitics -placement
+      puts [format "%s enable %.3f ns: head %s gives back %.3f ns, setup into it allowed %.3f ns" \
+        [$inst getName] $slack [$net getName] $removed $allowed]
+    }
+  }
+}
+
 # Macro taps
 # Each macro gets a buffer beside its clock pins, fed through delay cells
 # from the nearest trunk net that has room, so that A_CLK arrives the lead
