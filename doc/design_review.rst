@@ -100,8 +100,8 @@ The plan was reviewed before design work began, from the statement of work and t
    * - DR-18
      - The four delay cells ahead of ``axi_clk_root`` (1.99 ns) bring the register tree's mean to the core mean at the slow corner (2.88 ns for both), but at the fast corner the register tree is 103 ps early (1.23 against 1.34 ns). sg13g2_dlygate4sd3_1 falls to 0.46 of its slow delay at the fast corner and sg13g2_buf_4 only to 0.50. The mean also says nothing about the registers that cross. The staging bytes (1.15 ns at the fast corner) feed the ``chan_prep`` input bank (1.63 ns) with no logic between them, so hold from ``axi_clk`` to ``core_clk`` fails on 158 endpoints at the fast corner (worst -0.38 ns) and on 134 at the slow corner (worst -0.45 ns) before repair. These figures include the 100 ps port skew. Setup from ``axi_clk`` to ``core_clk`` has at least 1.39 ns to spare.
      - low
-     - The register tree's delay is set from the slack of the crossings at both corners instead of from the slow mean, and what the clock cannot take is left to hold repair. This crossing needs 0.45 ns at the slow corner and 0.38 ns at the fast corner, where delay cells give less than half their slow delay, and setup allows at most 1.39 ns at the slow corner.
-     - Clock stage hold repair. After it the register tree is still 88 ps early at the fast corner, hold between the clocks has at least 0.06 ns at both corners and setup from ``axi_clk`` to ``core_clk`` 1.20 ns, on estimated wires. The hold buffers on this crossing are what the fix would save
+     - The register tree's delay is set from the slack of the crossings at both corners instead of from the slow mean alone, and what the clock cannot take is left to hold repair. The chain stays ahead of the register tree's root buffer, as the only delay on the trunk, and the specification says so.
+     - Clock stage report (``crossings`` line). After the slow-mean match, flow/clock_tree.tcl reads hold in both directions at both corners and adds the delay that leaves the worst of them highest within 0.3 ns of setup. On the trial tree of flow run ``clock-review``, hold from the register clock into the core was -0.407 and -0.288 ns (slow, fast) and 0.000 and -0.024 ns the other way, and one added short cell took them to -0.170, -0.198, -0.262 and -0.124 ns, setup into the core 1.260 ns. Hold into the register clock now limits, so the rest is left to hold repair
    * - DR-19
      - Below a unit gate with more than 8 lower gates, each group of lower gates gets a sg13g2_buf_4, whatever the distance it has to cover. In ``chan_prep`` the second group buffer drives its output gates with a slew of 0.38 ns at the typical corner, and the clock pin of ``g_output_gate[3]`` sees 0.43 ns, against at most 0.10 ns at any register clock pin.
      - low

@@ -537,14 +537,14 @@ Balancing
 
 The builder balances each leaf net on its own, so the units come out as far apart as their depths. We balance them by measured arrivals at the slow corner. The latest unit's mean register arrival is the target of its clock. Delay cells go right below each unit gate until the mean of all the unit's registers meets the target, then below each bank gate level by level, and last ahead of the registers that a unit gate drives beside its bank gates. All of these stop with their gate in idle. A chain takes sg13g2_dlygate4sd3_1 (0.60 ns each on this block) and sg13g2_dlygate4sd1_1 (0.20 ns) for the rest, because the long cell gives three times the delay for about twice the power. Both delays are measured by putting one cell of each kind below the earliest unit gate, and the two cells are taken out again before that unit is balanced like the others.
 
-The ungated registers of each unit hang on their head, which takes them off the trunk, and get delay cells there up to the same target. These chains are always on, but an ungated register that is early would cost setup on every path into it from a gated one, and hold buffers on every path out. A unit gate takes its clock straight off its tap, however, while the registers that launch its enable sit on a head balanced to the target, so the enable loses most of the tree's latency. Where a unit gate's enable has less than 0.3 ns of setup slack, the heads of the registers that launch it give back delay cells, as far as setup into those heads' own registers leaves 0.3 ns. On the trial tree this took 1.0 ns off the head of lane 1 and 0.6 ns off that of lane 0, and so the ``phase`` registers of lane 1 are the earliest of the core clock (1.84 ns at the slow corner against a mean of 3.01 ns). The trunk carries no balancing delay.
+The ungated registers of each unit hang on their head, which takes them off the trunk, and get delay cells there up to the same target. These chains are always on, but an ungated register that is early would cost setup on every path into it from a gated one, and hold buffers on every path out. A unit gate takes its clock straight off its tap, however, while the registers that launch its enable sit on a head balanced to the target, so the enable loses most of the tree's latency. Where a unit gate's enable has less than 0.3 ns of setup slack, the heads of the registers that launch it give back delay cells, as far as setup into those heads' own registers leaves 0.3 ns. On the trial tree this took 1.0 ns off the head of lane 1 and 0.6 ns off that of lane 0, and so the ``phase`` registers of lane 1 are the earliest of the core clock (1.84 ns at the slow corner against a mean of 3.01 ns). The trunk carries no balancing delay, except the register clock's chain described below.
 
 Macros and the register clock
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The six macros come off the core clock while the trees are built. Each then gets an sg13g2_buf_8 beside its clock pins, fed through delay cells from the nearest trunk net with room, so that ``A_CLK`` arrives at least 0.3 ns ahead of the mean of the macro's read registers. The chain is rounded down to whole cells, and once all six taps are in, a tap whose lead came out under 0.3 ns loses the cell next to its buffer and gets short cells back for what that cell gave beyond the lead. On the trial tree the leads are 0.30 to 0.47 ns. The SRAM read path from ``A_CLK`` binds, while the address has several nanoseconds to spare.
 
-The register tree is short. Delay cells ahead of its root buffer bring its mean arrival to the core mean at the slow corner, because the crossings are timed with real arrivals and an early register clock costs setup on every path from the core. At the fast corner it then lies about 0.1 ns ahead. Once the trees exist, the constraints are read again (the port delays count from the mean arrival) and setup and hold are repaired.
+The register tree is short and gets its delay from a chain ahead of its root buffer. That chain belongs to the trunk and is always on, and it is the trunk's only delay cells. It first brings the register tree's mean arrival to the core mean at the slow corner. Because delay cells give less than half their slow delay at the fast corner (0.43 on this block), the crossings' hold at both corners then decides the rest. The script reads hold from each clock into the other at the slow and fast corners and adds the delay that leaves the worst of the four highest, within 0.3 ns of setup from the register clock into the core. On the trial tree the mean match left hold at -0.407 and -0.288 ns into the core (slow and fast) and at 0.000 and -0.024 ns the other way. One more sg13g2_dlygate4sd1_1 (0.24 ns at the slow corner here) moved these to -0.170, -0.198, -0.262 and -0.124 ns, and setup into the core to 1.260 ns, so that hold repair on the crossings starts from -0.26 ns instead of -0.41 ns. Once the trees exist, the constraints are read again (the port delays count from the mean arrival) and setup and hold are repaired.
 
 Ungated registers
 ^^^^^^^^^^^^^^^^^

@@ -64,6 +64,16 @@ dict for {name registers} $read_registers {
   puts $report [format "%s A_CLK %.3f ns, read registers %.3f ns" $name \
     [get_property [get_pins $name/A_CLK] arrival_max_rise] [mean_arrival $registers]]
 }
+puts $report "crossings [crossings]"
+
+# Unit gate enables
+# Their clock comes straight off the trunk, so their setup is the tightest
+# of each unit.
+foreach clock {core_clk axi_clk} {
+  foreach inst [dict get $unit_gates $clock] {
+    puts $report [format "%s enable setup slack %.3f ns" [$inst getName] [get_property [get_pins [$inst getName]/GATE] slack_max]]
+  }
+}
 close $report
 report_clock_latency > [file join $dir clock_latency.txt]
 

@@ -690,13 +690,71 @@ detailed_placement
 estimate_parasitics -placement
 
 # Register clock delay
-# The register tree is short, so delay cells ahead of its root buffer bring
-# its mean arrival to the core mean. The crossings are timed with real
-# arrivals, and an early register clock would cost setup on every path from
-# the core.
+# The register tree is short and needs delay ahead of its root buffer. The
+# chain is part of the trunk and always on. It first brings the mean to the
+# core mean at the slow corner, which leaves it about 0.1 ns early at the
+# fast corner, where delay cells give less than half their slow delay. It
+# then grows or stays by what hold on the crossings needs in both directions
+# at both corners, within the setup room from the register clock into the
+# core, so that little is left to hold repair there.
+proc crossing_slack {from to check corner} {
+  set paths [find_timing_paths -from [all_registers -clock $from -clock_pins] \
+    -to [all_registers -clock $to -data_pins] -path_delay $check -corner $corner -group_path_count 1]
+  if {![llength $paths]} {
+    return 1e3
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc crossings {} {
+  set slacks [dict create]
+  foreach {name from to check corner} {
+    hold_in_slow axi_clk core_clk min slow
+    hold_in_fast axi_clk core_clk min fast
+    setup_in axi_clk core_clk max slow
+    hold_out_slow core_clk axi_clk min slow
+    hold_out_fast core_clk axi_clk min fast
+    setup_out core_clk axi_clk max slow
+  } {
+    dict set slacks $name [crossing_slack $from $to $check $corner]
+  }
+  return $slacks
+}
+
 set root [[$block findBTerm axi_aclk] getNet]
-set short [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
+set fast_before [mean_clock_arrival axi_clk fast]
+set slow_before [mean_clock_arrival axi_clk slow]
+set short [expr {[mean_clock_arrival core_clk slow] - $slow_before}]
 lassign [[$block findBTerm axi_aclk] getFirstPinLocation] found x y
-delay_chain $root [net_loads $root] $short [list $x [expr {$y - round(10 * $dbu)}]]
+set location [list $x [expr {$y - round(10 * $dbu)}]]
+set root_loads [net_loads $root]
+delay_chain $root $root_loads $short $location
 detailed_placement
 estimate_parasitics -placement
+
+set fast_ratio [expr {([mean_clock_arrival axi_clk fast] - $fast_before) / max(0.1, [mean_clock_arrival axi_clk slow] - $slow_before)}]
+set slacks [crossings]
+set setup_margin 0.3
+set setup_room [expr {[dict get $slacks setup_in] - $setup_margin}]
+
+# The added delay is the one that leaves the worst of the four hold slacks
+# highest, within the setup room.
+proc worst_crossing_hold {slacks ratio extra} {
+  expr {min([dict get $slacks hold_in_slow] + $extra, [dict get $slacks hold_in_fast] + $ratio * $extra,
+    [dict get $slacks hold_out_slow] - $extra, [dict get $slacks hold_out_fast] - $ratio * $extra)}
+}
+
+set extra 0.0
+for {set step 0.0} {$step <= $setup_room} {set step [expr {$step + 0.01}]} {
+  if {[worst_crossing_hold $slacks $fast_ratio $step] > [worst_crossing_hold $slacks $fast_ratio $extra] + 1e-4} {
+    set extra $step
+  }
+}
+puts [format "register clock: crossings %s, fast ratio %.2f, added %.3f ns for a worst hold of %.3f ns" \
+  $slacks $fast_ratio $extra [worst_crossing_hold $slacks $fast_ratio $extra]]
+if {$extra >= 0.5 * [dict get $delay_step short]} {
+  delay_chain [[lindex $root_loads 0] getNet] $root_loads $extra $location
+  detailed_placement
+  estimate_parasitics -placement
+  puts "register clock: crossings after [crossings]"
+}
