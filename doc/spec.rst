@@ -585,7 +585,7 @@ What stays on in idle is the trunk, the ungated registers with their leaves and 
      - Synchronizer stages, state, response flags, command handshake (3 and 19 in the register domain)
      - No
 
-Moving those 42 flops would save about 0.5 mW at idle, half in the flops and half in their leaves. This is an RTL change that has not been made.
+Moving those 42 flops would save about 0.5 mW at idle, half in the flops and half in their leaves. The RTL has since moved the control registers behind their unit gates, which leaves 55 of 219 free-running flops in flat synthesis, but no tree has been built on that netlist yet. The following is therefore an estimate. On trial 9 of ``clock-trial``, measured again with the current power script, idle is 3.573 mW (1.100 mW of it in the 182 ungated flops) and full load 29.143 mW. If 75% of the ungated flops move, as in synthesis, and their leaves go with them in the same share, idle falls by about 1.65 mW to 1.9 mW, or 6.6% of full load. If the leaves give up only half that share, idle is 2.3 mW, or 8.0%. Both lie under the 9.2% budget. Half load would fall by about half as much as idle, to between 54.4% and 55.1% of full load, because the moved flops are clocked while their unit works.
 
 Trial figures
 ^^^^^^^^^^^^^
