@@ -91,7 +91,7 @@ The plan was reviewed before design work began, from the statement of work and t
      - A unit gate takes its clock straight off the trunk tap, while the register that launches its enable hangs on an ungated head that is balanced to the gated registers' mean. In lane 1 the clock of ``u_third_gate`` arrives at 0.93 ns and that of ``phase[19]`` at 3.34 ns at the slow corner, so the enable path loses 2.4 ns of its 6.667 ns period and misses by 0.41 ns before repair. The unit gates of ``chan_prep``, ``ingress`` and ``table_ctrl`` are left with 0.02, 0.11 and 0.24 ns, and the ``ingress`` input bank, whose gate is enabled from ``sc_valid``, with 0.39 ns of the 3.35 ns it had before layout. The ungated registers cannot simply be clocked earlier as a whole, because setup into ``table_ctrl.active_table`` already has only 0.04 ns.
      - medium
      - Where a unit gate's enable has less than 0.3 ns, the ungated heads that launch it give back delay cells as far as setup into their own registers allows (flow/clock_tree.tcl). The clock stage reports the enable slack of every unit gate after its repair. The gated subtrees keep their levels. The enables of ``chan_prep`` and ``ingress`` start from registers whose heads carry no delay cell, so they gain nothing.
-     - Clock stage setup at the slow corner on the clock-gating checks. After the stage's repair the unit gates of ``chan_prep``, ``table_ctrl`` and ``ingress`` keep 0.17, 0.25 and 0.29 ns and ``u_third_gate`` 0.36 ns on estimated wires. Open until routed
+     - Clock stage report (enable setup slack of every unit gate). In the clock stage of flow run ``clock-review`` (final commit, estimated wires) lane 1's ``u_third_gate`` keeps 0.364 ns after repair (-0.658 ns before the fix, before repair), but ``ingress`` ends at -0.106 ns, lane 1's ``u_pair_gate`` at -0.045 ns and ``chan_prep`` at -0.005 ns, with ``table_ctrl``'s entry gate at 0.153 ns. Open
    * - DR-17
      - To measure the two delay steps, the script leaves a long and a short delay cell (0.80 ns) on the earliest unit of either clock. That unit was the byte gate of ``u_axil_regs.g_stage[1].g_byte[3]``, which needed less than 0.1 ns and would otherwise have got no delay cell. Its four ``byte_q`` registers become the latest of the register clock, at 3.61 ns at the slow corner against the tree's mean of 2.88 ns (both midway between early and late). Hold from ``s_axi_wdata`` into them misses by 0.58 ns at the slow corner, and the scan shift into them by 0.17 ns at the fast corner.
      - low

@@ -629,7 +629,7 @@ The figures below come from flow run ``clock-trial``, which rebuilt the clock st
      - 2,185 buf_16, 253 buf_8, 167 buf_4
      - 4 buf_16, 26 buf_8, 2,663 buf_4, 151 delay cells
 
-The clock stage of ``clock-trial`` ran at commit 02f43e8 on 3 threads in 1,246 s. The crossings between the two clocks met there with at least 1.201 ns of setup slack at the slow corner and 0.067 ns of hold at the fast corner. An earlier run of the stage with the builder's dummy loads still on reached -0.803 ns after repair, so the repair moves the worst slack by about 0.1 ns between close starting points. The run record gives the trials that led to this structure.
+The clock stage of ``clock-trial`` ran at commit 02f43e8 on 3 threads in 1,246 s. With the review's fixes and the flow platform's Liberty, flow run ``clock-review`` ran the stage in 1,147 s and ended at -0.803 ns of setup (TNS -48.2 ns) and +0.050 ns of hold, with the crossings' hold at least 0.055 ns and three unit gate enables still short by up to 0.106 ns. The crossings between the two clocks met there with at least 1.201 ns of setup slack at the slow corner and 0.067 ns of hold at the fast corner. An earlier run of the stage with the builder's dummy loads still on reached -0.803 ns after repair, so the repair moves the worst slack by about 0.1 ns between close starting points. The run record gives the trials that led to this structure.
 
 The always-on part is still too large for the idle target. Without a change to the RTL, the trunk (0.81 mW), the ungated flops (1.10 mW) and their leaves (about 1.1 mW) leave idle at 12.4% of full load, above the 9.2% at which half load would come to 55%.
 

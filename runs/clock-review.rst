@@ -65,6 +65,17 @@ All figures are on estimated wires, arrivals midway between early and late at th
 
 Trial 2 has the lowest hold TNS although its worst crossing hold is the lowest, because the direction into the core has many more endpoints (the staging bytes into the ``chan_prep`` input bank). The rule in the script takes the worst slack and not the sum.
 
+Clock stage
+-----------
+
+flow/clock.tcl with repair ran once at the final commit, on 3 threads, in 1,147 s (``clock-trial``'s stage took 1,246 s). It ended with setup at -0.803 ns (TNS -48.2 ns) at the slow corner and hold at +0.050 ns at the fast corner. The crossings had hold of 0.583 and 0.063 ns (slow, fast) into the core and 0.197 and 0.055 ns the other way, and setup of 1.458 ns into the core. The ``A_CLK`` leads were 0.303 to 0.439 ns. Three unit gate enables still missed after repair::
+
+    u_ingress.u_unit_gate.u_cell enable setup slack -0.106 ns
+    g_lane\[1\].u_lane.u_pair_gate.u_cell enable setup slack -0.045 ns
+    u_chan_prep.u_unit_gate.u_cell enable setup slack -0.005 ns
+
+The pair gate of lane 1 had 0.215 ns before repair, so the repair itself cost it 0.26 ns.
+
 Power activity
 --------------
 
@@ -75,5 +86,5 @@ Not done or open
 
 - The control registers moved behind their unit gates on main while these runs went on (flat synthesis: 55 free-running flops instead of 219). No placement or tree of that netlist was made in time, so idle is only estimated, in the specification under Clock trees, Ungated registers.
 - The trees of these trials were not measured for power. On the per-cell figures of ``clock-trial`` (7.2 uW for the long cell and 4.1 uW for the short one at idle), the cells that the enable check took out and the register clock's added short cell take about 20 uW off the always-on part. The change in the macro chains was not counted.
-- The clock stage with repair ran once, at the final commit, and its figures are in the specification.
+- The clock stage with repair ran once. The enables of ``ingress``, lane 1's pair gate and ``chan_prep`` still miss after it (DR-16 stays open).
 - Nothing here was routed or extracted, and sign-off was not run.
