@@ -90,25 +90,25 @@ The plan was reviewed before design work began, from the statement of work and t
    * - DR-16
      - A unit gate takes its clock straight off the trunk tap, while the register that launches its enable hangs on an ungated head that is balanced to the gated registers' mean. In lane 1 the clock of ``u_third_gate`` arrives at 0.93 ns and that of ``phase[19]`` at 3.34 ns at the slow corner, so the enable path loses 2.4 ns of its 6.667 ns period and misses by 0.41 ns before repair. The unit gates of ``chan_prep``, ``ingress`` and ``table_ctrl`` are left with 0.02, 0.11 and 0.24 ns, and the ``ingress`` input bank, whose gate is enabled from ``sc_valid``, with 0.39 ns of the 3.35 ns it had before layout. The ungated registers cannot simply be clocked earlier as a whole, because setup into ``table_ctrl.active_table`` already has only 0.04 ns.
      - medium
-     - Open. The enable of every unit gate has to be checked after the clock stage's repair, with the gate's real clock. The gap shrinks if the gated subtrees get fewer levels (the builder makes up to six sg13g2_buf_4 levels below a bank gate, and the 250 um cuts add one), and where setup into an enable register allows (lane ``phase``), its head can carry less delay.
-     - Clock stage setup at the slow corner on the clock-gating checks. After the stage's repair the unit gates of ``chan_prep``, ``table_ctrl`` and ``ingress`` keep 0.17, 0.25 and 0.29 ns and ``u_third_gate`` 0.36 ns on estimated wires. Open until routed
+     - Where a unit gate's enable has less than 0.3 ns, the ungated heads that launch it give back delay cells as far as setup into their own registers allows (flow/clock_tree.tcl). The clock stage reports the enable slack of every unit gate after its repair. The gated subtrees keep their levels. The enables of ``chan_prep`` and ``ingress`` start from registers whose heads carry no delay cell, so they gain nothing.
+     - Clock stage report (enable setup slack of every unit gate). In the clock stage of flow run ``clock-review`` (final commit, estimated wires) lane 1's ``u_third_gate`` keeps 0.364 ns after repair (-0.658 ns before the fix, before repair), but ``ingress`` ends at -0.106 ns, lane 1's ``u_pair_gate`` at -0.045 ns and ``chan_prep`` at -0.005 ns, with ``table_ctrl``'s entry gate at 0.153 ns. Open
    * - DR-17
      - To measure the two delay steps, the script leaves a long and a short delay cell (0.80 ns) on the earliest unit of either clock. That unit was the byte gate of ``u_axil_regs.g_stage[1].g_byte[3]``, which needed less than 0.1 ns and would otherwise have got no delay cell. Its four ``byte_q`` registers become the latest of the register clock, at 3.61 ns at the slow corner against the tree's mean of 2.88 ns (both midway between early and late). Hold from ``s_axi_wdata`` into them misses by 0.58 ns at the slow corner, and the scan shift into them by 0.17 ns at the fast corner.
      - low
-     - The calibration cells are taken out after measuring, or the steps are measured on a core-clock unit whose shortfall is larger than both.
-     - Clock stage hold repair (the stage meets hold at the fast corner), but the bank stays 0.77 ns after the mean. Open
+     - The two cells are taken out again after measuring (flow/clock_tree.tcl), and the unit is then balanced like every other.
+     - Clock stage report. In the tree-only runs of flow run ``clock-review`` the latest register clock pin sits 0.15 ns after the register tree's mean at the slow corner (3.28 against 3.13 ns), against 0.73 ns before
    * - DR-18
      - The four delay cells ahead of ``axi_clk_root`` (1.99 ns) bring the register tree's mean to the core mean at the slow corner (2.88 ns for both), but at the fast corner the register tree is 103 ps early (1.23 against 1.34 ns). sg13g2_dlygate4sd3_1 falls to 0.46 of its slow delay at the fast corner and sg13g2_buf_4 only to 0.50. The mean also says nothing about the registers that cross. The staging bytes (1.15 ns at the fast corner) feed the ``chan_prep`` input bank (1.63 ns) with no logic between them, so hold from ``axi_clk`` to ``core_clk`` fails on 158 endpoints at the fast corner (worst -0.38 ns) and on 134 at the slow corner (worst -0.45 ns) before repair. These figures include the 100 ps port skew. Setup from ``axi_clk`` to ``core_clk`` has at least 1.39 ns to spare.
      - low
-     - The register tree's delay is set from the slack of the crossings at both corners instead of from the slow mean, and what the clock cannot take is left to hold repair. This crossing needs 0.45 ns at the slow corner and 0.38 ns at the fast corner, where delay cells give less than half their slow delay, and setup allows at most 1.39 ns at the slow corner.
-     - Clock stage hold repair. After it the register tree is still 88 ps early at the fast corner, hold between the clocks has at least 0.06 ns at both corners and setup from ``axi_clk`` to ``core_clk`` 1.20 ns, on estimated wires. The hold buffers on this crossing are what the fix would save
+     - The register tree's delay is set from the slack of the crossings at both corners instead of from the slow mean alone, and what the clock cannot take is left to hold repair. The chain stays ahead of the register tree's root buffer, as the only delay on the trunk, and the specification says so.
+     - Clock stage report (``crossings`` line). After the slow-mean match, flow/clock_tree.tcl reads hold in both directions at both corners and adds the delay that leaves the worst of them highest within 0.3 ns of setup. On the trial tree of flow run ``clock-review``, hold from the register clock into the core was -0.407 and -0.288 ns (slow, fast) and 0.000 and -0.024 ns the other way, and one added short cell took them to -0.170, -0.198, -0.262 and -0.124 ns, setup into the core 1.260 ns. Hold into the register clock now limits, so the rest is left to hold repair
    * - DR-19
      - Below a unit gate with more than 8 lower gates, each group of lower gates gets a sg13g2_buf_4, whatever the distance it has to cover. In ``chan_prep`` the second group buffer drives its output gates with a slew of 0.38 ns at the typical corner, and the clock pin of ``g_output_gate[3]`` sees 0.43 ns, against at most 0.10 ns at any register clock pin.
      - low
-     - The group buffers are sized by the span of their net, like the trunk buffers.
-     - Open
+     - The group buffers are sized by the span of their net, like the trunk buffers (flow/clock_tree.tcl).
+     - Slew at the typical corner on the tree of flow run ``clock-review`` (trial 1, estimated wires): the worst gate clock pin is ``g_output_gate[3]`` of ``chan_prep`` at 0.21 ns instead of 0.43 ns, and 14 gate clock pins remain between 150 and 210 ps, all below bank and output gates. Register clock pins stay within 0.101 ns
    * - DR-20
      - Each macro tap is set on its own and rounded to the nearest whole delay cell (about 0.2 ns), and ``A_CLK`` ends up leading the mean of the read registers by 0.17 to 0.30 ns instead of 0.30 ns. ``g_table[1].u_w1`` has the 0.17 ns lead, which takes 0.13 ns from its SRAM read path.
      - low
      - The chain is rounded down and the leads are checked once all six taps are in, so that no lead is under 0.3 ns. The address side has several nanoseconds to spare.
-     - Clock stage report (``A_CLK`` against its read registers), still 0.17 ns after the stage's repair. Open
+     - Clock stage report (``A_CLK`` against its read registers). On the trees of flow run ``clock-review`` the six leads are 0.303, 0.331, 0.322, 0.325, 0.441 and 0.466 ns at the slow corner. The longest comes from ``g_table[0].u_w0``, whose chain ended in a long cell that the check replaced by short ones

@@ -545,7 +545,7 @@ Each clock has a short always-on trunk that ends at the unit gates, and everythi
 
 The pass-through stages get taps of their own, so that their clock leaves are counted with them and not with the detector.
 
-Buffers are sized by the net that they drive. Trunk buffers get sg13g2_buf_16 only where the net spans more than 1,200 um, sg13g2_buf_8 above 250 um and sg13g2_buf_4 below. The builder is given sg13g2_buf_4 alone. A gate cell is too weak for the wire across a unit, so a gate that feeds lower gates drives a single buffer beside it. Two rules keep every pin within the kit's fanout of 8 and every register clock pin within 150 ps at the typical corner:
+Buffers are sized by the net that they drive. Trunk buffers, and the group buffers below a gate that drives more than 8 lower gates, get sg13g2_buf_16 only where the net spans more than 1,200 um, sg13g2_buf_8 above 250 um and sg13g2_buf_4 below. The builder is given sg13g2_buf_4 alone. A gate cell is too weak for the wire across a unit, so a gate that feeds lower gates drives a single buffer beside it. Two rules keep every pin within the kit's fanout of 8 and every register clock pin within 150 ps at the typical corner:
 
 - The builder's own root buffer can drive all first-level buffers of a leaf net, so such nets are split into groups of 8 (flow/clock_split.tcl).
 - The builder puts registers that lie far apart into one cluster, which in an early trial left 49 pins between 150 and 500 ps. Every clock net with a register load is therefore cut in halves, with a buffer for each part, until each part lies within 250 um, and registers that lie together far from their driver get a buffer beside them.
@@ -555,16 +555,16 @@ The builder's dummy loads are turned off, because the units are balanced by dela
 Balancing
 ^^^^^^^^^
 
-The builder balances each leaf net on its own, so the units come out as far apart as their depths. We balance them by measured arrivals at the slow corner. The latest unit's mean register arrival is the target of its clock. Delay cells go right below each unit gate until the mean of all the unit's registers meets the target, then below each bank gate level by level, and last ahead of the registers that a unit gate drives beside its bank gates. All of these stop with their gate in idle. A chain takes sg13g2_dlygate4sd3_1 (0.60 ns each on this block, measured on the earliest unit) and sg13g2_dlygate4sd1_1 (0.20 ns) for the rest, because the long cell gives three times the delay for about twice the power.
+The builder balances each leaf net on its own, so the units come out as far apart as their depths. We balance them by measured arrivals at the slow corner. The latest unit's mean register arrival is the target of its clock. Delay cells go right below each unit gate until the mean of all the unit's registers meets the target, then below each bank gate level by level, and last ahead of the registers that a unit gate drives beside its bank gates. All of these stop with their gate in idle. A chain takes sg13g2_dlygate4sd3_1 (0.60 ns each on this block) and sg13g2_dlygate4sd1_1 (0.20 ns) for the rest, because the long cell gives three times the delay for about twice the power. Both delays are measured by putting one cell of each kind below the earliest unit gate, and the two cells are taken out again before that unit is balanced like the others.
 
-The ungated registers of each unit hang on their head, which takes them off the trunk, and get delay cells there up to the same target. These chains are always on, but an ungated register that is early would cost setup on every path into it from a gated one, and hold buffers on every path out. The trunk carries no balancing delay.
+The ungated registers of each unit hang on their head, which takes them off the trunk, and get delay cells there up to the same target. These chains are always on, but an ungated register that is early would cost setup on every path into it from a gated one, and hold buffers on every path out. A unit gate takes its clock straight off its tap, however, while the registers that launch its enable sit on a head balanced to the target, so the enable loses most of the tree's latency. Where a unit gate's enable has less than 0.3 ns of setup slack, the heads of the registers that launch it give back delay cells, as far as setup into those heads' own registers leaves 0.3 ns. On the trial tree this took 1.0 ns off the head of lane 1 and 0.6 ns off that of lane 0, and so the ``phase`` registers of lane 1 are the earliest of the core clock (1.84 ns at the slow corner against a mean of 3.01 ns). The trunk carries no balancing delay, except the register clock's chain described below.
 
 Macros and the register clock
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The six macros come off the core clock while the trees are built. Each then gets an sg13g2_buf_8 beside its clock pins, fed through delay cells from the nearest trunk net with room, so that ``A_CLK`` arrives about 0.3 ns ahead of the mean of the macro's read registers. The SRAM read path from ``A_CLK`` binds, while the address has several nanoseconds to spare.
+The six macros come off the core clock while the trees are built. Each then gets an sg13g2_buf_8 beside its clock pins, fed through delay cells from the nearest trunk net with room, so that ``A_CLK`` arrives at least 0.3 ns ahead of the mean of the macro's read registers. The chain is rounded down to whole cells, and once all six taps are in, a tap whose lead came out under 0.3 ns loses the cell next to its buffer and gets short cells back for what that cell gave beyond the lead. On the trial tree the leads are 0.30 to 0.47 ns. The SRAM read path from ``A_CLK`` binds, while the address has several nanoseconds to spare.
 
-The register tree is short. Delay cells ahead of its root buffer bring its mean arrival to the core mean at the slow corner, because the crossings are timed with real arrivals and an early register clock costs setup on every path from the core. At the fast corner it then lies about 0.1 ns ahead. Once the trees exist, the constraints are read again (the port delays count from the mean arrival) and setup and hold are repaired.
+The register tree is short and gets its delay from a chain ahead of its root buffer. That chain belongs to the trunk and is always on, and it is the trunk's only delay cells. It first brings the register tree's mean arrival to the core mean at the slow corner. Because delay cells give less than half their slow delay at the fast corner (0.43 on this block), the crossings' hold at both corners then decides the rest. The script reads hold from each clock into the other at the slow and fast corners and adds the delay that leaves the worst of the four highest, within 0.3 ns of setup from the register clock into the core. On the trial tree the mean match left hold at -0.407 and -0.288 ns into the core (slow and fast) and at 0.000 and -0.024 ns the other way. One more sg13g2_dlygate4sd1_1 (0.24 ns at the slow corner here) moved these to -0.170, -0.198, -0.262 and -0.124 ns, and setup into the core to 1.260 ns, so that hold repair on the crossings starts from -0.26 ns instead of -0.41 ns. Once the trees exist, the constraints are read again (the port delays count from the mean arrival) and setup and hold are repaired.
 
 Ungated registers
 ^^^^^^^^^^^^^^^^^
@@ -605,7 +605,7 @@ What stays on in idle is the trunk, the ungated registers with their leaves and 
      - Synchronizer stages, state, response flags, command handshake (3 and 19 in the register domain)
      - No
 
-Moving those 42 flops would save about 0.5 mW at idle, half in the flops and half in their leaves. This is an RTL change that has not been made.
+Moving those 42 flops would save about 0.5 mW at idle, half in the flops and half in their leaves. The RTL has since moved the control registers behind their unit gates, which leaves 55 of 219 free-running flops in flat synthesis, but no tree has been built on that netlist yet. The following is therefore an estimate. On trial 9 of ``clock-trial``, measured again with the current power script, idle is 3.573 mW (1.100 mW of it in the 182 ungated flops) and full load 29.143 mW. If 75% of the ungated flops move, as in synthesis, and their leaves go with them in the same share, idle falls by about 1.65 mW to 1.9 mW, or 6.6% of full load. If the leaves give up only half that share, idle is 2.3 mW, or 8.0%. Both lie under the 9.2% budget. Half load would fall by about half as much as idle, to between 54.4% and 55.1% of full load, because the moved flops are clocked while their unit works.
 
 Trial figures
 ^^^^^^^^^^^^^
@@ -649,7 +649,7 @@ The figures below come from flow run ``clock-trial``, which rebuilt the clock st
      - 2,185 buf_16, 253 buf_8, 167 buf_4
      - 4 buf_16, 26 buf_8, 2,663 buf_4, 151 delay cells
 
-The clock stage of ``clock-trial`` ran at commit 02f43e8 on 3 threads in 1,246 s. The crossings between the two clocks met there with at least 1.201 ns of setup slack at the slow corner and 0.067 ns of hold at the fast corner. An earlier run of the stage with the builder's dummy loads still on reached -0.803 ns after repair, so the repair moves the worst slack by about 0.1 ns between close starting points. The run record gives the trials that led to this structure.
+The clock stage of ``clock-trial`` ran at commit 02f43e8 on 3 threads in 1,246 s. With the review's fixes and the flow platform's Liberty, flow run ``clock-review`` ran the stage in 1,147 s and ended at -0.803 ns of setup (TNS -48.2 ns) and +0.050 ns of hold, with the crossings' hold at least 0.055 ns and three unit gate enables still short by up to 0.106 ns. The crossings between the two clocks met there with at least 1.201 ns of setup slack at the slow corner and 0.067 ns of hold at the fast corner. An earlier run of the stage with the builder's dummy loads still on reached -0.803 ns after repair, so the repair moves the worst slack by about 0.1 ns between close starting points. The run record gives the trials that led to this structure.
 
 The always-on part is still too large for the idle target. Without a change to the RTL, the trunk (0.81 mW), the ungated flops (1.10 mW) and their leaves (about 1.1 mW) leave idle at 12.4% of full load, above the 9.2% at which half load would come to 55%.
 

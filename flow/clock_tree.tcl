@@ -82,20 +82,39 @@ proc driver_of {net} {
 
 # Chain of delay cells ahead of the given loads of a net, placed at a
 # location in database units, for a delay in ns. Long cells come first and
-# short ones make up the rest. Each new cell goes between the last one and
-# the loads.
-proc delay_chain {net loads delay location} {
+# short ones make up the rest, rounded to the nearest cell or down. Each new
+# cell goes between the last one and the loads, so the short cells end up
+# next to the loads.
+proc delay_chain {net loads delay location {rounding nearest}} {
   global delay_step
-  set long [expr {max(0, int(($delay + 0.5 * [dict get $delay_step short]) / [dict get $delay_step long]))}]
-  set rest [expr {$delay - $long * [dict get $delay_step long]}]
-  set short [expr {max(0, round($rest / [dict get $delay_step short]))}]
-  set cells [concat [lrepeat $short sg13g2_dlygate4sd1_1] [lrepeat $long sg13g2_dlygate4sd3_1]]
+  set long_step [dict get $delay_step long]
+  set short_step [dict get $delay_step short]
+  if {$rounding eq "down"} {
+    set long [expr {max(0, int(floor($delay / $long_step)))}]
+    set short [expr {max(0, int(floor(($delay - $long * $long_step) / $short_step)))}]
+  } else {
+    set long [expr {max(0, int(($delay + 0.5 * $short_step) / $long_step))}]
+    set short [expr {max(0, round(($delay - $long * $long_step) / $short_step))}]
+  }
+  set cells [concat [lrepeat $long sg13g2_dlygate4sd3_1] [lrepeat $short sg13g2_dlygate4sd1_1]]
   foreach cell $cells {
     set net [clock_buffer $net $loads $cell clock_delay_$::delay_index $location]
     set loads [net_loads $net]
     incr ::delay_index
   }
   return $net
+}
+
+# Takes a buffer or delay cell out of a clock net again
+proc remove_clock_cell {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach load [net_loads $output] {
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 proc output_location {net} {
@@ -222,6 +241,7 @@ foreach {clock port} {core_clk clk axi_clk axi_aclk} {
 # output drives the lower gates in groups of up to 8, because the gate cell
 # is too weak for the wire across a unit.
 set gate_nets {}
+set group_nets {}
 set register_heads {}
 foreach inst [$block getInsts] {
   if {![is_gate $inst]} {
@@ -254,7 +274,7 @@ foreach inst [$block getInsts] {
   if {[llength $groups] > 1} {
     set index 0
     foreach group $groups {
-      clock_buffer $driven $group sg13g2_buf_4 ${name}_group_$index [centroid $group]
+      lappend group_nets [clock_buffer $driven $group sg13g2_buf_4 ${name}_group_$index [centroid $group]]
       incr index
     }
   }
@@ -375,10 +395,11 @@ foreach net [$block getNets] {
 puts "leaf nets cut to 250 um: $cut buffers"
 detailed_placement
 
-# Trunk sizes
-# Each trunk buffer is sized for the net it drives: sg13g2_buf_16 only where
-# the net spans more than 1,200 um, sg13g2_buf_8 above 250 um.
-foreach net $trunk_nets {
+# Trunk and group sizes
+# Each trunk buffer, and each group buffer below a gate, is sized for the
+# net it drives: sg13g2_buf_16 only where the net spans more than 1,200 um,
+# sg13g2_buf_8 above 250 um.
+foreach net [concat $trunk_nets $group_nets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set span [net_span $net]
@@ -406,15 +427,18 @@ proc place_chain {net delay} {
   delay_chain $net [net_loads $net] $delay [output_location $net]
 }
 
-# The delay of each cell is measured where it is first used
+# The delay of each cell is measured on the earliest unit, and the cell is
+# taken out again before balancing.
 proc calibrate_step {net kind cell} {
   set registers [registers_below $net]
   set before [mean_arrival $registers]
-  clock_buffer $net [net_loads $net] $cell clock_delay_$::delay_index [output_location $net]
+  set output [clock_buffer $net [net_loads $net] $cell clock_delay_$::delay_index [output_location $net]]
   incr ::delay_index
   estimate_parasitics -placement
   dict set ::delay_step $kind [expr {[mean_arrival $registers] - $before}]
   puts [format "%s delay cell %s: %.3f ns" $kind $cell [dict get $::delay_step $kind]]
+  remove_clock_cell [driver_of $output]
+  estimate_parasitics -placement
 }
 
 proc balance {targets} {
@@ -505,6 +529,82 @@ foreach item $ungated_heads {
 }
 balance $heads
 
+# Enables of the unit gates
+# A unit gate takes its clock straight off its tap, while the registers that
+# launch its enable hang on an ungated head balanced to the gated target, so
+# the enable loses most of the tree's latency. Where a gate's enable has
+# less than the setup margin, the delay chains of those heads give back
+# cells, as far as setup into the heads' own registers allows.
+set enable_margin 0.3
+set head_of [dict create]
+foreach item $ungated_heads {
+  set net [lindex $item 1]
+  foreach pin [registers_below $net] {
+    dict set head_of [get_full_name [get_cells -of_objects $pin]] $net
+  }
+}
+
+proc head_chain {net} {
+  set cells {}
+  while {1} {
+    set loads [net_loads $net]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend cells $inst
+    set net [[$inst findITerm X] getNet]
+  }
+  return $cells
+}
+
+proc worst_setup_into {pins} {
+  set paths [find_timing_paths -to [get_cells -of_objects $pins] -path_delay max -group_path_count 1]
+  if {![llength $paths]} {
+    return 1e3
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+foreach clock {core_clk axi_clk} {
+  foreach inst [dict get $unit_gates $clock] {
+    set enable [get_pins [$inst getName]/GATE]
+    set slack [get_property $enable slack_max]
+    if {$slack >= $enable_margin} {
+      continue
+    }
+    set heads {}
+    set paths [find_timing_paths -to $enable -path_delay max -group_path_count 50 -endpoint_path_count 50 -unique_paths_to_endpoint]
+    foreach path $paths {
+      if {[get_property $path slack] >= $enable_margin
+          || [catch {get_full_name [get_cells -of_objects [get_property $path startpoint]]} name]} {
+        continue
+      }
+      if {[dict exists $head_of $name]} {
+        lappend heads [dict get $head_of $name]
+      }
+    }
+    foreach net [lsort -unique $heads] {
+      set allowed [expr {[worst_setup_into [registers_below $net]] - $enable_margin}]
+      set needed [expr {$enable_margin - $slack}]
+      set removed 0.0
+      foreach cell [head_chain $net] {
+        set step [dict get $delay_step [expr {[[$cell getMaster] getName] eq "sg13g2_dlygate4sd3_1" ? "long" : "short"}]]
+        if {$removed < $needed && $removed + $step <= $allowed} {
+          remove_clock_cell $cell
+          set removed [expr {$removed + $step}]
+        }
+      }
+      estimate_parasitics -placement
+      puts [format "%s enable %.3f ns: head %s gives back %.3f ns, setup into it allowed %.3f ns" \
+        [$inst getName] $slack [$net getName] $removed $allowed]
+    }
+  }
+}
+
 # Macro taps
 # Each macro gets a buffer beside its clock pins, fed through delay cells
 # from the nearest trunk net that has room, so that A_CLK arrives the lead
@@ -512,6 +612,7 @@ balance $heads
 # binds, while the address has several nanoseconds to spare.
 set macro_lead 0.30
 set read_registers [dict create]
+set macro_buffers [dict create]
 set index 0
 foreach inst $macros {
   set name [$inst getName]
@@ -556,20 +657,104 @@ foreach inst $macros {
   $buffer setPlacementStatus PLACED
   estimate_parasitics -placement
   set short [expr {[mean_arrival $registers] - $macro_lead - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
-  delay_chain $best [list [$buffer findITerm A]] $short $location
+  delay_chain $best [list [$buffer findITerm A]] $short $location down
+  dict set macro_buffers $name $buffer
   incr index
 }
 detailed_placement
 estimate_parasitics -placement
 
-# Register clock delay
-# The register tree is short, so delay cells ahead of its root buffer bring
-# its mean arrival to the core mean. The crossings are timed with real
-# arrivals, and an early register clock would cost setup on every path from
-# the core.
-set root [[$block findBTerm axi_aclk] getNet]
-set short [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
-lassign [[$block findBTerm axi_aclk] getFirstPinLocation] found x y
-delay_chain $root [net_loads $root] $short [list $x [expr {$y - round(10 * $dbu)}]]
+# Leads once all six taps are in
+# A tap whose lead came out short loses the delay cell at the buffer's end
+# of its chain, and short cells make up what that cell gave beyond the
+# lead, less 20 ps so that the next pass does not take them out again.
+proc read_lead {name} {
+  expr {[mean_arrival [dict get $::read_registers $name]] - [get_property [get_pins $name/A_CLK] arrival_max_rise]}
+}
+
+dict for {name buffer} $macro_buffers {
+  set input [$buffer findITerm A]
+  for {set pass 0} {$pass < 4 && [read_lead $name] < $macro_lead} {incr pass} {
+    set cell [driver_of [$input getNet]]
+    if {![string match sg13g2_dlygate* [[$cell getMaster] getName]]} {
+      break
+    }
+    remove_clock_cell $cell
+    estimate_parasitics -placement
+    delay_chain [$input getNet] [list $input] [expr {[read_lead $name] - $macro_lead - 0.02}] [centroid [list $input]] down
+    estimate_parasitics -placement
+  }
+  puts [format "%s A_CLK lead %.3f ns" $name [read_lead $name]]
+}
 detailed_placement
 estimate_parasitics -placement
+
+# Register clock delay
+# The register tree is short and needs delay ahead of its root buffer. The
+# chain is part of the trunk and always on. It first brings the mean to the
+# core mean at the slow corner, which leaves it about 0.1 ns early at the
+# fast corner, where delay cells give less than half their slow delay. It
+# then grows or stays by what hold on the crossings needs in both directions
+# at both corners, within the setup room from the register clock into the
+# core, so that little is left to hold repair there.
+proc crossing_slack {from to check corner} {
+  set paths [find_timing_paths -from [all_registers -clock $from -clock_pins] \
+    -to [all_registers -clock $to -data_pins] -path_delay $check -corner $corner -group_path_count 1]
+  if {![llength $paths]} {
+    return 1e3
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc crossings {} {
+  set slacks [dict create]
+  foreach {name from to check corner} {
+    hold_in_slow axi_clk core_clk min slow
+    hold_in_fast axi_clk core_clk min fast
+    setup_in axi_clk core_clk max slow
+    hold_out_slow core_clk axi_clk min slow
+    hold_out_fast core_clk axi_clk min fast
+    setup_out core_clk axi_clk max slow
+  } {
+    dict set slacks $name [crossing_slack $from $to $check $corner]
+  }
+  return $slacks
+}
+
+set root [[$block findBTerm axi_aclk] getNet]
+set fast_before [mean_clock_arrival axi_clk fast]
+set slow_before [mean_clock_arrival axi_clk slow]
+set short [expr {[mean_clock_arrival core_clk slow] - $slow_before}]
+lassign [[$block findBTerm axi_aclk] getFirstPinLocation] found x y
+set location [list $x [expr {$y - round(10 * $dbu)}]]
+set root_loads [net_loads $root]
+delay_chain $root $root_loads $short $location
+detailed_placement
+estimate_parasitics -placement
+
+set fast_ratio [expr {([mean_clock_arrival axi_clk fast] - $fast_before) / max(0.1, [mean_clock_arrival axi_clk slow] - $slow_before)}]
+set slacks [crossings]
+set setup_margin 0.3
+set setup_room [expr {[dict get $slacks setup_in] - $setup_margin}]
+
+# The added delay is the one that leaves the worst of the four hold slacks
+# highest, within the setup room.
+proc worst_crossing_hold {slacks ratio extra} {
+  expr {min([dict get $slacks hold_in_slow] + $extra, [dict get $slacks hold_in_fast] + $ratio * $extra,
+    [dict get $slacks hold_out_slow] - $extra, [dict get $slacks hold_out_fast] - $ratio * $extra)}
+}
+
+set extra 0.0
+for {set step 0.0} {$step <= $setup_room} {set step [expr {$step + 0.01}]} {
+  if {[worst_crossing_hold $slacks $fast_ratio $step] > [worst_crossing_hold $slacks $fast_ratio $extra] + 1e-4} {
+    set extra $step
+  }
+}
+puts [format "register clock: crossings %s, fast ratio %.2f, added %.3f ns for a worst hold of %.3f ns" \
+  $slacks $fast_ratio $extra [worst_crossing_hold $slacks $fast_ratio $extra]]
+if {$extra >= 0.5 * [dict get $delay_step short]} {
+  delay_chain [[lindex $root_loads 0] getNet] $root_loads $extra $location
+  detailed_placement
+  estimate_parasitics -placement
+  puts "register clock: crossings after [crossings]"
+}
