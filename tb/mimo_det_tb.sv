@@ -162,6 +162,7 @@ module mimo_det_tb;
   realtime axi_edge_time = -1.0;
   longint edge_count = 0;
   longint axi_edge_count = 0;
+  bit clocks_held = 0;
 
   // The register clock toggles on every core rising edge, so its rising edges
   // land exactly on every other core edge.
@@ -174,6 +175,7 @@ module mimo_det_tb;
     axi_aclk = 0;
     forever begin
       #((period_ps - high_ps) / 1000.0);
+      while (clocks_held) #(period_ps / 1000.0);
       edge_count++;
       if (!axi_aclk) begin
         axi_edge_count++;
@@ -1737,6 +1739,51 @@ module mimo_det_tb;
     clear_was_reset();
     program_lines(lines);
     swap_now();
+    queue_case(id);
+    wait_drain();
+
+    // Scan-mode core reset with the clocks stopped
+    // The reset must act with no clock edge at all. We stop the clocks while a
+    // subcarrier sits in the last valid stage of the LLR unit, lane 0 on the
+    // first pass and lane 1 on the second, and expect nothing on llr_valid
+    // once they run again.
+    for (int pass = 0; pass < 2; pass++) begin
+      longint stage_edge;
+      source_queue.push_back(make_item(id, 0));
+      source_queue.push_back(make_item(id, 1));
+      while (expect_queue.size() <= pass) next_edge();
+      stage_edge = expect_queue[pass].accept_edge + VALID_EDGE - 2;
+      wait_until_edge(stage_edge);
+      if (edge_count != stage_edge) fail("missed the edge at which to stop the clocks");
+      clocks_held = 1;
+      scan_mode = 1;
+      #(period_ns);
+      rst_n = 0;
+      core_reset_edge = edge_count;
+      no_table_edge = core_reset_edge;
+      swap_issued = 0;
+      #(drive_ns);
+      if (sc_ready !== 1'b0 || llr_valid !== 1'b0) fail("rst_n low with scan_mode high and the clocks stopped did not reach the core");
+      #(RESET_CYCLES * period_ns);
+      rst_n = 1;
+      #(period_ns);
+      note($sformatf("core reset in scan mode with the clocks stopped, lane %0d output due at edge %0d", pass, stage_edge + 2));
+      clocks_held = 0;
+      for (int k = 0; k < 8; k++) begin
+        next_edge();
+        #(drive_ns);
+        if (llr_valid !== 1'b0) fail("llr_valid high after a core reset in scan mode with the clocks stopped");
+        if (llr_data !== '0 || llr_tone !== '0 || llr_count !== '0) fail("llr_data, llr_tone or llr_count not zero after a core reset in scan mode");
+      end
+      // The register clock is stopped for the whole reset, so nothing sets
+      // CORE_WAS_RESET, and the read leaves that bit out.
+      scan_mode = 0;
+      wait_core_running();
+      expect_status(32'h0, "after a core reset in scan mode with the clocks stopped", 32'hFFFF_FFFD);
+      clear_was_reset();
+      program_lines(lines);
+      swap_now();
+    end
     queue_case(id);
     wait_drain();
 
