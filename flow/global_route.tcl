@@ -17,9 +17,12 @@ remove_rebuffer_chains
 # it is crowded. On full-3's clock tree, 0.65 on Metal2, 0.35 on Metal3 and
 # 0.15 above routed without overflow after 14 extra iterations, with a fifth
 # less demand on Metal2 than 0.5, 0.25 and 0.1. With 0.5 on Metal3 the router
-# still overflowed after its 50 extra iterations.
+# still overflowed after its 50 extra iterations. On full-4's first global
+# route 0.35 left 26 gcells one or two horizontal tracks over at the east
+# mouth of the W channel, where the read registers now sit at the macro pins,
+# so Metal3 is back at 0.25.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
