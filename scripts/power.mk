@@ -95,4 +95,17 @@ $(POWER_FLOW)/%.vcd: $(POWER_FLOW)/replay/power_replay $(POWER_FLOW)/%.inputs $(
 	@python3 scripts/power/vcd_pins.py $(NETLIST) $(POWER_FLOW)/$*.nets.vcd $@ power_replay/gates
 	@rm -f $(POWER_FLOW)/$*.nets.vcd
 
+# Power on the clock stage
+# The same three runs replayed on the clock stage's netlist, with wires
+# estimated from placement, so that a tree is judged before it is routed.
+POWER_CTS_FLOW := build/power_cts
+
+.PHONY: power-cts
+power-cts: $(BUILD)/cts/$(DESIGN).odb
+	@mkdir -p $(POWER_CTS_FLOW)
+	@POWER_DB=$< POWER_NETLIST=$(POWER_CTS_FLOW)/cts.v $(OPENROAD) scripts/power/write_netlist.tcl \
+	  > $(POWER_CTS_FLOW)/write_netlist.log 2>&1 || { tail -5 $(POWER_CTS_FLOW)/write_netlist.log; exit 1; }
+	@$(MAKE) --no-print-directory power-ratio POWER_FLOW=$(POWER_CTS_FLOW) NETLIST=$(POWER_CTS_FLOW)/cts.v \
+	  POWER_DB=$< POWER_SPEF=
+
 FORCE:
