@@ -435,21 +435,29 @@ The half-load limit sets the idle budget. In flow run ``full-3`` half load sat 5
    * - Group at idle
      - full-3 (mW)
      - Budget (mW)
+     - full-4 clock stage (mW)
    * - Always-on clock tree (root to the unit gates, ungated leaves, macro taps)
      - 4.43
      - 1.2
+     - 0.92
    * - Ungated flops
      - 1.08
      - 1.0
+     - 0.29
    * - Clock gates
      - 0.07
      - 0.1
+     - 0.08
    * - Gated flops and logic
      - 0.45
      - 0.5
+     - 0.21
    * - Total
      - 6.02
      - 2.8
+     - 1.49
+
+The full-4 column comes from ``make power-cts`` on flow run ``full-4``'s clock stage, with the bench's three runs replayed on that stage's netlist and wires estimated from placement. There idle is 5.70% and half load 54.18% of 26.05 mW, and half load sits 51.4% of the way from idle to full load, so idle must stay under 7.4% of full load. The routed figures come from ``make power-ratio`` on the extracted wires.
 
 In ``full-3`` the always-on tree was mostly balancing: 247 delay buffers (1.96 mW) and the sg13g2_buf_16 levels above the gates (1.90 mW). The budget leaves room for neither, so balancing delay must sit below the gates, where it stops in idle.
 
