@@ -1,11 +1,17 @@
 # mimo_det: Metal4 and Metal5 closed at the SRAMs
 
 # Each SRAM brings VDD!, VSS! and VDDARRAY! up on Metal4 as stripes over its
-# full height, with obstructions between them. The router takes the pins as
-# another net's shapes, which only cost, and blocks its grid only inside an
-# obstruction, so a signal via or wire can still land on a supply stripe
-# inside the macro. The macro is therefore covered by an obstruction on
-# Metal4 too.
+# full height, with obstructions between some of them. The router takes the
+# pins as another net's shapes, which only cost, and blocks its grid only
+# inside an obstruction, so a signal via or wire can still land on a supply
+# stripe inside the macro. Each stripe is therefore covered by an obstruction
+# as wide as the stripe and Metal4 spacing on each side. The gaps between
+# stripes stay open: they are the only way across a macro row from north to
+# south, since Metal2 and Metal3 are obstructed over the whole macro. Covering
+# the whole macro on Metal4 (flow run full-4's first global routes) walled
+# off the W channel, and clock and data nets of coef_store that straddled
+# table B's row detoured around it by millimetres (0.8 pF on one clock net,
+# setup -6.6 ns and hold -2.4 ns on the global routes).
 #
 # A via between Metal4 and a Metal5 track just outside a north or south edge
 # also puts its Metal4 pad into the stripes, unless the track keeps the pad's
@@ -37,13 +43,38 @@ proc close_macro_metal {} {
     dict set existing [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
   }
 
+  set spacing [$metal4 getSpacing]
   set made 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set box [$inst getBBox]
-    set rects [list [list $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX}} {
+      error "close_macro_metal: [$inst getName] has orientation $orient"
+    }
+
+    # Supply stripes; both orientations keep x, and the stripes run the
+    # macro's full height
+    set rects {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getName] ni {VDD! VSS! VDDARRAY!}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape getTechLayer] ne $metal4} {
+            continue
+          }
+          lappend rects [list $metal4 [expr {[$box xMin] + [$shape xMin] - $spacing}] [$box yMin] \
+                                      [expr {[$box xMin] + [$shape xMax] + $spacing}] [$box yMax]]
+        }
+      }
+    }
+    if {![llength $rects]} {
+      error "close_macro_metal: [$inst getName] has no supply stripe on Metal4"
+    }
     foreach y $tracks {
       if {$y >= [$box yMax]} {
         set distance [expr {$y - [$box yMax]}]
