@@ -68,18 +68,25 @@ set macro_height [expr {[[$db findMaster $w_macro] getHeight] / double($dbu)}]
 
 # W block at the north-west. Table A's row sits on the north edge with its
 # pins down, table B's row faces it with its pins up across the channel.
+# A crossing of 60 um between the two macros of each row lets the W read
+# data leave the channel southwards to the rotation. Metal2 and Metal3 are
+# obstructed over the macros and Metal4 nearly so, and with the macros 4.8 um
+# apart the data ran out of the channel's ends: on flow run full-4's global
+# routes a W row register's nets went around table B's row (0.75 pF, setup
+# -6.6 ns).
 set w_west_gap 60.0
 set w_channel 120.0
-set macro_gap 4.8
+set w_crossing 60.0
 set upper_y [snap [expr {$core_y1 - $macro_height}] $row_height $core_y0]
 set lower_y [snap [expr {$upper_y - $w_channel - $macro_height}] $row_height $core_y0]
 set x [snap [expr {$core_x0 + $w_west_gap}] $site_width $core_x0]
 foreach role {w0 w1} {
   place_at [dict get $macros 0 $role] $x $upper_y R0
   place_at [dict get $macros 1 $role] $x $lower_y MX
-  set x [snap [expr {$x + $w_width + $macro_gap + $site_width - 1e-6}] $site_width $core_x0]
+  set x [snap [expr {$x + $w_width + $w_crossing + $site_width - 1e-6}] $site_width $core_x0]
 }
-set w_block_east $x
+set w_block_east [expr {$x - $w_crossing}]
+set macro_gap 4.8
 
 # R row centred on the south edge, pins up towards the lanes
 set x [snap [expr {($core_x0 + $core_x1 - 2 * $r_width - $macro_gap) / 2}] $site_width $core_x0]

@@ -5,13 +5,8 @@
 # pins as another net's shapes, which only cost, and blocks its grid only
 # inside an obstruction, so a signal via or wire can still land on a supply
 # stripe inside the macro. Each stripe is therefore covered by an obstruction
-# as wide as the stripe and Metal4 spacing on each side. The gaps between
-# stripes stay open: they are the only way across a macro row from north to
-# south, since Metal2 and Metal3 are obstructed over the whole macro. Covering
-# the whole macro on Metal4 (flow run full-4's first global routes) walled
-# off the W channel, and clock and data nets of coef_store that straddled
-# table B's row detoured around it by millimetres (0.8 pF on one clock net,
-# setup -6.6 ns and hold -2.4 ns on the global routes).
+# as wide as the stripe and Metal4 spacing on each side, and the few gaps
+# between stripes that the macro leaves open stay open.
 #
 # A via between Metal4 and a Metal5 track just outside a north or south edge
 # also puts its Metal4 pad into the stripes, unless the track keeps the pad's
