@@ -58,7 +58,7 @@ The block is a rectangle with its origin at the lower-left corner of the die, so
      - 10.08, 11.34
      - 2,350.08, 1,572.48
 
-The four 256x48 macros sit in two rows of two in the north-west, from x = 70.08 um to 1,268.00 um and from y = 1,209.60 um up to the core's north edge, and the two 256x64 macros sit on the south edge of the core from x = 393.12 um to 1,967.20 um. The chip sees none of them through the abstract.
+In flow run full-3 the four 256x48 macros sat in two rows of two in the north-west, from x = 70.08 um to 1,268.00 um and from y = 1,209.60 um up to the core's north edge, and the two 256x64 macros on the south edge of the core from x = 393.12 um to 1,967.20 um. The floorplan now leaves 60 um between the two macros of each row, so the rows end at about x = 1,323 um. The chip sees none of them through the abstract.
 
 Pins
 ----
