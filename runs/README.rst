@@ -116,3 +116,13 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - 0 (router, before antenna rounds)
      - not measured
      - `full-3-eco <full-3-eco.rst>`_
+   * - full-4
+     - fb646e7 (synthesis at ebe96b9)
+     - global route, refused by the routing gate on setup
+     - -1.162 (global route)
+     - -64.7
+     - +0.007 (shift mode +0.007)
+     - none
+     - not routed
+     - 1.419
+     - `full-4 <full-4.rst>`_

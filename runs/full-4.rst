@@ -26,31 +26,33 @@ Stages
      -
      - 83 s
    * - Global placement
-     - 97fe5b6
-     - 79,635
-     - 48.88%
-     - -0.240
-     - -3.65
-     - -0.273 (ideal clocks)
-     - 578 s
+     - fb646e7
+     - 79,693
+     - 48.90%
+     - -0.259
+     - -6.14
+     - -0.294 (ideal clocks)
+     - 612 s
    * - Detailed placement, repair to 0.3 ns margin
-     - 97fe5b6
-     - 79,784
-     - 48.96%
-     - +0.288
+     - fb646e7
+     - 79,871
+     - 48.99%
+     - +0.294
      - 0
-     - -0.250 (ideal clocks)
-     - 67 s
+     - -0.294 (ideal clocks)
+     - 80 s
    * - Clock trees and repair (both modes)
-     - cba43db
-     - 85,618
-     - 51.01%
-     - +0.005
+     - fb646e7
+     - 85,811
+     - 51.08%
+     - 0.000
      - 0
-     - +0.047
-     - 392 s
+     - +0.050
+     - 431 s
 
-Against full-3, detailed placement went from -0.664 ns (TNS -22.7 ns) to +0.288 ns, and the clock stage from -0.927 ns (TNS -46.5 ns) and 3,028 s to +0.005 ns and 392 s. The worst paths at detailed placement were the rotation's first product stage (``u_rotate.z_re[0]``, +0.19 ns before the second repair), the level-two merge and the cancellation; every ``chan_prep`` path had over 0.3 ns.
+The stages were first run on the floorplan with the W macros 4.8 um apart (placement at ebe96b9 and 97fe5b6, clock trees at cba43db): global placement -0.240 ns, detailed placement +0.288 ns, clock stage +0.005 ns with hold +0.047 ns in 392 s. The figures below for the clock stage and its power come from that first floorplan.
+
+Against full-3, detailed placement went from -0.664 ns (TNS -22.7 ns) to +0.294 ns, and the clock stage from -0.927 ns (TNS -46.5 ns) and 3,028 s to 0.000 ns and 431 s. The worst paths at detailed placement were the rotation's first product stage (``u_rotate.z_re[0]``, +0.19 ns before the second repair), the level-two merge and the cancellation; every ``chan_prep`` path had over 0.3 ns.
 
 Clock stage
 -----------
@@ -114,3 +116,42 @@ The group buffer sits in the W channel and the ``w_select`` gate below table B's
 The first suspect was the power-grid stage's new Metal4 obstruction over each SRAM, added against the ECO's router short (runs/full-3-eco.rst), since Metal2 and Metal3 are obstructed over the macros already. The obstruction was narrowed to the supply stripes (commit 97fe5b6) and the run restarted from the power grid. Placement and the clock stage repeated their figures exactly, and so did global routing: setup repair again from -5.447 to -4.806 ns, hold repair again from -3.657 ns. The macro's own obstructions and supply pins already close Metal4 to the global router, and the stage was stopped. The narrower obstruction stays, since it still keeps vias off the stripes and leaves what the macro leaves open.
 
 The W rows are walls, and 192 bits of W row data have to cross table B's row from the read registers in the channel to the rotation. The floorplan now leaves a crossing of 60 um between the two macros of each row, at x of about 667 um, where the read registers' median lies (commit fb646e7), and the run was restarted from the floorplan.
+
+With the crossing (all stages again at fb646e7), global routing had no overflow, and the stage ended with every figure of the routing gate met but setup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second global route (W macros 4.8 um apart)
+     - Fourth global route (60 um crossing)
+   * - Setup before repair, slow (ns)
+     - -5.447 (734 endpoints)
+     - -2.311 (704 endpoints)
+   * - Setup after the stage, slow (ns)
+     - -4.806 after the first repair, stage stopped
+     - -1.162 (TNS -64.7)
+   * - Hold before repair, fast (ns)
+     - -3.657
+     - -0.649
+   * - Hold after the stage: fast, slow, shift mode fast (ns)
+     - stage stopped
+     - +0.007, +0.161, +0.007
+   * - Slew, capacitance, fanout violations at slow and fast
+     - stage stopped
+     - 0, 0, 0
+   * - Overflow
+     - none
+     - none
+   * - Utilization, cells
+     -
+     - 51.70%, 87,284
+   * - Run time
+     -
+     - 1,271 s
+
+.. image:: full4_global_route.png
+
+The routing gate refused the route on setup, so detailed routing did not start. Of the remaining misses, 7 of the 10 worst paths run from the W row registers into the rotation's products (``u_coef_store.w_row1[33]`` into ``u_rotate.g_row[1].carry_q[12]``, -1.162 ns), and the rest start at ``u_core_reset.later_q[3]`` and ``u_table_ctrl.cmd_ack``. On the worst path the W row register's clock arrives at 4.87 ns, through the unit gate, the ``w_select`` gate, five levels of sg13g2_buf_4 and a cut buffer, while the rotation's product registers are clocked at 2.97 ns, so the launch is 1.9 ns late against the capture, and the product logic takes 4.9 ns on its own. The paths from ``u_core_reset.later_q[3]`` are recovery checks of the core reset's distribution. The clock stage balanced the trees on placement estimates, on which the ``w_select`` branch was on time. Next steps: balance the trees again on the global routes, where the branches that reach across the W rows come out late, and give the W row data a shorter path into the products (the Booth recoding a cycle earlier, or a register after the crossing, with the one cycle of latency left).
+
+Not run: detailed routing, the ECO, fill, GDS and sign-off. The picture above is the flow's picture of the global-route stage (placement and power grid), reduced by scripts/png_palette.py.
