@@ -75,3 +75,5 @@ What failed or was not checked
 ------------------------------
 
 The antenna rounds of the last run had not ended when this record was written, so its database, its extraction and the timing, slew, capacitance and fanout figures of flow/eco_report.tcl are not given here, and fill, GDS and sign-off did not run on it. The power-grid stage's new obstructions were made only in a scratch session on full-3's power-grid database (18, as in the ECO), and no build has run through them. A scratch run that added the obstructions to the failing routed state and routed it again was stopped after its second iteration. The ECO's incremental global route reports an overflow of about 195 in four gcells near (1330, 1530) um, all on one net (``axi_delay_3245517``), in full-3's attempts as in these, and it was not looked into.
+
+Since this run the Metal4 obstruction covers only each SRAM's supply stripes and Metal4 spacing on either side, instead of the whole macro (commit 97fe5b6, runs/full-4.rst). The ECO has not been run with that form. The run above was stopped in its first antenna round, so it gave no extraction and no timing report of its own.
