@@ -457,7 +457,7 @@ The half-load limit sets the idle budget. In flow run ``full-3`` half load sat 5
      - 2.8
      - 1.49
 
-The full-4 column comes from ``make power-cts`` on flow run ``full-4``'s clock stage, with the bench's three runs replayed on that stage's netlist and wires estimated from placement. There idle is 5.70% and half load 54.18% of 26.05 mW, and half load sits 51.4% of the way from idle to full load, so idle must stay under 7.4% of full load. The routed figures come from ``make power-ratio`` on the extracted wires.
+The full-4 column comes from ``make power-cts`` on flow run ``full-4``'s clock stage (commit cba43db, before the W-row crossing), with the bench's three runs replayed on that stage's netlist and wires estimated from placement. There idle is 5.70% and half load 54.18% of 26.05 mW, and half load sits 51.4% of the way from idle to full load, so idle must stay under 7.4% of full load. The routed figures come from ``make power-ratio`` on the extracted wires.
 
 In ``full-3`` the always-on tree was mostly balancing: 247 delay buffers (1.96 mW) and the sg13g2_buf_16 levels above the gates (1.90 mW). The budget leaves room for neither, so balancing delay must sit below the gates, where it stops in idle.
 
@@ -498,7 +498,7 @@ The block is a 3:2 rectangle with its long side west to east, sized for 54% util
      - North-east beside the W block
      -
 
-The 60 um gap west of the W block keeps the channel's west mouth open for the read data that goes to the rotation, and a crossing of 60 um between the two macros of each row lets it leave the channel southwards in the middle. Metal2 and Metal3 are obstructed over the macros and Metal4 nearly so, so a W row is a wall for routing from north to south. With the macros 4.8 um apart, flow run ``full-4``'s global routes took W row registers' nets and clock nets around table B's row (0.75 pF on one net, setup -6.6 ns), while the placement estimates saw them short. The channel holds both tables' W read registers, the table select and the write drivers. Every macro has a 10 um halo with no rows, and a soft blockage 30 um deep sits in front of each W macro's address, clock and strobe pins, where an early global route overflowed.
+The 60 um gap west of the W block keeps the channel's west mouth open for the read data that goes to the rotation, and a crossing of 60 um between the two macros of each row lets it leave the channel southwards in the middle. Metal2 and Metal3 are obstructed over the macros and Metal4 nearly so, so a W row is a wall for routing from north to south. With the macros 4.8 um apart, flow run ``full-4``'s second global route (commit 72f5f99) took W row registers' nets and clock nets around table B's row (0.75 pF on one net, setup -6.6 ns), while the placement estimates saw them short. The channel holds both tables' W read registers, the table select and the write drivers. Every macro has a 10 um halo with no rows, and a soft blockage 30 um deep sits in front of each W macro's address, clock and strobe pins, where an early global route overflowed.
 
 Each macro's read registers sit at its data pins, in the two rows just outside the halo. The pins are 11.24 um apart and a register is 16.8 um wide, so neighbouring bits alternate between the rows. The registers are fixed through global placement and legalized with the rest. Left to the placer, table B's R macro drove registers up to 300 um away, and six of its ``A_DOUT`` pins carried up to 78.4 fF at the typical corner against the macro's 64 fF limit (flow run ``full-3``). Every ``A_DOUT`` net has the read register as its only load, because the memory-test read-back and the table select both take the register's output.
 

@@ -106,6 +106,16 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - not routed
      - 1.355
      - `clock-trial <clock-trial.rst>`_
+   * - clock-review
+     - bf4b304 (clock stage only, on full-3's placement)
+     - clock stage
+     - -0.803 (estimated wires)
+     - -48.2
+     - +0.050
+     - not routed
+     - not routed
+     - not measured
+     - `clock-review <clock-review.rst>`_
    * - full-3-eco
      - 83fab78 (ECO stage on full-3's routed database)
      - ECO routed with 0 router violations, antenna rounds not finished

@@ -68,7 +68,7 @@ Trial 2 has the lowest hold TNS although its worst crossing hold is the lowest, 
 Clock stage
 -----------
 
-flow/clock.tcl with repair ran once at the final commit, on 3 threads, in 1,147 s (``clock-trial``'s stage took 1,246 s). It ended with setup at -0.803 ns (TNS -48.2 ns) at the slow corner and hold at +0.050 ns at the fast corner. The crossings had hold of 0.583 and 0.063 ns (slow, fast) into the core and 0.197 and 0.055 ns the other way, and setup of 1.458 ns into the core. The ``A_CLK`` leads were 0.303 to 0.441 ns. Three unit gate enables still missed after repair::
+flow/clock.tcl with repair ran once at the final commit of these fixes (bf4b304), on 3 threads, in 1,147 s (``clock-trial``'s stage took 1,246 s). It ended with setup at -0.803 ns (TNS -48.2 ns) at the slow corner and hold at +0.050 ns at the fast corner. The crossings had hold of 0.583 and 0.063 ns (slow, fast) into the core and 0.197 and 0.055 ns the other way, and setup of 1.458 ns into the core. The ``A_CLK`` leads were 0.303 to 0.441 ns. Three unit gate enables still missed after repair::
 
     u_ingress.u_unit_gate.u_cell enable setup slack -0.106 ns
     g_lane\[1\].u_lane.u_pair_gate.u_cell enable setup slack -0.045 ns

@@ -50,7 +50,7 @@ Stages
      - +0.050
      - 431 s
 
-The stages were first run on the floorplan with the W macros 4.8 um apart (placement at ebe96b9 and 97fe5b6, clock trees at cba43db): global placement -0.240 ns, detailed placement +0.288 ns, clock stage +0.005 ns with hold +0.047 ns in 392 s. The figures below for the clock stage and its power come from that first floorplan.
+The stages were first run on the floorplan with the W macros 4.8 um apart (placement at ebe96b9 and 97fe5b6, clock trees at cba43db): global placement -0.240 ns, detailed placement +0.288 ns, clock stage +0.005 ns with hold +0.047 ns in 392 s. The figures below for the clock stage and its power come from that first floorplan (clock stage at cba43db, ``make power-cts`` on it at the same commit).
 
 Against full-3, detailed placement went from -0.664 ns (TNS -22.7 ns) to +0.294 ns, and the clock stage from -0.927 ns (TNS -46.5 ns) and 3,028 s to 0.000 ns and 431 s. The worst paths at detailed placement were the rotation's first product stage (``u_rotate.z_re[0]``, +0.19 ns before the second repair), the level-two merge and the cancellation; every ``chan_prep`` path had over 0.3 ns.
 

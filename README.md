@@ -4,7 +4,7 @@ mimo_det is the 2x2 MIMO sphere-decoding detector of a powerline modem, built as
 
 ![Routed layout, flow run full-3](runs/full3_routed.png)
 
-The design is not signed off. The last whole sign-off is flow run full-3's (runs/full-3.rst): `make signoff ECO=0` at commit 9c38169 gave SIGNOFF OPEN, 26 checks passing, with slack, clocks and electrical open and the power ratios missed. Since then the RTL and the flow have changed for closure (listed under Open items), and flow run full-4 (runs/full-4.rst) has built the new design through the clock trees: +0.294 ns of setup slack at detailed placement, 0.000 ns and hold +0.050 ns after the clock trees, and on the clock stage's estimated wires (measured before the floorplan change below) idle 5.70% and half load 54.18% of full load with 99.42% of flops gated. Its global routes found the W macro rows to be walls for the W read data and its clock. With a crossing in each row the last global route has no overflow, hold and the electrical limits met in both modes, and setup at -1.162 ns on the W row data into the rotation, so the routing gate held detailed routing back; detailed routing, the ECO and sign-off of the new design have not run.
+The design is not signed off. The last whole sign-off is flow run full-3's (runs/full-3.rst): `make signoff ECO=0` at commit 9c38169 gave SIGNOFF OPEN, 26 checks passing, with slack, clocks and electrical open and the power ratios missed. Since then the RTL and the flow have changed for closure (listed under Open items), and flow run full-4 (runs/full-4.rst; synthesis at ebe96b9, placement, clock trees and global route at fb646e7) has built the new design through the clock trees: +0.294 ns of setup slack at detailed placement, 0.000 ns and hold +0.050 ns after the clock trees, and on the clock stage's estimated wires (measured at cba43db, before the floorplan change below) idle 5.70% and half load 54.18% of full load with 99.42% of flops gated. Its global routes found the W macro rows to be walls for the W read data and its clock. With a crossing in each row the last global route has no overflow, hold and the electrical limits met in both modes, and setup at -1.162 ns on the W row data into the rotation, so the routing gate held detailed routing back; detailed routing, the ECO and sign-off of the new design have not run.
 
 ## Targets and results
 
@@ -22,8 +22,8 @@ Figures from `make signoff ECO=0 SIGNOFF_ARGS=--record` on flow run full-3 (comm
 | Hold at the fast corner | 0 ns | -0.046 ns at SRAM data pins (func, 6 endpoints), -0.074 ns on `rst_n` and removal -0.000125 ns on `axi_aresetn` in shift mode | same |
 | Outline | 3:2, long side west to east | 2,340.00 x 1,561.14 um core (ratio 1.499) | full-3 |
 | Utilization of the routed block | 54% | 52.91% | full-3 sign-off, `make utilization` |
-| Flops behind clock gates | at least 90% | 97.89% (99.42% on full-4's clock stage, `make power-cts`) | full-3 sign-off, `make power-ratio` |
-| Idle and half-load power | 15% and 55% of full load | 16.50% and 58.60% of 36.49 mW (5.70% and 54.18% of 26.05 mW on full-4's clock stage, estimated wires) | same, extracted wires |
+| Flops behind clock gates | at least 90% | 97.89% (99.42% on full-4's clock stage at cba43db, `make power-cts`) | full-3 sign-off, `make power-ratio` |
+| Idle and half-load power | 15% and 55% of full load | 16.50% and 58.60% of 36.49 mW (5.70% and 54.18% of 26.05 mW on full-4's clock stage at cba43db, estimated wires) | same, extracted wires |
 | Offset between the two clock trees | reported; the crossings' slack decides | 205 ps at the slow corner, 61 ps fast, 90 ps typical | full-3 sign-off, `make clock-report` |
 | Clock slew | 150 ps at the typical corner | 211.16 ps, 17 of 8,828 register clock pins over | full-3 sign-off, clocks |
 | Electrical limits | none over | fanout passes; 13 slew and 36 capacitance pins over at the slow corner | full-3 sign-off, electrical |
@@ -31,16 +31,16 @@ Figures from `make signoff ECO=0 SIGNOFF_ARGS=--record` on flow run full-3 (comm
 | DRC and LVS | clean | both pass | full-3 sign-off, drc and lvs |
 | Scan chains | four, balanced | four, flushed without error | full-3 sign-off, `make scan-shift` |
 | Control outputs after reset | known | known | full-3 sign-off, `make reset-xprop` |
-| Size | about 32,000 cells planned | 59,370 logic cells | synthesis of full-4 |
+| Size | about 32,000 cells planned | 59,370 logic cells | synthesis of full-4 (ebe96b9) |
 
 The size is nearly twice the plan because the kit has no full-adder cell and each lane keeps two children of every parent ready for its one-cycle merge. Two lanes is the fewest that the throughput allows, so `LANES` is 2. The specification's Size section has the breakdown.
 
 ## Open items
 
-- **Routing.** Detailed routing starts only from a global route with setup within -0.05 ns, no overflow, hold met in both modes at the slow and fast corners and no slew, capacitance or fanout violation (flow/route_gate.tcl, which replaced the -1.5 ns floor of full-3). full-4's global routes have not met it: the W row registers and their clock straddled table B's W row, whose macros close Metal2 to Metal4, and their nets went around the row (setup -4.8 ns after repair, hold -3.7 ns before). The floorplan now leaves a 60 um crossing in each W row, after which the fourth global route meets every figure of the gate but setup, at -1.162 ns (TNS -64.7 ns): the W row registers' clock comes 1.9 ns after the rotation's on the global routes, and the product logic behind them takes 4.9 ns (runs/full-4.rst). The trees are balanced on placement estimates, so the next steps are balancing them again on the global routes and a shorter path from the W row data into the products.
-- **ECO.** The ECO's router stall on full-3 had its cause in a via on the Metal5 track 0.08 um outside a macro edge, whose Metal4 pad reached the macro's supply stripes, which the router only costs. The power-grid stage now closes those edge tracks and obstructs the stripes on Metal4 (flow/macro_metal.tcl, runs/full-3-eco.rst). On full-3's routed database the ECO's router then reached 0 violations at its eleventh iteration, where it had stayed at 2 through 64; the run was stopped in its first antenna round, so the ECO has still not finished on any database and has no timing figures of its own.
-- **Timing, clocks, electrical and power at sign-off** stand at full-3's figures in the table above and in signoff/pending until a routed run of the new design is signed off. On the new design the clock stage gives setup 0.000 ns, hold +0.050 ns, no register clock pin over 150 ps at the typical corner (clock-tree trials on full-3's placement, runs/clock-review.rst), and idle 5.70% and half load 54.18% on estimated wires (`make power-cts`). Hold is repaired in both modes after the tree and at global routing, and the slew and capacitance repair at global routing has margins of 30% and 25%.
-- **Flow and sign-off timing** agree within 5 ps on full-3's final database since the flow reads the flow platform's standard-cell Liberty, as sign-off does, and scales each corner's capacitance as sign-off's extraction does (runs/flow-io.rst). On full-3 the flow had read the `bist_rdata` outputs 0.3 ns better than sign-off.
+- **Routing.** Detailed routing starts only from a global route with setup within -0.05 ns, no overflow, hold met in both modes at the slow and fast corners and no slew, capacitance or fanout violation (flow/route_gate.tcl, which replaced the -1.5 ns floor of full-3). full-4's global routes have not met it: the W row registers and their clock straddled table B's W row, whose macros close Metal2 to Metal4, and their nets went around the row (setup -4.8 ns after repair, hold -3.7 ns before; second global route, 72f5f99). The floorplan now leaves a 60 um crossing in each W row, after which the fourth global route (fb646e7) meets every figure of the gate but setup, at -1.162 ns (TNS -64.7 ns): the W row registers' clock comes 1.9 ns after the rotation's on the global routes, and the product logic behind them takes 4.9 ns (runs/full-4.rst). The trees are balanced on placement estimates, so the next steps are balancing them again on the global routes and a shorter path from the W row data into the products.
+- **ECO.** The ECO's router stall on full-3 had its cause in a via on the Metal5 track 0.08 um outside a macro edge, whose Metal4 pad reached the macro's supply stripes, which the router only costs. The power-grid stage now closes those edge tracks and obstructs the stripes on Metal4 (flow/macro_metal.tcl, runs/full-3-eco.rst). On full-3's routed database the ECO's router then reached 0 violations at its eleventh iteration (run full-3-eco, commit 83fab78), where it had stayed at 2 through 64; the run was stopped in its first antenna round, so the ECO has still not finished on any database and has no timing figures of its own.
+- **Timing, clocks, electrical and power at sign-off** stand at full-3's figures in the table above and in signoff/pending until a routed run of the new design is signed off. On the new design the clock stage (full-4, fb646e7) gives setup 0.000 ns, hold +0.050 ns, no register clock pin over 150 ps at the typical corner (clock-tree trials on full-3's placement, runs/clock-review.rst), and idle 5.70% and half load 54.18% on estimated wires (`make power-cts` on full-4's clock stage at cba43db). Hold is repaired in both modes after the tree and at global routing, and the slew and capacitance repair at global routing has margins of 30% and 25%.
+- **Flow and sign-off timing** agree within 5 ps on full-3's final database (run flow-io, commit 791ae6a) since the flow reads the flow platform's standard-cell Liberty, as sign-off does, and scales each corner's capacitance as sign-off's extraction does (runs/flow-io.rst). On full-3 the flow had read the `bist_rdata` outputs 0.3 ns better than sign-off.
 - **Clock report.** The offset between the two trees' mean arrivals is reported, not judged, because every crossing is timed with both trees' real arrivals and the chip's 100 ps port skew in its uncertainty, so the crossings' slack decides. Clock slew at the typical corner is still judged.
 - **RTL freeze** was declared at commit 92ffad3, and flow run full-3 was built from it. Each RTL change since has its reason in a full-3 report or a review case:
 
