@@ -54,6 +54,65 @@ foreach macro [$block getInsts] {
 }
 puts "read registers placed at their macros: [llength $read_registers]"
 
+# W row registers below the crossing
+# The 96 registers of w_row0 and w_row1 take the selected W rows from the
+# read registers in the W channel into the rotation's products, below table
+# B's row. Left to the placer on flow run full-4 they lay on both sides of
+# that row (x 177 to 970 um, y 930 to 1,372 um), and their clock tree,
+# balanced on placement estimates that cross the macros, came out 1.9 ns
+# late on the global routes, around the row: setup -1.162 ns into
+# u_rotate.g_row[*].sum_q and carry_q, with 4.9 ns of product logic. They
+# now sit in one block of 6 columns and 16 rows just south of table B's
+# row, its east edge at the crossing's east edge, so that their clock stays
+# on the rotation's side and the data crosses the row once, in the crossing,
+# on the path from the read registers, which has a cycle of its own. Every
+# second site column is left free for the selection logic and buffers.
+set lower_w_y {}
+set lower_w {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $w_macro} {
+    continue
+  }
+  set y [[$macro getBBox] yMin]
+  if {$lower_w_y eq "" || $y < $lower_w_y} {
+    set lower_w_y $y
+    set lower_w {}
+  }
+  if {$y == $lower_w_y} {
+    lappend lower_w [list [[$macro getBBox] xMin] [[$macro getBBox] xMax]]
+  }
+}
+set lower_w [lsort -integer -index 0 $lower_w]
+if {[llength $lower_w] != 2} {
+  error "table B's W row has [llength $lower_w] macros, expected 2"
+}
+set crossing_east [lindex $lower_w 1 0]
+set w_columns 6
+set w_rows 16
+set column_pitch [expr {70 * $site_width}]
+set top_row [expr {int(floor(double($lower_w_y - $halo - $row_y0) / $row_height)) - 1}]
+set block_x0 [expr {($crossing_east - $w_columns * $column_pitch) / $site_width * $site_width}]
+set w_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_coef_store\.w_row([01])\\\[(\d+)\\\]} [$inst getName] -> row bit] && [[$inst getMaster] isSequential]} {
+    lappend w_registers [list [expr {$row * 48 + $bit}] $inst]
+  }
+}
+if {[llength $w_registers] != 96} {
+  error "found [llength $w_registers] W row registers, expected 96"
+}
+set index 0
+foreach entry [lsort -integer -index 0 $w_registers] {
+  set register [lindex $entry 1]
+  set column [expr {$index / $w_rows}]
+  set row [expr {$top_row - $index % $w_rows}]
+  $register setLocation [expr {$block_x0 + $column * $column_pitch}] [expr {$row_y0 + $row * $row_height}]
+  $register setPlacementStatus FIRM
+  lappend read_registers $register
+  incr index
+}
+puts "W row registers placed below the crossing: [llength $w_registers], x from [expr {$block_x0 / double($dbu)}] um, top row at [expr {($row_y0 + $top_row * $row_height) / double($dbu)}] um"
+
 global_placement -timing_driven -routability_driven -density 0.62
 foreach register $read_registers {
   $register setPlacementStatus PLACED

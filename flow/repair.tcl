@@ -37,10 +37,15 @@ proc leave_shift_mode {} {
   set_false_path -hold -from [get_ports {rst_n axi_aresetn}]
 }
 
+# Hold buffers keep 0.2 ns of setup slack. On full-4's global route the one
+# hold buffer of the functional repair (a sg13g2_dlygate4sd3_1, 0.785 ns at
+# the slow corner) went onto the bist_en net ahead of a buffer that also
+# feeds the R macros' A_MEN and A_WEN, which then read -0.837 ns; the
+# registers in u_table_ctrl that wanted it met hold by 0.015 ns without it.
 proc repair_hold_modes {margin} {
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin -setup_margin 0.2
   enter_shift_mode
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin -setup_margin 0.2
   leave_shift_mode
 }
 
