@@ -395,11 +395,19 @@ foreach net [$block getNets] {
 puts "leaf nets cut to 250 um: $cut buffers"
 detailed_placement
 
+# Openings in table B's row
+# Groups are split by side of the row already; what still crosses it (a
+# driver on one side feeding a group on the other) gets a buffer in the
+# crossing or beyond an end of the row (clock_split.tcl).
+set opening_nets {}
+route_clocks_through_openings clock_opening
+detailed_placement
+
 # Trunk and group sizes
 # Each trunk buffer, and each group buffer below a gate, is sized for the
 # net it drives: sg13g2_buf_16 only where the net spans more than 1,200 um,
 # sg13g2_buf_8 above 250 um.
-foreach net [concat $trunk_nets $group_nets] {
+foreach net [concat $trunk_nets $group_nets $opening_nets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set span [net_span $net]
@@ -637,7 +645,7 @@ foreach inst $macros {
       continue
     }
     lassign [output_location $net] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set distance [w_distance $x $y $pin_x $pin_y]
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
@@ -661,6 +669,7 @@ foreach inst $macros {
   dict set macro_buffers $name $buffer
   incr index
 }
+route_clocks_through_openings clock_opening_macro
 detailed_placement
 estimate_parasitics -placement
 
