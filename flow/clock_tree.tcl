@@ -187,12 +187,31 @@ foreach {clock port} {core_clk clk axi_clk axi_aclk} {
     }
   }
 
-  # Unit gates sit at the centre of what they drive
+  # Unit gates sit at the centre of what they drive, on the side of table
+  # B's W row where most of it lies, and are legalized before their taps
+  # are grouped by side. Placed at the centre of all its loads, the
+  # coefficient store's gate fell inside the row, its tap was grouped with
+  # the channel's and the gate legalized below the row, so its clock
+  # crossed the row twice (full-5's second global route, commit 84ea7e2:
+  # 1.8 mm of trunk, the unit 0.57 ns later than estimated against 0.34 ns
+  # for the other units).
   foreach inst [dict get $unit_gates $clock] {
-    lassign [centroid [net_loads [[$inst findITerm GCLK] getNet]]] x y
+    set loads [net_loads [[$inst findITerm GCLK] getNet]]
+    set channel {}
+    set other {}
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      if {[in_w_channel $x $y]} {
+        lappend channel $load
+      } else {
+        lappend other $load
+      }
+    }
+    lassign [centroid [expr {[llength $channel] > [llength $other] ? $channel : $other}]] x y
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
   }
+  detailed_placement
 
   # Ungated registers of each unit hang on a head of their own. Heads are
   # delay cells, because the tree builder skips a net that one of its own
@@ -215,6 +234,8 @@ foreach {clock port} {core_clk clk axi_clk axi_aclk} {
       lappend taps [clock_buffer $root $group sg13g2_buf_8 $name [centroid $group]]
     }
   }
+
+  detailed_placement
 
   # Trunk
   # A root buffer just inside the core below the port, and a branch buffer
@@ -512,11 +533,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A gate whose registers launch into long logic may be brought ahead of the
+# target. The W row registers behind u_w_select_gate feed 4.9 ns of product
+# logic in the rotation, and the data into them, from the read registers,
+# has more than 4 ns to spare. On full-5's second global route (84ea7e2)
+# they came 0.42 ns after the rotation's product registers on average.
+set gate_lead [dict create u_coef_store.u_w_select_gate.u_cell 0.25]
 foreach depth [lsort -integer [dict keys $levels]] {
   set nets {}
   foreach inst [dict get $levels $depth] {
     set clock [get_property [lindex [get_property [lindex [registers_below [gate_output $inst]] 0] clocks] 0] name]
-    lappend nets [gate_output $inst] [dict get $target $clock]
+    set lead [expr {[dict exists $gate_lead [$inst getName]] ? [dict get $gate_lead [$inst getName]] : 0.0}]
+    lappend nets [gate_output $inst] [expr {[dict get $target $clock] - $lead}]
   }
   balance $nets
 }
