@@ -669,7 +669,10 @@ foreach inst $macros {
   set best ""
   set best_distance 1e12
   foreach net $trunk_nets {
-    if {[llength [net_loads $net]] >= 8} {
+    # Only the core clock's trunk: a macro on the register clock's tree
+    # turns every read into a crossing (table A's W macros on commit
+    # dec4fd1, setup -1.317 ns into the core).
+    if {[llength [net_loads $net]] >= 8 || ![string match core_clk_* [$net getName]]} {
       continue
     }
     lassign [output_location $net] x y
