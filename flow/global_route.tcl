@@ -1,6 +1,7 @@
 # mimo_det global routing, repair on routed parasitics and antenna repair
 source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] eco_drivers.tcl]
 
 set ::clock_tree_built 1
 open_stage cts
@@ -74,11 +75,41 @@ repair_timing -setup -repair_tns 100
 # setup repair that follows only sizes, so that it builds none again.
 remove_rebuffer_chains
 repair_timing -setup -repair_tns 100 -skip_buffering
+
+# Weak drivers of long wires
+# Setup repair left a sg13g2_nor3_2 driving 0.123 pF towards the R macros'
+# enables, at a slew of 1.22 ns and 0.98 ns of delay (full-5, commit
+# f04e11d: setup -0.313 ns at A_MEN of table A's R macro). The ECO's driver
+# strengthening (eco_drivers.tcl) puts a strong buffer beside such a driver
+# on a failing path, and sizing follows.
+if {[strengthen_slow_drivers 0.5 1.2 0.5 route_drive] > 0} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 100 -skip_buffering
+}
+
+# Hold
+# Hold buffers keep 0.2 ns of setup slack first (repair.tcl), which on
+# full-5's global route at f04e11d left -0.045 ns at the fast corner in
+# both modes (u_chan_prep.h10_re). What remains below 0 is then repaired
+# without that margin, which still makes no setup path fail.
 repair_hold_modes 0.1
+repair_timing -hold -hold_margin 0.0
+enter_shift_mode
+repair_timing -hold -hold_margin 0.0
+leave_shift_mode
 repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+
+# A last complete route where the incremental ones left overflow. On
+# full-5's global route at f04e11d the repairs left one gcell one
+# horizontal track over at the east mouth of the W channel.
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  file rename -force $congestion_report $congestion_report.incremental
+  global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+}
 
 # Antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
