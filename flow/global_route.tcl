@@ -21,9 +21,12 @@ remove_rebuffer_chains
 # still overflowed after its 50 extra iterations. On full-4's first global
 # route 0.35 left 26 gcells one or two horizontal tracks over at the east
 # mouth of the W channel, where the read registers now sit at the macro pins,
-# so Metal3 is back at 0.25.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.25
+# so Metal3 went back to 0.25. With 0.65 and 0.25, full-5's repairs left one
+# gcell one horizontal track over at that mouth and one vertical track over
+# at x 1,555 um (commits f04e11d and 08eaa59, where a complete second route
+# left the same two), so Metal2 is at 0.6 and Metal3 at 0.2.
+set_global_routing_layer_adjustment Metal2 0.6
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
@@ -97,19 +100,37 @@ repair_timing -hold -hold_margin 0.0
 enter_shift_mode
 repair_timing -hold -hold_margin 0.0
 leave_shift_mode
+
+# Hold endpoints that the resizer leaves
+# On full-5's global route at 08eaa59 hold repair, with and without the
+# setup margin, left -0.038 ns at u_chan_prep.h10_re[4], a register that
+# takes a register-domain value straight from u_axil_regs with 4.8 ns of
+# setup to spare (RSZ-0064). Each endpoint still below 0 at the fast corner,
+# in either mode, gets a delay cell ahead of its data pin where its setup
+# slack exceeds 1 ns.
+proc mend_hold_endpoints {prefix} {
+  set mended 0
+  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin slack_max] < 1.0 || [$pin is_top_level_port]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    insert_buffer -net [get_full_name $net] -load_pins [list [get_full_name $pin]] -buffer_cell sg13g2_dlygate4sd1_1 \
+      -buffer_name ${prefix}_$mended -net_name ${prefix}_$mended
+    incr mended
+  }
+  return $mended
+}
+set mended [mend_hold_endpoints route_hold]
+enter_shift_mode
+incr mended [mend_hold_endpoints route_hold_shift]
+leave_shift_mode
+puts "hold endpoints mended with a delay cell: $mended"
 repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
-
-# A last complete route where the incremental ones left overflow. On
-# full-5's global route at f04e11d the repairs left one gcell one
-# horizontal track over at the east mouth of the W channel.
-if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
-  file rename -force $congestion_report $congestion_report.incremental
-  global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion_report
-  estimate_parasitics -global_routing
-}
 
 # Antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
