@@ -94,39 +94,20 @@ if {[strengthen_slow_drivers 0.5 1.2 0.5 route_drive] > 0} {
 # Hold buffers keep 0.2 ns of setup slack first (repair.tcl), which on
 # full-5's global route at f04e11d left -0.045 ns at the fast corner in
 # both modes (u_chan_prep.h10_re). What remains below 0 is then repaired
-# without that margin, which still makes no setup path fail.
+# without that margin, which still makes no setup path fail. On full-5 at
+# 08eaa59 and 9fbed5f that pass inserted nothing, and -0.038 and -0.050 ns
+# stayed on crossings from u_axil_regs into u_chan_prep with several
+# nanoseconds of setup to spare (RSZ-0064). A delay cell ahead of each such
+# data pin was tried at 9fbed5f: the stage crashed reading a timing path
+# after the netlist had changed, and a corrected version, run on 08eaa59's
+# global route in a session of its own, inserted 5 cells and left the worst
+# hold slack where it was, so it is not part of the stage. The ECO repairs
+# hold again on extracted wires.
 repair_hold_modes 0.1
 repair_timing -hold -hold_margin 0.0
 enter_shift_mode
 repair_timing -hold -hold_margin 0.0
 leave_shift_mode
-
-# Hold endpoints that the resizer leaves
-# On full-5's global route at 08eaa59 hold repair, with and without the
-# setup margin, left -0.038 ns at u_chan_prep.h10_re[4], a register that
-# takes a register-domain value straight from u_axil_regs with 4.8 ns of
-# setup to spare (RSZ-0064). Each endpoint still below 0 at the fast corner,
-# in either mode, gets a delay cell ahead of its data pin where its setup
-# slack exceeds 1 ns.
-proc mend_hold_endpoints {prefix} {
-  set mended 0
-  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-    set pin [get_property $path_end endpoint]
-    if {[get_property $pin slack_max] < 1.0 || [$pin is_top_level_port]} {
-      continue
-    }
-    set net [get_nets -of_objects $pin]
-    insert_buffer -net [get_full_name $net] -load_pins [list [get_full_name $pin]] -buffer_cell sg13g2_dlygate4sd1_1 \
-      -buffer_name ${prefix}_$mended -net_name ${prefix}_$mended
-    incr mended
-  }
-  return $mended
-}
-set mended [mend_hold_endpoints route_hold]
-enter_shift_mode
-incr mended [mend_hold_endpoints route_hold_shift]
-leave_shift_mode
-puts "hold endpoints mended with a delay cell: $mended"
 repair_electrical
 global_route -start_incremental
 detailed_placement
