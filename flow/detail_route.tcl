@@ -33,7 +33,10 @@ set spef [file join $dir $design.spef]
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $spef
-read_spef $spef
+# Each corner with sign-off's capacitance scale (lib.tcl). Read unscaled,
+# full-5's trial route read setup +0.132 ns here where the ECO, reading the
+# same SPEF scaled, read -0.064 ns.
+read_parasitics $spef
 read_sdc $func_sdc
 report_stage detail_route 0
 set report [open [file join $dir figures.txt] a]

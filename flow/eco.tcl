@@ -94,9 +94,14 @@ set_case_analysis 0 $scan_ports
 #
 # Antenna diodes that routing put on clock nets count as loads, and took one
 # leaf net of full-2 to a fanout of 10 (limit 8).
+#
+# The register clock's delay is set in the clock stage by the crossings'
+# hold and setup (clock_tree.tcl), and the offset between the two trees'
+# means is reported, not judged. The ECO therefore leaves that delay alone:
+# its former rebalancing looked for the axi_delay chain of the earlier tree
+# and stopped the ECO on full-5's trial route, whose tree has none.
 split_wide_clock_nets eco_clock_split
 strengthen_slow_clock_leaves 0.15 eco_clock_twin
-balance_register_clock eco_axi_delay
 
 repair_design
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
