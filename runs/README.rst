@@ -136,3 +136,13 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - not routed
      - 1.419
      - `full-4 <full-4.rst>`_
+   * - full-5
+     - 745b8bc (synthesis, placement), 84ea7e2 to 9fbed5f (clock stage, global route)
+     - global route six times, each refused by the routing gate; a detailed-routing trial of the fourth (f04e11d) outside ``make``
+     - -0.313 (fourth global route); -0.064 (trial route, extracted)
+     - -2.16; -0.1
+     - -0.045; -0.110 (trial route)
+     - one gcell one track over (fourth global route)
+     - 0 (trial route)
+     - 1.415
+     - `full-5 <full-5.rst>`_

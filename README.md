@@ -4,7 +4,7 @@ mimo_det is the 2x2 MIMO sphere-decoding detector of a powerline modem, built as
 
 ![Routed layout, flow run full-3](runs/full3_routed.png)
 
-The design is not signed off. The last whole sign-off is flow run full-3's (runs/full-3.rst): `make signoff ECO=0` at commit 9c38169 gave SIGNOFF OPEN, 26 checks passing, with slack, clocks and electrical open and the power ratios missed. Since then the RTL and the flow have changed for closure (listed under Open items), and flow run full-4 (runs/full-4.rst; synthesis at ebe96b9, placement, clock trees and global route at fb646e7) has built the new design through the clock trees: +0.294 ns of setup slack at detailed placement, 0.000 ns and hold +0.050 ns after the clock trees, and on the clock stage's estimated wires (measured at cba43db, before the floorplan change below) idle 5.70% and half load 54.18% of full load with 99.42% of flops gated. Its global routes found the W macro rows to be walls for the W read data and its clock. With a crossing in each row the last global route has no overflow, hold and the electrical limits met in both modes, and setup at -1.162 ns on the W row data into the rotation, so the routing gate held detailed routing back; detailed routing, the ECO and sign-off of the new design have not run.
+The design is not signed off. The last whole sign-off is flow run full-3's (runs/full-3.rst): `make signoff ECO=0` at commit 9c38169 gave SIGNOFF OPEN, 26 checks passing, with slack, clocks and electrical open and the power ratios missed. Since then the RTL and the flow have changed for closure (listed under Open items). Flow run full-5 (runs/full-5.rst) is `make signoff` in a clean checkout with an empty `build/`: synthesis and placement at 745b8bc (+0.292 ns of setup slack at detailed placement), then the clock stage and global routing again at each fix. Its global routes have not yet met the routing gate, which holds detailed routing back until setup on the global routes is within -0.05 ns with no overflow and hold met: the best, at f04e11d, read setup -0.313 ns, hold -0.045 ns and one gcell one track over. A detailed-routing trial of that database outside `make` (routing gate left out, 6 threads) routed with no violation and read setup -0.064 ns and hold -0.110 ns on extracted wires at sign-off's capacitance scale; the timing ECO on it is recorded in runs/full-5.rst.
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ The size is nearly twice the plan because the kit has no full-adder cell and eac
 
 ## Open items
 
-- **Routing.** Detailed routing starts only from a global route with setup within -0.05 ns, no overflow, hold met in both modes at the slow and fast corners and no slew, capacitance or fanout violation (flow/route_gate.tcl, which replaced the -1.5 ns floor of full-3). full-4's global routes have not met it: the W row registers and their clock straddled table B's W row, whose macros close Metal2 to Metal4, and their nets went around the row (setup -4.8 ns after repair, hold -3.7 ns before; second global route, 72f5f99). The floorplan now leaves a 60 um crossing in each W row, after which the fourth global route (fb646e7) meets every figure of the gate but setup, at -1.162 ns (TNS -64.7 ns): the W row registers' clock comes 1.9 ns after the rotation's on the global routes, and the product logic behind them takes 4.9 ns (runs/full-4.rst). The trees are balanced on placement estimates, so the next steps are balancing them again on the global routes and a shorter path from the W row data into the products.
+- **Routing.** Detailed routing starts only from a global route with setup within -0.05 ns, no overflow, hold met in both modes at the slow and fast corners and no slew, capacitance or fanout violation (flow/route_gate.tcl, which replaced the -1.5 ns floor of full-3). No global route of the new design has met it yet. On full-4 the W macro rows were walls for the W row data and its clock (setup -1.162 ns with a 60 um crossing in each row, runs/full-4.rst). On full-5 (runs/full-5.rst) the W row registers sit in one block south of the crossing, no clock net crosses table B's row except through a buffer in an opening, the unit gates sit on the side of the row where most of their loads lie, and the macro taps come only off the core clock's trunk; the W row paths then left the failing set. The best global route (f04e11d) read setup -0.313 ns (an R macro's enable from `bist_en`), hold -0.045 ns (a crossing into `u_chan_prep` that hold repair leaves, RSZ-0064) and one gcell one track over at the east mouth of the W channel. The trial route of that database read setup -0.064 ns once extracted (at sign-off's capacitance scale), 0.249 ns better than its global route, so the gate's setup bound on global-route figures holds back databases that the ECO can finish; it is unchanged until that is decided. Still open on the global routes: the hold endpoints that the resizer leaves, and the overflow at the channel's east mouth.
 - **ECO.** The ECO's router stall on full-3 had its cause in a via on the Metal5 track 0.08 um outside a macro edge, whose Metal4 pad reached the macro's supply stripes, which the router only costs. The power-grid stage now closes those edge tracks and obstructs the stripes on Metal4 (flow/macro_metal.tcl, runs/full-3-eco.rst). On full-3's routed database the ECO's router then reached 0 violations at its eleventh iteration (run full-3-eco, commit 83fab78), where it had stayed at 2 through 64; the run was stopped in its first antenna round, so the ECO has still not finished on any database and has no timing figures of its own.
 - **Timing, clocks, electrical and power at sign-off** stand at full-3's figures in the table above and in signoff/pending until a routed run of the new design is signed off. On the new design the clock stage (full-4, fb646e7) gives setup 0.000 ns, hold +0.050 ns, no register clock pin over 150 ps at the typical corner (clock-tree trials on full-3's placement, runs/clock-review.rst), and idle 5.70% and half load 54.18% on estimated wires (`make power-cts` on full-4's clock stage at cba43db). Hold is repaired in both modes after the tree and at global routing, and the slew and capacitance repair at global routing has margins of 30% and 25%.
 - **Flow and sign-off timing** agree within 5 ps on full-3's final database (run flow-io, commit 791ae6a) since the flow reads the flow platform's standard-cell Liberty, as sign-off does, and scales each corner's capacitance as sign-off's extraction does (runs/flow-io.rst). On full-3 the flow had read the `bist_rdata` outputs 0.3 ns better than sign-off.
