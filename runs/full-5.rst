@@ -139,3 +139,7 @@ To learn how far the global-route figures lie from extracted ones, the fourth at
      -
 
 The routing stage read its own SPEF without the 1.12 and 0.88 capacitance scale that sign-off applies (lib.tcl), and so read setup 0.196 ns better than the ECO session did on the same SPEF; it now reads it scaled (commit ae76333). On sign-off's scale, setup came out 0.249 ns better on extracted wires than on the global routes (in the routing stage's unscaled reading the worst endpoint is the A_MEN pin of table A's R macro, as on the global routes). The routing gate's -0.05 ns on the global routes therefore holds back databases that are within the ECO's reach once routed. The gate is unchanged; the comparison is here for the decision on it.
+
+.. image:: full5_trial_route.png
+
+The picture is the flow's picture of the trial's routed database (flow/picture.tcl with the stage set to the detailed route), reduced by scripts/png_palette.py.
