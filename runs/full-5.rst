@@ -143,3 +143,41 @@ The routing stage read its own SPEF without the 1.12 and 0.88 capacitance scale 
 .. image:: full5_trial_route.png
 
 The picture is the flow's picture of the trial's routed database (flow/picture.tcl with the stage set to the detailed route), reduced by scripts/png_palette.py.
+
+ECO trial on the trial route
+----------------------------
+
+flow/eco.tcl ran on the trial's routed database in the same scratch worktree, on 6 threads. Its first attempt stopped in the register-clock rebalancing, which looked for the ``axi_delay`` chain of the earlier clock trees; that step was taken out of the ECO (commit ae76333), since the clock stage now sets the register clock's delay from the crossings and the offset between the trees is not judged. The second attempt finished:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the ECO (its own extraction)
+   * - Setup, slow (ns)
+     - -0.064 (TNS -0.06)
+     - +0.139 (TNS 0)
+   * - Hold, fast (ns)
+     - -0.110 (TNS -0.12)
+     - +0.053 (TNS 0)
+   * - Hold in shift mode, fast (ns)
+     - +0.052
+     - +0.052 (nothing to repair)
+   * - Slew, capacitance, fanout violations (functional and with the scan ports free)
+     -
+     - 0, 0, 0
+   * - Router violations
+     -
+     - 0; the first antenna check found 4 nets, one round of diodes and routing left none
+   * - Cells new or resized, nets rerouted
+     -
+     - 56, 117
+   * - Utilization
+     - 51.59%
+     - 51.64%
+   * - Run time
+     -
+     - 2,209 s
+
+The ECO's driver strengthening put 31 sg13g2_buf_16 beside slow drivers and resized 4 buffers; its clock-leaf repair strengthened one clock net. This is the first time the ECO has finished on a routed database: the router reached 0 violations in its fifth pass, after 1,500, 911, 862 and 17.

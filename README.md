@@ -38,7 +38,7 @@ The size is nearly twice the plan because the kit has no full-adder cell and eac
 ## Open items
 
 - **Routing.** Detailed routing starts only from a global route with setup within -0.05 ns, no overflow, hold met in both modes at the slow and fast corners and no slew, capacitance or fanout violation (flow/route_gate.tcl, which replaced the -1.5 ns floor of full-3). No global route of the new design has met it yet. On full-4 the W macro rows were walls for the W row data and its clock (setup -1.162 ns with a 60 um crossing in each row, runs/full-4.rst). On full-5 (runs/full-5.rst) the W row registers sit in one block south of the crossing, no clock net crosses table B's row except through a buffer in an opening, the unit gates sit on the side of the row where most of their loads lie, and the macro taps come only off the core clock's trunk; the W row paths then left the failing set. The best global route (f04e11d) read setup -0.313 ns (an R macro's enable from `bist_en`), hold -0.045 ns (a crossing into `u_chan_prep` that hold repair leaves, RSZ-0064) and one gcell one track over at the east mouth of the W channel. The trial route of that database read setup -0.064 ns once extracted (at sign-off's capacitance scale), 0.249 ns better than its global route, so the gate's setup bound on global-route figures holds back databases that the ECO can finish; it is unchanged until that is decided. Still open on the global routes: the hold endpoints that the resizer leaves, and the overflow at the channel's east mouth.
-- **ECO.** The ECO's router stall on full-3 had its cause in a via on the Metal5 track 0.08 um outside a macro edge, whose Metal4 pad reached the macro's supply stripes, which the router only costs. The power-grid stage now closes those edge tracks and obstructs the stripes on Metal4 (flow/macro_metal.tcl, runs/full-3-eco.rst). On full-3's routed database the ECO's router then reached 0 violations at its eleventh iteration (run full-3-eco, commit 83fab78), where it had stayed at 2 through 64; the run was stopped in its first antenna round, so the ECO has still not finished on any database and has no timing figures of its own.
+- **ECO.** The ECO's router stall on full-3 had its cause in a via on the Metal5 track 0.08 um outside a macro edge, whose Metal4 pad reached the macro's supply stripes; the power-grid stage now closes those edge tracks and obstructs the stripes on Metal4 (flow/macro_metal.tcl, runs/full-3-eco.rst). The ECO has now finished on a routed database: on full-5's trial route (outside `make`, 6 threads) it took setup from -0.064 to +0.139 ns and hold from -0.110 to +0.053 ns on its own extraction, left no slew, capacitance or fanout violation, and routed its 117 changed nets with 0 violations after one antenna round (runs/full-5.rst). Its register-clock rebalancing, written for the earlier trees, stopped it on the first attempt and was taken out (ae76333).
 - **Timing, clocks, electrical and power at sign-off** stand at full-3's figures in the table above and in signoff/pending until a routed run of the new design is signed off. On the new design the clock stage (full-4, fb646e7) gives setup 0.000 ns, hold +0.050 ns, no register clock pin over 150 ps at the typical corner (clock-tree trials on full-3's placement, runs/clock-review.rst), and idle 5.70% and half load 54.18% on estimated wires (`make power-cts` on full-4's clock stage at cba43db). Hold is repaired in both modes after the tree and at global routing, and the slew and capacitance repair at global routing has margins of 30% and 25%.
 - **Flow and sign-off timing** agree within 5 ps on full-3's final database (run flow-io, commit 791ae6a) since the flow reads the flow platform's standard-cell Liberty, as sign-off does, and scales each corner's capacitance as sign-off's extraction does (runs/flow-io.rst). On full-3 the flow had read the `bist_rdata` outputs 0.3 ns better than sign-off.
 - **Clock report.** The offset between the two trees' mean arrivals is reported, not judged, because every crossing is timed with both trees' real arrivals and the chip's 100 ps port skew in its uncertainty, so the crossings' slack decides. Clock slew at the typical corner is still judged.
