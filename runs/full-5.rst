@@ -181,3 +181,25 @@ flow/eco.tcl ran on the trial's routed database in the same scratch worktree, on
      - 2,209 s
 
 The ECO's driver strengthening put 31 sg13g2_buf_16 beside slow drivers and resized 4 buffers; its clock-leaf repair strengthened one clock net. This is the first time the ECO has finished on a routed database: the router reached 0 violations in its fifth pass, after 1,500, 911, 862 and 17.
+
+Sign-off of the trial database
+------------------------------
+
+flow/finish.tcl (fill, GDS, 124 s) and ``signoff run signoff/mimo_det.toml -j 8`` ran on the ECO's database in the same scratch worktree, whose signoff/pending still held the rows of commit 08eaa59. Every check but ``drc`` had finished at the time of this record:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, placement, equiv, antenna, bench (15 of 15), grid, crossings,
+         coverage, parasitics, corners, macros, exceptions, constrained, sdc, routing, power,
+         gatesim (22 of 22), ir, lvs, mutants, rtl
+   FAIL  electrical   19 of 20 items passed
+         fail pending/*: nothing fails under the pending row mimo_det:electrical: remove the row
+   FAIL  slack        42 of 43 items passed
+         fail pending/*: nothing fails under the pending row mimo_det:slack: remove the row
+   OPEN  clocks       15 of 16 items passed
+         fail port_skew/func/slow_1p08V_125C/core_clk: 0.54195 ns (at most 0.5),
+         u_chan_prep.pending[2]$_DFFE_PN0P_/CLK at 3.367, mean 2.825; 5 of 508 port registers over
+
+Slack and the electrical limits pass at every corner and mode: their two failures are only that the pending rows, which name full-3's misses, no longer have anything under them. Clock slew passes. The one timing miss is the port skew of the core clock: five registers behind input ports are clocked up to 0.542 ns after the mean register arrival at the slow corner, against 0.5 ns, the worst being ``u_chan_prep.pending[2]``, which ``bist_en`` clears. The mutants check passes with three survivors (25, 93, 98; 25 is listed in the README).
+
+This trial is not a release and not a ``make signoff``: its detailed route ran without the routing gate, on 6 threads, from a database whose own global-route stage the gate had refused. It shows what is left once the W row and clock-tree fixes are in: the port skew of five registers, the utilization under its band (51.64%), the routing gate's setup bound, and the hold endpoints and overflow that the global-route stage leaves.
