@@ -138,10 +138,10 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - `full-4 <full-4.rst>`_
    * - full-5
      - 745b8bc (synthesis, placement), 84ea7e2 to 9fbed5f (clock stage, global route)
-     - global route six times, each refused by the routing gate; a detailed-routing trial of the fourth (f04e11d) outside ``make``
-     - -0.313 (fourth global route); -0.064 (trial route, extracted)
-     - -2.16; -0.1
-     - -0.045; -0.110 (trial route)
+     - global route six times, each refused by the routing gate; a trial of the fourth (f04e11d) outside ``make``: detailed route, ECO, fill, GDS and ``signoff run``
+     - -0.313 (fourth global route); +0.139 (trial after the ECO); slack passes at sign-off
+     - -2.16; 0
+     - -0.045; +0.053 (trial after the ECO)
      - one gcell one track over (fourth global route)
      - 0 (trial route)
      - 1.415

@@ -4,7 +4,7 @@ mimo_det is the 2x2 MIMO sphere-decoding detector of a powerline modem, built as
 
 ![Routed layout, flow run full-3](runs/full3_routed.png)
 
-The design is not signed off. The last whole sign-off is flow run full-3's (runs/full-3.rst): `make signoff ECO=0` at commit 9c38169 gave SIGNOFF OPEN, 26 checks passing, with slack, clocks and electrical open and the power ratios missed. Since then the RTL and the flow have changed for closure (listed under Open items). Flow run full-5 (runs/full-5.rst) is `make signoff` in a clean checkout with an empty `build/`: synthesis and placement at 745b8bc (+0.292 ns of setup slack at detailed placement), then the clock stage and global routing again at each fix. Its global routes have not yet met the routing gate, which holds detailed routing back until setup on the global routes is within -0.05 ns with no overflow and hold met: the best, at f04e11d, read setup -0.313 ns, hold -0.045 ns and one gcell one track over. A detailed-routing trial of that database outside `make` (routing gate left out, 6 threads) routed with no violation and read setup -0.064 ns and hold -0.110 ns on extracted wires at sign-off's capacitance scale; the timing ECO on it is recorded in runs/full-5.rst.
+The design is not signed off. The last whole sign-off is flow run full-3's (runs/full-3.rst): `make signoff ECO=0` at commit 9c38169 gave SIGNOFF OPEN, 26 checks passing, with slack, clocks and electrical open and the power ratios missed. Since then the RTL and the flow have changed for closure (listed under Open items). Flow run full-5 (runs/full-5.rst) is `make signoff` in a clean checkout with an empty `build/`: synthesis and placement at 745b8bc (+0.292 ns of setup slack at detailed placement), then the clock stage and global routing again at each fix. Its global routes have not yet met the routing gate, which holds detailed routing back until setup on the global routes is within -0.05 ns with no overflow and hold met: the best, at f04e11d, read setup -0.313 ns, hold -0.045 ns and one gcell one track over. A detailed-routing trial of that database outside `make` (routing gate left out, 6 threads) routed with no violation and read setup -0.064 ns and hold -0.110 ns on extracted wires at sign-off's capacitance scale. The timing ECO finished on it (setup +0.139 ns, hold +0.053 ns), and `signoff run` on the result found slack and the electrical limits met, with one timing miss: the core clock's port skew, 0.542 ns against 0.5 ns on five registers behind input ports (drc had not finished when this was written; runs/full-5.rst). That trial is not a release: its route ran without the routing gate.
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ The size is nearly twice the plan because the kit has no full-adder cell and eac
 
 - **Routing.** Detailed routing starts only from a global route with setup within -0.05 ns, no overflow, hold met in both modes at the slow and fast corners and no slew, capacitance or fanout violation (flow/route_gate.tcl, which replaced the -1.5 ns floor of full-3). No global route of the new design has met it yet. On full-4 the W macro rows were walls for the W row data and its clock (setup -1.162 ns with a 60 um crossing in each row, runs/full-4.rst). On full-5 (runs/full-5.rst) the W row registers sit in one block south of the crossing, no clock net crosses table B's row except through a buffer in an opening, the unit gates sit on the side of the row where most of their loads lie, and the macro taps come only off the core clock's trunk; the W row paths then left the failing set. The best global route (f04e11d) read setup -0.313 ns (an R macro's enable from `bist_en`), hold -0.045 ns (a crossing into `u_chan_prep` that hold repair leaves, RSZ-0064) and one gcell one track over at the east mouth of the W channel. The trial route of that database read setup -0.064 ns once extracted (at sign-off's capacitance scale), 0.249 ns better than its global route, so the gate's setup bound on global-route figures holds back databases that the ECO can finish; it is unchanged until that is decided. Still open on the global routes: the hold endpoints that the resizer leaves, and the overflow at the channel's east mouth.
 - **ECO.** The ECO's router stall on full-3 had its cause in a via on the Metal5 track 0.08 um outside a macro edge, whose Metal4 pad reached the macro's supply stripes; the power-grid stage now closes those edge tracks and obstructs the stripes on Metal4 (flow/macro_metal.tcl, runs/full-3-eco.rst). The ECO has now finished on a routed database: on full-5's trial route (outside `make`, 6 threads) it took setup from -0.064 to +0.139 ns and hold from -0.110 to +0.053 ns on its own extraction, left no slew, capacitance or fanout violation, and routed its 117 changed nets with 0 violations after one antenna round (runs/full-5.rst). Its register-clock rebalancing, written for the earlier trees, stopped it on the first attempt and was taken out (ae76333).
-- **Timing, clocks, electrical and power at sign-off** stand at full-3's figures in the table above and in signoff/pending until a routed run of the new design is signed off. On the new design the clock stage (full-4, fb646e7) gives setup 0.000 ns, hold +0.050 ns, no register clock pin over 150 ps at the typical corner (clock-tree trials on full-3's placement, runs/clock-review.rst), and idle 5.70% and half load 54.18% on estimated wires (`make power-cts` on full-4's clock stage at cba43db). Hold is repaired in both modes after the tree and at global routing, and the slew and capacitance repair at global routing has margins of 30% and 25%.
+- **Timing, clocks, electrical and power at sign-off** stand at full-3's figures in the table above and in signoff/pending until a `make signoff` of the new design gives a verdict. On full-5's trial database (runs/full-5.rst) sign-off found slack and the electrical limits met and clock slew within 150 ps, and the core clock's port skew 0.042 ns over its 0.5 ns bound; power was not measured by the own checks there. On full-4's clock stage (cba43db, estimated wires) idle was 5.70% and half load 54.18% of full load (`make power-cts`).
 - **Flow and sign-off timing** agree within 5 ps on full-3's final database (run flow-io, commit 791ae6a) since the flow reads the flow platform's standard-cell Liberty, as sign-off does, and scales each corner's capacitance as sign-off's extraction does (runs/flow-io.rst). On full-3 the flow had read the `bist_rdata` outputs 0.3 ns better than sign-off.
 - **Clock report.** The offset between the two trees' mean arrivals is reported, not judged, because every crossing is timed with both trees' real arrivals and the chip's 100 ps port skew in its uncertainty, so the crossings' slack decides. Clock slew at the typical corner is still judged.
 - **RTL freeze** was declared at commit 92ffad3, and flow run full-3 was built from it. Each RTL change since has its reason in a full-3 report or a review case:
@@ -79,7 +79,7 @@ The test command, which `.ci/run` calls, is
 
 It runs the model's self-check and the vector comparison (`make vectors-check`), `signoff run signoff/mimo_det.toml --only lock,design,bench,coverage,mutants` (`make ci-function`), the flow through global placement (`make global_place`), `signoff run --early` on the placed database (`make ci-early`) and the floorplan and scan check (`make ci-floorplan`). `make flow` runs the flow through detailed placement and `make final` through fill and the GDS. Each stage reruns when the content of its inputs changes, so `build/` may be a link to a cache folder.
 
-`make signoff` builds the GDS from a clean checkout (with `ECO=0`, from the routed database without the timing ECO), runs `signoff run signoff/mimo_det.toml` with the project's own checks beside it, and leaves the verdict and each check's result in `build/signoff_results/summary.txt`. The own checks are `make utilization` (standard cells without fill plus macros over the core, 52 to 56%), `make clock-report` (insertion, skew and slew of both clocks at each corner and mode, from the extracted wires), `make scan-shift` (a pattern flushed through every chain of the routed netlist), `make reset-xprop` (a four-state Icarus run in which no handshake output is unknown after reset) and `make power-ratio` (idle and half-load power against full load, and the share of gated flops, from the bench's three runs replayed on the routed netlist), `make views` (the hand-off views below, each read back) and `make topmetal2` (no TopMetal2 shape anywhere in the GDS, with the layer numbers taken from the kit's layer properties). `make power-cts` gives the same power ratios on the clock stage's netlist with wires estimated from placement, so that a clock tree is judged before it is routed. `make own-check-faults` shows the netlist simulations failing on a cut chain, a chain with its scan enable tied low and a flop with its reset tied off, the TopMetal2 check failing on a GDS with one shape added, and each read-back of the views failing on a copy with one view broken. The last `make signoff` ran at commit 9c38169 with `ECO=0` on flow run full-3, whose stages were built from an empty `build/`, and gave SIGNOFF OPEN (not signed off) with slack, clocks and electrical open, and utilization, scan-shift and reset-xprop passing and clock-report and power-ratio missing among the own checks (runs/full-3.rst).
+`make signoff` builds the GDS from a clean checkout (through the timing ECO; `ECO=0` streams the routed database without it), runs `signoff run signoff/mimo_det.toml` with the project's own checks beside it, and leaves the verdict and each check's result in `build/signoff_results/summary.txt`. The own checks are `make utilization` (standard cells without fill plus macros over the core, 52 to 56%), `make clock-report` (insertion, skew and slew of both clocks at each corner and mode, from the extracted wires), `make scan-shift` (a pattern flushed through every chain of the routed netlist), `make reset-xprop` (a four-state Icarus run in which no handshake output is unknown after reset) and `make power-ratio` (idle and half-load power against full load, and the share of gated flops, from the bench's three runs replayed on the routed netlist), `make views` (the hand-off views below, each read back) and `make topmetal2` (no TopMetal2 shape anywhere in the GDS, with the layer numbers taken from the kit's layer properties). `make power-cts` gives the same power ratios on the clock stage's netlist with wires estimated from placement, so that a clock tree is judged before it is routed. `make own-check-faults` shows the netlist simulations failing on a cut chain, a chain with its scan enable tied low and a flop with its reset tied off, the TopMetal2 check failing on a GDS with one shape added, and each read-back of the views failing on a copy with one view broken. The last `make signoff` ran at commit 9c38169 with `ECO=0` on flow run full-3, whose stages were built from an empty `build/`, and gave SIGNOFF OPEN (not signed off) with slack, clocks and electrical open, and utilization, scan-shift and reset-xprop passing and clock-report and power-ratio missing among the own checks (runs/full-3.rst).
 
 ## Hand-off views
 
