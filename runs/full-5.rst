@@ -185,13 +185,13 @@ The ECO's driver strengthening put 31 sg13g2_buf_16 beside slow drivers and resi
 Sign-off of the trial database
 ------------------------------
 
-flow/finish.tcl (fill, GDS, 124 s) and ``signoff run signoff/mimo_det.toml -j 8`` ran on the ECO's database in the same scratch worktree, whose signoff/pending still held the rows of commit 08eaa59. Every check but ``drc`` had finished at the time of this record:
+flow/finish.tcl (fill, GDS, 124 s) and ``signoff run signoff/mimo_det.toml -j 8`` ran on the ECO's database in the same scratch worktree, whose signoff/pending still held the rows of commit 08eaa59 (3,386 s):
 
 .. code-block:: text
 
    PASS  lock, size, structure, placement, equiv, antenna, bench (15 of 15), grid, crossings,
          coverage, parasitics, corners, macros, exceptions, constrained, sdc, routing, power,
-         gatesim (22 of 22), ir, lvs, mutants, rtl
+         gatesim (22 of 22), ir, lvs, mutants, rtl, drc (3 of 3)
    FAIL  electrical   19 of 20 items passed
          fail pending/*: nothing fails under the pending row mimo_det:electrical: remove the row
    FAIL  slack        42 of 43 items passed
@@ -199,7 +199,12 @@ flow/finish.tcl (fill, GDS, 124 s) and ``signoff run signoff/mimo_det.toml -j 8`
    OPEN  clocks       15 of 16 items passed
          fail port_skew/func/slow_1p08V_125C/core_clk: 0.54195 ns (at most 0.5),
          u_chan_prep.pending[2]$_DFFE_PN0P_/CLK at 3.367, mean 2.825; 5 of 508 port registers over
+   FAIL  record       10 of 17 items passed
+         fail setup_slack_ns: 0.13905, recorded as -1.2592 (within 0.133)
+         fail power_mw: 35.357, recorded as 44.41 (within 0.888)
+         (and latency, cell area, synthesis cells, timed and excepted endpoints)
+   SIGNOFF FAIL mimo_det (not signed off): 26 passed; failed: slack, electrical, record; open: clocks
 
-Slack and the electrical limits pass at every corner and mode: their two failures are only that the pending rows, which name full-3's misses, no longer have anything under them. Clock slew passes. The one timing miss is the port skew of the core clock: five registers behind input ports are clocked up to 0.542 ns after the mean register arrival at the slow corner, against 0.5 ns, the worst being ``u_chan_prep.pending[2]``, which ``bist_en`` clears. The mutants check passes with three survivors (25, 93, 98; 25 is listed in the README).
+Slack and the electrical limits pass at every corner and mode: their two failures are only that the pending rows, which name full-3's misses, no longer have anything under them. Clock slew passes. The one timing miss is the port skew of the core clock: five registers behind input ports are clocked up to 0.542 ns after the mean register arrival at the slow corner, against 0.5 ns, the worst being ``u_chan_prep.pending[2]``, which ``bist_en`` clears. The record check compares with the figures that full-3's ``--record`` run left in runs/signoff.csv, which this design no longer matches (setup +0.139 ns against -1.259 ns, 35.357 mW against 44.41 mW at sign-off's power run); no ``--record`` run was made on a trial. The mutants check passes with three survivors (25, 93, 98; 25 is listed in the README).
 
 This trial is not a release and not a ``make signoff``: its detailed route ran without the routing gate, on 6 threads, from a database whose own global-route stage the gate had refused. It shows what is left once the W row and clock-tree fixes are in: the port skew of five registers, the utilization under its band (51.64%), the routing gate's setup bound, and the hold endpoints and overflow that the global-route stage leaves.

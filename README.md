@@ -4,7 +4,7 @@ mimo_det is the 2x2 MIMO sphere-decoding detector of a powerline modem, built as
 
 ![Routed layout, flow run full-3](runs/full3_routed.png)
 
-The design is not signed off. The last whole sign-off is flow run full-3's (runs/full-3.rst): `make signoff ECO=0` at commit 9c38169 gave SIGNOFF OPEN, 26 checks passing, with slack, clocks and electrical open and the power ratios missed. Since then the RTL and the flow have changed for closure (listed under Open items). Flow run full-5 (runs/full-5.rst) is `make signoff` in a clean checkout with an empty `build/`: synthesis and placement at 745b8bc (+0.292 ns of setup slack at detailed placement), then the clock stage and global routing again at each fix. Its global routes have not yet met the routing gate, which holds detailed routing back until setup on the global routes is within -0.05 ns with no overflow and hold met: the best, at f04e11d, read setup -0.313 ns, hold -0.045 ns and one gcell one track over. A detailed-routing trial of that database outside `make` (routing gate left out, 6 threads) routed with no violation and read setup -0.064 ns and hold -0.110 ns on extracted wires at sign-off's capacitance scale. The timing ECO finished on it (setup +0.139 ns, hold +0.053 ns), and `signoff run` on the result found slack and the electrical limits met, with one timing miss: the core clock's port skew, 0.542 ns against 0.5 ns on five registers behind input ports (drc had not finished when this was written; runs/full-5.rst). That trial is not a release: its route ran without the routing gate.
+The design is not signed off. The last whole sign-off is flow run full-3's (runs/full-3.rst): `make signoff ECO=0` at commit 9c38169 gave SIGNOFF OPEN, 26 checks passing, with slack, clocks and electrical open and the power ratios missed. Since then the RTL and the flow have changed for closure (listed under Open items). Flow run full-5 (runs/full-5.rst) is `make signoff` in a clean checkout with an empty `build/`: synthesis and placement at 745b8bc (+0.292 ns of setup slack at detailed placement), then the clock stage and global routing again at each fix. Its global routes have not yet met the routing gate, which holds detailed routing back until setup on the global routes is within -0.05 ns with no overflow and hold met: the best, at f04e11d, read setup -0.313 ns, hold -0.045 ns and one gcell one track over. A detailed-routing trial of that database outside `make` (routing gate left out, 6 threads) routed with no violation and read setup -0.064 ns and hold -0.110 ns on extracted wires at sign-off's capacitance scale. The timing ECO finished on it (setup +0.139 ns, hold +0.053 ns), and `signoff run` on the result found slack and the electrical limits met, with one timing miss: the core clock's port skew, 0.542 ns against 0.5 ns on five registers behind input ports. DRC, LVS, IR drop, the gate-level bench and the rest passed; the verdict was SIGNOFF FAIL only on the pending rows that no longer have a miss under them and on the run record of full-3, with clocks open (runs/full-5.rst). That trial is not a release: its route ran without the routing gate.
 
 ## Targets and results
 
