@@ -112,7 +112,7 @@ With the Metal2 and Metal3 adjustments at 0.6 and 0.2, the first setup repair re
 Detailed-routing trial on the fourth global route (f04e11d)
 -----------------------------------------------------------
 
-To learn how far the global-route figures lie from extracted ones, the fourth attempt's global-route database (setup -0.313 ns, hold -0.045 ns, one gcell over) was routed outside ``make`` with a copy of flow/detail_route.tcl without the routing gate, on 6 threads, in a scratch worktree. This is a trial, not a stage of full-5.
+To learn how far the global-route figures lie from extracted ones, the fourth attempt's global-route database (setup -0.313 ns, hold -0.045 ns, one gcell over) was routed outside ``make`` with a copy of flow/detail_route.tcl of commit 08eaa59 without the routing gate, on 6 threads, in a scratch worktree. The ECO that followed is flow/eco.tcl of commit ae76333; flow/finish.tcl and the sign-off configuration are those of 08eaa59. This is a trial, not a stage of full-5. Short excerpts of its reports are in full5_trial_excerpts.txt.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +142,7 @@ The routing stage read its own SPEF without the 1.12 and 0.88 capacitance scale 
 
 .. image:: full5_trial_route.png
 
-The picture is the flow's picture of the trial's routed database (flow/picture.tcl with the stage set to the detailed route), reduced by scripts/png_palette.py.
+The picture is the flow's picture of the trial's routed database before the ECO (flow/picture.tcl with the stage set to the detailed route), reduced by scripts/png_palette.py. The picture of the final database, after the ECO, fill and GDS, is in the sign-off section below.
 
 ECO trial on the trial route
 ----------------------------
@@ -206,5 +206,10 @@ flow/finish.tcl (fill, GDS, 124 s) and ``signoff run signoff/mimo_det.toml -j 8`
    SIGNOFF FAIL mimo_det (not signed off): 26 passed; failed: slack, electrical, record; open: clocks
 
 Slack and the electrical limits pass at every corner and mode: their two failures are only that the pending rows, which name full-3's misses, no longer have anything under them. Clock slew passes. The one timing miss is the port skew of the core clock: five registers behind input ports are clocked up to 0.542 ns after the mean register arrival at the slow corner, against 0.5 ns, the worst being ``u_chan_prep.pending[2]``, which ``bist_en`` clears. The record check compares with the figures that full-3's ``--record`` run left in runs/signoff.csv, which this design no longer matches (setup +0.139 ns against -1.259 ns, 35.357 mW against 44.41 mW at sign-off's power run); no ``--record`` run was made on a trial. The mutants check passes with three survivors (25, 93, 98; 25 is listed in the README).
+
+
+.. image:: full5_trial_final.png
+
+The flow's picture of the trial's final database (flow/picture.tcl, final stage), reduced by scripts/png_palette.py.
 
 This trial is not a release and not a ``make signoff``: its detailed route ran without the routing gate, on 6 threads, from a database whose own global-route stage the gate had refused. It shows what is left once the W row and clock-tree fixes are in: the port skew of five registers, the utilization under its band (51.64%), the routing gate's setup bound, and the hold endpoints and overflow that the global-route stage leaves.

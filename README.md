@@ -4,7 +4,7 @@ mimo_det is the 2x2 MIMO sphere-decoding detector of a powerline modem, built as
 
 ![Routed layout, flow run full-3](runs/full3_routed.png)
 
-The design is not signed off. The last whole sign-off is flow run full-3's (runs/full-3.rst): `make signoff ECO=0` at commit 9c38169 gave SIGNOFF OPEN, 26 checks passing, with slack, clocks and electrical open and the power ratios missed. Since then the RTL and the flow have changed for closure (listed under Open items). Flow run full-5 (runs/full-5.rst) is `make signoff` in a clean checkout with an empty `build/`: synthesis and placement at 745b8bc (+0.292 ns of setup slack at detailed placement), then the clock stage and global routing again at each fix. Its global routes have not yet met the routing gate, which holds detailed routing back until setup on the global routes is within -0.05 ns with no overflow and hold met: the best, at f04e11d, read setup -0.313 ns, hold -0.045 ns and one gcell one track over. A detailed-routing trial of that database outside `make` (routing gate left out, 6 threads) routed with no violation and read setup -0.064 ns and hold -0.110 ns on extracted wires at sign-off's capacitance scale. The timing ECO finished on it (setup +0.139 ns, hold +0.053 ns), and `signoff run` on the result found slack and the electrical limits met, with one timing miss: the core clock's port skew, 0.542 ns against 0.5 ns on five registers behind input ports. DRC, LVS, IR drop, the gate-level bench and the rest passed; the verdict was SIGNOFF FAIL only on the pending rows that no longer have a miss under them and on the run record of full-3, with clocks open (runs/full-5.rst). That trial is not a release: its route ran without the routing gate.
+The design is not signed off. The last whole sign-off is flow run full-3's (runs/full-3.rst): `make signoff ECO=0` at commit 9c38169 gave SIGNOFF OPEN, 26 checks passing, with slack, clocks and electrical open and the power ratios missed. Since then the RTL and the flow have changed for closure (listed under Open items). Flow run full-5 (runs/full-5.rst) is `make signoff` in a clean checkout with an empty `build/`: synthesis and placement at 745b8bc (+0.292 ns of setup slack at detailed placement), then the clock stage and global routing again at each fix. Its global routes have not yet met the routing gate, which holds detailed routing back until setup on the global routes is within -0.05 ns with no overflow and hold met: the best, at f04e11d, read setup -0.313 ns, hold -0.045 ns and one gcell one track over. A detailed-routing trial of that database outside `make` (routing gate left out, 6 threads) routed with no violation and read setup -0.064 ns and hold -0.110 ns on extracted wires at sign-off's capacitance scale. The timing ECO of commit ae76333 finished on it (setup +0.139 ns, hold +0.053 ns), and `signoff run` on the result found slack and the electrical limits met, with one timing miss: the core clock's port skew, 0.542 ns against 0.5 ns on five registers behind input ports. DRC, LVS, IR drop, the gate-level bench and the rest passed; the verdict was SIGNOFF FAIL only on the pending rows that no longer have a miss under them and on the run record of full-3, with clocks open (runs/full-5.rst). That trial is not a release: its route ran without the routing gate.
 
 ## Targets and results
 
@@ -38,8 +38,8 @@ The size is nearly twice the plan because the kit has no full-adder cell and eac
 ## Open items
 
 - **Routing.** Detailed routing starts only from a global route with setup within -0.05 ns, no overflow, hold met in both modes at the slow and fast corners and no slew, capacitance or fanout violation (flow/route_gate.tcl, which replaced the -1.5 ns floor of full-3). No global route of the new design has met it yet. On full-4 the W macro rows were walls for the W row data and its clock (setup -1.162 ns with a 60 um crossing in each row, runs/full-4.rst). On full-5 (runs/full-5.rst) the W row registers sit in one block south of the crossing, no clock net crosses table B's row except through a buffer in an opening, the unit gates sit on the side of the row where most of their loads lie, and the macro taps come only off the core clock's trunk; the W row paths then left the failing set. The best global route (f04e11d) read setup -0.313 ns (an R macro's enable from `bist_en`), hold -0.045 ns (a crossing into `u_chan_prep` that hold repair leaves, RSZ-0064) and one gcell one track over at the east mouth of the W channel. The trial route of that database read setup -0.064 ns once extracted (at sign-off's capacitance scale), 0.249 ns better than its global route, so the gate's setup bound on global-route figures holds back databases that the ECO can finish; it is unchanged until that is decided. Still open on the global routes: the hold endpoints that the resizer leaves, and the overflow at the channel's east mouth.
-- **ECO.** The ECO's router stall on full-3 had its cause in a via on the Metal5 track 0.08 um outside a macro edge, whose Metal4 pad reached the macro's supply stripes; the power-grid stage now closes those edge tracks and obstructs the stripes on Metal4 (flow/macro_metal.tcl, runs/full-3-eco.rst). The ECO has now finished on a routed database: on full-5's trial route (outside `make`, 6 threads) it took setup from -0.064 to +0.139 ns and hold from -0.110 to +0.053 ns on its own extraction, left no slew, capacitance or fanout violation, and routed its 117 changed nets with 0 violations after one antenna round (runs/full-5.rst). Its register-clock rebalancing, written for the earlier trees, stopped it on the first attempt and was taken out (ae76333).
-- **Timing, clocks, electrical and power at sign-off** stand at full-3's figures in the table above and in signoff/pending until a `make signoff` of the new design gives a verdict. On full-5's trial database (runs/full-5.rst) sign-off found slack and the electrical limits met and clock slew within 150 ps, and the core clock's port skew 0.042 ns over its 0.5 ns bound; power was not measured by the own checks there. On full-4's clock stage (cba43db, estimated wires) idle was 5.70% and half load 54.18% of full load (`make power-cts`).
+- **ECO.** The ECO's router stall on full-3 had its cause in a via on the Metal5 track 0.08 um outside a macro edge, whose Metal4 pad reached the macro's supply stripes; the power-grid stage now closes those edge tracks and obstructs the stripes on Metal4 (flow/macro_metal.tcl, runs/full-3-eco.rst). The ECO has now finished on a routed database: on full-5's trial route (global route of f04e11d, outside `make`, 6 threads, ECO of ae76333) it took setup from -0.064 to +0.139 ns and hold from -0.110 to +0.053 ns on its own extraction, left no slew, capacitance or fanout violation, and routed its 117 changed nets with 0 violations after one antenna round (runs/full-5.rst). Its register-clock rebalancing, written for the earlier trees, stopped it on the first attempt and was taken out (ae76333).
+- **Timing, clocks, electrical and power at sign-off** stand at full-3's figures in the table above and in signoff/pending until a `make signoff` of the new design gives a verdict. On full-5's trial database (global route of f04e11d, ECO of ae76333, runs/full-5.rst) sign-off found slack and the electrical limits met and clock slew within 150 ps, and the core clock's port skew 0.042 ns over its 0.5 ns bound; power was not measured by the own checks there. On full-4's clock stage (cba43db, estimated wires) idle was 5.70% and half load 54.18% of full load (`make power-cts`).
 - **Flow and sign-off timing** agree within 5 ps on full-3's final database (run flow-io, commit 791ae6a) since the flow reads the flow platform's standard-cell Liberty, as sign-off does, and scales each corner's capacitance as sign-off's extraction does (runs/flow-io.rst). On full-3 the flow had read the `bist_rdata` outputs 0.3 ns better than sign-off.
 - **Clock report.** The offset between the two trees' mean arrivals is reported, not judged, because every crossing is timed with both trees' real arrivals and the chip's 100 ps port skew in its uncertainty, so the crossings' slack decides. Clock slew at the typical corner is still judged.
 - **RTL freeze** was declared at commit 92ffad3, and flow run full-3 was built from it. Each RTL change since has its reason in a full-3 report or a review case:
@@ -52,7 +52,7 @@ The size is nearly twice the plan because the kit has no full-adder cell and eac
   | `bist_rdata` leaves a register, so a memory-test read shows three cycles after its strobe instead of two | full-3: -0.755 ns at the `bist_rdata` outputs at sign-off, and at best +0.23 ns at detailed placement on the direct path, with 0.3 to 0.5 ns lost after placement |
   | Valid bits, phase registers, pointers and sequencers moved behind their unit's clock gate (free-running flops of the detector from 219 to 55) | full-3: idle 16.50% and half load 58.60% of full load; each free-running flop costs about 12 uW at idle with its clock leaf |
 - Two mutants survive in the latest draw, each with a reason that no port can show it: an acknowledge in `table_ctrl` that falls one cycle later but inside the register reset, and a clock gate in `chan_prep` that only reloads a bank with the value it already holds. A survivor in the LLR unit (a valid bit left without reset) was caught by a scan-mode reset with the clocks stopped, added to the `core_reset` run. A third survivor shows in the draws of sign-off 1.6d (function sign-off in CI at ae76333, and the sign-off of full-5's trial database): mutant 25, bit 2 of `magnitude` held at 1 in the threshold comparison of lane 0's `u_pair_children` (rtl/kbest_children.sv, line 64). No bench run yet reaches a magnitude whose upper bits equal a threshold's with that bit decisive; it is listed here until a directed run kills it.
-- Utilization: full-5's trial database after the ECO is at 51.64% (standard cells without fill plus macros over the core), under the 52 to 56% band of `make utilization`, inside the locked outline goal. Not yet addressed.
+- Utilization: full-5's trial database after the ECO (global route of f04e11d, ECO of ae76333) is at 51.64% (standard cells without fill plus macros over the core), under the 52 to 56% band of `make utilization`, inside the locked outline goal. Not yet addressed.
 - Only `LANES` = 2 is simulated by the testbench.
 - `signoff/pending` lists every item that the sign-off run found open, with its figure.
 
