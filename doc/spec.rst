@@ -471,7 +471,7 @@ The lanes are large because IHP SG13G2 has no full-adder cell, so every adder an
 Floorplan
 ---------
 
-The block is a 3:2 rectangle with its long side west to east, sized for 54% utilization of the routed block, counted as standard cells without fill plus macros over the core. The first sizing used the placed netlist and gave 62.5% once routed (flow run ``route-trial``), because the clock trees, hold buffers and repair after the tree grew the standard-cell area by 17.75% from global placement. After the clock trees of flow run ``full-1`` the standard cells took 1.415 mm2. One tie cell for each of the 8,745 constant pins adds 0.064 mm2, and the six macros take 4 x 596.48 x 118.78 um2 plus 2 x 784.48 x 118.78 um2, or 0.470 mm2. At 54% that is (1.415 + 0.064 + 0.470) / 0.54 = 3.61 mm2, and 1% more for the repair at global routing gives 3.65 mm2. Rounded to whole sites (0.48 um) and rows (3.78 um), the core is 2,340.00 x 1,561.14 um inside a die of 2,360.16 x 1,583.82 um. The floorplan check holds the placed design to the routed utilization that the trial's growth projects.
+The block is a 3:2 rectangle with its long side west to east, sized for 54% utilization of the routed block, counted as standard cells without fill plus macros over the core. The first sizing used the placed netlist and gave 62.5% once routed (flow run ``route-trial``), because the clock trees, hold buffers and repair after the tree grew the standard-cell area by 17.75% from global placement. The second used the clock stage of flow run ``full-1`` and gave a core of 2,340.00 x 1,561.14 um, which routed at 52.91% on flow run ``full-3``. The pipeline stages added for timing closure and the trees built by script then made the block smaller, and full-5's trial database came out at 51.64%, under the band of the utilization check. We sized it again from that database: 1.417 mm2 of standard cells after the ECO and 0.470 mm2 of macros (4 x 596.48 x 118.78 um2 plus 2 x 784.48 x 118.78 um2) give (1.417 + 0.470) / 0.54 = 3.49 mm2 at 54%, and 2% more for the repairs, which vary from run to run, gives 3.56 mm2. Rounded to whole sites (0.48 um) and rows (3.78 um) at a ratio of 1.498, the core is 2,310.72 x 1,542.24 um inside a die of 2,330.88 x 1,564.92 um (3.648 mm2, inside the outline goal of 3.74 mm2), where the trial's cells would sit at 52.94%. The standard cells grew by 7.59% from global placement on that trial, and the floorplan check holds the placed design to the routed utilization that this growth projects.
 
 .. list-table::
    :header-rows: 1

@@ -12,9 +12,10 @@ source [file join $root flow scan_replace.tcl]
 
 # Outline, 3:2 with the long side west to east. The core corner sits on the
 # row and track grids (0.48 x 0.42 um) so that rows and tracks line up, the
-# width is a whole number of sites and the height of rows.
-set core_width 2340.0
-set core_height 1561.14
+# width is a whole number of sites and the height of rows. The size is
+# derived in the specification (Floorplan).
+set core_width 2310.72
+set core_height 1542.24
 set core_margin_x 10.08
 set core_margin_y 11.34
 set block [ord::get_db_block]

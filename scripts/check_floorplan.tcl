@@ -53,10 +53,12 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
 puts [format "utilization %.2f %%" $utilization]
 
-# The 54% target holds for the routed block. The clock trees and the repairs
-# after them grew the standard-cell area by 17.75% on the trial route, so the
-# placed design is held to the utilization that growth projects.
-set tree_growth 1.1775
+# The 54% target holds for the routed block, so the placed design is held to
+# the utilization that the growth after placement projects. The clock trees,
+# the repairs and the ECO grew the standard-cell area by 7.59% from global
+# placement on full-5's trial (17.75% on the first trial route, before the
+# trees were built by script and the rebuffer chains were taken out).
+set tree_growth 1.0759
 set projected [expr {100.0 * (($cell_area - $macro_area) * $tree_growth + $macro_area) / $core_area}]
 puts [format "projected routed utilization %.2f %%" $projected]
 if {abs($projected - 54.0) > 2.0} {
