@@ -75,6 +75,7 @@ foreach clock {core_clk axi_clk} {
   }
 }
 close $report
+report_port_arrivals final
 report_clock_latency > [file join $dir clock_latency.txt]
 
 report_stage cts

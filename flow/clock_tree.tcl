@@ -798,3 +798,5 @@ if {$extra >= 0.5 * [dict get $delay_step short]} {
   estimate_parasitics -placement
   puts "register clock: crossings after [crossings]"
 }
+
+source [file join [file dirname [info script]] clock_ports.tcl]

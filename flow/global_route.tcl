@@ -5,6 +5,37 @@ source [file join [file dirname [info script]] eco_drivers.tcl]
 
 set ::clock_tree_built 1
 open_stage cts
+
+# Parasitics on the global routes
+# Within a gcell the global route has no wire, and its estimate from the
+# gcell centres read 1.9 times the extracted capacitance on nets under 5 fF
+# and 1.2 times from 5 to 20 fF, against 1.0 above 50 fF (full-5's trial
+# database, global route of f04e11d against its extraction). The placement
+# estimate came within 3% below 50 fF but read long nets short. Setup slack
+# read 0.27 ns worse than extracted on average and 0.25 ns at the worst
+# endpoint, so the stage repaired against paths that weren't there. Nets
+# under 20 fF at nominal capacitance therefore take the placement estimate
+# and the rest their global routes, which read slack 0.01 ns from extracted
+# on average on that database (runs/full-6.rst). The global-route estimate
+# is made last, so that the resizer keeps routing the nets that it changes
+# and estimates them from their new routes.
+set short_net_limit 0.02
+set merge_script [file join [file dirname [info script]] merge_spef.py]
+proc read_route_parasitics {} {
+  global capacitance_scale short_net_limit merge_script
+  set dir [stage_dir global_route]
+  set route [file join $dir route.spef]
+  set placement [file join $dir placement.spef]
+  estimate_parasitics -placement -spef_file $placement
+  estimate_parasitics -global_routing -spef_file $route
+  dict for {corner scale} $capacitance_scale {
+    set merged [file join $dir merged_$corner.spef]
+    exec python3 $merge_script \
+      [file rootname $placement]_$corner.spef [file rootname $route]_$corner.spef \
+      [expr {$short_net_limit * $scale}] $merged
+    read_spef -corner $corner $merged
+  }
+}
 set dir [stage_dir global_route]
 file delete -force [file join $dir figures.txt]
 
@@ -63,14 +94,14 @@ if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
 # it. On the first trial of the new clock trees one gcell at the mouth of the
 # W channel read 26 tracks of 25 after the electrical repair and stopped the
 # stage.
-estimate_parasitics -global_routing
+read_route_parasitics
 read_sdc $func_sdc
 repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 
-estimate_parasitics -global_routing
+read_route_parasitics
 repair_timing -setup -repair_tns 100
 # In full-3 this repair left a chain of 48 sg13g2_buf_1 rebuffer cells
 # (6.4 ns) on what became the worst path once hold was repaired, and the
@@ -86,7 +117,7 @@ repair_timing -setup -repair_tns 100 -skip_buffering
 # strengthening (eco_drivers.tcl) puts a strong buffer beside such a driver
 # on a failing path, and sizing follows.
 if {[strengthen_slow_drivers 0.5 1.2 0.5 route_drive] > 0} {
-  estimate_parasitics -global_routing
+  read_route_parasitics
   repair_timing -setup -repair_tns 100 -skip_buffering
 }
 
@@ -94,19 +125,15 @@ if {[strengthen_slow_drivers 0.5 1.2 0.5 route_drive] > 0} {
 # Hold buffers keep 0.2 ns of setup slack first (repair.tcl), which on
 # full-5's global route at f04e11d left -0.045 ns at the fast corner in
 # both modes (u_chan_prep.h10_re). What remains below 0 is then repaired
-# without that margin, which still makes no setup path fail. On full-5 at
-# 08eaa59 and 9fbed5f that pass inserted nothing, and -0.038 and -0.050 ns
-# stayed on crossings from u_axil_regs into u_chan_prep with several
-# nanoseconds of setup to spare (RSZ-0064). A delay cell ahead of each such
-# data pin was tried at 9fbed5f: the stage crashed reading a timing path
-# after the netlist had changed, and a corrected version, run on 08eaa59's
-# global route in a session of its own, inserted 5 cells and left the worst
-# hold slack where it was, so it is not part of the stage. The ECO repairs
-# hold again on extracted wires.
+# without that margin. On full-5 at 08eaa59 and 9fbed5f that pass inserted
+# nothing, and -0.038 and -0.050 ns stayed on crossings from u_axil_regs
+# into u_chan_prep with several nanoseconds of setup to spare on their own
+# paths (RSZ-0064). That last pass is therefore allowed to spend setup
+# slack, and the figures below show any that it spends.
 repair_hold_modes 0.1
-repair_timing -hold -hold_margin 0.0
+repair_timing -hold -hold_margin 0.0 -allow_setup_violations
 enter_shift_mode
-repair_timing -hold -hold_margin 0.0
+repair_timing -hold -hold_margin 0.0 -allow_setup_violations
 leave_shift_mode
 repair_electrical
 global_route -start_incremental
@@ -123,7 +150,7 @@ check_antennas -report_file [file join $dir antennas.txt]
 # Detailed routing starts only when these are clean (see detail_route.tcl).
 # An overflow after repair is recorded rather than stopped on, so that the
 # database can be looked at.
-estimate_parasitics -global_routing
+read_route_parasitics
 report_stage global_route 0
 set overflow 0
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {

@@ -1,0 +1,144 @@
+# Port registers near the mean arrival
+
+# Sign-off holds every register on a port path within 0.5 ns of its clock's
+# mean arrival at every corner. On full-5's trial database the command
+# registers of chan_prep (pending, running, step) sat 0.542 ns late at the
+# slow corner, at the bottom of their unit gate's subtree six buffers deep.
+# A register more than 0.25 ns late (half the limit, since extraction moved
+# the offsets by up to 0.05 ns on that trial) is moved up its own subtree,
+# never above its gate, to the first net from which a leaf buffer of its own
+# brings it back to the mean. Early ones are left alone, since the tree
+# builds none that far ahead.
+set port_lead 0.25
+set port_buffer_cell sg13g2_buf_4
+set port_buffer_delay 0.2
+set port_group_size 8
+
+proc port_registers {} {
+  set names [dict create]
+  foreach cell [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] {
+    dict set names [get_full_name $cell] 1
+  }
+  foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
+    dict set names [get_full_name $cell] 1
+  }
+  return $names
+}
+
+# Arrival at the slow corner, midway between early and late as sign-off
+# and the port budgets count it, by clock and register clock pin
+proc port_arrivals {} {
+  set ports [port_registers]
+  set arrivals [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if {[dict exists $ports [sta::get_full_name [$pin instance]]] && [dict exists $corners slow]} {
+        set name [[sta::sta_to_db_inst [$pin instance]] getName]
+        dict set arrivals $clock $name [sta::time_sta_ui [dict get $corners slow]]
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc report_port_arrivals {label} {
+  dict for {clock registers} [port_arrivals] {
+    set mean [mean_clock_arrival $clock slow]
+    set worst 0.0
+    set worst_name ""
+    dict for {name arrival} $registers {
+      if {abs($arrival - $mean) > abs($worst)} {
+        set worst [expr {$arrival - $mean}]
+        set worst_name $name
+      }
+    }
+    puts [format "port registers %s: %s %d, mean %.3f ns, worst %+.3f ns at %s" \
+      $label $clock [dict size $registers] $mean $worst $worst_name]
+  }
+}
+
+# The first net up the register's subtree whose driver input arrives early
+# enough, walking through buffers and delay cells and stopping at a gate
+proc port_source {iterm excess} {
+  set net [$iterm getNet]
+  set pin_arrival [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [is_gate $driver] || [$driver findITerm A] eq "NULL"} {
+      return ""
+    }
+    set input [$driver findITerm A]
+    set gain [expr {$pin_arrival - [get_property [get_pins [pin_name $input]] arrival_max_rise]}]
+    set net [$input getNet]
+    if {$gain - $::port_buffer_delay >= $excess} {
+      return $net
+    }
+  }
+}
+
+report_port_arrivals before
+set moves [dict create]
+dict for {clock registers} [port_arrivals] {
+  set mean [mean_clock_arrival $clock slow]
+  dict for {name arrival} $registers {
+    set excess [expr {$arrival - $mean - $port_lead}]
+    set inst [$block findInst $name]
+    if {$excess <= 0 || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set source [port_source $iterm [expr {$arrival - $mean}]]
+    if {$source eq ""} {
+      puts "port register $name: no net up its subtree is early enough"
+      continue
+    }
+    dict lappend moves [$source getName] $iterm
+  }
+}
+
+# The registers go onto their new nets first and the buffers follow once
+# the parasitics have been estimated again: inserted on a net whose pins were
+# changed directly in the database, a buffer stopped the session with
+# EST-0104 (inconsistent parasitics state).
+set emptied {}
+set groups {}
+dict for {source_name iterms} $moves {
+  set source [$block findNet $source_name]
+  foreach iterm $iterms {
+    lappend emptied [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $source
+  }
+  for {set first 0} {$first < [llength $iterms]} {incr first $port_group_size} {
+    lappend groups $source_name [lrange $iterms $first [expr {$first + $port_group_size - 1}]]
+  }
+}
+estimate_parasitics -placement
+
+set port_index 0
+foreach {source_name group} $groups {
+  clock_buffer [$block findNet $source_name] $group $port_buffer_cell clock_port_$port_index [centroid $group]
+  puts "port registers [lmap iterm $group {[$iterm getInst] getName}] now below clock_port_$port_index off $source_name"
+  incr port_index
+}
+
+# Leaf buffers left without loads go
+foreach name [lsort -unique $emptied] {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [llength [net_loads $net]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [is_gate $driver] || [$driver findITerm A] eq "NULL"} {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+report_port_arrivals after
