@@ -77,68 +77,78 @@ proc port_source {iterm excess} {
 }
 
 report_port_arrivals before
-set moves [dict create]
-dict for {clock registers} [port_arrivals] {
-  set mean [mean_clock_arrival $clock slow]
-  dict for {name arrival} $registers {
-    set excess [expr {$arrival - $mean - $port_lead}]
-    set inst [$block findInst $name]
-    if {$excess <= 0 || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL"} {
-      continue
-    }
-    set source [port_source $iterm [expr {$arrival - $mean}]]
-    if {$source eq ""} {
-      puts "port register $name: no net up its subtree is early enough"
-      continue
-    }
-    dict lappend moves [$source getName] $iterm
-  }
-}
 
-# The registers go onto their new nets first and the buffers follow once
-# the parasitics have been estimated again: inserted on a net whose pins were
-# changed directly in the database, a buffer stopped the session with
-# EST-0104 (inconsistent parasitics state).
-set emptied {}
-set groups {}
-dict for {source_name iterms} $moves {
-  set source [$block findNet $source_name]
-  foreach iterm $iterms {
-    lappend emptied [[$iterm getNet] getName]
-    $iterm disconnect
-    $iterm connect $source
-  }
-  for {set first 0} {$first < [llength $iterms]} {incr first $port_group_size} {
-    lappend groups $source_name [lrange $iterms $first [expr {$first + $port_group_size - 1}]]
-  }
-}
-estimate_parasitics -placement
-
+# Each pass loads the nets that it takes registers to, and so delays the rest
+# of their subtrees: on full-6a's clock stage (efb12c6) one pass left
+# u_chan_prep.word[1] at +0.394 ns. Passes repeat until no port register is
+# late, three at most.
 set port_index 0
-foreach {source_name group} $groups {
-  clock_buffer [$block findNet $source_name] $group $port_buffer_cell clock_port_$port_index [centroid $group]
-  puts "port registers [lmap iterm $group {[$iterm getInst] getName}] now below clock_port_$port_index off $source_name"
-  incr port_index
-}
-
-# Leaf buffers left without loads go
-foreach name [lsort -unique $emptied] {
-  set net [$block findNet $name]
-  while {$net ne "NULL" && [llength [net_loads $net]] == 0} {
-    set driver [driver_of $net]
-    if {$driver eq "" || [is_gate $driver] || [$driver findITerm A] eq "NULL"} {
-      break
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set moves [dict create]
+  dict for {clock registers} [port_arrivals] {
+    set mean [mean_clock_arrival $clock slow]
+    dict for {name arrival} $registers {
+      set excess [expr {$arrival - $mean - $port_lead}]
+      set inst [$block findInst $name]
+      if {$excess <= 0 || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set source [port_source $iterm [expr {$arrival - $mean}]]
+      if {$source eq ""} {
+        puts "port register $name: no net up its subtree is early enough"
+        continue
+      }
+      dict lappend moves [$source getName] $iterm
     }
-    set input [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $input
   }
+  if {![dict size $moves]} {
+    break
+  }
+
+  # The registers go onto their new nets first and the buffers follow once
+  # the parasitics have been estimated again: inserted on a net whose pins were
+  # changed directly in the database, a buffer stopped the session with
+  # EST-0104 (inconsistent parasitics state).
+  set emptied {}
+  set groups {}
+  dict for {source_name iterms} $moves {
+    set source [$block findNet $source_name]
+    foreach iterm $iterms {
+      lappend emptied [[$iterm getNet] getName]
+      $iterm disconnect
+      $iterm connect $source
+    }
+    for {set first 0} {$first < [llength $iterms]} {incr first $port_group_size} {
+      lappend groups $source_name [lrange $iterms $first [expr {$first + $port_group_size - 1}]]
+    }
+  }
+  estimate_parasitics -placement
+
+  foreach {source_name group} $groups {
+    clock_buffer [$block findNet $source_name] $group $port_buffer_cell clock_port_$port_index [centroid $group]
+    puts "port registers [lmap iterm $group {[$iterm getInst] getName}] now below clock_port_$port_index off $source_name"
+    incr port_index
+  }
+
+  # Leaf buffers left without loads go
+  foreach name [lsort -unique $emptied] {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && [llength [net_loads $net]] == 0} {
+      set driver [driver_of $net]
+      if {$driver eq "" || [is_gate $driver] || [$driver findITerm A] eq "NULL"} {
+        break
+      }
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $input
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  report_port_arrivals "after pass $pass"
 }
-detailed_placement
-estimate_parasitics -placement
-report_port_arrivals after
