@@ -51,7 +51,7 @@ The size is nearly twice the plan because the kit has no full-adder cell and eac
   | The lanes' table multiples and cancellation operands restructured, and the cancellation and LLR products given a second cycle each (latency 33 to 35 cycles of the 36 allowed) | full-3: `u_cancel` -0.87 ns, `u_llr` -0.76 ns, `far_table` and `near_table` -0.71 ns at sign-off |
   | `bist_rdata` leaves a register, so a memory-test read shows three cycles after its strobe instead of two | full-3: -0.755 ns at the `bist_rdata` outputs at sign-off, and at best +0.23 ns at detailed placement on the direct path, with 0.3 to 0.5 ns lost after placement |
   | Valid bits, phase registers, pointers and sequencers moved behind their unit's clock gate (free-running flops of the detector from 219 to 55) | full-3: idle 16.50% and half load 58.60% of full load; each free-running flop costs about 12 uW at idle with its clock leaf |
-- Two mutants survive in the latest draw, each with a reason that no port can show it: an acknowledge in `table_ctrl` that falls one cycle later but inside the register reset, and a clock gate in `chan_prep` that only reloads a bank with the value it already holds. A survivor in the LLR unit (a valid bit left without reset) was caught by a scan-mode reset with the clocks stopped, added to the `core_reset` run. A third survivor shows in the draws of sign-off 1.6d (function sign-off in CI at ae76333, and the sign-off of full-5's trial database): mutant 25, bit 2 of `magnitude` held at 1 in the threshold comparison of lane 0's `u_pair_children` (rtl/kbest_children.sv, line 64). No bench run yet reaches a magnitude whose upper bits equal a threshold's with that bit decisive; it is listed here until a directed run kills it.
+- Two mutants survive in the latest draw, each with a reason that no port can show it: an acknowledge in `table_ctrl` that falls one cycle later but inside the register reset, and a clock gate in `chan_prep` that only reloads a bank with the value it already holds. A survivor in the LLR unit (a valid bit left without reset) was caught by a scan-mode reset with the clocks stopped, added to the `core_reset` run. Mutant 25 of sign-off 1.6d's draw holds bit 2 of `magnitude` at 1 in the threshold comparison of lane 0's `u_pair_children` (rtl/kbest_children.sv, line 64), and no test can catch it. Yosys unrolls the loop into one comparison per threshold, and the mutant sits in the one against `threshold[8]`, which is r22 shifted left by three. Its three low bits are always zero, so the comparison never depends on bits 2 to 0 of the magnitude. The `extreme` case already places centres a few sixteenths below each multiple of r22 for the other comparisons. On the present RTL, sign-off proves mutant 25 equivalent and catches 30 of 30 mutants over all modules and 18 of 20 in control logic (`signoff run --only lock,design,bench,coverage,mutants` at b5a8f15). Other runs on the same RTL reported it as a survivor when the proof stopped without a verdict (function sign-off in CI at ae76333, and the sign-off of full-5's trial database), so it may show again.
 - Utilization: full-5's trial database after the ECO (global route of f04e11d, ECO of ae76333) is at 51.64% (standard cells without fill plus macros over the core), under the 52 to 56% band of `make utilization`, inside the locked outline goal. Not yet addressed.
 - Only `LANES` = 2 is simulated by the testbench.
 - `signoff/pending` lists every item that the sign-off run found open, with its figure.
