@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] eco_drivers.tcl]
+source [file join [file dirname [info script]] clock_split.tcl]
 
 set ::clock_tree_built 1
 open_stage cts
@@ -60,6 +61,22 @@ set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# The incremental routes after repair put one horizontal track too many
+# into gcells at the east mouth of the W channel and just east of it:
+# one gcell on full-5 (f04e11d), three on full-6a (efb12c6, x 1,310 to
+# 1,548 um at mid-channel). The first route therefore keeps more of the
+# horizontal layers free there, from 40 um inside the channel to 260 um
+# beyond its mouth.
+set channel [w_channel]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set mouth_x [expr {[dict get $channel x1] / double($dbu)}]
+set mouth [list [expr {$mouth_x - 40.0}] [expr {[dict get $channel y1] / double($dbu)}] \
+  [expr {$mouth_x + 260.0}] [expr {[dict get $channel top] / double($dbu)}]]
+puts "W channel mouth kept freer: $mouth"
+foreach layer {Metal3 Metal5} {
+  set_global_routing_region_adjustment $mouth -layer $layer -adjustment 0.4
+}
 
 # Clock layers
 # Clock nets are routed on Metal4 and Metal5, where the tree's wire
@@ -121,6 +138,10 @@ if {[strengthen_slow_drivers 0.5 1.2 0.5 route_drive] > 0} {
   repair_timing -setup -repair_tns 100 -skip_buffering
 }
 
+# Antennas
+# Diodes go in before hold repair, so that the last repairs below see them.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+
 # Hold
 # Hold buffers keep 0.2 ns of setup slack first (repair.tcl), which on
 # full-5's global route at f04e11d left -0.045 ns at the fast corner in
@@ -140,8 +161,37 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 
-# Antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# Last repairs
+# The incremental route after hold repair and the antenna diodes moved
+# full-6a's figures (efb12c6) from setup +0.001 and hold +0.010 ns to
+# -0.054 and -0.020 ns. What the last route leaves below 0 is repaired once
+# more, by sizing and by hold buffers with 0.03 ns of margin, and routed
+# again, twice at most.
+proc worst_hold {} {
+  set worst [sta::worst_slack -min]
+  enter_shift_mode
+  set worst [expr {min($worst, [sta::worst_slack -min])}]
+  leave_shift_mode
+  return $worst
+}
+
+for {set pass 1} {$pass <= 2} {incr pass} {
+  read_route_parasitics
+  set setup [sta::worst_slack -max]
+  set hold [worst_hold]
+  puts [format "last repairs, pass %d: setup %.3f ns, hold %.3f ns" $pass $setup $hold]
+  if {$setup >= 0.0 && $hold >= 0.0} {
+    break
+  }
+  repair_timing -setup -repair_tns 100 -skip_buffering
+  repair_timing -hold -hold_margin 0.03
+  enter_shift_mode
+  repair_timing -hold -hold_margin 0.03
+  leave_shift_mode
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+}
 check_placement
 supply_connect
 check_antennas -report_file [file join $dir antennas.txt]
