@@ -2,7 +2,6 @@
 source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] eco_drivers.tcl]
-source [file join [file dirname [info script]] clock_split.tcl]
 
 set ::clock_tree_built 1
 open_stage cts
@@ -56,27 +55,16 @@ remove_rebuffer_chains
 # so Metal3 went back to 0.25. With 0.65 and 0.25, full-5's repairs left one
 # gcell one horizontal track over at that mouth and one vertical track over
 # at x 1,555 um (commits f04e11d and 08eaa59, where a complete second route
-# left the same two), so Metal2 is at 0.6 and Metal3 at 0.2.
+# left the same two), so Metal2 went to 0.6 and Metal3 to 0.2. With those,
+# full-6a's repairs left three gcells one horizontal track over at and just
+# east of the mouth (efb12c6), so Metal3 is at 0.15. Keeping 40% of Metal3
+# and Metal5 free at the mouth for the first route instead kept the router
+# in its congestion iterations for over 15 minutes (390fd74), since the
+# channel's horizontal wires must all leave through the mouth.
 set_global_routing_layer_adjustment Metal2 0.6
-set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-
-# The incremental routes after repair put one horizontal track too many
-# into gcells at the east mouth of the W channel and just east of it:
-# one gcell on full-5 (f04e11d), three on full-6a (efb12c6, x 1,310 to
-# 1,548 um at mid-channel). The first route therefore keeps more of the
-# horizontal layers free there, from 40 um inside the channel to 260 um
-# beyond its mouth.
-set channel [w_channel]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set mouth_x [expr {[dict get $channel x1] / double($dbu)}]
-set mouth [list [expr {$mouth_x - 40.0}] [expr {[dict get $channel y1] / double($dbu)}] \
-  [expr {$mouth_x + 260.0}] [expr {[dict get $channel top] / double($dbu)}]]
-puts "W channel mouth kept freer: $mouth"
-foreach layer {Metal3 Metal5} {
-  set_global_routing_region_adjustment $mouth -layer $layer -adjustment 0.4
-}
 
 # Clock layers
 # Clock nets are routed on Metal4 and Metal5, where the tree's wire

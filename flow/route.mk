@@ -12,7 +12,7 @@ gds: $(BUILD)/final/$(DESIGN).gds
 $(BUILD)/cts/inputs.sha: $(BUILD)/detail_place/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/clock.tcl flow/clock_tree.tcl flow/clock_split.tcl flow/clock_ports.tcl flow/repair.tcl
 $(BUILD)/global_route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/global_route.tcl flow/merge_spef.py flow/repair.tcl flow/eco_drivers.tcl flow/clock_split.tcl
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/global_route.tcl flow/merge_spef.py flow/repair.tcl flow/eco_drivers.tcl
 $(BUILD)/detail_route/inputs.sha: $(BUILD)/global_route/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/detail_route.tcl flow/route_gate.tcl
 # The ECO reads the routing stage's extraction, which is written with its database
