@@ -1,4 +1,4 @@
-# Power ratios and clock-gating share of the detector's own standard cells; exits 1 on any miss
+# Power ratios and gated share of the detector's own cells, pass-through and macros apart; exits 1 on any miss
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
 proc fail {message} {
@@ -166,6 +166,7 @@ if {[dict size $passthrough] == 0} {
 }
 
 # Clock leaves of the pass-through: every clock cell whose loads all belong to it
+set passthrough_clock [dict create]
 set pending {}
 dict for {id inst} $passthrough {
   if {[is_sequential $inst]} {
@@ -192,6 +193,7 @@ while {[llength $pending]} {
   }
   if {$private} {
     dict set passthrough [$inst getId] $inst
+    dict set passthrough_clock [$inst getId] 1
     foreach input [signal_iterms $inst input] {
       lappend pending [$input getNet]
     }
@@ -219,6 +221,14 @@ foreach inst [$block getInsts] {
     continue
   }
   dict set detector [$inst getId] $inst
+}
+
+# Macros
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [$inst getId] $inst
+  }
 }
 
 # Clock network and gating share
@@ -282,34 +292,58 @@ puts [format "detector: %d cells, %d flops, %d behind clock gates, %d latches, %
 # Power of each run
 set sta_cells [dict create]
 foreach cell [get_cells *] {
-  set inst [sta::sta_to_db_inst $cell]
-  if {[dict exists $detector [$inst getId]]} {
-    dict set sta_cells [$inst getId] $cell
-  }
+  dict set sta_cells [[sta::sta_to_db_inst $cell] getId] $cell
 }
-set detector_pins {}
-dict for {id cell} $sta_cells {
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin direction] in {input output}} {
-      lappend detector_pins $pin
+
+proc signal_pins {group} {
+  global sta_cells
+  set pins {}
+  dict for {id inst} $group {
+    foreach pin [get_pins -of_objects [dict get $sta_cells $id]] {
+      if {[get_property $pin direction] in {input output}} {
+        lappend pins $pin
+      }
     }
   }
+  return $pins
 }
-set scene [sta::cmd_scene]
-set power_rows {}
-foreach run $runs {
-  read_vcd -scope $scope [dict get $activity $run]
 
-  # Annotation over the detector's signal pins
-  # The reader leaves pins on a clock's own source net to the clock's
-  # activity, which is exact for the free-running tree, so those count too.
+# The reader leaves pins on a clock's own source net to the clock's
+# activity, which is exact for the free-running tree, so those count too.
+proc annotated_pct {pins} {
+  if {![llength $pins]} {
+    return 0.0
+  }
   set annotated 0
-  foreach pin $detector_pins {
+  foreach pin $pins {
     if {[lindex [get_property $pin activity] 2] in {vcd clock}} {
       incr annotated
     }
   }
-  set coverage [expr {100.0 * $annotated / [llength $detector_pins]}]
+  return [expr {100.0 * $annotated / [llength $pins]}]
+}
+
+set detector_pins [signal_pins $detector]
+set passthrough_pins [signal_pins $passthrough]
+set macro_pins [signal_pins $macros]
+set macro_inputs {}
+set macro_outputs {}
+foreach pin $macro_pins {
+  if {[get_property $pin direction] eq "input"} {
+    lappend macro_inputs $pin
+  } else {
+    lappend macro_outputs $pin
+  }
+}
+set scene [sta::cmd_scene]
+set power_rows {}
+set passthrough_rows {}
+set macro_rows {}
+set outputs_counts {}
+foreach run $runs {
+  read_vcd -scope $scope [dict get $activity $run]
+
+  set coverage [annotated_pct $detector_pins]
 
   set totals [dict create tree 0.0 gates 0.0 flops 0.0 ungated 0.0 logic 0.0]
   set by_master [dict create]
@@ -345,9 +379,71 @@ foreach run $runs {
       [expr {100.0 * $power_mw / $total_mw}]]
   }
 
+  # Pass-through
+  set parts [dict create flops 0.0 clock 0.0 logic 0.0]
+  dict for {id inst} $passthrough {
+    set total [lindex [sta::instance_power [dict get $sta_cells $id] $scene] 3]
+    if {[dict exists $passthrough_clock $id]} {
+      set part clock
+    } elseif {[is_sequential $inst]} {
+      set part flops
+    } else {
+      set part logic
+    }
+    dict set parts $part [expr {[dict get $parts $part] + $total * 1e3}]
+  }
+  lappend passthrough_rows [list $run [dict values $parts] [annotated_pct $passthrough_pins] ""]
+
+  # Macro enables
+  # The tool weighs the clock energy of each access kind by the duties of
+  # A_MEN, A_WEN and A_REN as if they were independent, which would count a
+  # read at duty(MEN) x duty(REN). The tables drive MEN with REN | WEN and
+  # never read and write one macro in the same cycle, so where the duties
+  # agree with that, MEN is given duty 1 and each access counts once.
+  set macro_coverage [annotated_pct $macro_inputs]
+  set enables_apart {}
+  dict for {id inst} $macros {
+    set cell [dict get $sta_cells $id]
+    set men [get_pins -of_objects $cell -filter "lib_pin_name == A_MEN"]
+    lassign [get_property $men activity] density men_duty
+    set access_duty 0.0
+    foreach enable {A_REN A_WEN} {
+      set pin [get_pins -of_objects $cell -filter "lib_pin_name == $enable"]
+      set access_duty [expr {$access_duty + [lindex [get_property $pin activity] 1]}]
+    }
+    if {abs($men_duty - $access_duty) > 0.001} {
+      lappend enables_apart [get_full_name $cell]
+      continue
+    }
+
+    # The property gives transitions per second, the command takes them per ns
+    set_power_activity -pins $men -density [expr {$density * [sta::time_ui_sta 1.0]}] -duty 1.0
+  }
+
+  # Macros
+  set parts [dict create internal 0.0 switching 0.0 leakage 0.0]
+  dict for {id inst} $macros {
+    set power [lrange [sta::instance_power [dict get $sta_cells $id] $scene] 0 2]
+    foreach part {internal switching leakage} value $power {
+      dict set parts $part [expr {[dict get $parts $part] + $value * 1e3}]
+    }
+  }
+  set problem ""
+  if {[llength $enables_apart]} {
+    set problem "A_MEN is not A_REN | A_WEN on [join $enables_apart {, }]"
+  }
+  lappend macro_rows [list $run [dict values $parts] $macro_coverage $problem]
+  set outputs_active 0
+  foreach pin $macro_outputs {
+    if {[lindex [get_property $pin activity] 2] ne "unknown"} {
+      incr outputs_active
+    }
+  }
+  lappend outputs_counts "$run $outputs_active"
+
   # Annotations stay until they are unset, and a later file that misses a pin
   # would otherwise inherit the earlier run's activity there.
-  foreach pin $detector_pins {
+  foreach pin [concat $detector_pins $passthrough_pins $macro_pins] {
     sta::unset_power_pin_activity $pin
   }
   if {$coverage < 95.0} {
@@ -362,6 +458,47 @@ puts [format "%-6s %9s %9s %9s %10s %9s %9s %10s" run tree_mw gates_mw flops_mw 
 foreach row $power_rows {
   puts [format "%-6s %9.3f %9.3f %9.3f %10.3f %9.3f %9.3f %9.1f%%" {*}$row]
 }
+
+# Pass-through and macros
+# A figure is printed only where the run's activity covers the group's pins
+# and the tool gives it power. Otherwise the row says why, because unannotated
+# pins fall back to default activity and would give a figure all the same.
+proc print_group {key columns rows} {
+  puts [format "%-6s" run][join [lmap column [list {*}$columns total_mw annotated] {format " %11s" $column}] ""]
+  set lines {}
+  foreach row $rows {
+    lassign $row run parts coverage problem
+    set total [::tcl::mathop::+ {*}$parts]
+    if {$coverage < 95.0} {
+      set reason [format "activity covers %.1f %% of its pins, under 95 %%" $coverage]
+    } elseif {$problem ne ""} {
+      set reason $problem
+    } elseif {$total <= 0.0} {
+      set reason "the tool gives it no power"
+    } else {
+      set values [join [lmap value [list {*}$parts $total] {format " %11.3f" $value}] ""]
+      puts [format "%-6s%s %10.1f%%" $run $values $coverage]
+      lappend lines [format "%s %s %.3f" $key $run $total]
+      continue
+    }
+    puts [format "%-6s not reported: %s" $run $reason]
+    lappend lines "$key $run not_reported"
+  }
+  puts [join $lines \n]
+}
+
+puts [format "pass-through power, %d cells of which %d clock leaves" [dict size $passthrough] \
+  [dict size $passthrough_clock]]
+print_group passthrough_mw {flops_mw clock_mw logic_mw} $passthrough_rows
+puts [format "macro power, %d instances, estimate from the SRAM's Liberty model with A_MEN taken as A_REN | A_WEN" \
+  [dict size $macros]]
+print_group macros_mw {internal_mw switching_mw leakage_mw} $macro_rows
+puts [format "macro outputs with activity from the tool: %s of %d" [join $outputs_counts ", "] \
+  [llength $macro_outputs]]
+if {[lsearch -exact -index 1 $outputs_counts 0] >= 0} {
+  puts "The tool gives no activity to a macro's outputs, so the switching on their nets is not in switching_mw."
+}
+
 set full_mw [lindex $power_rows 2 6]
 set idle_pct [expr {100.0 * [lindex $power_rows 0 6] / $full_mw}]
 set half_pct [expr {100.0 * [lindex $power_rows 1 6] / $full_mw}]

@@ -10,7 +10,8 @@ scope = scope_text.split("/")
 instance_pins = {}
 pin_net = {}
 statement = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
-connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[\w\[\]]+)\s*\)")
+connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[\w\[\]]+|\{[^}]*\})\s*\)")
+net_name = re.compile(r"\\\S+\s|[^\s,{}]+")
 text = open(netlist_path).read()
 body = text[text.index(");") + 2:]
 for match in statement.finditer(body):
@@ -19,9 +20,16 @@ for match in statement.finditer(body):
         continue
     instance = instance.lstrip("\\")
     for pin, net in connection.findall(ports):
-        net = net.strip().lstrip("\\")
-        instance_pins.setdefault(instance, []).append((pin, net))
-        pin_net[(instance, pin)] = net
+        if net.startswith("{"):
+            # Bus pins of the macros, bit 0 last
+            nets = net_name.findall(net)
+            bits = [("%s[%d]" % (pin, len(nets) - 1 - index), name) for index, name in enumerate(nets)]
+        else:
+            bits = [(pin, net)]
+        for bit, name in bits:
+            name = name.strip().lstrip("\\")
+            instance_pins.setdefault(instance, []).append((bit, name))
+            pin_net[(instance, bit)] = name
 if not instance_pins:
     raise SystemExit("vcd_pins: no instance found in %s" % netlist_path)
 
