@@ -109,9 +109,12 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 # and on full-2's ECO trial it strung 40 sg13g2_buf_1 rebuffer cells on one
 # path, which read -1.80 ns once routed and extracted (-0.774 ns without).
 # Long nets get their drivers below instead.
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering
+# The changed nets are timed on placement estimates until they are routed.
+# On full-6 (c4d22c2) the repair stopped at +0.002 ns and the rerouted
+# nets read -0.047 ns once extracted, so it aims 0.1 ns above 0.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -setup_margin 0.1
 if {[strengthen_slow_drivers 0.5 1.2 0.5 eco_drive] > 0} {
-  repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -setup_margin 0.1
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 }
 puts [format "after the functional repair: setup %.3f ns (TNS %.1f), hold %.3f ns (TNS %.2f)" {*}[slack_figures]]

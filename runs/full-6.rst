@@ -1,0 +1,114 @@
+full-6: the closure run on the resized outline
+==============================================
+
+One ``make`` in a fresh clone of the repository with ``build/`` linked to an empty cache folder, on 8 threads. Synthesis, the floorplan, the power grid and both placement stages were built at commit e1034b1. The clock stage and global routing followed at the commits named below: where a fix went in, the clone was moved to the new commit and ``make`` was run again there, and the content stamps rebuilt only the stages whose inputs had changed. Beside it ran full-6a, the same flow on the outline of full-3 to full-5 (branch outline-full3, placement at b5a8f15), as a fallback in case the smaller outline did not route.
+
+Outline
+-------
+
+full-5's trial database came out at 51.64% utilization, under the 52 to 56% band of ``make utilization``: the pipeline stages added for closure and the clock trees built by script made the block smaller than the clock stage of full-1 from which the outline had been sized. The outline was sized again from the trial's routed figures (1.417 mm2 of standard cells and 0.470 mm2 of macros at 54%, with 2% for repair): the core is 2,310.72 x 1,542.24 um inside a die of 2,330.88 x 1,564.92 um, where the trial's cells would sit at 52.94% (specification, Floorplan). The floorplan check now projects the routed utilization from global placement with the trial's growth of 7.59% (it was 17.75% from the first trial route).
+
+Placement (e1034b1)
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - full-6 (new outline)
+     - full-6a (outline of full-5)
+   * - Synthesis
+     - 59,370 logic cells, 9,644 flops, 175 clock gates
+     - same
+   * - Global placement: utilization, WNS, TNS
+     - 50.13%, -0.346 ns, -9.77 ns (741 s)
+     - 48.91%, -0.119 ns, -0.27 ns (1,116 s)
+   * - Detailed placement with 0.3 ns margin: WNS, TNS
+     - +0.265 ns, 0 (98 s)
+     - +0.292 ns, 0 (62 s)
+   * - Floorplan check
+     - passes, projected routed utilization 52.93%
+     - passes
+
+full-6a's placement repeats full-5's figures exactly. The smaller outline costs 27 ps at detailed placement, which misses the 0.3 ns aim by 35 ps.
+
+Clock stage
+-----------
+
+Sign-off of full-5's trial found the core clock's registers at input and output ports up to 0.542 ns from their mean arrival against 0.5 ns: chan_prep's command registers (``pending``, ``running``, ``step``, ``word``) sit at the bottom of their unit gate's register subtree, six buffers deep. The clock stage now moves every port register more than 0.25 ns late up its own subtree, never above its gate, onto a leaf buffer of its own (flow/clock_ports.tcl, commit 1774029). On full-6a's clock stage (efb12c6) one pass moved 34 registers and left ``u_chan_prep.word[1]`` at +0.394 ns, because the net that took them became slower for the rest of the subtree. The move now repeats, three passes at most (7cf85ea).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, estimated wires
+     - full-6 (7cf85ea)
+     - full-6a (efb12c6)
+   * - Setup, slow (ns)
+     - +0.003
+     - +0.012
+   * - Hold, fast (ns)
+     - +0.044
+     - +0.050
+   * - Worst port register against the core clock's mean, slow
+     - +0.244 ns (``u_coef_store.bist_rdata[23]``), one pass
+     - +0.394 ns, one pass of the earlier script
+   * - Utilization
+     - 52.30%
+     - 51.02%
+   * - Run time
+     - 491 s
+     - 458 s
+
+Parasitics on the global routes
+-------------------------------
+
+full-5's trial gave one database with both global routes and an extraction, so the global-route estimate could be compared with sign-off's wires net by net and endpoint by endpoint (scripts/parasitics_dump.tcl and scripts/parasitics_compare.py, output in full6_parasitics.txt). Within a gcell the global route has no wire, and the estimate from the gcell centres read short nets high: 1.9 times the extracted capacitance on the 52,376 signal nets under 5 fF and 1.2 times from 5 to 20 fF, against 1.0 above 50 fF. The placement estimate, with the layer values fitted to an earlier extraction, came within 3% on nets under 50 fF but read nets over 100 fF at 0.61 times.
+
+.. code-block:: text
+
+   setup slack, estimate minus extracted, 21,333 endpoints
+   global route         mean -0.136  median -0.060  sd 0.179 ns; worst -0.310 against -0.060 ns
+   placement            mean -0.001  median +0.000  sd 0.107 ns; worst -0.490 against -0.060 ns
+   merged               mean -0.024  median -0.010  sd 0.109 ns; worst -0.230 against -0.060 ns
+
+The global-route stage therefore times each net of 20 fF and more (at nominal capacitance) on its global route and each shorter net on the placement estimate, by merging the two estimates' SPEF files (flow/merge_spef.py, commit 1774029). Every repair of the stage and the routing gate's figures use the merged parasitics.
+
+Global routing
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Setup, slow (ns)
+     - Hold, fast, both modes (ns)
+     - Overflow
+     - Run time
+   * - full-6a at efb12c6 (merged parasitics, first version)
+     - -0.054 (TNS -0.05)
+     - -0.020
+     - 3 gcells, one horizontal track each
+     - 1,573 s
+   * - full-6 and full-6a at 390fd74 (capacity kept free at the W channel's mouth)
+     - stopped
+     - stopped
+     - the first route stayed in its congestion iterations for over 15 minutes
+     -
+   * - full-6a at e094b80
+     - +0.006 (TNS 0)
+     - +0.009
+     - 1 gcell, one horizontal track (x 1,159 um, y 158 um, between the R macros)
+     - 1,325 s
+   * - **full-6 at c4d22c2**
+     - **-0.036** (TNS -0.04, one endpoint)
+     - **+0.077**
+     - **none**
+     - **906 s**
+
+On full-6a's first global route the stage's repairs ended at setup +0.001 ns and hold +0.010 ns, and the incremental route after hold repair and the antenna diodes moved them to -0.054 and -0.020 ns. Its three overflowed gcells sat at and just east of the W channel's mouth (x 1,310 to 1,548 um), each one horizontal track over, as on full-5. The stage now puts the antenna diodes in before hold repair and ends with a last repair on what the final incremental route leaves, twice at most: sizing for setup and hold buffers with 0.03 ns of margin (390fd74). Keeping 40% of Metal3 and Metal5 free at the mouth for the first route kept the router in its congestion iterations, because the channel's horizontal wires all leave through the mouth, so both runs were stopped and Metal3's adjustment went from 0.2 to 0.15 instead (c4d22c2).
+
+On full-6 at c4d22c2 the setup repair reached -0.024 ns before hold repair, hold repair with 0.1 ns margin left +0.100 ns, and the last repair found setup -0.036 ns at the enable of ``u_chan_prep.u_unit_gate`` and hold +0.077 ns, where sizing found nothing better. Slew, capacitance and fanout were clean at both corners and utilization was 52.86%. The routing gate passed, and detailed routing started. full-6a stopped at the gate on its one overflowed gcell and was not taken further.
+
+.. code-block:: text
+
+   routing gate passed on /work/rel3/build/mimo_det/global_route/figures.txt
