@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] eco_open.tcl]
 source [file join [file dirname [info script]] clock_split.tcl]
 source [file join [file dirname [info script]] eco_clock.tcl]
-source [file join [file dirname [info script]] eco_ports.tcl]
 source [file join [file dirname [info script]] eco_drivers.tcl]
 source [file join [file dirname [info script]] macro_metal.tcl]
 set flow_dir [file dirname [file normalize [info script]]]
@@ -103,7 +102,6 @@ set_case_analysis 0 $scan_ports
 # and stopped the ECO on full-5's trial route, whose tree has none.
 split_wide_clock_nets eco_clock_split
 strengthen_slow_clock_leaves 0.15 eco_clock_twin
-move_late_port_registers 0.25 eco_clock_port
 
 repair_design
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5

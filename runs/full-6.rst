@@ -112,73 +112,3 @@ On full-6 at c4d22c2 the setup repair reached -0.024 ns before hold repair, hold
 .. code-block:: text
 
    routing gate passed on /work/rel3/build/mimo_det/global_route/figures.txt
-
-Detailed routing (c4d22c2)
---------------------------
-
-The router reached 0 violations in its eighth iteration (31,476 after the first), and two antenna rounds followed, the first for 6 pins, each ending at 0. The stage read the extracted wires at sign-off's capacitance scale:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Global route, merged parasitics
-     - Detailed route, extracted
-   * - Setup, slow (ns)
-     - -0.036 (1 endpoint)
-     - -0.157 (TNS -0.74, 15 endpoints, lanes' third and fourth levels)
-   * - Hold, fast (ns)
-     - +0.077
-     - -0.127 (the ECO's hold repair found 8 endpoints below 0, the worst a scan input in ``u_axil_regs``)
-   * - Router violations
-     -
-     - 0
-   * - Utilization
-     - 52.86%
-     - 52.88%
-   * - Run time
-     - 906 s
-     - 4,217 s
-
-Setup came out 0.12 ns worse extracted than on the merged parasitics at the worst endpoint, against 0.004 ns better on full-5's trial, where the merge was calibrated.
-
-ECO
----
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Before the ECO
-     - ECO at c4d22c2 (first)
-     - ECO at 1f8e70a (second)
-   * - Setup, slow (ns)
-     - -0.157 (TNS -0.74)
-     - -0.047 (TNS -0.08)
-     - +0.010 (TNS 0)
-   * - Hold, fast (ns)
-     - -0.127
-     - +0.064
-     - +0.064
-   * - Hold in shift mode, fast (ns)
-     - +0.064
-     - +0.064
-     - +0.064
-   * - Slew, capacitance, fanout violations
-     -
-     - 0, 0, 0
-     - 0, 0, 0
-   * - Cells new or resized, nets rerouted, router violations
-     -
-     - 37, 94, 0
-     - 86, 304, 0
-   * - Run time
-     -
-     - 893 s
-     - 841 s
-
-The first ECO's setup repair stopped at +0.002 ns on its estimates, and the 94 rerouted nets read -0.047 ns once extracted. The repair now aims 0.1 ns above 0 (1f8e70a): it sized for 72 endpoints up to +0.100 ns, and after routing 304 nets the extraction read +0.010 ns at ``g_lane[0].u_lane.third_row_sum[19]``. The final stage (fill, GDS) took 90 s, at 52.91% utilization.
-
-.. image:: full6_final.png
-
-The picture is the flow's picture of the final database (flow/picture.tcl), reduced by scripts/png_palette.py.
