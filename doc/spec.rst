@@ -574,6 +574,11 @@ The six macros come off the core clock while the trees are built. Each then gets
 
 The register tree is short and gets its delay from a chain ahead of its root buffer. That chain belongs to the trunk and is always on, and it is the trunk's only delay cells. It first brings the register tree's mean arrival to the core mean at the slow corner. Because delay cells give less than half their slow delay at the fast corner (0.43 on this block), the crossings' hold at both corners then decides the rest. The script reads hold from each clock into the other at the slow and fast corners and adds the delay that leaves the worst of the four highest, within 0.3 ns of setup from the register clock into the core. On the trial tree the mean match left hold at -0.407 and -0.288 ns into the core (slow and fast) and at 0.000 and -0.024 ns the other way. One more sg13g2_dlygate4sd1_1 (0.24 ns at the slow corner here) moved these to -0.170, -0.198, -0.262 and -0.124 ns, and setup into the core to 1.260 ns, so that hold repair on the crossings starts from -0.26 ns instead of -0.41 ns. Once the trees exist, the constraints are read again (the port delays count from the mean arrival) and setup and hold are repaired.
 
+Port registers
+^^^^^^^^^^^^^^
+
+Sign-off holds every register on a port path within 0.5 ns of its clock's mean arrival (0.6 ns in shift) at every corner. The deepest register subtrees put some of them further out: chan_prep's command registers sat 0.542 ns late on full-5's trial. Once the trees are balanced, every port register more than 0.25 ns late on estimated wires is moved up its own subtree, never above its gate, to the first net from which a sg13g2_buf_4 of its own, shared by up to 8 registers, brings it back to the mean. The move repeats up to three times, because the nets that take the registers delay the rest of their subtrees. On full-6 it left no port register more than 0.244 ns from the mean on estimated wires, but extraction moved the trees 0.17 ns earlier on the whole and three registers ended 0.524 ns late at sign-off (flow run ``full-6``).
+
 Ungated registers
 ^^^^^^^^^^^^^^^^^
 
@@ -664,7 +669,9 @@ The always-on part is still too large for the idle target. Without a change to t
 Routing and ECO
 ~~~~~~~~~~~~~~~
 
-Global routing gives up 65% of Metal2's tracks, 35% of Metal3's and 15% above, because crowding on Metal2 slows detailed routing most. On full-3's clock tree this routed without overflow with a fifth less demand on Metal2 than the earlier 50%, 25% and 10%, while 50% on Metal3 still overflowed after 50 extra iterations (flow run ``gr-repair``). Clock nets are routed on Metal4 and Metal5 only. With every layer open to them, the clock port's net read 0.32 ns to the core root buffer at the fast corner in full-3's global route, against 0.10 ns extracted, so hold at the macro data pins looked 0.18 ns better at global routing than at sign-off. On Metal4 and Metal5 it read 0.16 ns.
+Global routing gives up 60% of Metal2's tracks, 15% of Metal3's and 15% above, because crowding on Metal2 slows detailed routing most. On full-3's clock tree 65%, 35% and 15% routed without overflow with a fifth less demand on Metal2 than the earlier 50%, 25% and 10%, while 50% on Metal3 still overflowed after 50 extra iterations (flow run ``gr-repair``). Since then the W channel's east mouth has needed more horizontal tracks, and on full-6 Metal3 at 15% left no overflow after the repairs where 20% had left one horizontal track over in a few gcells (flow run ``full-6``).
+
+The global-route stage times on merged parasitics. Within a gcell the global route has no wire, and the estimate from the gcell centres read nets under 5 fF at 1.9 times their extracted capacitance on full-5's trial database, while the placement estimate read nets over 100 fF at 0.6 times. Each net of 20 fF and more therefore takes its global route and each shorter net the placement estimate, and on that database setup slack then read 0.024 ns from the extracted on average over 21,333 endpoints, against 0.136 ns on the global routes alone. The stage ends with a last repair, twice at most, on what the final incremental route leaves: sizing for setup and hold buffers with 0.03 ns of margin. Clock nets are routed on Metal4 and Metal5 only. With every layer open to them, the clock port's net read 0.32 ns to the core root buffer at the fast corner in full-3's global route, against 0.10 ns extracted, so hold at the macro data pins looked 0.18 ns better at global routing than at sign-off. On Metal4 and Metal5 it read 0.16 ns.
 
 After global routing, slew and capacitance are repaired to 30% and 25% below the kit's limits, because the global-route estimates read low on long nets. A ``sg13g2_nor2_1`` driving the enable of a channel-preparation output gate 775 um away read 2.06 ns there and 2.74 ns extracted, against a limit of 2.51 ns. ``scan_en`` and ``scan_mode`` are freed for this repair, since the resizer skips nets under case analysis. Hold is then repaired with a margin of 0.1 ns in the functional mode and again in the shift mode. The shift constraints can't be read into the session, because their input delays on the reset ports could not be taken off again, so the stage sets the shift mode's differences on top of the functional constraints (both scan ports high, hold from ``rst_n`` and ``axi_aresetn`` timed from the mean register) and removes them afterwards. On full-3's global routes this found the same worst shift-mode path as the shift constraints (-0.141 ns at the fast corner).
 
@@ -678,6 +685,6 @@ Fill follows the ECO (sg13g2_fill cells only, because the kit's decap cells brea
 
 A timing ECO on the routed database (flow/eco.tcl) runs between detailed routing and fill. A first scripted ECO on the route trial left 838,435 router violations, because a full global route gave every net fresh guides on top of its existing wires. Its earlier stop with DRT-1010 came from extracting parasitics in the same session, which reorders the wires of 822 nets so that the router reads a diagonal segment back. A second script reads the routing stage's SPEF instead, repairs hold and setup with only new and resized cells free to move, and wraps the edits in an incremental global route, so that only the 6,734 nets it touched were routed again. On the route trial it changed 2,048 cells, and the router was still clearing 546 violations in one spot of 120 x 40 um after 12 iterations, where the hold buffers of the register-port staging had landed. On full-2's routed database the same script changed 447 cells, routed 2,261 nets again with no violation and moved setup from -1.287 to -0.741 ns and hold from -0.024 to +0.046 ns (flow run ``full-2``, What followed).
 
-The ECO opens the routed stage with placement estimates and then reads the routing stage's SPEF, so that untouched nets keep their extracted values and a net that an edit changes is estimated again from the placement. The constraints are read once, after the parasitics, because the port delays take as reference the register nearest the mean arrival, chosen when they are read. In order, the ECO splits clock nets over the fanout limit (antenna diodes count as loads), gives each clock leaf whose register pins are over 150 ps at the slow corner a stronger or twin buffer, takes links out of the register tree's delay chain (or adds them) so that the larger of the slow and fast offsets from the core tree's mean is smallest, frees ``scan_en`` and ``scan_mode`` for an electrical repair, repairs hold and setup, and strengthens overloaded drivers: a driver on a failing path with a slew over 0.5 ns, any signal driver over 1.2 ns, and any driver of a macro pin over 0.5 ns gets sg13g2_buf_16 (a buffer is resized, any other cell gets one beside it). The resizer cannot insert repeaters on a net whose wires come from the SPEF, which left the ``bist_rdata`` mux's millimetre-long nets on a ``sg13g2_nand2_2`` or a ``sg13g2_buf_2``. Setup and hold are then repaired again, and hold once more under the shift constraints, because ``scan_mode`` bypasses the reset synchronizers (full-2 missed hold by 0.106 ns from ``rst_n`` and removal by 0.103 ns from ``axi_aresetn`` there). Timing of the result is read in a session of its own (flow/eco_report.tcl), because the shift constraints leave input delays on the reset ports that the functional constraints don't set and OpenSTA can't unset. That session also counts slew and capacitance violations on the extracted wires, and fanout on the database, since OpenSTA's fanout count stopped with a segmentation fault on this design. On full-2's routed database, before the driver limits for all nets and the placement estimates were added, the ECO routed 2,531 nets again with no violation and gave setup -0.774 ns (TNS -70.8 ns), hold +0.044 ns, the register tree 25 ps after the core tree at the slow corner (213 ps before), and 5 slew, 1 capacitance and 1 fanout violation, against 11, 1 and 24 after the earlier ECO (scratch trials on 4 threads, not flow runs). On full-3's routed database the ECO did not finish: its router kept one net short against the top edge of a W macro on Metal4 through 64 iterations and a further attempt from a new global route (flow run ``full-3``, ECO). ``make ECO=0`` then fills and streams the routed database without it.
+The ECO opens the routed stage with placement estimates and then reads the routing stage's SPEF, so that untouched nets keep their extracted values and a net that an edit changes is estimated again from the placement. The constraints are read once, after the parasitics, because the port delays take as reference the register nearest the mean arrival, chosen when they are read. In order, the ECO splits clock nets over the fanout limit (antenna diodes count as loads), gives each clock leaf whose register pins are over 150 ps at the slow corner a stronger or twin buffer, takes links out of the register tree's delay chain (or adds them) so that the larger of the slow and fast offsets from the core tree's mean is smallest, frees ``scan_en`` and ``scan_mode`` for an electrical repair, repairs hold and setup, and strengthens overloaded drivers: a driver on a failing path with a slew over 0.5 ns, any signal driver over 1.2 ns, and any driver of a macro pin over 0.5 ns gets sg13g2_buf_16 (a buffer is resized, any other cell gets one beside it). The resizer cannot insert repeaters on a net whose wires come from the SPEF, which left the ``bist_rdata`` mux's millimetre-long nets on a ``sg13g2_nand2_2`` or a ``sg13g2_buf_2``. Setup and hold are then repaired again, setup to 0.1 ns above 0 because the changed nets are timed on placement estimates until they are routed (on full-6 a repair to 0 read -0.047 ns once routed and extracted), and hold once more under the shift constraints, because ``scan_mode`` bypasses the reset synchronizers (full-2 missed hold by 0.106 ns from ``rst_n`` and removal by 0.103 ns from ``axi_aresetn`` there). Timing of the result is read in a session of its own (flow/eco_report.tcl), because the shift constraints leave input delays on the reset ports that the functional constraints don't set and OpenSTA can't unset. That session also counts slew and capacitance violations on the extracted wires, and fanout on the database, since OpenSTA's fanout count stopped with a segmentation fault on this design. On full-2's routed database, before the driver limits for all nets and the placement estimates were added, the ECO routed 2,531 nets again with no violation and gave setup -0.774 ns (TNS -70.8 ns), hold +0.044 ns, the register tree 25 ps after the core tree at the slow corner (213 ps before), and 5 slew, 1 capacitance and 1 fanout violation, against 11, 1 and 24 after the earlier ECO (scratch trials on 4 threads, not flow runs). On full-3's routed database the ECO did not finish: its router kept one net short against the top edge of a W macro on Metal4 through 64 iterations and a further attempt from a new global route (flow run ``full-3``, ECO). ``make ECO=0`` then fills and streams the routed database without it.
 
 The SRAMs obstruct Metal1 to Metal4 only, and they bring VDD!, VSS! and VDDARRAY! up on Metal4 as stripes over their full height, with obstructions between the stripes. The router blocks its grid inside an obstruction, but a supply pin is another net's shape to it, which only costs. A macro is 118.78 um tall, so with its lower edge on the row grid its upper edge lies 0.08 um below a Metal5 track (table B's W row ends at 1328.38 um, and the track is at 1328.46 um). A Metal5 wire on that track is legal, but the Metal4 pad of a via there reaches 0.145 um down, 0.065 um into the stripes. In full-3's ECO the net ``_085738_`` ran its last 115 um east along that track, because the tracks north of it were full, and the router only moved its via from stripe to stripe. The net's guide never crossed the macro, and no cell stood in a keep-out. With that track closed, another net of the same channel put its via on the next track down, inside the macro on a VSS! stripe (flow run ``full-3-eco``). We therefore obstruct each supply stripe on Metal4, over its width and Metal4 spacing on either side, and close each Metal5 track that lies outside a north or south edge by less than the pad's reach plus Metal4 spacing (0.355 um) with an obstruction as wide as a wire, over the macro's width and 0.355 um beyond. That is one track at each of the twelve edges. The power-grid stage makes these obstructions (flow/macro_metal.tcl), and the ECO makes them on a database built before. No wire of full-3's routed database touches them. With a Metal4 obstruction over each whole SRAM and the edge tracks closed, the ECO's router cleared full-3's routed database at its eleventh iteration, where it had kept 2 violations through 64 before; that run was stopped in its first antenna round, before extraction and its timing report. The whole-macro obstruction was then narrowed to the stripes, which leaves open what the macro itself leaves open (it made no difference to global routing in flow run ``full-4``). The narrower form has not been through detailed routing yet.

@@ -112,3 +112,66 @@ On full-6 at c4d22c2 the setup repair reached -0.024 ns before hold repair, hold
 .. code-block:: text
 
    routing gate passed on /work/rel3/build/mimo_det/global_route/figures.txt
+
+Sign-off (7023930)
+------------------
+
+Ahead of the run, signoff/pending lost its rows for slack, clocks and electrical, since the ECO had met setup, hold and the electrical limits and the clock stage had left no port register over +0.244 ns on estimated wires. ``make signoff SIGNOFF_ARGS=--record`` then ran on the final database (the flow stages were up to date) and recorded runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, antenna, placement, equiv, bench (15 of 15), grid, crossings,
+         parasitics, electrical (19 of 19), slack (42 of 42), corners, coverage, macros, constrained,
+         exceptions, sdc, routing, power, gatesim (22 of 22), ir, mutants, rtl, lvs, drc (3 of 3), goals
+   FAIL  clocks       14 of 16 items passed, 398 s
+         fail port_skew/func/slow_1p08V_125C/core_clk: 0.52382 ns (at most 0.5),
+              u_coef_store.bist_rdata[23]$_DFF_P_/CLK at 3.324, mean 2.8; 3 of 509 port registers over
+         fail port_skew/shift/slow_1p08V_125C/core_clk: 0.63049 ns (at most 0.6),
+              u_chan_prep.drain[0]$_DFFE_PN0P_/CLK at 3.43, mean 2.8; 2 of 667 port registers over
+   SIGNOFF FAIL mimo_det (not signed off): 28 passed; failed: clocks;
+         not applicable: frozen, rebuilt, levels, faults, record
+
+   PASS utilization    52.91 %, band 52.0 to 56.0 %
+   FAIL clock-report   35 clock pins over 0.150 ns at the typical corner, 0 of them sinks
+   PASS views, topmetal2, scan-shift, reset-xprop
+   PASS power-ratio    idle 6.82 %, half load 54.66 % of 28.922 mW, 99.42 % of flops gated
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - full-6
+     - full-3
+   * - Setup, slow / typical / fast (ns)
+     - +0.010 / +1.490 / +2.200
+     - -1.259 (slow)
+   * - Hold, fast, functional and shift (ns)
+     - +0.064, +0.064
+     - -0.046, -0.074
+   * - Clock slew at register and macro clock pins, typical
+     - 91.6 ps
+     - 211.16 ps
+   * - Core clock's port skew, slow (func, shift)
+     - 0.524 ns, 0.630 ns
+     -
+   * - Power, whole block, typical, workload
+     - 35.37 mW
+     - 44.41 mW
+   * - Static IR drop
+     - 0.150% (1.80 mV)
+     - 0.246%
+   * - Utilization
+     - 52.91%
+     - 52.91%
+   * - Run time
+     - 50 minutes (drc, the longest check, 2,994 s), the own checks beside it in 31 minutes
+     -
+
+The extracted trees came out 0.17 ns earlier at the slow corner than the clock stage's estimate (core-clock mean 2.800 against 2.966 ns), while the registers that the clock stage had already moved stayed where they were: ``u_coef_store.bist_rdata[23]`` at +0.524 ns against +0.244 ns estimated. In shift, ``u_chan_prep.drain[0]`` is a port register (through the reset bypass) that the clock stage, which looks at the functional mode only, did not consider.
+
+The clock report judges every clock-network pin, not only the sinks. Its 35 pins over 150 ps at the typical corner are the inputs of cells behind sg13g2_dlygate4sd3_1 delay cells (400 ps at ``clock_delay_15738924/A``), clock-gate CLK pins on long trunk nets (``u_coef_store.g_capture_gate[*]`` at 322 ps) and one branch buffer's input (299 ps). The register and macro clock pins reach 92 ps at most.
+
+Port registers in the ECO (173afd4)
+-----------------------------------
+
+The clock stage's move was repeated in the ECO on the extracted wires, for the port registers of both modes, in a copy of the build (stages up to detailed routing copied from this run's, so that the sign-off above could finish). It moved 120 registers under 17 new sg13g2_buf_4 and removed 62 leaf buffers left without loads, and the repair that followed read setup +0.100 ns and hold +0.053 ns. The router then kept 4 Metal4 shorts through 62 iterations, all on the rerouted ``clknet_1_0_0_u_coef_store.read_back_clk`` at the bottom edge of table A's W macro (VSS and the macro's obstruction, y 1,432.6 to 1,434.9 um), and its antenna round rose to 67. The run was stopped and the step taken out again (9ff02e1), so the flow of the release is that of the sign-off above. Port skew stays in signoff/pending.

@@ -2,46 +2,65 @@
 
 mimo_det is the 2x2 MIMO sphere-decoding detector of a powerline modem, built as a clock-gated hard macro in IHP SG13G2 at 150 MHz. It takes one received subcarrier every four cycles, whitens and rotates it with a per-group table prepared on the block, runs a K-best search (K = 4) over the four real levels in two lanes, and returns up to 16 max-log LLRs of 6 bits. The channel tables sit in six single-port SRAM macros, written by the block's own channel-preparation unit from estimates that firmware loads over AXI4-Lite.
 
-![Routed layout, flow run full-3](runs/full3_routed.png)
+![Routed layout, flow run full-6](runs/full6_final.png)
 
-The design is not signed off. The last whole sign-off is flow run full-3's (runs/full-3.rst): `make signoff ECO=0` at commit 9c38169 gave SIGNOFF OPEN, 26 checks passing, with slack, clocks and electrical open and the power ratios missed. Since then the RTL and the flow have changed for closure (listed under Open items). Flow run full-5 (runs/full-5.rst) is `make signoff` in a clean checkout with an empty `build/`: synthesis and placement at 745b8bc (+0.292 ns of setup slack at detailed placement), then the clock stage and global routing again at each fix. Its global routes have not yet met the routing gate, which holds detailed routing back until setup on the global routes is within -0.05 ns with no overflow and hold met: the best, at f04e11d, read setup -0.313 ns, hold -0.045 ns and one gcell one track over. A detailed-routing trial of that database outside `make` (routing gate left out, 6 threads) routed with no violation and read setup -0.064 ns and hold -0.110 ns on extracted wires at sign-off's capacitance scale. The timing ECO of commit ae76333 finished on it (setup +0.139 ns, hold +0.053 ns), and `signoff run` on the result found slack and the electrical limits met, with one timing miss: the core clock's port skew, 0.542 ns against 0.5 ns on five registers behind input ports. DRC, LVS, IR drop, the gate-level bench and the rest passed; the verdict was SIGNOFF FAIL only on the pending rows that no longer have a miss under them and on the run record of full-3, with clocks open (runs/full-5.rst). That trial is not a release: its route ran without the routing gate.
+The design is not signed off. Release 1.0 is flow run full-6 (runs/full-6.rst): `make signoff SIGNOFF_ARGS=--record` in a clean clone with an empty `build/`, with synthesis and placement at e1034b1, the clock stage at 7cf85ea, global and detailed routing at c4d22c2 and the ECO and final stage at 1f8e70a, and sign-off at 7023930. Sign-off passed 28 checks, DRC, LVS, IR drop, slack in both modes at every corner, the electrical limits, the gate-level bench and the power grid among them, and failed one: the core clock's port skew, 0.524 ns at the slow corner against 0.5 ns (0.630 ns in shift against 0.6 ns) on a few registers behind ports. Its verdict was SIGNOFF FAIL because the pending row for clocks had been taken out ahead of the run; with the row back in signoff/pending that miss is listed. Of the own checks, utilization, views, topmetal2, scan-shift, reset-xprop and power-ratio pass, and clock-report fails on 35 clock-network pins over 150 ps at the typical corner (no register or macro clock pin among them). Both misses are listed under Open items with their best figure and cause.
 
 ## Targets and results
 
-Figures from `make signoff ECO=0 SIGNOFF_ARGS=--record` on flow run full-3 (commit 9c38169, RTL of 92ffad3, build started empty) are marked full-3 sign-off. Those of the RTL checks come from `signoff run --only lock,design,bench,coverage,mutants` in CI at commit 97fe5b6, on the present RTL.
+Figures marked full-6 come from `make signoff SIGNOFF_ARGS=--record` on flow run full-6 (sign-off at commit 7023930, build started empty). Those of the RTL checks come from the same sign-off run on the present RTL.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput, one 1,024-tone symbol | at most 4,096 cycles | 4,093 cycles | function sign-off at 97fe5b6 (CI), bench |
+| Throughput, one 1,024-tone symbol | at most 4,096 cycles | 4,093 cycles | full-6 sign-off, bench |
 | Latency, accept to LLR transfer | at most 36 cycles | 35 cycles | same |
 | Bit-exact against the model | all runs | 15 of 15 items pass | same |
-| Gate-level bench, routed netlist | all runs, random and all-ones starts | passes (24 of 24 items) | full-3 sign-off, gatesim |
-| Coverage of lines and branches | 90% | passes (3 of 3 items) | function sign-off at 97fe5b6 (CI), coverage |
-| Mutants caught | 85% and 70% | passes, 2 survivors | function sign-off at 97fe5b6 (CI), mutants |
-| Core clock, slow corner with OCV | 6.667 ns | setup -1.259 ns inside the core (225 of 18,906 endpoints), -0.755 ns at the `bist_rdata` outputs (40 of 313 endpoints) | full-3 sign-off, slack |
-| Hold at the fast corner | 0 ns | -0.046 ns at SRAM data pins (func, 6 endpoints), -0.074 ns on `rst_n` and removal -0.000125 ns on `axi_aresetn` in shift mode | same |
-| Outline | 3:2, long side west to east | 2,340.00 x 1,561.14 um core (ratio 1.499) | full-3 |
-| Utilization of the routed block | 54% | 52.91% | full-3 sign-off, `make utilization` |
-| Flops behind clock gates | at least 90% | 97.89% (99.42% on full-4's clock stage at cba43db, `make power-cts`) | full-3 sign-off, `make power-ratio` |
-| Idle and half-load power | 15% and 55% of full load | 16.50% and 58.60% of 36.49 mW (5.70% and 54.18% of 26.05 mW on full-4's clock stage at cba43db, estimated wires) | same, extracted wires |
-| Offset between the two clock trees | reported; the crossings' slack decides | 205 ps at the slow corner, 61 ps fast, 90 ps typical | full-3 sign-off, `make clock-report` |
-| Clock slew | 150 ps at the typical corner | 211.16 ps, 17 of 8,828 register clock pins over | full-3 sign-off, clocks |
-| Electrical limits | none over | fanout passes; 13 slew and 36 capacitance pins over at the slow corner | full-3 sign-off, electrical |
-| Static IR drop | 2% per rail | passes | full-3 sign-off, ir |
-| DRC and LVS | clean | both pass | full-3 sign-off, drc and lvs |
-| Scan chains | four, balanced | four, flushed without error | full-3 sign-off, `make scan-shift` |
-| Control outputs after reset | known | known | full-3 sign-off, `make reset-xprop` |
-| Size | about 32,000 cells planned | 59,370 logic cells | synthesis of full-4 (ebe96b9) |
+| Gate-level bench, routed netlist | all runs, random and all-ones starts | passes (22 of 22 items) | full-6 sign-off, gatesim |
+| Coverage of lines and branches | 90% | passes (3 of 3 items) | full-6 sign-off, coverage |
+| Mutants caught | 85% and 70% | passes (2 of 2 items) | full-6 sign-off, mutants |
+| Core clock, slow corner with OCV | 6.667 ns | setup +0.010 ns (slow), +1.490 ns (typical), +2.200 ns (fast) | full-6 sign-off, slack |
+| Hold | 0 ns | +0.064 ns at the fast corner in both modes | same |
+| Port skew at port registers | 0.5 ns (0.6 ns in shift) from the mean | 0.524 ns (0.630 ns in shift), core clock, slow corner; the register clock within 0.173 ns | full-6 sign-off, clocks (**missed**) |
+| Clock slew | 150 ps at the typical corner at register and macro clock pins | 91.6 ps | full-6 sign-off, clocks |
+| Clock-network slew | 150 ps at every clock-network pin (own check) | 35 pins over, worst 400 ps at a delay-cell input | full-6, `make clock-report` (**missed**) |
+| Offset between the two clock trees | reported; the crossings' slack decides | +0.473 ns slow, +0.110 ns fast, +0.232 ns typical | full-6, `make clock-report` |
+| Electrical limits | none over | passes | full-6 sign-off, electrical |
+| Outline | 3:2, long side west to east, at most 3.74 mm2 | 2,310.72 x 1,542.24 um core (ratio 1.498) in a 3.648 mm2 die | full-6 sign-off, goals |
+| Utilization of the routed block | 54% (52 to 56% band) | 52.91% | full-6, `make utilization` |
+| Flops behind clock gates | at least 90% | 99.42% | full-6, `make power-ratio` |
+| Idle and half-load power | 15% and 55% of full load | 6.82% and 54.66% of 28.92 mW (detector, typical corner, extracted wires) | same |
+| Power at full load, whole block | reported | 35.37 mW (typical corner, workload) | full-6 sign-off, power |
+| Static IR drop | 2% per rail | 0.150% (1.80 mV) | full-6 sign-off, ir |
+| DRC and LVS | clean | both pass | full-6 sign-off, drc and lvs |
+| Scan chains | four, balanced | four, flushed without error | full-6, `make scan-shift` |
+| Control outputs after reset | known | known | full-6, `make reset-xprop` |
+| TopMetal2 | no shape | none | full-6, `make topmetal2` |
+| Hand-off views | written and read back | all pass | full-6, `make views` |
+| Size | about 32,000 cells planned | 59,358 logic cells | full-6 sign-off, size |
 
 The size is nearly twice the plan because the kit has no full-adder cell and each lane keeps two children of every parent ready for its one-cycle merge. Two lanes is the fewest that the throughput allows, so `LANES` is 2. The specification's Size section has the breakdown.
 
+## Release 1.0
+
+Release 1.0 is built from commit 2254156, whose flow inputs equal those of full-6's stages (later commits change documents only), with the views that `make views` built from full-6's final database. It is released from the best routed database although the block is not signed off, with the two misses above. `signoff run signoff/mimo_det.toml --release` on the same build gave the verdict recorded in runs/full-6.rst.
+
+Since full-3 (`make signoff ECO=0` at 9c38169, SIGNOFF OPEN with setup -1.259 ns):
+
+- Table control refuses a PREP start while a swap is pending, every swap waits for channel preparation, and a memory test sets `CORE_WAS_RESET` (review cases DR-12 to DR-14).
+- Channel preparation, the lanes and the LLR units were pipelined for timing (latency 33 to 35 cycles), and `bist_rdata` leaves a register beside the pins (read latency 3).
+- The clock trees are built by script: short always-on trunks to unit gates, subtrees below the gates, balancing below them, no clock net across table B's W row except through an opening, and port registers moved towards the mean arrival. Idle power fell from 16.50% to 6.82% of full load.
+- The outline was sized again for 54% from full-5's trial (core 2,310.72 x 1,542.24 um).
+- Global routing times on merged parasitics (global routes for nets of 20 fF and more, placement estimates below), ends with a last repair, and detailed routing starts only from a global route within 50 ps of setup, without overflow and with hold met. The ECO aims its setup repair 0.1 ns above 0.
+- The power-ratio check reports the pass-through and the macros apart from the detector.
+
 ## Open items
 
-- **Routing.** Detailed routing starts only from a global route with setup within -0.05 ns, no overflow, hold met in both modes at the slow and fast corners and no slew, capacitance or fanout violation (flow/route_gate.tcl, which replaced the -1.5 ns floor of full-3). No global route of the new design has met it yet. On full-4 the W macro rows were walls for the W row data and its clock (setup -1.162 ns with a 60 um crossing in each row, runs/full-4.rst). On full-5 (runs/full-5.rst) the W row registers sit in one block south of the crossing, no clock net crosses table B's row except through a buffer in an opening, the unit gates sit on the side of the row where most of their loads lie, and the macro taps come only off the core clock's trunk; the W row paths then left the failing set. The best global route (f04e11d) read setup -0.313 ns (an R macro's enable from `bist_en`), hold -0.045 ns (a crossing into `u_chan_prep` that hold repair leaves, RSZ-0064) and one gcell one track over at the east mouth of the W channel. The trial route of that database read setup -0.064 ns once extracted (at sign-off's capacitance scale), 0.249 ns better than its global route, so the gate's setup bound on global-route figures holds back databases that the ECO can finish; it is unchanged until that is decided. Still open on the global routes: the hold endpoints that the resizer leaves, and the overflow at the channel's east mouth.
-- **ECO.** The ECO's router stall on full-3 had its cause in a via on the Metal5 track 0.08 um outside a macro edge, whose Metal4 pad reached the macro's supply stripes; the power-grid stage now closes those edge tracks and obstructs the stripes on Metal4 (flow/macro_metal.tcl, runs/full-3-eco.rst). The ECO has now finished on a routed database: on full-5's trial route (global route of f04e11d, outside `make`, 6 threads, ECO of ae76333) it took setup from -0.064 to +0.139 ns and hold from -0.110 to +0.053 ns on its own extraction, left no slew, capacitance or fanout violation, and routed its 117 changed nets with 0 violations after one antenna round (runs/full-5.rst). Its register-clock rebalancing, written for the earlier trees, stopped it on the first attempt and was taken out (ae76333).
-- **Timing, clocks, electrical and power at sign-off** stand at full-3's figures in the table above and in signoff/pending until a `make signoff` of the new design gives a verdict. On full-5's trial database (global route of f04e11d, ECO of ae76333, runs/full-5.rst) sign-off found slack and the electrical limits met and clock slew within 150 ps, and the core clock's port skew 0.042 ns over its 0.5 ns bound; power was not measured by the own checks there. On full-4's clock stage (cba43db, estimated wires) idle was 5.70% and half load 54.18% of full load (`make power-cts`).
-- **Flow and sign-off timing** agree within 5 ps on full-3's final database (run flow-io, commit 791ae6a) since the flow reads the flow platform's standard-cell Liberty, as sign-off does, and scales each corner's capacitance as sign-off's extraction does (runs/flow-io.rst). On full-3 the flow had read the `bist_rdata` outputs 0.3 ns better than sign-off.
-- **Clock report.** The offset between the two trees' mean arrivals is reported, not judged, because every crossing is timed with both trees' real arrivals and the chip's 100 ps port skew in its uncertainty, so the crossings' slack decides. Clock slew at the typical corner is still judged.
+- **Port skew (sign-off, clocks).** full-6's sign-off found three core-clock registers behind ports 0.524 ns from the mean arrival at the slow corner (`u_coef_store.bist_rdata[23]` the worst, against 0.5 ns) and, in shift, `u_chan_prep.drain[0]` at 0.630 ns (against 0.6 ns). The clock stage moves port registers more than 0.25 ns late up their own subtree (flow/clock_ports.tcl) and left none over +0.244 ns on estimated wires; extraction then put the trees 0.17 ns earlier on the whole while these registers stayed late. The same move in the ECO on extracted wires (commit 173afd4) moved 120 registers under 17 buffers, but the router then stalled at 4 Metal4 shorts between a rerouted clock net and the bottom edge of table A's W macro, so it was taken out (9ff02e1). Listed in signoff/pending.
+- **Clock-network slew (own check).** `make clock-report` judges every pin of the clock network at the typical corner, which is stricter than sign-off's register and macro clock pins. On full-6 35 pins are over 150 ps: inputs of the delay cells that balance the units (up to 400 ps behind a sg13g2_dlygate4sd3_1), clock-gate CLK pins on long trunk nets and one branch buffer input. Listed in signoff/pending.
+- **Routing gate.** Detailed routing starts only from a global route with setup within -0.05 ns, no overflow, hold met in both modes and no slew, capacitance or fanout violation (flow/route_gate.tcl). full-6's global route met it at c4d22c2 (setup -0.036 ns, hold +0.077 ns, no overflow). Setup then came out 0.12 ns worse once extracted (-0.157 ns), which the ECO repaired.
+- **Detailed placement aim.** The +0.3 ns aim at detailed placement is missed by 35 ps on full-6 (+0.265 ns on the smaller outline; +0.292 ns on the outline of full-5).
+- **Flow and sign-off timing** agree within 5 ps on full-3's final database (run flow-io, commit 791ae6a) since the flow reads the flow platform's standard-cell Liberty, as sign-off does, and scales each corner's capacitance as sign-off's extraction does (runs/flow-io.rst). On full-6 the ECO read +0.010 ns and sign-off +0.0098 ns.
+- **Clock report.** The offset between the two trees' mean arrivals is reported, not judged, because every crossing is timed with both trees' real arrivals and the chip's 100 ps port skew in its uncertainty, so the crossings' slack decides.
 - **RTL freeze** was declared at commit 92ffad3, and flow run full-3 was built from it. Each RTL change since has its reason in a full-3 report or a review case:
 
   | Change | Reason |
@@ -52,7 +71,6 @@ The size is nearly twice the plan because the kit has no full-adder cell and eac
   | `bist_rdata` leaves a register, so a memory-test read shows three cycles after its strobe instead of two | full-3: -0.755 ns at the `bist_rdata` outputs at sign-off, and at best +0.23 ns at detailed placement on the direct path, with 0.3 to 0.5 ns lost after placement |
   | Valid bits, phase registers, pointers and sequencers moved behind their unit's clock gate (free-running flops of the detector from 219 to 55) | full-3: idle 16.50% and half load 58.60% of full load; each free-running flop costs about 12 uW at idle with its clock leaf |
 - Two mutants survive in the latest draw, each with a reason that no port can show it: an acknowledge in `table_ctrl` that falls one cycle later but inside the register reset, and a clock gate in `chan_prep` that only reloads a bank with the value it already holds. A survivor in the LLR unit (a valid bit left without reset) was caught by a scan-mode reset with the clocks stopped, added to the `core_reset` run. Mutant 25 of sign-off 1.6d's draw holds bit 2 of `magnitude` at 1 in the threshold comparison of lane 0's `u_pair_children` (rtl/kbest_children.sv, line 64), and no test can catch it. Yosys unrolls the loop into one comparison per threshold, and the mutant sits in the one against `threshold[8]`, which is r22 shifted left by three. Its three low bits are always zero, so the comparison never depends on bits 2 to 0 of the magnitude. The `extreme` case already places centres a few sixteenths below each multiple of r22 for the other comparisons. On the present RTL, sign-off proves mutant 25 equivalent and catches 30 of 30 mutants over all modules and 18 of 20 in control logic (`signoff run --only lock,design,bench,coverage,mutants` at b5a8f15). Other runs on the same RTL reported it as a survivor when the proof stopped without a verdict (function sign-off in CI at ae76333, and the sign-off of full-5's trial database), so it may show again.
-- Utilization: full-5's trial database after the ECO (global route of f04e11d, ECO of ae76333) is at 51.64% (standard cells without fill plus macros over the core), under the 52 to 56% band of `make utilization`, inside the locked outline goal. Not yet addressed.
 - Only `LANES` = 2 is simulated by the testbench.
 - `signoff/pending` lists every item that the sign-off run found open, with its figure.
 
@@ -66,7 +84,7 @@ The size is nearly twice the plan because the kit has no full-adder cell and eac
 | `tests/cases/` | Generated vectors |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl flow: synthesis, scan, floorplan, power grid, placement, clock trees, routing, fill, GDS and views |
-| `scripts/` | Content stamps, the floorplan check, netlist simulations, power ratios, clock and utilization reports, the picture palette for runs/ |
+| `scripts/` | Content stamps, the floorplan check, netlist simulations, power ratios, clock and utilization reports, the parasitics comparison, the picture palette for runs/ |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Run table and records |
@@ -79,7 +97,7 @@ The test command, which `.ci/run` calls, is
 
 It runs the model's self-check and the vector comparison (`make vectors-check`), `signoff run signoff/mimo_det.toml --only lock,design,bench,coverage,mutants` (`make ci-function`), the flow through global placement (`make global_place`), `signoff run --early` on the placed database (`make ci-early`) and the floorplan and scan check (`make ci-floorplan`). `make flow` runs the flow through detailed placement and `make final` through fill and the GDS. Each stage reruns when the content of its inputs changes, so `build/` may be a link to a cache folder.
 
-`make signoff` builds the GDS from a clean checkout (through the timing ECO; `ECO=0` streams the routed database without it), runs `signoff run signoff/mimo_det.toml` with the project's own checks beside it, and leaves the verdict and each check's result in `build/signoff_results/summary.txt`. The own checks are `make utilization` (standard cells without fill plus macros over the core, 52 to 56%), `make clock-report` (insertion, skew and slew of both clocks at each corner and mode, from the extracted wires), `make scan-shift` (a pattern flushed through every chain of the routed netlist), `make reset-xprop` (a four-state Icarus run in which no handshake output is unknown after reset) and `make power-ratio` (idle and half-load power against full load, and the share of gated flops, from the bench's three runs replayed on the routed netlist, with the pass-through's and the macros' power in each run given apart), `make views` (the hand-off views below, each read back) and `make topmetal2` (no TopMetal2 shape anywhere in the GDS, with the layer numbers taken from the kit's layer properties). `make power-cts` gives the same power ratios on the clock stage's netlist with wires estimated from placement, so that a clock tree is judged before it is routed. `make own-check-faults` shows the netlist simulations failing on a cut chain, a chain with its scan enable tied low and a flop with its reset tied off, the TopMetal2 check failing on a GDS with one shape added, and each read-back of the views failing on a copy with one view broken. The last `make signoff` ran at commit 9c38169 with `ECO=0` on flow run full-3, whose stages were built from an empty `build/`, and gave SIGNOFF OPEN (not signed off) with slack, clocks and electrical open, and utilization, scan-shift and reset-xprop passing and clock-report and power-ratio missing among the own checks (runs/full-3.rst).
+`make signoff` builds the GDS from a clean checkout (through the timing ECO; `ECO=0` streams the routed database without it), runs `signoff run signoff/mimo_det.toml` with the project's own checks beside it, and leaves the verdict and each check's result in `build/signoff_results/summary.txt`. The own checks are `make utilization` (standard cells without fill plus macros over the core, 52 to 56%), `make clock-report` (insertion, skew and slew of both clocks at each corner and mode, from the extracted wires), `make scan-shift` (a pattern flushed through every chain of the routed netlist), `make reset-xprop` (a four-state Icarus run in which no handshake output is unknown after reset) and `make power-ratio` (idle and half-load power against full load, and the share of gated flops, from the bench's three runs replayed on the routed netlist, with the pass-through's and the macros' power in each run given apart), `make views` (the hand-off views below, each read back) and `make topmetal2` (no TopMetal2 shape anywhere in the GDS, with the layer numbers taken from the kit's layer properties). `make power-cts` gives the same power ratios on the clock stage's netlist with wires estimated from placement, so that a clock tree is judged before it is routed. `make own-check-faults` shows the netlist simulations failing on a cut chain, a chain with its scan enable tied low and a flop with its reset tied off, the TopMetal2 check failing on a GDS with one shape added, and each read-back of the views failing on a copy with one view broken. The last `make signoff` ran on flow run full-6, whose stages were built from an empty `build/` (sign-off at 7023930), and gave SIGNOFF FAIL on the core clock's port skew alone, with clock-report failing and every other own check passing (runs/full-6.rst).
 
 ## Hand-off views
 
