@@ -1,12 +1,14 @@
 mimo_det integration notes
 ==========================
 
-mimo_det is delivered as a hard macro of 2,360.16 x 1,583.82 um with its pins on the west, north and east edges, its own supply straps on TopMetal1 and nothing on TopMetal2. These notes give the chip team what it needs to place, route, clock and power the block. The port behaviour is specified in *mimo_det interface*, and the figures below come from flow run ``full-3`` unless another run is named. The block is not signed off yet, so full-3's timing and power figures will change with the final run.
+mimo_det is delivered as a hard macro of 2,330.88 x 1,564.92 um with its pins on the west, north and east edges, its own supply straps on TopMetal1 and nothing on TopMetal2. These notes give the chip team what it needs to place, route, clock and power the block. The port behaviour is specified in *mimo_det interface*. The figures below come from flow run ``full-6``, a ``make signoff`` from a clean checkout: synthesis and placement at commit e1034b1, the clock stage at 7cf85ea, global and detailed routing at c4d22c2, the ECO and final stage at 1f8e70a and sign-off at 7023930.
+
+The block is not signed off. Sign-off of full-6 gave SIGNOFF FAIL on one check, clocks, because a few ``core_clk`` registers at ports are clocked further after the clock's mean arrival than sign-off allows at the slow corner (see Port budgets). Every other check of sign-off passed, setup and hold included. Among the project's own checks, ``make clock-report`` found 35 pins on the clock network (inputs of clock buffers, delay cells and gates) with a slew over 150 ps at the typical corner, none of them a register or macro clock pin. The other own checks passed.
 
 Views
 -----
 
-``make views`` writes every view from the final database into ``build/mimo_det/views/`` and reads each one back, and ``make signoff`` runs it with the other own checks. No view is kept in the repository.
+``make views`` writes every view from the final database into ``build/mimo_det/views/`` and reads each one back, and ``make signoff`` runs it with the other own checks. On full-6 every view was written and read back without a miss. No view is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -36,14 +38,14 @@ Views
      - Constraints of both modes
      - OpenSTA: read on the routed netlist without a warning, clocks and periods
 
-The kit's extraction rules hold a single RC model, so the three SPEF files carry the same parasitics under each corner's name. The SDC files are written by ``write_sdc`` from ``constraints/`` on the final database, so they stand alone and name the reference register of every port delay (see Port budgets below). The timing models are written one corner a session, because with several corners loaded the fast model gets slow delays, and from the functional constraints without ``set_driving_cell``, because the timing model would otherwise count the clock port's driver into every arc.
+The kit's extraction rules hold a single RC model, so the three SPEF files carry the same parasitics under each corner's name. Sign-off scales that capacitance by 1.12 at the slow corner and 0.88 at the fast corner, while the timing models and the clock report read it unscaled. The SDC files are written by ``write_sdc`` from ``constraints/`` on the final database, so they stand alone and name the reference register of every port delay (see Port budgets below). The timing models are written one corner a session, because with several corners loaded the fast model gets slow delays, and from the functional constraints without ``set_driving_cell``, because the timing model would otherwise count the clock port's driver into every arc.
 
 Each read-back check was seen to fail once on a broken copy of one view (``make views-bad``): a LEF without the pin ``llr_valid``, with ``tx_in[0]`` moved 10 um off the west edge, with one TopMetal1 gap left open and with an obstruction on TopMetal2, a physical netlist without one fill cell, a netlist without the port ``llr_valid``, a slow SPEF without its first net, a functional SDC naming a port ``sc_vaild``, a slow Liberty without ``llr_ready`` and a GDS without the label of ``llr_valid``.
 
 Outline
 -------
 
-The block is a rectangle with its origin at the lower-left corner of the die, so the LEF's ``FOREIGN mimo_det 0 0`` and the GDS top cell share one origin. The size follows from 54% utilization in a 3:2 outline, derived in *mimo_det specification*, Floorplan.
+The block is a rectangle with its origin at the lower-left corner of the die, so the LEF's ``FOREIGN mimo_det 0 0`` and the GDS top cell share one origin. The outline was resized for full-6 to give 54% utilization in a 3:2 outline, as derived in *mimo_det specification*, Floorplan. The routed block of full-6 fills 52.91% of the core, counting standard cells without fill plus macros (``make utilization``).
 
 .. list-table::
    :header-rows: 1
@@ -53,17 +55,17 @@ The block is a rectangle with its origin at the lower-left corner of the die, so
      - Upper right (um)
    * - Die (LEF ``SIZE``, GDS ``prBoundary``)
      - 0, 0
-     - 2,360.16, 1,583.82
+     - 2,330.88, 1,564.92
    * - Core area
      - 10.08, 11.34
-     - 2,350.08, 1,572.48
+     - 2,320.80, 1,553.58
 
-In flow run full-3 the four 256x48 macros sat in two rows of two in the north-west, from x = 70.08 um to 1,268.00 um and from y = 1,209.60 um up to the core's north edge, and the two 256x64 macros on the south edge of the core from x = 393.12 um to 1,967.20 um. The floorplan now leaves 60 um between the two macros of each row, so the rows end at about x = 1,323 um. The chip sees none of them through the abstract.
+In full-6 the four 256x48 macros sit in two rows of two in the north-west, from x = 70.08 um to 1,323.20 um, with 60.16 um between the two macros of each row. Table A's row runs from y = 1,432.62 um to 1,551.40 um, just below the core's north edge, and table B's row from y = 1,190.70 um to 1,309.48 um, so the channel between them is 123.14 um high. The two 256x64 macros sit on the south edge of the core, 5.12 um apart, from x = 378.24 um to 1,952.32 um and from y = 11.34 um to 130.12 um. The chip sees none of them through the abstract.
 
 Pins
 ----
 
-Signal pins are 0.2 um wide and 0.72 um deep. They sit on Metal3 on the west and east edges and on Metal2 on the north edge, where they stay east of the W macros. The table gives each port's edge and the span of its pin centres along that edge (y on the west and east edges, x on the north edge), counted from the die's origin. Buses on the north edge are interleaved with each other, so their spans overlap.
+Signal pins are 0.2 um wide and 0.72 um deep. They sit on Metal3 on the west and east edges and on Metal2 on the north edge, where they stay east of the W macros and their halo. The table, taken from the abstract of full-6, gives each port's edge and the span of its pin centres along that edge (y on the west and east edges, x on the north edge), counted from the die's origin. Buses on the north edge are interleaved with each other, so their spans overlap.
 
 .. include:: integration_pins.inc
 
@@ -90,7 +92,7 @@ Both clocks come from one source with their rising edges aligned. The chip may d
      - 13.333 ns (75 MHz)
      - 20 ns
 
-The core period is constrained 0.5 ps short so that it is exactly half the register period. The insertion delay below is the earliest and latest register clock pin behind each port in the timing models of full-3, with the functional constraints' 5% on-chip variation. The mean register arrival in the second table is the one that the port budgets count from.
+The core period is constrained 0.5 ps short so that it is exactly half the register period. The insertion delay below is the earliest and latest register clock pin behind each port in the timing models of full-6 (the minimum and maximum clock tree path of each Liberty clock pin). The models are written from the functional constraints without a driver on the clock ports.
 
 .. list-table::
    :header-rows: 1
@@ -99,14 +101,16 @@ The core period is constrained 0.5 ps short so that it is exactly half the regis
      - ``clk`` (ns)
      - ``axi_aclk`` (ns)
    * - slow (1.08 V, 125 C)
-     - 3.314 to 4.291
-     - 4.094 to 4.279
+     - 2.319 to 3.276
+     - 3.046 to 3.335
    * - typical (1.2 V, 25 C)
-     - 2.124 to 2.860
-     - 2.589 to 2.719
+     - 1.500 to 2.168
+     - 1.910 to 2.128
    * - fast (1.32 V, -40 C)
-     - 1.490 to 2.049
-     - 1.790 to 1.880
+     - 1.059 to 1.529
+     - 1.301 to 1.432
+
+The second table gives each clock's registers and their mean arrival, each register's arrival taken halfway between its early and late arrival with 5% on-chip variation (``make clock-report`` on full-6). The ``core_clk`` means include the clock pins of the six macros.
 
 .. list-table::
    :header-rows: 1
@@ -116,15 +120,17 @@ The core period is constrained 0.5 ps short so that it is exactly half the regis
      - Mean arrival, slow (ns)
      - Mean arrival, fast (ns)
    * - ``core_clk``
-     - 8,621
-     - 4.026
-     - 1.755
+     - 9,438
+     - 2.721
+     - 1.256
    * - ``axi_clk``
      - 207
-     - 4.232
-     - 1.820
+     - 3.194
+     - 1.366
 
-In full-3 the register tree arrives about 205 ps after the core tree at the slow corner (``make clock-report``), against the block's own target of 100 ps. This is an open item of the block and does not change what the chip must deliver.
+Sign-off takes these means at its own capacitance scale, which gives 2.800 ns (slow) and 1.211 ns (fast) for ``core_clk`` and 3.242 ns and 1.346 ns for ``axi_clk`` on full-6. The port budgets count from these.
+
+In full-6 the register tree's mean arrival lies 473 ps after the core tree's at the slow corner, 232 ps at the typical corner and 110 ps at the fast corner (``make clock-report``). The offset is reported and not judged. Every path between the domains is timed with both trees' real arrivals and the chip's 100 ps of port skew in its uncertainty, so the crossings' slack decides. Sign-off of full-6 met setup and hold on all of them. The offset does not change what the chip must deliver.
 
 Resets
 ------
@@ -180,7 +186,11 @@ Every port delay counts from the clock arrival at one register of the block, the
      - 10.0
      - 10.0
 
-A budget is the time that the chip's side of the path takes, so an input with 2.7 ns must arrive at the pin at most 2.7 ns after the clock edge reaches the reference register, and an output leaves the chip's side 2.7 ns to reach its register. In full-3 the block still misses its own side of the ``bist_rdata`` outputs by 0.755 ns at the slow corner. The read data has since been given a register beside the pins, and no flow run has built that yet.
+A budget is the time that the chip's side of the path takes, so an input with 2.7 ns must arrive at the pin at most 2.7 ns after the clock edge reaches the reference register, and an output leaves the chip's side 2.7 ns to reach its register.
+
+Sign-off of full-6 found the block's side of every port path met at the slow, typical and fast corners in both modes. The tightest output is ``bist_rdata[25]``, with 1.162 ns to spare at the slow corner. The memory-test read data leaves a 64-bit register, the last of its three cycles of read latency (see Memory test). The flow does not fix that register's place, and in full-6 half of its bits sit within 80 um of their pins (x plus y distance) and the farthest about 750 um away. The least hold margin at an output is 0.124 ns (``llr_data[63]``, fast corner).
+
+Sign-off also bounds how far a register at a port is clocked from its clock's mean arrival, at 0.5 ns in the functional mode and 0.6 ns in shift mode. In full-6 three of the 509 ``core_clk`` port registers exceed it at the slow corner in the functional mode, the worst being ``u_coef_store.bist_rdata[23]`` at 0.524 ns after the mean. Two exceed it in shift mode, the worst being ``u_chan_prep.drain[0]`` at 0.630 ns. The slack above already counts their real arrivals, so the chip's budgets are unchanged.
 
 Memory test
 -----------
@@ -190,7 +200,7 @@ The chip's memory-test controller drives the six macros through the ``bist_*`` p
 Scan
 ----
 
-The block has four scan chains from ``scan_in[i]`` to ``scan_out[i]``. In full-3 chains 0 to 2 hold 2,207 flops and chain 3 holds 2,206 (``make scan-shift``). Chain 0 starts with the register domain and passes to the core domain through one lockup latch, and every chain ends in the core domain.
+The block has four scan chains from ``scan_in[i]`` to ``scan_out[i]``. In full-6 each chain holds 2,411 flops (``make scan-shift``). Chain 0 starts with the register domain and passes to the core domain through one lockup latch, and every chain ends in the core domain.
 
 Shift runs at 50 MHz on both clocks with ``scan_en`` and ``scan_mode`` high, which selects every flop's scan input, opens every clock gate and bypasses the reset synchronizers. In functional use the chip must hold both pins low. The constraints cover the functional and shift modes only, so capture at speed is not timed.
 
@@ -202,21 +212,23 @@ The transmit bus ``tx_in[95:0]`` enters on the west edge and leaves as ``tx_out[
 Supplies
 --------
 
-The block has one supply pair, ``VDD`` and ``VSS``, brought out as 31 TopMetal1 straps each. The straps are 2.2 um wide and run south to north from y = 11.12 um to about 1,573 um. Each ``VSS`` strap has a ``VDD`` strap 5 um east of it, and the pairs repeat every 75.6 um, from x = 28.98 um to 2,306.38 um.
+The block has one supply pair, ``VDD`` and ``VSS``, brought out as 31 TopMetal1 straps each. The straps are 2.2 um wide and run south to north from y = 11.12 um to 1,553.80 um, and some ``VSS`` straps reach 0.41 um further at either end (down to y = 10.71 um and up to 1,554.21 um). Each ``VSS`` strap has a ``VDD`` strap 5 um east of it, and the pairs repeat every 75.6 um, from x = 28.98 um to 2,306.38 um. These are the straps of full-6's abstract.
 
 The chip feeds the block from TopMetal2 rails that run west to east across the straps, with TopVia2 at every crossing. Every strap must be crossed by rails of its own net. The kit's TM2.bR spacing (5 um between TopMetal2 lines wider than 5 um that run side by side for over 50 um) applies to those rails.
 
-The specification allows a static drop of 2% per rail, and since the chip's drop to the straps and the block's own drop add, the two share it. In full-3 the block's own drop was 0.246% on ``VSS`` (2.95 mV) and 0.087% on ``VDD`` (1.04 mV), with every strap held at the ideal supply over its whole length (sign-off ``ir``). That leaves the chip about 1.75% per rail up to the straps, as long as its rails cross the straps densely enough to keep the straps near ideal.
+The specification allows a static drop of 2% per rail, and since the chip's drop to the straps and the block's own drop add, the two share it. In full-6 the block's own drop is 0.120% on ``VSS`` (1.44 mV) and 0.150% on ``VDD`` (1.80 mV), with every strap held at the ideal supply over its whole length (sign-off ``ir``). That leaves the chip about 1.85% per rail up to the straps, as long as its rails cross the straps densely enough to keep the straps near ideal.
 
 What the block blocks
 ---------------------
 
-The abstract obstructs Metal1 to Metal5 over the whole outline, and TopMetal1 everywhere except on the supply straps, so the chip can route over the block only on TopMetal2. The GDS holds no TopMetal2 shape (``make topmetal2`` on full-3, reading every TopMetal2 purpose of the kit's layer map through the whole hierarchy, SRAM layouts included).
+The abstract obstructs Metal1 to Metal5 over the whole outline, and TopMetal1 everywhere except on the supply straps, so the chip can route over the block only on TopMetal2. The GDS of full-6 holds no TopMetal2 shape (``make topmetal2``, reading every TopMetal2 purpose of the kit's layer map through the whole hierarchy, SRAM layouts included).
 
 Power
 -----
 
-The table gives full-3's power from the bench's idle, half-load and full-load runs replayed on the routed netlist, at the typical corner on extracted wires (``make power-ratio``). The clock tree, clock gates, flops and logic are the detector's own standard cells. The pass-through and the macros are left out of that run, so their rows stay empty until a run reports them. The macros' figure at full load comes from sign-off's own power run of full-3 (``power``, workload at the typical corner) and is an estimate, because it rests on the SRAM's Liberty model and on simulated activity at its pins.
+The table gives full-6's power from the bench's idle, half-load and full-load runs replayed on the routed netlist, at the typical corner on extracted wires (``make power-ratio``). The clock tree, clock gates, flops and logic are the detector's own standard cells, which the specification's ratios compare. The pass-through is every cell on the nets from ``tx_in`` to ``tx_out`` (1,178 cells, 47 of them clock leaves), and all three runs drive ``tx_in`` alike.
+
+The macros' row is an estimate, because it rests on the SRAM's Liberty model, with ``A_MEN`` taken as ``A_REN | A_WEN`` as the tables drive it. Left to itself, the tool weighs each kind of access by the duties of ``A_MEN`` and ``A_REN`` as if they were independent. It would count a read at duty(MEN) x duty(REN), about six times too few, and that is why sign-off's power runs of full-3 and full-6 give the macros only 0.44 mW at full load. The tool gives the macro outputs no activity, so the switching on the ``A_DOUT`` nets is not in the row.
 
 .. list-table::
    :header-rows: 1
@@ -226,36 +238,36 @@ The table gives full-3's power from the bench's idle, half-load and full-load ru
      - Half load
      - Full load
    * - Clock tree
-     - 4.427
-     - 9.753
-     - 15.078
+     - 1.360
+     - 3.901
+     - 6.441
    * - Clock gates
-     - 0.068
-     - 0.227
-     - 0.379
+     - 0.074
+     - 0.208
+     - 0.334
    * - Flops behind gates
-     - 0.016
-     - 5.132
-     - 10.134
+     - 0.012
+     - 6.862
+     - 13.109
    * - Ungated flops
-     - 1.078
-     - 1.137
-     - 1.200
+     - 0.284
+     - 0.284
+     - 0.288
    * - Logic
-     - 0.431
-     - 5.133
-     - 9.696
+     - 0.243
+     - 4.554
+     - 8.750
    * - Detector
-     - 6.020
-     - 21.382
-     - 36.488
+     - 1.974
+     - 15.809
+     - 28.922
    * - Pass-through
-     - not reported
-     - not reported
-     - not reported
-   * - Macros
-     - not reported
-     - not reported
-     - 0.44 (estimate)
+     - 6.507
+     - 6.508
+     - 6.508
+   * - Macros (estimate)
+     - 0.001
+     - 1.387
+     - 2.773
 
-Idle is 16.50% and half load 58.60% of full load, against the specification's 15% and 55%, and 97.89% of the detector's flops are behind clock gates. Sign-off's power run of full-3 gives 44.41 mW for the whole block at full load, macros and pass-through included.
+Idle is 6.82% and half load 54.66% of full load, against the specification's 15% and 55%, and 99.42% of the detector's flops (9,397 of 9,452) are behind clock gates. Sign-off's own power run of full-6 (``power``, the full-load run at the typical corner) gives 35.37 mW for the whole block, macros and pass-through included.

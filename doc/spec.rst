@@ -427,7 +427,7 @@ Power runs
 
 Power is judged from three runs of the testbench on the routed netlist, each one symbol period of 46.5 us (6,975 core cycles) long: idle (no tones), half load (512 tones) and full load (1,024 tones, ``sc_valid`` held high from the first tone). The ratios compare the detector's own standard cells only. The pass-through is every cell on the nets from ``tx_in`` to ``tx_out``, found by tracing those nets in the routed netlist (both stages, their repeaters and their clock leaves), and all three runs drive ``tx_in`` alike. Macro power is left out of the ratios.
 
-The half-load limit sets the idle budget. In flow run ``full-3`` half load sat 50.4% of the way from idle to full load (21.38 = 6.02 + 0.504 x 30.47 mW), as the clock gates open for about half the symbol period's work. With that share, half load stays at or below 55% of full load only while idle stays at or below (0.55 - 0.504) / (1 - 0.504) = 9.3% of full load, so we budget 9.2%. Full load is about 36.5 mW today and falls by whatever the always-on tree gives up, so the idle budget is about 3 mW. It is split by group as follows, against the idle figures of ``full-3``.
+The half-load limit sets the idle budget. In flow run ``full-3`` half load sat 50.4% of the way from idle to full load (21.38 = 6.02 + 0.504 x 30.47 mW), as the clock gates open for about half the symbol period's work. With that share, half load stays at or below 55% of full load only while idle stays at or below (0.55 - 0.504) / (1 - 0.504) = 9.3% of full load, so we budget 9.2%. Full load was about 36.5 mW in ``full-3`` and falls by whatever the always-on tree gives up, so the idle budget is about 3 mW. It is split by group as follows, against the idle figures of ``full-3`` and of flow run ``full-6``.
 
 .. list-table::
    :header-rows: 1
@@ -436,28 +436,34 @@ The half-load limit sets the idle budget. In flow run ``full-3`` half load sat 5
      - full-3 (mW)
      - Budget (mW)
      - full-4 clock stage (mW)
+     - full-6 (mW)
    * - Always-on clock tree (root to the unit gates, ungated leaves, macro taps)
      - 4.43
      - 1.2
      - 0.92
+     - 1.36
    * - Ungated flops
      - 1.08
      - 1.0
      - 0.29
+     - 0.28
    * - Clock gates
      - 0.07
      - 0.1
      - 0.08
+     - 0.07
    * - Gated flops and logic
      - 0.45
      - 0.5
      - 0.21
+     - 0.26
    * - Total
      - 6.02
      - 2.8
      - 1.49
+     - 1.97
 
-The full-4 column comes from ``make power-cts`` on flow run ``full-4``'s clock stage (commit cba43db, before the W-row crossing), with the bench's three runs replayed on that stage's netlist and wires estimated from placement. There idle is 5.70% and half load 54.18% of 26.05 mW, and half load sits 51.4% of the way from idle to full load, so idle must stay under 7.4% of full load. The routed figures come from ``make power-ratio`` on the extracted wires.
+The full-4 column comes from ``make power-cts`` on flow run ``full-4``'s clock stage (commit cba43db, before the W-row crossing), with the bench's three runs replayed on that stage's netlist and wires estimated from placement. There idle is 5.70% and half load 54.18% of 26.05 mW, and half load sits 51.4% of the way from idle to full load, so idle must stay under 7.4% of full load. The routed figures come from ``make power-ratio`` on the extracted wires. On ``full-6`` (final stage at commit 1f8e70a) idle is 6.82% and half load 54.66% of 28.92 mW, and half load sits 51.3% of the way from idle to full load, so idle must stay under 7.5% of full load there.
 
 In ``full-3`` the always-on tree was mostly balancing: 247 delay buffers (1.96 mW) and the sg13g2_buf_16 levels above the gates (1.90 mW). The budget leaves room for neither, so balancing delay must sit below the gates, where it stops in idle.
 
