@@ -508,7 +508,7 @@ The 60 um gap west of the W block keeps the channel's west mouth open for the re
 
 Each macro's read registers sit at its data pins, in the two rows just outside the halo. The pins are 11.24 um apart and a register is 16.8 um wide, so neighbouring bits alternate between the rows. The registers are fixed through global placement and legalized with the rest. Left to the placer, table B's R macro drove registers up to 300 um away, and six of its ``A_DOUT`` pins carried up to 78.4 fF at the typical corner against the macro's 64 fF limit (flow run ``full-3``). Every ``A_DOUT`` net has the read register as its only load, because the memory-test read-back and the table select both take the register's output.
 
-The memory-test read data is registered twice. The read registers at the macro pins feed an AND-OR selected by ``bist_show_q``, and a 64-bit register takes its result and drives ``bist_rdata`` directly. The AND-OR crosses up to 1.5 mm from the R row, but it now has a whole cycle, and the register is meant to sit near the north pins with only a short hop left to the port. This costs one cycle of read latency and 64 gated flops. The flow does not fix the register's place, and no flow run has built it yet. Without the register, the AND-OR drove the ports within their 2.7 ns output budget, which leaves 3.77 ns from the mean clock arrival. In ``full-3`` the launching ``bist_show_q`` register was clocked 0.51 ns after the mean, and the read-back that placement repair had left at +0.01 ns read -0.755 ns at sign-off. The best placement repair tried since reached +0.234 ns at detailed placement (run record ``flow-io``), while ``full-3`` lost 0.3 to 0.5 ns on these paths after placement to the clock tree and the routed wires, and the ECO cannot add repeaters on extracted wires. Setup repair at detailed placement still works to an output budget 0.7 ns tighter on these ports. Setup repair had taken the repeaters off a 1.2 mm read-back net, so wires over 400 um get repeaters again after it, and a second setup repair sizes them.
+The memory-test read data is registered twice. The read registers at the macro pins feed an AND-OR selected by ``bist_show_q``, and a 64-bit register takes its result and drives ``bist_rdata`` directly. The AND-OR crosses up to 1.5 mm from the R row, but it now has a whole cycle, and the register is meant to sit near the north pins with only a short hop left to the port. This costs one cycle of read latency and 64 gated flops. The flow does not fix the register's place. On full-6 half of the 64 registers sit within 80 um of their pins and the farthest about 750 um away (``bist_rdata[25]``, in the W channel), and every ``bist_rdata`` output met its budget at sign-off with at least 1.162 ns to spare at the slow corner (flow run ``full-6``). Without the register, the AND-OR drove the ports within their 2.7 ns output budget, which leaves 3.77 ns from the mean clock arrival. In ``full-3`` the launching ``bist_show_q`` register was clocked 0.51 ns after the mean, and the read-back that placement repair had left at +0.01 ns read -0.755 ns at sign-off. The best placement repair tried since reached +0.234 ns at detailed placement (run record ``flow-io``), while ``full-3`` lost 0.3 to 0.5 ns on these paths after placement to the clock tree and the routed wires, and the ECO cannot add repeaters on extracted wires. Setup repair at detailed placement still works to an output budget 0.7 ns tighter on these ports. Setup repair had taken the repeaters off a 1.2 mm read-back net, so wires over 400 um get repeaters again after it, and a second setup repair sizes them.
 
 Pins are placed by edge. The west edge takes ``sc_*``, ``mac_slot`` and ``tx_in``, the east edge ``llr_*`` and ``tx_out``, and the north edge, east of the W block, the AXI4-Lite port, the memory-test pins, clocks, resets and scan pins (339 pins in 853 um).
 
@@ -624,7 +624,7 @@ What stays on in idle is the trunk, the ungated registers with their leaves and 
      - Synchronizer stages, state, response flags, command handshake (3 and 19 in the register domain)
      - No
 
-Moving those 42 flops would save about 0.5 mW at idle, half in the flops and half in their leaves. The RTL has since moved the control registers behind their unit gates, which leaves 55 of 219 free-running flops in flat synthesis, but no tree has been built on that netlist yet. The following is therefore an estimate. On trial 9 of ``clock-trial``, measured again with the current power script, idle is 3.573 mW (1.100 mW of it in the 182 ungated flops) and full load 29.143 mW. If 75% of the ungated flops move, as in synthesis, and their leaves go with them in the same share, idle falls by about 1.65 mW to 1.9 mW, or 6.6% of full load. If the leaves give up only half that share, idle is 2.3 mW, or 8.0%. Both lie under the 9.2% budget. Half load would fall by about half as much as idle, to between 54.4% and 55.1% of full load, because the moved flops are clocked while their unit works.
+Moving those 42 flops would save about 0.5 mW at idle, half in the flops and half in their leaves. The RTL has since moved the control registers behind their unit gates, which leaves 55 of 219 free-running flops in flat synthesis. The following estimate was made before a tree had been built on that netlist; full-6's routed figures are in the idle table above. On trial 9 of ``clock-trial``, measured again with the current power script, idle is 3.573 mW (1.100 mW of it in the 182 ungated flops) and full load 29.143 mW. If 75% of the ungated flops move, as in synthesis, and their leaves go with them in the same share, idle falls by about 1.65 mW to 1.9 mW, or 6.6% of full load. If the leaves give up only half that share, idle is 2.3 mW, or 8.0%. Both lie under the 9.2% budget. Half load would fall by about half as much as idle, to between 54.4% and 55.1% of full load, because the moved flops are clocked while their unit works.
 
 Trial figures
 ^^^^^^^^^^^^^

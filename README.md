@@ -47,7 +47,7 @@ Release 1.0 is built from commit 2254156, whose flow inputs equal those of full-
 Since full-3 (`make signoff ECO=0` at 9c38169, SIGNOFF OPEN with setup -1.259 ns):
 
 - Table control refuses a PREP start while a swap is pending, every swap waits for channel preparation, and a memory test sets `CORE_WAS_RESET` (review cases DR-12 to DR-14).
-- Channel preparation, the lanes and the LLR units were pipelined for timing (latency 33 to 35 cycles), and `bist_rdata` leaves a register beside the pins (read latency 3).
+- Channel preparation, the lanes and the LLR units were pipelined for timing (latency 33 to 35 cycles), and `bist_rdata` leaves a register (read latency 3).
 - The clock trees are built by script: short always-on trunks to unit gates, subtrees below the gates, balancing below them, no clock net across table B's W row except through an opening, and port registers moved towards the mean arrival. Idle power fell from 16.50% to 6.82% of full load.
 - The outline was sized again for 54% from full-5's trial (core 2,310.72 x 1,542.24 um).
 - Global routing times on merged parasitics (global routes for nets of 20 fF and more, placement estimates below), ends with a last repair, and detailed routing starts only from a global route within 50 ps of setup, without overflow and with hold met. The ECO aims its setup repair 0.1 ns above 0.
