@@ -146,3 +146,23 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - 0 (trial route)
      - 1.415
      - `full-5 <full-5.rst>`_
+   * - full-6a
+     - b5a8f15 (synthesis, placement on the outline of full-5), efb12c6 (clock stage), efb12c6 to e094b80 (global route)
+     - global route three times, each refused by the routing gate; stopped
+     - +0.006 (third global route, merged parasitics)
+     - 0
+     - +0.009
+     - one gcell one track over, between the R macros
+     - not routed
+     - 1.413
+     - `full-6 <full-6.rst>`_
+   * - full-6
+     - e1034b1 (synthesis, placement on the resized outline), 7cf85ea (clock stage), c4d22c2 (global and detailed route), 1f8e70a (ECO, final), 7023930 (sign-off)
+     - ``make signoff`` from a clean checkout; SIGNOFF FAIL on the core clock's port skew alone, and the same with ``--release`` (2254156)
+     - -0.036 (global route, merged parasitics); -0.157 (detailed route, extracted); +0.010 (after the ECO)
+     - -0.04; -0.74; 0
+     - +0.077; -0.127; +0.064
+     - none
+     - 0
+     - 1.416
+     - `full-6 <full-6.rst>`_

@@ -113,6 +113,76 @@ On full-6 at c4d22c2 the setup repair reached -0.024 ns before hold repair, hold
 
    routing gate passed on /work/rel3/build/mimo_det/global_route/figures.txt
 
+Detailed routing (c4d22c2)
+--------------------------
+
+The router reached 0 violations in its eighth iteration (31,476 after the first), and two antenna rounds followed, the first for 6 pins, each ending at 0. The stage read the extracted wires at sign-off's capacitance scale:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global route, merged parasitics
+     - Detailed route, extracted
+   * - Setup, slow (ns)
+     - -0.036 (1 endpoint)
+     - -0.157 (TNS -0.74, 15 endpoints, lanes' third and fourth levels)
+   * - Hold, fast (ns)
+     - +0.077
+     - -0.127 (the ECO's hold repair found 8 endpoints below 0, the worst a scan input in ``u_axil_regs``)
+   * - Router violations
+     -
+     - 0
+   * - Utilization
+     - 52.86%
+     - 52.88%
+   * - Run time
+     - 906 s
+     - 4,217 s
+
+Setup came out 0.12 ns worse extracted than on the merged parasitics at the worst endpoint, against 0.004 ns better on full-5's trial, where the merge was calibrated.
+
+ECO
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - ECO at c4d22c2 (first)
+     - ECO at 1f8e70a (second)
+   * - Setup, slow (ns)
+     - -0.157 (TNS -0.74)
+     - -0.047 (TNS -0.08)
+     - +0.010 (TNS 0)
+   * - Hold, fast (ns)
+     - -0.127
+     - +0.064
+     - +0.064
+   * - Hold in shift mode, fast (ns)
+     - +0.064
+     - +0.064
+     - +0.064
+   * - Slew, capacitance, fanout violations
+     -
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Cells new or resized, nets rerouted, router violations
+     -
+     - 37, 94, 0
+     - 86, 304, 0
+   * - Run time
+     -
+     - 893 s
+     - 841 s
+
+The first ECO's setup repair stopped at +0.002 ns on its estimates, and the 94 rerouted nets read -0.047 ns once extracted. The repair now aims 0.1 ns above 0 (1f8e70a): it sized for 72 endpoints up to +0.100 ns, and after routing 304 nets the extraction read +0.010 ns at ``g_lane[0].u_lane.third_row_sum[19]``. The final stage (fill, GDS) took 90 s, at 52.91% utilization.
+
+.. image:: full6_final.png
+
+The picture is the flow's picture of the final database (flow/picture.tcl), reduced by scripts/png_palette.py.
+
 Sign-off (7023930)
 ------------------
 
@@ -175,3 +245,21 @@ Port registers in the ECO (173afd4)
 -----------------------------------
 
 The clock stage's move was repeated in the ECO on the extracted wires, for the port registers of both modes, in a copy of the build (stages up to detailed routing copied from this run's, so that the sign-off above could finish). It moved 120 registers under 17 new sg13g2_buf_4 and removed 62 leaf buffers left without loads, and the repair that followed read setup +0.100 ns and hold +0.053 ns. The router then kept 4 Metal4 shorts through 62 iterations, all on the rerouted ``clknet_1_0_0_u_coef_store.read_back_clk`` at the bottom edge of table A's W macro (VSS and the macro's obstruction, y 1,432.6 to 1,434.9 um), and its antenna round rose to 67. The run was stopped and the step taken out again (9ff02e1), so the flow of the release is that of the sign-off above. Port skew stays in signoff/pending.
+
+Release run (2254156)
+---------------------
+
+``signoff run signoff/mimo_det.toml --release`` ran on the same build after signoff/pending had taken the clocks row back and runs/signoff.csv had been recorded (commit 2254156, whose flow inputs equal those of the stages above), with its own output folder (891 s):
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 422 s
+         fail port_skew/func/slow_1p08V_125C/core_clk: 0.52382 ns (at most 0.5), ... [open: full-6 sign-off ...]
+         fail port_skew/shift/slow_1p08V_125C/core_clk: 0.63049 ns (at most 0.6), ... [open: full-6 sign-off ...]
+   PASS  drc          3 of 3 items passed, 875 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+         note: density was not checked
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL mimo_det (not signed off): 29 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults
+
+The release bars allow nothing open, so the listed port skew fails the release as it stands. Every other check passed, the run record among them. Release 1.0 is therefore released from this database without sign-off, with the port skew and the clock report's clock-network slew as its open items.
