@@ -111,7 +111,7 @@ On full-6 at c4d22c2 the setup repair reached -0.024 ns before hold repair, hold
 
 .. code-block:: text
 
-   routing gate passed on /work/rel3/build/mimo_det/global_route/figures.txt
+   routing gate passed on build/mimo_det/global_route/figures.txt (path shortened)
 
 Detailed routing (c4d22c2)
 --------------------------
