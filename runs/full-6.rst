@@ -181,7 +181,7 @@ The first ECO's setup repair stopped at +0.002 ns on its estimates, and the 94 r
 
 .. image:: full6_final.png
 
-The picture is the flow's picture of the final database (flow/picture.tcl), reduced by scripts/png_palette.py.
+The picture is the flow's picture of the final database (flow/picture.tcl), reduced by scripts/png_palette.py. Short excerpts of the stage reports, the sign-off summary and the own checks are in full6_excerpts.txt.
 
 Sign-off (7023930)
 ------------------
