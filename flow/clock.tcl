@@ -16,7 +16,7 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 
 # Trees
-source [file join [file dirname [info script]] clock_tree.tcl]
+if {[catch {source [file join [file dirname [info script]] clock_tree.tcl]} err]} { puts "STACK $::errorInfo"; exit 1 }
 
 # Timing after the tree
 # Port delays are set against the mean arrival once the tree exists, so the

@@ -1,27 +1,49 @@
 # Port registers near the mean arrival
 
 # Sign-off holds every register on a port path within 0.5 ns of its clock's
-# mean arrival at every corner. On full-5's trial database the command
-# registers of chan_prep (pending, running, step) sat 0.542 ns late at the
-# slow corner, at the bottom of their unit gate's subtree six buffers deep.
-# A register more than 0.25 ns late (half the limit, since extraction moved
-# the offsets by up to 0.05 ns on that trial) is moved up its own subtree,
-# never above its gate, to the first net from which a leaf buffer of its own
-# brings it back to the mean. Early ones are left alone, since the tree
-# builds none that far ahead.
-set port_lead 0.25
+# mean arrival at every corner in the functional mode, and within 0.6 ns in
+# shift. On full-5's trial database the command registers of chan_prep
+# (pending, running, step) sat 0.542 ns late at the slow corner, at the
+# bottom of their unit gate's subtree six buffers deep. A register late by
+# more than the lead below is moved up its own subtree, never above its
+# gate, to the first net from which a leaf buffer of its own brings it back
+# to the mean. Early ones are left alone, since the tree builds none that
+# far ahead.
+#
+# The lead was 0.25 ns on full-6 (7cf85ea), half the limit. Its worst port
+# register, u_coef_store.bist_rdata[23], stayed at +0.244 ns on estimated
+# wires and read +0.524 ns at sign-off, because extraction made the tap net
+# above its gate slower than estimated (975 x 503 um, 400 ps at its far
+# pins, see the long nets in clock_tree.tcl). The lead is 0.15 ns, which
+# leaves 0.35 ns for the estimate's error.
+#
+# Shift-mode port registers count too: on full-6 u_chan_prep.drain[0] read
+# +0.630 ns against 0.6 ns in shift, where the reset port reaches the
+# asynchronous resets directly. Both modes' sets are taken, the shift set
+# with scan_en and scan_mode held at 1 as the shift constraints hold them.
+set port_lead 0.15
 set port_buffer_cell sg13g2_buf_4
 set port_buffer_delay 0.2
 set port_group_size 8
 
-proc port_registers {} {
-  set names [dict create]
+proc port_registers_now {names} {
   foreach cell [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] {
     dict set names [get_full_name $cell] 1
   }
   foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
     dict set names [get_full_name $cell] 1
   }
+  return $names
+}
+
+proc port_registers {} {
+  set names [port_registers_now [dict create]]
+  set scan [get_ports {scan_en scan_mode}]
+  unset_case_analysis $scan
+  set_case_analysis 1 $scan
+  set names [port_registers_now $names]
+  unset_case_analysis $scan
+  set_case_analysis 0 $scan
   return $names
 }
 
@@ -57,21 +79,30 @@ proc report_port_arrivals {label} {
   }
 }
 
-# The first net up the register's subtree whose driver input arrives early
-# enough, walking through buffers and delay cells and stopping at a gate
+# The net up the register's subtree, walking through buffers and delay
+# cells and stopping at a gate, from which a leaf buffer of its own brings
+# the register nearest the mean. The first net that gains enough was taken on
+# full-6; with the lead at 0.15 ns that walked u_table_ctrl.entry_q past a
+# 0.6 ns delay cell in a trial of the clock stage, and they came out 0.468 ns
+# early. A net is taken only where it leaves the register nearer the mean
+# than it is.
 proc port_source {iterm excess} {
   set net [$iterm getNet]
   set pin_arrival [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+  set best ""
+  set best_left [expr {abs($excess)}]
   while {1} {
     set driver [driver_of $net]
     if {$driver eq "" || [is_gate $driver] || [$driver findITerm A] eq "NULL"} {
-      return ""
+      return $best
     }
     set input [$driver findITerm A]
     set gain [expr {$pin_arrival - [get_property [get_pins [pin_name $input]] arrival_max_rise]}]
     set net [$input getNet]
-    if {$gain - $::port_buffer_delay >= $excess} {
-      return $net
+    set left [expr {abs($excess - $gain + $::port_buffer_delay)}]
+    if {$left < $best_left - 0.02} {
+      set best $net
+      set best_left $left
     }
   }
 }
@@ -99,7 +130,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       }
       set source [port_source $iterm [expr {$arrival - $mean}]]
       if {$source eq ""} {
-        puts "port register $name: no net up its subtree is early enough"
+        puts "port register $name: no net up its subtree brings it nearer the mean"
         continue
       }
       dict lappend moves [$source getName] $iterm
@@ -152,3 +183,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -placement
   report_port_arrivals "after pass $pass"
 }
+
+# The port buffers' nets get the same slew check as the rest of the tree
+strengthen_clock_drivers "after the port moves"
+detailed_placement
+estimate_parasitics -placement

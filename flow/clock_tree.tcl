@@ -61,11 +61,24 @@ proc unit_of {inst} {
 # A buffer of our own in front of the given loads of a clock net, at a
 # location in database units. The tool may number the names, so the new net
 # is taken from the first load.
+#
+# In two trials of the long-net cuts below, ahead of flow run full-7, the insertion
+# twice stopped with EST-0104 (inconsistent parasitics state) on a net whose
+# parasitics had been estimated. Where it stops before the load has moved,
+# the parasitics are estimated again and the insertion is repeated once.
 proc clock_buffer {net loads cell name location} {
   set pins [lmap iterm $loads {pin_name $iterm}]
   lassign $location x y
-  insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell \
-    -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
+  set command [list insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell \
+    -location [list [um $x] [um $y]] -buffer_name $name -net_name $name]
+  if {[catch $command message]} {
+    if {[[lindex $loads 0] getNet] ne $net} {
+      error "insert_buffer on [$net getName] stopped after moving its loads: $message"
+    }
+    puts "insert_buffer on [$net getName] stopped ($message); parasitics estimated again and the insertion repeated"
+    estimate_parasitics -placement
+    eval $command
+  }
   set output [[lindex $loads 0] getNet]
   $output setSigType CLOCK
   return $output
@@ -416,6 +429,122 @@ foreach net [$block getNets] {
 puts "leaf nets cut to 250 um: $cut buffers"
 detailed_placement
 
+# Long nets above the leaves
+# Trunk, tap and group nets drive gates, heads and buffers spread over the
+# unit, and nothing above cut them. On full-6's final database (make
+# clock-report, flow of 1f8e70a) 35 clock-network pins read over 150 ps at
+# the typical corner, all on such nets: u_coef_store's gate group net
+# (sg13g2_buf_16, loads over 790 x 919 um, its capture gates' CLK at
+# 322 ps), the root net (814 x 790 um, 299 ps at a branch input) and the tap
+# nets that the macro taps joined (975 x 503 um, 400 ps at the macro chains'
+# delay cells). Extraction read these nets much slower than the placement
+# estimate, so the subtrees below them came late at sign-off: the read-back
+# registers under core_clk_tap_5's net, 0.28 ns later against the mean than
+# estimated, failed port skew.
+# Where a net is too long for any buffer, its loads are split: on full-6
+# the sg13g2_buf_16 nets over 1,500 um across (driver included) read 170 to
+# 322 ps, while shorter ones only needed a stronger buffer (see the slew
+# check below). Each clock net without register loads that spans more than
+# 1,200 um is cut: its loads are split by halving within 600 um and each
+# part of several loads gets a buffer at its centre. Then every wire from
+# the driver to a load or part buffer longer than 900 um (through the row's
+# openings where it blocks) gets repeaters at even steps. A trial that cut
+# every net over 700 um into 500 um parts with repeaters every 700 um put
+# 0.41 ns more on the latest unit and left u_rotate's product gate
+# 0.37 ns after the mean, below its unit gate, where balancing can only add
+# delay (setup -0.243 ns after the tree). The balancing below counts the
+# new delay.
+set long_span 1200
+set long_limit 600
+set wire_limit 900
+set long_nets {}
+set long_index 0
+
+proc long_name {net} {
+  foreach clock {core_clk axi_clk} {
+    if {[string match ${clock}_* [$net getName]]} {
+      return ${clock}_long_$::long_index
+    }
+  }
+  return clock_long_$::long_index
+}
+
+# Repeaters between a net's driver and one load, evenly along the straight
+# line, where the wire is longer than the limit. Returns the net that drives
+# the load afterwards.
+proc repeat_to {net load {limit ""}} {
+  if {$limit eq ""} {
+    set limit $::wire_limit
+  }
+  lassign [output_location $net] dx dy
+  lassign [$load getAvgXY] found lx ly
+  set length [um [w_distance $dx $dy $lx $ly]]
+  set count [expr {int(ceil($length / $limit)) - 1}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set fraction [expr {double($step) / ($count + 1)}]
+    set location [list [expr {round($dx + $fraction * ($lx - $dx))}] [expr {round($dy + $fraction * ($ly - $dy))}]]
+    set net [clock_buffer $net [list $load] sg13g2_buf_8 [long_name $net] $location]
+    lappend ::long_nets $net
+    incr ::long_index
+  }
+  return $net
+}
+
+proc in_trunk {net} {
+  expr {[lsearch -exact $::trunk_nets $net] >= 0}
+}
+
+set long_sources {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [driver_of $net] eq ""} {
+    continue
+  }
+  set loads [net_loads $net]
+  if {![llength $loads]} {
+    continue
+  }
+  set registers 0
+  foreach load $loads {
+    if {[[$load getMTerm] getName] in {CLK GATE_N} && ![is_gate [$load getInst]]} {
+      incr registers
+    }
+  }
+  if {$registers == 0} {
+    lappend long_sources $net
+  }
+}
+set long_parts 0
+foreach net $long_sources {
+  if {[net_span $net] <= $long_span} {
+    continue
+  }
+  set loads [net_loads $net]
+  set trunk [in_trunk $net]
+  set parts [split_span $loads $long_limit]
+  if {[llength $parts] > 1} {
+    foreach part $parts {
+      if {[llength $part] > 1} {
+        set part_net [clock_buffer $net $part sg13g2_buf_8 [long_name $net] [centroid $part]]
+        incr long_index
+        incr long_parts
+        lappend long_nets $part_net
+        if {$trunk} {
+          lappend trunk_nets $part_net
+        }
+      }
+    }
+    detailed_placement
+  }
+  foreach load [net_loads $net] {
+    set fed [repeat_to $net $load]
+    if {$trunk && $fed ne $net} {
+      lappend trunk_nets $fed
+    }
+  }
+}
+detailed_placement
+puts "long clock nets: $long_parts part buffers, [expr {$long_index - $long_parts}] repeaters"
+
 # Openings in table B's row
 # Groups are split by side of the row already; what still crosses it (a
 # driver on one side feeding a group on the other) gets a buffer in the
@@ -428,7 +557,7 @@ detailed_placement
 # Each trunk buffer, and each group buffer below a gate, is sized for the
 # net it drives: sg13g2_buf_16 only where the net spans more than 1,200 um,
 # sg13g2_buf_8 above 250 um.
-foreach net [concat $trunk_nets $group_nets $opening_nets] {
+foreach net [lsort -unique [concat $trunk_nets $group_nets $opening_nets $long_nets]] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set span [net_span $net]
@@ -439,6 +568,100 @@ foreach net [concat $trunk_nets $group_nets $opening_nets] {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Clock slew by estimate
+# The own clock report holds every clock-network pin to 150 ps at the
+# typical corner. On full-6's clock stage (7cf85ea) the placement estimate
+# read 175 clock pins over 200 ps at the slow corner, and 35 pins stayed over
+# 150 ps at the typical corner on the final database, after the ECO had
+# strengthened the register leaves. Compared pin by pin, the typical corner
+# on extracted wires read 0.46 to 0.77 of the slow estimate where the
+# buffer limits the slew, but 0.82 to 0.94 on nets over 600 um, where the
+# wire does (u_coef_store's gate group net: 0.392 ns estimated, 0.323 ns
+# extracted). Each clock net whose worst load reads more than 200 ps at the
+# slow corner on the estimate gets its buffer one size up (sg13g2_buf_4 to
+# _8 to _16). Before the
+# balancing, a net that is still over with sg13g2_buf_16 is cut: its loads
+# are split within 400 um, each part of several loads gets a buffer at its
+# centre, and a load more than 450 um away gets repeaters. After the
+# balancing, the macro taps and the port moves, buffers are only sized, so
+# the balance holds. Gates and delay cells keep their size: a gate drives
+# one buffer at its side, and a delay cell drives its next cell or a head.
+# Trials that held nets over 600 um to 160 ps and to 180 ps met those
+# limits on the estimate but put 0.20 to 0.22 mW more on the always-on
+# tree than full-6's clock stage (30 sg13g2_buf_16 against 6), which takes
+# the half-load power from 54.66% of full load on full-6 to about 55.0%
+# against 55%. The power target comes first, so one limit of 200 ps holds
+# for all nets, and the long nets rest on the cuts above.
+proc slew_limit {net} {
+  return 0.2
+}
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach load [net_loads $net] {
+    set worst [expr {max($worst, [get_property [get_pins [pin_name $load]] slew_max])}]
+  }
+  return $worst
+}
+
+proc cut_clock_net {net} {
+  set parts [split_span [net_loads $net] 400]
+  foreach part $parts {
+    if {[llength $part] > 1 && [llength $parts] > 1} {
+      lappend ::long_nets [clock_buffer $net $part sg13g2_buf_8 [long_name $net] [centroid $part]]
+      incr ::long_index
+    }
+  }
+  foreach load [net_loads $net] {
+    repeat_to $net $load 450
+  }
+}
+
+proc strengthen_clock_drivers {label {cut 0}} {
+  set next [dict create sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set changed 0
+    set over 0
+    set cuts 0
+    # Cuts go in before any buffer is resized in the pass.
+    set resize {}
+    set cut_nets {}
+    foreach net [$::block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [driver_of $net]
+      if {$driver eq "" || [worst_load_slew $net] <= [slew_limit $net]} {
+        continue
+      }
+      incr over
+      set cell [[$driver getMaster] getName]
+      if {[dict exists $next $cell]} {
+        lappend resize [$driver getName] [dict get $next $cell]
+      } elseif {$cut && $cell eq "sg13g2_buf_16"} {
+        lappend cut_nets $net
+      }
+    }
+    foreach net $cut_nets {
+      cut_clock_net $net
+      incr cuts
+    }
+    foreach {name cell} $resize {
+      replace_cell $name $cell
+      incr changed
+    }
+    puts "clock slew $label pass $pass: $over nets over the limit at the slow corner, $changed drivers one size up, $cuts nets cut"
+    if {!$changed && !$cuts} {
+      break
+    }
+    if {$cuts} {
+      detailed_placement
+    }
+    estimate_parasitics -placement
+  }
+}
+strengthen_clock_drivers "before balancing" 1
 
 # Balancing below the gates
 # The builder balances each leaf net on its own, so the units and banks come
@@ -694,9 +917,13 @@ foreach inst $macros {
   }
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
+  # The chosen net may lie far from the macro: on full-6 a tap net 975 um
+  # long fed two macro chains and read 400 ps at their first delay cells.
+  # Repeaters carry the clock to the macro's chain, which stays beside it.
+  set feed [repeat_to $best [$buffer findITerm A]]
   estimate_parasitics -placement
   set short [expr {[mean_arrival $registers] - $macro_lead - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
-  delay_chain $best [list [$buffer findITerm A]] $short $location down
+  delay_chain $feed [list [$buffer findITerm A]] $short $location down
   dict set macro_buffers $name $buffer
   incr index
 }
@@ -798,5 +1025,9 @@ if {$extra >= 0.5 * [dict get $delay_step short]} {
   estimate_parasitics -placement
   puts "register clock: crossings after [crossings]"
 }
+
+strengthen_clock_drivers "after the macro taps"
+detailed_placement
+estimate_parasitics -placement
 
 source [file join [file dirname [info script]] clock_ports.tcl]
