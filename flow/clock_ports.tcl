@@ -24,7 +24,12 @@
 set port_lead 0.15
 set port_buffer_cell sg13g2_buf_4
 set port_buffer_delay 0.2
-set port_group_size 8
+
+# Groups of up to 8 registers within 150 um share a buffer. Taken eight at a
+# time in list order on the first run of full-7's clock stage, a group
+# spread over chan_prep came out 0.35 ns later than the move expected
+# (u_chan_prep.form_f[0] at +0.353 ns).
+set port_group_span 150
 
 proc port_registers_now {names} {
   foreach cell [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] {
@@ -153,8 +158,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       $iterm disconnect
       $iterm connect $source
     }
-    for {set first 0} {$first < [llength $iterms]} {incr first $port_group_size} {
-      lappend groups $source_name [lrange $iterms $first [expr {$first + $port_group_size - 1}]]
+    foreach group [split_span $iterms $port_group_span] {
+      lappend groups $source_name $group
     }
   }
   estimate_parasitics -placement

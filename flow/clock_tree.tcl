@@ -580,10 +580,13 @@ estimate_parasitics -placement
 # wire does (u_coef_store's gate group net: 0.392 ns estimated, 0.323 ns
 # extracted). Each clock net whose worst load reads more than 200 ps at the
 # slow corner on the estimate gets its buffer one size up (sg13g2_buf_4 to
-# _8 to _16). Before the
-# balancing, a net that is still over with sg13g2_buf_16 is cut: its loads
-# are split within 400 um, each part of several loads gets a buffer at its
-# centre, and a load more than 450 um away gets repeaters. After the
+# _8 to _16). Before the balancing, a trunk net that is still over with
+# sg13g2_buf_16 is cut: its loads are split within 400 um, each part of
+# several loads gets a buffer at its centre, and a load more than 450 um
+# away gets repeaters. Nets below the unit gates are not cut here: on the
+# first run of this stage the cuts went on for three passes (24 nets), two
+# of them on u_rotate's gate group net, and the product gate below it came
+# out late with nothing to take back (setup -0.717 ns after the tree). After the
 # balancing, the macro taps and the port moves, buffers are only sized, so
 # the balance holds. Gates and delay cells keep their size: a gate drives
 # one buffer at its side, and a delay cell drives its next cell or a head.
@@ -639,7 +642,7 @@ proc strengthen_clock_drivers {label {cut 0}} {
       set cell [[$driver getMaster] getName]
       if {[dict exists $next $cell]} {
         lappend resize [$driver getName] [dict get $next $cell]
-      } elseif {$cut && $cell eq "sg13g2_buf_16"} {
+      } elseif {$cut && $cell eq "sg13g2_buf_16" && [in_trunk $net]} {
         lappend cut_nets $net
       }
     }

@@ -130,6 +130,11 @@ if {[strengthen_slow_drivers 0.5 1.2 0.5 route_drive] > 0} {
 # Diodes go in before hold repair, so that the last repairs below see them.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 
+# The diodes and jumpers change the database outside the repair commands,
+# and on full-7's first global route the hold repair below then stopped with
+# EST-0104 (inconsistent parasitics state), so the parasitics are read again.
+read_route_parasitics
+
 # Hold
 # Hold buffers keep 0.2 ns of setup slack first (repair.tcl), which on
 # full-5's global route at f04e11d left -0.045 ns at the fast corner in
