@@ -84,18 +84,16 @@ proc report_port_arrivals {label} {
   }
 }
 
-# The net up the register's subtree, walking through buffers and delay
-# cells and stopping at a gate, from which a leaf buffer of its own brings
-# the register nearest the mean. The first net that gains enough was taken on
-# full-6; with the lead at 0.15 ns that walked u_table_ctrl.entry_q past a
-# 0.6 ns delay cell in a trial of the clock stage, and they came out 0.468 ns
-# early. A net is taken only where it leaves the register nearer the mean
-# than it is.
+# The first net up the register's subtree, walking through buffers and
+# delay cells and stopping at a gate, from which a leaf buffer of its own
+# brings the register to the mean or ahead of it, or else the highest net
+# below the gate if that gains anything. Where a delay cell on the way makes
+# the register early, delay cells ahead of its new buffer take it back to
+# the mean (below).
 proc port_source {iterm excess} {
   set net [$iterm getNet]
   set pin_arrival [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
   set best ""
-  set best_left [expr {abs($excess)}]
   while {1} {
     set driver [driver_of $net]
     if {$driver eq "" || [is_gate $driver] || [$driver findITerm A] eq "NULL"} {
@@ -104,10 +102,11 @@ proc port_source {iterm excess} {
     set input [$driver findITerm A]
     set gain [expr {$pin_arrival - [get_property [get_pins [pin_name $input]] arrival_max_rise]}]
     set net [$input getNet]
-    set left [expr {abs($excess - $gain + $::port_buffer_delay)}]
-    if {$left < $best_left - 0.02} {
+    if {$gain - $::port_buffer_delay > 0.05} {
       set best $net
-      set best_left $left
+    }
+    if {$gain - $::port_buffer_delay >= $excess} {
+      return $net
     }
   }
 }
@@ -164,11 +163,53 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   estimate_parasitics -placement
 
+  set placed {}
   foreach {source_name group} $groups {
-    clock_buffer [$block findNet $source_name] $group $port_buffer_cell clock_port_$port_index [centroid $group]
+    set location [centroid $group]
+    set output [clock_buffer [$block findNet $source_name] $group $port_buffer_cell clock_port_$port_index $location]
+    lappend placed $output $location $group
     puts "port registers [lmap iterm $group {[$iterm getInst] getName}] now below clock_port_$port_index off $source_name"
     incr port_index
   }
+  estimate_parasitics -placement
+
+  # Early groups
+  # On the first runs of full-7's clock stage, nets chosen for the gain they
+  # promised gave 0.35 ns less once loaded (u_chan_prep.form_f[0] at
+  # +0.353 ns), and a net that gains enough can lie above a 0.6 ns delay
+  # cell (u_table_ctrl.entry_q came out 0.468 ns early). Each new buffer
+  # whose registers now come more than 0.1 ns early gets delay cells ahead
+  # of it for the difference, rounded to the nearest cell.
+  set arrivals [port_arrivals]
+  set means [dict create]
+  foreach clock [dict keys $arrivals] {
+    dict set means $clock [mean_clock_arrival $clock slow]
+  }
+  set chained 0
+  foreach {output location group} $placed {
+    set sum 0.0
+    set count 0
+    dict for {clock registers} $arrivals {
+      foreach iterm $group {
+        set name [[$iterm getInst] getName]
+        if {[dict exists $registers $name]} {
+          set sum [expr {$sum + [dict get $registers $name] - [dict get $means $clock]}]
+          incr count
+        }
+      }
+    }
+    if {!$count} {
+      continue
+    }
+    set early [expr {-$sum / $count}]
+    if {$early > 0.1} {
+      set buffer [driver_of $output]
+      set input [$buffer findITerm A]
+      delay_chain [$input getNet] [list $input] $early $location
+      incr chained
+    }
+  }
+  puts "port buffers given delay cells: $chained"
 
   # Leaf buffers left without loads go
   foreach name [lsort -unique $emptied] {
