@@ -920,6 +920,7 @@ foreach inst $macros {
   }
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
   # The chosen net may lie far from the macro: on full-6 a tap net 975 um
   # long fed two macro chains and read 400 ps at their first delay cells.
   # Repeaters carry the clock to the macro's chain, which stays beside it.
