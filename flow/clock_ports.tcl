@@ -4,32 +4,28 @@
 # mean arrival at every corner in the functional mode, and within 0.6 ns in
 # shift. On full-5's trial database the command registers of chan_prep
 # (pending, running, step) sat 0.542 ns late at the slow corner, at the
-# bottom of their unit gate's subtree six buffers deep. A register late by
-# more than the lead below is moved up its own subtree, never above its
-# gate, to the first net from which a leaf buffer of its own brings it back
-# to the mean. Early ones are left alone, since the tree builds none that
-# far ahead.
-#
-# The lead was 0.25 ns on full-6 (7cf85ea), half the limit. Its worst port
-# register, u_coef_store.bist_rdata[23], stayed at +0.244 ns on estimated
-# wires and read +0.524 ns at sign-off, because extraction made the tap net
-# above its gate slower than estimated (975 x 503 um, 400 ps at its far
-# pins, see the long nets in clock_tree.tcl). The lead is 0.15 ns, which
-# leaves 0.35 ns for the estimate's error.
+# bottom of their unit gate's subtree six buffers deep. A register more than
+# 0.25 ns late is moved up its own subtree, never above its gate, to the
+# first net from which a leaf buffer of its own brings it back to the mean.
+# Early ones are left alone, since the tree builds none that far ahead.
 #
 # Shift-mode port registers count too: on full-6 u_chan_prep.drain[0] read
 # +0.630 ns against 0.6 ns in shift, where the reset port reaches the
 # asynchronous resets directly. Both modes' sets are taken, the shift set
 # with scan_en and scan_mode held at 1 as the shift constraints hold them.
-set port_lead 0.15
+#
+# Two other rules were tried on full-7's clock stage and taken out again.
+# Moving to the net that promised to bring a register nearest the mean,
+# with a lead of 0.15 ns, did not converge (the worst port register went
+# +0.380, +0.540 and +0.341 ns in three passes, and one chan_prep net
+# reached a fanout of 23), because a net gives less once it carries the new
+# buffers. The first net that gains enough, with groups of 8 within 150 um
+# and delay cells for groups left early, put 17 buffers on one net of
+# chan_prep and left +1.460 ns after the second pass.
+set port_lead 0.25
 set port_buffer_cell sg13g2_buf_4
 set port_buffer_delay 0.2
-
-# Groups of up to 8 registers within 150 um share a buffer. Taken eight at a
-# time in list order on the first run of full-7's clock stage, a group
-# spread over chan_prep came out 0.35 ns later than the move expected
-# (u_chan_prep.form_f[0] at +0.353 ns).
-set port_group_span 150
+set port_group_size 8
 
 proc port_registers_now {names} {
   foreach cell [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] {
@@ -84,27 +80,19 @@ proc report_port_arrivals {label} {
   }
 }
 
-# The first net up the register's subtree, walking through buffers and
-# delay cells and stopping at a gate, from which a leaf buffer of its own
-# brings the register to the mean or ahead of it, or else the highest net
-# below the gate if that gains anything. Where a delay cell on the way makes
-# the register early, delay cells ahead of its new buffer take it back to
-# the mean (below).
+# The first net up the register's subtree whose driver input arrives early
+# enough, walking through buffers and delay cells and stopping at a gate
 proc port_source {iterm excess} {
   set net [$iterm getNet]
   set pin_arrival [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
-  set best ""
   while {1} {
     set driver [driver_of $net]
     if {$driver eq "" || [is_gate $driver] || [$driver findITerm A] eq "NULL"} {
-      return $best
+      return ""
     }
     set input [$driver findITerm A]
     set gain [expr {$pin_arrival - [get_property [get_pins [pin_name $input]] arrival_max_rise]}]
     set net [$input getNet]
-    if {$gain - $::port_buffer_delay > 0.05} {
-      set best $net
-    }
     if {$gain - $::port_buffer_delay >= $excess} {
       return $net
     }
@@ -134,7 +122,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       }
       set source [port_source $iterm [expr {$arrival - $mean}]]
       if {$source eq ""} {
-        puts "port register $name: no net up its subtree brings it nearer the mean"
+        puts "port register $name: no net up its subtree is early enough"
         continue
       }
       dict lappend moves [$source getName] $iterm
@@ -157,59 +145,17 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       $iterm disconnect
       $iterm connect $source
     }
-    foreach group [split_span $iterms $port_group_span] {
-      lappend groups $source_name $group
+    for {set first 0} {$first < [llength $iterms]} {incr first $port_group_size} {
+      lappend groups $source_name [lrange $iterms $first [expr {$first + $port_group_size - 1}]]
     }
   }
   estimate_parasitics -placement
 
-  set placed {}
   foreach {source_name group} $groups {
-    set location [centroid $group]
-    set output [clock_buffer [$block findNet $source_name] $group $port_buffer_cell clock_port_$port_index $location]
-    lappend placed $output $location $group
+    clock_buffer [$block findNet $source_name] $group $port_buffer_cell clock_port_$port_index [centroid $group]
     puts "port registers [lmap iterm $group {[$iterm getInst] getName}] now below clock_port_$port_index off $source_name"
     incr port_index
   }
-  estimate_parasitics -placement
-
-  # Early groups
-  # On the first runs of full-7's clock stage, nets chosen for the gain they
-  # promised gave 0.35 ns less once loaded (u_chan_prep.form_f[0] at
-  # +0.353 ns), and a net that gains enough can lie above a 0.6 ns delay
-  # cell (u_table_ctrl.entry_q came out 0.468 ns early). Each new buffer
-  # whose registers now come more than 0.1 ns early gets delay cells ahead
-  # of it for the difference, rounded to the nearest cell.
-  set arrivals [port_arrivals]
-  set means [dict create]
-  foreach clock [dict keys $arrivals] {
-    dict set means $clock [mean_clock_arrival $clock slow]
-  }
-  set chained 0
-  foreach {output location group} $placed {
-    set sum 0.0
-    set count 0
-    dict for {clock registers} $arrivals {
-      foreach iterm $group {
-        set name [[$iterm getInst] getName]
-        if {[dict exists $registers $name]} {
-          set sum [expr {$sum + [dict get $registers $name] - [dict get $means $clock]}]
-          incr count
-        }
-      }
-    }
-    if {!$count} {
-      continue
-    }
-    set early [expr {-$sum / $count}]
-    if {$early > 0.1} {
-      set buffer [driver_of $output]
-      set input [$buffer findITerm A]
-      delay_chain [$input getNet] [list $input] $early $location
-      incr chained
-    }
-  }
-  puts "port buffers given delay cells: $chained"
 
   # Leaf buffers left without loads go
   foreach name [lsort -unique $emptied] {
