@@ -585,7 +585,7 @@ The register tree is short and gets its delay from a chain ahead of its root buf
 Port registers
 ^^^^^^^^^^^^^^
 
-Sign-off holds every register on a port path within 0.5 ns of its clock's mean arrival (0.6 ns in shift) at every corner. The deepest register subtrees put some of them further out: chan_prep's command registers sat 0.542 ns late on full-5's trial. Once the trees are balanced, the port registers of either mode more than 0.15 ns late on estimated wires are taken off their leaves and given a subtree of their own: for each net right below their gate (or below their ungated head), one sg13g2_buf_8 off that net drives a sg13g2_buf_4 for each group of up to 8 of them, and delay cells ahead of the sg13g2_buf_8 bring their mean back to the clock's mean. The net above gains one load. Rules that moved each register one net up at a time, as full-6 did, loaded the nets that took them and delayed the rest of their subtrees: on full-7's clock stage they left the worst port register at +0.341 ns after three passes with the nearest net and at +0.779 ns with the first net that gains enough. The shift mode's port registers are found with ``scan_en`` and ``scan_mode`` held at 1, as the shift constraints hold them: there the reset port reaches the asynchronous resets directly, and ``u_chan_prep.drain[0]`` is one of them. On full-6, which moved the functional mode's registers alone, the move left no port register more than 0.244 ns from the mean on estimated wires, but at sign-off three registers ended 0.524 ns late in the functional mode (``u_coef_store.bist_rdata[23]``) and two 0.630 ns late in shift (``u_chan_prep.drain[0]``) (flow run ``full-6``). The read-back registers lie under ``core_clk_tap_5``'s net, which the macro taps had stretched to 975 x 503 um and which extraction read much slower than the estimate, so they came 0.28 ns later against the mean than estimated; the long-net cuts above take that net's far loads off.
+Sign-off holds every register on a port path within 0.5 ns of its clock's mean arrival (0.6 ns in shift) at every corner. The deepest register subtrees put some of them further out: chan_prep's command registers sat 0.542 ns late on full-5's trial. Once the trees are balanced, the port registers of either mode more than 0.15 ns late on estimated wires are taken off their leaves and given a subtree of their own: for each net right below their gate (or below their ungated head), one sg13g2_buf_8 off that net drives a sg13g2_buf_4 for each group of up to 8 of them, and delay cells ahead of the sg13g2_buf_8 bring their mean back to the clock's mean. The sg13g2_buf_8 and its delay cells sit beside the driver of the net above, which so gains one short load. Rules that moved each register one net up at a time, as full-6 did, loaded the nets that took them and delayed the rest of their subtrees: on full-7's clock stage they left the worst port register at +0.341 ns after three passes with the nearest net and at +0.779 ns with the first net that gains enough. The shift mode's port registers are found with ``scan_en`` and ``scan_mode`` held at 1, as the shift constraints hold them: there the reset port reaches the asynchronous resets directly, and ``u_chan_prep.drain[0]`` is one of them. On full-6, which moved the functional mode's registers alone, the move left no port register more than 0.244 ns from the mean on estimated wires, but at sign-off three registers ended 0.524 ns late in the functional mode (``u_coef_store.bist_rdata[23]``) and two 0.630 ns late in shift (``u_chan_prep.drain[0]``) (flow run ``full-6``). The read-back registers lie under ``core_clk_tap_5``'s net, which the macro taps had stretched to 975 x 503 um and which extraction read much slower than the estimate, so they came 0.28 ns later against the mean than estimated; the long-net cuts above take that net's far loads off.
 
 Ungated registers
 ^^^^^^^^^^^^^^^^^

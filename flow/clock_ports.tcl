@@ -106,7 +106,11 @@ report_port_arrivals before
 # net right below their gate or ungated head) are taken off their leaves
 # together and get one buffer off the anchor, which drives a buffer for each
 # group of up to 8 of them. The anchor gains one load, and delay cells ahead
-# of the new buffer bring the registers' mean back to the clock's mean.
+# of the new buffer bring the registers' mean back to the clock's mean. The
+# buffer and its delay cells sit beside the anchor's driver: placed at the
+# registers' centre on the first run of full-7, they stretched a gate's
+# output net across u_coef_store and left u_coef_store.w_valid, which
+# stayed behind, at +0.566 ns.
 set moves [dict create]
 set moved_clock [dict create]
 dict for {clock registers} [port_arrivals] {
@@ -149,7 +153,7 @@ set port_index 0
 set port_heads {}
 dict for {anchor_name iterms} $moves {
   set anchor [$block findNet $anchor_name]
-  set head [clock_buffer $anchor $iterms sg13g2_buf_8 clock_port_$port_index [centroid $iterms]]
+  set head [clock_buffer $anchor $iterms sg13g2_buf_8 clock_port_$port_index [output_location $anchor]]
   incr port_index
   set groups [split_group $iterms]
   if {[llength $groups] > 1} {
@@ -201,7 +205,7 @@ foreach {head clock iterms} $port_heads {
   set buffer [driver_of $head]
   if {$early > 0.1} {
     set input [$buffer findITerm A]
-    delay_chain [$input getNet] [list $input] $early [centroid [list $input]]
+    delay_chain [$input getNet] [list $input] $early [output_location [$input getNet]]
   }
   puts [format "port subtree %s: %d registers %.3f ns early before its delay cells" [$buffer getName] $count $early]
 }
