@@ -587,8 +587,11 @@ estimate_parasitics -placement
 # first run of this stage the cuts went on for three passes (24 nets), two
 # of them on u_rotate's gate group net, and the product gate below it came
 # out late with nothing to take back (setup -0.717 ns after the tree). After the
-# balancing, the macro taps and the port moves, buffers are only sized, so
-# the balance holds. Gates and delay cells keep their size: a gate drives
+# balancing, the macro taps and the port moves, buffers below the trunk are
+# only sized, so the balance holds. The trunk keeps its sizes then: on
+# full-7 the resize of core_clk_tap_10 after the macro taps brought
+# u_table_ctrl's unit gates 0.14 ns early, and the enable of its entry gate
+# from bist_en missed setup by 0.053 ns at global routing. Gates and delay cells keep their size: a gate drives
 # one buffer at its side, and a delay cell drives its next cell or a head.
 # Trials that held nets over 600 um to 160 ps and to 180 ps met those
 # limits on the estimate but put 0.20 to 0.22 mW more on the always-on
@@ -640,6 +643,9 @@ proc strengthen_clock_drivers {label {cut 0}} {
       }
       incr over
       set cell [[$driver getMaster] getName]
+      if {!$cut && [in_trunk $net]} {
+        continue
+      }
       if {[dict exists $next $cell]} {
         lappend resize [$driver getName] [dict get $next $cell]
       } elseif {$cut && $cell eq "sg13g2_buf_16" && [in_trunk $net]} {
