@@ -112,3 +112,33 @@ The plan was reviewed before design work began, from the statement of work and t
      - low
      - The chain is rounded down and the leads are checked once all six taps are in, so that no lead is under 0.3 ns. The address side has several nanoseconds to spare.
      - Clock stage report (``A_CLK`` against its read registers). On the trees of flow run ``clock-review`` the six leads are 0.303, 0.331, 0.322, 0.325, 0.441 and 0.466 ns at the slow corner. The longest comes from ``g_table[0].u_w0``, whose chain ended in a long cell that the check replaced by short ones
+   * - DR-21
+     - The clock-stage change of d333f52 (long-net cuts, sizing by estimated slew, port registers of both modes) adds buffers to the always-on trunk. On a tree-only run of it the always-on core tree went from 12 to 25 sg13g2_buf_8 and from 25 to 30 long delay cells, and two ungated builder buffers became sg13g2_buf_16. Each 0.1 mW of always-on power adds about 0.17 points to the half-load share, and full-6 left about 0.2 mW of margin under 55%.
+     - medium
+     - The slew limit is 200 ps on every net, and nets below the unit gates are only sized, not cut (flow/clock_tree.tcl, commits 741ef59 and e4c1040). The trials at 160 and 180 ps on long nets were taken out for the power they cost.
+     - The power-ratio script on the clock stage of flow run ``full-7`` with full-6's activity (estimated wires): idle tree 1.170 mW against 1.052 mW for full-6's clock stage, half load about 54.84% expected on routed wires. Not measured on a routed database, since full-7 stopped at the routing gate. Open
+   * - DR-22
+     - Sizing after the balancing moves units off the target. On the tree-only run the resize of ``core_clk_tap_10`` after the macro taps brought ``u_table_ctrl``'s two unit gates 0.140 ns early, and nothing corrects that later, because the balancing only adds delay and has already run.
+     - low
+     - The trunk keeps its buffer sizes after the balancing; only nets below it are sized then (02d40cb).
+     - Global route of flow run ``full-7`` (e4c1040): the entry gate's enable from ``bist_en`` missed setup by 0.053 ns, with the gate clocked 0.14 ns earlier after ``core_clk_tap_10`` was sized up. The fix has not reached a global route yet
+   * - DR-23
+     - The crossings between the two clocks move after the register clock's delay is chosen: on the tree-only run the sizing after the macro taps moved hold into the core by +0.097 ns (slow) and the port moves moved setup into the core from 2.014 to 1.890 ns. In that run the moves helped hold.
+     - low
+     - None in the tree. Hold repair after the tree and at global routing covers the crossings in both modes.
+     - Hold after the tree and at global routing on flow run ``full-7``: +0.038 ns after the tree, +0.064 ns (fast) and +0.144 ns (slow) in both modes on the global route
+   * - DR-24
+     - The shift mode's port registers are found by holding ``scan_en`` and ``scan_mode`` at 1 and released again. If the release did not restore the functional constraints exactly, every later repair would time the wrong mode.
+     - medium
+     - None needed. The release sets both ports back to 0 as the functional constraints do.
+     - On the trial database the constraints written before and after the step differ only in their date line, setup and hold are unchanged, and the flow's 914 port registers hold all that a sign-off-style query finds (750 functional, 909 in shift)
+   * - DR-25
+     - Moving port registers one net up at a time loads the net that takes them and delays the rest of its subtree. On d333f52 passes 2 and 3 repeated pass 1 onto the same chan_prep nets and the worst port register stayed at +0.353 ns; the groups were cut from a list, one spanning 469 x 144 um; and on the trial database one clock net carried 10 port buffers against the fanout limit of 8.
+     - high
+     - The late port registers below each gate now go together onto one sg13g2_buf_8 beside the driver of the net right below the gate, with a sg13g2_buf_4 for each group of up to 8 (split by place) and delay cells ahead of the sg13g2_buf_8, and any clock net left over 8 loads is split (flow/clock_ports.tcl, e4c1040).
+     - Clock stage report of flow run ``full-7``: 145 port registers on four subtrees, none further than 0.321 ns from the mean on estimated wires. On its global route's parasitics (scripts/clock_estimate.tcl) the read-back registers that were less than 0.15 ns late on the estimate, and so stayed in place, read +0.548 ns. Open
+   * - DR-26
+     - A retry of an insertion that stopped with EST-0104 can leave a second buffer where the first had been created before the error, or split a group when some of its loads had moved, because the retry looks only at the first load. The macro taps also inserted repeaters on a net that they had just connected directly, with no fresh estimate, which is a known cause of EST-0104.
+     - low
+     - The macro taps estimate the parasitics after their direct connection (ba8d278). The retry stays as it is and is listed as a weakness; no insertion stopped on full-7.
+     - The clock stage's log of flow run ``full-7`` has no ``insert_buffer on`` line, so no insertion stopped there

@@ -564,7 +564,7 @@ Buffers are sized by the net that they drive. Trunk buffers, and the group buffe
 - The builder's own root buffer can drive all first-level buffers of a leaf net, so such nets are split into groups of 8 (flow/clock_split.tcl).
 - The builder puts registers that lie far apart into one cluster, which in an early trial left 49 pins between 150 and 500 ps. Every clock net with a register load is therefore cut in halves, with a buffer for each part, until each part lies within 250 um, and registers that lie together far from their driver get a buffer beside them.
 - The nets above the leaves are cut too. On full-6 the own clock report found 35 clock-network pins over 150 ps at the typical corner, none of them a register or macro clock pin, all on trunk, tap and gate-group nets: sg13g2_buf_16 nets over 1,500 um across (u_coef_store's capture gates at 322 ps, a branch input on the root net at 299 ps), and tap nets that the macro taps had joined from up to 975 um away (400 ps at their delay cells). Every clock net without register loads that spans more than 1,200 um has its loads split within 600 um, with a buffer for each part of several loads, and every wire from a driver to a load or part buffer longer than 900 um gets repeaters at even steps. A macro tap gets repeaters in the same way where its trunk net lies more than 900 um away, so that its delay chain stays beside the macro and the trunk net stays short.
-- The slew of every clock net is then checked on the placement estimate at the slow corner, where the tree is built: a net whose worst load reads more than 200 ps gets its buffer one size up, and before the balancing a trunk net that stays over with sg13g2_buf_16 is cut as above. Nets below the unit gates are only sized there, because a cut on a gate's group net delays the lower gates below it, which the balancing cannot take back. After the balancing, the macro taps and the port moves, buffers are only sized, so the balance holds. A tighter limit on nets over 600 um, where the wire sets the slew and extraction at the typical corner read 0.82 to 0.94 of the slow estimate on full-6, was tried at 160 and 180 ps: it put 0.20 to 0.22 mW more on the always-on tree and would take half-load power to about 55.0% of full load, so the power target takes precedence and the long nets rest on the cuts.
+- The slew of every clock net is then checked on the placement estimate at the slow corner, where the tree is built: a net whose worst load reads more than 200 ps gets its buffer one size up, and before the balancing a trunk net that stays over with sg13g2_buf_16 is cut as above. Nets below the unit gates are only sized there, because a cut on a gate's group net delays the lower gates below it, which the balancing cannot take back. After the balancing, the macro taps and the port moves, buffers below the trunk are only sized and the trunk keeps its sizes, so the balance holds: on full-7 a tap buffer sized up after the balancing brought ``u_table_ctrl``'s unit gates 0.14 ns early. A tighter limit on nets over 600 um, where the wire sets the slew and extraction at the typical corner read 0.82 to 0.94 of the slow estimate on full-6, was tried at 160 and 180 ps: it put 0.20 to 0.22 mW more on the always-on tree and would take half-load power to about 55.0% of full load, so the power target takes precedence and the long nets rest on the cuts.
 
 The builder's dummy loads are turned off, because the units are balanced by delay cells below the gates and the dummies only add capacitance. The builder's wire repair is off too, because it put sg13g2_buf_16 repeaters on the trunk.
 

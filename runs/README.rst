@@ -166,3 +166,13 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - 0
      - 1.416
      - `full-6 <full-6.rst>`_
+   * - full-7
+     - e1034b1 (synthesis and placement, copied from full-6's build), e4c1040 (clock stage, global route)
+     - ``make signoff`` stopped at the routing gate: setup 3 ps under its -0.05 ns bar and two gcells one track over
+     - -0.053 (global route, merged parasitics)
+     - -0.05
+     - +0.064
+     - two gcells one track over, at the W channel's mouth and at x 1,469 um
+     - not routed
+     - 1.417
+     - `full-7 <full-7.rst>`_
