@@ -140,6 +140,11 @@ Power
 
 The power-ratio script on full-7's clock stage with full-6's activity (estimated wires) read idle 7.37% and half load 54.99% of 26.65 mW. Without the unannotated hold buffers described above, the tree's idle power is 1.170 mW against 1.052 mW for full-6's clock stage, which puts half load about 0.18 points higher than full-6's estimate (54.42%), so about 54.84% is expected on routed wires against 55%. This was not measured on a routed database.
 
+.. image:: full7_global_route.png
+   :alt: full-7 after global routing
+
+The picture is the flow's picture of the global-route database (flow/picture.tcl), reduced by scripts/png_palette.py. Short excerpts of the clock-stage and global-route reports, the routing gate's lines and the clock estimate are in full7_excerpts.txt.
+
 Not run
 -------
 
