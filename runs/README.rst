@@ -176,3 +176,13 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - not routed
      - 1.417
      - `full-7 <full-7.rst>`_
+   * - full-7b
+     - e1034b1 (synthesis and placement, copied from full-6's build), 02d40cb (clock stage, global route)
+     - ``make global_route``; the routing gate's figures miss on two gcells one track over
+     - +0.022 (global route, merged parasitics)
+     - 0
+     - +0.072
+     - two gcells one track over, at the W channel's mouth and near the south edge
+     - not routed
+     - 1.417
+     - `full-7 <full-7.rst>`_

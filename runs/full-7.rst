@@ -135,6 +135,21 @@ Runs that stopped early
 - 741ef59: the clock stage ended at +0.008 ns, but the nearest-net port rule put 23 loads on ``clkbuf_0_u_chan_prep_u_unit_gate_registers`` and left +0.341 ns. The routing gate refused the global route (setup -0.017 ns, one overflowed gcell at the W channel's mouth, fanout 1 pin).
 - full-7a (4ab763c): the port subtree's buffer stood at the registers' centre, which stretched a gate's output net across ``u_coef_store`` and left ``u_coef_store.w_valid`` at +0.566 ns. Its global route found 1,284 hold endpoints (worst -1.013 ns into ``u_coef_store.g_table[0].w0_held``) and was stopped by hand during hold repair.
 
+full-7b (02d40cb)
+-----------------
+
+The trunk now keeps its buffer sizes after the balancing. ``make global_route`` at 02d40cb, from the same placement in another clone, rebuilt the clock stage (setup +0.008 ns, hold +0.050 ns, 826 s) and the global route (1,272 s). The entry gate's setup path is gone, but the routing gate would still refuse the result on congestion:
+
+.. code-block:: text
+
+   setup_wns_slow_ns    0.022
+   hold_wns_fast_ns     0.072
+   hold_wns_slow_ns     0.186
+   overflow_regions     2
+   slew, capacitance, fanout (both corners)  0
+
+Both overflowed gcells are again one horizontal track over, one at the W channel's mouth (x 1,318 um, y 1,426 um) and one near the south edge (x 1,318 um, y 144 um). On its merged parasitics scripts/clock_estimate.tcl read 63 clock-network pins over 200 ps (worst 0.524 ns at ``u_coef_store.w_read_q[0]/CLK``, a port subtree's leaf) and the read-back registers at +0.535 ns (``u_coef_store.bist_rdata[35]``). Detailed routing was not started.
+
 Power
 -----
 
