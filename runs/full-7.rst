@@ -82,7 +82,7 @@ flow/clock_tree.tcl now cuts every clock net above the leaves that spans more th
      - -0.321 (``u_coef_store.bist_read_q[0]``, early)
      - 145 registers on 4 subtrees
 
-Half-load power limits how far the always-on tree can grow. The power-ratio script on the clock stage's database with full-6's activity (estimated wires) read half load at 54.42% of full load for full-6's tree, and the trials that held long nets to 160 and 180 ps put 0.20 to 0.22 mW more on the idle tree, enough to take full-6's 54.66% on the routed design to about 55.0% against 55%. The limit is therefore 200 ps on every net. That replay left 0.2% of the trial netlists' pins without activity, since their hold buffers differ from full-6's, which raised their idle logic power by about 0.22 mW; the comparison above counts the tree alone.
+Half-load power limits how far the always-on tree can grow. The power-ratio script on the clock stage's database with full-6's activity (estimated wires) read half load at 54.42% of full load for full-6's tree, and the trials that held long nets to 160 and 180 ps put 0.20 to 0.22 mW more on the idle tree, enough to take full-6's 54.66% on the routed design to about 55.0% against 55%. The limit is therefore 200 ps on every net. That replay left 0.2 to 0.3% of the trial netlists' pins without activity, since their hold buffers differ from full-6's, which raised their idle logic power by about 0.22 mW; the comparison above counts the tree alone.
 
 Moving port registers one net up at a time did not converge on the new trees. Three passes of the nearest-net rule left +0.341 ns and put 23 loads on one chan_prep net, and three passes of full-6's first-net rule went +0.454, -0.318 and +0.779 ns, because each net that takes new buffers gets slower for the rest of its subtree. The late port registers below each gate are now moved together onto one sg13g2_buf_8 off the net right below the gate, with a sg13g2_buf_4 for each group of up to 8 and delay cells ahead of the sg13g2_buf_8, so the net above gains one load.
 
@@ -126,7 +126,7 @@ The same database was timed on the global route's merged parasitics at the slow 
      - 0
      - 2
 
-The long-net cuts took most of the slow clock-network pins away. The worst remaining one is a leaf of a port subtree: its groups are split by count (``split_group``), not by span, so one sg13g2_buf_4 drives registers far apart. Port skew did not improve on routed wires. The read-back registers that the clock stage left in place, because they were less than 0.15 ns late on the estimate, read up to +0.548 ns on the global route: the read-back gate's subtree (gate at x 1,242 um, y 1,409 um, registers along the north edge at y 1,540 um) and the tap above it came out about 0.4 ns later against the mean than estimated. The clock stage judges port registers on placement estimates, and on this block those estimates miss the read-back subtree by 0.3 to 0.4 ns in both full-6 and full-7, so the correction has to be made on global-route parasitics.
+The long-net cuts took most of the slow clock-network pins away. The worst remaining one is a leaf of a port subtree: its groups are split by count (``split_group``), not by span, so one sg13g2_buf_4 drives registers far apart. Port skew did not improve on routed wires. The read-back registers that the clock stage left in place, because they were less than 0.15 ns late on the estimate, read up to +0.548 ns on the global route: the read-back gate's subtree (gate at x 1,242 um, y 1,409 um, registers along the north edge at y 1,540 um) and the tap above it came out about 0.4 ns later against the mean than estimated. The clock stage judges port registers on placement estimates, and on this block those estimates miss the read-back subtree by 0.3 to 0.4 ns in both full-6 and full-7, so the correction has to be made on global-route parasitics. The macros' clock pins, which lead their read registers on purpose, read up to 0.821 ns early there (``g_table[0].u_w1``), against 0.604 ns on full-6's global route, whose sign-off listed none of them.
 
 Runs that stopped early
 -----------------------
