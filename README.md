@@ -44,7 +44,7 @@ The size is nearly twice the plan because the kit has no full-adder cell and eac
 
 ## Release 1.0
 
-Release 1.0 is built from commit 2254156, whose flow inputs equal those of full-6's stages (later commits change documents only), with the views that `make views` built from full-6's final database. It is released from the best routed database although the block is not signed off, with the two misses above. `signoff run signoff/mimo_det.toml --release` on the same build gave SIGNOFF FAIL: 29 checks passed, the run record among them, and clocks failed on the port skew, which the release bars do not allow to stay open (runs/full-6.rst).
+Release 1.0 is built from commit 2254156, whose flow inputs equal those of full-6's stages (the commits after it up to 64068d7 change documents only; the clock stage changed after that, in full-7's commits), with the views that `make views` built from full-6's final database. It is released from the best routed database although the block is not signed off, with the two misses above. `signoff run signoff/mimo_det.toml --release` on the same build gave SIGNOFF FAIL: 29 checks passed, the run record among them, and clocks failed on the port skew, which the release bars do not allow to stay open (runs/full-6.rst).
 
 Since full-3 (`make signoff ECO=0` at 9c38169, SIGNOFF OPEN with setup -1.259 ns):
 
