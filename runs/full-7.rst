@@ -18,6 +18,8 @@ Clock stage
 
 flow/clock_tree.tcl now cuts every clock net above the leaves that spans more than 1,200 um (loads split within 600 um, a buffer for each part, repeaters on wires over 900 um), feeds each macro tap through repeaters where its trunk net lies more than 900 um away, and sizes each clock buffer up while its worst load reads over 200 ps at the slow corner on the estimate, cutting a trunk net that stays over with sg13g2_buf_16. flow/clock_ports.tcl takes the port registers of both modes and gives the late ones of each gate a subtree of their own.
 
+Trials 1 to 5 ran ``make cts`` on working copies of flow/clock_tree.tcl and flow/clock_ports.tcl between commits 64068d7 and d333f52, which were not committed as such; each row says what its copy changed. The row "4ab763c trial" is the port step of 4ab763c with a 0.25 ns lead, also a working copy, on the clock tree of ba8d278. The rows named by a commit are runs at that commit. The full-6 row is full-6's clock stage (7cf85ea).
+
 .. list-table:: Trials of the clock stage on full-6's placement (slow corner, estimated wires)
    :header-rows: 1
 
