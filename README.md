@@ -58,7 +58,7 @@ Since full-3 (`make signoff ECO=0` at 9c38169, SIGNOFF OPEN with setup -1.259 ns
 ## Open items
 
 - **Port skew (sign-off, clocks).** full-6's sign-off found three core-clock registers behind ports 0.524 ns from the mean arrival at the slow corner (`u_coef_store.bist_rdata[23]` the worst, against 0.5 ns) and, in shift, `u_chan_prep.drain[0]` at 0.630 ns (against 0.6 ns). The clock stage moves port registers more than 0.25 ns late up their own subtree (flow/clock_ports.tcl) and left none over +0.244 ns on estimated wires; extraction then put the trees 0.17 ns earlier on the whole while these registers stayed late. The same move in the ECO on extracted wires (commit 173afd4) moved 120 registers under 17 buffers, but the router then stalled at 4 Metal4 shorts between a rerouted clock net and the bottom edge of table A's W macro, so it was taken out (9ff02e1). A third attempt, full-7 (e4c1040), rebuilt the clock stage: the tap net above the read-back registers had been stretched 975 um by the macro taps and read far slower once extracted, so long clock nets are now cut and macro taps fed through repeaters, the shift mode's port registers count too, and late port registers get subtrees of their own with delay cells ahead. It left every port register within 0.321 ns of the mean on the clock stage's estimate, but on its global route's parasitics the read-back registers that the stage had left in place read +0.548 ns (`u_coef_store.bist_rdata[35]`), and the routing gate refused that global route, so sign-off was not reached. Three well-founded attempts have now missed, so the item stays listed with full-6's 0.524 ns (0.630 ns in shift) as its best figure. What limits it is that the clock stage judges port registers on placement estimates, which miss the read-back subtree by 0.3 to 0.4 ns against routed wires on both full-6 and full-7; the correction belongs on global-route parasitics. Listed in signoff/pending.
-- **Clock-network slew (own check).** `make clock-report` judges every pin of the clock network at the typical corner, which is stricter than sign-off's register and macro clock pins. On full-6 35 pins are over 150 ps: inputs of the delay cells that balance the units (up to 400 ps behind a sg13g2_dlygate4sd3_1), clock-gate CLK pins on long trunk nets and one branch buffer input. full-7's clock stage cuts the nets above the leaves that span more than 1,200 um and sizes every clock buffer up while its worst load reads over 200 ps at the slow corner on the estimate. On global-route parasitics at the slow corner that took the clock-network pins over 200 ps from 240 (full-6) to 58, the worst now a register leaf of a port subtree (0.576 ns), but full-7 was not routed, so the typical-corner check on extracted wires has not run on it. A tighter limit on long nets put 0.20 mW more on the always-on tree, which the half-load power target (54.66% of full load on full-6, against 55%) cannot take. Listed in signoff/pending.
+- **Clock-network slew (own check).** `make clock-report` judges every pin of the clock network at the typical corner, which is stricter than sign-off's register and macro clock pins. On full-6 35 pins are over 150 ps: inputs of the delay cells that balance the units (up to 400 ps behind a sg13g2_dlygate4sd3_1), clock-gate CLK pins on long trunk nets and one branch buffer input. full-7's clock stage cuts the nets above the leaves that span more than 1,200 um and sizes every clock buffer up while its worst load reads over 200 ps at the slow corner on the estimate. On global-route parasitics at the slow corner (scripts/clock_estimate.tcl) that took the clock-network pins over 200 ps from 240 (full-6's global route, c4d22c2) to 58 (full-7, e4c1040), the worst now a register leaf of a port subtree (0.576 ns), but full-7 was not routed, so the typical-corner check on extracted wires has not run on it. A tighter limit on long nets put 0.20 mW more on the always-on tree, which the half-load power target (54.66% of full load on full-6's `make power-ratio`, sign-off at 7023930, against 55%) cannot take. Listed in signoff/pending.
 - **Routing gate.** Detailed routing starts only from a global route with setup within -0.05 ns, no overflow, hold met in both modes and no slew, capacitance or fanout violation (flow/route_gate.tcl). full-6's global route met it at c4d22c2 (setup -0.036 ns, hold +0.077 ns, no overflow). Setup then came out 0.12 ns worse once extracted (-0.157 ns), which the ECO repaired. full-7's global route missed it at e4c1040 (setup -0.053 ns from `bist_en` into the enable of `u_table_ctrl.u_entry_gate`, whose clock came 0.14 ns earlier after a trunk buffer was sized up past the balancing, and two gcells one track over). The trunk now keeps its sizes after the balancing (02d40cb), and the global route of that commit (full-7b) met setup at +0.022 ns, but two gcells stayed one horizontal track over, one again at the W channel's mouth, so it would be refused as well.
 - **Detailed placement aim.** The +0.3 ns aim at detailed placement is missed by 35 ps on full-6 (+0.265 ns on the smaller outline; +0.292 ns on the outline of full-5).
 - **Flow and sign-off timing** agree within 5 ps on full-3's final database (run flow-io, commit 791ae6a) since the flow reads the flow platform's standard-cell Liberty, as sign-off does, and scales each corner's capacitance as sign-off's extraction does (runs/flow-io.rst). On full-6 the ECO read +0.010 ns and sign-off +0.0098 ns.
