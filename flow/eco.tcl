@@ -104,6 +104,16 @@ split_wide_clock_nets eco_clock_split
 strengthen_slow_clock_leaves 0.15 eco_clock_twin
 
 repair_design
+
+# Port registers
+# The global route trims the delay cells above late port registers on its
+# own parasitics (clock_trim.tcl). The trim runs again here on the extracted
+# wires that sign-off reads, after the leaf edits above, which move their
+# registers earlier, and ahead of the repairs, which see its result.
+source [file join [file dirname [info script]] clock_trim.tcl]
+trim_port_clocks $trim_target 12
+lassign [worst_port_offset] port_name port_offset port_limit
+puts [format "port registers after the trim: worst %s %+.3f ns (limit %.1f ns)" $port_name $port_offset $port_limit]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 # Setup repair only sizes here. With the placement estimates it can buffer,
 # and on full-2's ECO trial it strung 40 sg13g2_buf_1 rebuffer cells on one

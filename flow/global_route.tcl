@@ -75,19 +75,46 @@ set_global_routing_layer_adjustment Metal5 0.15
 # u_coef_store.g_table[1].u_w1). On Metal4 and Metal5 it read 0.16 ns.
 set_routing_layers -signal [lindex $signal_layers 1]-[lindex $signal_layers end] -clock Metal4-Metal5
 
+# Overflow
+# The router's final congestion report counts the overflow of each layer
+# after layer assignment, and that is the figure that the stage and the
+# routing gate judge. The congestion report file lists the edges of the
+# router's two-dimensional grid that stay over after its extra iterations,
+# and those need not be over on any layer. On full-7b's global route (02d40cb)
+# the file listed two edges one horizontal track over (capacity 22 and 24
+# at x 1,318 um, y 1,426 and 144 um), where a complete route of the same
+# database read no overflow on any layer. The two edges kept capacities of
+# 22 and 24 with the Metal3 and Metal5 adjustments at 0.15, 0.10 and 0, so
+# they don't follow the layers' tracks. Both figures are written, and the
+# file stays with the stage.
+proc route_with_overflow {args} {
+  tee -variable output {*}[list global_route {*}$args -verbose]
+  set total ""
+  foreach line [split $output \n] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical sum]} {
+      set total $sum
+    }
+  }
+  if {$total eq ""} {
+    error "global routing wrote no final congestion report"
+  }
+  set ::route_overflow $total
+  return $total
+}
+
 # Route
 # Congestion is allowed so that the map and the report are written, and the
 # stage then fails on any overflow.
 set congestion_report [file join $dir congestion.rpt]
 file delete -force $congestion_report
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $congestion_report
+route_with_overflow -congestion_iterations 50 -allow_congestion -congestion_report_file $congestion_report
 
 # The congestion map is filled only once the layout has been drawn, so a
 # picture is saved ahead of the dump.
 save_image -width 1000 [file join $dir routed.png]
 gui::dump_heatmap Routing [file join $dir congestion.csv]
-if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
-  error "global routing overflows, see $congestion_report"
+if {$route_overflow > 0} {
+  error "global routing overflows by $route_overflow tracks, see $congestion_report"
 }
 
 # Repair on routed parasitics
@@ -100,11 +127,14 @@ if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
 # W channel read 26 tracks of 25 after the electrical repair and stopped the
 # stage.
 read_route_parasitics
+source [file join [file dirname [info script]] clock_trim.tcl]
+size_slow_clock_leaves 0.15
+trim_port_clocks $trim_target 12
 read_sdc $func_sdc
 repair_electrical
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+route_with_overflow -end_incremental -allow_congestion -congestion_report_file $congestion_report
 
 read_route_parasitics
 repair_timing -setup -repair_tns 100
@@ -152,7 +182,7 @@ leave_shift_mode
 repair_electrical
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+route_with_overflow -end_incremental -allow_congestion -congestion_report_file $congestion_report
 
 # Last repairs
 # The incremental route after hold repair and the antenna diodes moved
@@ -183,7 +213,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   leave_shift_mode
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+  route_with_overflow -end_incremental -allow_congestion -congestion_report_file $congestion_report
 }
 check_placement
 supply_connect
@@ -195,14 +225,18 @@ check_antennas -report_file [file join $dir antennas.txt]
 # database can be looked at.
 read_route_parasitics
 report_stage global_route 0
-set overflow 0
+set edges 0
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   set report [open $congestion_report]
-  set overflow [expr {max(1, [regexp -all -line {^violation type} [read $report]])}]
+  set edges [regexp -all -line {^violation type} [read $report]]
   close $report
 }
+lassign [worst_port_offset] port_name port_offset port_limit
 set figures [open [file join $dir figures.txt] a]
-puts $figures [format "%-20s %d" overflow_regions $overflow]
+puts $figures [format "%-20s %d" overflow_tracks $route_overflow]
+puts $figures [format "%-20s %d" overflow_2d_edges $edges]
+puts $figures [format "%-20s %+.3f" port_offset_ns $port_offset]
+puts $figures [format "%-20s %s" port_offset_at $port_name]
 puts $figures [format "%-20s %.3f" hold_wns_slow_ns [sta::worst_slack -min -corner slow]]
 enter_shift_mode
 puts $figures [format "%-20s %.3f" shift_hold_slow_ns [sta::worst_slack -min -corner slow]]

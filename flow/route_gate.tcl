@@ -10,7 +10,7 @@ if {![info exists route_figures]} {
 }
 set route_limits {
   setup_wns_slow_ns    {>= -0.05}
-  overflow_regions     {== 0}
+  overflow_tracks      {== 0}
   hold_wns_slow_ns     {>= 0}
   hold_wns_fast_ns     {>= 0}
   shift_hold_slow_ns   {>= 0}
