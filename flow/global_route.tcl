@@ -88,7 +88,7 @@ set_routing_layers -signal [lindex $signal_layers 1]-[lindex $signal_layers end]
 # they don't follow the layers' tracks. Both figures are written, and the
 # file stays with the stage.
 proc route_with_overflow {args} {
-  tee -variable output {*}[list global_route {*}$args -verbose]
+  tee -variable output [list global_route {*}$args -verbose]
   set total ""
   foreach line [split $output \n] {
     if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical sum]} {
