@@ -110,8 +110,12 @@ repair_design
 # own parasitics (clock_trim.tcl). The trim runs again here on the extracted
 # wires that sign-off reads, after the leaf edits above, which move their
 # registers earlier, and ahead of the repairs, which see its result.
+# The resizer runs once more after any swap, so that its parasitics follow
+# them (see EST-0104 above and in global_route.tcl).
 source [file join [file dirname [info script]] clock_trim.tcl]
-trim_port_clocks $trim_target 12
+if {[trim_port_clocks $trim_target 12] > 0} {
+  repair_design
+}
 lassign [worst_port_offset] port_name port_offset port_limit
 puts [format "port registers after the trim: worst %s %+.3f ns (limit %.1f ns)" $port_name $port_offset $port_limit]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
