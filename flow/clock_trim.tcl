@@ -1,11 +1,12 @@
-# mimo_det: clock edits of the global-routing stage, on global-route parasitics
+# mimo_det: clock edits on routed parasitics, by cell swap only
 #
 # global_route.tcl sources this file after the first route, once
-# read_route_parasitics has annotated the wires, and the incremental route
-# that follows the electrical repair routes what it changed. Both edits
-# swap cells only: no net is added or changed, so every wire of the first
-# route stays valid, and a swapped cell is legalized by the detailed
-# placement ahead of that route.
+# read_route_parasitics has annotated the wires, and eco.tcl after its clock
+# leaf edits, on the extracted wires. No net is added or changed. In the
+# global-route stage a swapped cell keeps its nets' first routes, and a cell
+# that the detailed placement then moves is routed again by the incremental
+# route; in the ECO the swapped cells are legalized and their nets routed
+# again.
 #
 # Register clock leaves
 # Sign-off holds every register clock pin to 150 ps at the typical corner,
@@ -22,28 +23,15 @@
 #
 # Port trim
 # Sign-off holds every register on a port path within 0.5 ns of its clock's
-# mean arrival at every corner in the functional mode, and within 0.6 ns in
-# shift. The clock stage puts them there on placement estimates
-# (clock_ports.tcl), and on this block those estimates miss the read-back
-# subtree of u_coef_store by 0.3 to 0.4 ns: its gate sits at the W channel's
-# mouth and its registers along the north edge, and the routed clock wires,
-# on Metal4 and Metal5 only, go round table A's W macro, which closes Metal4.
-# full-6 came out at 0.524 ns at sign-off and full-7b's global route read
-# u_coef_store.bist_rdata[35] at +0.535 ns, 1.31 ns of delay cells below
-# the read-back gate. Here the delay cells (clock_delay_*) on the path from
-# the clock root to the worst port register are swapped, one at a time,
-# between sg13g2_buf_2 and the three sg13g2_dlygate4sd cells, for the swap
-# that brings the worst port register nearest the mean, until every port
-# register is within the target of the mean or no swap helps. A swap is
-# judged by the arrival that it gives at the worst register, measured after
-# the swap, applied to every register below the cell, and to the mean in
-# proportion. Cells above more than a tenth of their clock's registers are
-# left alone, so that the trunk and the unit balance stay as built. The
-# target is 0.3 ns (0.4 ns for registers on a port path in shift only),
-# 0.2 ns inside the limits: on full-6 sign-off read u_chan_prep.drain[0]
-# 0.07 ns later than the global route, and the repairs that follow here move
-# the clock wires a little.
-
+# mean arrival at every corner in the functional mode (0.6 ns in shift).
+# The clock stage places them on placement estimates (clock_ports.tcl),
+# which on this block miss the read-back subtree of u_coef_store by 0.3 to
+# 0.4 ns against routed wires (runs/full-7.rst). Here the delay cells
+# (clock_delay_*) above the worst port register are swapped, one at a time,
+# among sg13g2_buf_2 and the three sg13g2_dlygate4sd cells, for the swap
+# that brings the worst port register nearest the mean, until all are within
+# the target or no swap helps. The specification's section on port
+# registers gives the rules and the figures that set them.
 set trim_target 0.3
 set trim_family {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
@@ -101,6 +89,15 @@ proc size_slow_clock_leaves {limit} {
 # the same sets as the clock stage takes, the shift set with scan_en and
 # scan_mode held at 1
 proc trim_port_limits {} {
+  # Registers only: the endpoints also hold clock-gate enables, antenna
+  # diodes and a few cells whose inputs end a path, which are no sinks of
+  # the trees.
+  set registers [dict create]
+  foreach cell [all_registers -cells] {
+    if {![string match *lgcp* [get_property $cell ref_name]]} {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
   set limits [dict create]
   set scan [get_ports {scan_en scan_mode}]
   foreach {value limit} {1 0.6 0 0.5} {
@@ -109,8 +106,13 @@ proc trim_port_limits {} {
     set cells [concat \
       [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
       [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+    # Ports that start or end these paths come as the top instance, which
+    # has no database instance, and macros are no sinks of the trees.
     foreach cell $cells {
-      dict set limits [get_full_name $cell] $limit
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [dict exists $registers [get_full_name $cell]]} {
+        dict set limits [get_full_name $cell] $limit
+      }
     }
   }
   return $limits
@@ -174,6 +176,14 @@ proc trim_chain_cells {inst} {
   return $cells
 }
 
+# Swaps a cell's master and fails when the swap did not take
+proc trim_swap {inst master} {
+  replace_cell [$inst getName] $master
+  if {[[$inst getMaster] getName] ne $master} {
+    error "port trim: [$inst getName] is still [[$inst getMaster] getName] after a swap to $master"
+  }
+}
+
 # Score of a register: its distance from the mean beyond what the
 # functional limit allows, so that a shift-only register counts 0.1 ns less
 proc trim_score {offset limit} {
@@ -210,8 +220,16 @@ proc trim_port_offsets {limits} {
       dict set offsets $db_name [list $clock $offset [dict get $limits $name] $pin]
     }
   }
-  if {![dict size $offsets]} {
-    error "port trim: no port register has a clock arrival"
+  # A port register without an arrival at the slow corner can't be judged
+  set missing {}
+  dict for {name limit} $limits {
+    set inst [sta::find_instance $name]
+    if {$inst eq "NULL" || ![dict exists $offsets [[sta::sta_to_db_inst $inst] getName]]} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing]} {
+    error "port trim: [llength $missing] port registers have no clock arrival at the slow corner, first [lindex $missing 0]"
   }
   return $offsets
 }
@@ -250,8 +268,13 @@ proc trim_port_clocks {target passes} {
       break
     }
 
-    # Each swap of each delay cell above the worst register
+    # Each swap of each delay cell above the worst register. A swap moves
+    # every register below the cell, crossings and unit paths among them,
+    # and the setup repairs that follow may only size (the ECO's), so a
+    # swap that takes setup more than 50 ps below the present worst, or
+    # below -50 ps, is not taken.
     set before [trim_latency $pin $clock]
+    set setup_floor [expr {min([sta::worst_slack -max], 0.0) - 0.05}]
     set best ""
     set best_score $worst_score
     set count [dict get $::trim_counts $clock]
@@ -269,9 +292,13 @@ proc trim_port_clocks {target passes} {
         if {$option eq $current} {
           continue
         }
-        replace_cell [$cell getName] $option
+        trim_swap $cell $option
         set delta [expr {[trim_latency $pin $clock] - $before}]
-        replace_cell [$cell getName] $current
+        set setup [sta::worst_slack -max]
+        trim_swap $cell $current
+        if {$setup < $setup_floor} {
+          continue
+        }
         set shift [expr {$delta * [llength $below] / $count}]
         set score -1.0
         dict for {name row} $offsets {
@@ -293,7 +320,7 @@ proc trim_port_clocks {target passes} {
       break
     }
     lassign $best cell current option delta
-    replace_cell [$cell getName] $option
+    trim_swap $cell $option
     incr swaps
     puts [format "port trim: %s %s to %s, %+.3f ns below it, worst port register expected %.3f ns from the mean (functional terms)" \
       [$cell getName] $current $option $delta $best_score]

@@ -113,8 +113,12 @@ repair_design
 # The resizer runs once more after any swap, so that its parasitics follow
 # them (see EST-0104 above and in global_route.tcl).
 source [file join [file dirname [info script]] clock_trim.tcl]
+# The port delays count from the register nearest the mean, chosen when the
+# constraints are read, and a swap can move that register, so the functional
+# constraints are read again after one.
 if {[trim_port_clocks $trim_target 12] > 0} {
   repair_design
+  read_sdc $func_sdc
 }
 lassign [worst_port_offset] port_name port_offset port_limit
 puts [format "port registers after the trim: worst %s %+.3f ns (limit %.1f ns)" $port_name $port_offset $port_limit]

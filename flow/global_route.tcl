@@ -128,12 +128,13 @@ if {$route_overflow > 0} {
 # stage.
 read_route_parasitics
 source [file join [file dirname [info script]] clock_trim.tcl]
-# The swaps leave the estimator's parasitics state behind the database, and
-# the constraints read next stopped with EST-0104 (inconsistent parasitics
-# state) on the first run of the trim, so the parasitics are read again.
-if {[size_slow_clock_leaves 0.15] + [trim_port_clocks $trim_target 12] > 0} {
-  read_route_parasitics
-}
+# The swaps, kept or tried and undone, leave the estimator's parasitics
+# state behind the database, and the constraints read next stopped with
+# EST-0104 (inconsistent parasitics state) on the first run of the trim, so
+# the parasitics are read again.
+size_slow_clock_leaves 0.15
+trim_port_clocks $trim_target 12
+read_route_parasitics
 read_sdc $func_sdc
 repair_electrical
 global_route -start_incremental
