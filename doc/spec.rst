@@ -587,6 +587,8 @@ Port registers
 
 Sign-off holds every register on a port path within 0.5 ns of its clock's mean arrival (0.6 ns in shift) at every corner. The deepest register subtrees put some of them further out: chan_prep's command registers sat 0.542 ns late on full-5's trial. Once the trees are balanced, the port registers of either mode more than 0.15 ns late on estimated wires are taken off their leaves and given a subtree of their own: for each net right below their gate (or below their ungated head), one sg13g2_buf_8 off that net drives a sg13g2_buf_4 for each group of up to 8 of them, and delay cells ahead of the sg13g2_buf_8 bring their mean back to the clock's mean. The sg13g2_buf_8 and its delay cells sit beside the driver of the net above, which so gains one short load. Rules that moved each register one net up at a time, as full-6 did, loaded the nets that took them and delayed the rest of their subtrees: on full-7's clock stage they left the worst port register at +0.341 ns after three passes with the nearest net and at +0.779 ns with the first net that gains enough. The shift mode's port registers are found with ``scan_en`` and ``scan_mode`` held at 1, as the shift constraints hold them: there the reset port reaches the asynchronous resets directly, and ``u_chan_prep.drain[0]`` is one of them. On full-6, which moved the functional mode's registers alone, the move left no port register more than 0.244 ns from the mean on estimated wires, but at sign-off three registers ended 0.524 ns late in the functional mode (``u_coef_store.bist_rdata[23]``) and two 0.630 ns late in shift (``u_chan_prep.drain[0]``) (flow run ``full-6``). The read-back registers lie under ``core_clk_tap_5``'s net, which the macro taps had stretched to 975 x 503 um and which extraction read much slower than the estimate, so they came 0.28 ns later against the mean than estimated; the long-net cuts above take that net's far loads off.
 
+The clock stage still judges port registers on placement estimates, and on this block those estimates miss the read-back subtree by 0.3 to 0.4 ns against routed wires: the read-back gate sits at the W channel's east mouth and its registers along the north edge, and the clock wires, routed on Metal4 and Metal5 only, go round table A's W macro, which closes Metal4 (flow runs ``full-6`` and ``full-7``). The port registers are therefore trimmed once more on routed parasitics, in the global-route stage after its first route and in the ECO on the extracted wires (flow/clock_trim.tcl). The delay cells on the clock path from the root to the worst port register are swapped one at a time among sg13g2_buf_2, sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and sg13g2_dlygate4sd3_1, taking each time the swap that brings the worst port register nearest the mean, until every port register is within 0.3 ns of the mean (0.4 ns for those on a port path in shift only) or no swap helps. A swap is judged by the arrival that it gives at the worst register, measured after the swap, applied to every register below the cell and to the mean in proportion; on full-7b's global-route database 773 registers below one cell moved by -0.496 ns and the mean by -0.0407 ns against -0.0406 ns predicted. A cell above more than a tenth of its clock's registers is not swapped, so that the trunk stays as built, and a swap that takes setup at the slow corner more than 50 ps below the present worst (or below -50 ps) is not taken, because the ECO's setup repair only sizes. The margin of 0.2 ns inside sign-off's limits covers the step from global-route parasitics to extraction (``u_chan_prep.drain[0]`` read 0.07 ns later at sign-off than on full-6's global route) and the wires that the repairs after the trim move. A port register without a clock arrival at the slow corner stops the stage. Ahead of the trim, each buffer driving register clock pins over 150 ps at the slow corner becomes sg13g2_buf_16, as the ECO would do later, because those registers then arrive earlier and the trim must see it.
+
 Ungated registers
 ^^^^^^^^^^^^^^^^^
 
@@ -683,7 +685,7 @@ The global-route stage times on merged parasitics. Within a gcell the global rou
 
 After global routing, slew and capacitance are repaired to 30% and 25% below the kit's limits, because the global-route estimates read low on long nets. A ``sg13g2_nor2_1`` driving the enable of a channel-preparation output gate 775 um away read 2.06 ns there and 2.74 ns extracted, against a limit of 2.51 ns. ``scan_en`` and ``scan_mode`` are freed for this repair, since the resizer skips nets under case analysis. Hold is then repaired with a margin of 0.1 ns in the functional mode and again in the shift mode. The shift constraints can't be read into the session, because their input delays on the reset ports could not be taken off again, so the stage sets the shift mode's differences on top of the functional constraints (both scan ports high, hold from ``rst_n`` and ``axi_aresetn`` timed from the mean register) and removes them afterwards. On full-3's global routes this found the same worst shift-mode path as the shift constraints (-0.141 ns at the fast corner).
 
-Detailed routing starts only from a global route with setup within 50 ps of the target at the slow corner, no overflow, hold met in both modes at the slow and fast corners, and no slew, capacitance or fanout violation at either corner. The global routing stage writes these figures, and the routing stage reads them before it opens the database.
+Detailed routing starts only from a global route with setup within 50 ps of the target at the slow corner, no overflow, hold met in both modes at the slow and fast corners, and no slew, capacitance or fanout violation at either corner. The global routing stage writes these figures, and the routing stage reads them before it opens the database. Overflow is the total of the router's final congestion report, counted on each layer after layer assignment, after the stage's last route. The router's congestion report file lists the edges of its two-dimensional grid that stay over after its extra iterations, and those need not be over on any layer: on full-7b's global-route database (commit 02d40cb) the file listed two edges one horizontal track over, at x 1,318 um under a TopMetal1 strap, while a complete route of the same database read no overflow on any layer, and the two edges kept capacities of 22 and 24 with the Metal3 and Metal5 adjustments at 15%, 10% and 0, so they don't follow the layers' tracks. The count of those edges is written beside the overflow.
 
 Antennas are repaired with sg13g2_antennanp diodes after global routing and again after detailed routing. Wires are estimated throughout with layer values fitted to an extraction of this block, because the technology LEF's values gave half the capacitance and a placement that missed setup by up to 3 ns once routed.
 
@@ -693,6 +695,6 @@ Fill follows the ECO (sg13g2_fill cells only, because the kit's decap cells brea
 
 A timing ECO on the routed database (flow/eco.tcl) runs between detailed routing and fill. A first scripted ECO on the route trial left 838,435 router violations, because a full global route gave every net fresh guides on top of its existing wires. Its earlier stop with DRT-1010 came from extracting parasitics in the same session, which reorders the wires of 822 nets so that the router reads a diagonal segment back. A second script reads the routing stage's SPEF instead, repairs hold and setup with only new and resized cells free to move, and wraps the edits in an incremental global route, so that only the 6,734 nets it touched were routed again. On the route trial it changed 2,048 cells, and the router was still clearing 546 violations in one spot of 120 x 40 um after 12 iterations, where the hold buffers of the register-port staging had landed. On full-2's routed database the same script changed 447 cells, routed 2,261 nets again with no violation and moved setup from -1.287 to -0.741 ns and hold from -0.024 to +0.046 ns (flow run ``full-2``, What followed).
 
-The ECO opens the routed stage with placement estimates and then reads the routing stage's SPEF, so that untouched nets keep their extracted values and a net that an edit changes is estimated again from the placement. The constraints are read once, after the parasitics, because the port delays take as reference the register nearest the mean arrival, chosen when they are read. In order, the ECO splits clock nets over the fanout limit (antenna diodes count as loads), gives each clock leaf whose register pins are over 150 ps at the slow corner a stronger or twin buffer, takes links out of the register tree's delay chain (or adds them) so that the larger of the slow and fast offsets from the core tree's mean is smallest, frees ``scan_en`` and ``scan_mode`` for an electrical repair, repairs hold and setup, and strengthens overloaded drivers: a driver on a failing path with a slew over 0.5 ns, any signal driver over 1.2 ns, and any driver of a macro pin over 0.5 ns gets sg13g2_buf_16 (a buffer is resized, any other cell gets one beside it). The resizer cannot insert repeaters on a net whose wires come from the SPEF, which left the ``bist_rdata`` mux's millimetre-long nets on a ``sg13g2_nand2_2`` or a ``sg13g2_buf_2``. Setup and hold are then repaired again, setup to 0.1 ns above 0 because the changed nets are timed on placement estimates until they are routed (on full-6 a repair to 0 read -0.047 ns once routed and extracted), and hold once more under the shift constraints, because ``scan_mode`` bypasses the reset synchronizers (full-2 missed hold by 0.106 ns from ``rst_n`` and removal by 0.103 ns from ``axi_aresetn`` there). Timing of the result is read in a session of its own (flow/eco_report.tcl), because the shift constraints leave input delays on the reset ports that the functional constraints don't set and OpenSTA can't unset. That session also counts slew and capacitance violations on the extracted wires, and fanout on the database, since OpenSTA's fanout count stopped with a segmentation fault on this design. On full-2's routed database, before the driver limits for all nets and the placement estimates were added, the ECO routed 2,531 nets again with no violation and gave setup -0.774 ns (TNS -70.8 ns), hold +0.044 ns, the register tree 25 ps after the core tree at the slow corner (213 ps before), and 5 slew, 1 capacitance and 1 fanout violation, against 11, 1 and 24 after the earlier ECO (scratch trials on 4 threads, not flow runs). On full-3's routed database the ECO did not finish: its router kept one net short against the top edge of a W macro on Metal4 through 64 iterations and a further attempt from a new global route (flow run ``full-3``, ECO). ``make ECO=0`` then fills and streams the routed database without it.
+The ECO opens the routed stage with placement estimates and then reads the routing stage's SPEF, so that untouched nets keep their extracted values and a net that an edit changes is estimated again from the placement. The constraints are read once, after the parasitics, because the port delays take as reference the register nearest the mean arrival, chosen when they are read. In order, the ECO splits clock nets over the fanout limit (antenna diodes count as loads), gives each clock leaf whose register pins are over 150 ps at the slow corner a stronger or twin buffer, trims the port registers' delay cells on the extracted wires as described under Port registers and then reads the functional constraints again, leaves the register tree's delay chain as the clock stage set it, frees ``scan_en`` and ``scan_mode`` for an electrical repair, repairs hold and setup, and strengthens overloaded drivers: a driver on a failing path with a slew over 0.5 ns, any signal driver over 1.2 ns, and any driver of a macro pin over 0.5 ns gets sg13g2_buf_16 (a buffer is resized, any other cell gets one beside it). The resizer cannot insert repeaters on a net whose wires come from the SPEF, which left the ``bist_rdata`` mux's millimetre-long nets on a ``sg13g2_nand2_2`` or a ``sg13g2_buf_2``. Setup and hold are then repaired again, setup to 0.1 ns above 0 because the changed nets are timed on placement estimates until they are routed (on full-6 a repair to 0 read -0.047 ns once routed and extracted), and hold once more under the shift constraints, because ``scan_mode`` bypasses the reset synchronizers (full-2 missed hold by 0.106 ns from ``rst_n`` and removal by 0.103 ns from ``axi_aresetn`` there). Timing of the result is read in a session of its own (flow/eco_report.tcl), because the shift constraints leave input delays on the reset ports that the functional constraints don't set and OpenSTA can't unset. That session also counts slew and capacitance violations on the extracted wires, and fanout on the database, since OpenSTA's fanout count stopped with a segmentation fault on this design. On full-2's routed database, before the driver limits for all nets and the placement estimates were added, the ECO routed 2,531 nets again with no violation and gave setup -0.774 ns (TNS -70.8 ns), hold +0.044 ns, the register tree 25 ps after the core tree at the slow corner (213 ps before), and 5 slew, 1 capacitance and 1 fanout violation, against 11, 1 and 24 after the earlier ECO (scratch trials on 4 threads, not flow runs). On full-3's routed database the ECO did not finish: its router kept one net short against the top edge of a W macro on Metal4 through 64 iterations and a further attempt from a new global route (flow run ``full-3``, ECO). ``make ECO=0`` then fills and streams the routed database without it.
 
 The SRAMs obstruct Metal1 to Metal4 only, and they bring VDD!, VSS! and VDDARRAY! up on Metal4 as stripes over their full height, with obstructions between the stripes. The router blocks its grid inside an obstruction, but a supply pin is another net's shape to it, which only costs. A macro is 118.78 um tall, so with its lower edge on the row grid its upper edge lies 0.08 um below a Metal5 track (table B's W row ends at 1328.38 um, and the track is at 1328.46 um). A Metal5 wire on that track is legal, but the Metal4 pad of a via there reaches 0.145 um down, 0.065 um into the stripes. In full-3's ECO the net ``_085738_`` ran its last 115 um east along that track, because the tracks north of it were full, and the router only moved its via from stripe to stripe. The net's guide never crossed the macro, and no cell stood in a keep-out. With that track closed, another net of the same channel put its via on the next track down, inside the macro on a VSS! stripe (flow run ``full-3-eco``). We therefore obstruct each supply stripe on Metal4, over its width and Metal4 spacing on either side, and close each Metal5 track that lies outside a north or south edge by less than the pad's reach plus Metal4 spacing (0.355 um) with an obstruction as wide as a wire, over the macro's width and 0.355 um beyond. That is one track at each of the twelve edges. The power-grid stage makes these obstructions (flow/macro_metal.tcl), and the ECO makes them on a database built before. No wire of full-3's routed database touches them. With a Metal4 obstruction over each whole SRAM and the edge tracks closed, the ECO's router cleared full-3's routed database at its eleventh iteration, where it had kept 2 violations through 64 before; that run was stopped in its first antenna round, before extraction and its timing report. The whole-macro obstruction was then narrowed to the stripes, which leaves open what the macro itself leaves open (it made no difference to global routing in flow run ``full-4``). The narrower form has not been through detailed routing yet.
