@@ -75,7 +75,7 @@ proc size_slow_clock_leaves {limit} {
     if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]
         && [[$driver getMaster] getName] ne "sg13g2_buf_16"} {
       puts [format "clock leaf %s: %.3f ns, %s to sg13g2_buf_16" [$net getName] $worst [[$driver getMaster] getName]]
-      replace_cell [$driver getName] sg13g2_buf_16
+      trim_swap $driver sg13g2_buf_16
       incr sized
     } else {
       puts [format "clock leaf %s: %.3f ns, left to the ECO" [$net getName] $worst]
