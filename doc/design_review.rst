@@ -142,3 +142,48 @@ The plan was reviewed before design work began, from the statement of work and t
      - low
      - The macro taps estimate the parasitics after their direct connection (ba8d278). The retry stays as it is and is listed as a weakness; no insertion stopped on full-7.
      - The clock stage's log of flow run ``full-7`` has no ``insert_buffer on`` line, so no insertion stopped there
+   * - DR-27
+     - The port trim on routed parasitics (flow/clock_trim.tcl) could put delay on the always-on tree or change what stops in idle.
+     - low
+     - None needed. A swap changes the master of a delay cell already in place and never crosses a gate, so nothing new runs in idle. The 26 always-on delay cells that it may swap differ by about 2 uW each between masters and an ungated leaf sized to sg13g2_buf_16 by about 13 uW (slow-corner Liberty tables, an estimate).
+     - Sessions on a copy of full-7b's global-route database (02d40cb) that listed the cells the trim may swap; the power-ratio run of the routed run that carries the trim
+   * - DR-28
+     - The trim finds the shift mode's port registers with ``scan_en`` and ``scan_mode`` at 1. If it left them otherwise, every later repair would time the wrong mode.
+     - medium
+     - None needed. Both ports end at 0, as the functional constraints set them, and a register in both sets gets the functional limit.
+     - Sessions on the same copy: 871 port registers judged, 163 of them on a port path in shift only (limit 0.6 ns)
+   * - DR-29
+     - A swap moves every register below the cell, crossing registers among them, by up to 0.55 ns at the slow corner and 0.23 ns at the fast corner, and the trim read neither setup nor hold. On the copy one swap on ``u_table_ctrl``'s ungated head took hold into the core from +0.106 to -0.064 ns (fast), and the trim as the stage ran it took the worst hold from +0.024 to -0.047 ns on scan paths out of the read-back registers.
+     - medium
+     - A swap that takes setup at the slow corner more than 50 ps below the present worst, or below -50 ps, is not taken (5d494ec), because the ECO's setup repair only sizes. Hold is left to the hold repairs that follow the trim in both stages and both modes.
+     - Global-route and ECO figures of the routed run that carries the trim; hold is judged by the routing gate and by sign-off
+   * - DR-30
+     - A tenth of the core clock's registers (943) admits the unit balancing chains (``u_chan_prep`` 803 registers, lane 0's fourth gate 773), and on the copy one such swap took setup from +0.022 to -0.429 ns. When the worst port register has no cell that may be swapped above it, the trim ends for all port registers (116 of 871 have none, the AXI read data among them).
+     - medium
+     - The setup floor of DR-29 refuses such a swap. The stop on a register that no swap can help stays and is listed as a weakness; those registers sat within +0.045 and -0.129 ns of the mean on the copy.
+     - Sessions on the copy that swapped ``clock_delay_3938825``; the trim's log lines in the global-route and ECO logs
+   * - DR-31
+     - A port register or clock with no arrival at the slow corner was left out silently, a swap that did not take was counted as done, and no flow step judged the trim's result.
+     - medium
+     - Only registers are taken as port registers, one without an arrival stops the stage, and every swap is checked (5d494ec, 84a0490). The global route writes the worst port register and its offset to its figures. Neither the routing gate nor the ECO's report judges it; sign-off does, and that is listed as a weakness.
+     - A session on the copy in which the earlier set (with clock-gate enables, antenna diodes and the top instance) stopped the trim, and the register set passed with 871
+   * - DR-32
+     - Swaps that are tried and undone leave the estimator's parasitics state behind the database, and the global route read its parasitics again only after a kept swap, so a trim that keeps none would stop the electrical repair with EST-0104. Reproduced on the copy.
+     - medium
+     - The global route reads its parasitics again after the trim whatever it kept (5d494ec). In the ECO the resizer has already run, and it runs again after a kept swap.
+     - Flow run ``full-8``'s global route, which read its parasitics after the trim and ran on
+   * - DR-33
+     - In the global-route stage the swaps come before the incremental route starts, so the router does not follow them: a swapped cell keeps its nets' first routes with its pins at new offsets, and a wider cell overlaps its neighbours until the legalizer moves them.
+     - low
+     - None. Cells that the legalizer moves are routed again, and the detailed router follows the first routes' guides within their gcells.
+     - Detailed routing of the routed run that carries the trim
+   * - DR-34
+     - In the ECO, the nets of every cell that the trim tries are marked for routing again even when the swap is undone, and the swapped cells are legalized with no limit on how far they move, after the trim has measured them on their old wires. The trim's result after the ECO's routing is first measured by sign-off.
+     - low
+     - None; listed as a weakness.
+     - Sign-off's clocks check of the routed run that carries the trim
+   * - DR-35
+     - The ECO timed its repairs after the trim against the reference register chosen when the constraints were read before it, and a swap can move that register by up to 0.5 ns against the mean.
+     - low
+     - The ECO reads the functional constraints again after a kept swap (5d494ec).
+     - The ECO log of the routed run that carries the trim
