@@ -50,8 +50,41 @@ proc strengthen_slow_clock_leaves {limit prefix} {
         puts "clock leaf [$net getName]: one load at [format %.3f $worst] ns, left"
         continue
       }
-      # The half whose centre lies farther from the driver goes to the twin
+      # Loads gathered far from their driver get a buffer of their own at
+      # their centre, which the driver's long wire then feeds: on full-8's
+      # global route a port subtree's sg13g2_buf_16 drove six u_coef_store
+      # registers 540 um away at 0.524 ns (slow), and a twin would have left
+      # half of them on the long wire.
       lassign [$driver getLocation] dx dy
+      set xs {}
+      set ys {}
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set cx [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+      set cy [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+      set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+      set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      if {$distance > 150 * $dbu && $span < $distance / 2} {
+        set far_buffer [odb::dbInst_create $block [$driver getMaster] ${prefix}_far_$changed]
+        set far_net [odb::dbNet_create $block ${prefix}_far_net_$changed]
+        $far_net setSigType CLOCK
+        [$far_buffer findITerm A] connect $net
+        [$far_buffer findITerm X] connect $far_net
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $far_net
+        }
+        $far_buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
+        $far_buffer setPlacementStatus PLACED
+        puts [format "clock leaf %s: %d loads %.0f um from the driver at %.3f ns, a buffer at their centre" \
+          [$net getName] [llength $loads] [expr {$distance / $dbu}] $worst]
+        incr changed
+        continue
+      }
+      # The half whose centre lies farther from the driver goes to the twin
       set far {}
       set far_distance -1
       foreach half [split_group_once $loads] {
