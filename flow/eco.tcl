@@ -116,7 +116,15 @@ source [file join [file dirname [info script]] clock_trim.tcl]
 # The port delays count from the register nearest the mean, chosen when the
 # constraints are read, and a swap can move that register, so the functional
 # constraints are read again after one.
-if {[trim_port_clocks $trim_target 12] > 0} {
+# The extracted wires read what sign-off reads (within 10 ps on full-6), so
+# the target here is 0.4 ns, 0.1 ns inside the limit for the wires that the
+# ECO routes again. Each swap tried marks the cell's nets for routing again,
+# even when it is undone: on full-6's routed database a target of 0.3 ns
+# went on to a fourth pass that tried every cell above a register it could
+# not help, and the router then kept one Metal2 short between two clock
+# nets through its later iterations.
+set eco_trim_target 0.4
+if {[trim_port_clocks $eco_trim_target 12] > 0} {
   repair_design
   read_sdc $func_sdc
 }
