@@ -121,8 +121,8 @@ source [file join [file dirname [info script]] clock_trim.tcl]
 # ECO routes again. Each swap tried marks the cell's nets for routing again,
 # even when it is undone: on full-6's routed database a target of 0.3 ns
 # went on to a fourth pass that tried every cell above a register it could
-# not help, and the router then kept one Metal2 short between two clock
-# nets through its later iterations.
+# not help, and the router's second route after the antenna repair then
+# needed 21 iterations to clear one Metal2 short between two clock nets.
 set eco_trim_target 0.4
 if {[trim_port_clocks $eco_trim_target 12] > 0} {
   repair_design
