@@ -9,7 +9,33 @@ set flow_dir [file dirname [file normalize [info script]]]
 
 set ::clock_tree_built 1
 set dir [stage_dir eco]
-open_stage_unconstrained detail_route
+
+# Rounds
+# The setup repair below times the nets that it changes on placement
+# estimates until they are routed, and once routed and extracted they can
+# read worse: on full-8 the first round ended at +0.101 ns in its session
+# and at -0.106 ns on its own extraction, on two endpoints in lane 1. When a
+# round's extracted timing misses setup or hold, the next round opens that
+# round's database and extraction and repairs again, without the clock
+# edits, which the first round has made; three rounds at most. A second
+# round with the first round's setup margin of 0.1 ns ended at +0.101 ns in
+# its session and at -0.013 ns extracted (a trial on full-8's ECO database),
+# so the later rounds aim 0.2 ns above 0. Each round's figures are kept
+# (roundN_*).
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_rounds 3
+set setup_margin [expr {$eco_round == 1 ? 0.1 : 0.2}]
+if {$eco_round == 1} {
+  set source_stage detail_route
+} else {
+  set source_stage eco
+  foreach name {eco.txt figures.txt electrical.txt setup_paths.txt setup_endpoints.txt hold_paths.txt} {
+    if {[file exists [file join $dir $name]]} {
+      file rename -force [file join $dir $name] [file join $dir round[expr {$eco_round - 1}]_$name]
+    }
+  }
+}
+open_stage_unconstrained $source_stage
 set block [ord::get_db_block]
 
 # Extracted parasitics
@@ -17,8 +43,8 @@ set block [ord::get_db_block]
 # Extraction in this session would reorder every wire and drop the router's
 # patches, and the router then stops with DRT-1010 on wires that turn into an
 # off-grid pin (822 nets on the route trial).
-set routed_db [file join $build detail_route $design.odb]
-set spef [file join $build detail_route $design.spef]
+set routed_db [file join $build $source_stage $design.odb]
+set spef [file join $build $source_stage $design.spef]
 if {![file exists $spef] || [file mtime $spef] < [file mtime $routed_db]} {
   error "$spef is missing or older than $routed_db"
 }
@@ -100,8 +126,10 @@ set_case_analysis 0 $scan_ports
 # means is reported, not judged. The ECO therefore leaves that delay alone:
 # its former rebalancing looked for the axi_delay chain of the earlier tree
 # and stopped the ECO on full-5's trial route, whose tree has none.
-split_wide_clock_nets eco_clock_split
-strengthen_slow_clock_leaves 0.15 eco_clock_twin
+if {$eco_round == 1} {
+  split_wide_clock_nets eco_clock_split
+  strengthen_slow_clock_leaves 0.15 eco_clock_twin
+}
 
 repair_design
 
@@ -124,7 +152,7 @@ source [file join [file dirname [info script]] clock_trim.tcl]
 # not help, and the router's second route after the antenna repair then
 # needed 21 iterations to clear one Metal2 short between two clock nets.
 set eco_trim_target 0.4
-if {[trim_port_clocks $eco_trim_target 12] > 0} {
+if {$eco_round == 1 && [trim_port_clocks $eco_trim_target 12] > 0} {
   repair_design
   read_sdc $func_sdc
 }
@@ -138,9 +166,19 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 # The changed nets are timed on placement estimates until they are routed.
 # On full-6 (c4d22c2) the repair stopped at +0.002 ns and the rerouted
 # nets read -0.047 ns once extracted, so it aims 0.1 ns above 0.
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -setup_margin 0.1
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -setup_margin $setup_margin
 if {[strengthen_slow_drivers 0.5 1.2 0.5 eco_drive] > 0} {
-  repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -setup_margin 0.1
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -setup_margin $setup_margin
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+}
+# From the second round on, a path that sizing can't bring to the margin may
+# take buffers, on its worst endpoints only and at most 0.1% of the cells.
+# On full-8's ECO database the path that was left runs through
+# sg13g2_a221oi_1 gates (the kit has no stronger a221oi) that drive three
+# loads at 0.51 ns of slew, and a second and third round of sizing alone
+# read -0.013 and -0.073 ns once extracted (trials on that database).
+if {$eco_round > 1 && [sta::worst_slack -max] < $setup_margin} {
+  repair_timing -setup -repair_tns 0 -skip_buffer_removal -setup_margin $setup_margin -max_buffer_percent 0.1
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 }
 puts [format "after the functional repair: setup %.3f ns (TNS %.1f), hold %.3f ns (TNS %.2f)" {*}[slack_figures]]
@@ -252,3 +290,24 @@ write_spef $spef
 # Timing on the extracted wires, in a session with the functional
 # constraints alone
 exec openroad -exit -no_init [file join $flow_dir eco_report.tcl] >@ stdout 2>@ stderr
+
+# The next round where this one missed setup or hold on its extraction
+if {$eco_round < $eco_rounds} {
+  set after [dict create]
+  set channel [open [file join $dir eco.txt]]
+  foreach line [split [string trim [read $channel]] \n] {
+    dict set after [lindex $line 0] [lindex $line 1]
+  }
+  close $channel
+  foreach name {setup_wns_after_ns hold_wns_after_ns} {
+    if {![dict exists $after $name] || ![string is double -strict [dict get $after $name]]} {
+      error "eco.txt has no $name line"
+    }
+  }
+  if {[dict get $after setup_wns_after_ns] < 0 || [dict get $after hold_wns_after_ns] < 0} {
+    puts [format "ECO round %d on its extraction: setup %.3f ns, hold %.3f ns; next round" \
+      $eco_round [dict get $after setup_wns_after_ns] [dict get $after hold_wns_after_ns]]
+    set ::env(ECO_ROUND) [expr {$eco_round + 1}]
+    exec openroad -exit -no_init [file join $flow_dir eco.tcl] >@ stdout 2>@ stderr
+  }
+}

@@ -50,11 +50,13 @@ proc strengthen_slow_clock_leaves {limit prefix} {
         puts "clock leaf [$net getName]: one load at [format %.3f $worst] ns, left"
         continue
       }
-      # Loads gathered far from their driver get a buffer of their own at
-      # their centre, which the driver's long wire then feeds: on full-8's
-      # global route a port subtree's sg13g2_buf_16 drove six u_coef_store
-      # registers 540 um away at 0.524 ns (slow), and a twin would have left
-      # half of them on the long wire.
+      # Loads gathered far from their driver get a buffer of their own,
+      # halfway between the driver and their centre: on full-8's global
+      # route a port subtree's sg13g2_buf_16 drove six u_coef_store
+      # registers 542 um away at 0.524 ns (slow), and a twin would have left
+      # half of them on the long wire. With the buffer at their centre
+      # (full-8's first ECO), its input read 181 ps at the typical corner at
+      # the end of the 542 um wire.
       lassign [$driver getLocation] dx dy
       set xs {}
       set ys {}
@@ -77,9 +79,9 @@ proc strengthen_slow_clock_leaves {limit prefix} {
           $iterm disconnect
           $iterm connect $far_net
         }
-        $far_buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
+        $far_buffer setLocation [expr {round(($cx + $dx) / 2)}] [expr {round(($cy + $dy) / 2)}]
         $far_buffer setPlacementStatus PLACED
-        puts [format "clock leaf %s: %d loads %.0f um from the driver at %.3f ns, a buffer at their centre" \
+        puts [format "clock leaf %s: %d loads %.0f um from the driver at %.3f ns, a buffer halfway" \
           [$net getName] [llength $loads] [expr {$distance / $dbu}] $worst]
         incr changed
         continue
