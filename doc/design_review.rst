@@ -146,7 +146,7 @@ The plan was reviewed before design work began, from the statement of work and t
      - The port trim on routed parasitics (flow/clock_trim.tcl) could put delay on the always-on tree or change what stops in idle.
      - low
      - None needed. A swap changes the master of a delay cell already in place and never crosses a gate, so nothing new runs in idle. The 26 always-on delay cells that it may swap differ by about 2 uW each between masters and an ungated leaf sized to sg13g2_buf_16 by about 13 uW (slow-corner Liberty tables, an estimate).
-     - Sessions on a copy of full-7b's global-route database (02d40cb) that listed the cells the trim may swap; the power-ratio run of the routed run that carries the trim
+     - Sessions on a copy of full-7b's global-route database (02d40cb) that listed the cells the trim may swap. On flow run ``full-8`` the trim swapped one delay cell below the read-back gate, and ``make power-ratio`` read idle at 7.20% and half load at 54.84% of full load (the estimate at the clock stage had been 54.84%)
    * - DR-28
      - The trim finds the shift mode's port registers with ``scan_en`` and ``scan_mode`` at 1. If it left them otherwise, every later repair would time the wrong mode.
      - medium
@@ -156,12 +156,12 @@ The plan was reviewed before design work began, from the statement of work and t
      - A swap moves every register below the cell, crossing registers among them, by up to 0.55 ns at the slow corner and 0.23 ns at the fast corner, and the trim read neither setup nor hold. On the copy one swap on ``u_table_ctrl``'s ungated head took hold into the core from +0.106 to -0.064 ns (fast), and the trim as the stage ran it took the worst hold from +0.024 to -0.047 ns on scan paths out of the read-back registers.
      - medium
      - A swap that takes setup at the slow corner more than 50 ps below the present worst, or below -50 ps, is not taken (5d494ec), because the ECO's setup repair only sizes. Hold is left to the hold repairs that follow the trim in both stages and both modes.
-     - Global-route and ECO figures of the routed run that carries the trim; hold is judged by the routing gate and by sign-off
+     - Flow run ``full-8``: hold +0.075 ns at the fast corner in both modes on the global route after the trim, and +0.050 ns at sign-off; setup at sign-off met after the ECO's rounds (``full-8b``)
    * - DR-30
      - A tenth of the core clock's registers (943) admits the unit balancing chains (``u_chan_prep`` 803 registers, lane 0's fourth gate 773), and on the copy one such swap took setup from +0.022 to -0.429 ns. When the worst port register has no cell that may be swapped above it, the trim ends for all port registers (116 of 871 have none, the AXI read data among them).
      - medium
      - The setup floor of DR-29 refuses such a swap. The stop on a register that no swap can help stays and is listed as a weakness; those registers sat within +0.045 and -0.129 ns of the mean on the copy.
-     - Sessions on the copy that swapped ``clock_delay_3938825``; the trim's log lines in the global-route and ECO logs
+     - Sessions on the copy that swapped ``clock_delay_3938825``. On flow run ``full-8`` the global route's trim ended after one swap with the worst port register at -0.280 ns, and the ECO's found every port register within its target and swapped nothing
    * - DR-31
      - A port register or clock with no arrival at the slow corner was left out silently, a swap that did not take was counted as done, and no flow step judged the trim's result.
      - medium
@@ -171,19 +171,19 @@ The plan was reviewed before design work began, from the statement of work and t
      - Swaps that are tried and undone leave the estimator's parasitics state behind the database, and the global route read its parasitics again only after a kept swap, so a trim that keeps none would stop the electrical repair with EST-0104. Reproduced on the copy.
      - medium
      - The global route reads its parasitics again after the trim whatever it kept (5d494ec). In the ECO the resizer has already run, and it runs again after a kept swap.
-     - Flow run ``full-8``'s global route, which read its parasitics after the trim and ran on
+     - Reproduced on the copy; flow run ``full-8``'s global route kept a swap, read its parasitics again and ran to its end
    * - DR-33
      - In the global-route stage the swaps come before the incremental route starts, so the router does not follow them: a swapped cell keeps its nets' first routes with its pins at new offsets, and a wider cell overlaps its neighbours until the legalizer moves them.
      - low
      - None. Cells that the legalizer moves are routed again, and the detailed router follows the first routes' guides within their gcells.
-     - Detailed routing of the routed run that carries the trim
+     - Detailed routing of flow run ``full-8``: no router violation after the first route and three antenna rounds
    * - DR-34
      - In the ECO, the nets of every cell that the trim tries are marked for routing again even when the swap is undone, and the swapped cells are legalized with no limit on how far they move, after the trim has measured them on their old wires. The trim's result after the ECO's routing is first measured by sign-off.
      - low
      - None; listed as a weakness.
-     - Sign-off's clocks check of the routed run that carries the trim
+     - Sign-off's clocks check of flow runs ``full-8`` and ``full-8b``: port skew 0.333 ns (functional) and 0.454 ns (shift) at the slow corner. The ECO's trim swapped nothing there, so the weakness was not exercised on a flow run; on full-6's routed database (a trial) the router took 21 iterations to clear one Metal2 short between two clock nets whose cells the trim had tried
    * - DR-35
      - The ECO timed its repairs after the trim against the reference register chosen when the constraints were read before it, and a swap can move that register by up to 0.5 ns against the mean.
      - low
      - The ECO reads the functional constraints again after a kept swap (5d494ec).
-     - The ECO log of the routed run that carries the trim
+     - The trial on full-6's routed database, whose ECO ran before this fix: its hold repair put a sg13g2_dlygate4sd3_1 on the ``bist_en`` path and setup read -0.350 ns at sign-off. Flow run ``full-8``'s ECO kept no swap, so it did not read the constraints again

@@ -2,11 +2,11 @@
 
 mimo_det is the 2x2 MIMO sphere-decoding detector of a powerline modem, built as a clock-gated hard macro in IHP SG13G2 at 150 MHz. It takes one received subcarrier every four cycles, whitens and rotates it with a per-group table prepared on the block, runs a K-best search (K = 4) over the four real levels in two lanes, and returns up to 16 max-log LLRs of 6 bits. The channel tables sit in six single-port SRAM macros, written by the block's own channel-preparation unit from estimates that firmware loads over AXI4-Lite.
 
-![Routed layout, flow run full-6](runs/full6_final.png)
+![Routed layout, flow run full-8b](runs/full8_final.png)
 
-The design is not signed off. Release 1.0 is flow run full-6 (runs/full-6.rst): `make signoff SIGNOFF_ARGS=--record` in a clean clone with an empty `build/`, with synthesis and placement at e1034b1, the clock stage at 7cf85ea, global and detailed routing at c4d22c2 and the ECO and final stage at 1f8e70a, and sign-off at 7023930. Sign-off passed 28 checks, DRC, LVS, IR drop, slack in both modes at every corner, the electrical limits, the gate-level bench and the power grid among them, and failed one: the core clock's port skew, 0.524 ns at the slow corner against 0.5 ns (0.630 ns in shift against 0.6 ns) on a few registers behind ports. Its verdict was SIGNOFF FAIL because the pending row for clocks had been taken out ahead of the run; with the row back in signoff/pending that miss is listed. Of the own checks, utilization, views, topmetal2, scan-shift, reset-xprop and power-ratio pass, and clock-report fails on 35 clock-network pins over 150 ps at the typical corner (no register or macro clock pin among them). Both misses are listed under Open items with their best figure and cause.
+Flow run full-8b (runs/full-8.rst) is the best routed run: `make signoff SIGNOFF_ARGS=--record` with synthesis, placement and the clock stage copied from the build of full-7b (their content stamps equal those of the head), global and detailed routing at 7f0e875, and the ECO, the final stage and sign-off at 30480cb. Its sign-off passed every check on the design, slack in both modes at every corner and the port skew among them, and its verdict was SIGNOFF FAIL only because signoff/pending still listed the clocks item, which sign-off then had nothing to hold against ("nothing fails under the pending row mimo_det:clocks: remove the row"); the row is out since 3e3d870. Of the own checks, clock-report fails on 5 clock-network pins over 150 ps at the typical corner (none a register or macro clock pin), and the others pass. The block is therefore not signed off: SIGNOFF PASS has not yet been seen on one `make signoff`. A clean `make signoff` from an empty `build/` at 3e3d870 (full-9) was started to give that verdict and to serve as the release run; it had not finished when this was written.
 
-The flow at the head of the repository builds a different clock stage from full-6's: long clock nets are cut and repeated, clock buffers are sized by their estimated slew, and late port registers of both modes get subtrees of their own. Its run, full-7 (commit e4c1040, runs/full-7.rst), stopped at the routing gate after global routing (setup -0.053 ns against -0.05 ns, two gcells one track over), so it has no routed database and no sign-off, and `make` from the head rebuilds that flow, not full-6's. On global-route parasitics it cut the clock-network pins over 200 ps at the slow corner from 240 to 58 but left the read-back registers +0.548 ns from the mean, so it does not close port skew either.
+Release 1.0 is still flow run full-6 (runs/full-6.rst), built from commit 2254156, which failed sign-off on the core clock's port skew (0.524 ns at the slow corner against 0.5 ns, 0.630 ns in shift against 0.6 ns). full-8b closes that miss with 0.333 ns and 0.454 ns.
 
 ## Targets and results
 
@@ -57,9 +57,10 @@ Since full-3 (`make signoff ECO=0` at 9c38169, SIGNOFF OPEN with setup -1.259 ns
 
 ## Open items
 
-- **Port skew (sign-off, clocks).** full-6's sign-off found three core-clock registers behind ports 0.524 ns from the mean arrival at the slow corner (`u_coef_store.bist_rdata[23]` the worst, against 0.5 ns) and, in shift, `u_chan_prep.drain[0]` at 0.630 ns (against 0.6 ns). The clock stage moves port registers more than 0.25 ns late up their own subtree (flow/clock_ports.tcl) and left none over +0.244 ns on estimated wires; extraction then put the trees 0.17 ns earlier on the whole while these registers stayed late. The same move in the ECO on extracted wires (commit 173afd4) moved 120 registers under 17 buffers, but the router then stalled at 4 Metal4 shorts between a rerouted clock net and the bottom edge of table A's W macro, so it was taken out (9ff02e1). A third attempt, full-7 (e4c1040), rebuilt the clock stage: the tap net above the read-back registers had been stretched 975 um by the macro taps and read far slower once extracted, so long clock nets are now cut and macro taps fed through repeaters, the shift mode's port registers count too, and late port registers get subtrees of their own with delay cells ahead. It left every port register within 0.321 ns of the mean on the clock stage's estimate, but on its global route's parasitics the read-back registers that the stage had left in place read +0.548 ns (`u_coef_store.bist_rdata[35]`), and the routing gate refused that global route, so sign-off was not reached. Three well-founded attempts have now missed, so the item stays listed with full-6's 0.524 ns (0.630 ns in shift) as its best figure. What limits it is that the clock stage judges port registers on placement estimates, which miss the read-back subtree by 0.3 to 0.4 ns against routed wires on both full-6 and full-7; the correction belongs on global-route parasitics. Listed in signoff/pending.
-- **Clock-network slew (own check).** `make clock-report` judges every pin of the clock network at the typical corner, which is stricter than sign-off's register and macro clock pins. On full-6 35 pins are over 150 ps: inputs of the delay cells that balance the units (up to 400 ps behind a sg13g2_dlygate4sd3_1), clock-gate CLK pins on long trunk nets and one branch buffer input. full-7's clock stage cuts the nets above the leaves that span more than 1,200 um and sizes every clock buffer up while its worst load reads over 200 ps at the slow corner on the estimate. On global-route parasitics at the slow corner (scripts/clock_estimate.tcl) that took the clock-network pins over 200 ps from 240 (full-6's global route, c4d22c2) to 58 (full-7, e4c1040), the worst now a register leaf of a port subtree (0.576 ns), but full-7 was not routed, so the typical-corner check on extracted wires has not run on it. A tighter limit on long nets put 0.20 mW more on the always-on tree, which the half-load power target (54.66% of full load on full-6's `make power-ratio`, sign-off at 7023930, against 55%) cannot take. Listed in signoff/pending.
-- **Routing gate.** Detailed routing starts only from a global route with setup within -0.05 ns, no overflow, hold met in both modes and no slew, capacitance or fanout violation (flow/route_gate.tcl). full-6's global route met it at c4d22c2 (setup -0.036 ns, hold +0.077 ns, no overflow). Setup then came out 0.12 ns worse once extracted (-0.157 ns), which the ECO repaired. full-7's global route missed it at e4c1040 (setup -0.053 ns from `bist_en` into the enable of `u_table_ctrl.u_entry_gate`, whose clock came 0.14 ns earlier after a trunk buffer was sized up past the balancing, and two gcells one track over). The trunk now keeps its sizes after the balancing (02d40cb), and the global route of that commit (full-7b) met setup at +0.022 ns, but two gcells stayed one horizontal track over, one again at the W channel's mouth, so it would be refused as well.
+- **Port skew (sign-off, clocks): met on full-8b.** The clock stage places the port registers on placement estimates, which on this block miss the read-back subtree of `u_coef_store` by 0.3 to 0.4 ns against routed wires (its gate sits at the W channel's mouth and its registers along the north edge, and the clock wires go round table A's W macro). full-6 missed at sign-off with 0.524 ns (0.630 ns in shift), and three attempts in the clock stage and the ECO did not close it (runs/full-6.rst, runs/full-7.rst). The port registers are now trimmed on routed parasitics, in the global route and again in the ECO on the extracted wires, by swapping the delay cells above the worst one (flow/clock_trim.tcl). full-8b's sign-off read 0.333 ns in the functional mode and 0.454 ns in shift at the slow corner, every other corner lower.
+- **Clock-network slew (own check).** `make clock-report` judges every pin of the clock network at the typical corner, which is stricter than sign-off's register and macro clock pins (91.4 ps on full-8b against 150 ps). On full-8b 5 pins are over 150 ps, against 35 on full-6: a delay cell on `core_clk_tap_5`'s net (166 ps), the clock pins of two chan_prep output gates behind a sg13g2_buf_16 group net (156 and 155 ps), `u_coef_store`'s unit gate (154 ps) and an antenna diode on a clock net (154 ps). Sizing those nets' buffers one step up on the extracted wires was run in a session of its own on full-8's final database but not put in the flow, because three of them are always on and half load is at 54.84% of full load against 55% (full-8's `make power-ratio`); its effect on the clock report was not measured. Listed in signoff/pending.
+- **Routing gate.** Detailed routing starts only from a global route with setup within -0.05 ns, no overflow, hold met in both modes and no slew, capacitance or fanout violation (flow/route_gate.tcl). Overflow is the total of the router's final congestion report after layer assignment: on full-7b's global route the router's congestion report file listed two edges of its two-dimensional grid one track over, which a complete route of the same database read as no overflow on any layer (runs/full-8.rst). full-8's global route met the gate at 7f0e875 (setup +0.022 ns, hold +0.075 ns, no overflow). Setup then read -0.121 ns once routed and extracted, which the ECO's three rounds took to +0.096 ns.
+- **ECO rounds.** The ECO's setup repair times the nets that it changes on placement estimates until they are routed, and on full-8 its first round ended at +0.101 ns in its session and -0.106 ns extracted, on two lane-1 endpoints behind sg13g2_a221oi_1 gates. Up to three rounds now run, each on the last one's extraction; full-8b needed all three (-0.107, -0.032, +0.096 ns). A fourth would not run, so a run whose third round still misses ends with the miss.
 - **Detailed placement aim.** The +0.3 ns aim at detailed placement is missed by 35 ps on full-6 (+0.265 ns on the smaller outline; +0.292 ns on the outline of full-5).
 - **Flow and sign-off timing** agree within 5 ps on full-3's final database (run flow-io, commit 791ae6a) since the flow reads the flow platform's standard-cell Liberty, as sign-off does, and scales each corner's capacitance as sign-off's extraction does (runs/flow-io.rst). On full-6 the ECO read +0.010 ns and sign-off +0.0098 ns.
 - **Clock report.** The offset between the two trees' mean arrivals is reported, not judged, because every crossing is timed with both trees' real arrivals and the chip's 100 ps port skew in its uncertainty, so the crossings' slack decides.
