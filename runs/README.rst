@@ -186,3 +186,23 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - not routed
      - 1.417
      - `full-7 <full-7.rst>`_
+   * - full-8
+     - e1034b1 (synthesis and placement), 02d40cb (clock stage), both copied from full-7b's build; 7f0e875 (global and detailed route); 8e8d766 (ECO, final, sign-off)
+     - ``make signoff``; SIGNOFF FAIL on setup (two lane-1 endpoints) and on the clocks row left in signoff/pending, with every clocks item met (port skew 0.333 ns, 0.454 ns in shift)
+     - +0.022 (global route, merged parasitics); -0.121 (detailed route, extracted); -0.106 (after the ECO, sign-off)
+     - 0; -0.57; -0.13
+     - +0.075; -0.001; +0.050
+     - none (router's final report)
+     - 0
+     - 1.419
+     - `full-8 <full-8.rst>`_
+   * - full-8b
+     - full-8's build up to detailed routing; 30480cb (ECO in rounds, final), 3e3d870 (sign-off)
+     - ``make signoff`` again in the same clone; see the record for the verdict
+     - +0.096 (after the ECO's third round, extracted)
+     - 0
+     - +0.051
+     - none
+     - 0
+     - 1.419
+     - `full-8 <full-8.rst>`_
