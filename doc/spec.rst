@@ -587,7 +587,7 @@ Port registers
 
 Sign-off holds every register on a port path within 0.5 ns of its clock's mean arrival (0.6 ns in shift) at every corner. The deepest register subtrees put some of them further out: chan_prep's command registers sat 0.542 ns late on full-5's trial. Once the trees are balanced, the port registers of either mode more than 0.15 ns late on estimated wires are taken off their leaves and given a subtree of their own: for each net right below their gate (or below their ungated head), one sg13g2_buf_8 off that net drives a sg13g2_buf_4 for each group of up to 8 of them, and delay cells ahead of the sg13g2_buf_8 bring their mean back to the clock's mean. The sg13g2_buf_8 and its delay cells sit beside the driver of the net above, which so gains one short load. Rules that moved each register one net up at a time, as full-6 did, loaded the nets that took them and delayed the rest of their subtrees: on full-7's clock stage they left the worst port register at +0.341 ns after three passes with the nearest net and at +0.779 ns with the first net that gains enough. The shift mode's port registers are found with ``scan_en`` and ``scan_mode`` held at 1, as the shift constraints hold them: there the reset port reaches the asynchronous resets directly, and ``u_chan_prep.drain[0]`` is one of them. On full-6, which moved the functional mode's registers alone, the move left no port register more than 0.244 ns from the mean on estimated wires, but at sign-off three registers ended 0.524 ns late in the functional mode (``u_coef_store.bist_rdata[23]``) and two 0.630 ns late in shift (``u_chan_prep.drain[0]``) (flow run ``full-6``). The read-back registers lie under ``core_clk_tap_5``'s net, which the macro taps had stretched to 975 x 503 um and which extraction read much slower than the estimate, so they came 0.28 ns later against the mean than estimated; the long-net cuts above take that net's far loads off.
 
-The clock stage still judges port registers on placement estimates, and on this block those estimates miss the read-back subtree by 0.3 to 0.4 ns against routed wires: the read-back gate sits at the W channel's east mouth and its registers along the north edge, and the clock wires, routed on Metal4 and Metal5 only, go round table A's W macro, which closes Metal4 (flow runs ``full-6`` and ``full-7``). The port registers are therefore trimmed once more on routed parasitics, in the global-route stage after its first route and in the ECO on the extracted wires (flow/clock_trim.tcl). The delay cells on the clock path from the root to the worst port register are swapped one at a time among sg13g2_buf_2, sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and sg13g2_dlygate4sd3_1, taking each time the swap that brings the worst port register nearest the mean, until every port register is within 0.3 ns of the mean (0.4 ns for those on a port path in shift only) or no swap helps. A swap is judged by the arrival that it gives at the worst register, measured after the swap, applied to every register below the cell and to the mean in proportion; on full-7b's global-route database 773 registers below one cell moved by -0.496 ns and the mean by -0.0407 ns against -0.0406 ns predicted. A cell above more than a tenth of its clock's registers is not swapped, so that the trunk stays as built, and a swap that takes setup at the slow corner more than 50 ps below the present worst (or below -50 ps) is not taken, because the ECO's setup repair only sizes. The margin of 0.2 ns inside sign-off's limits covers the step from global-route parasitics to extraction (``u_chan_prep.drain[0]`` read 0.07 ns later at sign-off than on full-6's global route) and the wires that the repairs after the trim move. A port register without a clock arrival at the slow corner stops the stage. Ahead of the trim, each buffer driving register clock pins over 150 ps at the slow corner becomes sg13g2_buf_16, as the ECO would do later, because those registers then arrive earlier and the trim must see it.
+The clock stage still judges port registers on placement estimates, and on this block those estimates miss the read-back subtree by 0.3 to 0.4 ns against routed wires: the read-back gate sits at the W channel's east mouth and its registers along the north edge, and the clock wires, routed on Metal4 and Metal5 only, go round table A's W macro, which closes Metal4 (flow runs ``full-6`` and ``full-7``). The port registers are therefore trimmed once more on routed parasitics, in the global-route stage after its first route and in the ECO on the extracted wires (flow/clock_trim.tcl). The delay cells on the clock path from the root to the worst port register are swapped one at a time among sg13g2_buf_2, sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and sg13g2_dlygate4sd3_1, taking each time the swap that brings the worst port register nearest the mean, until every port register is within 0.3 ns of the mean (0.4 ns for those on a port path in shift only) or no swap helps. A swap is judged by the arrival that it gives at the worst register, measured after the swap, applied to every register below the cell and to the mean in proportion; on full-7b's global-route database 773 registers below one cell moved by -0.496 ns and the mean by -0.0407 ns against -0.0406 ns predicted. A cell above more than a tenth of its clock's registers is not swapped, so that the trunk stays as built, and a swap that takes setup at the slow corner more than 50 ps below the present worst (or below -50 ps) is not taken, because the ECO's setup repair only sizes. The margin of 0.2 ns inside sign-off's limits covers the step from global-route parasitics to extraction (``u_chan_prep.drain[0]`` read 0.07 ns later at sign-off than on full-6's global route) and the wires that the repairs after the trim move. A port register without a clock arrival at the slow corner stops the stage. Ahead of the trim, each buffer driving register clock pins over 150 ps at the slow corner becomes sg13g2_buf_16, as the ECO would do later, because those registers then arrive earlier and the trim must see it. On flow run ``full-8`` the global route's trim read ``u_coef_store.bist_rdata[35]`` at +0.437 ns and swapped the sg13g2_dlygate4sd3_1 below the read-back gate for a sg13g2_buf_2 (-0.507 ns below it), the ECO found every port register within its target, and sign-off read the core clock's port registers within 0.333 ns of the mean at the slow corner (0.454 ns in shift), against 0.524 and 0.630 ns on full-6.
 
 Ungated registers
 ^^^^^^^^^^^^^^^^^
