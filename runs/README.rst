@@ -198,8 +198,8 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - `full-8 <full-8.rst>`_
    * - full-8b
      - full-8's build up to detailed routing; 30480cb (ECO in rounds, final), 3e3d870 (sign-off)
-     - ``make signoff`` again in the same clone; see the record for the verdict
-     - +0.096 (after the ECO's third round, extracted)
+     - ``make signoff`` again in the same clone; SIGNOFF PASS (29 checks), own check clock-report failing on 5 clock-network pins
+     - +0.096 (after the ECO's third round; sign-off +0.0963)
      - 0
      - +0.051
      - none

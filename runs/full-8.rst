@@ -139,3 +139,29 @@ The setup miss had no cause in the trim: its two endpoints sit behind sg13g2_a22
      - +0.051
 
 Each round ended without a router violation. The stage took 2,856 s and ended at 53.00% utilization.
+
+The first sign-off of full-8b still had the clocks row in signoff/pending and was stopped during DRC, after its clocks check had again failed only on that row. The row was taken out (3e3d870), and ``make signoff SIGNOFF_ARGS=--record`` was run once more in the same clone, which rebuilt nothing and ran sign-off and the own checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS mimo_det: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   setup_slack_ns=0.096298 hold_slack_ns=0.050645 power_mw=35.674
+   port_skew/func/slow  core_clk 0.32766 ns (at most 0.5), u_coef_store.bist_rdata[38]
+   port_skew/shift/slow core_clk 0.35581 ns (at most 0.6), u_coef_store.r_read[0]
+   slew/typ             110.08 ps (at most 150), u_coef_store.r_read[0]
+   own checks: utilization 53.00% PASS, clock-report FAIL (5 pins over 150 ps,
+     worst 166 ps at clock_delay_16938957/A, no register or macro clock pin),
+     views, topmetal2, scan-shift, reset-xprop PASS, power-ratio PASS
+     (idle 7.20%, half load 54.84% of 29.22 mW, 99.42% of flops gated)
+
+Setup read +1.600 ns at the typical corner and +2.180 ns at the fast corner, hold +0.051 ns at the fast corner in both modes, IR drop 0.147% (1.76 mV) and power 35.67 mW on the workload. The figures are in runs/signoff.csv. The six registers of the far leaf now sit 110 ps from their buffer's halfway position at the typical corner, and the far buffer's input left the clock report's list.
+
+.. image:: full8_final.png
+   :alt: full-8b, final database
+
+The picture is the flow's picture of full-8b's final database (flow/picture.tcl), reduced by scripts/png_palette.py.
+
+Not run
+-------
+
+full-8b's stages were built at three commits in one clone, so it is not the release run that issue 11 asks for. ``signoff run --release`` was not run on it. full-9, a ``make signoff`` in a clone with an empty ``build/`` started at 8e8d766, reproduced full-8's figures through global routing (detailed placement +0.265 ns, clock stage +0.008 ns, global route +0.022 ns with the worst port register at +0.345 ns). Its clone was moved to 3e3d870 before its ECO; its ``make`` was stopped by mistake during the ECO and started again, which rebuilt the ECO from detailed routing. It had not finished when this record was written.

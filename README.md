@@ -4,41 +4,41 @@ mimo_det is the 2x2 MIMO sphere-decoding detector of a powerline modem, built as
 
 ![Routed layout, flow run full-8b](runs/full8_final.png)
 
-Flow run full-8b (runs/full-8.rst) is the best routed run: `make signoff SIGNOFF_ARGS=--record` with synthesis, placement and the clock stage copied from the build of full-7b (their content stamps equal those of the head), global and detailed routing at 7f0e875, and the ECO, the final stage and sign-off at 30480cb. Its sign-off passed every check on the design, slack in both modes at every corner and the port skew among them, and its verdict was SIGNOFF FAIL only because signoff/pending still listed the clocks item, which sign-off then had nothing to hold against ("nothing fails under the pending row mimo_det:clocks: remove the row"); the row is out since 3e3d870. Of the own checks, clock-report fails on 5 clock-network pins over 150 ps at the typical corner (none a register or macro clock pin), and the others pass. The block is therefore not signed off: SIGNOFF PASS has not yet been seen on one `make signoff`. A clean `make signoff` from an empty `build/` at 3e3d870 (full-9) was started to give that verdict and to serve as the release run; it had not finished when this was written.
+Flow run full-8b (runs/full-8.rst) gave **SIGNOFF PASS** (29 checks passed, none pending): `make signoff SIGNOFF_ARGS=--record` in a clone whose `build/` held synthesis, placement and the clock stage copied from full-7b's build (their content stamps equal the head's), global and detailed routing built at 7f0e875 (full-8), the ECO and the final stage at 30480cb, and sign-off at 3e3d870. Of the project's own checks, clock-report fails on 5 clock-network pins over 150 ps at the typical corner (none a register or macro clock pin, worst 166 ps), so `make signoff` itself failed; every other own check passed. Because its stages were built at three commits in one clone, full-8b is not the clean release run: a `make signoff` in a clone with an empty `build/` (full-9), started at 8e8d766 and moved to 3e3d870 before its ECO, was still running when this was written.
 
 Release 1.0 is still flow run full-6 (runs/full-6.rst), built from commit 2254156, which failed sign-off on the core clock's port skew (0.524 ns at the slow corner against 0.5 ns, 0.630 ns in shift against 0.6 ns). full-8b closes that miss with 0.333 ns and 0.454 ns.
 
 ## Targets and results
 
-Figures marked full-6 come from `make signoff SIGNOFF_ARGS=--record` on flow run full-6 (sign-off at commit 7023930, build started empty). Those of the RTL checks come from the same sign-off run on the present RTL.
+Figures marked full-8b come from its `make signoff SIGNOFF_ARGS=--record` (sign-off at 3e3d870, stages as above, runs/signoff.csv); the RTL checks ran in the same sign-off on the present RTL. The offset between the trees comes from the same run's `make clock-report`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput, one 1,024-tone symbol | at most 4,096 cycles | 4,093 cycles | full-6 sign-off, bench |
+| Throughput, one 1,024-tone symbol | at most 4,096 cycles | 4,093 cycles | full-8b sign-off, bench |
 | Latency, accept to LLR transfer | at most 36 cycles | 35 cycles | same |
 | Bit-exact against the model | all runs | 15 of 15 items pass | same |
-| Gate-level bench, routed netlist | all runs, random and all-ones starts | passes (22 of 22 items) | full-6 sign-off, gatesim |
-| Coverage of lines and branches | 90% | passes (3 of 3 items) | full-6 sign-off, coverage |
-| Mutants caught | 85% and 70% | passes (2 of 2 items) | full-6 sign-off, mutants |
-| Core clock, slow corner with OCV | 6.667 ns | setup +0.010 ns (slow), +1.490 ns (typical), +2.200 ns (fast) | full-6 sign-off, slack |
-| Hold | 0 ns | +0.064 ns at the fast corner in both modes | same |
-| Port skew at port registers | 0.5 ns (0.6 ns in shift) from the mean | 0.524 ns (0.630 ns in shift), core clock, slow corner; the register clock within 0.173 ns | full-6 sign-off, clocks (**missed**) |
-| Clock slew | 150 ps at the typical corner at register and macro clock pins | 91.6 ps | full-6 sign-off, clocks |
-| Clock-network slew | 150 ps at every clock-network pin (own check) | 35 pins over, worst 400 ps at a delay-cell input | full-6, `make clock-report` (**missed**) |
-| Offset between the two clock trees | reported; the crossings' slack decides | +0.473 ns slow, +0.110 ns fast, +0.232 ns typical | full-6, `make clock-report` |
-| Electrical limits | none over | passes | full-6 sign-off, electrical |
-| Outline | 3:2, long side west to east, at most 3.74 mm2 | 2,310.72 x 1,542.24 um core (ratio 1.498) in a 3.648 mm2 die | full-6 sign-off, goals |
-| Utilization of the routed block | 54% (52 to 56% band) | 52.91% | full-6, `make utilization` |
-| Flops behind clock gates | at least 90% | 99.42% | full-6, `make power-ratio` |
-| Idle and half-load power | 15% and 55% of full load | 6.82% and 54.66% of 28.92 mW (detector, typical corner, extracted wires) | same |
-| Power at full load, whole block | reported | 35.37 mW (typical corner, workload) | full-6 sign-off, power |
-| Static IR drop | 2% per rail | 0.150% (1.80 mV) | full-6 sign-off, ir |
-| DRC and LVS | clean | both pass | full-6 sign-off, drc and lvs |
-| Scan chains | four, balanced | four, flushed without error | full-6, `make scan-shift` |
-| Control outputs after reset | known | known | full-6, `make reset-xprop` |
-| TopMetal2 | no shape | none | full-6, `make topmetal2` |
-| Hand-off views | written and read back | all pass | full-6, `make views` |
-| Size | about 32,000 cells planned | 59,358 logic cells | full-6 sign-off, size |
+| Gate-level bench, routed netlist | all runs, random and all-ones starts | passes (22 of 22 items) | full-8b sign-off, gatesim |
+| Coverage of lines and branches | 90% | 99.84% of lines, 99.31% of branches | full-8b sign-off, coverage |
+| Mutants caught | 85% and 70% | 96.7% and 90.0% | full-8b sign-off, mutants |
+| Core clock, slow corner with OCV | 6.667 ns | setup +0.096 ns (slow), +1.600 ns (typical), +2.180 ns (fast) | full-8b sign-off, slack |
+| Hold | 0 ns | +0.051 ns at the fast corner in both modes | same |
+| Port skew at port registers | 0.5 ns (0.6 ns in shift) from the mean | 0.328 ns (0.356 ns in shift), core clock, slow corner; the register clock within 0.171 ns | full-8b sign-off, clocks |
+| Clock slew | 150 ps at the typical corner at register and macro clock pins | 110.1 ps | full-8b sign-off, clocks |
+| Clock-network slew | 150 ps at every clock-network pin (own check) | 5 pins over, worst 166 ps at a delay-cell input | full-8b, `make clock-report` (**missed**) |
+| Offset between the two clock trees | reported; the crossings' slack decides | +0.435 ns slow, +0.130 ns fast, +0.228 ns typical | full-8b, `make clock-report` |
+| Electrical limits | none over | passes | full-8b sign-off, electrical |
+| Outline | 3:2, long side west to east, at most 3.74 mm2 | 2,310.72 x 1,542.24 um core (ratio 1.498) in a 3.648 mm2 die | full-8b sign-off, goals |
+| Utilization of the routed block | 54% (52 to 56% band) | 53.00% | full-8b, `make utilization` |
+| Flops behind clock gates | at least 90% | 99.42% | full-8b, `make power-ratio` |
+| Idle and half-load power | 15% and 55% of full load | 7.20% and 54.84% of 29.22 mW (detector, typical corner, extracted wires) | same |
+| Power at full load, whole block | reported | 35.67 mW (typical corner, workload) | full-8b sign-off, power |
+| Static IR drop | 2% per rail | 0.147% (1.76 mV) | full-8b sign-off, ir |
+| DRC and LVS | clean | both pass | full-8b sign-off, drc and lvs |
+| Scan chains | four, balanced | four, flushed without error | full-8b, `make scan-shift` |
+| Control outputs after reset | known | known | full-8b, `make reset-xprop` |
+| TopMetal2 | no shape | none | full-8b, `make topmetal2` |
+| Hand-off views | written and read back | all pass | full-8b, `make views` |
+| Size | about 32,000 cells planned | 59,358 logic cells | full-8b sign-off, size |
 
 The size is nearly twice the plan because the kit has no full-adder cell and each lane keeps two children of every parent ready for its one-cycle merge. Two lanes is the fewest that the throughput allows, so `LANES` is 2. The specification's Size section has the breakdown.
 
@@ -57,7 +57,7 @@ Since full-3 (`make signoff ECO=0` at 9c38169, SIGNOFF OPEN with setup -1.259 ns
 
 ## Open items
 
-- **Port skew (sign-off, clocks): met on full-8b.** The clock stage places the port registers on placement estimates, which on this block miss the read-back subtree of `u_coef_store` by 0.3 to 0.4 ns against routed wires (its gate sits at the W channel's mouth and its registers along the north edge, and the clock wires go round table A's W macro). full-6 missed at sign-off with 0.524 ns (0.630 ns in shift), and three attempts in the clock stage and the ECO did not close it (runs/full-6.rst, runs/full-7.rst). The port registers are now trimmed on routed parasitics, in the global route and again in the ECO on the extracted wires, by swapping the delay cells above the worst one (flow/clock_trim.tcl). full-8b's sign-off read 0.333 ns in the functional mode and 0.454 ns in shift at the slow corner, every other corner lower.
+- **Port skew (sign-off, clocks): met on full-8b.** The clock stage places the port registers on placement estimates, which on this block miss the read-back subtree of `u_coef_store` by 0.3 to 0.4 ns against routed wires (its gate sits at the W channel's mouth and its registers along the north edge, and the clock wires go round table A's W macro). full-6 missed at sign-off with 0.524 ns (0.630 ns in shift), and three attempts in the clock stage and the ECO did not close it (runs/full-6.rst, runs/full-7.rst). The port registers are now trimmed on routed parasitics, in the global route and again in the ECO on the extracted wires, by swapping the delay cells above the worst one (flow/clock_trim.tcl). full-8's sign-off read 0.333 ns in the functional mode and 0.454 ns in shift at the slow corner, and full-8b's 0.328 ns and 0.356 ns, every other corner lower.
 - **Clock-network slew (own check).** `make clock-report` judges every pin of the clock network at the typical corner, which is stricter than sign-off's register and macro clock pins (91.4 ps on full-8b against 150 ps). On full-8b 5 pins are over 150 ps, against 35 on full-6: a delay cell on `core_clk_tap_5`'s net (166 ps), the clock pins of two chan_prep output gates behind a sg13g2_buf_16 group net (156 and 155 ps), `u_coef_store`'s unit gate (154 ps) and an antenna diode on a clock net (154 ps). Sizing those nets' buffers one step up on the extracted wires was run in a session of its own on full-8's final database but not put in the flow, because three of them are always on and half load is at 54.84% of full load against 55% (full-8's `make power-ratio`); its effect on the clock report was not measured. Listed in signoff/pending.
 - **Routing gate.** Detailed routing starts only from a global route with setup within -0.05 ns, no overflow, hold met in both modes and no slew, capacitance or fanout violation (flow/route_gate.tcl). Overflow is the total of the router's final congestion report after layer assignment: on full-7b's global route the router's congestion report file listed two edges of its two-dimensional grid one track over, which a complete route of the same database read as no overflow on any layer (runs/full-8.rst). full-8's global route met the gate at 7f0e875 (setup +0.022 ns, hold +0.075 ns, no overflow). Setup then read -0.121 ns once routed and extracted, which the ECO's three rounds took to +0.096 ns.
 - **ECO rounds.** The ECO's setup repair times the nets that it changes on placement estimates until they are routed, and on full-8 its first round ended at +0.101 ns in its session and -0.106 ns extracted, on two lane-1 endpoints behind sg13g2_a221oi_1 gates. Up to three rounds now run, each on the last one's extraction; full-8b needed all three (-0.107, -0.032, +0.096 ns). A fourth would not run, so a run whose third round still misses ends with the miss.
@@ -100,7 +100,7 @@ The test command, which `.ci/run` calls, is
 
 It runs the model's self-check and the vector comparison (`make vectors-check`), `signoff run signoff/mimo_det.toml --only lock,design,bench,coverage,mutants` (`make ci-function`), the flow through global placement (`make global_place`), `signoff run --early` on the placed database (`make ci-early`) and the floorplan and scan check (`make ci-floorplan`). `make flow` runs the flow through detailed placement and `make final` through fill and the GDS. Each stage reruns when the content of its inputs changes, so `build/` may be a link to a cache folder.
 
-`make signoff` builds the GDS from a clean checkout (through the timing ECO; `ECO=0` streams the routed database without it), runs `signoff run signoff/mimo_det.toml` with the project's own checks beside it, and leaves the verdict and each check's result in `build/signoff_results/summary.txt`. The own checks are `make utilization` (standard cells without fill plus macros over the core, 52 to 56%), `make clock-report` (insertion, skew and slew of both clocks at each corner and mode, from the extracted wires), `make scan-shift` (a pattern flushed through every chain of the routed netlist), `make reset-xprop` (a four-state Icarus run in which no handshake output is unknown after reset) and `make power-ratio` (idle and half-load power against full load, and the share of gated flops, from the bench's three runs replayed on the routed netlist, with the pass-through's and the macros' power in each run given apart), `make views` (the hand-off views below, each read back) and `make topmetal2` (no TopMetal2 shape anywhere in the GDS, with the layer numbers taken from the kit's layer properties). `make power-cts` gives the same power ratios on the clock stage's netlist with wires estimated from placement, so that a clock tree is judged before it is routed. `make own-check-faults` shows the netlist simulations failing on a cut chain, a chain with its scan enable tied low and a flop with its reset tied off, the TopMetal2 check failing on a GDS with one shape added, and each read-back of the views failing on a copy with one view broken. The last `make signoff` that reached sign-off ran on flow run full-6, whose stages were built from an empty `build/` (sign-off at 7023930), and gave SIGNOFF FAIL on the core clock's port skew alone, with clock-report failing and every other own check passing (runs/full-6.rst). The later `make signoff` of full-7 (e4c1040) stopped at the routing gate (runs/full-7.rst).
+`make signoff` builds the GDS from a clean checkout (through the timing ECO; `ECO=0` streams the routed database without it), runs `signoff run signoff/mimo_det.toml` with the project's own checks beside it, and leaves the verdict and each check's result in `build/signoff_results/summary.txt`. The own checks are `make utilization` (standard cells without fill plus macros over the core, 52 to 56%), `make clock-report` (insertion, skew and slew of both clocks at each corner and mode, from the extracted wires), `make scan-shift` (a pattern flushed through every chain of the routed netlist), `make reset-xprop` (a four-state Icarus run in which no handshake output is unknown after reset) and `make power-ratio` (idle and half-load power against full load, and the share of gated flops, from the bench's three runs replayed on the routed netlist, with the pass-through's and the macros' power in each run given apart), `make views` (the hand-off views below, each read back) and `make topmetal2` (no TopMetal2 shape anywhere in the GDS, with the layer numbers taken from the kit's layer properties). `make power-cts` gives the same power ratios on the clock stage's netlist with wires estimated from placement, so that a clock tree is judged before it is routed. `make own-check-faults` shows the netlist simulations failing on a cut chain, a chain with its scan enable tied low and a flop with its reset tied off, the TopMetal2 check failing on a GDS with one shape added, and each read-back of the views failing on a copy with one view broken. The last `make signoff` to reach sign-off, full-8b (sign-off at 3e3d870), gave SIGNOFF PASS with clock-report failing and every other own check passing (runs/full-8.rst); full-6's, at 7023930, gave SIGNOFF FAIL on the core clock's port skew (runs/full-6.rst).
 
 ## Hand-off views
 
