@@ -154,7 +154,7 @@ The first sign-off of full-8b still had the clocks row in signoff/pending and wa
      views, topmetal2, scan-shift, reset-xprop PASS, power-ratio PASS
      (idle 7.20%, half load 54.84% of 29.22 mW, 99.42% of flops gated)
 
-Setup read +1.600 ns at the typical corner and +2.180 ns at the fast corner, hold +0.051 ns at the fast corner in both modes, IR drop 0.147% (1.76 mV) and power 35.67 mW on the workload. The figures are in runs/signoff.csv. The six registers of the far leaf now sit 110 ps from their buffer's halfway position at the typical corner, and the far buffer's input left the clock report's list.
+Setup read +1.600 ns at the typical corner and +2.180 ns at the fast corner, hold +0.051 ns at the fast corner in both modes, IR drop 0.147% (1.76 mV) and power 35.67 mW on the workload. The figures are in runs/signoff.csv. The six registers of the far leaf read 110 ps of clock slew at the typical corner behind their buffer halfway to them (the worst register clock pin of the run), and the buffer's input left the clock report's list.
 
 .. image:: full8_final.png
    :alt: full-8b, final database
