@@ -206,3 +206,13 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - 0
      - 1.419
      - `full-8 <full-8.rst>`_
+   * - full-9
+     - 8e8d766 (every stage up to detailed routing, from an empty build/), 3e3d870 (ECO, final, sign-off)
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS (29 checks), own check clock-report failing on 5 clock-network pins; ``--release`` on the same build: SIGNOFF PASS (30 checks)
+     - +0.022 (global route); -0.121 (detailed route, extracted); +0.096 (sign-off)
+     - 0; -0.57; 0
+     - +0.075; -0.001; +0.051
+     - none (router's final report)
+     - 0
+     - 1.419
+     - `full-9 <full-9.rst>`_

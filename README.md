@@ -4,13 +4,13 @@ mimo_det is the 2x2 MIMO sphere-decoding detector of a powerline modem, built as
 
 ![Routed layout, flow run full-8b](runs/full8_final.png)
 
-Flow run full-8b (runs/full-8.rst) gave **SIGNOFF PASS** (29 checks passed, none pending): `make signoff SIGNOFF_ARGS=--record` in a clone whose `build/` held synthesis, placement and the clock stage copied from full-7b's build (their content stamps equal the head's), global and detailed routing built at 7f0e875 (full-8), the ECO and the final stage at 30480cb, and sign-off at 3e3d870. Of the project's own checks, clock-report fails on 5 clock-network pins over 150 ps at the typical corner (none a register or macro clock pin, worst 166 ps), so `make signoff` itself failed; every other own check passed. Because its stages were built at three commits in one clone, full-8b is not the clean release run: a `make signoff` in a clone with an empty `build/` (full-9), started at 8e8d766 and moved to 3e3d870 before its ECO, was still running when this was written.
+Flow run full-9 (runs/full-9.rst), one `make signoff SIGNOFF_ARGS=--record` in a clone with an empty `build/`, gave **SIGNOFF PASS** (29 checks passed, none pending), and `signoff run signoff/mimo_det.toml --release` on the same build gave **SIGNOFF PASS** (30 checks passed). Its stages up to detailed routing were built at 8e8d766 and the ECO, the final stage and sign-off at 3e3d870, whose flow inputs equal those of every later commit up to the head; its figures equal those of full-8b (runs/full-8.rst), the run that first met sign-off. Of the project's own checks, clock-report fails on 5 clock-network pins over 150 ps at the typical corner (none a register or macro clock pin, worst 166 ps), so `make signoff` as a whole fails; every other own check passes. The integration notes still give release 1.0's figures (full-6), so full-9 is not yet marked as a release.
 
 Release 1.0 is still flow run full-6 (runs/full-6.rst), built from commit 2254156, which failed sign-off on the core clock's port skew (0.524 ns at the slow corner against 0.5 ns, 0.630 ns in shift against 0.6 ns). full-8b closes that miss with 0.333 ns and 0.454 ns.
 
 ## Targets and results
 
-Figures marked full-8b come from its `make signoff SIGNOFF_ARGS=--record` (sign-off at 3e3d870, stages as above, runs/signoff.csv); the RTL checks ran in the same sign-off on the present RTL. The offset between the trees comes from the same run's `make clock-report`.
+Figures marked full-8b come from its `make signoff SIGNOFF_ARGS=--record` (sign-off at 3e3d870, runs/signoff.csv); full-9's clean run gave the same figures. The RTL checks ran in the same sign-off on the present RTL. The offset between the trees comes from the same run's `make clock-report`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
