@@ -100,7 +100,7 @@ The test command, which `.ci/run` calls, is
 
 It runs the model's self-check and the vector comparison (`make vectors-check`), `signoff run signoff/mimo_det.toml --only lock,design,bench,coverage,mutants` (`make ci-function`), the flow through global placement (`make global_place`), `signoff run --early` on the placed database (`make ci-early`) and the floorplan and scan check (`make ci-floorplan`). `make flow` runs the flow through detailed placement and `make final` through fill and the GDS. Each stage reruns when the content of its inputs changes, so `build/` may be a link to a cache folder.
 
-`make signoff` builds the GDS from a clean checkout (through the timing ECO; `ECO=0` streams the routed database without it), runs `signoff run signoff/mimo_det.toml` with the project's own checks beside it, and leaves the verdict and each check's result in `build/signoff_results/summary.txt`. The own checks are `make utilization` (standard cells without fill plus macros over the core, 52 to 56%), `make clock-report` (insertion, skew and slew of both clocks at each corner and mode, from the extracted wires), `make scan-shift` (a pattern flushed through every chain of the routed netlist), `make reset-xprop` (a four-state Icarus run in which no handshake output is unknown after reset) and `make power-ratio` (idle and half-load power against full load, and the share of gated flops, from the bench's three runs replayed on the routed netlist, with the pass-through's and the macros' power in each run given apart), `make views` (the hand-off views below, each read back) and `make topmetal2` (no TopMetal2 shape anywhere in the GDS, with the layer numbers taken from the kit's layer properties). `make power-cts` gives the same power ratios on the clock stage's netlist with wires estimated from placement, so that a clock tree is judged before it is routed. `make own-check-faults` shows the netlist simulations failing on a cut chain, a chain with its scan enable tied low and a flop with its reset tied off, the TopMetal2 check failing on a GDS with one shape added, and each read-back of the views failing on a copy with one view broken. The last `make signoff` to reach sign-off, full-8b (sign-off at 3e3d870), gave SIGNOFF PASS with clock-report failing and every other own check passing (runs/full-8.rst); full-6's, at 7023930, gave SIGNOFF FAIL on the core clock's port skew (runs/full-6.rst).
+`make signoff` builds the GDS from a clean checkout (through the timing ECO; `ECO=0` streams the routed database without it), runs `signoff run signoff/mimo_det.toml` with the project's own checks beside it, and leaves the verdict and each check's result in `build/signoff_results/summary.txt`. The own checks are `make utilization` (standard cells without fill plus macros over the core, 52 to 56%), `make clock-report` (insertion, skew and slew of both clocks at each corner and mode, from the extracted wires), `make scan-shift` (a pattern flushed through every chain of the routed netlist), `make reset-xprop` (a four-state Icarus run in which no handshake output is unknown after reset) and `make power-ratio` (idle and half-load power against full load, and the share of gated flops, from the bench's three runs replayed on the routed netlist, with the pass-through's and the macros' power in each run given apart), `make views` (the hand-off views below, each read back) and `make topmetal2` (no TopMetal2 shape anywhere in the GDS, with the layer numbers taken from the kit's layer properties). `make power-cts` gives the same power ratios on the clock stage's netlist with wires estimated from placement, so that a clock tree is judged before it is routed. `make own-check-faults` shows the netlist simulations failing on a cut chain, a chain with its scan enable tied low and a flop with its reset tied off, the TopMetal2 check failing on a GDS with one shape added, and each read-back of the views failing on a copy with one view broken. The last `make signoff`, full-9 from an empty `build/` (sign-off at 3e3d870), gave SIGNOFF PASS with clock-report failing and every other own check passing, and `--release` on its build gave SIGNOFF PASS (runs/full-9.rst); full-6's, at 7023930, had given SIGNOFF FAIL on the core clock's port skew (runs/full-6.rst).
 
 ## Hand-off views
 
