@@ -164,4 +164,4 @@ The picture is the flow's picture of full-8b's final database (flow/picture.tcl)
 Not run
 -------
 
-full-8b's stages were built at three commits in one clone, so it is not the release run that issue 11 asks for. ``signoff run --release`` was not run on it. full-9, a ``make signoff`` in a clone with an empty ``build/`` started at 8e8d766, reproduced full-8's figures through global routing (detailed placement +0.265 ns, clock stage +0.008 ns, global route +0.022 ns with the worst port register at +0.345 ns). Its clone was moved to 3e3d870 before its ECO; its ``make`` was stopped by mistake during the ECO and started again, which rebuilt the ECO from detailed routing. It had not finished when this record was written.
+full-8b's stages were built at three commits in one clone, so it is not a clean release run, and ``signoff run --release`` was not run on it. full-9, a ``make signoff`` in a clone with an empty ``build/`` started at 8e8d766, reproduced full-8's figures through global routing (detailed placement +0.265 ns, clock stage +0.008 ns, global route +0.022 ns with the worst port register at +0.345 ns). Its clone was moved to 3e3d870 before its ECO; its ``make`` was stopped by mistake during the ECO and started again, which rebuilt the ECO from detailed routing. It gave SIGNOFF PASS with full-8b's figures, and ``--release`` on its build SIGNOFF PASS (runs/full-9.rst).
