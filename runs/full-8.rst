@@ -84,7 +84,7 @@ Global routing (7f0e875)
    port_offset_ns       +0.345  (u_coef_store.bist_rdata[38])
    slew, capacitance, fanout (both corners)  0
    utilization_pct      52.94
-   runtime_s            1439
+   runtime_s            1277  (the stage; 1,439 s with make's picture)
 
 The routing gate passed. ``clock_port_2438683``, a sg13g2_buf_16 of a port subtree, drives six ``u_coef_store`` registers 542 um away, which the leaf sizing can't mend; the ECO gave them a buffer at their centre.
 
@@ -104,6 +104,11 @@ Sign-off at 8e8d766 gave SIGNOFF FAIL with 27 checks passed and two failed:
 - clocks: every measured item passed, and the check failed only because the pending row for clocks had nothing left under it ("nothing fails under the pending row mimo_det:clocks: remove the row"). The core clock's port registers were within 0.333 ns of the mean at the slow corner in the functional mode (``u_coef_store.bist_rdata[38]``, 0 of 509 over 0.5 ns) and within 0.454 ns in shift (``u_coef_store.w_read_q[0]``, 0 of 667 over 0.6 ns), against 0.524 and 0.630 ns on full-6. The register clock stayed within 0.172 ns, and the clock slew at register and macro clock pins was 91.4 ps at the typical corner.
 
 Every other sign-off check passed, DRC, LVS, IR drop (0.147%), power (35.67 mW on the workload), the gate-level bench, equivalence and the electrical limits among them. Of the own checks, utilization (52.99%), views, topmetal2, scan-shift, reset-xprop and power-ratio passed: idle 7.20% and half load 54.84% of 29.21 mW, against 15% and 55%, with 99.42% of the flops gated. clock-report failed on 6 clock-network pins over 150 ps at the typical corner, none a register or macro clock pin: the input of the buffer that the ECO had put at the six far registers' centre (181 ps, the end of the 542 um wire), a delay cell on ``core_clk_tap_5``'s net (166 ps), the clock pins of two chan_prep output gates (156 and 155 ps) and of ``u_coef_store``'s unit gate (154 ps) and an antenna diode on a clock net (154 ps). full-6 had 35 there.
+
+.. image:: full8_first_eco_final.png
+   :alt: full-8, final database after one ECO round
+
+The picture is the flow's picture of full-8's final database (one ECO round, 8e8d766), reduced by scripts/png_palette.py. Report excerpts of full-8, full-8b and full-9 are in full8_full9_excerpts.txt.
 
 full-8b: the ECO in rounds (30480cb)
 ------------------------------------

@@ -32,8 +32,13 @@ Sign-off gave **SIGNOFF PASS** (29 checks passed, not applicable: frozen, rebuil
 
 ``signoff run signoff/mimo_det.toml --release`` ran on the same build in a folder of its own, once the final stage had been built, while full-9's own sign-off and checks were still running, and gave **SIGNOFF PASS** (30 checks passed, not applicable: frozen, rebuilt, levels, faults). Its record check compared the run's main figures with runs/signoff.csv as full-8b had written it and found all 17 within 2%.
 
+.. image:: full9_final.png
+   :alt: full-9, final database
+
+The picture is the flow's picture of full-9's final database (flow/picture.tcl), reduced by scripts/png_palette.py; it is the same file, byte for byte, as full-8b's. Short excerpts of the stage figures, the ECO rounds, sign-off, ``--release``, the clock report and the power ratios of full-8, full-8b and full-9 are in full8_full9_excerpts.txt.
+
 Not run or not updated
 ----------------------
 
-- The integration notes (doc/integration.rst) and the power table in them still give full-6's figures, which are release 1.0's. They have not been taken to full-9's.
+- The integration notes and the specification's idle power by group were taken to full-9's figures after this run (release 1.1).
 - Placement, the clock stage and both routing stages repeat full-6, full-7b and full-8 exactly at 8 threads, as the table shows; no other thread count was run.
