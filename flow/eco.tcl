@@ -17,7 +17,8 @@ set dir [stage_dir eco]
 # and at -0.106 ns on its own extraction, on two endpoints in lane 1. When a
 # round's extracted timing misses setup or hold, the next round opens that
 # round's database and extraction and repairs again, without the clock
-# edits, which the first round has made; three rounds at most. A second
+# edits, which the first round has made; three rounds at most (a round
+# within 10 ps of setup goes on too, see the end of this script). A second
 # round with the first round's setup margin of 0.1 ns ended at +0.101 ns in
 # its session and at -0.013 ns extracted (a trial on full-8's ECO database),
 # so the later rounds aim 0.2 ns above 0. Each round's figures are kept
@@ -29,7 +30,7 @@ if {$eco_round == 1} {
   set source_stage detail_route
 } else {
   set source_stage eco
-  foreach name {eco.txt figures.txt electrical.txt setup_paths.txt setup_endpoints.txt hold_paths.txt} {
+  foreach name {eco.txt figures.txt electrical.txt setup_paths.txt setup_endpoints.txt hold_paths.txt clock_network_typ_after.txt} {
     if {[file exists [file join $dir $name]]} {
       file rename -force [file join $dir $name] [file join $dir round[expr {$eco_round - 1}]_$name]
     }
@@ -126,7 +127,32 @@ set_case_analysis 0 $scan_ports
 # means is reported, not judged. The ECO therefore leaves that delay alone:
 # its former rebalancing looked for the axi_delay chain of the earlier tree
 # and stopped the ECO on full-5's trial route, whose tree has none.
+#
+# The clock network's other pins are judged at the typical corner, which
+# this session doesn't load, so a session of its own lists the nets over
+# the limit on the routed stage's wires (eco_clock_slew.tcl). Its bound is
+# 15 ps inside the clock report's 150 ps, for the wires that the ECO routes
+# again: on full-9's final wires core_clk_tap_5's net read 129 ps with the
+# stronger driver, against 166 ps before.
+proc clock_network_survey {db spef out limit} {
+  global flow_dir
+  set ::env(SLEW_DB) $db
+  set ::env(SLEW_SPEF) $spef
+  set ::env(SLEW_OUT) $out
+  set ::env(SLEW_LIMIT_NS) $limit
+  exec openroad -exit -no_init [file join $flow_dir eco_clock_slew.tcl] >@ stdout 2>@ stderr
+  set channel [open $out]
+  set pins_over [lindex [split [read $channel] \n] 1 1]
+  close $channel
+  if {![string is integer -strict $pins_over]} {
+    error "$out has no pins_over line"
+  }
+  return $pins_over
+}
 if {$eco_round == 1} {
+  set survey [file join $dir clock_network_typ.txt]
+  clock_network_survey $routed_db $spef $survey 0.135
+  strengthen_clock_network $survey eco_clock_network
   split_wide_clock_nets eco_clock_split
   strengthen_slow_clock_leaves 0.15 eco_clock_twin
 }
@@ -291,6 +317,15 @@ write_spef $spef
 # constraints alone
 exec openroad -exit -no_init [file join $flow_dir eco_report.tcl] >@ stdout 2>@ stderr
 
+# The clock network at the typical corner on the extraction, against the
+# clock report's 150 ps; recorded, not judged here
+set pins_over [clock_network_survey [file join $dir $design.odb] $spef \
+  [file join $dir clock_network_typ_after.txt] 0.150]
+set report [open [file join $dir eco.txt] a]
+puts $report [format "%-22s %d" clock_pins_over_typ $pins_over]
+close $report
+puts "clock-network pins over 0.150 ns at the typical corner after round $eco_round: $pins_over"
+
 # The next round where this one missed setup or hold on its extraction
 if {$eco_round < $eco_rounds} {
   set after [dict create]
@@ -304,7 +339,12 @@ if {$eco_round < $eco_rounds} {
       error "eco.txt has no $name line"
     }
   }
-  if {[dict get $after setup_wns_after_ns] < 0 || [dict get $after hold_wns_after_ns] < 0} {
+  # A round that ends within 10 ps of setup goes on too: the flow's
+  # extraction agrees with sign-off within 5 ps (run flow-io), and with the
+  # clock-network edits the second round read +0.0001 ns at sign-off, which
+  # a third round took to +0.036 ns extracted (trials on full-9's routed
+  # database).
+  if {[dict get $after setup_wns_after_ns] < 0.010 || [dict get $after hold_wns_after_ns] < 0} {
     puts [format "ECO round %d on its extraction: setup %.3f ns, hold %.3f ns; next round" \
       $eco_round [dict get $after setup_wns_after_ns] [dict get $after hold_wns_after_ns]]
     set ::env(ECO_ROUND) [expr {$eco_round + 1}]

@@ -148,3 +148,116 @@ proc split_group_once {iterms} {
   set half [expr {[llength $sorted] / 2}]
   return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
+
+# Clock-network pins over the slew limit at the typical corner
+# The clock report judges 150 ps at the typical corner on every pin of the
+# clock network, and on full-9's final database five pins read over it, none
+# a register clock pin: four on core_clk_tap_5's net, a sg13g2_buf_8 that
+# drives 0.231 pF (0.212 pF of wire) out to u_coef_store's unit gate 528 um
+# away (166 ps at a delay cell's input), and two chan_prep output gates 835
+# and 876 um west of the sg13g2_buf_16 of their group net (156 ps). Both
+# were routed so in every run since full-6; the trees' wires are known only
+# once routed. The survey (eco_clock_slew.tcl) lists, at the typical corner,
+# each net whose network pins read over its limit. A smaller buffer becomes
+# sg13g2_buf_16: tap_5's read 129 ps at the delay cell's input with it, on
+# full-9's final wires. A sg13g2_buf_16 gets a second sg13g2_buf_16 halfway
+# to its far loads (those over half the farthest load's distance), which
+# then drives them. Any other driver (a clock gate or a delay cell) is
+# reported and left. Register clock pins are left to the step above.
+# Returns the number of nets changed.
+proc strengthen_clock_network {survey prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set channel [open $survey]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  if {[lindex $lines 0 0] ne "limit_ns" || [lindex $lines 1 0] ne "pins_over"} {
+    error "$survey has no limit_ns and pins_over lines"
+  }
+  set changed 0
+  set left 0
+  foreach line [lrange $lines 2 end] {
+    if {[llength $line] != 6 || [lindex $line 0] ne "net"} {
+      error "$survey: unparsed line '$line'"
+    }
+    lassign $line - name driver_name cell worst pin
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "$survey names net $name, which the database doesn't hold"
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [[$driver getInst] getName] ne $driver_name} {
+      error "$survey: net $name is not driven by $driver_name"
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $cell] && $cell ne "sg13g2_buf_16"} {
+      replace_cell [$inst getName] sg13g2_buf_16
+      puts [format "clock network %s: %s at %.3f ns (%s), now sg13g2_buf_16" $name $cell $worst $pin]
+      incr changed
+      continue
+    }
+    if {$cell ne "sg13g2_buf_16"} {
+      puts [format "clock network %s under %s at %.3f ns (%s), left" $name $cell $worst $pin]
+      incr left
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    if {!$found} {
+      error "no position for $driver_name's output"
+    }
+    set distances {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "no position for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend distances [expr {abs($x - $dx) + abs($y - $dy)}]
+    }
+    set farthest [tcl::mathfunc::max {*}$distances]
+    set far {}
+    set cx 0.0
+    set cy 0.0
+    foreach iterm $loads distance $distances {
+      if {$distance > $farthest / 2} {
+        lappend far $iterm
+      }
+    }
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] found x y
+      set cx [expr {$cx + double($x) / [llength $far]}]
+      set cy [expr {$cy + double($y) / [llength $far]}]
+    }
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$distance <= 150 * $dbu} {
+      puts [format "clock network %s: loads within %.0f um of its sg13g2_buf_16 at %.3f ns (%s), left" \
+        $name [expr {$distance / $dbu}] $worst $pin]
+      incr left
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$inst getMaster] ${prefix}_$changed]
+    set buffer_net [odb::dbNet_create $block ${prefix}_net_$changed]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    $buffer setLocation [expr {round(($cx + $dx) / 2)}] [expr {round(($cy + $dy) / 2)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock network %s: %d of %d loads %.0f um from its sg13g2_buf_16 at %.3f ns (%s), a buffer halfway" \
+      $name [llength $far] [llength $loads] [expr {$distance / $dbu}] $worst $pin]
+    incr changed
+  }
+  puts "clock networks over [lindex $lines 0 1] ns at the typical corner: [expr {[llength $lines] - 2}] nets, $changed changed, $left left"
+  return $changed
+}

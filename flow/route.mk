@@ -17,7 +17,7 @@ $(BUILD)/detail_route/inputs.sha: $(BUILD)/global_route/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/detail_route.tcl flow/route_gate.tcl
 # The ECO reads the routing stage's extraction, which is written with its database
 $(BUILD)/eco/inputs.sha: $(BUILD)/detail_route/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(BUILD)/detail_route/$(DESIGN).spef $(FLOW_COMMON) flow/eco.tcl flow/eco_open.tcl flow/eco_report.tcl flow/eco_drivers.tcl flow/clock_split.tcl flow/eco_clock.tcl flow/clock_trim.tcl flow/macro_metal.tcl
+	@$(STAMP) $@ $< $(BUILD)/detail_route/$(DESIGN).spef $(FLOW_COMMON) flow/eco.tcl flow/eco_open.tcl flow/eco_report.tcl flow/eco_drivers.tcl flow/clock_split.tcl flow/eco_clock.tcl flow/eco_clock_slew.tcl flow/clock_trim.tcl flow/macro_metal.tcl
 # ECO=0 fills and streams the routed database without the timing ECO, for a
 # run whose ECO cannot finish. The stamp names the source stage, so that
 # switching between the two rebuilds the final stage.
