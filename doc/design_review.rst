@@ -187,3 +187,13 @@ The plan was reviewed before design work began, from the statement of work and t
      - low
      - The ECO reads the functional constraints again after a kept swap (5d494ec).
      - The trial on full-6's routed database, whose ECO ran before this fix: its hold repair put a sg13g2_dlygate4sd3_1 on the ``bist_en`` path and setup read -0.350 ns at sign-off. Flow run ``full-8``'s ECO kept no swap, so it did not read the constraints again
+   * - DR-36
+     - The clock stage checks clock-net slew on placement estimates at the slow corner, and the ECO judged only register clock pins, so nets above the leaves that routing stretched were judged by nothing before the clock report. On full-8b and full-9, five pins read over 150 ps at the typical corner: four on ``core_clk_tap_5``'s net (a sg13g2_buf_8 driving 0.231 pF, worst 166 ps at a delay cell's input) and two chan_prep output gates 835 and 876 um from their group net's sg13g2_buf_16 (156 ps). The slow corner does not stand in for the typical one there: those pins read 0.74 to 0.88 of their slow slew at the typical corner.
+     - medium
+     - The ECO's first round lists, in a session of its own at the typical corner on the routed stage's extraction, each clock net whose pins other than register and macro clock pins read over 135 ps, and gives it sg13g2_buf_16 or, under a sg13g2_buf_16, a second one halfway to its far loads (flow/eco_clock_slew.tcl, flow/eco_clock.tcl, 500bc2b). Each round records the pins over 150 ps on its extraction. A clock gate or delay cell as the driver is reported and left, and is listed as a weakness.
+     - Flow run ``full-9c`` (full-9's routed database): three nets changed, no clock-network pin over 150 ps after the first round, and the clock report passed. Flow run ``full-10`` (runs/full-10.rst)
+   * - DR-37
+     - The ECO went on to a further round only when its extraction missed setup, so a round that met by a few picoseconds ended the stage. With the clock-network edits, full-9's routed database ended its second round at 0.000 ns extracted and +0.0001 ns at sign-off, inside the flow's 5 ps agreement with sign-off.
+     - low
+     - A round within 10 ps of setup goes on too, up to the third (500bc2b). A third round that ends worse than the second is kept all the same, which is listed as a weakness.
+     - Flow run ``full-9d``: the third round on ``full-9c``'s ECO database read +0.036 ns extracted. Flow run ``full-10``
