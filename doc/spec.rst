@@ -438,16 +438,19 @@ The half-load limit sets the idle budget. In flow run ``full-3`` half load sat 5
      - full-4 clock stage (mW)
      - full-6 (mW)
      - full-9 (mW)
+     - full-10 (mW)
    * - Always-on clock tree (root to the unit gates, ungated leaves, macro taps)
      - 4.43
      - 1.2
      - 0.92
      - 1.36
      - 1.40
+     - 1.42
    * - Ungated flops
      - 1.08
      - 1.0
      - 0.29
+     - 0.28
      - 0.28
      - 0.28
    * - Clock gates
@@ -456,11 +459,13 @@ The half-load limit sets the idle budget. In flow run ``full-3`` half load sat 5
      - 0.08
      - 0.07
      - 0.07
+     - 0.07
    * - Gated flops and logic
      - 0.45
      - 0.5
      - 0.21
      - 0.26
+     - 0.34
      - 0.34
    * - Total
      - 6.02
@@ -468,8 +473,9 @@ The half-load limit sets the idle budget. In flow run ``full-3`` half load sat 5
      - 1.49
      - 1.97
      - 2.10
+     - 2.12
 
-The full-4 column comes from ``make power-cts`` on flow run ``full-4``'s clock stage (commit cba43db, before the W-row crossing), with the bench's three runs replayed on that stage's netlist and wires estimated from placement. There idle is 5.70% and half load 54.18% of 26.05 mW, and half load sits 51.4% of the way from idle to full load, so idle must stay under 7.4% of full load. The routed figures come from ``make power-ratio`` on the extracted wires. On ``full-6`` (final stage at commit 1f8e70a) idle is 6.82% and half load 54.66% of 28.92 mW, and half load sits 51.3% of the way from idle to full load, so idle must stay under 7.5% of full load there. On ``full-9`` (final stage at commit 3e3d870) idle is 7.20% and half load 54.84% of 29.22 mW, and half load sits 51.3% of the way from idle to full load; its always-on tree takes 0.04 mW more than full-6's at idle (``make power-ratio`` of each run).
+The full-4 column comes from ``make power-cts`` on flow run ``full-4``'s clock stage (commit cba43db, before the W-row crossing), with the bench's three runs replayed on that stage's netlist and wires estimated from placement. There idle is 5.70% and half load 54.18% of 26.05 mW, and half load sits 51.4% of the way from idle to full load, so idle must stay under 7.4% of full load. The routed figures come from ``make power-ratio`` on the extracted wires. On ``full-6`` (final stage at commit 1f8e70a) idle is 6.82% and half load 54.66% of 28.92 mW, and half load sits 51.3% of the way from idle to full load, so idle must stay under 7.5% of full load there. On ``full-9`` (final stage at commit 3e3d870) idle is 7.20% and half load 54.84% of 29.22 mW, and half load sits 51.3% of the way from idle to full load; its always-on tree takes 0.04 mW more than full-6's at idle. On ``full-10`` (ECO and final stage at commit 500bc2b) idle is 7.25% and half load 54.86% of 29.23 mW, with half load 51.3% of the way; the ECO's clock-network edits put 0.014 mW more on its tree at idle than full-9's (``make power-ratio`` of each run).
 
 In ``full-3`` the always-on tree was mostly balancing: 247 delay buffers (1.96 mW) and the sg13g2_buf_16 levels above the gates (1.90 mW). The budget leaves room for neither, so balancing delay must sit below the gates, where it stops in idle.
 

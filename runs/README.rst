@@ -216,3 +216,33 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - 0
      - 1.419
      - `full-9 <full-9.rst>`_
+   * - full-9c
+     - full-9's build up to detailed routing (copied); the ECO scripts of 500bc2b without its 10 ps round rule (ECO, final, sign-off)
+     - ``make signoff`` in a clone: SIGNOFF PASS (30 checks, record against full-8b's figures among them), every own check passing, clock-report among them (no clock-network pin over 150 ps)
+     - -0.103 (ECO round 1, extracted); 0.000 (round 2, extracted); +0.0001 (sign-off)
+     - 0
+     - +0.051
+     - none
+     - 0
+     - 1.419
+     - `full-10 <full-10.rst>`_
+   * - full-9d
+     - full-9c's ECO database; a third ECO round by hand, then the final stage and sign-off in the same scripts
+     - ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS (29 checks), every own check passing
+     - +0.036 (round 3, extracted; sign-off +0.0365)
+     - 0
+     - +0.051
+     - none
+     - 0
+     - 1.419
+     - `full-10 <full-10.rst>`_
+   * - full-10
+     - 0a008e9 (every stage up to detailed routing, from an empty build/), 500bc2b (ECO, final, sign-off)
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS (29 checks), every own check passing; ``--release`` on the same build: SIGNOFF PASS (30 checks)
+     - +0.022 (global route); -0.121 (detailed route, extracted); +0.036 (sign-off)
+     - 0; -0.57; 0
+     - +0.075; -0.001; +0.051
+     - none (router's final report)
+     - 0
+     - 1.419
+     - `full-10 <full-10.rst>`_

@@ -40,12 +40,48 @@ Runs
      - SIGNOFF PASS, 29 checks (record written, so not judged); setup +0.036 ns, hold +0.051 ns, port skew 0.307 ns in both modes
      - 0 pins over 150 ps; worst 134 ps
    * - full-10
-     - a clean run, see below
-     - see below
-     - see below
-     - see below
+     - an empty ``build/``: 0a008e9 up to detailed routing, 500bc2b from the ECO on
+     - -0.103, 0.000, +0.036 (three rounds)
+     - SIGNOFF PASS, 29 checks; ``--release`` SIGNOFF PASS, 30 checks; setup +0.036 ns, hold +0.051 ns, port skew 0.307 ns in both modes
+     - 0 pins over 150 ps; worst 134 ps
 
 full-9c's ECO changed the three clock-network nets as listed above: the two sg13g2_buf_8 became sg13g2_buf_16, and the output-gate group net got a sg13g2_buf_16 halfway to its two far gates, whose centre lay 861 um from the driver. The leaf step then gave ``clock_port_24``'s six far registers (0.294 ns at the slow corner) a buffer halfway, as on full-9. Both own checks that the change could move passed: clock-report (0 pins over) and power-ratio (idle 7.25%, half load 54.86% of 29.23 mW, against 7.20% and 54.84% of 29.22 mW on full-9). The detector's tree rose from 1.402 to 1.416 mW at idle. full-9d's own checks all passed with the same clock report and power ratios (idle 7.25%, half load 54.86% of 29.231 mW), and its ``--record`` wrote runs/signoff.csv: setup +0.036454 ns, hold +0.050611 ns, power 35.689 mW, cell area 1.41927 mm2.
+
+full-10: the clean run
+----------------------
+
+full-10 is ``make detail_route`` on 8 threads in a fresh clone at 0a008e9 whose ``build/`` was an empty cache folder, followed in the same clone, once the clone had been moved to 500bc2b, by ``make signoff SIGNOFF_ARGS=--record``. The commits in between change the ECO's scripts and the specification only, so the ECO was the first stage that the second ``make`` built; its log begins at ``eco``. Every stage up to detailed routing gave the figures of full-9 (the same values in each stage's figures, and the same detailed-route SPEF apart from its date line), and the ECO, the final stage, the clock report and the picture equal full-9c's first two rounds and full-9d's third, file for file where compared (final figures, the clock report at every corner, the flow's picture, the abstract LEF).
+
+.. list-table:: Stage figures (slow corner)
+   :header-rows: 1
+
+   * - Stage
+     - full-10
+     - full-9
+   * - Detailed placement: setup
+     - +0.265 ns (90 s)
+     - +0.265 ns
+   * - Global route: setup, hold, overflow, worst port register
+     - the same as full-9 (1,217 s)
+     - +0.022 ns, +0.075 ns, 0, +0.345 ns
+   * - Detailed route: setup extracted
+     - -0.121 ns (5,280 s, two other runs beside it)
+     - -0.121 ns
+   * - ECO: clock-network nets changed, pins over 150 ps (typical) after each round
+     - 3 nets; 0, 0, 0
+     - none changed; 5 pins over at the end
+   * - ECO, rounds: setup extracted
+     - -0.103, 0.000, +0.036 ns
+     - -0.107, -0.032, +0.096 ns
+
+Sign-off gave **SIGNOFF PASS** (29 checks passed, not applicable: frozen, rebuilt, levels, faults, record), and its ``--record`` wrote runs/signoff.csv with the same values as full-9d's: setup +0.036454 ns (slow), hold +0.050611 ns (fast, both modes), port skew 0.307 ns in both modes, clock slew at register and macro clock pins 110 ps (typical), IR drop 0.147%, power 35.69 mW on the workload, utilization 53.01%. Every own check passed: utilization, clock-report (no clock-network pin over 150 ps at the typical corner, worst 134 ps), views, topmetal2, scan-shift, reset-xprop and power-ratio (idle 7.25%, half load 54.86% of 29.231 mW, 99.42% of flops behind gates).
+
+``signoff run signoff/mimo_det.toml --release`` ran on the same build in a folder of its own, from a second clone at 22f7dfe (whose runs/signoff.csv is full-9d's), once the final stage had been built and while full-10's own sign-off was still running. It gave **SIGNOFF PASS** (30 checks passed, not applicable: frozen, rebuilt, levels, faults), and its record check found all 17 figures within 2%.
+
+.. image:: full10_final.png
+   :alt: full-10, final database
+
+The picture is the flow's picture of full-10's final database (flow/picture.tcl), reduced by scripts/png_palette.py. Short excerpts of full-10's ECO, sign-off, ``--release``, the clock report and the power ratios are in full10_excerpts.txt.
 
 Not run or not updated
 ----------------------
