@@ -83,6 +83,8 @@ Sign-off gave **SIGNOFF PASS** (29 checks passed, not applicable: frozen, rebuil
 
 The picture is the flow's picture of full-10's final database (flow/picture.tcl), reduced by scripts/png_palette.py. Short excerpts of full-10's ECO, sign-off, ``--release``, the clock report and the power ratios are in full10_excerpts.txt.
 
+full-9c's final database is pictured in full9c_final.png (flow/picture.tcl, reduced by scripts/png_palette.py). full-9d's flow picture is the same file, byte for byte, as full-10's (full10_final.png). Short excerpts of both trials' ECO records, final figures, sign-off, own checks, clock report and power ratios are in full9c_full9d_excerpts.txt.
+
 Not run or not updated
 ----------------------
 
