@@ -484,7 +484,7 @@ Size
 
 The first full synthesis (flow run ``trial-1``, recorded in ``runs/``) gave 68,602 logic cells and 8,827 flops with two lanes, buffers and ties aside. Each lane is about 16,400 to 20,800 cells depending on the mapping, the rotation about 5,200, each LLR unit about 2,900, channel preparation about 6,300 and the output buffer about 1,500. Two lanes is the fewest that the throughput allows and already lands at twice the planned 32,000 cells, so ``LANES`` stays at 2. Three lanes would add about 20,000 cells and take the block further from the plan. The locked ceiling of 64,000 cells (with the allowance of 1.5 times at synthesis) still holds. Since flow run ``full-2``, ABC maps with ``&nf`` between rounds of restructuring, which left 57,635 logic cells and 5% less cell area, and cut the worst add-and-compare chains from 30 to 40 gates to about 24 (flow run ``nf-trial``).
 
-The lanes are large because IHP SG13G2 has no full-adder cell, so every adder and squarer is built from two-input gates, and because the level units keep two children of every parent ready to hold the merge loop to one compare.
+The lanes are large because IHP SG13G2 has no full-adder cell, so every adder and squarer is built from two-input gates, and because the level units keep two children of every parent ready to hold the merge loop to one compare. The testbench simulates ``LANES`` = 2 only.
 
 Floorplan
 ---------
@@ -533,6 +533,11 @@ Scan
 ~~~~
 
 Every flop is replaced by its scan twin before the power grid is built, and global placement stitches four chains in placement order, of 2,206 or 2,207 flops each (flow run ``trial-1``). The register domain comes first in chain 0, with a lockup latch (sg13g2_dllrq_1) where the chain passes to the core domain, so every chain ends in the core domain and none ends on a synchronizer's first stage. In shift mode both clocks run at 20 ns and ``scan_mode`` bypasses the reset synchronizers.
+
+Placement
+~~~~~~~~~
+
+Detailed placement repairs setup with a margin of 0.3 ns. On flow run ``full-6`` it reached +0.265 ns on the resized outline, 35 ps short of that aim, against +0.292 ns on the outline of full-5. full-9 and full-10, whose placement stages equal full-6's, read the same +0.265 ns.
 
 Clock trees
 ~~~~~~~~~~~
@@ -593,6 +598,8 @@ Macros and the register clock
 The six macros come off the core clock while the trees are built. Each then gets an sg13g2_buf_8 beside its clock pins, fed through delay cells from the nearest trunk net with room, so that ``A_CLK`` arrives at least 0.3 ns ahead of the mean of the macro's read registers. The chain is rounded down to whole cells, and once all six taps are in, a tap whose lead came out under 0.3 ns loses the cell next to its buffer and gets short cells back for what that cell gave beyond the lead. On the trial tree the leads are 0.30 to 0.47 ns. The SRAM read path from ``A_CLK`` binds, while the address has several nanoseconds to spare.
 
 The register tree is short and gets its delay from a chain ahead of its root buffer. That chain belongs to the trunk and is always on, and it is the trunk's only delay cells. It first brings the register tree's mean arrival to the core mean at the slow corner. Because delay cells give less than half their slow delay at the fast corner (0.43 on this block), the crossings' hold at both corners then decides the rest. The script reads hold from each clock into the other at the slow and fast corners and adds the delay that leaves the worst of the four highest, within 0.3 ns of setup from the register clock into the core. On the trial tree the mean match left hold at -0.407 and -0.288 ns into the core (slow and fast) and at 0.000 and -0.024 ns the other way. One more sg13g2_dlygate4sd1_1 (0.24 ns at the slow corner here) moved these to -0.170, -0.198, -0.262 and -0.124 ns, and setup into the core to 1.260 ns, so that hold repair on the crossings starts from -0.26 ns instead of -0.41 ns. Once the trees exist, the constraints are read again (the port delays count from the mean arrival) and setup and hold are repaired.
+
+The clock report gives the offset between the two trees' mean arrivals but does not judge it. Every crossing is timed with both trees' real arrivals and with the chip's 100 ps port skew in its uncertainty, so the crossings' slack decides.
 
 Port registers
 ^^^^^^^^^^^^^^
@@ -697,18 +704,25 @@ The global-route stage times on merged parasitics. Within a gcell the global rou
 
 After global routing, slew and capacitance are repaired to 30% and 25% below the kit's limits, because the global-route estimates read low on long nets. A ``sg13g2_nor2_1`` driving the enable of a channel-preparation output gate 775 um away read 2.06 ns there and 2.74 ns extracted, against a limit of 2.51 ns. ``scan_en`` and ``scan_mode`` are freed for this repair, since the resizer skips nets under case analysis. Hold is then repaired with a margin of 0.1 ns in the functional mode and again in the shift mode. The shift constraints can't be read into the session, because their input delays on the reset ports could not be taken off again, so the stage sets the shift mode's differences on top of the functional constraints (both scan ports high, hold from ``rst_n`` and ``axi_aresetn`` timed from the mean register) and removes them afterwards. On full-3's global routes this found the same worst shift-mode path as the shift constraints (-0.141 ns at the fast corner).
 
-Detailed routing starts only from a global route with setup within 50 ps of the target at the slow corner, no overflow, hold met in both modes at the slow and fast corners, and no slew, capacitance or fanout violation at either corner. The global routing stage writes these figures, and the routing stage reads them before it opens the database. Overflow is the total of the router's final congestion report, counted on each layer after layer assignment, after the stage's last route. The router's congestion report file lists the edges of its two-dimensional grid that stay over after its extra iterations, and those need not be over on any layer: on full-7b's global-route database (commit 02d40cb) the file listed two edges one horizontal track over, at x 1,318 um under a TopMetal1 strap, while a complete route of the same database read no overflow on any layer, and the two edges kept capacities of 22 and 24 with the Metal3 and Metal5 adjustments at 15%, 10% and 0, so they don't follow the layers' tracks. The count of those edges is written beside the overflow.
+Detailed routing starts only from a global route with setup within 50 ps of the target at the slow corner, no overflow, hold met in both modes at the slow and fast corners, and no slew, capacitance or fanout violation at either corner. The global routing stage writes these figures, and the routing stage reads them before it opens the database (flow/route_gate.tcl). Overflow is the total of the router's final congestion report, counted on each layer after layer assignment, after the stage's last route. The router's congestion report file lists the edges of its two-dimensional grid that stay over after its extra iterations, and those need not be over on any layer: on full-7b's global-route database (commit 02d40cb) the file listed two edges one horizontal track over, at x 1,318 um under a TopMetal1 strap, while a complete route of the same database read no overflow on any layer, and the two edges kept capacities of 22 and 24 with the Metal3 and Metal5 adjustments at 15%, 10% and 0, so they don't follow the layers' tracks. The count of those edges is written beside the overflow.
 
 Antennas are repaired with sg13g2_antennanp diodes after global routing and again after detailed routing. Wires are estimated throughout with layer values fitted to an extraction of this block, because the technology LEF's values gave half the capacitance and a placement that missed setup by up to 3 ns once routed.
 
-The extraction rules are nominal. Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner with 0.88 times, so the flow scales its wire estimates the same way and reads the extracted SPEF once for each corner, with the capacitance unit of that corner. The standard cells are timed with the OpenROAD platform's Liberty for IHP SG13G2, which sign-off also reads, and not with the PDK's later revision. On ``full-3``'s final database the nominal capacitance made the flow read the ``bist_rdata`` outputs 0.31 ns better than sign-off, while the PDK's Liberty read the worst core path 0.19 ns worse, so that the flow's worst slack came out near sign-off's by chance. With both settings the flow reads setup and hold within 5 ps of sign-off there (run record ``flow-io``).
+The extraction rules are nominal. Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner with 0.88 times, so the flow scales its wire estimates the same way and reads the extracted SPEF once for each corner, with the capacitance unit of that corner. The standard cells are timed with the OpenROAD platform's Liberty for IHP SG13G2, which sign-off also reads, and not with the PDK's later revision. On ``full-3``'s final database the nominal capacitance made the flow read the ``bist_rdata`` outputs 0.31 ns better than sign-off, while the PDK's Liberty read the worst core path 0.19 ns worse, so that the flow's worst slack came out near sign-off's by chance. With both settings (commit 791ae6a) the flow reads setup and hold within 5 ps of sign-off there (run record ``flow-io``). On full-6 the ECO read setup at +0.010 ns and sign-off at +0.0098 ns.
 
 Fill follows the ECO (sg13g2_fill cells only, because the kit's decap cells break M1.b beside routed wires), and the GDS is streamed by KLayout from the final database.
 
 A timing ECO on the routed database (flow/eco.tcl) runs between detailed routing and fill. A first scripted ECO on the route trial left 838,435 router violations, because a full global route gave every net fresh guides on top of its existing wires. Its earlier stop with DRT-1010 came from extracting parasitics in the same session, which reorders the wires of 822 nets so that the router reads a diagonal segment back. A second script reads the routing stage's SPEF instead, repairs hold and setup with only new and resized cells free to move, and wraps the edits in an incremental global route, so that only the 6,734 nets it touched were routed again. On the route trial it changed 2,048 cells, and the router was still clearing 546 violations in one spot of 120 x 40 um after 12 iterations, where the hold buffers of the register-port staging had landed. On full-2's routed database the same script changed 447 cells, routed 2,261 nets again with no violation and moved setup from -1.287 to -0.741 ns and hold from -0.024 to +0.046 ns (flow run ``full-2``, What followed).
 
-The ECO opens the routed stage with placement estimates and then reads the routing stage's SPEF, so that untouched nets keep their extracted values and a net that an edit changes is estimated again from the placement. The constraints are read once, after the parasitics, because the port delays take as reference the register nearest the mean arrival, chosen when they are read. In order, the ECO strengthens the clock nets whose pins other than register and macro clock pins read over 135 ps at the typical corner (below), splits clock nets over the fanout limit (antenna diodes count as loads), gives each clock leaf whose register pins are over 150 ps at the slow corner a stronger or twin buffer (or, where the loads sit together far from their sg13g2_buf_16, a buffer halfway to them), trims the port registers' delay cells on the extracted wires as described under Port registers and then reads the functional constraints again, leaves the register tree's delay chain as the clock stage set it, frees ``scan_en`` and ``scan_mode`` for an electrical repair, repairs hold and setup, and strengthens overloaded drivers: a driver on a failing path with a slew over 0.5 ns, any signal driver over 1.2 ns, and any driver of a macro pin over 0.5 ns gets sg13g2_buf_16 (a buffer is resized, any other cell gets one beside it). The resizer cannot insert repeaters on a net whose wires come from the SPEF, which left the ``bist_rdata`` mux's millimetre-long nets on a ``sg13g2_nand2_2`` or a ``sg13g2_buf_2``. Setup and hold are then repaired again, setup to 0.1 ns above 0 because the changed nets are timed on placement estimates until they are routed (on full-6 a repair to 0 read -0.047 ns once routed and extracted), and hold once more under the shift constraints, because ``scan_mode`` bypasses the reset synchronizers (full-2 missed hold by 0.106 ns from ``rst_n`` and removal by 0.103 ns from ``axi_aresetn`` there). When the result misses setup or hold on its own extraction, or meets setup by less than 10 ps, the ECO runs again from its own database and extraction, without the clock edits, three rounds at most. The later rounds aim 0.2 ns above 0 and may buffer the worst endpoints (at most 0.1% of the cells), because on flow run ``full-8`` the first round ended at +0.101 ns in its session and at -0.106 ns extracted, on two lane-1 endpoints behind sg13g2_a221oi_1 gates, which have no stronger size, and two more rounds of sizing alone read -0.013 and -0.073 ns (trials on that database). The 10 ps stand for the flow's agreement with sign-off (within 5 ps, run flow-io) taken twice: with the clock-network edits below, full-9's routed database ended its second round at 0.000 ns extracted and +0.0001 ns at sign-off, and a third round read +0.036 ns extracted (flow runs ``full-9c`` and ``full-9d``, runs/full-10.rst). Timing of the result is read in a session of its own (flow/eco_report.tcl), because the shift constraints leave input delays on the reset ports that the functional constraints don't set and OpenSTA can't unset. That session also counts slew and capacitance violations on the extracted wires, and fanout on the database, since OpenSTA's fanout count stopped with a segmentation fault on this design. On full-2's routed database, before the driver limits for all nets and the placement estimates were added, the ECO routed 2,531 nets again with no violation and gave setup -0.774 ns (TNS -70.8 ns), hold +0.044 ns, the register tree 25 ps after the core tree at the slow corner (213 ps before), and 5 slew, 1 capacitance and 1 fanout violation, against 11, 1 and 24 after the earlier ECO (scratch trials on 4 threads, not flow runs). On full-3's routed database the ECO did not finish: its router kept one net short against the top edge of a W macro on Metal4 through 64 iterations and a further attempt from a new global route (flow run ``full-3``, ECO). ``make ECO=0`` then fills and streams the routed database without it.
+The ECO opens the routed stage with placement estimates and then reads the routing stage's SPEF, so that untouched nets keep their extracted values and a net that an edit changes is estimated again from the placement. The constraints are read once, after the parasitics, because the port delays take as reference the register nearest the mean arrival, chosen when they are read. In order, the ECO strengthens the clock nets whose pins other than register and macro clock pins read over 135 ps at the typical corner (below), splits clock nets over the fanout limit (antenna diodes count as loads), gives each clock leaf whose register pins are over 150 ps at the slow corner a stronger or twin buffer (or, where the loads sit together far from their sg13g2_buf_16, a buffer halfway to them), trims the port registers' delay cells on the extracted wires as described under Port registers and then reads the functional constraints again, leaves the register tree's delay chain as the clock stage set it, frees ``scan_en`` and ``scan_mode`` for an electrical repair, repairs hold and setup, and strengthens overloaded drivers: a driver on a failing path with a slew over 0.5 ns, any signal driver over 1.2 ns, and any driver of a macro pin over 0.5 ns gets sg13g2_buf_16 (a buffer is resized, any other cell gets one beside it). The resizer cannot insert repeaters on a net whose wires come from the SPEF, which left the ``bist_rdata`` mux's millimetre-long nets on a ``sg13g2_nand2_2`` or a ``sg13g2_buf_2``. Setup and hold are then repaired again, setup to 0.1 ns above 0 because the changed nets are timed on placement estimates until they are routed (on full-6 a repair to 0 read -0.047 ns once routed and extracted), and hold once more under the shift constraints, because ``scan_mode`` bypasses the reset synchronizers (full-2 missed hold by 0.106 ns from ``rst_n`` and removal by 0.103 ns from ``axi_aresetn`` there). When the result misses setup or hold on its own extraction, or meets setup by less than 10 ps, the ECO runs again from its own database and extraction, without the clock edits, three rounds at most. No fourth round runs, so a run whose third round still misses ends with the miss, and a third round that ends worse than the second is kept all the same. The later rounds aim 0.2 ns above 0 and may buffer the worst endpoints (at most 0.1% of the cells), because on flow run ``full-8`` the first round ended at +0.101 ns in its session and at -0.106 ns extracted, on two lane-1 endpoints behind sg13g2_a221oi_1 gates, which have no stronger size, and two more rounds of sizing alone read -0.013 and -0.073 ns (trials on that database). The 10 ps stand for the flow's agreement with sign-off (within 5 ps, run flow-io) taken twice: with the clock-network edits below, full-9's routed database ended its second round at 0.000 ns extracted and +0.0001 ns at sign-off, and a third round read +0.036 ns extracted (flow runs ``full-9c`` and ``full-9d``, runs/full-10.rst). Timing of the result is read in a session of its own (flow/eco_report.tcl), because the shift constraints leave input delays on the reset ports that the functional constraints don't set and OpenSTA can't unset. That session also counts slew and capacitance violations on the extracted wires, and fanout on the database, since OpenSTA's fanout count stopped with a segmentation fault on this design. On full-2's routed database, before the driver limits for all nets and the placement estimates were added, the ECO routed 2,531 nets again with no violation and gave setup -0.774 ns (TNS -70.8 ns), hold +0.044 ns, the register tree 25 ps after the core tree at the slow corner (213 ps before), and 5 slew, 1 capacitance and 1 fanout violation, against 11, 1 and 24 after the earlier ECO (scratch trials on 4 threads, not flow runs). On full-3's routed database the ECO did not finish: its router kept one net short against the top edge of a W macro on Metal4 through 64 iterations and a further attempt from a new global route (flow run ``full-3``, ECO). ``make ECO=0`` then fills and streams the routed database without it.
 
 The clock report judges 150 ps at the typical corner on every pin of the clock network, not only at register and macro clock pins. On full-9's final database five pins read over it, none a register or macro clock pin: four on ``core_clk_tap_5``'s net, a sg13g2_buf_8 that drives 0.231 pF (0.212 pF of it wire) out to ``u_coef_store``'s unit gate 528 um away (166 ps at a delay cell's input), and the clock pins of two chan_prep output gates 835 and 876 um west of the sg13g2_buf_16 of their group net (156 ps). full-8b had the same five. The slow corner is no stand-in for the typical one on routed wires: on the same database the pins over the limit read 0.74 to 0.88 of their slow-corner slew at the typical corner, so 150 ps typical stands for anywhere from 170 to 200 ps slow, since a wire-bound slew scales less with the corner than a cell-bound one. The ECO's first round therefore lists, in a session of its own at the typical corner on the routed stage's extraction (flow/eco_clock_slew.tcl), each clock net whose other pins read over 135 ps, 15 ps inside the limit for the wires that the ECO routes again. A driver smaller than sg13g2_buf_16 becomes sg13g2_buf_16; ``core_clk_tap_5``'s net then read 129 ps at the delay cell on full-9's final wires. A sg13g2_buf_16 gets a second sg13g2_buf_16 halfway to its far loads (those more than half the farthest load's distance away), which then drives them. Any other driver, a clock gate or a delay cell, is reported and left. On full-9's routed database the list held three nets: ``core_clk_tap_5``'s and the chan_prep gate drive's buffers became sg13g2_buf_16, and the output-gate group net got a buffer 430 um out for its two far gates. After each round the same session counts the network's pins over 150 ps on the round's extraction (``clock_pins_over_typ`` in the ECO's record); the clock report judges them. Only ``core_clk_tap_5`` of the three is always on.
 
 The SRAMs obstruct Metal1 to Metal4 only, and they bring VDD!, VSS! and VDDARRAY! up on Metal4 as stripes over their full height, with obstructions between the stripes. The router blocks its grid inside an obstruction, but a supply pin is another net's shape to it, which only costs. A macro is 118.78 um tall, so with its lower edge on the row grid its upper edge lies 0.08 um below a Metal5 track (table B's W row ends at 1328.38 um, and the track is at 1328.46 um). A Metal5 wire on that track is legal, but the Metal4 pad of a via there reaches 0.145 um down, 0.065 um into the stripes. In full-3's ECO the net ``_085738_`` ran its last 115 um east along that track, because the tracks north of it were full, and the router only moved its via from stripe to stripe. The net's guide never crossed the macro, and no cell stood in a keep-out. With that track closed, another net of the same channel put its via on the next track down, inside the macro on a VSS! stripe (flow run ``full-3-eco``). We therefore obstruct each supply stripe on Metal4, over its width and Metal4 spacing on either side, and close each Metal5 track that lies outside a north or south edge by less than the pad's reach plus Metal4 spacing (0.355 um) with an obstruction as wide as a wire, over the macro's width and 0.355 um beyond. That is one track at each of the twelve edges. The power-grid stage makes these obstructions (flow/macro_metal.tcl), and the ECO makes them on a database built before. No wire of full-3's routed database touches them. With a Metal4 obstruction over each whole SRAM and the edge tracks closed, the ECO's router cleared full-3's routed database at its eleventh iteration, where it had kept 2 violations through 64 before; that run was stopped in its first antenna round, before extraction and its timing report. The whole-macro obstruction was then narrowed to the stripes, which leaves open what the macro itself leaves open (it made no difference to global routing in flow run ``full-4``). The narrower form has not been through detailed routing yet.
+
+Verification
+------------
+
+Sign-off draws mutants of the RTL, and the testbench has to catch them. In the function sign-off at 97fe5b6 (CI) two mutants survived, each with a reason that no port can show it: an acknowledge in ``table_ctrl`` that falls one cycle later but still inside the register reset, and a clock gate in ``chan_prep`` that only reloads a bank with the value that it already holds. An earlier survivor in the LLR unit, a valid bit left without reset, is now caught by a scan-mode reset with the clocks stopped, which was added to the ``core_reset`` run.
+
+No test can catch mutant 25 of sign-off 1.6d's draw. It holds bit 2 of ``magnitude`` at 1 in the threshold comparison of lane 0's ``u_pair_children`` (rtl/kbest_children.sv, line 64). Yosys unrolls the loop into one comparison per threshold, and the mutant sits in the one against ``threshold[8]``, which is r22 shifted left by three. Its three low bits are always zero, so that comparison never depends on bits 2 to 0 of the magnitude. The ``extreme`` case already places centres a few sixteenths below each multiple of r22 for the other comparisons. At b5a8f15, whose RTL and testbench full-10 also used, sign-off proved mutant 25 equivalent and caught 30 of 30 mutants over all modules and 18 of 20 in control logic (``signoff run --only lock,design,bench,coverage,mutants``). Other runs on the same RTL reported it as a survivor when the proof stopped without a verdict (the function sign-off in CI at ae76333, and the sign-off of full-5's trial database), so it may show again.

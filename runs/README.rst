@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run of the flow that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.2 ns setup uncertainty, hold at the fast corner. Figures before the clock tree use ideal clocks and estimated wires. The layout pictures here are generated: the flow's own picture of the final stage (flow/picture.tcl), reduced to a palette by scripts/png_palette.py.
+One row a run of the flow that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.2 ns setup uncertainty, hold at the fast corner. Figures before the clock tree use ideal clocks and estimated wires. The layout pictures here are generated: the flow's own picture of the final stage (flow/picture.tcl), reduced to a palette by scripts/png_palette.py. The releases, and what changed between them, are in `Releases <releases.rst>`_.
 
 .. list-table::
    :header-rows: 1

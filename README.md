@@ -1,16 +1,16 @@
 # mimo_det
 
-mimo_det is the 2x2 MIMO sphere-decoding detector of a powerline modem, built as a clock-gated hard macro in IHP SG13G2 at 150 MHz. It takes one received subcarrier every four cycles, whitens and rotates it with a per-group table prepared on the block, runs a K-best search (K = 4) over the four real levels in two lanes, and returns up to 16 max-log LLRs of 6 bits. The channel tables sit in six single-port SRAM macros, written by the block's own channel-preparation unit from estimates that firmware loads over AXI4-Lite.
+mimo_det is the 2x2 MIMO sphere-decoding detector of a powerline modem, hardened as a clock-gated macro in IHP SG13G2 at 150 MHz. Firmware loads each tone group's channel estimate and noise covariance over AXI4-Lite, and a channel-preparation unit on the block turns them into whitening and rotation tables, held in six single-port SRAM macros. Each subcarrier is rotated with its table entry, searched by one of two K-best lanes (K = 4, up to 256-QAM a stream) and returned as up to 16 max-log LLRs of 6 bits, one subcarrier every four core cycles. The transmit sample bus passes through from west to east.
 
 ![Routed layout, flow run full-10](runs/full10_final.png)
 
-Flow run full-10 (runs/full-10.rst), one `make signoff SIGNOFF_ARGS=--record` in a clone with an empty `build/`, gave **SIGNOFF PASS** (29 checks passed, none pending) with every own check passing, and `signoff run signoff/mimo_det.toml --release` on the same build gave **SIGNOFF PASS** (30 checks passed). Its stages up to detailed routing were built at 0a008e9 and the ECO, the final stage and sign-off at 500bc2b, whose flow inputs equal those of every later commit up to the head. signoff/pending is empty. Release 1.2 is full-10 (see below).
+## Status
 
-Release 1.1 was flow run full-9 (runs/full-9.rst), which met sign-off but failed the own clock report on 5 clock-network pins over 150 ps at the typical corner. Release 1.0 was flow run full-6 (runs/full-6.rst), built from commit 2254156, which failed sign-off on the core clock's port skew (0.524 ns at the slow corner against 0.5 ns, 0.630 ns in shift against 0.6 ns).
+The block is signed off. Flow run [full-10](runs/full-10.rst), one `make signoff SIGNOFF_ARGS=--record` from an empty `build/`, gave SIGNOFF PASS (29 checks) with every own check passing, and `signoff run signoff/mimo_det.toml --release` on the same build gave SIGNOFF PASS (30 checks). signoff/pending is empty. full-10 is release 1.2, and the earlier releases and what changed between them are in [Releases](runs/releases.rst).
 
 ## Targets and results
 
-Figures marked full-10 come from its `make signoff SIGNOFF_ARGS=--record` (sign-off at 500bc2b, runs/signoff.csv) and the own checks that ran inside it. The RTL checks ran in the same sign-off on the present RTL.
+Every figure below is full-10's. Its stages up to detailed routing were built at 0a008e9, and the ECO, the final stage, sign-off and the own checks ran at 500bc2b, whose RTL and flow inputs equal those of every later commit up to 3291883. The RTL checks ran in the same sign-off, and runs/signoff.csv holds the figures that its `--record` wrote.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -40,92 +40,40 @@ Figures marked full-10 come from its `make signoff SIGNOFF_ARGS=--record` (sign-
 | Hand-off views | written and read back | all pass | full-10, `make views` |
 | Size | about 32,000 cells planned | 59,358 logic cells | full-10 sign-off, size |
 
-The size is nearly twice the plan because the kit has no full-adder cell and each lane keeps two children of every parent ready for its one-cycle merge. Two lanes is the fewest that the throughput allows, so `LANES` is 2. The specification's Size section has the breakdown.
+The size is nearly twice the plan because the kit has no full-adder cell and each lane keeps two children of every parent ready for its one-cycle merge. `LANES` is 2, the fewest that the throughput allows (specification, Size).
 
-## Release 1.2
+## Release 1.3, in preparation
 
-Release 1.2 is flow run full-10 (runs/full-10.rst): one `make signoff SIGNOFF_ARGS=--record` in a clone with an empty `build/`, whose stages were built at 0a008e9 up to detailed routing and at 500bc2b from the ECO on, followed on the same build by `signoff run signoff/mimo_det.toml --release`. Both gave SIGNOFF PASS (29 and 30 checks), and every own check passed. The flow inputs of 500bc2b equal those of this release's commit, which adds only documents; the views are those that `make views` built from full-10's final database inside its `make signoff`, and the integration notes give full-10's figures.
+The routed result depends on the machine, even at a fixed thread count. A rebuild of commit 3291883 on a second machine at the flow's 8 threads gave the same global route as full-10 (setup +0.022 ns, hold +0.075 ns, no overflow) but a different detailed route (setup -0.150 ns extracted against full-10's -0.121 ns), and after the ECO it read setup +0.058 ns against +0.036 ns, the worst clock-network pin 149 ps against 134 ps and half load 54.90% against 54.86%, with SIGNOFF PASS and every own check passing.
 
-Since release 1.1 (full-9):
+Release 1.3 is in preparation to give these figures margins that hold on two routings of one commit. Neither routing has been run yet, and their figures go here:
 
-- The ECO's first round lists, in a session at the typical corner on the routed wires, each clock net whose pins other than register and macro clock pins read over 135 ps, and gives it sg13g2_buf_16 or a second sg13g2_buf_16 halfway to its far loads. This took the clock-network pins over 150 ps at the typical corner from 5 to none, at 0.014 mW more on the always-on tree.
-- A round of the ECO that ends within 10 ps of setup goes on to the next, up to the third. With the edits above the second round read +0.0001 ns at sign-off, and the third took setup to +0.036 ns.
-
-## Release 1.1
-
-Release 1.1 is flow run full-9 (runs/full-9.rst): one `make signoff SIGNOFF_ARGS=--record` in a clone with an empty `build/`, whose stages were built at 8e8d766 up to detailed routing and at 3e3d870 from the ECO on, followed on the same build by `signoff run signoff/mimo_det.toml --release`. Both gave SIGNOFF PASS (29 and 30 checks). The flow inputs of 3e3d870 equal those of this release's commit, which adds only documents; the views are those that `make views` built from full-9's final database inside its `make signoff`, and the integration notes give full-9's figures. The project's own clock report missed on 5 clock-network pins, so `make signoff` as a whole failed on that own check; release 1.2 closes it.
-
-Since release 1.0 (full-6):
-
-- The port registers are trimmed on routed parasitics, in the global route and in the ECO, which took the port skew from 0.524 ns (0.630 ns in shift) to 0.328 ns (0.356 ns) at sign-off.
-- The clock stage cuts long clock nets, feeds the macro taps through repeaters, sizes clock buffers by their estimated slew and gives late port registers of both modes subtrees of their own (full-7), which took the clock-network pins over 150 ps at the typical corner from 35 to 5.
-- The routing gate judges overflow on the router's final report after layer assignment.
-- The ECO runs in up to three rounds on its own extraction, and gives clock loads far from their buffer a buffer halfway.
-
-## Release 1.0
-
-Release 1.0 is built from commit 2254156, whose flow inputs equal those of full-6's stages (the commits after it up to 64068d7 change documents only; the clock stage changed after that, in full-7's commits), with the views that `make views` built from full-6's final database. It is released from the best routed database although the block is not signed off, with the two misses above. `signoff run signoff/mimo_det.toml --release` on the same build gave SIGNOFF FAIL: 29 checks passed, the run record among them, and clocks failed on the port skew, which the release bars do not allow to stay open (runs/full-6.rst).
-
-Since full-3 (`make signoff ECO=0` at 9c38169, SIGNOFF OPEN with setup -1.259 ns):
-
-- Table control refuses a PREP start while a swap is pending, every swap waits for channel preparation, and a memory test sets `CORE_WAS_RESET` (review cases DR-12 to DR-14).
-- Channel preparation, the lanes and the LLR units were pipelined for timing (latency 33 to 35 cycles), and `bist_rdata` leaves a register (read latency 3).
-- The clock trees are built by script: short always-on trunks to unit gates, subtrees below the gates, balancing below them, no clock net across table B's W row except through an opening, and port registers moved towards the mean arrival. Idle power fell from 16.50% to 6.82% of full load.
-- The outline was sized again for 54% from full-5's trial (core 2,310.72 x 1,542.24 um).
-- Global routing times on merged parasitics (global routes for nets of 20 fF and more, placement estimates below), ends with a last repair, and detailed routing starts only from a global route within 50 ps of setup, without overflow and with hold met. The ECO aims its setup repair 0.1 ns above 0.
-- The power-ratio check reports the pass-through and the macros apart from the detector.
+| Figure | Target | First routing | Second routing |
+|---|---|---|---|
+| Run and commit | | not run yet | not run yet |
+| Setup after the ECO | at least +0.05 ns within two rounds | not run yet | not run yet |
+| Worst clock-network pin | at most 140 ps | not run yet | not run yet |
+| Half load | at most 54.0% of full load | not run yet | not run yet |
+| Full load | at most 29.40 mW | not run yet | not run yet |
 
 ## Open items
 
-- **Port skew (sign-off, clocks): met on full-8b.** The clock stage places the port registers on placement estimates, which on this block miss the read-back subtree of `u_coef_store` by 0.3 to 0.4 ns against routed wires (its gate sits at the W channel's mouth and its registers along the north edge, and the clock wires go round table A's W macro). full-6 missed at sign-off with 0.524 ns (0.630 ns in shift), and three attempts in the clock stage and the ECO did not close it (runs/full-6.rst, runs/full-7.rst). The port registers are now trimmed on routed parasitics, in the global route and again in the ECO on the extracted wires, by swapping the delay cells above the worst one (flow/clock_trim.tcl). full-8's sign-off read 0.333 ns in the functional mode and 0.454 ns in shift at the slow corner, full-8b's 0.328 ns and 0.356 ns, and full-10's 0.307 ns in both modes, every other corner lower.
-- **Clock-network slew (own check): met on full-10.** `make clock-report` judges every pin of the clock network at the typical corner, which is stricter than sign-off's register and macro clock pins. full-6 had 35 pins over 150 ps and full-8b and full-9 had 5: a delay cell and `u_coef_store`'s unit gate at the far end of `core_clk_tap_5`'s net, a sg13g2_buf_8 driving 0.231 pF (166 ps), and two chan_prep output gates 835 and 876 um from their group net's sg13g2_buf_16 (156 ps). The ECO's first round now lists such nets at the typical corner on the routed wires (over 135 ps) and gives them sg13g2_buf_16 or a buffer halfway to their far loads; on full-10 no pin is over and the worst reads 134 ps (`u_coef_store.read_back_clk`'s net, under the ECO's 135 ps bound). A net driven by a clock gate or a delay cell would be reported and left by that step; none was over. Only `core_clk_tap_5` of the three nets changed is always on, and idle rose from 7.20% to 7.25% of full load, half load from 54.84% to 54.86% against 55% (runs/full-10.rst).
-- **Routing gate.** Detailed routing starts only from a global route with setup within -0.05 ns, no overflow, hold met in both modes and no slew, capacitance or fanout violation (flow/route_gate.tcl). Overflow is the total of the router's final congestion report after layer assignment: on full-7b's global route the router's congestion report file listed two edges of its two-dimensional grid one track over, which a complete route of the same database read as no overflow on any layer (runs/full-8.rst). full-8's global route met the gate at 7f0e875 (setup +0.022 ns, hold +0.075 ns, no overflow). Setup then read -0.121 ns once routed and extracted, which the ECO's three rounds took to +0.096 ns.
-- **ECO rounds.** The ECO's setup repair times the nets that it changes on placement estimates until they are routed, and on full-8 its first round ended at +0.101 ns in its session and -0.106 ns extracted, on two lane-1 endpoints behind sg13g2_a221oi_1 gates. Up to three rounds now run, each on the last one's extraction; full-8b needed all three (-0.107, -0.032, +0.096 ns). A round that ends within 10 ps of setup goes on too: on full-10 the second round ended at 0.000 ns extracted (+0.0001 ns at sign-off on full-9c), and the third at +0.036 ns. A fourth would not run, so a run whose third round still misses ends with the miss, and a third round that ends worse than the second is kept all the same.
-- **Detailed placement aim.** The +0.3 ns aim at detailed placement is missed by 35 ps on full-6 (+0.265 ns on the smaller outline; +0.292 ns on the outline of full-5), and full-9 and full-10, whose placement stages equal full-6's, read the same +0.265 ns.
-- **Flow and sign-off timing** agree within 5 ps on full-3's final database (run flow-io, commit 791ae6a) since the flow reads the flow platform's standard-cell Liberty, as sign-off does, and scales each corner's capacitance as sign-off's extraction does (runs/flow-io.rst). On full-6 the ECO read +0.010 ns and sign-off +0.0098 ns.
-- **Clock report.** The offset between the two trees' mean arrivals is reported, not judged, because every crossing is timed with both trees' real arrivals and the chip's 100 ps port skew in its uncertainty, so the crossings' slack decides.
-- **RTL freeze** was declared at commit 92ffad3, and flow run full-3 was built from it. Each RTL change since has its reason in a full-3 report or a review case:
-
-  | Change | Reason |
-  |---|---|
-  | A PREP start is refused while a swap is pending, every swap waits for channel preparation, and a memory test sets `CORE_WAS_RESET`, which refuses PREP and SWAP writes until cleared (`table_ctrl`, `axil_regs`) | Review cases DR-12 to DR-14: groups of one update split across both tables, a swap after a reset or memory test putting a half-written table in use, the first swap not waiting for its group |
-  | A pipeline stage in the narrowing unit and in the multiply-accumulate of `chan_prep`, and the microprogram rescheduled for a product latency of six (126 of 128 cycles a group) | full-3: `u_chan_prep.u_narrow.twice_q` -1.24 ns and `u_chan_prep.u_mac` -0.88 ns at sign-off, already the worst at detailed placement |
-  | The lanes' table multiples and cancellation operands restructured, and the cancellation and LLR products given a second cycle each (latency 33 to 35 cycles of the 36 allowed) | full-3: `u_cancel` -0.87 ns, `u_llr` -0.76 ns, `far_table` and `near_table` -0.71 ns at sign-off |
-  | `bist_rdata` leaves a register, so a memory-test read shows three cycles after its strobe instead of two | full-3: -0.755 ns at the `bist_rdata` outputs at sign-off, and at best +0.23 ns at detailed placement on the direct path, with 0.3 to 0.5 ns lost after placement |
-  | Valid bits, phase registers, pointers and sequencers moved behind their unit's clock gate (free-running flops of the detector from 219 to 55) | full-3: idle 16.50% and half load 58.60% of full load; each free-running flop costs about 12 uW at idle with its clock leaf |
-- Two mutants survive in the latest draw, each with a reason that no port can show it: an acknowledge in `table_ctrl` that falls one cycle later but inside the register reset, and a clock gate in `chan_prep` that only reloads a bank with the value it already holds. A survivor in the LLR unit (a valid bit left without reset) was caught by a scan-mode reset with the clocks stopped, added to the `core_reset` run. Mutant 25 of sign-off 1.6d's draw holds bit 2 of `magnitude` at 1 in the threshold comparison of lane 0's `u_pair_children` (rtl/kbest_children.sv, line 64), and no test can catch it. Yosys unrolls the loop into one comparison per threshold, and the mutant sits in the one against `threshold[8]`, which is r22 shifted left by three. Its three low bits are always zero, so the comparison never depends on bits 2 to 0 of the magnitude. The `extreme` case already places centres a few sixteenths below each multiple of r22 for the other comparisons. On the present RTL, sign-off proves mutant 25 equivalent and catches 30 of 30 mutants over all modules and 18 of 20 in control logic (`signoff run --only lock,design,bench,coverage,mutants` at b5a8f15). Other runs on the same RTL reported it as a survivor when the proof stopped without a verdict (function sign-off in CI at ae76333, and the sign-off of full-5's trial database), so it may show again.
-- Only `LANES` = 2 is simulated by the testbench.
-- `signoff/pending` lists every item that the sign-off run found open, with its figure.
-
-## Layout of the repository
-
-| Folder | Contents |
-|---|---|
-| `rtl/` | SystemVerilog, one module per file, top `mimo_det` |
-| `tb/` | Self-checking top-level testbench, scan-shift and reset benches, power record and replay |
-| `model/` | Bit-exact Python model and the vector generator |
-| `tests/cases/` | Generated vectors |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Tcl flow: synthesis, scan, floorplan, power grid, placement, clock trees, routing, fill, GDS and views |
-| `scripts/` | Content stamps, the floorplan check, netlist simulations, power ratios, clock and utilization reports, the clock estimate of a stage database on given parasitics, the parasitics comparison, the picture palette for runs/ |
-| `signoff/` | Sign-off configuration and the locked limits |
-| `doc/` | Specification, interface, design review and integration notes |
-| `runs/` | Run table and records |
+- **Margins.** Setup, the worst clock-network pin and half load sit close to their limits and move between routings, as above ([Releases](runs/releases.rst), Release 1.3).
+- **Detailed placement** reaches +0.265 ns against its 0.3 ns aim on full-6, full-9 and full-10 ([specification](doc/spec.rst), Placement).
+- **Mutants.** Mutant 25 is equivalent but shows as a survivor when the proof stops without a verdict ([specification](doc/spec.rst), Verification).
+- **Lanes.** The testbench simulates `LANES` = 2 only ([specification](doc/spec.rst), Size).
+- **Flow weaknesses** that are kept, such as an ECO third round that ends worse than the second, are listed in the [design review](doc/design_review.rst) (DR-26, DR-30, DR-31, DR-34, DR-36, DR-37).
 
 ## Building and testing
 
-The test command, which `.ci/run` calls, is
+The test command is `bash .ci/run`. It runs the model's self-check and the vector comparison (`make vectors-check`), `signoff run signoff/mimo_det.toml --only lock,design,bench,coverage,mutants` (`make ci-function`), the flow through global placement (`make global_place`), `signoff run --early` on the placed database (`make ci-early`) and the floorplan and scan check (`make ci-floorplan`). `make flow` runs the flow through detailed placement and `make final` through fill and the GDS. A stage reruns when the content of its inputs changes, so `build/` may be a link to a cache folder.
 
-    bash .ci/run
-
-It runs the model's self-check and the vector comparison (`make vectors-check`), `signoff run signoff/mimo_det.toml --only lock,design,bench,coverage,mutants` (`make ci-function`), the flow through global placement (`make global_place`), `signoff run --early` on the placed database (`make ci-early`) and the floorplan and scan check (`make ci-floorplan`). `make flow` runs the flow through detailed placement and `make final` through fill and the GDS. Each stage reruns when the content of its inputs changes, so `build/` may be a link to a cache folder.
-
-`make signoff` builds the GDS from a clean checkout (through the timing ECO; `ECO=0` streams the routed database without it), runs `signoff run signoff/mimo_det.toml` with the project's own checks beside it, and leaves the verdict and each check's result in `build/signoff_results/summary.txt`. The own checks are `make utilization` (standard cells without fill plus macros over the core, 52 to 56%), `make clock-report` (insertion, skew and slew of both clocks at each corner and mode, from the extracted wires), `make scan-shift` (a pattern flushed through every chain of the routed netlist), `make reset-xprop` (a four-state Icarus run in which no handshake output is unknown after reset) and `make power-ratio` (idle and half-load power against full load, and the share of gated flops, from the bench's three runs replayed on the routed netlist, with the pass-through's and the macros' power in each run given apart), `make views` (the hand-off views below, each read back) and `make topmetal2` (no TopMetal2 shape anywhere in the GDS, with the layer numbers taken from the kit's layer properties). `make power-cts` gives the same power ratios on the clock stage's netlist with wires estimated from placement, so that a clock tree is judged before it is routed. `make own-check-faults` shows the netlist simulations failing on a cut chain, a chain with its scan enable tied low and a flop with its reset tied off, the TopMetal2 check failing on a GDS with one shape added, and each read-back of the views failing on a copy with one view broken. The last `make signoff`, full-10 from an empty `build/` (sign-off at 500bc2b), gave SIGNOFF PASS with every own check passing, and `--release` on its build gave SIGNOFF PASS (runs/full-10.rst); full-9's, at 3e3d870, had passed sign-off with clock-report failing (runs/full-9.rst), and full-6's, at 7023930, had given SIGNOFF FAIL on the core clock's port skew (runs/full-6.rst).
+`make signoff` builds the block from a clean checkout to the GDS, the timing ECO included (`ECO=0` leaves it out), and runs `signoff run signoff/mimo_det.toml` with the project's own checks beside it. It takes hours, so it runs outside CI. The verdicts go to `build/signoff_results/summary.txt`. The own checks are `make utilization` (52 to 56%), `make clock-report` (insertion, skew and slew of both clocks at every corner and mode), `make scan-shift` (every chain of the routed netlist), `make reset-xprop` (no handshake output unknown after reset, in Icarus), `make power-ratio` (the three power targets on the routed netlist), `make views` and `make topmetal2`. `make own-check-faults` shows the netlist simulations, the TopMetal2 check and the views' read-back failing on broken copies. `make power-cts` gives the power ratios on the clock stage's netlist, before routing.
 
 ## Hand-off views
 
-`make views` writes the views for chip integration from the final database into `build/mimo_det/views/`: the GDS, the abstract LEF, Liberty timing models at the slow, typical and fast corners, the routed netlist with and without fill, SPEF at the three corners and the SDC of both modes. Each is read back once (KLayout, OpenROAD or OpenSTA), and a view that can't be written or read back fails the target. The integration notes describe them.
+`make views` writes the GDS, the abstract LEF, Liberty models and SPEF at the slow, typical and fast corners, the routed netlist with and without fill and the SDC of both modes into `build/mimo_det/views/`. Each is read back once (KLayout, OpenROAD or OpenSTA), and one that fails to write or read back fails the target. The integration notes describe them.
 
 ## Tools
 
-The project needs the machine's installed tools: the `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3.11 and GNU make, with the IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD flow scripts' IHP SG13G2 platform in `$FLOW_HOME`, whose standard-cell Liberty the flow reads because sign-off reads it.
+The project needs the machine's installed tools: the `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3.11 and GNU make, with the IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD flow scripts' IHP SG13G2 platform in `$FLOW_HOME`. The flow reads that platform's standard-cell Liberty because sign-off reads it.
