@@ -36,6 +36,14 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 remove_rebuffer_chains
+
+# The tree's on-chip variation takes about 0.25 ns from the lanes' paths
+# (full-10: +0.265 ns after placement, +0.008 ns after the tree), so sizing
+# aims above it. With buffering, a margin of 0.25 ns strung rebuffer chains
+# on the unit gates' enables, and the setup left after their removal was
+# -0.158 ns (trial T1 on full-10's placement).
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -skip_buffering -setup_margin 0.25
 estimate_parasitics -placement
 repair_hold_modes 0.05
 detailed_placement

@@ -1,5 +1,6 @@
 # mimo_det detailed routing and antenna clean-up
 source [file join [file dirname [info script]] lib.tcl]
+set threads $route_threads
 
 # Routing gate
 set route_figures [file join $build global_route figures.txt]

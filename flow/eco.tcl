@@ -1,5 +1,6 @@
 # mimo_det timing ECO on the routed database
 source [file join [file dirname [info script]] lib.tcl]
+set threads $route_threads
 source [file join [file dirname [info script]] eco_open.tcl]
 source [file join [file dirname [info script]] clock_split.tcl]
 source [file join [file dirname [info script]] eco_clock.tcl]
@@ -17,8 +18,8 @@ set dir [stage_dir eco]
 # and at -0.106 ns on its own extraction, on two endpoints in lane 1. When a
 # round's extracted timing misses setup or hold, the next round opens that
 # round's database and extraction and repairs again, without the clock
-# edits, which the first round has made; three rounds at most (a round
-# within 10 ps of setup goes on too, see the end of this script). A second
+# leaf edits, which the first round has made; three rounds at most (a round
+# under +0.05 ns of setup goes on too, see the end of this script). A second
 # round with the first round's setup margin of 0.1 ns ended at +0.101 ns in
 # its session and at -0.013 ns extracted (a trial on full-8's ECO database),
 # so the later rounds aim 0.2 ns above 0. Each round's figures are kept
@@ -28,9 +29,10 @@ set eco_rounds 3
 set setup_margin [expr {$eco_round == 1 ? 0.1 : 0.2}]
 if {$eco_round == 1} {
   set source_stage detail_route
+  file delete {*}[glob -nocomplain -directory $dir round*_*]
 } else {
   set source_stage eco
-  foreach name {eco.txt figures.txt electrical.txt setup_paths.txt setup_endpoints.txt hold_paths.txt clock_network_typ_after.txt} {
+  foreach name {eco.txt figures.txt electrical.txt setup_paths.txt setup_endpoints.txt hold_paths.txt clock_network_typ.txt clock_network_typ_after.txt} {
     if {[file exists [file join $dir $name]]} {
       file rename -force [file join $dir $name] [file join $dir round[expr {$eco_round - 1}]_$name]
     }
@@ -131,7 +133,7 @@ set_case_analysis 0 $scan_ports
 # The clock network's other pins are judged at the typical corner, which
 # this session doesn't load, so a session of its own lists the nets over
 # the limit on the routed stage's wires (eco_clock_slew.tcl). Its bound is
-# 15 ps inside the clock report's 150 ps, for the wires that the ECO routes
+# 20 ps inside the clock report's 150 ps, for the wires that the ECO routes
 # again: on full-9's final wires core_clk_tap_5's net read 129 ps with the
 # stronger driver, against 166 ps before.
 proc clock_network_survey {db spef out limit} {
@@ -142,22 +144,42 @@ proc clock_network_survey {db spef out limit} {
   set ::env(SLEW_LIMIT_NS) $limit
   exec openroad -exit -no_init [file join $flow_dir eco_clock_slew.tcl] >@ stdout 2>@ stderr
   set channel [open $out]
-  set pins_over [lindex [split [read $channel] \n] 1 1]
+  set lines [split [string trim [read $channel]] \n]
   close $channel
-  if {![string is integer -strict $pins_over]} {
-    error "$out has no pins_over line"
+  set pins_over [lindex $lines 1 1]
+  set worst [lindex $lines 2 1]
+  if {![string is integer -strict $pins_over] || ![string is double -strict $worst]} {
+    error "$out has no pins_over and worst_ns lines"
   }
-  return $pins_over
+  # Nets that a later round can still change: those under a buffer
+  set open_nets 0
+  foreach line [lrange $lines 3 end] {
+    if {[string match sg13g2_buf_* [lindex $line 3]]} {
+      incr open_nets
+    }
+  }
+  return [list $pins_over $worst $open_nets]
 }
+#
+# Every round surveys its source's wires ahead of its repairs, because the
+# reroutes of one round move clock wires too: on a second routing of commit
+# 3291883, whose survey ran in the first round only, the worst pin read
+# 149 ps on the final database. No clock edit of the ECO follows the round's
+# repairs. After the first round a net is only given a stronger buffer, or a
+# halfway buffer where none of an earlier round drives or loads it.
+set survey [file join $dir clock_network_typ.txt]
+clock_network_survey $routed_db $spef $survey 0.130
+set clock_changed [strengthen_clock_network $survey eco_clock_network_$eco_round]
 if {$eco_round == 1} {
-  set survey [file join $dir clock_network_typ.txt]
-  clock_network_survey $routed_db $spef $survey 0.135
-  strengthen_clock_network $survey eco_clock_network
-  split_wide_clock_nets eco_clock_split
-  strengthen_slow_clock_leaves 0.15 eco_clock_twin
+  incr clock_changed [split_wide_clock_nets eco_clock_split]
+  incr clock_changed [strengthen_slow_clock_leaves 0.15 eco_clock_twin]
 }
 
 repair_design
+if {$clock_changed > 0} {
+  read_sdc $func_sdc
+}
+puts [format "after the clock edits: setup %.3f ns (TNS %.1f), hold %.3f ns (TNS %.2f)" {*}[slack_figures]]
 
 # Port registers
 # The global route trims the delay cells above late port registers on its
@@ -178,7 +200,7 @@ source [file join [file dirname [info script]] clock_trim.tcl]
 # not help, and the router's second route after the antenna repair then
 # needed 21 iterations to clear one Metal2 short between two clock nets.
 set eco_trim_target 0.4
-if {$eco_round == 1 && [trim_port_clocks $eco_trim_target 12] > 0} {
+if {[trim_port_clocks $eco_trim_target 12] > 0} {
   repair_design
   read_sdc $func_sdc
 }
@@ -317,37 +339,52 @@ write_spef $spef
 # constraints alone
 exec openroad -exit -no_init [file join $flow_dir eco_report.tcl] >@ stdout 2>@ stderr
 
-# The clock network at the typical corner on the extraction, against the
-# clock report's 150 ps; recorded, not judged here
-set pins_over [clock_network_survey [file join $dir $design.odb] $spef \
-  [file join $dir clock_network_typ_after.txt] 0.150]
+# The clock network at the typical corner on the extraction, against 140 ps,
+# which keeps 10 ps inside the clock report's 150 ps
+lassign [clock_network_survey [file join $dir $design.odb] $spef \
+  [file join $dir clock_network_typ_after.txt] 0.140] pins_over worst_clock open_nets
 set report [open [file join $dir eco.txt] a]
+puts $report [format "%-22s %d" eco_round $eco_round]
 puts $report [format "%-22s %d" clock_pins_over_typ $pins_over]
+puts $report [format "%-22s %.3f" clock_worst_typ_ns $worst_clock]
+puts $report [format "%-22s %d" clock_nets_open_typ $open_nets]
 close $report
-puts "clock-network pins over 0.150 ns at the typical corner after round $eco_round: $pins_over"
+puts "clock network after round $eco_round at the typical corner: $pins_over pins over 0.140 ns, worst [format %.3f $worst_clock] ns, $open_nets nets under a buffer over"
 
-# The next round where this one missed setup or hold on its extraction
-if {$eco_round < $eco_rounds} {
-  set after [dict create]
-  set channel [open [file join $dir eco.txt]]
-  foreach line [split [string trim [read $channel]] \n] {
-    dict set after [lindex $line 0] [lindex $line 1]
+# The next round where this one missed a target on its extraction
+# Setup must end at +0.05 ns at sign-off, and the flow's extraction agrees
+# with sign-off within 5 ps (run flow-io), so a round under +0.055 ns goes on.
+# So does one that leaves a pin over 140 ps on a net under a buffer, which the
+# next round can change; pins under a clock gate or a delay cell are only
+# recorded. A second routing of commit 3291883 read -0.150 ns after detailed
+# routing against full-10's -0.121 ns.
+set after [dict create]
+set channel [open [file join $dir eco.txt]]
+foreach line [split [string trim [read $channel]] \n] {
+  dict set after [lindex $line 0] [lindex $line 1]
+}
+close $channel
+foreach name {setup_wns_after_ns hold_wns_after_ns clock_nets_open_typ} {
+  if {![dict exists $after $name] || ![string is double -strict [dict get $after $name]]} {
+    error "eco.txt has no $name line"
   }
-  close $channel
-  foreach name {setup_wns_after_ns hold_wns_after_ns} {
-    if {![dict exists $after $name] || ![string is double -strict [dict get $after $name]]} {
-      error "eco.txt has no $name line"
-    }
-  }
-  # A round that ends within 10 ps of setup goes on too: the flow's
-  # extraction agrees with sign-off within 5 ps (run flow-io), and with the
-  # clock-network edits the second round read +0.0001 ns at sign-off, which
-  # a third round took to +0.036 ns extracted (trials on full-9's routed
-  # database).
-  if {[dict get $after setup_wns_after_ns] < 0.010 || [dict get $after hold_wns_after_ns] < 0} {
-    puts [format "ECO round %d on its extraction: setup %.3f ns, hold %.3f ns; next round" \
-      $eco_round [dict get $after setup_wns_after_ns] [dict get $after hold_wns_after_ns]]
-    set ::env(ECO_ROUND) [expr {$eco_round + 1}]
-    exec openroad -exit -no_init [file join $flow_dir eco.tcl] >@ stdout 2>@ stderr
-  }
+}
+set missed {}
+if {[dict get $after setup_wns_after_ns] < 0.055} {
+  lappend missed [format "setup %.3f ns" [dict get $after setup_wns_after_ns]]
+}
+if {[dict get $after hold_wns_after_ns] < 0} {
+  lappend missed [format "hold %.3f ns" [dict get $after hold_wns_after_ns]]
+}
+if {[dict get $after clock_nets_open_typ] > 0} {
+  lappend missed "[dict get $after clock_nets_open_typ] clock nets over 0.140 ns"
+}
+if {[llength $missed] == 0} {
+  puts "ECO round $eco_round on its extraction: every target met"
+} elseif {$eco_round < $eco_rounds} {
+  puts "ECO round $eco_round on its extraction: [join $missed {, }]; next round"
+  set ::env(ECO_ROUND) [expr {$eco_round + 1}]
+  exec openroad -exit -no_init [file join $flow_dir eco.tcl] >@ stdout 2>@ stderr
+} else {
+  puts "ECO round $eco_round, the last, on its extraction: [join $missed {, }]; missed"
 }

@@ -165,22 +165,27 @@ proc split_group_once {iterms} {
 # then drives them. Any other driver (a clock gate or a delay cell) is
 # reported and left. Register clock pins are left to the step above.
 # Returns the number of nets changed.
-proc strengthen_clock_network {survey prefix} {
+proc strengthen_clock_network {survey prefix {prefix_root eco_clock_network}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set channel [open $survey]
   set lines [split [string trim [read $channel]] \n]
   close $channel
-  if {[lindex $lines 0 0] ne "limit_ns" || [lindex $lines 1 0] ne "pins_over"} {
-    error "$survey has no limit_ns and pins_over lines"
+  if {[lindex $lines 0 0] ne "limit_ns" || [lindex $lines 1 0] ne "pins_over" || [lindex $lines 2 0] ne "worst_ns"} {
+    error "$survey has no limit_ns, pins_over and worst_ns lines"
   }
   set changed 0
   set left 0
-  foreach line [lrange $lines 2 end] {
+  foreach line [lrange $lines 3 end] {
     if {[llength $line] != 6 || [lindex $line 0] ne "net"} {
       error "$survey: unparsed line '$line'"
     }
     lassign $line - name driver_name cell worst pin
+    if {$driver_name eq "-"} {
+      puts [format "clock network %s from a port at %.3f ns (%s), left" $name $worst $pin]
+      incr left
+      continue
+    }
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "$survey names net $name, which the database doesn't hold"
@@ -210,6 +215,13 @@ proc strengthen_clock_network {survey prefix} {
       incr left
       continue
     }
+    # A buffer of an earlier round is not stacked on, because each stage
+    # sits above loads that the round's repairs see only on estimates
+    if {[string match ${prefix_root}* [$inst getName]]} {
+      puts [format "clock network %s under an earlier round's buffer at %.3f ns (%s), left" $name $worst $pin]
+      incr left
+      continue
+    }
     lassign [$driver getAvgXY] found dx dy
     if {!$found} {
       error "no position for $driver_name's output"
@@ -236,6 +248,17 @@ proc strengthen_clock_network {survey prefix} {
       set cx [expr {$cx + double($x) / [llength $far]}]
       set cy [expr {$cy + double($y) / [llength $far]}]
     }
+    set stacked 0
+    foreach iterm $far {
+      if {[string match ${prefix_root}* [[$iterm getInst] getName]]} {
+        set stacked 1
+      }
+    }
+    if {$stacked} {
+      puts [format "clock network %s drives an earlier round's buffer at %.3f ns (%s), left" $name $worst $pin]
+      incr left
+      continue
+    }
     set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
     if {$distance <= 150 * $dbu} {
       puts [format "clock network %s: loads within %.0f um of its sg13g2_buf_16 at %.3f ns (%s), left" \
@@ -258,6 +281,6 @@ proc strengthen_clock_network {survey prefix} {
       $name [llength $far] [llength $loads] [expr {$distance / $dbu}] $worst $pin]
     incr changed
   }
-  puts "clock networks over [lindex $lines 0 1] ns at the typical corner: [expr {[llength $lines] - 2}] nets, $changed changed, $left left"
+  puts "clock networks over [lindex $lines 0 1] ns at the typical corner: [expr {[llength $lines] - 3}] nets, $changed changed, $left left"
   return $changed
 }

@@ -12,12 +12,14 @@
 #
 # Inputs (environment): SLEW_DB, SLEW_SPEF, SLEW_OUT, SLEW_LIMIT_NS.
 # Output: one line 'limit_ns <limit>', one 'pins_over <count>' (every pin of
-# the network, outputs and register clock pins too), then one line a net
+# the network, outputs and register clock pins too), one 'worst_ns <slew>
+# <pin>' over the whole network, then one line a net
 # whose input pins other than register and macro clock pins exceed the
 # limit: net name, driver instance, driver cell, worst load slew in ns and
 # the worst load pin, each a Tcl list element. Exits 1 on a missing input
 # or an unparsed value.
 source [file join [file dirname [info script]] setup.tcl]
+set threads $route_threads
 
 proc fail {message} {
   puts "FAIL $message"
@@ -53,6 +55,8 @@ read_spef $::env(SLEW_SPEF)
 
 # Every input pin of the clock network, as the clock report walks it
 set pins_over 0
+set worst_slew 0.0
+set worst_pin -
 set nets [dict create]
 foreach pin [get_pins -hierarchical *] {
   if {![sta::is_clock $pin]} {
@@ -61,6 +65,10 @@ foreach pin [get_pins -hierarchical *] {
   set slew [get_property $pin slew_max]
   if {![string is double -strict $slew] || abs($slew) > 1e6} {
     fail "unparsed slew '$slew' at [get_full_name $pin]"
+  }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
   }
   if {$slew <= $limit} {
     continue
@@ -82,7 +90,7 @@ foreach pin [get_pins -hierarchical *] {
 }
 
 set block [ord::get_db_block]
-set lines [list "limit_ns $limit" "pins_over $pins_over"]
+set lines [list "limit_ns $limit" "pins_over $pins_over" [list worst_ns [format %.3f $worst_slew] $worst_pin]]
 dict for {name item} $nets {
   lassign $item slew pin
   set dbnet [$block findNet $name]

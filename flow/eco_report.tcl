@@ -1,5 +1,6 @@
 # mimo_det: timing of the ECO database on its own extraction, functional mode
 source [file join [file dirname [info script]] lib.tcl]
+set threads $route_threads
 source [file join [file dirname [info script]] eco_open.tcl]
 
 set ::clock_tree_built 1

@@ -148,7 +148,13 @@ repair_timing -setup -repair_tns 100
 # stage ended at -2.009 ns after -1.148 ns. Chains are taken out, and the
 # setup repair that follows only sizes, so that it builds none again.
 remove_rebuffer_chains
-repair_timing -setup -repair_tns 100 -skip_buffering
+
+# Sizing aims 0.25 ns above 0, because detailed routing and extraction moved
+# setup by -0.143 ns on full-10 and by -0.172 ns on a second routing of its
+# commit. With 0.15 ns the lanes' paths ended the stage at +0.15 ns, at the
+# margin, for 0.02% more cell area (trial T2 on full-10's placement).
+set route_setup_margin 0.25
+repair_timing -setup -repair_tns 100 -skip_buffering -setup_margin $route_setup_margin
 
 # Weak drivers of long wires
 # Setup repair left a sg13g2_nor3_2 driving 0.123 pF towards the R macros'
@@ -158,7 +164,7 @@ repair_timing -setup -repair_tns 100 -skip_buffering
 # on a failing path, and sizing follows.
 if {[strengthen_slow_drivers 0.5 1.2 0.5 route_drive] > 0} {
   read_route_parasitics
-  repair_timing -setup -repair_tns 100 -skip_buffering
+  repair_timing -setup -repair_tns 100 -skip_buffering -setup_margin $route_setup_margin
 }
 
 # Antennas
@@ -192,7 +198,8 @@ route_with_overflow -end_incremental -allow_congestion -congestion_report_file $
 # Last repairs
 # The incremental route after hold repair and the antenna diodes moved
 # full-6a's figures (efb12c6) from setup +0.001 and hold +0.010 ns to
-# -0.054 and -0.020 ns. What the last route leaves below 0 is repaired once
+# -0.054 and -0.020 ns. What the last route leaves under +0.1 ns of setup or
+# under 0 of hold is repaired once
 # more, by sizing and by hold buffers with 0.03 ns of margin, and routed
 # again, twice at most.
 proc worst_hold {} {
@@ -208,10 +215,10 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   set setup [sta::worst_slack -max]
   set hold [worst_hold]
   puts [format "last repairs, pass %d: setup %.3f ns, hold %.3f ns" $pass $setup $hold]
-  if {$setup >= 0.0 && $hold >= 0.0} {
+  if {$setup >= 0.1 && $hold >= 0.0} {
     break
   }
-  repair_timing -setup -repair_tns 100 -skip_buffering
+  repair_timing -setup -repair_tns 100 -skip_buffering -setup_margin $route_setup_margin
   repair_timing -hold -hold_margin 0.03
   enter_shift_mode
   repair_timing -hold -hold_margin 0.03

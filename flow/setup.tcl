@@ -32,8 +32,13 @@ set macro_halo 10.0
 set scan_chains 4
 set lockup_latch sg13g2_dllrq_1
 
-# Runs repeat exactly only with a fixed thread count
+# Runs repeat exactly only with a fixed thread count. Detailed routing and
+# the ECO take theirs from make (THREADS), which stamps it.
 set threads 8
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+if {![string is integer -strict $route_threads] || $route_threads < 1} {
+  error "ROUTE_THREADS '$route_threads' is not a thread count"
+}
 
 # Clock gates come only from the RTL, and latches only from scan stitching
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
