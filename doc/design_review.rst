@@ -197,3 +197,48 @@ The plan was reviewed before design work began, from the statement of work and t
      - low
      - A round within 10 ps of setup goes on too, up to the third (500bc2b). A third round that ends worse than the second is kept all the same, which is listed as a weakness.
      - Flow run ``full-10``: the second round ended at 0.000 ns extracted and went on, and the third read +0.036 ns, as sign-off did. Under the old rule ``full-9c`` had stopped after the second round, at +0.000055 ns at sign-off
+   * - DR-38
+     - Setup repair after the clock tree and at global routing stopped at 0 ns, while the tree's on-chip variation and then detailed routing each took about 0.15 to 0.25 ns from the lanes' paths. full-10's global route met by +0.022 ns, detailed routing read -0.121 ns, and the ECO needed all three rounds. A second routing of its commit read -0.150 ns after detailed routing.
+     - high
+     - After the tree's last setup repair, a sizing-only repair aims at +0.25 ns, and at global routing the sizing-only repairs aim at +0.25 ns, with the last repairs going on below +0.1 ns (6c273de). Buffering with the margin strung rebuffer chains on the unit gates' enables, whose removal left -0.158 ns after the tree (trial T1), so the margin is given to sizing only.
+     - Trial T2 on full-10's placement with a margin of 0.15 ns at global routing: +0.137 ns after the tree (full-10: +0.008 ns), and the global route's lanes at +0.15 ns with the stage's worst at +0.068 ns on two clock-gate enables from ``bist_en`` (full-10: +0.022 ns), for 0.02% more cell area. On full-10 those two enables read +0.287 and +0.319 ns after detailed routing
+   * - DR-39
+     - The ECO's clock-network survey ran in the first round only, so the reroutes of the later rounds could move clock wires with no round left to see them. On a second routing of commit 3291883 the worst clock-network pin read 149 ps on the final database, against the clock report's 150 ps.
+     - medium
+     - Every round surveys its source's extraction at 130 ps and edits the listed nets ahead of its own repairs, so no clock edit of the ECO follows a round's repairs. After each round the pins over 140 ps and the worst pin are recorded (6c273de).
+     - Trial T3 (the ECO of 6c273de on full-10's routed database): five nets listed in the first round, none in the later two, and the worst clock-network pin at 127 ps after each of the three rounds
+   * - DR-40
+     - With a next round on any clock-network pin over 140 ps, pins that no later round can change (register clock pins, nets under a clock gate or a delay cell, antenna diodes) would use up the remaining rounds whatever the timing.
+     - high
+     - A next round runs only for nets under a buffer over 140 ps (``clock_nets_open_typ``); the other pins are recorded (``clock_pins_over_typ``).
+     - Trial T3: ``clock_nets_open_typ`` 0 after every round; the rounds ran for setup alone
+   * - DR-41
+     - Clock edits in the second and third rounds came after the port registers' reference had been chosen and without the port trim, which the first round alone ran. An upsized tap moved its loads 30 ps earlier on full-9.
+     - high
+     - After clock edits the functional constraints are read again, and the trim runs in every round; it tries no swap while every port register is within its 0.4 ns target. The slack after the clock edits is printed.
+     - Trial T3: the trim read the worst port register at +0.307 and +0.306 ns in rounds 1 and 2 and swapped nothing
+   * - DR-42
+     - A net listed in two rounds could get a second halfway buffer in series with the first, each stage above loads that the round's repairs see only on estimates. A net driven from a port stopped the ECO with an error.
+     - medium
+     - A net that a buffer of an earlier round drives or loads is reported and left, and so is a port-driven net.
+     - Trial T3: no net was listed after the first round, so the rule was not exercised there
+   * - DR-43
+     - The round rule read the flow's extraction against +0.05 ns, while the flow agrees with sign-off within 5 ps, so a round ending between +0.050 and +0.054 ns could stop and miss +0.05 ns at sign-off. The last round could end with a miss that nothing printed, and a build that stopped after two rounds kept an earlier build's round-3 files.
+     - medium
+     - A round under +0.055 ns goes on. Every round writes its number into ``eco.txt`` and prints each target it missed, the last round as a miss; round 1 deletes the round files of an earlier build.
+     - Trial T3: rounds at -0.111, -0.041 and +0.059 ns extracted, each printing what it missed, and ``eco_round 3`` in its record
+   * - DR-44
+     - Half load spends 9.73% of full load in every run (fixed share 2 x half - full, full-10: 2.843 mW), and 54.0% allows 8.0%. The bench runs half load at full load's spacing on every other tone, so per-tone costs cancel in the ratio, and about 0.25 mW of the flops' excess at half load comes from how the power tool weights a clock edge by the registers' average data state. What every run spends is the always-on trunk (1.414 mW, 0.70 mW of it the heads and leaves of ungated registers) and the 55 ungated flops (0.284 mW).
+     - high
+     - Twenty-nine control flops move behind four clock gates of their own, each enabled in every cycle in which a register behind it could change and throughout a core reset: the delayed memory-test strobes of ``coef_store`` (``u_strobe_gate``), the table state, slot and memory-test edges, acknowledge and ``regs_reset_q`` of ``table_ctrl`` (``u_control_gate``), ``llr_valid`` and the credit return of ``egress`` (``u_valid_gate``), and the credits and ``sc_ready`` of ``ingress`` (``u_control_gate``). Each gate has a cover assertion. The estimate from full-10's per-cell power is idle 1.40 mW, half load 53.7% of 28.59 mW, and 99.72% of flops gated.
+     - Bench runs on the changed RTL (11 of 11 pass with assertions on; the power records' inputs and transfers equal full-10's). An independent review ran the bench with one enable term switched off at a time: the assertion fired for ``credit_return``, ``|bist_show_q``, ``swap_pending`` and ``ready_hold ^ sc_ready``, while ``cmd_ack & regs_reset_q`` is redundant, because ``cmd_req`` drops when the register logic resets and ``cmd_req ^ cmd_ack`` then opens the gate, and is kept. The measured power is the release candidate's ``make power-ratio``
+   * - DR-45
+     - The new gates take their clock off a trunk tap 1.7 to 2.5 ns ahead of the registers that sampled their enables before, and several enables start at ports (``bist_en``, ``mac_slot``, ``bist_ren``, ``sc_valid``), at the register domain (``cmd_req``, ``regs_early_rst_n``) or at the core reset. The flow's enable repair only gives back delay cells on ungated heads, which these paths no longer have.
+     - high
+     - None in the RTL before a measurement. The enables' slack at the clock stage and the global route of the first build decides whether the ``ingress`` and ``table_ctrl`` gates stay; without margin those 15 flops go back to the free clock.
+     - The release candidate's clock stage and global route (see the run record)
+   * - DR-46
+     - Nineteen of the 29 moved flops are on port paths (``slot_q``, ``bist_q``, ``table_valid``, ``active_table``, ``swap_pending``, ``cmd_error``, ``credits``, ``sc_ready``, ``llr_valid``, ``credit_return``, ``bist_read_q``), and they now hang below small gates near the trunk. The clock stage moves only late port registers, so an early one would first show at sign-off.
+     - medium
+     - None in the RTL; the port skew is read at the global route (``port_offset_ns``) and judged at sign-off.
+     - The release candidate's global route and sign-off (see the run record)

@@ -92,11 +92,25 @@ module coef_store (
   end
 
   // Delayed BIST read strobes. They have no reset, so that read-back works
-  // while the core is held in reset.
-  always_ff @(posedge clk) begin
+  // while the core is held in reset. Their gate opens while any strobe is
+  // set or arriving, and throughout a core reset so that they settle after
+  // power-up.
+  logic strobe_clk;
+
+  clock_gate u_strobe_gate (
+    .clk       (clk),
+    .enable    ((|bist_ren) | (|bist_read_q) | (|bist_show_q) | ~rst_n),
+    .test_en   (scan_en),
+    .gated_clk (strobe_clk)
+  );
+
+  always_ff @(posedge strobe_clk) begin
     bist_read_q <= bist_ren;
     bist_show_q <= bist_read_q;
   end
+
+  // Strobe gate cover
+  assert property (@(posedge clk) !u_strobe_gate.enable |-> {bist_ren, bist_read_q} == {bist_read_q, bist_show_q});
 
   // Unit gate cover
   assert property (@(posedge clk) disable iff (!rst_n) !u_unit_gate.enable |-> {w_read, w_read_q, |w_select_q, w_select_q, r_read, r_read_q, |r_select_q} == {w_read_q, w_select_q, w_valid, r_read, r_read_q, r_select_q, r_valid});

@@ -58,10 +58,21 @@ module egress #(
   assign from_fifo = head_free & ~fifo_empty;
   assign push = arrive & ~(head_free & fifo_empty);
 
-  // The head valid and the credit follow llr_ready, so they stay on the free
-  // clock. The count and pointers move only on a push or a FIFO read, both
-  // inside the unit gate's enable.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The head valid and the credit follow llr_ready, which matters only while
+  // the head is valid, so their gate opens while a result arrives or is
+  // held, for the cycle of the returned credit and throughout a core reset.
+  // The count and pointers move only on a push or a FIFO read, both inside
+  // the unit gate's enable.
+  logic valid_clk;
+
+  clock_gate u_valid_gate (
+    .clk       (clk),
+    .enable    (arrive | ~fifo_empty | llr_valid | credit_return | ~rst_n),
+    .test_en   (scan_en),
+    .gated_clk (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_valid <= 1'b0;
       credit_return <= 1'b0;
@@ -105,8 +116,9 @@ module egress #(
     end
   end
 
-  // Unit gate cover
+  // Gate covers
   assert property (@(posedge clk) disable iff (!rst_n) !u_unit_gate.enable |-> !push && !from_fifo);
+  assert property (@(posedge clk) disable iff (!rst_n) !u_valid_gate.enable |-> (head_free ? (arrive | ~fifo_empty) : llr_valid) == llr_valid && pop == credit_return);
 
   // An arriving result is written at the write pointer even when it goes to
   // the head. The entry is free then, and the enable stays off llr_ready.

@@ -47,12 +47,28 @@ module table_ctrl (
   logic       read_clk;
   logic       read_load;
   logic [8:0] read_q;
+  logic       control_busy;
+  logic       control_clk;
+
+  // Control gate
+  // Every flop below follows mac_slot, bist_en, the command handshake or the
+  // register reset, so the gate opens while one of them differs from what the
+  // flops hold, while a swap waits, and throughout a core reset.
+  assign control_busy = slot_change | bist_en | bist_q | bist_held_q | swap_pending | (cmd_req ^ cmd_ack)
+                        | (cmd_ack & regs_reset_q) | (regs_reset_q ^ ~regs_early_rst_n) | ~rst_n;
+
+  clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_busy),
+    .test_en   (scan_en),
+    .gated_clk (control_clk)
+  );
 
   // Register domain in reset
   // This flop takes the second stage of the register synchronizer. From the
   // edge after it is set we no longer act on a request, one core cycle before
   // the register logic itself resets.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     regs_reset_q <= ~regs_early_rst_n;
   end
 
@@ -66,7 +82,7 @@ module table_ctrl (
   assign swap_request = accept & cmd_write & cmd_swap & cmd_wdata[0];
 
   // Acknowledge
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_ack <= 1'b0;
       cmd_error <= 1'b0;
@@ -122,7 +138,7 @@ module table_ctrl (
   assign prep_table = ~active_table;
 
   // Slot and memory test edges
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_q <= 2'd0;
       bist_q <= 1'b0;
@@ -144,7 +160,7 @@ module table_ctrl (
   // while one is pending.
   assign swap_now = swap_pending & ~prep_running & (~table_valid | slot_change);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_valid <= 1'b0;
       active_table <= 1'b0;
@@ -162,5 +178,9 @@ module table_ctrl (
       swap_pending <= swap_request;
     end
   end
+
+  // Control gate cover
+  assert property (@(posedge clk) disable iff (!rst_n) !u_control_gate.enable |-> !accept && !swap_request && !swap_now
+                   && !(!cmd_req && cmd_ack) && {mac_slot, bist_en, bist_q, ~regs_early_rst_n} == {slot_q, bist_q, bist_held_q, regs_reset_q});
 
 endmodule
