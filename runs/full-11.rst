@@ -1,0 +1,42 @@
+full-11 and full-12: margins for a second routing
+=================================================
+
+Release 1.2 (full-10) met sign-off with setup +0.036 ns, its worst clock-network pin at 134 ps against the own clock report's 150 ps, and half load at 54.86% of full load against 55%. A rebuild of commit 3291883 on a second machine, at the same 8 threads, gave the same global route and a different detailed route: setup -0.150 ns after detailed routing against -0.121 ns, and after the ECO's three rounds +0.058 ns, a clock-network pin at 149 ps and half load at 54.90%. Stages up to global routing repeat exactly, and detailed routing does not. This record gives the cause of each thin margin, the trials that judged the fixes, and the two routings of the release candidate.
+
+Setup
+-----
+
+On full-10 the lanes' paths met at detailed placement by +0.265 ns with ideal clocks (repair margin 0.3 ns), and read +0.008 ns after the clock tree. The tree costs each lane path about 0.25 ns through its 5% on-chip variation: both ends of a path diverge at the unit's trunk tap about 1 ns into the tree, and the registers sit 2.8 to 3.3 ns in. For example ``g_lane[1].u_lane.far_table[32]`` launches at 3.02 ns (late) into ``u_third_children.rounded[1][13]``, which captures at 2.77 ns (early). The repairs after the tree and at global routing then stopped at 0 ns, and detailed routing with extraction took another 0.14 ns (full-10: +0.022 ns at global routing, -0.121 ns after detailed routing). On full-10's detailed route, 109 endpoints lay under +0.15 ns, all in the lanes' add-and-compare paths (``far_table`` to the children's ``rounded`` and ``slice_select``, ``third_distance`` to ``prepare_child_sum`` and ``third_payload``, ``u_level_two.first_increment`` to ``zero_distance``).
+
+The repairs after the tree and at global routing now end with a sizing-only repair that aims 0.25 ns above 0 (flow/clock.tcl, flow/global_route.tcl, commit 6c273de). Given to a repair that may buffer, the margin strung rebuffer chains on two unit gates' enables, and their removal left -0.158 ns after the tree (trial T1). Sizing alone lifted the lanes without that.
+
+Synthesis was looked at too. ABC's area recovery relaxes every path up to its own critical path, which it reads at 5.99 ns (``u_third_children.rounded`` through the square into the row sum), so the lanes' adders come out as chains of about 20 gates. Prefix adders (Sklansky, Han-Carlson, Kogge-Stone carry maps) gave the same depth after ABC, and a delay target (``&nf -D``) below ABC's own best delay changes nothing. No synthesis change was taken.
+
+Clock network
+-------------
+
+The ECO surveyed the clock network at the typical corner in its first round only, and its later rounds' reroutes moved clock wires with no round left to see them. Every round now surveys its source's extraction at 130 ps and edits the listed nets ahead of its own repairs, records the worst pin after its route, and the next round runs where setup is under +0.055 ns, hold under 0, or a net under a buffer still has a pin over 140 ps (flow/eco.tcl, commit 6c273de). An independent review of the change found two faults before it was built (a next round on pins that no round can change, and clock edits in later rounds without the port trim); both were fixed first (design review DR-39 to DR-43).
+
+Half-load power
+---------------
+
+The bench runs half load at full load's spacing on every other tone, so what a tone costs falls out of the ratio. The fixed share (2 x half - full, 2.843 mW on full-10, 9.73% of full load) is spent in every run by the always-on trunk (1.414 mW, of which 0.70 mW are the heads and leaves of the ungated registers) and the 55 ungated flops (0.284 mW), and at half load by about 0.30 mW of flop power above the line from idle to full. About 0.25 mW of that comes from how the power tool weights a clock edge by the registers' average data state, which the locked measurement fixes. Twenty-nine control flops therefore move behind four clock gates of their own (commit ab38bc3, design review DR-44 to DR-46), which full-10's per-cell power puts at 1.40 mW idle and half load at 53.7% of 28.59 mW. An independent review found the change equivalent at the ports and asked for the new enables' slack, since several start at ports, to be read on the first build.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Built from
+     - Result
+   * - T1
+     - full-10's placement; the repairs after the tree with a margin of 0.25 ns and buffering, at global routing 0.15 ns
+     - after the tree -0.158 ns on ``u_chan_prep.u_unit_gate``'s enable from ``bist_en``, once 55 rebuffer cells were taken out again; stopped in global routing (-0.219 ns there)
+   * - T2
+     - full-10's placement on 6 threads; sizing-only margins of 0.25 ns after the tree and 0.15 ns at global routing
+     - after the tree +0.137 ns (full-10: +0.008 ns); global route +0.068 ns, no overflow, hold +0.054 ns, with the lanes at +0.15 ns and the stage's worst on the enables of ``u_table_ctrl.u_entry_gate`` and ``u_chan_prep.u_unit_gate`` from ``bist_en`` (full-10: +0.022 ns on the lanes). On full-10 those two enables read +0.287 and +0.319 ns once routed and extracted
+   * - T3
+     - full-10's detailed route; the ECO of 6c273de on 8 threads
+     - rounds at -0.111, -0.041 and +0.059 ns extracted (full-10: -0.103, 0.000, +0.036 ns); five clock nets changed in the first round, none later; the worst clock-network pin at 127 ps after every round; hold +0.051 ns; no router violation

@@ -66,7 +66,7 @@ Release 1.3 is in preparation to give these figures margins that hold on two rou
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It runs the model's self-check and the vector comparison (`make vectors-check`), `signoff run signoff/mimo_det.toml --only lock,design,bench,coverage,mutants` (`make ci-function`), the flow through global placement (`make global_place`), `signoff run --early` on the placed database (`make ci-early`) and the floorplan and scan check (`make ci-floorplan`). `make flow` runs the flow through detailed placement and `make final` through fill and the GDS. A stage reruns when the content of its inputs changes, so `build/` may be a link to a cache folder.
+The test command is `bash .ci/run`. It runs the model's self-check and the vector comparison (`make vectors-check`), `signoff run signoff/mimo_det.toml --only lock,design,bench,coverage,mutants` (`make ci-function`), the flow through global placement (`make global_place`), `signoff run --early` on the placed database (`make ci-early`) and the floorplan and scan check (`make ci-floorplan`). `make flow` runs the flow through detailed placement and `make final` through fill and the GDS. A stage reruns when the content of its inputs changes, so `build/` may be a link to a cache folder. Detailed routing and the ECO run on `THREADS` threads (default 8), which their stamps include, so a changed count routes again. The stages up to global routing always run on 8 and repeat exactly, while the detailed route differs with the count and with the machine.
 
 `make signoff` builds the block from a clean checkout to the GDS, the timing ECO included (`ECO=0` leaves it out), and runs `signoff run signoff/mimo_det.toml` with the project's own checks beside it. It takes hours, so it runs outside CI. The verdicts go to `build/signoff_results/summary.txt`. The own checks are `make utilization` (52 to 56%), `make clock-report` (insertion, skew and slew of both clocks at every corner and mode), `make scan-shift` (every chain of the routed netlist), `make reset-xprop` (no handshake output unknown after reset, in Icarus), `make power-ratio` (the three power targets on the routed netlist), `make views` and `make topmetal2`. `make own-check-faults` shows the netlist simulations, the TopMetal2 check and the views' read-back failing on broken copies. `make power-cts` gives the power ratios on the clock stage's netlist, before routing.
 
