@@ -235,10 +235,15 @@ The plan was reviewed before design work began, from the statement of work and t
    * - DR-45
      - The new gates take their clock off a trunk tap 1.7 to 2.5 ns ahead of the registers that sampled their enables before, and several enables start at ports (``bist_en``, ``mac_slot``, ``bist_ren``, ``sc_valid``), at the register domain (``cmd_req``, ``regs_early_rst_n``) or at the core reset. The flow's enable repair only gives back delay cells on ungated heads, which these paths no longer have.
      - high
-     - None in the RTL before a measurement. The enables' slack at the clock stage and the global route of the first build decides whether the ``ingress`` and ``table_ctrl`` gates stay; without margin those 15 flops go back to the free clock.
-     - The release candidate's clock stage and global route (see the run record)
+     - None in the RTL before a measurement. The enables' slack at the clock stage and the global route of the first build decides whether the ``ingress`` and ``table_ctrl`` gates stay; without margin their flops go back to the free clock. At the global route of flow run ``full-12`` (ab38bc3) the ``ingress`` gate's enable read -0.081 ns, from ``bist_en`` at the north pins through ``sc_ready``'s next value to the west edge, under the routing gate's -0.05 ns, so its 5 flops went back to the free clock. The ``table_ctrl`` gate read +0.08 ns and the ``coef_store`` strobe gate +0.14 ns there, and stay, because clock-gate enables from ports read 0.2 to 0.3 ns better once routed and extracted on full-10.
+     - Global route of ``full-12``: ``u_ingress.u_control_gate`` -0.081 ns, ``u_chan_prep.u_unit_gate`` -0.01 ns, ``u_table_ctrl.u_control_gate`` +0.08 ns, ``u_coef_store.u_strobe_gate`` +0.14 ns. The release candidate without the ``ingress`` gate is recorded in runs/full-11.rst
    * - DR-46
      - Nineteen of the 29 moved flops are on port paths (``slot_q``, ``bist_q``, ``table_valid``, ``active_table``, ``swap_pending``, ``cmd_error``, ``credits``, ``sc_ready``, ``llr_valid``, ``credit_return``, ``bist_read_q``), and they now hang below small gates near the trunk. The clock stage moves only late port registers, so an early one would first show at sign-off.
      - medium
      - None in the RTL; the port skew is read at the global route (``port_offset_ns``) and judged at sign-off.
      - The release candidate's global route and sign-off (see the run record)
+   * - DR-47
+     - The ECO's first round only sized, towards +0.1 ns, and gained 10 to 18 ps on full-10's routed database (full-10: -0.121 to -0.103 ns; trial T3: to -0.111 ns), while the second rounds, which aim at +0.2 ns and may buffer the worst endpoints, gained 70 to 100 ps. With setup to be met by +0.05 ns within two rounds, the first round has to count.
+     - medium
+     - Every round aims at +0.2 ns and may buffer the worst endpoints, at most 0.1% of the cells.
+     - Trial T4 (this ECO on flow run ``full-11``'s detailed route) and the release candidate (see runs/full-11.rst)

@@ -402,7 +402,7 @@ The registers of ``axil_regs`` are gated by transaction, and the staging registe
 
 Control registers sit behind their unit gate too, wherever its enable covers every edge at which they can change. A valid shift register can only clear while the gate is open, so each unit enable also takes the last valid bit (or the spacing count in ``ingress``). The lane phase bits have a gate of their own, enabled by any phase bit or the arriving valid. ``chan_prep`` holds its unit gate open with a 3-bit count for six edges after the last step, and for six edges after reset, because its stage B to F control follows the microcode word, which has no reset. Each of these units contains an assertion that at every edge at which its gate is closed, the registers behind it already hold what they would load. The bench runs them.
 
-Registers that follow a signal from outside their unit sit behind a control gate of their own. It opens in every cycle in which one of those signals differs from what the registers hold, and throughout a core reset, so that registers without a reset settle during power-up. In ``ingress`` it clocks the credits and ``sc_ready``, and opens on ``sc_valid``, on a returned credit, or when ``sc_ready`` differs from what it would load without either. In ``egress`` it clocks ``llr_valid`` and the credit return, and opens while a result arrives or waits and for the cycle of the returned credit, because ``llr_ready`` matters only while ``llr_valid`` is high. In ``table_ctrl`` it clocks the table state, the slot and memory-test edges, the acknowledge and ``regs_reset_q``, and opens on a change of ``mac_slot``, while ``bist_en`` or either registered copy is high, while a swap waits, while ``cmd_req`` differs from ``cmd_ack``, and on a change of the register reset. The delayed memory-test strobes of ``coef_store`` open their gate while a strobe is set or arriving. Each control gate has a cover assertion like the unit gates. The flops that stay on the free-running clock keep reset working or belong to the register port: the reset synchronizers, and the state machine, response flops and command handshake of ``axil_regs``. The two pass-through stages are not part of the detector and are not gated. A flat synthesis of the RTL (``make synth``) counts the flops as follows, with the pass-through left out.
+Registers that follow a signal from outside their unit sit behind a control gate of their own. It opens in every cycle in which one of those signals differs from what the registers hold, and throughout a core reset, so that registers without a reset settle during power-up. In ``egress`` it clocks ``llr_valid`` and the credit return, and opens while a result arrives or waits and for the cycle of the returned credit, because ``llr_ready`` matters only while ``llr_valid`` is high. In ``table_ctrl`` it clocks the table state, the slot and memory-test edges, the acknowledge and ``regs_reset_q``, and opens on a change of ``mac_slot``, while ``bist_en`` or either registered copy is high, while a swap waits, while ``cmd_req`` differs from ``cmd_ack``, and on a change of the register reset. The delayed memory-test strobes of ``coef_store`` open their gate while a strobe is set or arriving. Each control gate has a cover assertion like the unit gates. The flops that stay on the free-running clock keep reset working, belong to the register port or follow a port too late for a gate near the trunk: the reset synchronizers, the state machine, response flops and command handshake of ``axil_regs``, and the credits and ``sc_ready`` of ``ingress``. A control gate for those two read -0.081 ns at the global route of flow run ``full-12``, on its enable from ``bist_en`` at the north pins through ``sc_ready``'s next value to the west edge, and was taken out again (design review DR-45). The two pass-through stages are not part of the detector and are not gated. A flat synthesis of the RTL (``make synth``) counts the flops as follows, with the pass-through left out.
 
 .. list-table::
    :header-rows: 1
@@ -420,11 +420,11 @@ Registers that follow a signal from outside their unit sit behind a control gate
      - 8,987
      - 99.4%
    * - Control gates on the units' inputs
-     - 26
-     - 9,426
+     - 31
+     - 9,421
      - 99.7%
 
-The statement of work requires 90%. The input bank of ``ingress`` is enabled straight from a port (``sc_valid`` and ``sc_ready``), which keeps 66 flops from running in every idle cycle in which ``sc_ready`` is high. It has 3.35 ns of slack before layout. The control gates of ``ingress``, ``table_ctrl`` and ``coef_store`` also take ports (``sc_valid``, ``mac_slot``, ``bist_en``, ``bist_ren``), and the one of ``table_ctrl`` takes ``cmd_req`` from the register domain. These gates take their clock off their tap, 1.7 to 2.5 ns ahead of the registers that sampled those signals before (``full-10``, slow corner), and the flow's enable repair, which gives back delay cells on ungated heads, cannot help an enable that starts at a port. Their enables' slack is therefore read on the clock stage and the global route of the first build with them (design review DR-44).
+The statement of work requires 90%. The input bank of ``ingress`` is enabled straight from a port (``sc_valid`` and ``sc_ready``), which keeps 66 flops from running in every idle cycle in which ``sc_ready`` is high. It has 3.35 ns of slack before layout. The control gates of ``table_ctrl`` and ``coef_store`` also take ports (``mac_slot``, ``bist_en``, ``bist_ren``), and the one of ``table_ctrl`` takes ``cmd_req`` from the register domain. These gates take their clock off their tap, 1.7 to 2.5 ns ahead of the registers that sampled those signals before (``full-10``, slow corner), and the flow's enable repair, which gives back delay cells on ungated heads, cannot help an enable that starts at a port. Their enables' slack is therefore read on the clock stage and the global route of the first build with them (design review DR-44).
 
 Power runs
 ~~~~~~~~~~
@@ -718,7 +718,7 @@ Fill follows the ECO (sg13g2_fill cells only, because the kit's decap cells brea
 
 A timing ECO on the routed database (flow/eco.tcl) runs between detailed routing and fill. A first scripted ECO on the route trial left 838,435 router violations, because a full global route gave every net fresh guides on top of its existing wires. Its earlier stop with DRT-1010 came from extracting parasitics in the same session, which reorders the wires of 822 nets so that the router reads a diagonal segment back. A second script reads the routing stage's SPEF instead, repairs hold and setup with only new and resized cells free to move, and wraps the edits in an incremental global route, so that only the 6,734 nets it touched were routed again. On the route trial it changed 2,048 cells, and the router was still clearing 546 violations in one spot of 120 x 40 um after 12 iterations, where the hold buffers of the register-port staging had landed. On full-2's routed database the same script changed 447 cells, routed 2,261 nets again with no violation and moved setup from -1.287 to -0.741 ns and hold from -0.024 to +0.046 ns (flow run ``full-2``, What followed).
 
-The ECO opens the routed stage with placement estimates and then reads the routing stage's SPEF, so that untouched nets keep their extracted values and a net that an edit changes is estimated again from the placement. The constraints are read once, after the parasitics, because the port delays take as reference the register nearest the mean arrival, chosen when they are read. In order, the ECO strengthens the clock nets whose pins other than register and macro clock pins read over 135 ps at the typical corner (below), splits clock nets over the fanout limit (antenna diodes count as loads), gives each clock leaf whose register pins are over 150 ps at the slow corner a stronger or twin buffer (or, where the loads sit together far from their sg13g2_buf_16, a buffer halfway to them), trims the port registers' delay cells on the extracted wires as described under Port registers and then reads the functional constraints again, leaves the register tree's delay chain as the clock stage set it, frees ``scan_en`` and ``scan_mode`` for an electrical repair, repairs hold and setup, and strengthens overloaded drivers: a driver on a failing path with a slew over 0.5 ns, any signal driver over 1.2 ns, and any driver of a macro pin over 0.5 ns gets sg13g2_buf_16 (a buffer is resized, any other cell gets one beside it). The resizer cannot insert repeaters on a net whose wires come from the SPEF, which left the ``bist_rdata`` mux's millimetre-long nets on a ``sg13g2_nand2_2`` or a ``sg13g2_buf_2``. Setup and hold are then repaired again, setup to 0.1 ns above 0 because the changed nets are timed on placement estimates until they are routed (on full-6 a repair to 0 read -0.047 ns once routed and extracted), and hold once more under the shift constraints, because ``scan_mode`` bypasses the reset synchronizers (full-2 missed hold by 0.106 ns from ``rst_n`` and removal by 0.103 ns from ``axi_aresetn`` there). When the result misses +0.055 ns of setup or 0 of hold on its own extraction, or leaves a clock-network pin over 140 ps on a net under a buffer, the ECO runs again from its own database and extraction, three rounds at most. Setup must end at +0.05 ns at sign-off, and the 5 ps stand for the flow's agreement with sign-off. Each round records its number and what it missed in its record (``eco.txt``), and a round 1 deletes the round files of an earlier build. The leaf edits below run in the first round only. No fourth round runs, so a run whose third round still misses ends with the miss, which the last round prints, and a third round that ends worse than the second is kept all the same. The later rounds aim 0.2 ns above 0 and may buffer the worst endpoints (at most 0.1% of the cells), because on flow run ``full-8`` the first round ended at +0.101 ns in its session and at -0.106 ns extracted, on two lane-1 endpoints behind sg13g2_a221oi_1 gates, which have no stronger size, and two more rounds of sizing alone read -0.013 and -0.073 ns (trials on that database). Release 1.2 went on only below +0.010 ns, and full-9's routed database ended its second round at 0.000 ns extracted and +0.0001 ns at sign-off, where a third round read +0.036 ns (flow runs ``full-9c`` and ``full-9d``, runs/full-10.rst). A second routing of commit 3291883 then ended at +0.058 ns after its third round, so the margin now sits in the round rule. Timing of the result is read in a session of its own (flow/eco_report.tcl), because the shift constraints leave input delays on the reset ports that the functional constraints don't set and OpenSTA can't unset. That session also counts slew and capacitance violations on the extracted wires, and fanout on the database, since OpenSTA's fanout count stopped with a segmentation fault on this design. On full-2's routed database, before the driver limits for all nets and the placement estimates were added, the ECO routed 2,531 nets again with no violation and gave setup -0.774 ns (TNS -70.8 ns), hold +0.044 ns, the register tree 25 ps after the core tree at the slow corner (213 ps before), and 5 slew, 1 capacitance and 1 fanout violation, against 11, 1 and 24 after the earlier ECO (scratch trials on 4 threads, not flow runs). On full-3's routed database the ECO did not finish: its router kept one net short against the top edge of a W macro on Metal4 through 64 iterations and a further attempt from a new global route (flow run ``full-3``, ECO). ``make ECO=0`` then fills and streams the routed database without it.
+The ECO opens the routed stage with placement estimates and then reads the routing stage's SPEF, so that untouched nets keep their extracted values and a net that an edit changes is estimated again from the placement. The constraints are read once, after the parasitics, because the port delays take as reference the register nearest the mean arrival, chosen when they are read. In order, the ECO strengthens the clock nets whose pins other than register and macro clock pins read over 135 ps at the typical corner (below), splits clock nets over the fanout limit (antenna diodes count as loads), gives each clock leaf whose register pins are over 150 ps at the slow corner a stronger or twin buffer (or, where the loads sit together far from their sg13g2_buf_16, a buffer halfway to them), trims the port registers' delay cells on the extracted wires as described under Port registers and then reads the functional constraints again, leaves the register tree's delay chain as the clock stage set it, frees ``scan_en`` and ``scan_mode`` for an electrical repair, repairs hold and setup, and strengthens overloaded drivers: a driver on a failing path with a slew over 0.5 ns, any signal driver over 1.2 ns, and any driver of a macro pin over 0.5 ns gets sg13g2_buf_16 (a buffer is resized, any other cell gets one beside it). The resizer cannot insert repeaters on a net whose wires come from the SPEF, which left the ``bist_rdata`` mux's millimetre-long nets on a ``sg13g2_nand2_2`` or a ``sg13g2_buf_2``. Setup and hold are then repaired again, setup to 0.1 ns above 0 because the changed nets are timed on placement estimates until they are routed (on full-6 a repair to 0 read -0.047 ns once routed and extracted), and hold once more under the shift constraints, because ``scan_mode`` bypasses the reset synchronizers (full-2 missed hold by 0.106 ns from ``rst_n`` and removal by 0.103 ns from ``axi_aresetn`` there). When the result misses +0.055 ns of setup or 0 of hold on its own extraction, or leaves a clock-network pin over 140 ps on a net under a buffer, the ECO runs again from its own database and extraction, three rounds at most. Setup must end at +0.05 ns at sign-off, and the 5 ps stand for the flow's agreement with sign-off. Each round records its number and what it missed in its record (``eco.txt``), and a round 1 deletes the round files of an earlier build. The leaf edits below run in the first round only. No fourth round runs, so a run whose third round still misses ends with the miss, which the last round prints, and a third round that ends worse than the second is kept all the same. Every round aims 0.2 ns above 0 and may buffer the worst endpoints (at most 0.1% of the cells), since release 1.2's first rounds, which only sized towards 0.1 ns, gained 10 to 18 ps (full-10 and trial T3 of runs/full-11.rst) and its second rounds 70 to 100 ps. Those settings came from the later rounds, because on flow run ``full-8`` the first round ended at +0.101 ns in its session and at -0.106 ns extracted, on two lane-1 endpoints behind sg13g2_a221oi_1 gates, which have no stronger size, and two more rounds of sizing alone read -0.013 and -0.073 ns (trials on that database). Release 1.2 went on only below +0.010 ns, and full-9's routed database ended its second round at 0.000 ns extracted and +0.0001 ns at sign-off, where a third round read +0.036 ns (flow runs ``full-9c`` and ``full-9d``, runs/full-10.rst). A second routing of commit 3291883 then ended at +0.058 ns after its third round, so the margin now sits in the round rule. Timing of the result is read in a session of its own (flow/eco_report.tcl), because the shift constraints leave input delays on the reset ports that the functional constraints don't set and OpenSTA can't unset. That session also counts slew and capacitance violations on the extracted wires, and fanout on the database, since OpenSTA's fanout count stopped with a segmentation fault on this design. On full-2's routed database, before the driver limits for all nets and the placement estimates were added, the ECO routed 2,531 nets again with no violation and gave setup -0.774 ns (TNS -70.8 ns), hold +0.044 ns, the register tree 25 ps after the core tree at the slow corner (213 ps before), and 5 slew, 1 capacitance and 1 fanout violation, against 11, 1 and 24 after the earlier ECO (scratch trials on 4 threads, not flow runs). On full-3's routed database the ECO did not finish: its router kept one net short against the top edge of a W macro on Metal4 through 64 iterations and a further attempt from a new global route (flow run ``full-3``, ECO). ``make ECO=0`` then fills and streams the routed database without it.
 
 The clock report judges 150 ps at the typical corner on every pin of the clock network, not only at register and macro clock pins. On full-9's final database five pins read over it, none a register or macro clock pin: four on ``core_clk_tap_5``'s net, a sg13g2_buf_8 that drives 0.231 pF (0.212 pF of it wire) out to ``u_coef_store``'s unit gate 528 um away (166 ps at a delay cell's input), and the clock pins of two chan_prep output gates 835 and 876 um west of the sg13g2_buf_16 of their group net (156 ps). full-8b had the same five. The slow corner is no stand-in for the typical one on routed wires: on the same database the pins over the limit read 0.74 to 0.88 of their slow-corner slew at the typical corner, so 150 ps typical stands for anywhere from 170 to 200 ps slow, since a wire-bound slew scales less with the corner than a cell-bound one. Each round of the ECO therefore lists, in a session of its own at the typical corner on its source stage's extraction (flow/eco_clock_slew.tcl), each clock net whose other pins read over 130 ps, 20 ps inside the limit for the wires that the ECO routes again, and edits them ahead of its repairs, so that no clock edit of the ECO follows a round's repairs. Release 1.2 surveyed in the first round only, and on a second routing of its commit the later rounds' reroutes left a pin at 149 ps on the final database. A driver smaller than sg13g2_buf_16 becomes sg13g2_buf_16; ``core_clk_tap_5``'s net then read 129 ps at the delay cell on full-9's final wires. A sg13g2_buf_16 gets a second sg13g2_buf_16 halfway to its far loads (those more than half the farthest load's distance away), which then drives them. Any other driver, a clock gate, a delay cell or a port, is reported and left, and so is a net that a buffer of an earlier round drives or loads, because each further stage sits above loads that the round's repairs see only on estimates. After clock edits the functional constraints are read again, and the port registers are trimmed in every round (the trim tries no swap while every port register is within its target). On full-9's routed database the list held three nets: ``core_clk_tap_5``'s and the chan_prep gate drive's buffers became sg13g2_buf_16, and the output-gate group net got a buffer 430 um out for its two far gates. After each round the same session counts the network's pins over 140 ps on the round's extraction and gives the worst pin (``clock_pins_over_typ``, ``clock_worst_typ_ns`` and ``clock_nets_open_typ``, the nets under a buffer over 140 ps, in the ECO's record). The clock report judges 150 ps. Only ``core_clk_tap_5`` of the three is always on.
 

@@ -22,11 +22,11 @@ set dir [stage_dir eco]
 # under +0.05 ns of setup goes on too, see the end of this script). A second
 # round with the first round's setup margin of 0.1 ns ended at +0.101 ns in
 # its session and at -0.013 ns extracted (a trial on full-8's ECO database),
-# so the later rounds aim 0.2 ns above 0. Each round's figures are kept
+# so every round aims 0.2 ns above 0. Each round's figures are kept
 # (roundN_*).
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_rounds 3
-set setup_margin [expr {$eco_round == 1 ? 0.1 : 0.2}]
+set setup_margin 0.2
 if {$eco_round == 1} {
   set source_stage detail_route
   file delete {*}[glob -nocomplain -directory $dir round*_*]
@@ -213,19 +213,21 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 # Long nets get their drivers below instead.
 # The changed nets are timed on placement estimates until they are routed.
 # On full-6 (c4d22c2) the repair stopped at +0.002 ns and the rerouted
-# nets read -0.047 ns once extracted, so it aims 0.1 ns above 0.
+# nets read -0.047 ns once extracted, so it aims above 0 (see Rounds).
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -setup_margin $setup_margin
 if {[strengthen_slow_drivers 0.5 1.2 0.5 eco_drive] > 0} {
   repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -setup_margin $setup_margin
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 }
-# From the second round on, a path that sizing can't bring to the margin may
-# take buffers, on its worst endpoints only and at most 0.1% of the cells.
+# A path that sizing can't bring to the margin may take buffers, on its worst
+# endpoints only and at most 0.1% of the cells. Release 1.2 allowed it from
+# the second round on, and its first rounds gained 10 to 18 ps (full-10 and
+# trial T3: -0.121 to -0.103 and -0.111 ns), its second rounds 70 to 100 ps.
 # On full-8's ECO database the path that was left runs through
 # sg13g2_a221oi_1 gates (the kit has no stronger a221oi) that drive three
 # loads at 0.51 ns of slew, and a second and third round of sizing alone
 # read -0.013 and -0.073 ns once extracted (trials on that database).
-if {$eco_round > 1 && [sta::worst_slack -max] < $setup_margin} {
+if {[sta::worst_slack -max] < $setup_margin} {
   repair_timing -setup -repair_tns 0 -skip_buffer_removal -setup_margin $setup_margin -max_buffer_percent 0.1
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 }
