@@ -40,3 +40,40 @@ Trials
    * - T3
      - full-10's detailed route; the ECO of 6c273de on 8 threads
      - rounds at -0.111, -0.041 and +0.059 ns extracted (full-10: -0.103, 0.000, +0.036 ns); five clock nets changed in the first round, none later; the worst clock-network pin at 127 ps after every round; hold +0.051 ns; no router violation
+
+full-11 and full-12
+-------------------
+
+full-11 is ``make global_route`` and ``make detail_route`` on 8 threads from an empty ``build/`` at 6c273de, with the RTL of release 1.2. Its stages up to detailed placement equal full-10's, figure for figure. full-12 is the same at ab38bc3, the first commit with the four control gates; its routing gate refused detailed routing.
+
+.. list-table:: Stage figures (slow corner)
+   :header-rows: 1
+
+   * - Stage
+     - full-10
+     - full-11
+     - full-12
+   * - Detailed placement: setup
+     - +0.265 ns
+     - +0.265 ns
+     - +0.262 ns
+   * - Clock stage: setup
+     - +0.008 ns
+     - +0.137 ns
+     - -0.125 ns (``u_ingress.u_control_gate``)
+   * - Global route: setup, hold, overflow
+     - +0.022 ns, +0.075 ns, 0
+     - +0.063 ns, +0.050 ns, 0
+     - -0.081 ns, +0.059 ns, 0
+   * - Global route: worst lane endpoint
+     - +0.022 ns
+     - +0.15 ns (``g_lane[0].u_lane.u_third_children.rounded[1][13]``)
+     - +0.20 ns
+   * - Detailed route: setup and hold extracted
+     - -0.121 ns, -0.001 ns
+     - -0.053 ns, -0.035 ns
+     - not run (routing gate)
+
+On full-11 the worst endpoints after detailed routing are no longer in the lanes. Two clock-gate enables lead: ``u_table_ctrl.u_entry_gate`` at -0.05 ns from ``u_axil_regs.cmd_req`` (a hold buffer of 0.68 ns and a sg13g2_nor2b_1 driving 0.06 pF at 0.83 ns of slew), and ``u_chan_prep.u_unit_gate`` at -0.02 ns from ``bist_en``. The lanes start at +0.02 ns (``g_lane[1].u_lane.u_third_children.rounded[1][13]``), against -0.121 ns on full-10. Detailed routing took 3,425 s.
+
+On full-12 the new control gate of ``ingress`` read -0.081 ns at the global route, on its enable from ``bist_en`` at the north pins through ``sc_ready``'s next value to the west edge, and the chan_prep unit gate -0.01 ns. The control gates of ``table_ctrl`` and ``coef_store`` read +0.08 and +0.14 ns. The worst port register moved to ``u_ingress.in_sample[47]`` at -0.277 ns. The credits and ``sc_ready`` therefore went back to the free clock (c2a501a, design review DR-45).
