@@ -247,3 +247,8 @@ The plan was reviewed before design work began, from the statement of work and t
      - medium
      - Every round aims at +0.2 ns and may buffer the worst endpoints, at most 0.1% of the cells.
      - Trial T4 (this ECO on flow run ``full-11``'s detailed route) and the release candidate (see runs/full-11.rst)
+   * - DR-48
+     - A unit gate takes its clock at its trunk tap, 0.5 to 1.2 ns into the tree, while the input delays of the ports count from the mean register, about 3.5 ns in. An enable from a port then has about 0.6 ns from the pin to the gate. Flow run ``full-13``'s clock stage (c2a501a) read -0.89 ns at ``u_table_ctrl.u_control_gate`` from ``mac_slot``, -0.52 ns at ``u_chan_prep.u_unit_gate`` and -0.44 ns at ``u_table_ctrl.u_entry_gate`` from ``bist_en`` and ``cmd_req``, and -0.14 ns at ``u_coef_store.u_strobe_gate`` from ``bist_ren``, and ``full-12``'s global route -0.081 ns at ``u_ingress.u_control_gate``. The enable repair of the clock stage only gives back cells on ungated heads.
+     - high
+     - A unit gate whose enable still misses 0.3 ns takes cells off the delay chain right below it and puts the same delay ahead of its clock pin, so its registers keep their arrival and the enable gains the delay. The moved cells run in every cycle, about 2 uW each. The ``ingress`` control gate is built again with it.
+     - The release candidate's clock stage and global route (runs/full-11.rst)

@@ -402,7 +402,7 @@ The registers of ``axil_regs`` are gated by transaction, and the staging registe
 
 Control registers sit behind their unit gate too, wherever its enable covers every edge at which they can change. A valid shift register can only clear while the gate is open, so each unit enable also takes the last valid bit (or the spacing count in ``ingress``). The lane phase bits have a gate of their own, enabled by any phase bit or the arriving valid. ``chan_prep`` holds its unit gate open with a 3-bit count for six edges after the last step, and for six edges after reset, because its stage B to F control follows the microcode word, which has no reset. Each of these units contains an assertion that at every edge at which its gate is closed, the registers behind it already hold what they would load. The bench runs them.
 
-Registers that follow a signal from outside their unit sit behind a control gate of their own. It opens in every cycle in which one of those signals differs from what the registers hold, and throughout a core reset, so that registers without a reset settle during power-up. In ``egress`` it clocks ``llr_valid`` and the credit return, and opens while a result arrives or waits and for the cycle of the returned credit, because ``llr_ready`` matters only while ``llr_valid`` is high. In ``table_ctrl`` it clocks the table state, the slot and memory-test edges, the acknowledge and ``regs_reset_q``, and opens on a change of ``mac_slot``, while ``bist_en`` or either registered copy is high, while a swap waits, while ``cmd_req`` differs from ``cmd_ack``, and on a change of the register reset. The delayed memory-test strobes of ``coef_store`` open their gate while a strobe is set or arriving. Each control gate has a cover assertion like the unit gates. The flops that stay on the free-running clock keep reset working, belong to the register port or follow a port too late for a gate near the trunk: the reset synchronizers, the state machine, response flops and command handshake of ``axil_regs``, and the credits and ``sc_ready`` of ``ingress``. A control gate for those two read -0.081 ns at the global route of flow run ``full-12``, on its enable from ``bist_en`` at the north pins through ``sc_ready``'s next value to the west edge, and was taken out again (design review DR-45). The two pass-through stages are not part of the detector and are not gated. A flat synthesis of the RTL (``make synth``) counts the flops as follows, with the pass-through left out.
+Registers that follow a signal from outside their unit sit behind a control gate of their own. It opens in every cycle in which one of those signals differs from what the registers hold, and throughout a core reset, so that registers without a reset settle during power-up. In ``egress`` it clocks ``llr_valid`` and the credit return, and opens while a result arrives or waits and for the cycle of the returned credit, because ``llr_ready`` matters only while ``llr_valid`` is high. In ``table_ctrl`` it clocks the table state, the slot and memory-test edges, the acknowledge and ``regs_reset_q``, and opens on a change of ``mac_slot``, while ``bist_en`` or either registered copy is high, while a swap waits, while ``cmd_req`` differs from ``cmd_ack``, and on a change of the register reset. The delayed memory-test strobes of ``coef_store`` open their gate while a strobe is set or arriving. Each control gate has a cover assertion like the unit gates. In ``ingress`` it clocks the credits and ``sc_ready``, and opens on ``sc_valid``, on a returned credit, or when ``sc_ready`` differs from what it would load without either. The flops that stay on the free-running clock keep reset working or belong to the register port: the reset synchronizers, and the state machine, response flops and command handshake of ``axil_regs``. The two pass-through stages are not part of the detector and are not gated. A flat synthesis of the RTL (``make synth``) counts the flops as follows, with the pass-through left out.
 
 .. list-table::
    :header-rows: 1
@@ -420,11 +420,11 @@ Registers that follow a signal from outside their unit sit behind a control gate
      - 8,987
      - 99.4%
    * - Control gates on the units' inputs
-     - 31
-     - 9,421
+     - 26
+     - 9,426
      - 99.7%
 
-The statement of work requires 90%. The input bank of ``ingress`` is enabled straight from a port (``sc_valid`` and ``sc_ready``), which keeps 66 flops from running in every idle cycle in which ``sc_ready`` is high. It has 3.35 ns of slack before layout. The control gates of ``table_ctrl`` and ``coef_store`` also take ports (``mac_slot``, ``bist_en``, ``bist_ren``), and the one of ``table_ctrl`` takes ``cmd_req`` from the register domain. These gates take their clock off their tap, 1.7 to 2.5 ns ahead of the registers that sampled those signals before (``full-10``, slow corner), and the flow's enable repair, which gives back delay cells on ungated heads, cannot help an enable that starts at a port. Their enables' slack is therefore read on the clock stage and the global route of the first build with them (design review DR-44).
+The statement of work requires 90%. The input bank of ``ingress`` is enabled straight from a port (``sc_valid`` and ``sc_ready``), which keeps 66 flops from running in every idle cycle in which ``sc_ready`` is high. It has 3.35 ns of slack before layout. The control gates of ``ingress``, ``table_ctrl`` and ``coef_store`` also take ports (``sc_valid``, ``mac_slot``, ``bist_en``, ``bist_ren``), and the one of ``table_ctrl`` takes ``cmd_req`` from the register domain. These gates take their clock off their tap, 1.7 to 2.5 ns ahead of the registers that sampled those signals before (``full-10``, slow corner), and the input delays count from the mean register. A unit gate whose enable still misses 0.3 ns after the ungated heads have given back their cells therefore takes cells off the delay chain right below it and puts the same delay ahead of its clock pin (flow/clock_tree.tcl, Enables from ports). Its registers keep their arrival, and the moved cells run in every cycle (design review DR-48).
 
 Power runs
 ~~~~~~~~~~

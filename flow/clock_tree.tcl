@@ -873,6 +873,42 @@ foreach clock {core_clk axi_clk} {
   }
 }
 
+# Enables from ports
+# An enable that starts at a port, or at a register on no ungated head, gets
+# no cells back that way. On flow run full-13's clock stage the control gate
+# of u_table_ctrl read -0.89 ns from mac_slot, whose input delay counts from
+# the mean register while the gate sits at its tap, 0.56 ns into the tree.
+# Such a gate takes cells off the chain right below it and puts the same
+# delay ahead of its clock pin, so that its registers keep their arrival and
+# the enable gains the delay. The moved cells run in every cycle, about 2 uW
+# each at 150 MHz.
+foreach clock {core_clk axi_clk} {
+  foreach inst [dict get $unit_gates $clock] {
+    set slack [get_property [get_pins [$inst getName]/GATE] slack_max]
+    if {$slack >= $enable_margin} {
+      continue
+    }
+    set needed [expr {$enable_margin - $slack}]
+    set moved 0.0
+    foreach cell [head_chain [gate_output $inst]] {
+      if {$moved >= $needed} {
+        break
+      }
+      set moved [expr {$moved + [dict get $delay_step [expr {[[$cell getMaster] getName] eq "sg13g2_dlygate4sd3_1" ? "long" : "short"}]]}]
+      remove_clock_cell $cell
+    }
+    if {$moved > 0} {
+      set clock_pin [$inst findITerm CLK]
+      delay_chain [$clock_pin getNet] [list $clock_pin] $moved [centroid [list $clock_pin]]
+      estimate_parasitics -placement
+    }
+    puts [format "%s enable %.3f ns: %.3f ns moved ahead of its clock pin, now %.3f ns" \
+      [$inst getName] $slack $moved [get_property [get_pins [$inst getName]/GATE] slack_max]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Macro taps
 # Each macro gets a buffer beside its clock pins, fed through delay cells
 # from the nearest trunk net that has room, so that A_CLK arrives the lead

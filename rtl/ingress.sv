@@ -44,13 +44,26 @@ module ingress #(
   logic [LANE_BITS-1:0] lane;
   logic [LANE_BITS-1:0] lane_next;
   logic                 lane_idle_next;
+  logic                 lane_idle_hold;
   logic                 ready_next;
   logic                 unit_clk;
 
-  // Credits and sc_ready follow credit_return and the table state from
-  // outside, so they stay on the free clock. The rest of the control moves
-  // only after an accept, and the unit gate stays open until the spacing
-  // count and both valid bits have cleared.
+  // Credits and sc_ready follow sc_valid, credit_return and the table state
+  // from outside, so their gate opens on sc_valid, on a returned credit,
+  // whenever sc_ready differs from what it would load without either, and
+  // throughout a core reset. The rest of the control moves only after an
+  // accept, and the unit gate stays open until the spacing count and both
+  // valid bits have cleared.
+  logic control_clk;
+  logic ready_hold;
+
+  clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (sc_valid | credit_return | (ready_hold ^ sc_ready) | ~rst_n),
+    .test_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
   clock_gate u_unit_gate (
     .clk       (clk),
     .enable    (accept | in_valid | issue_valid | (|gap)),
@@ -71,7 +84,7 @@ module ingress #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= 4'(CREDITS);
     end else begin
@@ -139,14 +152,18 @@ module ingress #(
     end
 
     assign lane_idle_next = (busy_next[lane_next] == 3'd0);
+    assign lane_idle_hold = (busy[lane] <= 3'd1);
   end else begin : g_no_lane_timers
     assign lane_idle_next = 1'b1;
+    assign lane_idle_hold = 1'b1;
   end
 
-  // Ready for the next cycle
+  // Ready for the next cycle, and as it would be without an accept or a
+  // returned credit
   assign ready_next = table_in_use & ~bist_en & (credits_next != 4'd0) & (gap_next == 2'd0) & lane_idle_next;
+  assign ready_hold = table_in_use & ~bist_en & (credits != 4'd0) & (gap <= 2'd1) & lane_idle_hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       sc_ready <= 1'b0;
     end else begin
@@ -164,8 +181,9 @@ module ingress #(
     end
   end
 
-  // Unit gate cover
+  // Gate covers
   assert property (@(posedge clk) disable iff (!rst_n) !u_unit_gate.enable |-> gap_next == gap && lane_next == lane && !accept && !in_valid && !issue_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) !u_control_gate.enable |-> credits_next == credits && ready_next == sc_ready);
 
   // Clock gates
   logic in_clk;
