@@ -879,31 +879,69 @@ foreach clock {core_clk axi_clk} {
 # of u_table_ctrl read -0.89 ns from mac_slot, whose input delay counts from
 # the mean register while the gate sits at its tap, 0.56 ns into the tree.
 # Such a gate takes cells off the chain right below it and puts the same
-# delay ahead of its clock pin, so that its registers keep their arrival and
-# the enable gains the delay. The moved cells run in every cycle, about 2 uW
-# each at 150 MHz.
+# cells ahead of its clock pin, so that its registers keep their arrival and
+# the enable gains the delay, less the early derate. The moved cells run in
+# every cycle, 5 to 8 uW each at 150 MHz. They are named apart, so that the
+# port trim (clock_trim.tcl) leaves them.
+#
+# The constraints here still count the input delays from the ideal edge, so
+# a path from a port is charged the mean register arrival that the
+# constraints read after the tree will give it.
+set clock_mean [dict create]
+foreach {clock port} {core_clk clk axi_clk axi_aclk} {
+  dict set clock_mean $clock [mean_arrival [registers_below [[$block findBTerm $port] getNet]]]
+}
+
+proc enable_slack {inst mean} {
+  set worst 1e3
+  set paths [find_timing_paths -to [get_pins [$inst getName]/GATE] -path_delay max \
+    -group_path_count 20 -endpoint_path_count 20 -unique_paths_to_endpoint]
+  foreach path $paths {
+    set slack [get_property $path slack]
+    set start [get_property $path startpoint]
+    if {[get_property $start direction] eq "input" && [llength [get_ports -quiet [get_full_name $start]]]} {
+      set slack [expr {$slack - $mean}]
+    }
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
+
 foreach clock {core_clk axi_clk} {
   foreach inst [dict get $unit_gates $clock] {
-    set slack [get_property [get_pins [$inst getName]/GATE] slack_max]
+    set slack [enable_slack $inst [dict get $clock_mean $clock]]
     if {$slack >= $enable_margin} {
       continue
     }
+    set registers [registers_below [gate_output $inst]]
+    set before [mean_arrival $registers]
     set needed [expr {$enable_margin - $slack}]
     set moved 0.0
+    set masters {}
     foreach cell [head_chain [gate_output $inst]] {
-      if {$moved >= $needed} {
+      if {0.95 * $moved >= $needed} {
         break
       }
-      set moved [expr {$moved + [dict get $delay_step [expr {[[$cell getMaster] getName] eq "sg13g2_dlygate4sd3_1" ? "long" : "short"}]]}]
+      set master [[$cell getMaster] getName]
+      set moved [expr {$moved + [dict get $delay_step [expr {$master eq "sg13g2_dlygate4sd3_1" ? "long" : "short"}]]}]
+      lappend masters $master
       remove_clock_cell $cell
     }
-    if {$moved > 0} {
-      set clock_pin [$inst findITerm CLK]
-      delay_chain [$clock_pin getNet] [list $clock_pin] $moved [centroid [list $clock_pin]]
-      estimate_parasitics -placement
+    estimate_parasitics -placement
+    set clock_pin [$inst findITerm CLK]
+    set location [centroid [list $clock_pin]]
+    foreach master $masters {
+      clock_buffer [$clock_pin getNet] [list $clock_pin] $master clock_enable_delay_$::delay_index $location
+      incr ::delay_index
     }
-    puts [format "%s enable %.3f ns: %.3f ns moved ahead of its clock pin, now %.3f ns" \
-      [$inst getName] $slack $moved [get_property [get_pins [$inst getName]/GATE] slack_max]]
+    estimate_parasitics -placement
+    puts [format "%s enable %.3f ns: %d cells (%.3f ns) moved ahead of its clock pin, now %.3f ns; its registers %.3f ns, before %.3f ns" \
+      [$inst getName] $slack [llength $masters] $moved [enable_slack $inst [dict get $clock_mean $clock]] \
+      [mean_arrival $registers] $before]
+    if {0.95 * $moved < $needed} {
+      puts [format "WARNING %s enable still short: %.3f ns needed, %.3f ns in the chain below it" \
+        [$inst getName] $needed $moved]
+    }
   }
 }
 detailed_placement
