@@ -250,5 +250,10 @@ The plan was reviewed before design work began, from the statement of work and t
    * - DR-48
      - A unit gate takes its clock at its trunk tap, 0.5 to 1.2 ns into the tree, while the input delays of the ports count from the mean register, about 3.5 ns in. An enable from a port then has about 0.6 ns from the pin to the gate. Flow run ``full-13``'s clock stage (c2a501a) read -0.89 ns at ``u_table_ctrl.u_control_gate`` from ``mac_slot``, -0.52 ns at ``u_chan_prep.u_unit_gate`` and -0.44 ns at ``u_table_ctrl.u_entry_gate`` from ``bist_en`` and ``cmd_req``, and -0.14 ns at ``u_coef_store.u_strobe_gate`` from ``bist_ren``, and ``full-12``'s global route -0.081 ns at ``u_ingress.u_control_gate``. The enable repair of the clock stage only gives back cells on ungated heads.
      - high
-     - A unit gate whose enable still misses 0.3 ns takes cells off the delay chain right below it and puts the same delay ahead of its clock pin, so its registers keep their arrival and the enable gains the delay. The moved cells run in every cycle, about 2 uW each. The ``ingress`` control gate is built again with it.
+     - A unit gate whose enable still misses 0.3 ns takes cells off the delay chain right below it and puts the same cells ahead of its clock pin, so its registers keep their arrival and the enable gains the delay, less the 5% early derate (818792e, 110741d). The moved cells run in every cycle, 5 to 8 uW each. The ``ingress`` control gate is built again with it.
      - The release candidate's clock stage and global route (runs/full-11.rst)
+   * - DR-49
+     - In an independent review of 818792e before it was built: the clock stage still reads the input delays from the ideal edge, so a port enable read about one mean register arrival too well and the step would not have fired for it; the chain was rebuilt from its summed delay, which can round to one more long cell; the port trim (clock_trim.tcl) would have swapped the moved cells, since it takes every ``clock_delay_*`` cell above a port register; and the insertion followed direct database edits without new parasitics (EST-0104).
+     - high
+     - A path from a port is charged the mean register arrival of its clock, the removed masters are inserted again one for one as ``clock_enable_delay_*``, parasitics are estimated between removal and insertion, and a gate whose chain is too short prints a warning (110741d). Stale comments that say a unit gate's clock comes straight off its tap (clock.tcl, and the sizing note of clock_tree.tcl) are left for the next change of those files, so that the release candidate's flow inputs stay as built.
+     - The release candidate's clock stage log (runs/full-11.rst)
