@@ -77,3 +77,33 @@ full-11 is ``make global_route`` and ``make detail_route`` on 8 threads from an 
 On full-11 the worst endpoints after detailed routing are no longer in the lanes. Two clock-gate enables lead: ``u_table_ctrl.u_entry_gate`` at -0.05 ns from ``u_axil_regs.cmd_req`` (a hold buffer of 0.68 ns and a sg13g2_nor2b_1 driving 0.06 pF at 0.83 ns of slew), and ``u_chan_prep.u_unit_gate`` at -0.02 ns from ``bist_en``. The lanes start at +0.02 ns (``g_lane[1].u_lane.u_third_children.rounded[1][13]``), against -0.121 ns on full-10. Detailed routing took 3,425 s.
 
 On full-12 the new control gate of ``ingress`` read -0.081 ns at the global route, on its enable from ``bist_en`` at the north pins through ``sc_ready``'s next value to the west edge, and the chan_prep unit gate -0.01 ns. The control gates of ``table_ctrl`` and ``coef_store`` read +0.08 and +0.14 ns. The worst port register moved to ``u_ingress.in_sample[47]`` at -0.277 ns. The credits and ``sc_ready`` therefore went back to the free clock (c2a501a, design review DR-45).
+
+full-13 and full-14
+-------------------
+
+full-13 is the first build at c2a501a (three control gates, ``ingress`` on the free clock again, and the ECO's first round with buffering). Its placement repair strung a chain of 17 sg13g2_buf_1 rebuffer cells into ``g_lane[1].u_lane.third_row_sum[11]`` (-0.080 ns after detailed placement), which the clock stage took out again, and the clock stage read -0.890 ns at ``u_table_ctrl.u_control_gate`` from ``mac_slot``, -0.52 ns at ``u_chan_prep.u_unit_gate``, -0.44 ns at ``u_table_ctrl.u_entry_gate`` and -0.14 ns at ``u_coef_store.u_strobe_gate``. The input delays count from the mean register, 3.53 ns into the tree there, while ``u_table_ctrl``'s tap reaches its gate at 0.56 ns, so ``mac_slot`` had 0.6 ns from the pin to the gate. The build was stopped in global routing.
+
+The clock stage now moves delay cells from below such a gate to ahead of its clock pin (818792e, with the review's fixes in 110741d, design review DR-48 and DR-49). full-14 is the build at 110741d, with all four control gates. Its clock stage moved two long cells (1.166 ns) ahead of ``u_table_ctrl.u_entry_gate``, ``u_table_ctrl.u_control_gate``, ``u_ingress.u_control_gate`` and ``u_coef_store.u_strobe_gate``, one (0.583 ns) ahead of ``u_chan_prep.u_unit_gate``, whose chain held no more, and of each lane's phase gate and third gate, and two short cells ahead of ``u_ingress.u_unit_gate``. The registers below each of them moved by -0.011 to +0.033 ns in the estimate.
+
+.. list-table:: Stage figures of full-14 (slow corner)
+   :header-rows: 1
+
+   * - Stage
+     - full-14
+     - full-11
+   * - Detailed placement: setup
+     - +0.262 ns
+     - +0.265 ns
+   * - Clock stage: setup
+     - +0.218 ns (``g_lane[0].u_lane.prepare_child_sum[62]``)
+     - +0.137 ns
+   * - Global route: setup, hold, overflow
+     - +0.147 ns, +0.086 ns, 0 (673 s)
+     - +0.063 ns, +0.050 ns, 0
+   * - Global route: worst port register
+     - -0.257 ns (``u_ingress.in_sample[47]``)
+     - +0.434 ns (``u_coef_store.bist_rdata[38]``)
+
+full-14's global route meets the aim of +0.1 ns. Its detailed routing runs on 8 threads in the first routing and on 6 threads in a second routing (full-14b) that starts from a copy of full-14's stages up to global routing.
+
+Trial T4 ran the ECO of c2a501a (every round aiming at +0.2 ns with buffering) on full-11's detailed route (-0.053 ns, hold -0.035 ns), on 6 threads beside the release candidate. Its first round read +0.041 ns of setup and -0.056 ns of hold (TNS -0.63 ns) on its extraction, against +0.203 and +0.050 ns in its session; the clock edits ahead of the repairs had taken setup to -0.162 ns and hold to -0.022 ns, and the worst clock-network pin read 129 ps. The trial was stopped in its second round to give the release candidate the cores.
