@@ -246,3 +246,63 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - 0
      - 1.419
      - `full-10 <full-10.rst>`_
+   * - T2
+     - 6c273de's clock and global-route scripts with a margin of 0.15 ns, on full-10's placement (6 threads)
+     - global route
+     - +0.068 (global route; lanes +0.15)
+     - 0
+     - +0.054
+     - none
+     - not routed
+     - 1.417
+     - `full-11 <full-11.rst>`_
+   * - T3
+     - 6c273de's ECO on full-10's detailed route
+     - ECO, three rounds
+     - -0.111, -0.041, +0.059 (ECO rounds, extracted)
+     - 0
+     - +0.051
+     - none
+     - 0
+     - 1.419
+     - `full-11 <full-11.rst>`_
+   * - full-11
+     - 6c273de, from an empty build/
+     - detailed route
+     - +0.063 (global route); -0.053 (detailed route, extracted)
+     - 0; -0.068
+     - +0.050; -0.035
+     - none
+     - 0
+     - 1.418
+     - `full-11 <full-11.rst>`_
+   * - full-12
+     - ab38bc3, from an empty build/
+     - global route, refused by the routing gate
+     - -0.081 (global route, ``u_ingress.u_control_gate``)
+     - -0.091
+     - +0.059
+     - none
+     - not routed
+     - 1.416
+     - `full-11 <full-11.rst>`_
+   * - full-13
+     - c2a501a, from an empty build/
+     - clock stage, stopped
+     - -0.890 (clock stage, ``u_table_ctrl.u_control_gate``)
+     - -2.039
+     - +0.050
+     - not routed
+     - not routed
+     - 1.403
+     - `full-11 <full-11.rst>`_
+   * - full-14
+     - 110741d, from an empty build/ (8 threads); full-14b routes a copy of its global route on 6 threads
+     - detailed routing in progress
+     - +0.218 (clock stage); +0.147 (global route)
+     - 0
+     - +0.086
+     - none
+     - in progress
+     - 1.416
+     - `full-11 <full-11.rst>`_
