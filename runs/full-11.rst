@@ -107,3 +107,26 @@ The clock stage now moves delay cells from below such a gate to ahead of its clo
 full-14's global route meets the aim of +0.1 ns. Its detailed routing runs on 8 threads in the first routing and on 6 threads in a second routing (full-14b) that starts from a copy of full-14's stages up to global routing.
 
 Trial T4 ran the ECO of c2a501a (every round aiming at +0.2 ns with buffering) on full-11's detailed route (-0.053 ns, hold -0.035 ns), on 6 threads beside the release candidate. Its first round read +0.041 ns of setup and -0.056 ns of hold (TNS -0.63 ns) on its extraction, against +0.203 and +0.050 ns in its session; the clock edits ahead of the repairs had taken setup to -0.162 ns and hold to -0.022 ns, and the worst clock-network pin read 129 ps. The trial was stopped in its second round to give the release candidate the cores.
+
+Power at the clock stage
+------------------------
+
+``make power-cts`` replays the bench's three runs on a clock stage's netlist with wires estimated from placement. On full-14's clock stage it gives idle 4.71% and half load 53.70% of 26.058 mW, with 99.72% of the flops behind gates. On full-10's clock stage, in a clone at 3291883, it gives 54.75% of 26.528 mW, against 54.86% of 29.231 mW once routed, so routing added 0.11 points there.
+
+.. list-table:: ``make power-cts`` (detector, typical corner, placement wires)
+   :header-rows: 1
+
+   * - Run
+     - full-10 tree / ungated / total (mW)
+     - full-14 tree / ungated / total (mW)
+   * - idle
+     - 1.162 / 0.285 / 1.827
+     - 0.779 / 0.098 / 1.228
+   * - half
+     - 3.475 / 0.285 / 14.525
+     - 3.130 / 0.098 / 13.993
+   * - full
+     - 5.787 / 0.289 / 26.528
+     - 5.480 / 0.098 / 26.058
+
+The fixed share (2 x half - full) falls from 2.522 mW (9.51%) to 1.928 mW (7.40%) at this stage. The routed figures come from full-14's own ``make power-ratio``.
