@@ -286,6 +286,35 @@ foreach inst $locked {
 }
 check_placement
 
+# Nets that the source stage left with router violations lose their wires
+# and are routed afresh. Flow run full-14's detailed route left eight Metal4
+# shorts at table B's R macro's north edge on the net to its A_DIN[17], and
+# the ECO's router, which starts from the existing wires, still had two on
+# that net after 57 iterations.
+set source_drc [file join $build $source_stage drc.rpt]
+set violating {}
+if {[file exists $source_drc]} {
+  set channel [open $source_drc]
+  foreach line [split [read $channel] \n] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ne "VDD" && $name ne "VSS"} {
+        dict set violating $name 1
+      }
+    }
+  }
+  close $channel
+}
+foreach name [dict keys $violating] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "$source_drc names net $name, which the database doesn't hold"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "nets with router violations routed afresh: [dict size $violating]"
+
 # Guides for the changed nets
 # Congestion is allowed, or the router would take the wires off every net
 # that crosses a full gcell and route them all again.
