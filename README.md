@@ -46,15 +46,16 @@ The size is nearly twice the plan because the kit has no full-adder cell and eac
 
 The routed result depends on the machine, even at a fixed thread count. A rebuild of commit 3291883 on a second machine at the flow's 8 threads gave the same global route as full-10 (setup +0.022 ns, hold +0.075 ns, no overflow) but a different detailed route (setup -0.150 ns extracted against full-10's -0.121 ns), and after the ECO it read setup +0.058 ns against +0.036 ns, the worst clock-network pin 149 ps against 134 ps and half load 54.90% against 54.86%, with SIGNOFF PASS and every own check passing.
 
-Release 1.3 gives these figures margins that hold on two routings of one commit. The sizing after the clock tree and at global routing now aims at +0.25 ns, the ECO surveys the clock network in every round and goes on below +0.055 ns, four control gates take 29 free-running flops off the always-on clock, and a clock gate whose enable comes from a port gets its delay ahead of its clock pin ([run record](runs/full-11.rst)). The candidate is flow run full-14 at commit 110741d, routed on 8 threads from an empty `build/`, and full-14b, routed on 6 threads from a copy of full-14's stages up to global routing.
+Release 1.3 gives these figures margins that hold on two routings of one commit. The sizing after the clock tree and at global routing now aims at +0.25 ns, the ECO surveys the clock network in every round and goes on below +0.055 ns, four control gates take 29 free-running flops off the always-on clock, and a clock gate whose enable comes from a port gets its delay ahead of its clock pin ([run record](runs/full-11.rst)). The candidate is flow run full-14 (commit 110741d up to detailed routing, 3a5ff10 from the ECO on), routed on 8 threads from an empty `build/`, and full-14b, routed on 6 threads from a copy of full-14's stages up to global routing. On this machine the two detailed routes came out the same, byte for byte apart from the date, so only the rebuild on a second machine has shown a different routing so far.
 
 | Figure | Target | full-14 (8 threads) | full-14b (6 threads) |
 |---|---|---|---|
 | Global route: setup, hold, overflow | aim +0.1 ns | +0.147 ns, +0.086 ns, none | the same stage (copied) |
-| Setup after the ECO | at least +0.05 ns within two rounds | routing | routing |
-| Worst clock-network pin | at most 140 ps | routing | routing |
-| Half load | at most 54.0% of full load | routing | routing |
-| Full load | at most 29.40 mW | routing | routing |
+| Detailed route: setup, hold (extracted) | near 0 before the ECO | -0.023 ns, -0.123 ns | -0.023 ns, -0.123 ns |
+| Setup after the ECO | at least +0.05 ns within two rounds | ECO running | ECO running |
+| Worst clock-network pin | at most 140 ps | ECO running | ECO running |
+| Half load | at most 54.0% of full load | 53.70% at the clock stage (`make power-cts`); routed not run yet | not run yet |
+| Full load | at most 29.40 mW | 26.06 mW at the clock stage; routed not run yet | not run yet |
 
 ## Open items
 
