@@ -159,3 +159,14 @@ Power at the clock stage
      - 5.480 / 0.098 / 26.058
 
 The fixed share (2 x half - full) falls from 2.522 mW (9.51%) to 1.928 mW (7.40%) at this stage. The routed figures come from full-14's own ``make power-ratio``.
+
+.. image:: full14_detail_route.png
+   :alt: full-14, detailed route
+
+The picture is the flow's picture of full-14's detailed-route database (flow/picture.tcl), reduced by scripts/png_palette.py. Short excerpts of full-14's clock stage, global route, detailed route, its violation report and the clock-stage power runs are in full14_excerpts.txt.
+
+Not run yet
+-----------
+
+- full-14's and full-14b's ECO, final stage and sign-off, the own checks on the routed design (power-ratio, clock-report and the others) and ``--release``. The figures for release 1.3's targets after the ECO come from those runs.
+- The routed power. The figures above are from the clock stage with wires estimated from placement.
