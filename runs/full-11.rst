@@ -132,7 +132,7 @@ full-14's global route meets the aim of +0.1 ns. Its detailed routing ran on 8 t
 
 The two detailed routes are the same: their SPEF files differ in the date line only, and their violation reports are identical. On this machine the detailed router gives one result at 6 and at 8 threads, so full-14b does not give a second routing in the sense of the rebuild of 3291883 on a second machine, whose detailed route differed from full-10's at the same 8 threads.
 
-Both left eight Metal4 shorts at the north edge of table B's R macro (``u_coef_store.g_table[1].u_r.u_macro``), all on the net from ``load_slew34396`` to its ``A_DIN[17]``, against the macro's obstruction and a VSS stripe. The ECO's router, which starts from the existing wires, still had two of them after 57 iterations, and the ECO was stopped. It now takes the wires off every net that its source stage left with router violations, so that they are routed afresh (3a5ff10), and the ECO of both routings was started again from their detailed routes at that commit. The shorts were not seen on any earlier build.
+Both left eight Metal4 shorts at the north edge of table B's R macro (``u_coef_store.g_table[1].u_r.u_macro``), all on the net from ``load_slew34396`` to its ``A_DIN[17]``, against the macro's obstruction and a VSS stripe. The ECO's router, which starts from the existing wires, still had two of them after 57 iterations, and the ECO was stopped. It now takes the wires off every net that its source stage left with router violations, so that they are routed afresh (3a5ff10), and the ECO of both routings was started again from their detailed routes at that commit. Routed afresh, the net still had two shorts at the same edge after 57 of the router's iterations (full-14's ECO, first round), so the wires are not the cause. The access to ``A_DIN[17]`` puts a Metal4 shape 0.485 um into the macro, against its obstruction. The shorts were not seen on any earlier build.
 
 
 Trial T4 ran the ECO of c2a501a (every round aiming at +0.2 ns with buffering) on full-11's detailed route (-0.053 ns, hold -0.035 ns), on 6 threads beside the release candidate. Its first round read +0.041 ns of setup and -0.056 ns of hold (TNS -0.63 ns) on its extraction, against +0.203 and +0.050 ns in its session; the clock edits ahead of the repairs had taken setup to -0.162 ns and hold to -0.022 ns, and the worst clock-network pin read 129 ps. The trial was stopped in its second round to give the release candidate the cores.
