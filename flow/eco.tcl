@@ -315,6 +315,27 @@ foreach name [dict keys $violating] {
 }
 puts "nets with router violations routed afresh: [dict size $violating]"
 
+# Trial: Metal4 closed in a band 0.6 um deep inside each R macro's pin edge,
+# where the via pads of wires on the edge track landed on full-14
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $r_macro} {
+    continue
+  }
+  set box [$inst getBBox]
+  set depth [expr {round(0.6 * $dbu)}]
+  if {[$inst getOrient] eq "MX"} {
+    set y0 [expr {[$box yMax] - $depth}]
+    set y1 [$box yMax]
+  } else {
+    set y0 [$box yMin]
+    set y1 [expr {[$box yMin] + $depth}]
+  }
+  odb::dbObstruction_create $block $metal4 [$box xMin] $y0 [$box xMax] $y1
+  puts "Metal4 band inside [$inst getName]'s pin edge: $y0 to $y1"
+}
+
 # Guides for the changed nets
 # Congestion is allowed, or the router would take the wires off every net
 # that crosses a full gcell and route them all again.
