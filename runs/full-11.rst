@@ -165,6 +165,37 @@ The fixed share (2 x half - full) falls from 2.522 mW (9.51%) to 1.928 mW (7.40%
 
 The picture is the flow's picture of full-14's detailed-route database (flow/picture.tcl), reduced by scripts/png_palette.py. Short excerpts of full-14's clock stage, global route, detailed route, its violation report and the clock-stage power runs are in full14_excerpts.txt.
 
+ECO of full-14
+--------------
+
+The ECO at 9329661 closes Metal4 in a band 0.6 um deep inside each R macro's pin edge before it routes, and with it the router cleared the shorts on the net to ``A_DIN[17]`` and ended every round with no violation. full-14b's first round gave the same figures as full-14's on 6 threads.
+
+.. list-table:: ECO rounds of full-14 (extracted, slow corner; clock network at the typical corner)
+   :header-rows: 1
+
+   * - Round
+     - Setup
+     - Hold
+     - Cells changed, nets rerouted
+     - Worst clock-network pin
+   * - before
+     - -0.023 ns
+     - -0.123 ns
+     -
+     -
+   * - 1
+     - +0.008 ns
+     - +0.012 ns
+     - 90, 292
+     - 139 ps (three nets strengthened ahead of the round)
+   * - 2
+     - +0.027 ns
+     - +0.037 ns
+     - 49, 142
+     - 117 ps
+
+The second round ended under +0.055 ns, so setup did not reach +0.05 ns within two rounds on this candidate, and the third round ran. After the second round the worst endpoint is ``u_coef_store.bist_rdata[34]``'s register input (+0.03 ns), at the end of the memory-test read-back AND-OR that crosses up to 1.5 mm from the R row, where the ECO cannot add repeaters on extracted wires. The next lane endpoint is ``g_lane[0].u_lane.u_fourth_children.rounded[3][13]`` at +0.05 ns, and every other endpoint is at +0.14 ns or more.
+
 Not run yet
 -----------
 
