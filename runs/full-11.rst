@@ -196,7 +196,7 @@ The ECO at 9329661 closes Metal4 in a band 0.6 um deep inside each R macro's pin
    * - 3
      - -0.004 ns
      - +0.051 ns
-     - see eco.txt
+     - 5, 46
      - 117 ps
 
 The second round ended under +0.055 ns, so setup did not reach +0.05 ns within two rounds on this candidate, and the third round ran. It ended at -0.004 ns on ``g_lane[0].u_lane.u_fourth_children.rounded[3][13]``, which had read +0.05 ns after the second round, and, as the ECO keeps its last round, the final database misses setup by 4 ps. This is the listed weakness of a third round that ends worse than the second. After the second round the worst endpoint is ``u_coef_store.bist_rdata[34]``'s register input (+0.03 ns), at the end of the memory-test read-back AND-OR that crosses up to 1.5 mm from the R row, where the ECO cannot add repeaters on extracted wires. The next lane endpoint is ``g_lane[0].u_lane.u_fourth_children.rounded[3][13]`` at +0.05 ns, and every other endpoint is at +0.14 ns or more.
