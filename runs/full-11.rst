@@ -201,8 +201,31 @@ The ECO at 9329661 closes Metal4 in a band 0.6 um deep inside each R macro's pin
 
 The second round ended under +0.055 ns, so setup did not reach +0.05 ns within two rounds on this candidate, and the third round ran. It ended at -0.004 ns on ``g_lane[0].u_lane.u_fourth_children.rounded[3][13]``, which had read +0.05 ns after the second round, and, as the ECO keeps its last round, the final database misses setup by 4 ps. This is the listed weakness of a third round that ends worse than the second. After the second round the worst endpoint is ``u_coef_store.bist_rdata[34]``'s register input (+0.03 ns), at the end of the memory-test read-back AND-OR that crosses up to 1.5 mm from the R row, where the ECO cannot add repeaters on extracted wires. The next lane endpoint is ``g_lane[0].u_lane.u_fourth_children.rounded[3][13]`` at +0.05 ns, and every other endpoint is at +0.14 ns or more.
 
+Own checks of full-14
+---------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on full-14's final database, which misses setup by 4 ps, to read its own checks on the routed design. All seven passed: utilization 53.00%, clock-report, views, topmetal2, scan-shift, reset-xprop and power-ratio.
+
+.. list-table:: ``make power-ratio`` (detector, typical corner, extracted wires)
+   :header-rows: 1
+
+   * - Run
+     - full-10 (mW)
+     - full-14 (mW)
+   * - idle
+     - 2.119 (7.25%)
+     - 1.438 (5.01%)
+   * - half
+     - 16.037 (54.86%)
+     - 15.445 (53.78%)
+   * - full
+     - 29.231
+     - 28.719
+
+The fixed share falls from 2.843 mW (9.73%) to 2.171 mW (7.56%), and 9,426 of 9,452 flops (99.72%) sit behind gates. The clock report reads the worst clock-network pin at 117 ps at the typical corner (``u_coef_store.g_capture_gate[1]``'s clock pin, both modes) and 89 ps at register and macro clock pins. The mutant check passed, with two surviving mutants in control logic noted: ``regs_reset_q`` held at 0 in the acknowledge clear of ``u_table_ctrl.cmd_ack`` (rtl/table_ctrl.sv, line 92), the term that the review of the control gates found redundant, and ``u_chan_prep.u_setup_gate``'s enable held at 1. The locked testbench cannot be extended, so both are listed.
+
 Not run yet
 -----------
 
-- full-14's and full-14b's ECO, final stage and sign-off, the own checks on the routed design (power-ratio, clock-report and the others) and ``--release``. The figures for release 1.3's targets after the ECO come from those runs.
-- The routed power. The figures above are from the clock stage with wires estimated from placement.
+- full-14b's ECO after its first round, its final stage and sign-off, and ``--release``.
+- A candidate that meets setup by +0.05 ns within two ECO rounds.
