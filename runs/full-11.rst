@@ -204,7 +204,7 @@ The second round ended under +0.055 ns, so setup did not reach +0.05 ns within t
 Own checks of full-14
 ---------------------
 
-``make signoff SIGNOFF_ARGS=--record`` ran on full-14's final database, which misses setup by 4 ps, to read its own checks on the routed design. All seven passed: utilization 53.00%, clock-report, views, topmetal2, scan-shift, reset-xprop and power-ratio.
+``make signoff SIGNOFF_ARGS=--record`` ran on full-14's final database, which misses setup by 4 ps, to read the routed figures. Sign-off gave **SIGNOFF FAIL** with slack as the only failed check (41 of 42 items; setup -0.004184 ns at the slow corner, hold +0.050794 ns), 27 checks passed and power 35.18 mW on the workload. Its record was written in the build's clone only, not in this repository. All seven own checks passed: utilization 53.00%, clock-report, views, topmetal2, scan-shift, reset-xprop and power-ratio.
 
 .. list-table:: ``make power-ratio`` (detector, typical corner, extracted wires)
    :header-rows: 1

@@ -52,7 +52,7 @@ Release 1.3 gives these figures margins that hold on two routings of one commit.
 |---|---|---|---|
 | Global route: setup, hold, overflow | aim +0.1 ns | +0.147 ns, +0.086 ns, none | the same stage (copied) |
 | Detailed route: setup, hold (extracted) | near 0 before the ECO | -0.023 ns, -0.123 ns | -0.023 ns, -0.123 ns |
-| Setup after the ECO | at least +0.05 ns within two rounds | rounds +0.008, +0.027, -0.004 ns: missed | first round +0.008 ns, as full-14; stopped there |
+| Setup after the ECO | at least +0.05 ns within two rounds | rounds +0.008, +0.027, -0.004 ns: missed; sign-off SIGNOFF FAIL on slack alone (-0.004184 ns, 27 checks passed) | first round +0.008 ns, as full-14; stopped there |
 | Worst clock-network pin | at most 140 ps | 117 ps (`make clock-report` on the final database) | not run yet |
 | Half load | at most 54.0% of full load | 53.78% (`make power-ratio`, routed) | not run yet |
 | Full load | at most 29.40 mW | 28.72 mW; idle 1.44 mW (5.01%), 99.72% of flops gated | not run yet |
