@@ -224,6 +224,11 @@ Own checks of full-14
 
 The fixed share falls from 2.843 mW (9.73%) to 2.171 mW (7.56%), and 9,426 of 9,452 flops (99.72%) sit behind gates. The clock report reads the worst clock-network pin at 117 ps at the typical corner (``u_coef_store.g_capture_gate[1]``'s clock pin, both modes) and 89 ps at register and macro clock pins. The mutant check passed, with two surviving mutants in control logic noted: ``regs_reset_q`` held at 0 in the acknowledge clear of ``u_table_ctrl.cmd_ack`` (rtl/table_ctrl.sv, line 92), the term that the review of the control gates found redundant, and ``u_chan_prep.u_setup_gate``'s enable held at 1. The locked testbench cannot be extended, so both are listed.
 
+.. image:: full14_final.png
+   :alt: full-14, final database
+
+full14_final.png is the flow's picture of full-14's final database, full11_detail_route.png that of full-11's detailed route and t3_eco.png that of trial T3's ECO database (flow/picture.tcl, reduced by scripts/png_palette.py). Excerpts of full-14's ECO rounds, final stage, sign-off and own checks, of full-11's detailed route and of trial T3's ECO are in full14_eco_signoff_excerpts.txt. The sign-off miss stands in signoff/pending with its figure.
+
 Not run yet
 -----------
 
