@@ -297,12 +297,12 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - 1.403
      - `full-11 <full-11.rst>`_
    * - full-14
-     - 110741d, from an empty build/ (8 threads), ECO at 3a5ff10; full-14b routes a copy of its global route on 6 threads and gave the same detailed route
-     - detailed route; ECO running
-     - +0.218 (clock stage); +0.147 (global route); -0.023 (detailed route, extracted)
-     - 0; 0; -0.032
-     - +0.086; -0.123
+     - 110741d, from an empty build/ (8 threads), ECO, final and ``make signoff`` at 9329661; full-14b routes a copy of its global route on 6 threads and gave the same detailed route
+     - ``make signoff``: SIGNOFF FAIL on slack alone (27 checks passed), every own check passing
+     - +0.218 (clock stage); +0.147 (global route); -0.023 (detailed route, extracted); -0.004 (sign-off)
+     - 0; 0; -0.032; -0.004
+     - +0.086; -0.123; +0.051
      - none
-     - 8 after detailed routing (Metal4 shorts at table B's R macro)
+     - 8 after detailed routing (Metal4 shorts at table B's R macro); 0 after the ECO
      - 1.416
      - `full-11 <full-11.rst>`_

@@ -6,7 +6,7 @@ mimo_det is the 2x2 MIMO sphere-decoding detector of a powerline modem, hardened
 
 ## Status
 
-The block is signed off. Flow run [full-10](runs/full-10.rst), one `make signoff SIGNOFF_ARGS=--record` from an empty `build/`, gave SIGNOFF PASS (29 checks) with every own check passing, and `signoff run signoff/mimo_det.toml --release` on the same build gave SIGNOFF PASS (30 checks). signoff/pending is empty. full-10 is release 1.2, and the earlier releases and what changed between them are in [Releases](runs/releases.rst).
+The block is signed off. Flow run [full-10](runs/full-10.rst), one `make signoff SIGNOFF_ARGS=--record` from an empty `build/`, gave SIGNOFF PASS (29 checks) with every own check passing, and `signoff run signoff/mimo_det.toml --release` on the same build gave SIGNOFF PASS (30 checks). signoff/pending is empty for full-10. It now holds the slack row of the release 1.3 candidate full-14 (setup -0.004 ns at its sign-off at 9329661). full-10 is release 1.2, and the earlier releases and what changed between them are in [Releases](runs/releases.rst).
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ The size is nearly twice the plan because the kit has no full-adder cell and eac
 
 The routed result depends on the machine, even at a fixed thread count. A rebuild of commit 3291883 on a second machine at the flow's 8 threads gave the same global route as full-10 (setup +0.022 ns, hold +0.075 ns, no overflow) but a different detailed route (setup -0.150 ns extracted against full-10's -0.121 ns), and after the ECO it read setup +0.058 ns against +0.036 ns, the worst clock-network pin 149 ps against 134 ps and half load 54.90% against 54.86%, with SIGNOFF PASS and every own check passing.
 
-Release 1.3 gives these figures margins that hold on two routings of one commit. The sizing after the clock tree and at global routing now aims at +0.25 ns, the ECO surveys the clock network in every round and goes on below +0.055 ns, four control gates take 29 free-running flops off the always-on clock, and a clock gate whose enable comes from a port gets its delay ahead of its clock pin ([run record](runs/full-11.rst)). The candidate is flow run full-14 (commit 110741d up to detailed routing, 3a5ff10 from the ECO on), routed on 8 threads from an empty `build/`, and full-14b, routed on 6 threads from a copy of full-14's stages up to global routing. On this machine the two detailed routes came out the same, byte for byte apart from the date, so only the rebuild on a second machine has shown a different routing so far.
+Release 1.3 gives these figures margins that hold on two routings of one commit. The sizing after the clock tree and at global routing now aims at +0.25 ns, the ECO surveys the clock network in every round and goes on below +0.055 ns, four control gates take 29 free-running flops off the always-on clock, and a clock gate whose enable comes from a port gets its delay ahead of its clock pin ([run record](runs/full-11.rst)). The candidate is flow run full-14 (commit 110741d up to detailed routing, 9329661 from the ECO on, sign-off included), routed on 8 threads from an empty `build/`, and full-14b, routed on 6 threads from a copy of full-14's stages up to global routing. On this machine the two detailed routes came out the same, byte for byte apart from the date, so only the rebuild on a second machine has shown a different routing so far.
 
 | Figure | Target | full-14 (8 threads) | full-14b (6 threads) |
 |---|---|---|---|
