@@ -6,7 +6,7 @@ mimo_det is the 2x2 MIMO sphere-decoding detector of a powerline modem, hardened
 
 ## Status
 
-The block is signed off. Flow run [full-10](runs/full-10.rst), one `make signoff SIGNOFF_ARGS=--record` from an empty `build/`, gave SIGNOFF PASS (29 checks) with every own check passing, and `signoff run signoff/mimo_det.toml --release` on the same build gave SIGNOFF PASS (30 checks). signoff/pending is empty for full-10. It now holds the slack row of the release 1.3 candidate full-14 (setup -0.004 ns at its sign-off at 9329661). full-10 is release 1.2, and the earlier releases and what changed between them are in [Releases](runs/releases.rst).
+Release 1.2 is signed off. The RTL and flow at the head are the release 1.3 candidate, which is not signed off yet (below). Flow run [full-10](runs/full-10.rst), one `make signoff SIGNOFF_ARGS=--record` from an empty `build/`, gave SIGNOFF PASS (29 checks) with every own check passing, and `signoff run signoff/mimo_det.toml --release` on the same build gave SIGNOFF PASS (30 checks). signoff/pending is empty for full-10. It now holds the slack row of the release 1.3 candidate full-14 (setup -0.004 ns at its sign-off at 9329661). full-10 is release 1.2, and the earlier releases and what changed between them are in [Releases](runs/releases.rst).
 
 ## Targets and results
 
