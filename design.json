@@ -53,7 +53,8 @@
       "+test=memory",
       "+test=core_reset +seed=4",
       "+test=resets +seed=5",
-      "+test=table_rules +seed=6"
+      "+test=table_rules +seed=6",
+      "+test=boundary_cases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2318,6 +2318,283 @@ module mimo_det_tb;
     check_tables();
   endtask
 
+  // Command access cut by a core reset
+  // rst_n falls at a fixed time after the access starts, stepped across the
+  // handshake. The second stage of the core synchronizer falls at the first
+  // core edge after rst_n (edge j), and the core logic enters reset at j + 2.
+  localparam realtime CUT_STEP_NS = 1.1;
+  localparam realtime CUT_EDGE_MARGIN_NS = 0.05;
+
+  longint cut_handshake_edge;
+  longint cut_response_edge;
+  longint cut_fall_edge;
+
+  // Handshake and response edges, read from the pins after every core edge
+  task automatic watch_cut_access(input bit is_write);
+    longint address_edge;
+    longint data_edge;
+    longint next_register_edge;
+    int cycles;
+    address_edge = -1;
+    data_edge = is_write ? -1 : 0;
+    cut_handshake_edge = -1;
+    cut_response_edge = -1;
+    cycles = 0;
+    while (cut_response_edge < 0 && cycles <= 2 * AXI_TIMEOUT + 4) begin
+      next_register_edge = edge_count + (axi_aclk ? 2 : 1);
+      if (address_edge < 0 && (is_write ? s_axi_awvalid && s_axi_awready : s_axi_arvalid && s_axi_arready)) begin
+        address_edge = next_register_edge;
+      end
+      if (data_edge < 0 && s_axi_wvalid && s_axi_wready) data_edge = next_register_edge;
+      if ((is_write ? s_axi_bvalid : s_axi_rvalid) === 1'b1) cut_response_edge = edge_count;
+      next_edge();
+      cycles++;
+    end
+    if (address_edge >= 0 && data_edge >= 0) cut_handshake_edge = address_edge > data_edge ? address_edge : data_edge;
+  endtask
+
+  // One access from a fresh power-up, with rst_n falling fall_ns after the
+  // drive point of its first register cycle
+  task automatic cut_access(input int kind, input int line, input bit cut, input realtime fall_ns,
+                            output longint start_edge);
+    power_up();
+    write_staging(line);
+    swap_issued = kind == 1;
+    axi_sync();
+    start_edge = edge_count;
+    cut_fall_edge = -1;
+    fork
+      begin
+        case (kind)
+          0: axi_write(PREP_ADDR, 32'h0000_0005);
+          1: axi_write(SWAP_ADDR, 32'h0000_0001);
+          2: axi_read(PREP_ADDR);
+          default: axi_read(SWAP_ADDR);
+        endcase
+      end
+      watch_cut_access(kind < 2);
+      begin
+        if (cut) begin
+          #(fall_ns);
+          rst_n = 0;
+          cut_fall_edge = edge_count;
+          core_reset_edge = edge_count + 3;
+          no_table_edge = core_reset_edge;
+          swap_issued = 0;
+        end
+      end
+    join
+    if (!axi_completed) fail("command access dropped by a core reset");
+    if (cut_handshake_edge < 0 || cut_response_edge < 0) fail("command access without a handshake or response on the pins");
+  endtask
+
+  task automatic test_access_cut();
+    string kind_names [4] = '{"PREP write", "SWAP write", "PREP read", "SWAP read"};
+    int id;
+    int line;
+    int hits_total;
+    load_case("basic", id);
+    line = cases[id].group_base;
+    hits_total = 0;
+    for (int kind = 0; kind < 4; kind++) begin
+      longint start_edge;
+      int handshake;
+      int points;
+      int hits;
+      int refused;
+      realtime first_ns;
+      realtime last_ns;
+
+      // Reference access with no reset
+      cut_access(kind, line, 0, 0.0, start_edge);
+      if (axi_response !== OKAY) fail($sformatf("%s answered %s with no reset", kind_names[kind], response_name(axi_response)));
+      handshake = int'(cut_handshake_edge - start_edge);
+
+      // rst_n falls from 3.5 core cycles before the handshake edge to 1.5 after it
+      first_ns = (handshake - 3.55) * period_ns - drive_ns;
+      last_ns = (handshake + 1.5) * period_ns - drive_ns;
+      if (first_ns < 0.0) fail($sformatf("%s handshakes %0d edges after it starts, too early for the sweep", kind_names[kind], handshake));
+      points = 0;
+      hits = 0;
+      refused = 0;
+      for (int step = 0; first_ns + step * CUT_STEP_NS < last_ns; step++) begin
+        realtime fall_ns;
+        realtime since_edge;
+        longint enter_edge;
+        logic [1:0] expected;
+        fall_ns = first_ns + step * CUT_STEP_NS;
+        since_edge = drive_ns + fall_ns - period_ns * $floor((drive_ns + fall_ns) / period_ns);
+        if (since_edge < CUT_EDGE_MARGIN_NS || since_edge > period_ns - CUT_EDGE_MARGIN_NS) begin
+          fail($sformatf("rst_n would fall %0.3f ns from a core edge, too close to tell the edge", since_edge));
+        end
+
+        cut_access(kind, line, 1, fall_ns, start_edge);
+        if (cut_handshake_edge != start_edge + handshake) begin
+          fail($sformatf("%s handshake at edge %0d, %0d edges after its start, and %0d with no reset",
+                         kind_names[kind], cut_handshake_edge, cut_handshake_edge - start_edge, handshake));
+        end
+
+        // Response launched once the core logic is in reset must be SLVERR
+        enter_edge = cut_fall_edge + 3;
+        expected = cut_response_edge >= enter_edge ? SLVERR : OKAY;
+        if (axi_response !== expected) begin
+          fail($sformatf("%s with rst_n falling %0.3f ns after core edge %0d: second stage falls at edge %0d, core in reset at edge %0d, handshake at edge %0d, response launched at edge %0d answered %s, expected %s",
+                         kind_names[kind], since_edge, cut_fall_edge, cut_fall_edge + 1, enter_edge,
+                         cut_handshake_edge, cut_response_edge, response_name(axi_response), response_name(expected)));
+        end
+        if (kind >= 2 && axi_read_data !== 32'h0) begin
+          fail($sformatf("%s answered %s with data %h, expected 0", kind_names[kind], response_name(axi_response), axi_read_data));
+        end
+        points++;
+        if (cut_fall_edge + 1 == cut_handshake_edge) hits++;
+        if (expected == SLVERR) refused++;
+      end
+      note($sformatf("%s: %0d points, %0d with the second stage falling at the handshake edge, %0d SLVERR and %0d OKAY",
+                     kind_names[kind], points, hits, refused, points - refused));
+      if (hits == 0) fail($sformatf("no point of the %s sweep has the second stage falling at the handshake edge", kind_names[kind]));
+      hits_total += hits;
+    end
+    power_up();
+    note($sformatf("%0d points in all with the second stage falling at the handshake edge", hits_total));
+  endtask
+
+  // Noise-free 256-QAM on one group
+  function automatic int field12(input logic [31:0] word, input int low);
+    logic signed [11:0] value;
+    value = word[low +: 12];
+    return int'(value);
+  endfunction
+
+  function automatic logic [3:0] gray_code(input int level);
+    int index;
+    index = (level + 15) / 2;
+    return 4'(index ^ (index >> 1));
+  endfunction
+
+  function automatic string complex_text(input int re, input int im);
+    return $sformatf("%0d%s%0dj", re, im < 0 ? "-" : "+", im < 0 ? -im : im);
+  endfunction
+
+  task automatic test_noiseless_256qam();
+    logic [31:0] channel [6] = '{32'h0C65_03E1, 32'h0CC6_0CA1, 32'h0D1E_0D3B, 32'h0D80_0CEE, 32'h0001_0001, 32'h0000_0000};
+    int base [4] = '{13, 7, 1, 15};
+    int inner [16] = '{15, 15, 1, 1, -1, -1, 15, -15, 1, 15, 13, 7, -15, 1, -1, 15};
+    int levels [$];
+    case_t named;
+    int case_id;
+    int sent;
+    int skipped;
+    int polls;
+
+    // Level lists as {a0 real, a0 imaginary, a1 real, a1 imaginary}
+    // The first pair and its quarter turns carry the largest z0.
+    for (int turn = 0; turn < 4; turn++) begin
+      int turned [4];
+      foreach (base[k]) levels.push_back(base[k]);
+      turned = '{-base[1], base[0], -base[3], base[2]};
+      base = turned;
+    end
+    for (int corner = 0; corner < 16; corner++) begin
+      for (int k = 0; k < 4; k++) levels.push_back(corner[k] ? -15 : 15);
+    end
+    foreach (inner[i]) levels.push_back(inner[i]);
+
+    named.name = "noiseless_256qam";
+    named.group_base = 0;
+    named.group_count = 1;
+    named.sub_base = 0;
+    named.sub_count = 0;
+    cases.push_back(named);
+    case_id = cases.size() - 1;
+
+    // Group 0 of slot 0, prepared and swapped in
+    power_up();
+    for (int k = 0; k < 6; k++) expect_write(STAGING_ADDR[k], channel[k], 4'hF, OKAY);
+    expect_write(PREP_ADDR, 32'h0000_0000, 4'hF, OKAY);
+    polls = 0;
+    do begin
+      axi_read(PREP_ADDR);
+      if (!axi_completed || axi_response !== OKAY) fail("PREP read not answered OKAY");
+      if (++polls > 100) fail("PREP stays busy");
+    end while (axi_read_data[31]);
+    swap_now();
+
+    sent = 0;
+    skipped = 0;
+    for (int p = 0; p < levels.size(); p += 4) begin
+      int y [4];
+      bit fits;
+      logic [15:0] bits;
+      subcarrier_t item;
+      int waited;
+
+      // y = round(H a / 16)
+      fits = 1;
+      for (int row = 0; row < 2; row++) begin
+        int sum_re;
+        int sum_im;
+        sum_re = 0;
+        sum_im = 0;
+        for (int column = 0; column < 2; column++) begin
+          int h_re;
+          int h_im;
+          h_re = field12(channel[2 * row + column], 0);
+          h_im = field12(channel[2 * row + column], 16);
+          sum_re += h_re * levels[p + 2 * column] - h_im * levels[p + 2 * column + 1];
+          sum_im += h_re * levels[p + 2 * column + 1] + h_im * levels[p + 2 * column];
+        end
+        y[2 * row] = (sum_re + 8) >>> 4;
+        y[2 * row + 1] = (sum_im + 8) >>> 4;
+      end
+      foreach (y[k]) if (y[k] < -2048 || y[k] > 2047) fits = 0;
+      if (!fits) begin
+        skipped++;
+        continue;
+      end
+
+      // Gray bits, stream 0 then stream 1, real part first, MSB first
+      for (int k = 0; k < 4; k++) bits[15 - 4 * k -: 4] = gray_code(levels[p + k]);
+
+      item.sample = {12'(y[3]), 12'(y[2]), 12'(y[1]), 12'(y[0])};
+      item.tone = 10'(5 + sent % 11);
+      item.qam = 4'hF;
+      item.slot = 2'd0;
+      item.count = 5'd16;
+      item.tone_out = item.tone;
+      item.data = 'x;
+      item.case_id = case_id;
+      item.line = sent + 1;
+      item.lead = -1;
+      source_queue.push_back(item);
+
+      // Signs checked here, and the data then handed to the scoreboard,
+      // which still checks count, tone and timing. The magnitudes rest on
+      // channel preparation's weights, which this test does not model.
+      waited = 0;
+      forever begin
+        next_edge();
+        if (llr_valid === 1'b1 && expect_queue.size() != 0 && expect_queue[0].item.line == sent + 1) break;
+        if (++waited > 200) fail($sformatf("no output for noise-free subcarrier %0d", sent + 1));
+      end
+      for (int k = 0; k < 16; k++) begin
+        logic signed [5:0] value;
+        value = llr_data[6 * k +: 6];
+        if (bits[15 - k] ? value >= 0 : value <= 0) begin
+          string shown;
+          shown = "";
+          for (int i = 0; i < 16; i++) shown = {shown, $sformatf(" %0d", $signed(llr_data[6 * i +: 6]))};
+          fail($sformatf("noise-free subcarrier %0d (a0 = %s, a1 = %s, sample %h): LLR %0d is %0d, bit %0d sent; LLRs%s, bits %b",
+                         sent + 1, complex_text(levels[p], levels[p + 1]), complex_text(levels[p + 2], levels[p + 3]), item.sample,
+                         k, value, bits[15 - k], shown, bits));
+        end
+      end
+      expect_queue[0].item.data = llr_data;
+      wait_drain();
+      sent++;
+    end
+    note($sformatf("%0d noise-free 256-QAM subcarriers checked, %0d pairs skipped with a sample outside 12 bits", sent, skipped));
+  endtask
+
   // Main
   initial begin : main
     rst_n = 1;
@@ -2387,6 +2664,10 @@ module mimo_det_tb;
         if (test_name inside {"swap_pending_start", "table_rules"}) test_swap_pending_start();
         if (test_name inside {"reset_before_swap", "table_rules"}) test_reset_before_swap();
         if (test_name inside {"first_swap_waits", "table_rules"}) test_first_swap_waits();
+      end
+      "access_cut", "noiseless_256qam", "boundary_cases": begin
+        if (test_name inside {"access_cut", "boundary_cases"}) test_access_cut();
+        if (test_name inside {"noiseless_256qam", "boundary_cases"}) test_noiseless_256qam();
       end
       default: fail({"unknown test ", test_name});
     endcase
