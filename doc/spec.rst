@@ -10,7 +10,7 @@ The ports, registers and their timing are in *mimo_det interface*. The Python mo
 Number formats
 --------------
 
-Samples and matrix entries are 12-bit two's complement. Partial distances are 20-bit unsigned. Every narrowing rounds half up (adds half an LSB of the result, then shifts right arithmetically) and then saturates to the range of the result. For a signed value x shifted right by k this is
+Samples and matrix entries are 12-bit two's complement, except the first rotated sample z0, which has 14 bits (see Rotation). Partial distances are 20-bit unsigned. Every narrowing rounds half up (adds half an LSB of the result, then shifts right arithmetically) and then saturates to the range of the result. For a signed value x shifted right by k this is
 
 .. code-block:: text
 
@@ -83,9 +83,9 @@ For each subcarrier the rotation unit forms, for k = 0 and 1,
 
    p_re = w_k0.re * y0.re - w_k0.im * y0.im + w_k1.re * y1.re - w_k1.im * y1.im
    p_im = w_k0.re * y0.im + w_k0.im * y0.re + w_k1.re * y1.im + w_k1.im * y1.re
-   z_k  = sat(round(p_re, 10), 12) + j sat(round(p_im, 10), 12)
+   z_k  = sat(round(p_re, 10), n_k) + j sat(round(p_im, 10), n_k),    n_0 = 14, n_1 = 12
 
-The sums are exact (26 bits) before the single narrowing.
+The sums are exact (26 bits) before the single narrowing. Row 0 needs the two extra bits. The rotation keeps the length of y, scaled by 2^e, but gathers it into fewer parts, and z0 = (r11 s1 + r12 s2) / 16 reaches 15/16 (r11 + |r12.re| + |r12.im|) in a part. Both r11 and |r12| can come close to the strong column's norm, which is below 2,048, so a part of z0 reaches about 4,630 for 256-QAM even where every part of y fits in 12 bits. z1 = r22 s2 / 16 stays within 1,919.
 
 K-best search
 -------------
@@ -354,7 +354,7 @@ Every unit works on the core clock except ``axil_regs``. "At edge k" means that 
      - At edge 4: ``w_valid``, ``w_row0[47:0]``, ``w_row1[47:0]``. At edge 7: ``r_valid``, ``r_word[63:0]``. ``bist_rdata`` from a register near the north pins
    * - ``rotate``
      - ``issue_*`` at edge 1, W rows at edge 4
-     - At edge 7: ``z_valid``, ``z[47:0]`` (z0 real [11:0], z0 imaginary [23:12], z1 real [35:24], z1 imaginary [47:36]), ``z_lane``, ``z_tone``, ``z_qam``
+     - At edge 7: ``z_valid``, ``z[51:0]`` (z0 real [13:0], z0 imaginary [27:14], z1 real [39:28], z1 imaginary [51:40]), ``z_lane``, ``z_tone``, ``z_qam``
    * - ``kbest_lane``
      - ``z_*`` and ``r_word`` at edge 7 when ``z_lane`` names it, registered at edge 8
      - At edge 28: ``list_valid``, four survivors (valid, s2 real, s2 imaginary, s1 real, s1 imaginary as 5-bit odd levels, d as 20 bits) in list order, ``w0``, ``w1``, ``order``, ``qam``, ``tone``
@@ -389,7 +389,7 @@ Resets
 
 Each reset pin feeds the first stage of a synchronizer in its own domain, with asynchronous assertion of that first stage only. Everything after it is synchronous, so a reset starts and ends on a clock edge of its domain. ``scan_mode`` bypasses the synchronizers, so that scan test controls the reset pins directly.
 
-The partner domain is told first and the domain's own logic resets later. The core synchronizer has four stages. Its second stage is registered in the register domain, where it drives ``STATUS.CORE_RESET`` and the SLVERR path, and its fourth stage resets the core logic. The second stage asserts at some core edge k, the register domain has registered it by edge k+2 at the latest, and the core logic enters reset at edge k+2. Release follows the same order, so the register domain never acts on a core that has not yet left reset. The register synchronizer has three stages. Its second stage is registered in the core, where it withdraws any command handshake, and its third resets the register logic one register-clock period later.
+The partner domain is told first and the domain's own logic resets later. The core synchronizer has four stages. Its second stage is registered in the register domain, where it drives ``STATUS.CORE_RESET`` and the SLVERR path, and its fourth stage resets the core logic. ``table_ctrl`` takes a command request only while the second stage is deasserted. A request reaches it one core edge after the register edge that raises it, and its acknowledge is answered at the next register edge. If the second stage asserts at core edge k, the core logic enters reset at edge k+2. A request taken at edge k or earlier is therefore answered by edge k+1, before the reset. A later one finds no acknowledge and is answered with SLVERR, because the register domain has registered the second stage by edge k+2 at the latest. Release follows the same order, so the register domain never acts on a core that has not yet left reset. The register synchronizer has three stages. Its second stage is registered in the core, where it withdraws any command handshake, and its third resets the register logic one register-clock period later.
 
 A reset must be held for at least 8 register-clock periods (107 ns). That covers the three to four stages of each synchronizer, the partner's capture flop and a full command handshake.
 

@@ -53,8 +53,17 @@ for m in (1, 2, 3, 4):
 row0 = pack12((1536, -256, 100, 7))
 row1 = pack12((2047, 2047, 2047, 2047))
 expect("rotate", rotate(row0, row1, sample_word(10, -20, 300, -4)), (39, -31, 668, 572))
-expect("rotate saturate",
+expect("rotate wide z0",
        rotate(pack12((2047, 0, 2047, 0)), IDENTITY_ROW1, sample_word(2047, -2048, 2047, -2048)),
+       (8184, -8188, 2047, -2048))
+expect("rotate saturate high",
+       rotate(pack12((-2048, 2047, -2048, 2047)), IDENTITY_ROW1, sample_word(-2048, -2048, -2048, -2048)),
+       (8191, 4, -2048, -2048))
+expect("rotate saturate low",
+       rotate(pack12((2047, -2048, 2047, -2048)), IDENTITY_ROW1, sample_word(-2048, -2048, -2048, -2048)),
+       (-8192, 4, -2048, -2048))
+expect("rotate saturate z1",
+       rotate(IDENTITY_ROW1, pack12((2047, 0, 2047, 0)), sample_word(2047, -2048, 2047, -2048)),
        (2047, -2048, 2047, -2048))
 expect("rotate ties",
        rotate(pack12((512, 0, 0, 0)), pack12((-512, 0, 0, 0)), sample_word(-1, 0, 0, 0)),

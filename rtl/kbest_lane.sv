@@ -8,7 +8,7 @@ module kbest_lane (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         in_valid,
-  input  logic [47:0]  in_z,
+  input  logic [51:0]  in_z,
   input  logic [63:0]  in_r,
   input  logic [3:0]   in_qam,
   input  logic [9:0]   in_tone,
@@ -119,8 +119,8 @@ module kbest_lane (
   );
 
   // Input register
-  logic signed [11:0] z0_re;
-  logic signed [11:0] z0_im;
+  logic signed [13:0] z0_re;
+  logic signed [13:0] z0_im;
   logic signed [11:0] z1_re;
   logic signed [11:0] z1_im;
   logic [10:0]        r11;
@@ -141,10 +141,10 @@ module kbest_lane (
   // ahead of the register, where the R word has most of a cycle to spare, so that every odd multiple
   // is later a single two-operand sum.
   always_ff @(posedge input_clk) begin
-    z0_re <= in_z[11:0];
-    z0_im <= in_z[23:12];
-    z1_re <= in_z[35:24];
-    z1_im <= in_z[47:36];
+    z0_re <= in_z[13:0];
+    z0_im <= in_z[27:14];
+    z1_re <= in_z[39:28];
+    z1_im <= in_z[51:40];
     r11 <= in_r[10:0];
     r22 <= in_r[22:12];
     r12_re <= in_r[35:24];
@@ -210,8 +210,8 @@ module kbest_lane (
   logic [7:0][14:0]        far_table;
   logic signed [7:0][16:0] held_r12_re;
   logic signed [7:0][16:0] held_r12_im;
-  logic signed [11:0]      held_z0_re;
-  logic signed [11:0]      held_z0_im;
+  logic signed [13:0]      held_z0_re;
+  logic signed [13:0]      held_z0_im;
   logic [1:0]              held_size;
   logic [6:0]              held_w0;
   logic [6:0]              held_w1;

@@ -107,7 +107,7 @@ module mimo_det #(
   logic [63:0] r_word;
 
   logic                 z_valid;
-  logic [47:0]          z;
+  logic [51:0]          z;
   logic [LANE_BITS-1:0] z_lane;
   logic [9:0]           z_tone;
   logic [3:0]           z_qam;
@@ -188,6 +188,7 @@ module mimo_det #(
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .regs_early_rst_n (regs_early_rst_n),
+    .core_early_rst_n (core_early_rst_n),
     .cmd_req          (cmd_req),
     .cmd_write        (cmd_write),
     .cmd_swap         (cmd_swap),

@@ -4,8 +4,9 @@
 // for two cycles. The sample operands are Booth coded a cycle ahead, with
 // the sign of the subtracted products folded in. Each row's four products
 // are reduced to a carry-save pair in the multiply cycle, and the carry
-// propagate add, rounding by 10 bits and saturation to 12 follow a cycle
-// later.
+// propagate add, rounding by 10 bits and saturation follow a cycle later.
+// Row 0 keeps 14 bits, because r11 s1 + r12 s2 reaches about 4,630 for
+// 256-QAM, and row 1 keeps 12.
 module rotate #(
   parameter  int LANES     = 2,
   localparam int LANE_BITS = (LANES > 2) ? 2 : 1
@@ -24,7 +25,7 @@ module rotate #(
   input  logic [47:0]          w_row1,
 
   output logic                 z_valid,
-  output logic [47:0]          z,
+  output logic [51:0]          z,
   output logic [LANE_BITS-1:0] z_lane,
   output logic [9:0]           z_tone,
   output logic [3:0]           z_qam
@@ -250,28 +251,32 @@ module rotate #(
   end
 
   // Carry propagate add, round and saturate
-  logic [11:0] z_part [2];
+  logic signed [15:0] rounded [2];
+  logic [13:0]        z0_part;
+  logic [11:0]        z1_part;
 
   for (genvar r = 0; r < 2; r++) begin : g_sum
-    logic signed [15:0] rounded;
-
-    assign rounded = 16'((partial_sum[r] + partial_carry[r]) >> 10);
-    assign z_part[r] = (rounded > 16'sd2047) ? 12'h7FF : ((rounded < -16'sd2048) ? 12'h800 : rounded[11:0]);
+    assign rounded[r] = 16'((partial_sum[r] + partial_carry[r]) >> 10);
   end
 
-  logic [11:0] z_re [2];
-  logic [11:0] z_im [2];
+  assign z0_part = (rounded[0] > 16'sd8191) ? 14'h1FFF : ((rounded[0] < -16'sd8192) ? 14'h2000 : rounded[0][13:0]);
+  assign z1_part = (rounded[1] > 16'sd2047) ? 12'h7FF : ((rounded[1] < -16'sd2048) ? 12'h800 : rounded[1][11:0]);
+
+  logic [13:0] z0_re;
+  logic [13:0] z0_im;
+  logic [11:0] z1_re;
+  logic [11:0] z1_im;
 
   always_ff @(posedge step_clk[6]) begin
-    z_re[0] <= z_part[0];
-    z_re[1] <= z_part[1];
+    z0_re <= z0_part;
+    z1_re <= z1_part;
   end
 
   always_ff @(posedge step_clk[7]) begin
-    z_im[0] <= z_part[0];
-    z_im[1] <= z_part[1];
+    z0_im <= z0_part;
+    z1_im <= z1_part;
   end
 
-  assign z = {z_im[1], z_re[1], z_im[0], z_re[0]};
+  assign z = {z1_im, z1_re, z0_im, z0_re};
 
 endmodule

@@ -8,6 +8,7 @@ module table_ctrl (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        regs_early_rst_n,
+  input  logic        core_early_rst_n,
 
   input  logic        cmd_req,
   input  logic        cmd_write,
@@ -73,8 +74,11 @@ module table_ctrl (
   end
 
   // Command decode
+  // No request is taken once the second stage of our own synchronizer has
+  // asserted. The register domain may answer at the edge at which this unit
+  // resets, and it must then see no acknowledge and answer SLVERR.
   assign prep_running = prep_busy;
-  assign accept = cmd_req & ~cmd_ack & ~regs_reset_q;
+  assign accept = cmd_req & ~cmd_ack & ~regs_reset_q & core_early_rst_n;
   // A start waits behind a pending swap, so that all groups of an update go
   // to the table that is the shadow after it
   assign prep_refused = prep_running | bist_en | swap_pending;
