@@ -22,20 +22,25 @@ set dir [stage_dir eco]
 # under +0.05 ns of setup goes on too, see the end of this script). A second
 # round with the first round's setup margin of 0.1 ns ended at +0.101 ns in
 # its session and at -0.013 ns extracted (a trial on full-8's ECO database),
-# so every round aims 0.2 ns above 0. Each round's figures are kept
-# (roundN_*).
+# so every round aims 0.2 ns above 0. Each round's figures, database and
+# extraction are kept (roundN_*), and the stage ends on its best round (see
+# Best round at the end).
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_rounds 3
 set setup_margin 0.2
+set round_files {eco.txt figures.txt electrical.txt setup_paths.txt setup_endpoints.txt hold_paths.txt clock_network_typ.txt clock_network_typ_after.txt}
 if {$eco_round == 1} {
   set source_stage detail_route
-  file delete {*}[glob -nocomplain -directory $dir round*_*]
+  file delete {*}[glob -nocomplain -directory $dir round*_* kept_round.txt]
 } else {
   set source_stage eco
-  foreach name {eco.txt figures.txt electrical.txt setup_paths.txt setup_endpoints.txt hold_paths.txt clock_network_typ.txt clock_network_typ_after.txt} {
+  foreach name $round_files {
     if {[file exists [file join $dir $name]]} {
       file rename -force [file join $dir $name] [file join $dir round[expr {$eco_round - 1}]_$name]
     }
+  }
+  foreach name [list $design.odb $design.spef] {
+    file copy -force [file join $dir $name] [file join $dir round[expr {$eco_round - 1}]_$name]
   }
 }
 open_stage_unconstrained $source_stage
@@ -431,12 +436,60 @@ if {[dict get $after hold_wns_after_ns] < 0} {
 if {[dict get $after clock_nets_open_typ] > 0} {
   lappend missed "[dict get $after clock_nets_open_typ] clock nets over 0.140 ns"
 }
+set last_round 1
 if {[llength $missed] == 0} {
   puts "ECO round $eco_round on its extraction: every target met"
 } elseif {$eco_round < $eco_rounds} {
   puts "ECO round $eco_round on its extraction: [join $missed {, }]; next round"
   set ::env(ECO_ROUND) [expr {$eco_round + 1}]
   exec openroad -exit -no_init [file join $flow_dir eco.tcl] >@ stdout 2>@ stderr
+  set last_round 0
 } else {
   puts "ECO round $eco_round, the last, on its extraction: [join $missed {, }]; missed"
+}
+
+# Best round
+# A round can end worse than the one before: full-14's third round read
+# -0.004 ns against +0.027 ns after the second. The stage keeps the round
+# with the best setup among those with no hold miss and no clock pin over
+# 140 ps, and the last round where none qualifies.
+if {$last_round} {
+  set best $eco_round
+  set best_setup ""
+  for {set round 1} {$round <= $eco_round} {incr round} {
+    set name [expr {$round == $eco_round ? "eco.txt" : "round${round}_eco.txt"}]
+    set figures [dict create]
+    set channel [open [file join $dir $name]]
+    foreach line [split [string trim [read $channel]] \n] {
+      dict set figures [lindex $line 0] [lindex $line 1]
+    }
+    close $channel
+    foreach key {setup_wns_after_ns hold_wns_after_ns clock_pins_over_typ} {
+      if {![dict exists $figures $key] || ![string is double -strict [dict get $figures $key]]} {
+        error "$name has no $key line"
+      }
+    }
+    set setup [dict get $figures setup_wns_after_ns]
+    puts [format "ECO round %d: setup %+.3f ns, hold %+.3f ns, %d clock pins over 0.140 ns" \
+      $round $setup [dict get $figures hold_wns_after_ns] [dict get $figures clock_pins_over_typ]]
+    if {[dict get $figures hold_wns_after_ns] >= 0 && [dict get $figures clock_pins_over_typ] == 0
+        && ($best_setup eq "" || $setup > $best_setup)} {
+      set best $round
+      set best_setup $setup
+    }
+  }
+  if {$best != $eco_round} {
+    foreach name [concat $round_files [list $design.odb $design.spef]] {
+      if {[file exists [file join $dir $name]]} {
+        file rename -force [file join $dir $name] [file join $dir round${eco_round}_$name]
+      }
+      if {[file exists [file join $dir round${best}_$name]]} {
+        file copy -force [file join $dir round${best}_$name] [file join $dir $name]
+      }
+    }
+  }
+  set channel [open [file join $dir kept_round.txt] w]
+  puts $channel [format "%-22s %d" kept_round $best]
+  close $channel
+  puts "ECO keeps round $best"
 }
