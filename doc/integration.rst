@@ -188,14 +188,14 @@ Every port delay counts from the clock arrival at one register of the block, the
 
 A budget is the time that the chip's side of the path takes, so an input with 2.7 ns must arrive at the pin at most 2.7 ns after the clock edge reaches the reference register, and an output leaves the chip's side 2.7 ns to reach its register.
 
-Sign-off of full-10 found the block's side of every port path met at the slow, typical and fast corners in both modes. The tightest output is ``bist_rdata[25]``, with 1.60 ns to spare at the slow corner. The memory-test read data leaves a 64-bit register, the last of its three cycles of read latency (see Memory test). The flow does not fix that register's place, and in full-9 (as in full-6) half of its bits sit within 80 um of their pins (x plus y distance) and the farthest about 750 um away. The least hold margin at an output is 0.112 ns (``bist_rdata[63]``, fast corner, full-10).
+Sign-off of full-10 found the block's side of every port path met at the slow, typical and fast corners in both modes. The tightest output is ``bist_rdata[25]``, with 1.60 ns to spare at the slow corner. The memory-test read data leaves a 64-bit register, the last of its three cycles of read latency (see *mimo_det interface*, Memory test). The flow does not fix that register's place, and in full-9 (as in full-6) half of its bits sit within 80 um of their pins (x plus y distance) and the farthest about 750 um away. The least hold margin at an output is 0.112 ns (``bist_rdata[63]``, fast corner, full-10).
 
 Sign-off also bounds how far a register at a port is clocked from its clock's mean arrival, at 0.5 ns in the functional mode and 0.6 ns in shift mode. In full-10 no port register exceeds it at any corner in either mode. The worst of the 509 ``core_clk`` port registers in the functional mode and of the 667 in shift mode is ``u_table_ctrl.table_valid``, at 0.307 ns after the mean at the slow corner. The worst ``axi_clk`` port register is 0.171 ns after its mean. The slack above counts every register's real arrival, so the chip's budgets do not depend on this bound.
 
 Memory test
 -----------
 
-The chip's memory-test controller drives the six macros through the ``bist_*`` pins on the north edge while ``bist_en`` is high, and the chip raises ``bist_en`` only while the detector is idle. ``bist_men``, ``bist_wen`` and ``bist_ren`` carry one bit a macro, numbered as in *mimo_det interface*, Macro numbering, and ``bist_addr``, ``bist_wdata`` and ``bist_wmask`` are common to all six. A read strobed in one cycle shows on ``bist_rdata`` three cycles later and stays there until the next read shows, and several read strobes at once give the OR of their data. The read-back works with ``rst_n`` held low. The memory-test pins run on ``core_clk`` with the 2.7 ns budgets above.
+The chip's memory-test controller drives the six macros through the ``bist_*`` pins on the north edge. The rules for raising ``bist_en``, the macro numbering and the read-back timing are specified in *mimo_det interface*, Memory test and Macro numbering. The memory-test pins run on ``core_clk`` with the 2.7 ns budgets above.
 
 Scan
 ----

@@ -202,19 +202,19 @@ Subcarrier input
 
 A subcarrier is accepted on a rising edge of ``clk`` at which ``sc_valid`` and ``sc_ready`` are both high. ``mac_slot`` is sampled on that same edge, and the table entry read for the subcarrier is {``mac_slot``, ``sc_tone[9:4]``} of the table that is active just before that edge.
 
-``sc_ready`` is high in a cycle only when all of the following hold:
+``sc_ready`` is loaded at every edge k. It is high after edge k exactly when all of the following hold:
 
-- a table is in use (see Tables),
-- ``bist_en`` was low at the previous edge and the core is out of reset,
-- an output buffer entry is free (see Output), and
-- the issue rate allows it. With two lanes at least four cycles lie between two accepts, so ``sc_ready`` is low for the three cycles after each accept. With three lanes the next lane in turn must have been idle for 8 cycles and at least two cycles lie between accepts, which gives gaps of 2, 2 and 4 cycles under sustained input.
+- before edge k, a table was in use (see Tables) and ``bist_en`` was low,
+- the core is out of reset,
+- an output buffer entry stays free after any accept at edge k (see Output), and
+- the issue rate allows an accept at edge k+1. With two lanes at least four cycles lie between two accepts, so ``sc_ready`` is low for the three cycles after each accept. With three lanes the next lane in turn must have been idle for 8 cycles and at least two cycles lie between accepts, which gives gaps of 2, 2 and 4 cycles under sustained input until all 14 buffer entries are taken, and 2, 3 and 3 from then on.
 
-A source that holds ``sc_valid`` high therefore sees exactly one accept every 4 cycles with two lanes. ``sc_ready`` may fall without a transfer. The source may change its data while ``sc_ready`` is low.
+A transfer at edge k frees its entry from edge k+1 on, so the entry can take an accept at edge k+2 at the earliest. With two lanes a source that holds ``sc_valid`` high sees exactly one accept every 4 cycles. ``sc_ready`` may fall without a transfer, and so may ``sc_valid``. The source may change its data while ``sc_ready`` is low.
 
 Output
 ------
 
-Each accepted subcarrier produces exactly one output, in the order of acceptance. With ``llr_ready`` held high, ``llr_valid`` rises at the 34th edge after the accept edge and the output transfers at the 35th, so the latency from accept to transfer is exactly 35 cycles. An output is held until ``llr_valid`` and ``llr_ready`` are both high at an edge. Back-pressure never stalls the detector itself: the input stops accepting once every buffer entry holds or awaits a result. The buffer holds 10 entries with two lanes and 14 with three.
+Each accepted subcarrier produces exactly one output, in the order of acceptance. ``llr_valid`` is high whenever a result waits in the buffer, that is from the 34th edge after its accept edge until its transfer. With ``llr_ready`` held high the output transfers at the 35th edge, so the latency from accept to transfer is exactly 35 cycles. An output is held until ``llr_valid`` and ``llr_ready`` are both high at an edge. Back-pressure never stalls the detector itself: the input stops accepting once every buffer entry holds or awaits a result. The buffer holds 10 entries with two lanes and 14 with three.
 
 ``llr_count`` is 2(m0 + m1), where m is the bits per real dimension of each stream (1, 2, 3 or 4). The LLRs of stream 0 come first, then those of stream 1. Within a stream the bits of the real part come first, most significant bit first, then those of the imaginary part. A positive LLR favours a bit value of 0. The mapping of bits to levels is the Gray code given in the specification.
 
@@ -226,7 +226,7 @@ Pass-through
 Registers
 ---------
 
-The registers sit on the AXI4-Lite port, 32-bit, word-aligned, at byte offsets from 0x000. The port serves one transaction at a time. When a write (address and data) and a read are both pending at an edge at which the slave is idle, the write is served first, so a read of the same register returns the written value. A write updates only the bytes whose ``s_axi_wstrb`` bit is set. A command register acts on any write with ``s_axi_wstrb[0]`` set and ignores a write without it. Reserved bits read 0. An address with no register returns DECERR (0b11), reads giving zero.
+The registers sit on the AXI4-Lite port, 32-bit, word-aligned, at byte offsets from 0x000. The port serves one transaction at a time. At each register-clock edge with no transaction in progress, the slave takes up what is pending then, a write (address and data) before a read, and raises its ready for the handshake at the next edge. A request that arrives later waits for the next transaction. A read that is pending together with a write therefore sees the effect of the write. A write updates only the bytes whose ``s_axi_wstrb`` bit is set. A command register (PREP or SWAP) acts on a write with ``s_axi_wstrb[0]`` set. A command write without ``s_axi_wstrb[0]`` has no effect and answers OKAY, or SLVERR while ``STATUS.CORE_RESET`` or ``STATUS.CORE_WAS_RESET`` is set. Reserved bits read 0. An address with no register returns DECERR (0b11), reads giving zero.
 
 Registers marked *core* hold or act on core-side state. While the core is in reset (``STATUS.CORE_RESET`` is 1), every access to a *core* register completes at once with SLVERR (0b10) and no effect, reads returning zero. Every other register stays fully usable during a core reset.
 
@@ -242,7 +242,7 @@ Registers marked *core* hold or act on core-side state. While the core is in res
      - ID
      - RO
      - register
-     - 0x4D49_4D4F
+     - 0x4D49_4D4F. A write answers OKAY and has no effect
    * - 0x004
      - STATUS
      - RO, W1C
@@ -282,7 +282,7 @@ Registers marked *core* hold or act on core-side state. While the core is in res
      - PREP
      - RW
      - core
-     - Write: start channel preparation of entry ``wdata[7:0]`` ({slot, group}) in the shadow table. Read: busy [31], last entry started [7:0]
+     - Write: start channel preparation of entry ``wdata[7:0]`` ({slot, group}) in the shadow table. Read: busy [31], last entry started [7:0], 0 after a core reset
    * - 0x034
      - SWAP
      - RW
@@ -304,7 +304,7 @@ STATUS fields:
      - The core is in reset. Live
    * - 1
      - CORE_WAS_RESET
-     - Sticky. Set after power-up, by a register reset, while the core is in reset and while a memory test runs (from the second register-clock edge after ``bist_en`` rises at the latest). Cleared by writing 1 once the core is out of reset and no memory test runs. While it is set, every write to PREP or SWAP answers SLVERR with no effect
+     - Sticky. Set after power-up, by a register reset, while the core is in reset and while a memory test runs (from the second register-clock edge after ``bist_en`` rises at the latest). A write of 1 clears it once STATUS has read CORE_RESET and BIST_ACTIVE as 0. One written earlier may leave it set. While it is set, every write to PREP or SWAP answers SLVERR with no effect
    * - 2
      - PREP_BUSY
      - Channel preparation is running
@@ -316,7 +316,7 @@ STATUS fields:
      - A table is in use
    * - 5
      - ACTIVE_TABLE
-     - The table in use, 0 for A and 1 for B
+     - The active table, 0 for A and 1 for B
    * - 6
      - BIST_ACTIVE
      - ``bist_en`` is high
@@ -335,16 +335,16 @@ There are two tables, A and B. One is active and is only read by the pipeline. T
 
 A write of 1 to SWAP sets the swap request. A pending swap takes effect at the first core clock edge at which channel preparation is idle, no start is accepted and ``mac_slot`` differs from its value at the previous edge. While no table is in use, the wait for a slot change is waived, but the swap still waits for channel preparation to finish. On a swap the shadow becomes active, the active becomes shadow, a table is in use, and the request clears. A subcarrier accepted on the edge of the swap uses the table that was active before it. A second write of 1 while a swap is pending has no further effect.
 
-No table is in use after power-up, after a core reset and from the start of a memory test. While no table is in use, ``sc_ready`` stays low. Firmware must then prepare every entry that it will use in the shadow table and swap it in.
+No table is in use after power-up, after a core reset and from the start of a memory test. While no table is in use, ``sc_ready`` stays low and ``STATUS.ACTIVE_TABLE`` keeps the table that was active last (A after a core reset). Channel preparation writes the other one, and the next swap puts that one in use. Firmware must therefore prepare every entry that it will use in that table before it swaps.
 
-A core reset or a memory test can abort a group half written, and it can fall after firmware's last status read. Both therefore set ``STATUS.CORE_WAS_RESET``, and while it is set the core takes no start and no swap (SLVERR). Firmware clears it by writing 1 once the reset or the test has ended, and then prepares the shadow table again before it swaps. A swap written between the aborted group and the clear is refused, so a half-prepared table is never put in use.
+A core reset or a memory test can abort a group half written, and it can fall after firmware's last status read. Both therefore set ``STATUS.CORE_WAS_RESET``, and while it is set the core takes no start and no swap (SLVERR). Firmware clears it (see STATUS fields) and then prepares the shadow table again before it swaps. A swap written between the aborted group and the clear is refused, so a half-prepared table is never put in use.
 
 After a swap, subcarriers in flight may still read the old table while channel preparation writes it. Each macro port serves one request a cycle and a read wins over a write, which waits. A subcarrier in flight therefore always reads the old contents of its entry if channel preparation writes that entry in the first few cycles after a swap.
 
 Memory test
 -----------
 
-While ``bist_en`` is high, the macros take their pins from ``bist_addr``, ``bist_wdata``, ``bist_wmask`` and the strobes, and ignore the detector. ``sc_ready`` is low, channel preparation takes no start, and a group in progress is aborted without further writes. The chip raises ``bist_en`` only while the detector is idle.
+While ``bist_en`` is high, the macros take their pins from ``bist_addr``, ``bist_wdata``, ``bist_wmask`` and the strobes, and ignore the detector. ``sc_ready`` is low and channel preparation takes no start. The chip raises ``bist_en`` only while the detector is idle, that is, when no subcarrier is in flight and no output waits. Channel preparation may be running, and its group is then aborted without further writes.
 
 A write strobed in the cycle before edge k writes the macro at k. A read strobed in the cycle before edge k is sampled by the macro at k and appears on ``bist_rdata`` in the cycle after edge k+2, that is, three cycles after the strobe cycle. Reads strobed in consecutive cycles appear in consecutive cycles. If several ``bist_ren`` bits were set, ``bist_rdata`` is their OR. ``bist_rdata`` then holds that value until the next read appears, and it is unknown after power-up and after scan shift until the first read appears. The read data leaves the block from a register beside the north pins, because the path from the R macros at the south edge does not meet the 2.7 ns output budget once routed. The read-back works with ``rst_n`` held low. From the first edge at which ``bist_en`` is high no table is in use, and a swap that is pending at that edge or requested during the test is dropped, so that ingress can never accept a subcarrier against a table that the test has overwritten.
 
@@ -355,6 +355,6 @@ Each reset pin passes through a synchronizer in its own clock domain (four stage
 
 A core reset alone (``rst_n`` low) empties the pipeline and the output buffer, drops subcarriers in flight, aborts a group in channel preparation and clears any pending swap. It leaves no table in use. ``llr_valid`` and ``sc_ready`` are low throughout, and ``llr_data``, ``llr_tone`` and ``llr_count`` read zero until the first transfer after the reset. ``scan_out`` follows the last flop of each scan chain and carries meaning only in shift mode. The register domain sees ``STATUS.CORE_RESET`` no later than the core logic resets, and sees it clear no later than the core leaves reset. An access to a *core* register that is in progress when the core enters reset completes with SLVERR. The memory contents are not changed by a reset.
 
-A register reset alone (``axi_aresetn`` low) clears the AXI slave and the staging registers, and sets ``STATUS.CORE_WAS_RESET``. An AXI transaction in progress is dropped without a response. A PREP write cut off this way may already have started its group, so firmware should read PREP after a register reset. The core goes on detecting with the table in use, and a group in channel preparation completes from its own copy of the staging registers. A pending command handshake from the register domain is withdrawn before the register domain resets, so the core never acts on a half-issued command.
+A register reset alone (``axi_aresetn`` low) clears the AXI slave and the staging registers, and sets ``STATUS.CORE_WAS_RESET``. An AXI transaction in progress is dropped without a response. A PREP write cut off this way may already have started its group, so firmware should read PREP after a register reset. The core goes on detecting with the table in use. A pending swap stays pending and takes effect as usual, and a group in channel preparation completes from its own copy of the staging registers. A pending command handshake from the register domain is withdrawn before the register domain resets, so the core never acts on a half-issued command.
 
 The first access after a reset ends may come in the first cycle after ``STATUS.CORE_RESET`` reads 0 or the register reset is released. Power-up is both resets together.

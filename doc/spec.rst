@@ -387,7 +387,7 @@ Clocks, resets and clock gating
 Resets
 ~~~~~~
 
-Each reset pin feeds the first stage of a synchronizer in its own domain, with asynchronous assertion of that first stage only. Everything after it is synchronous, so a reset starts and ends on a clock edge of its domain. ``scan_mode`` bypasses the synchronizers, so that scan test controls the reset pins directly.
+Each reset pin feeds the first stage of a synchronizer in its own domain, with asynchronous assertion of that first stage only. The later stages are clocked, and the last one drives the asynchronous clears of its domain's flops, so a reset starts and ends on a clock edge of its domain. ``scan_mode`` bypasses the synchronizers, so that scan test controls the reset pins directly.
 
 The partner domain is told first and the domain's own logic resets later. The core synchronizer has four stages. Its second stage is registered in the register domain, where it drives ``STATUS.CORE_RESET`` and the SLVERR path, and its fourth stage resets the core logic. The second stage asserts at some core edge k, the register domain has registered it by edge k+2 at the latest, and the core logic enters reset at edge k+2. Release follows the same order, so the register domain never acts on a core that has not yet left reset. The register synchronizer has three stages. Its second stage is registered in the core, where it withdraws any command handshake, and its third resets the register logic one register-clock period later.
 
