@@ -770,7 +770,12 @@ foreach inst [$block getInsts] {
 # logic in the rotation, and the data into them, from the read registers,
 # has more than 4 ns to spare. On full-5's second global route (84ea7e2)
 # they came 0.42 ns after the rotation's product registers on average.
-set gate_lead [dict create u_coef_store.u_w_select_gate.u_cell 0.25]
+# A negative lead holds a gate back. The product registers launch only into
+# the rotation's final add, and on full-15's global route (745b8d1) that add
+# had +0.29 ns where the W rows into row 1's products had +0.02 ns, with the
+# W row registers clocked 0.59 ns after the product registers at the slow
+# corner, so the product gate is held back by one short delay cell.
+set gate_lead [dict create u_coef_store.u_w_select_gate.u_cell 0.25 u_rotate.u_product_gate.u_cell -0.2]
 foreach depth [lsort -integer [dict keys $levels]] {
   set nets {}
   foreach inst [dict get $levels $depth] {
