@@ -5,7 +5,8 @@ import itertools
 import random
 import sys
 
-from detect import (DIST_MAX, weight_factor, RESIDUAL_MAX, bits_per_dimension, detect, gray_bits, kbest,
+from chan_prep import prepare
+from detect import (DIST_MAX, weight_factor, RESIDUAL_MAX, bits_per_dimension, detect, field, gray_bits, kbest,
                     llr, llr_values, pack12, pack_r, round_half_up, rotate, saturate,
                     unpack_r, zigzag)
 
@@ -53,8 +54,17 @@ for m in (1, 2, 3, 4):
 row0 = pack12((1536, -256, 100, 7))
 row1 = pack12((2047, 2047, 2047, 2047))
 expect("rotate", rotate(row0, row1, sample_word(10, -20, 300, -4)), (39, -31, 668, 572))
-expect("rotate saturate",
+expect("rotate wide z0",
        rotate(pack12((2047, 0, 2047, 0)), IDENTITY_ROW1, sample_word(2047, -2048, 2047, -2048)),
+       (8184, -8188, 2047, -2048))
+expect("rotate saturate high",
+       rotate(pack12((-2048, 2047, -2048, 2047)), IDENTITY_ROW1, sample_word(-2048, -2048, -2048, -2048)),
+       (8191, 4, -2048, -2048))
+expect("rotate saturate low",
+       rotate(pack12((2047, -2048, 2047, -2048)), IDENTITY_ROW1, sample_word(-2048, -2048, -2048, -2048)),
+       (-8192, 4, -2048, -2048))
+expect("rotate saturate z1",
+       rotate(IDENTITY_ROW1, pack12((2047, 0, 2047, 0)), sample_word(2047, -2048, 2047, -2048)),
        (2047, -2048, 2047, -2048))
 expect("rotate ties",
        rotate(pack12((512, 0, 0, 0)), pack12((-512, 0, 0, 0)), sample_word(-1, 0, 0, 0)),
@@ -100,6 +110,34 @@ survivors = kbest((-2048, 0, 2047, 0), r_word, 0b0101)
 expect("pruned list", survivors,
        [(DIST_MAX, 3, 1, -3, 1), (DIST_MAX, 3, 1, -3, -1),
         (DIST_MAX, 3, 1, -3, 3), (DIST_MAX, 3, 1, -3, -3)])
+
+
+# Noise-free 256-QAM on a strong channel, z0 beyond 12 bits
+
+staging = {"H00": 0x0C6503E1, "H01": 0x0CC60CA1, "H10": 0x0D1E0D3B, "H11": 0x0D800CEE,
+           "NDIAG": 0x00010001, "NCROSS": 0x00000000}
+h = [(field(staging[name], 0), field(staging[name], 16)) for name in ("H00", "H01", "H10", "H11")]
+n = [field(staging[name], low) for name in ("NDIAG", "NCROSS") for low in (0, 16)]
+r_word, w_row0, w_row1 = prepare(h, n)
+expect("wide z0 R", r_word, 0x604045925547061F)
+expect("wide z0 W row 0", w_row0, 0x1A2DFE21CDCC)
+expect("wide z0 W row 1", w_row1, 0xFC6CF5FFC296)
+
+sent = ((13, 7), (1, 15))
+sample = 0x96912AB6878B
+y = []
+for row in range(2):
+    pairs = [(h[2 * row + col], sent[col]) for col in range(2)]
+    y.append(round_half_up(sum(g[0] * a[0] - g[1] * a[1] for g, a in pairs), 4))
+    y.append(round_half_up(sum(g[0] * a[1] + g[1] * a[0] for g, a in pairs), 4))
+expect("wide z0 sample", sample, pack12(y))
+
+z = rotate(w_row0, w_row1, sample)
+expect("wide z0 z", z, (96, 2634, 922, 499))
+values = llr_values(kbest(z, r_word, 0b1111), r_word, 0b1111)
+bits = [bit for re, im in sent for bit in gray_bits(re, 4) + gray_bits(im, 4)]
+expect("wide z0 LLR signs", [int(value < 0) for value in values], bits)
+expect("wide z0 LLRs not zero", 0 in values, False)
 
 
 # Zig-zag order

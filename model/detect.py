@@ -4,6 +4,8 @@ DIST_MAX = (1 << 20) - 1
 RESIDUAL_MAX = 1023
 SURVIVORS = 4
 LLR_MAX = 31
+Z0_BITS = 14
+Z1_BITS = 12
 
 
 def round_half_up(x, k):
@@ -64,12 +66,12 @@ def gray_bits(level, m):
 def rotate(w_row0, w_row1, sample):
     y0_re, y0_im, y1_re, y1_im = (field(sample, 12 * k) for k in range(4))
     z = []
-    for row in (w_row0, w_row1):
+    for row, bits in ((w_row0, Z0_BITS), (w_row1, Z1_BITS)):
         a_re, a_im, b_re, b_im = (field(row, 12 * k) for k in range(4))
         p_re = a_re * y0_re - a_im * y0_im + b_re * y1_re - b_im * y1_im
         p_im = a_re * y0_im + a_im * y0_re + b_re * y1_im + b_im * y1_re
-        z.append(saturate(round_half_up(p_re, 10), 12))
-        z.append(saturate(round_half_up(p_im, 10), 12))
+        z.append(saturate(round_half_up(p_re, 10), bits))
+        z.append(saturate(round_half_up(p_im, 10), bits))
     return tuple(z)
 
 

@@ -8,6 +8,7 @@ import random
 import sys
 from pathlib import Path
 
+import detect as detection
 from chan_prep import prepare
 from detect import (SURVIVORS, bits_per_dimension, centre_term, children, detect, field, kbest, llr_values,
                     pack12, rotate, round_half_up, unpack_r)
@@ -236,6 +237,38 @@ def close_heads(z, r_word, qam):
     return pairs
 
 
+def noise_free(h, s0, s1):
+    """round(H a / 16) as a sample word, or None when a part leaves 12 bits."""
+    parts = []
+    for row in h:
+        pairs = ((row[0], s0), (row[1], s1))
+        parts.append(round_half_up(sum(g[0] * a[0] - g[1] * a[1] for g, a in pairs), 4))
+        parts.append(round_half_up(sum(g[0] * a[1] + g[1] * a[0] for g, a in pairs), 4))
+    if all(-2048 <= part <= 2047 for part in parts):
+        return pack12(parts)
+    return None
+
+
+def visited_terms(z, r_word, qam):
+    """(depth, b) of each parent that the search expands at levels 3 and 4."""
+    terms = []
+    exact = detection.centre_term
+
+    def record(depth, z, r, levels):
+        b = exact(depth, z, r, levels)
+        if depth >= 2:
+            terms.append((depth, b))
+        return b
+
+    # The model's own centre term is wrapped, so that the parents are exactly those of its search
+    detection.centre_term = record
+    try:
+        kbest(z, r_word, qam)
+    finally:
+        detection.centre_term = exact
+    return terms
+
+
 # Cases
 
 def basic():
@@ -422,6 +455,56 @@ def extreme():
                 wanted[pair] = max(wanted[pair] - 1, 0)
             case.add(slot, tone, qam, sample)
             case.add(slot, tone, qam, sample)
+
+    # Noise-free 256-QAM on strong channels, where z0 needs up to 14 bits. The first channel and its
+    # first subcarrier are the worked example of the model check.
+    strong = [
+        ([[(993, -923), (-863, -826)], [(-709, -738), (-786, -640)]], (1, 1, (0, 0))),
+        ([[(-196, 683), (-322, 416)], [(-819, 461), (-879, -568)]], (3, 3, (0, 0))),
+        ([[(676, 511), (-225, 647)], [(649, -470), (950, 60)]], (3, 3, (0, 0))),
+        ([[(634, 706), (92, 587)], [(-534, -858), (519, -1197)]], (2, 2, (0, 0))),
+    ]
+    def outer_point():
+        point = (rng.choice((-15, -13, -11, 11, 13, 15)), rng.choice(level_range(4)))
+        return point if rng.randint(0, 1) else point[::-1]
+
+    for k, (h, n) in enumerate(strong):
+        group = len(case.entries)
+        r_word, w_row0, w_row1 = case.add_entry(slot, group, h, n)
+        symbols = [((13, 7), (1, 15))] if k == 0 else []
+        symbols += [(outer_point(), outer_point()) for trial in range(300)]
+        found = []
+        for s0, s1 in symbols:
+            sample = noise_free(h, s0, s1)
+            if sample is not None:
+                wide = max(abs(part) for part in rotate(w_row0, w_row1, sample)[:2])
+                if wide > 2047:
+                    found.append((wide, sample))
+        for wide, sample in found[:3] + [max(found[3:])]:
+            case.add(slot, tone_of(group), 0b1111, sample)
+
+    # Level 3 and 4 centre terms of 2^17 and beyond, which the RTL saturates to 18 bits. They need
+    # samples near full scale along row 0 of W and a row 0 gain near 2, as the heavy noise of these
+    # groups gives. Each subcarrier goes in twice, so that both lanes see it.
+    noisy = [
+        ([[(-171, 596), (-281, 363)], [(-715, 402), (-767, -496)]], (63, 63, (0, 0))),
+        ([[(590, 446), (-196, 565)], [(566, -410), (829, 52)]], (63, 63, (0, 0))),
+    ]
+    steps = (-2048, -1400, -700, 0, 700, 1400, 2047)
+    for h, n in noisy:
+        group = len(case.entries)
+        r_word, w_row0, w_row1 = case.add_entry(slot, group, h, n)
+        kinds = {}
+        for index in range(len(steps) ** 4):
+            y = [steps[index // len(steps) ** k % len(steps)] for k in range(4)]
+            sample = pack12(y)
+            for depth, b in visited_terms(rotate(w_row0, w_row1, sample), r_word, 0b1111):
+                kind = (depth, b > 0)
+                if abs(b) >= 1 << 17 and abs(b) > kinds.get(kind, (0, 0))[0]:
+                    kinds[kind] = (abs(b), sample)
+        for kind in sorted(kinds)[:3]:
+            case.add(slot, tone_of(group), 0b1111, kinds[kind][1])
+            case.add(slot, tone_of(group), 0b1111, kinds[kind][1])
     return case
 
 
@@ -483,27 +566,41 @@ def slots():
 
 def statistics(case):
     values = []
+    wide = 0
+    large = 0
     for slot, tone, qam, sample in case.subcarriers:
         r_word, w_row0, w_row1 = case.words(slot, tone)
-        values += llr_values(kbest(rotate(w_row0, w_row1, sample), r_word, qam), r_word, qam)
+        z = rotate(w_row0, w_row1, sample)
+        values += llr_values(kbest(z, r_word, qam), r_word, qam)
+        wide += sum(not -2048 <= part <= 2047 for part in z[:2])
+        large += sum(abs(b) >= 1 << 17 for depth, b in visited_terms(z, r_word, qam))
     saturated = sum(abs(v) == 31 for v in values) / len(values)
     zero = sum(v == 0 for v in values) / len(values)
-    return (f"{case.name}: {len(case.entries)} groups, {len(case.subcarriers)} subcarriers, "
-            f"{len(values)} LLRs, {saturated:.0%} saturated, {zero:.0%} zero")
+    line = (f"{case.name}: {len(case.entries)} groups, {len(case.subcarriers)} subcarriers, "
+            f"{len(values)} LLRs, {saturated:.0%} saturated, {zero:.0%} zero, "
+            f"{wide} z0 parts beyond 12 bits, {large} level 3 and 4 centre terms of 2^17 or more")
+    return line, wide, large
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parent.parent / "tests" / "cases")
-    parser.add_argument("--stats", action="store_true", help="print the LLR spread of each case")
+    parser.add_argument("--stats", action="store_true", help="print the LLR spread, wide z0 parts and large centre terms")
     args = parser.parse_args()
 
     full = workload()
     cases = [basic(), extreme(), full, half(full), slots()]
+    wide = 0
+    large = 0
     for case in cases:
         case.write(args.out)
         if args.stats:
-            print(statistics(case))
+            line, case_wide, case_large = statistics(case)
+            print(line)
+            wide += case_wide
+            large += case_large
+    if args.stats:
+        print(f"all cases: {wide} z0 parts beyond 12 bits, {large} level 3 and 4 centre terms of 2^17 or more")
 
 
 if __name__ == "__main__":
