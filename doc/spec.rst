@@ -19,6 +19,8 @@ Samples and matrix entries are 12-bit two's complement, except the first rotated
 
 Constellations use the odd-integer grid in each real dimension. A stream with m bits per dimension (m = 1 to 4 for QPSK to 256-QAM) has M = 2^m levels a in {-(M-1), ..., -1, 1, ..., M-1}. The received vector relates to the symbols as y = H a / 16 + n, with y and H in the same units (sample LSBs), so H entries of about 1,000 leave room for 256-QAM on both streams.
 
+For H with both column norms of at least 500 and a condition number below 24, and N with a diagonal of 1 to 4 and no cross term, every noise-free subcarrier whose samples fit in 12 bits is detected correctly, for every constellation pair. ``python3 model/range_study.py`` gives 75,832 such groups, 4,694,163 subcarriers and 55,189,240 bits with no wrong bit. Outside that range the errors come from a small r22. Below about 24 z units the s2 levels lie within a few z units of each other, comparable to the rounding of z, W and R, and the point sent can lose to a neighbour or drop out of the list.
+
 Gray mapping
 ~~~~~~~~~~~~
 
