@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work began, from the statement of work and the plan alone, by working concrete cases through it. A second pass over the plan followed later. Each row gives the failing case that was found, its severity, the fix in the design or the reason for none, and the testbench run or script that covers it. Testbench runs are named by their ``+test=`` argument. The last column names the latest run that covers each row, with its figure. Every testbench run named there passes in the sign-off of flow run ``full-10``, on the RTL (bench, 15 of 15 items) and on the synthesized and final netlists from random and all-ones starts (gatesim, 22 of 22 items).
+The plan was reviewed before design work began, from the statement of work and the plan alone, by working concrete cases through it. A second pass over the plan followed later. Each row gives the failing case that was found, its severity, the fix in the design or the reason for none, and the testbench run or script that covers it. Testbench runs are named by their ``+test=`` argument. The last column names the latest run that covers each row, with its figure. Every testbench run named there passes in the sign-off of flow run ``full-16`` (release 1.3), on the RTL (bench, 16 of 16 items) and on the synthesized and final netlists from random and all-ones starts (gatesim, 24 of 24 items).
 
 .. list-table::
    :header-rows: 1
@@ -33,10 +33,10 @@ The plan was reviewed before design work began, from the statement of work and t
      - Macro strobes, address and data come only from flops reset by the synchronized reset.
      - ``core_reset`` (core reset at each cycle of a channel-preparation write, other entries read back unchanged through the memory-test pins). Passes in the sign-off of flow run ``full-10``
    * - DR-5
-     - A core-side register access during a core reset either waited without limit or was accepted and lost.
+     - A core-side register access during a core reset either waited without limit or was accepted and lost. An access whose handshake edge came in the core cycle after ``rst_n`` fell was still acknowledged by ``table_ctrl`` and answered OKAY at the edge at which the core entered reset and dropped its group or swap.
      - medium
-     - Commands are core-side state. During a core reset such an access completes at once with SLVERR and no effect.
-     - ``core_reset`` and ``registers`` (status, staging and command registers during and right after a core reset). Both pass in the sign-off of flow run ``full-10``
+     - Commands are core-side state. During a core reset such an access completes at once with SLVERR and no effect, and ``table_ctrl`` takes no request once the second stage of the core synchronizer has asserted, so an access still open when the core enters reset finds no acknowledge and completes with SLVERR (745b8d1).
+     - ``core_reset`` and ``registers`` (status, staging and command registers during and right after a core reset), and ``boundary_cases`` (``access_cut``: the fall of ``rst_n`` swept in 1.1 ns steps over five core cycles around the handshake of PREP and SWAP writes and reads, 124 points, every response launched at or after the edge at which the core enters reset must be SLVERR and every earlier one OKAY; on the RTL before 745b8d1 the 24 points whose second stage falls at the handshake edge were answered OKAY). The sign-off of the release run covers them (runs/full-15.rst)
    * - DR-6
      - The latency table had the macro read one cycle too early.
      - medium
@@ -195,7 +195,7 @@ The plan was reviewed before design work began, from the statement of work and t
    * - DR-37
      - The ECO went on to a further round only when its extraction missed setup, so a round that met by a few picoseconds ended the stage. With the clock-network edits, full-9's routed database ended its second round at 0.000 ns extracted and +0.0001 ns at sign-off, inside the flow's 5 ps agreement with sign-off.
      - low
-     - A round within 10 ps of setup goes on too, up to the third (500bc2b). A third round that ends worse than the second is kept all the same, which is listed as a weakness.
+     - A round within 10 ps of setup goes on too, up to the third (500bc2b). The stage now ends on its best round (DR-51).
      - Flow run ``full-10``: the second round ended at 0.000 ns extracted and went on, and the third read +0.036 ns, as sign-off did. Under the old rule ``full-9c`` had stopped after the second round, at +0.000055 ns at sign-off
    * - DR-38
      - Setup repair after the clock tree and at global routing stopped at 0 ns, while the tree's on-chip variation and then detailed routing each took about 0.15 to 0.25 ns from the lanes' paths. full-10's global route met by +0.022 ns, detailed routing read -0.121 ns, and the ECO needed all three rounds. A second routing of its commit read -0.150 ns after detailed routing.
@@ -255,5 +255,20 @@ The plan was reviewed before design work began, from the statement of work and t
    * - DR-49
      - In an independent review of 818792e before it was built: the clock stage still reads the input delays from the ideal edge, so a port enable read about one mean register arrival too well and the step would not have fired for it; the chain was rebuilt from its summed delay, which can round to one more long cell; the port trim (clock_trim.tcl) would have swapped the moved cells, since it takes every ``clock_delay_*`` cell above a port register; and the insertion followed direct database edits without new parasitics (EST-0104).
      - high
-     - A path from a port is charged the mean register arrival of its clock, the removed masters are inserted again one for one as ``clock_enable_delay_*``, parasitics are estimated between removal and insertion, and a gate whose chain is too short prints a warning (110741d). Stale comments that say a unit gate's clock comes straight off its tap (clock.tcl, and the sizing note of clock_tree.tcl) are left for the next change of those files, so that the release candidate's flow inputs stay as built.
+     - A path from a port is charged the mean register arrival of its clock, the removed masters are inserted again one for one as ``clock_enable_delay_*``, parasitics are estimated between removal and insertion, and a gate whose chain is too short prints a warning (110741d). Stale comments that say a unit gate's clock comes straight off its tap (clock.tcl, and the sizing note of clock_tree.tcl) are still in place, so that release 1.3's flow inputs stay as built.
      - The release candidate's clock stage log (runs/full-11.rst)
+   * - DR-50
+     - Noise-free 256-QAM through strongly coupled channels was misdetected. With the strong column's norm scaled into [1024, 2048), z0 = (r11 s1 + r12 s2) / 16 reaches about 4,630 in a part, and rotation saturated it at 2,047, so the first level decided from a clipped centre. Noise-free traffic through channels of condition number below 4 gave 365 wrong bits of 2,992,716, all on subcarriers with 256-QAM and a saturated part of z.
+     - high
+     - Rotation narrows z0 to 14 bits and z1 stays at 12. The lanes sum the level 3 and 4 centre term in 19 bits and saturate it to 18, which leaves every child as the exact sum would. The specification states the range of H over which every noise-free subcarrier is detected (745b8d1, 15d03f8).
+     - ``boundary_cases`` (``noiseless_256qam``: 16 noise-free 256-QAM subcarriers through the channel of the failing case, every LLR sign checked against the bits sent; LLR 14 was negative before 745b8d1), the ``extreme`` vectors (16 noise-free 256-QAM subcarriers with z0 up to 4,407, and 52 visited nodes with a centre term beyond 18 bits), the worked case in model/check_model.py and model/range_study.py (no wrong bit in 55,189,240 over the stated range, 57,862 with a 12-bit z0)
+   * - DR-51
+     - The ECO kept its last round even when an earlier one was better: full-14's third round read -0.004 ns of setup against +0.027 ns after the second, and its sign-off failed on slack by 4 ps.
+     - medium
+     - Every round keeps its database, extraction and figures, and the stage ends on the round with the best setup among those with no hold miss and no clock-network pin over 140 ps (57b8f59).
+     - The ECO log and kept_round.txt of the release run (runs/full-15.rst)
+   * - DR-52
+     - On the repaired RTL (flow run ``full-15``) the W row registers were clocked 0.59 ns after the rotation's product registers at the slow corner on the global routes, and the product logic, mostly sg13g2_xor2_1 and sg13g2_xnor2_1 with no stronger size, takes 5.5 ns. Global routing ended at +0.017 ns on ``u_rotate.g_row[1].sum_q``.
+     - medium
+     - The product gate is held back by one short delay cell through a negative gate lead in the clock stage. The product registers launch only into the rotation's final add, which had +0.29 ns (47c9ebe).
+     - Flow run ``full-16``: clock stage +0.225 ns, global route +0.192 ns, the rotation's products no longer among the worst endpoints (runs/full-15.rst)

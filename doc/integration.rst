@@ -1,9 +1,9 @@
 mimo_det integration notes
 ==========================
 
-mimo_det is delivered as a hard macro of 2,330.88 x 1,564.92 um with its pins on the west, north and east edges, its own supply straps on TopMetal1 and nothing on TopMetal2. These notes give the chip team what it needs to place, route, clock and power the block. The port behaviour is specified in *mimo_det interface*. The figures below come from flow run ``full-16``, a ``make signoff SIGNOFF_ARGS=--record`` in a clone with an empty ``build/``. Every stage up to detailed routing was built at commit 0a008e9, and the ECO, the final stage and sign-off at commit 500bc2b, whose flow inputs equal those of the current head.
+mimo_det is delivered as a hard macro of 2,330.88 x 1,564.92 um with its pins on the west, north and east edges, its own supply straps on TopMetal1 and nothing on TopMetal2. These notes give the chip team what it needs to place, route, clock and power the block. The port behaviour is specified in *mimo_det interface*. The figures below come from flow run ``full-16``, a ``make signoff SIGNOFF_ARGS=--record`` in a clone whose ``build/`` held only the stages up to detailed placement of flow run ``full-15``, which were built from an empty ``build/`` at commit 57b8f59 with the same inputs. The clock stage and every later stage were built at commit 47c9ebe, and sign-off ran at commit 0b04de4, whose RTL and flow inputs equal those of 47c9ebe and of the current head.
 
-The block is signed off. Sign-off of full-16 (release 1.3) gave SIGNOFF PASS, with 28 checks passed (clocks, setup and hold among them), none failed and none left unrun. Sign-off in release mode (``signoff run --release``) on the same build also gave SIGNOFF PASS, with 29 checks passed. The lock check was not applicable in either run, because neither clone that ran them had a locked copy of the limits to compare with. In both runs DRC and LVS took the SRAMs as the kit's black boxes and DRC did not check density, and the release run also left out the kit's extra DRC rules, as it does for a block of over 10,000 cells. Every one of the project's own checks passed as well: utilization, the clock report (no pin of the clock network over 150 ps at the typical corner; the worst is 135 ps, and 88 ps at a register or macro clock pin), views, TopMetal2, scan shift, reset X-propagation and power ratios.
+The block is signed off. Sign-off of full-16 (release 1.3) gave SIGNOFF PASS, with 28 checks passed (clocks, setup and hold among them), none failed and none left unrun. Sign-off in release mode (``signoff run --release``) on the same build also gave SIGNOFF PASS, with 29 checks passed. The lock check was not applicable in either run, because neither clone that ran them had a locked copy of the limits to compare with. The limits file of the release equals the locked copy. In both runs DRC and LVS took the SRAMs as the kit's black boxes and DRC did not check density, and the release run also left out the kit's extra DRC rules, as it does for a block of over 10,000 cells. Every one of the project's own checks passed as well: utilization, the clock report (no pin of the clock network over 150 ps at the typical corner; the worst is 135 ps, and 88 ps at a register or macro clock pin), views, TopMetal2, scan shift, reset X-propagation and power ratios.
 
 Views
 -----

@@ -87,7 +87,7 @@ For each subcarrier the rotation unit forms, for k = 0 and 1,
    p_im = w_k0.re * y0.im + w_k0.im * y0.re + w_k1.re * y1.im + w_k1.im * y1.re
    z_k  = sat(round(p_re, 10), n_k) + j sat(round(p_im, 10), n_k),    n_0 = 14, n_1 = 12
 
-The sums are exact (26 bits) before the single narrowing. Row 0 needs the two extra bits. The rotation keeps the length of y, scaled by 2^e, but gathers it into fewer parts, and z0 = (r11 s1 + r12 s2) / 16 reaches 15/16 (r11 + |r12.re| + |r12.im|) in a part. Both r11 and |r12| can come close to the strong column's norm, which is below 2,048, so a part of z0 reaches about 4,630 for 256-QAM even where every part of y fits in 12 bits. z1 = r22 s2 / 16 stays within 1,919.
+The sums are exact (26 bits) before the single narrowing. Row 0 needs the two extra bits. The rotation keeps the length of y, scaled by 2^e, but gathers it into fewer parts, and z0 = (r11 s1 + r12 s2) / 16 reaches ``15/16 (r11 + |r12.re| + |r12.im|)`` in a part. Both r11 and ``|r12|`` can come close to the strong column's norm, which is below 2,048, so a part of z0 reaches about 4,630 for 256-QAM even where every part of y fits in 12 bits. z1 = r22 s2 / 16 stays within 1,919.
 
 K-best search
 -------------
@@ -594,7 +594,7 @@ The builder's dummy loads are turned off, because the units are balanced by dela
 Balancing
 ^^^^^^^^^
 
-The builder balances each leaf net on its own, so the units come out as far apart as their depths. We balance them by measured arrivals at the slow corner. The latest unit's mean register arrival is the target of its clock. Delay cells go right below each unit gate until the mean of all the unit's registers meets the target, then below each bank gate level by level, and last ahead of the registers that a unit gate drives beside its bank gates. All of these stop with their gate in idle. A chain takes sg13g2_dlygate4sd3_1 (0.60 ns each on this block) and sg13g2_dlygate4sd1_1 (0.20 ns) for the rest, because the long cell gives three times the delay for about twice the power. Both delays are measured by putting one cell of each kind below the earliest unit gate, and the two cells are taken out again before that unit is balanced like the others.
+The builder balances each leaf net on its own, so the units come out as far apart as their depths. We balance them by measured arrivals at the slow corner. The latest unit's mean register arrival is the target of its clock. Delay cells go right below each unit gate until the mean of all the unit's registers meets the target, then below each bank gate level by level, and last ahead of the registers that a unit gate drives beside its bank gates. All of these stop with their gate in idle. A chain takes sg13g2_dlygate4sd3_1 (0.60 ns each on this block) and sg13g2_dlygate4sd1_1 (0.20 ns) for the rest, because the long cell gives three times the delay for about twice the power. Both delays are measured by putting one cell of each kind below the earliest unit gate, and the two cells are taken out again before that unit is balanced like the others. Two bank gates have a lead on the target. The ``w_select`` gate of ``coef_store`` is brought 0.25 ns ahead, because the W row registers launch into 4.9 ns of product logic in the rotation. The rotation's product gate is held back by one short cell, because its registers launch only into the final add, which has room, and on the global routes of full-15 the W rows still came 0.59 ns after them at the slow corner.
 
 The ungated registers of each unit hang on their head, which takes them off the trunk, and get delay cells there up to the same target. These chains are always on, but an ungated register that is early would cost setup on every path into it from a gated one, and hold buffers on every path out. A unit gate takes its clock straight off its tap, however, while the registers that launch its enable sit on a head balanced to the target, so the enable loses most of the tree's latency. Where a unit gate's enable has less than 0.3 ns of setup slack, the heads of the registers that launch it give back delay cells, as far as setup into those heads' own registers leaves 0.3 ns. On the trial tree this took 1.0 ns off the head of lane 1 and 0.6 ns off that of lane 0, and so the ``phase`` registers of lane 1 are the earliest of the core clock (1.84 ns at the slow corner against a mean of 3.01 ns). The trunk carries no balancing delay, except the register clock's chain described below.
 
@@ -720,7 +720,7 @@ Fill follows the ECO (sg13g2_fill cells only, because the kit's decap cells brea
 
 A timing ECO on the routed database (flow/eco.tcl) runs between detailed routing and fill. A first scripted ECO on the route trial left 838,435 router violations, because a full global route gave every net fresh guides on top of its existing wires. Its earlier stop with DRT-1010 came from extracting parasitics in the same session, which reorders the wires of 822 nets so that the router reads a diagonal segment back. A second script reads the routing stage's SPEF instead, repairs hold and setup with only new and resized cells free to move, and wraps the edits in an incremental global route, so that only the 6,734 nets it touched were routed again. On the route trial it changed 2,048 cells, and the router was still clearing 546 violations in one spot of 120 x 40 um after 12 iterations, where the hold buffers of the register-port staging had landed. On full-2's routed database the same script changed 447 cells, routed 2,261 nets again with no violation and moved setup from -1.287 to -0.741 ns and hold from -0.024 to +0.046 ns (flow run ``full-2``, What followed).
 
-The ECO opens the routed stage with placement estimates and then reads the routing stage's SPEF, so that untouched nets keep their extracted values and a net that an edit changes is estimated again from the placement. The constraints are read once, after the parasitics, because the port delays take as reference the register nearest the mean arrival, chosen when they are read. In order, the ECO strengthens the clock nets whose pins other than register and macro clock pins read over 135 ps at the typical corner (below), splits clock nets over the fanout limit (antenna diodes count as loads), gives each clock leaf whose register pins are over 150 ps at the slow corner a stronger or twin buffer (or, where the loads sit together far from their sg13g2_buf_16, a buffer halfway to them), trims the port registers' delay cells on the extracted wires as described under Port registers and then reads the functional constraints again, leaves the register tree's delay chain as the clock stage set it, frees ``scan_en`` and ``scan_mode`` for an electrical repair, repairs hold and setup, and strengthens overloaded drivers: a driver on a failing path with a slew over 0.5 ns, any signal driver over 1.2 ns, and any driver of a macro pin over 0.5 ns gets sg13g2_buf_16 (a buffer is resized, any other cell gets one beside it). The resizer cannot insert repeaters on a net whose wires come from the SPEF, which left the ``bist_rdata`` mux's millimetre-long nets on a ``sg13g2_nand2_2`` or a ``sg13g2_buf_2``. Setup and hold are then repaired again, setup to 0.1 ns above 0 because the changed nets are timed on placement estimates until they are routed (on full-6 a repair to 0 read -0.047 ns once routed and extracted), and hold once more under the shift constraints, because ``scan_mode`` bypasses the reset synchronizers (full-2 missed hold by 0.106 ns from ``rst_n`` and removal by 0.103 ns from ``axi_aresetn`` there). When the result misses +0.055 ns of setup or 0 of hold on its own extraction, or leaves a clock-network pin over 140 ps on a net under a buffer, the ECO runs again from its own database and extraction, three rounds at most. Setup must end at +0.05 ns at sign-off, and the 5 ps stand for the flow's agreement with sign-off. Each round records its number and what it missed in its record (``eco.txt``), and a round 1 deletes the round files of an earlier build. The leaf edits below run in the first round only. No fourth round runs, so a run whose third round still misses ends with the miss, which the last round prints, and a third round that ends worse than the second is kept all the same. Every round aims 0.2 ns above 0 and may buffer the worst endpoints (at most 0.1% of the cells), since release 1.2's first rounds, which only sized towards 0.1 ns, gained 10 to 18 ps (full-10 and trial T3 of runs/full-11.rst) and its second rounds 70 to 100 ps. Those settings came from the later rounds, because on flow run ``full-8`` the first round ended at +0.101 ns in its session and at -0.106 ns extracted, on two lane-1 endpoints behind sg13g2_a221oi_1 gates, which have no stronger size, and two more rounds of sizing alone read -0.013 and -0.073 ns (trials on that database). Release 1.2 went on only below +0.010 ns, and full-9's routed database ended its second round at 0.000 ns extracted and +0.0001 ns at sign-off, where a third round read +0.036 ns (flow runs ``full-9c`` and ``full-9d``, runs/full-10.rst). A second routing of commit 3291883 then ended at +0.058 ns after its third round, so the margin now sits in the round rule. Timing of the result is read in a session of its own (flow/eco_report.tcl), because the shift constraints leave input delays on the reset ports that the functional constraints don't set and OpenSTA can't unset. That session also counts slew and capacitance violations on the extracted wires, and fanout on the database, since OpenSTA's fanout count stopped with a segmentation fault on this design. On full-2's routed database, before the driver limits for all nets and the placement estimates were added, the ECO routed 2,531 nets again with no violation and gave setup -0.774 ns (TNS -70.8 ns), hold +0.044 ns, the register tree 25 ps after the core tree at the slow corner (213 ps before), and 5 slew, 1 capacitance and 1 fanout violation, against 11, 1 and 24 after the earlier ECO (scratch trials on 4 threads, not flow runs). On full-3's routed database the ECO did not finish: its router kept one net short against the top edge of a W macro on Metal4 through 64 iterations and a further attempt from a new global route (flow run ``full-3``, ECO). ``make ECO=0`` then fills and streams the routed database without it.
+The ECO opens the routed stage with placement estimates and then reads the routing stage's SPEF, so that untouched nets keep their extracted values and a net that an edit changes is estimated again from the placement. The constraints are read once, after the parasitics, because the port delays take as reference the register nearest the mean arrival, chosen when they are read. In order, the ECO strengthens the clock nets whose pins other than register and macro clock pins read over 135 ps at the typical corner (below), splits clock nets over the fanout limit (antenna diodes count as loads), gives each clock leaf whose register pins are over 150 ps at the slow corner a stronger or twin buffer (or, where the loads sit together far from their sg13g2_buf_16, a buffer halfway to them), trims the port registers' delay cells on the extracted wires as described under Port registers and then reads the functional constraints again, leaves the register tree's delay chain as the clock stage set it, frees ``scan_en`` and ``scan_mode`` for an electrical repair, repairs hold and setup, and strengthens overloaded drivers: a driver on a failing path with a slew over 0.5 ns, any signal driver over 1.2 ns, and any driver of a macro pin over 0.5 ns gets sg13g2_buf_16 (a buffer is resized, any other cell gets one beside it). The resizer cannot insert repeaters on a net whose wires come from the SPEF, which left the ``bist_rdata`` mux's millimetre-long nets on a ``sg13g2_nand2_2`` or a ``sg13g2_buf_2``. Setup and hold are then repaired again, setup to 0.1 ns above 0 because the changed nets are timed on placement estimates until they are routed (on full-6 a repair to 0 read -0.047 ns once routed and extracted), and hold once more under the shift constraints, because ``scan_mode`` bypasses the reset synchronizers (full-2 missed hold by 0.106 ns from ``rst_n`` and removal by 0.103 ns from ``axi_aresetn`` there). When the result misses +0.055 ns of setup or 0 of hold on its own extraction, or leaves a clock-network pin over 140 ps on a net under a buffer, the ECO runs again from its own database and extraction, three rounds at most. Setup must end at +0.05 ns at sign-off, and the 5 ps stand for the flow's agreement with sign-off. Each round records its number and what it missed in its record (``eco.txt``), and a round 1 deletes the round files of an earlier build. The leaf edits below run in the first round only. No fourth round runs, so a run whose third round still misses ends with the miss, which the last round prints. Every round keeps its database and extraction, and the stage ends on the round with the best setup among those with no hold miss and no clock-network pin over 140 ps, or on the last round where none qualifies (``kept_round.txt``), because full-14's third round read -0.004 ns against +0.027 ns after its second. Every round aims 0.2 ns above 0 and may buffer the worst endpoints (at most 0.1% of the cells), since release 1.2's first rounds, which only sized towards 0.1 ns, gained 10 to 18 ps (full-10 and trial T3 of runs/full-11.rst) and its second rounds 70 to 100 ps. Those settings came from the later rounds, because on flow run ``full-8`` the first round ended at +0.101 ns in its session and at -0.106 ns extracted, on two lane-1 endpoints behind sg13g2_a221oi_1 gates, which have no stronger size, and two more rounds of sizing alone read -0.013 and -0.073 ns (trials on that database). Release 1.2 went on only below +0.010 ns, and full-9's routed database ended its second round at 0.000 ns extracted and +0.0001 ns at sign-off, where a third round read +0.036 ns (flow runs ``full-9c`` and ``full-9d``, runs/full-10.rst). A second routing of commit 3291883 then ended at +0.058 ns after its third round, so the margin now sits in the round rule. Timing of the result is read in a session of its own (flow/eco_report.tcl), because the shift constraints leave input delays on the reset ports that the functional constraints don't set and OpenSTA can't unset. That session also counts slew and capacitance violations on the extracted wires, and fanout on the database, since OpenSTA's fanout count stopped with a segmentation fault on this design. On full-2's routed database, before the driver limits for all nets and the placement estimates were added, the ECO routed 2,531 nets again with no violation and gave setup -0.774 ns (TNS -70.8 ns), hold +0.044 ns, the register tree 25 ps after the core tree at the slow corner (213 ps before), and 5 slew, 1 capacitance and 1 fanout violation, against 11, 1 and 24 after the earlier ECO (scratch trials on 4 threads, not flow runs). On full-3's routed database the ECO did not finish: its router kept one net short against the top edge of a W macro on Metal4 through 64 iterations and a further attempt from a new global route (flow run ``full-3``, ECO). ``make ECO=0`` then fills and streams the routed database without it.
 
 The clock report judges 150 ps at the typical corner on every pin of the clock network, not only at register and macro clock pins. On full-9's final database five pins read over it, none a register or macro clock pin: four on ``core_clk_tap_5``'s net, a sg13g2_buf_8 that drives 0.231 pF (0.212 pF of it wire) out to ``u_coef_store``'s unit gate 528 um away (166 ps at a delay cell's input), and the clock pins of two chan_prep output gates 835 and 876 um west of the sg13g2_buf_16 of their group net (156 ps). full-8b had the same five. The slow corner is no stand-in for the typical one on routed wires: on the same database the pins over the limit read 0.74 to 0.88 of their slow-corner slew at the typical corner, so 150 ps typical stands for anywhere from 170 to 200 ps slow, since a wire-bound slew scales less with the corner than a cell-bound one. Each round of the ECO therefore lists, in a session of its own at the typical corner on its source stage's extraction (flow/eco_clock_slew.tcl), each clock net whose other pins read over 130 ps, 20 ps inside the limit for the wires that the ECO routes again, and edits them ahead of its repairs, so that no clock edit of the ECO follows a round's repairs. Release 1.2 surveyed in the first round only, and on a second routing of its commit the later rounds' reroutes left a pin at 149 ps on the final database. A driver smaller than sg13g2_buf_16 becomes sg13g2_buf_16; ``core_clk_tap_5``'s net then read 129 ps at the delay cell on full-9's final wires. A sg13g2_buf_16 gets a second sg13g2_buf_16 halfway to its far loads (those more than half the farthest load's distance away), which then drives them. Any other driver, a clock gate, a delay cell or a port, is reported and left, and so is a net that a buffer of an earlier round drives or loads, because each further stage sits above loads that the round's repairs see only on estimates. After clock edits the functional constraints are read again, and the port registers are trimmed in every round (the trim tries no swap while every port register is within its target). On full-9's routed database the list held three nets: ``core_clk_tap_5``'s and the chan_prep gate drive's buffers became sg13g2_buf_16, and the output-gate group net got a buffer 430 um out for its two far gates. After each round the same session counts the network's pins over 140 ps on the round's extraction and gives the worst pin (``clock_pins_over_typ``, ``clock_worst_typ_ns`` and ``clock_nets_open_typ``, the nets under a buffer over 140 ps, in the ECO's record). The clock report judges 150 ps. Only ``core_clk_tap_5`` of the three is always on.
 

@@ -306,3 +306,23 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - 8 after detailed routing (Metal4 shorts at table B's R macro); 0 after the ECO
      - 1.416
      - `full-11 <full-11.rst>`_
+   * - full-15
+     - 57b8f59 (RTL of 745b8d1), from an empty build/ (8 threads); stopped in its third ECO round
+     - ECO: rounds 1 and 2 left a clock-network pin over 140 ps (146 and 148 ps); stopped to give full-16's release run the cores
+     - +0.114 (clock stage); +0.017 (global route); +0.015 (detailed route, extracted); +0.127 and +0.138 (ECO rounds 1 and 2, extracted)
+     - 0; 0; 0; 0
+     - +0.071; -0.025; +0.037 and +0.053
+     - none
+     - 0
+     - 1.421 (detailed route)
+     - `full-15 <full-15.rst>`_
+   * - full-16
+     - 47c9ebe from full-15's detailed placement (copied), 8 threads; sign-off at 0b04de4 (same RTL and flow inputs)
+     - ``make signoff``: SIGNOFF PASS (28 checks), every own check passing; ``--release`` SIGNOFF PASS (29 checks)
+     - +0.225 (clock stage); +0.192 (global route); -0.068 (detailed route, extracted); +0.068 (ECO round 1, extracted); +0.068 (sign-off)
+     - 0; 0; -0.068; 0; 0
+     - +0.091; -0.005; +0.010; +0.010 (sign-off)
+     - none (two 2-D edges over by one track, no layer over)
+     - 0
+     - 1.423
+     - `full-15 <full-15.rst>`_

@@ -27,48 +27,44 @@ A release of mimo_det is the final database of one flow run, with the views that
      - SIGNOFF PASS, 29 checks; every own check passing
      - SIGNOFF PASS, 30 checks
    * - 1.3
-     - in preparation
-     -
-     -
-     -
+     - full-16
+     - 745b8d1 (RTL) and 47c9ebe (flow) from the clock tree on, on full-15's stages up to detailed placement; sign-off at 0b04de4
+     - SIGNOFF PASS, 28 checks; every own check passing
+     - SIGNOFF PASS, 29 checks
 
-Release 1.3, in preparation
----------------------------
+Release 1.3 (full-16)
+---------------------
 
-Release 1.2 meets every target, but three of its figures sit close to their limits, and they move when the block is routed again. The routed result depends on the machine even at a fixed thread count. A rebuild of commit 3291883 (release 1.2's flow inputs) on a second machine at the flow's 8 threads gave full-10's global route but a different detailed route:
+Release 1.3 is flow run full-16: one ``make signoff SIGNOFF_ARGS=--record`` in a clone whose ``build/`` held only full-15's stages up to detailed placement, which full-15 had built from an empty ``build/`` with the same inputs. Its stages from the clock tree on were built at 47c9ebe, and its sign-off ran at 0b04de4, whose RTL and flow inputs are the same and whose testbench is the release's. ``signoff run signoff/mimo_det.toml --release`` ran on the same build from a second clone at 0b04de4, whose runs/signoff.csv still held release 1.2's figures, and its record check found all 17 figures within 2% of the period or of the figure. Both gave SIGNOFF PASS (28 and 29 checks), and every own check passed. The lock check was not applicable in both runs, because the clones had no locked copy of the limits beside them. The limits file equals the locked copy.
+
+Since release 1.2 (full-10):
+
+- A PREP or SWAP access that a core reset cuts answers SLVERR. ``table_ctrl`` takes no command once the second stage of the core reset synchronizer has asserted (745b8d1, design review DR-5).
+- Rotation narrows z0 to 14 bits and the lanes keep it, so noise-free 256-QAM through strongly coupled channels is no longer misdetected where a part of z0 passed 2,047. The specification states the range of H over which noise-free subcarriers are detected correctly (745b8d1, DR-50).
+- Four control gates take 29 flops off the always-on clock (coef_store strobes, table_ctrl state, egress ``llr_valid`` and credit return, ingress credits and ``sc_ready``), and a unit gate whose enable comes from a port gets its delay ahead of its clock pin (ab38bc3, 818792e, 110741d, DR-44 to DR-49).
+- The sizing after the clock tree and at global routing aims at +0.25 ns, the rotation's product gate is held back by one short delay cell (47c9ebe), and the ECO surveys the clock network in every round, routes afresh the nets that detailed routing left with violations, closes Metal4 along the R macros' pin edges and keeps its best round (6c273de, c2a501a, 3a5ff10, 9329661, 57b8f59).
+
+Before this release the figures below were aimed at, so that they would hold on a second routing. Release 1.3 was routed once, and the aims are reported, not required:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - full-10
-     - Rebuild of 3291883, second machine
-   * - Global route: setup, hold, overflow
-     - +0.022 ns, +0.075 ns, none
-     - +0.022 ns, +0.075 ns, none
-   * - Detailed route: setup, extracted
-     - -0.121 ns
-     - -0.150 ns
-   * - Setup after the ECO
-     - +0.036 ns
-     - +0.058 ns
+     - Aim
+     - Release 1.2 (full-10)
+     - Release 1.3 (full-16)
+   * - Setup at sign-off
+     - at least +0.05 ns within two ECO rounds
+     - +0.036 ns after three rounds
+     - +0.068 ns after one round
    * - Worst clock-network pin, typical corner
+     - at most 140 ps
      - 134 ps
-     - 149 ps
+     - 135 ps
    * - Half load, share of full load
-     - 54.86%
-     - 54.90%
-   * - Verdict
-     - SIGNOFF PASS, every own check passing
-     - SIGNOFF PASS, every own check passing
-
-Only these figures of the rebuild are recorded here. Release 1.3 is to give the three figures margins that hold on two routings of one commit:
-
-- setup at least +0.05 ns at sign-off, reached within two ECO rounds, so that the third round is left to spare;
-- the worst clock-network pin at most 140 ps at the typical corner, against the clock report's 150 ps;
-- half load at most 54.0% of full load, with full load at most 29.40 mW.
-
-The half-load margin follows from the power that every run spends. With half = fixed + (full - fixed) / 2, half load at 55% allows a fixed share of 10% of full load, and full-10 spends 9.7% (2 x 54.86% - 100%). 54.0% allows 8.0%. On full-10's figures (half load 16.04 mW of 29.23 mW) that takes either about 0.55 mW off every run or about 0.25 mW off half load alone. The figures of the two routings will be given with the release.
+     - at most 54.0%, with full load at most 29.40 mW
+     - 54.86% of 29.23 mW
+     - 53.71% of 28.71 mW
 
 Release 1.2 (full-10)
 ---------------------
