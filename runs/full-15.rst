@@ -74,4 +74,4 @@ The worst clock-network pin reads 135 ps at the typical corner (``u_chan_prep.g_
 What was not run
 ----------------
 
-full-15 was stopped in its third ECO round to give full-16's sign-off the cores, so it has no final stage and no sign-off. Neither run was routed a second time, and the two differ in the clock stage, so they are not two routings of one commit.
+full-15 was stopped in its third ECO round to give full-16's sign-off the cores, so it has no final stage and no sign-off. Its detailed-route database is pictured in full15_detail_route.png, and full15_excerpts.txt holds excerpts of its clock stage, global route, detailed route and ECO rounds. Neither run was routed a second time, and the two differ in the clock stage, so they are not two routings of one commit.

@@ -44,8 +44,8 @@ The size is nearly twice the plan because the kit has no full-adder cell and eac
 
 ## Open items
 
-- **Margins.** Setup ended at +0.068 ns at sign-off after one ECO round and hold at +0.010 ns. Release 1.2's routings moved setup by about 0.03 ns and the worst clock-network pin by 15 ps between machines, and release 1.3 was routed once ([run record](runs/full-15.rst)).
-- **Detailed placement** reaches +0.29 ns against its 0.3 ns aim ([specification](doc/spec.rst), Placement).
+- **Margins.** On full-16 (47c9ebe, sign-off at 0b04de4) setup ended at +0.068 ns at sign-off after one ECO round and hold at +0.010 ns. Release 1.2's routings moved setup by about 0.03 ns and the worst clock-network pin by 15 ps between machines, and release 1.3 was routed once ([run record](runs/full-15.rst)).
+- **Detailed placement** reaches +0.290 ns against its 0.3 ns aim on full-15 (57b8f59), whose stage full-16 reuses ([specification](doc/spec.rst), Placement).
 - **Mutants.** Two control mutants survive: `regs_reset_q` held at 0 in the acknowledge clear of `u_table_ctrl.cmd_ack` (rtl/table_ctrl.sv, line 96), a term found redundant, and `u_chan_prep.u_setup_gate`'s enable held at 1. Mutant 25 is equivalent but shows as a survivor when the proof stops without a verdict ([specification](doc/spec.rst), Verification).
 - **Lanes.** The testbench simulates `LANES` = 2 only ([specification](doc/spec.rst), Size).
 - **Flow weaknesses** that are kept are listed in the [design review](doc/design_review.rst) (DR-26, DR-30, DR-31, DR-34, DR-36).
