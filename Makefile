@@ -33,9 +33,9 @@ $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
 $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/pdn.tcl flow/macro_metal.tcl
 $(BUILD)/global_place/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/global_place.tcl flow/macro_diodes.tcl flow/scan_stitch.tcl
 $(BUILD)/detail_place/inputs.sha: $(BUILD)/global_place/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/detail_place.tcl
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/detail_place.tcl flow/macro_diodes.tcl
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	@echo synth
@@ -101,7 +101,7 @@ ci-floorplan: $(BUILD)/global_place/$(DESIGN).odb
 # the summary lists each result, and the target fails if anything failed.
 .PHONY: signoff own-checks own-check-faults
 SIGNOFF_RESULTS := build/signoff_results
-OWN_CHECKS := utilization clock-report views topmetal2 scan-shift reset-xprop power-ratio
+OWN_CHECKS := utilization clock-report views topmetal2 scan-shift reset-xprop power-ratio antenna-strict
 
 signoff: SHELL := /bin/bash
 signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v
@@ -131,4 +131,4 @@ own-checks: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v
 	done; exit $$failed
 
 # Each own check is seen to fail on a bad input
-own-check-faults: scan-shift-bad reset-xprop-bad topmetal2-bad views-bad
+own-check-faults: scan-shift-bad reset-xprop-bad topmetal2-bad views-bad antenna-strict-bad

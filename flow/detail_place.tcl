@@ -19,9 +19,20 @@ remove_rebuffer_chains
 # setup repair keeps every buffer, so that it sizes the new repeaters.
 repair_design -max_wire_length 400
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal
+
+# Antenna diodes beside the gates that the macros drive
+# The legalizer keeps three sites free to the right of each such gate, and a
+# diode of its own takes the nearest free site (macro_diodes.tcl). The macro
+# data inputs have theirs from the placement stage, and any that the repairs
+# above took off a pin's net goes back to it.
+source [file join [file dirname [info script]] macro_diodes.tcl]
+pad_macro_sinks 3
 detailed_placement
+place_macro_diodes macro_diode {input sink}
+pad_macro_sinks 0
 supply_connect
 check_placement
+check_macro_diodes {input sink}
 
 report_stage detail_place
 save_stage detail_place

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] clock_split.tcl]
 source [file join [file dirname [info script]] eco_clock.tcl]
 source [file join [file dirname [info script]] eco_drivers.tcl]
 source [file join [file dirname [info script]] macro_metal.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 set flow_dir [file dirname [file normalize [info script]]]
 
 set ::clock_tree_built 1
@@ -260,6 +261,11 @@ puts [format "shift mode after repair: hold %.3f ns (TNS %.2f)" {*}$shift_after]
 # axi_aresetn, which they don't set and OpenSTA can't unset, since each was
 # given against a reference pin (seen as setup -8.6 ns on the full-2 trial).
 
+# Antenna diodes at the macros: the nets that the repairs above gave a macro
+# or a gate behind a macro get theirs (macro_diodes.tcl). They count as new
+# cells below.
+place_macro_diodes eco${eco_round}_macro_diode
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -364,6 +370,7 @@ for {set round 0} {$round < 3 && [check_antennas -report_file [file join $dir an
   detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
 }
 check_placement
+check_macro_diodes
 
 # Figures before the ECO and the router's result, one value a line
 set violations [drt::detailed_route_num_drvs]

@@ -113,6 +113,16 @@ foreach entry [lsort -integer -index 0 $w_registers] {
 }
 puts "W row registers placed below the crossing: [llength $w_registers], x from [expr {$block_x0 / double($dbu)}] um, top row at [expr {($row_y0 + $top_row * $row_height) / double($dbu)}] um"
 
+# Antenna diodes at the macro inputs
+# One diode for each macro input other than a clock input goes on the free
+# site nearest the pin, beyond the keep-out ring, and stays fixed there, so
+# that the placer puts the cells around them (macro_diodes.tcl). Placed after
+# the cells, they found no free site within reach of 349 pins and gates
+# where the registers crowd table A's R macro (trial on full-16's placement
+# at adb10c8).
+source [file join $root flow macro_diodes.tcl]
+place_macro_diodes macro_diode input FIRM
+
 global_placement -timing_driven -routability_driven -density 0.62
 foreach register $read_registers {
   $register setPlacementStatus PLACED
@@ -126,6 +136,12 @@ supply_connect
 # repair skips as a constant net. Each load gets a tie cell of its own.
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+
+# The placer's buffers and the tie split leave some diodes on the driver's
+# side of their macro pin's net: those go back to the pin's net, and any pin
+# still without one gets a new diode (macro_diodes.tcl).
+place_macro_diodes macro_diode input FIRM
+check_macro_diodes input
 supply_connect
 
 # Port buffers. The tool skips scan_en and scan_mode, which are under case

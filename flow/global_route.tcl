@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] eco_drivers.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 set ::clock_tree_built 1
 open_stage cts
@@ -43,6 +44,16 @@ file delete -force [file join $dir figures.txt]
 # On the placed block 304 chain cells cost a lane path 0.74 ns (WNS -1.20 ns
 # with them, -0.46 ns without), and the clock stage's repair leaves more.
 remove_rebuffer_chains
+
+# Antenna diodes at the macros
+# The placement stages gave each macro data input and each gate that a macro
+# drives a diode of its own (macro_diodes.tcl). The macro clock inputs get
+# theirs here, on the tree's leaf nets, and since the clock stage's repairs
+# can put buffers on the other nets, the diodes that the new nets lack go in
+# too, before the first route, legalized and joined to the supplies.
+place_macro_diodes macro_diode
+detailed_placement
+supply_connect
 
 # Layer adjustments
 # Metal2 gives up the most capacity, since detailed routing slows most where
@@ -227,6 +238,16 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   detailed_placement
   route_with_overflow -end_incremental -allow_congestion -congestion_report_file $congestion_report
 }
+
+# The repairs above can put buffers on the macros' nets, so the diodes that
+# the new nets lack go in now and are routed.
+global_route -start_incremental
+if {[place_macro_diodes macro_diode] > 0} {
+  detailed_placement
+}
+route_with_overflow -end_incremental -allow_congestion -congestion_report_file $congestion_report
+set farthest_diode [check_macro_diodes]
+
 check_placement
 supply_connect
 check_antennas -report_file [file join $dir antennas.txt]
@@ -249,6 +270,15 @@ puts $figures [format "%-20s %d" overflow_tracks $route_overflow]
 puts $figures [format "%-20s %d" overflow_2d_edges $edges]
 puts $figures [format "%-20s %+.3f" port_offset_ns $port_offset]
 puts $figures [format "%-20s %s" port_offset_at $port_name]
+set diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[macro_diode_is_diode $inst]} {
+    incr diodes
+  }
+}
+puts $figures [format "%-20s %d" antenna_diodes $diodes]
+puts $figures [format "%-20s %.1f" diode_input_um [dict get $farthest_diode input]]
+puts $figures [format "%-20s %.1f" diode_gate_um [dict get $farthest_diode sink]]
 puts $figures [format "%-20s %.3f" hold_wns_slow_ns [sta::worst_slack -min -corner slow]]
 enter_shift_mode
 puts $figures [format "%-20s %.3f" shift_hold_slow_ns [sta::worst_slack -min -corner slow]]

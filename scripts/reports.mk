@@ -141,3 +141,28 @@ topmetal2-bad: $(BUILD)/final/$(DESIGN).gds
 pin-table: $(VIEWS_DIR)/$(DESIGN).lef
 	@test -n "$(PIN_TABLE_RUN)" || { echo "pin-table: name the run, e.g. PIN_TABLE_RUN=full-3"; exit 1; }
 	python3 scripts/pin_table.py $< doc/integration_pins.inc --run $(PIN_TABLE_RUN)
+
+# Strict antenna check
+# The kit's antenna deck, read so that a driver or diode counts only from the
+# metal that joins it (scripts/antenna_strict.sh). The fault run builds three
+# small layouts (tests/cases/antenna): a gate under a long wire and a gate
+# whose diode only Metal3 joins must fail, and the same gate with its diode
+# joined on Metal2 must pass.
+.PHONY: antenna-strict antenna-strict-bad
+ANTENNA_DIR := build/antenna_strict
+
+antenna-strict: $(BUILD)/final/$(DESIGN).gds
+	scripts/antenna_strict.sh $< $(DESIGN) $(ANTENNA_DIR)
+
+antenna-strict-bad:
+	@rm -rf $(ANTENNA_DIR)_cases
+	klayout -b -r tests/cases/antenna/make_cases.py -rd out=$(ANTENNA_DIR)_cases
+	@for case in wire late; do \
+	  if scripts/antenna_strict.sh $(ANTENNA_DIR)_cases/$$case.gds antenna_case $(ANTENNA_DIR)_cases/$$case > $(ANTENNA_DIR)_cases/$$case.log 2>&1; then \
+	    cat $(ANTENNA_DIR)_cases/$$case.log; echo "antenna-strict: case $$case passed"; exit 1; \
+	  fi; \
+	  grep -q '^MISS gate at .* over 200 from Metal2' $(ANTENNA_DIR)_cases/$$case.log || { cat $(ANTENNA_DIR)_cases/$$case.log; echo "antenna-strict: case $$case failed, but not on its gate's Metal2"; exit 1; }; \
+	  echo "antenna-strict: case $$case failed as expected"; \
+	done
+	@scripts/antenna_strict.sh $(ANTENNA_DIR)_cases/diode.gds antenna_case $(ANTENNA_DIR)_cases/diode > $(ANTENNA_DIR)_cases/diode.log 2>&1 || { cat $(ANTENNA_DIR)_cases/diode.log; echo "antenna-strict: case diode failed"; exit 1; }
+	@echo "antenna-strict: case diode passed as expected"
