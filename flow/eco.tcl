@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] eco_clock.tcl]
 source [file join [file dirname [info script]] eco_drivers.tcl]
 source [file join [file dirname [info script]] macro_metal.tcl]
 source [file join [file dirname [info script]] macro_diodes.tcl]
+source [file join [file dirname [info script]] macro_diode_room.tcl]
 set flow_dir [file dirname [file normalize [info script]]]
 
 set ::clock_tree_built 1
@@ -263,7 +264,9 @@ puts [format "shift mode after repair: hold %.3f ns (TNS %.2f)" {*}$shift_after]
 
 # Antenna diodes at the macros: the nets that the repairs above gave a macro
 # or a gate behind a macro get theirs (macro_diodes.tcl). They count as new
-# cells below.
+# cells below. A gate with no free site within reach gets room first
+# (macro_diode_room.tcl).
+make_macro_diode_room {input clock sink} 3
 place_macro_diodes eco${eco_round}_macro_diode
 
 set changed {}

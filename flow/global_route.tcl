@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] eco_drivers.tcl]
 source [file join [file dirname [info script]] macro_diodes.tcl]
+source [file join [file dirname [info script]] macro_diode_room.tcl]
 
 set ::clock_tree_built 1
 open_stage cts
@@ -50,7 +51,9 @@ remove_rebuffer_chains
 # drives a diode of its own (macro_diodes.tcl). The macro clock inputs get
 # theirs here, on the tree's leaf nets, and since the clock stage's repairs
 # can put buffers on the other nets, the diodes that the new nets lack go in
-# too, before the first route, legalized and joined to the supplies.
+# too, before the first route, legalized and joined to the supplies. A gate
+# with no free site within reach gets room first (macro_diode_room.tcl).
+make_macro_diode_room {input clock sink} 3
 place_macro_diodes macro_diode
 detailed_placement
 supply_connect
@@ -242,6 +245,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # The repairs above can put buffers on the macros' nets, so the diodes that
 # the new nets lack go in now and are routed.
 global_route -start_incremental
+make_macro_diode_room {input clock sink} 3
 if {[place_macro_diodes macro_diode] > 0} {
   detailed_placement
 }

@@ -12,7 +12,7 @@ gds: $(BUILD)/final/$(DESIGN).gds
 $(BUILD)/cts/inputs.sha: $(BUILD)/detail_place/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/clock.tcl flow/clock_tree.tcl flow/clock_split.tcl flow/clock_ports.tcl flow/repair.tcl
 $(BUILD)/global_route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/global_route.tcl flow/macro_diodes.tcl flow/clock_trim.tcl flow/merge_spef.py flow/repair.tcl flow/eco_drivers.tcl
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/global_route.tcl flow/macro_diodes.tcl flow/macro_diode_room.tcl flow/clock_trim.tcl flow/merge_spef.py flow/repair.tcl flow/eco_drivers.tcl
 # Thread count of detailed routing and the ECO. The routed result repeats
 # only at one count, so the count is stamped and a change routes again.
 # Stages up to global routing run at the fixed count of flow/setup.tcl.
@@ -26,7 +26,7 @@ $(BUILD)/detail_route/inputs.sha: $(BUILD)/global_route/$(DESIGN).odb $(BUILD)/r
 	@$(STAMP) $@ $< $(BUILD)/route_threads.txt $(FLOW_COMMON) flow/detail_route.tcl flow/route_gate.tcl
 # The ECO reads the routing stage's extraction, which is written with its database
 $(BUILD)/eco/inputs.sha: $(BUILD)/detail_route/$(DESIGN).odb $(BUILD)/route_threads.txt FORCE
-	@$(STAMP) $@ $< $(BUILD)/detail_route/$(DESIGN).spef $(BUILD)/route_threads.txt $(FLOW_COMMON) flow/eco.tcl flow/macro_diodes.tcl flow/eco_open.tcl flow/eco_report.tcl flow/eco_drivers.tcl flow/clock_split.tcl flow/eco_clock.tcl flow/eco_clock_slew.tcl flow/clock_trim.tcl flow/macro_metal.tcl
+	@$(STAMP) $@ $< $(BUILD)/detail_route/$(DESIGN).spef $(BUILD)/route_threads.txt $(FLOW_COMMON) flow/eco.tcl flow/macro_diodes.tcl flow/macro_diode_room.tcl flow/eco_open.tcl flow/eco_report.tcl flow/eco_drivers.tcl flow/clock_split.tcl flow/eco_clock.tcl flow/eco_clock_slew.tcl flow/clock_trim.tcl flow/macro_metal.tcl
 # ECO=0 fills and streams the routed database without the timing ECO, for a
 # run whose ECO cannot finish. The stamp names the source stage, so that
 # switching between the two rebuilds the final stage.
