@@ -712,7 +712,7 @@ After global routing, slew and capacitance are repaired to 30% and 25% below the
 
 Detailed routing starts only from a global route with setup within 50 ps of the target at the slow corner, no overflow, hold met in both modes at the slow and fast corners, and no slew, capacitance or fanout violation at either corner. The global routing stage writes these figures, and the routing stage reads them before it opens the database (flow/route_gate.tcl). Overflow is the total of the router's final congestion report, counted on each layer after layer assignment, after the stage's last route. The router's congestion report file lists the edges of its two-dimensional grid that stay over after its extra iterations, and those need not be over on any layer: on full-7b's global-route database (commit 02d40cb) the file listed two edges one horizontal track over, at x 1,318 um under a TopMetal1 strap, while a complete route of the same database read no overflow on any layer, and the two edges kept capacities of 22 and 24 with the Metal3 and Metal5 adjustments at 15%, 10% and 0, so they don't follow the layers' tracks. The count of those edges is written beside the overflow.
 
-Antennas are repaired with sg13g2_antennanp diodes after global routing and again after detailed routing. Wires are estimated throughout with layer values fitted to an extraction of this block, because the technology LEF's values gave half the capacitance and a placement that missed setup by up to 3 ns once routed.
+Every net that crosses an SRAM macro's edge has an sg13g2_antennanp diode of its own beside each macro input and beside each gate that a macro output drives. check_antennas and repair_antennas count a macro pin's gate and metal from its LEF only, and not the macro's inner wires, which take up to 41% of the limit, so such a net can break the antenna rule in the GDS while the router's check passes, and a new route moves the fault to another net. The global-placement stage puts the diode of each macro data input on the free site nearest the pin, beyond the keep-out ring, and holds it there while the cells are placed around it. The detailed-placement stage keeps three sites free to the right of each gate that a macro drives while it legalizes, and puts that gate's diode on the nearest free site. A macro clock input gets its diode once the clock tree is built, on the tree's leaf net, since before it the diode would stay on the tree's root. A repair that buffers such a net or splits a tie net leaves the diode on the driver's side, so each stage that places diodes first moves such spare diodes back to a pin or gate within reach that lacks one (global placement's own buffers and the tie split left 855 of 1,424 macro data input diodes so on full-17). The global-route stage and each ECO round add the diodes that nets new from their repairs lack, and a gate with no free site within reach first gets three sites kept free beside it while the legalizer runs once (flow/macro_diode_room.tcl). Each of these stages stops when a macro input has no diode of its own within 30 um of the pin's centre, or a gate none within 10 um of its cell (flow/macro_diodes.tcl). Placed only after the cells, the diodes found no free site within reach of 349 pins and gates where the registers crowd table A's R macro (trial on full-16's placement at adb10c8). The GDS is then read with the kit's antenna deck made strict, so that on each layer a gate counts as protected only by a driver or diode that the metal up to that layer joins to it, and every gate is held to the limit of 200 for a gate without a diode (``make antenna-strict``, an own check of sign-off). A ratio up to 220 may stand in that reading ('signoff help closing', section ihp-sg13g2); a higher one fails the check. Antennas are also repaired with sg13g2_antennanp diodes after global routing and again after detailed routing. Wires are estimated throughout with layer values fitted to an extraction of this block, because the technology LEF's values gave half the capacitance and a placement that missed setup by up to 3 ns once routed.
 
 The extraction rules are nominal. Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner with 0.88 times, so the flow scales its wire estimates the same way and reads the extracted SPEF once for each corner, with the capacitance unit of that corner. The standard cells are timed with the OpenROAD platform's Liberty for IHP SG13G2, which sign-off also reads, and not with the PDK's later revision. On ``full-3``'s final database the nominal capacitance made the flow read the ``bist_rdata`` outputs 0.31 ns better than sign-off, while the PDK's Liberty read the worst core path 0.19 ns worse, so that the flow's worst slack came out near sign-off's by chance. With both settings (commit 791ae6a) the flow reads setup and hold within 5 ps of sign-off there (run record ``flow-io``). On full-6 the ECO read setup at +0.010 ns and sign-off at +0.0098 ns.
 

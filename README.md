@@ -8,6 +8,8 @@ mimo_det is the 2x2 MIMO sphere-decoding detector of a powerline modem, hardened
 
 Release 1.3 is signed off. It is flow run [full-16](runs/full-15.rst): one `make signoff SIGNOFF_ARGS=--record` on a build that held only the stages up to detailed placement, which flow run full-15 had built from an empty `build/` with the same inputs. It gave SIGNOFF PASS (28 checks) with every own check passing, and `signoff run signoff/mimo_det.toml --release` on the same build gave SIGNOFF PASS (29 checks). signoff/pending is empty. Release 1.3 carries two RTL repairs over release 1.2: a PREP or SWAP access that a core reset cuts now answers SLVERR (design review DR-5), and the first rotated sample has 14 bits, so noise-free 256-QAM through strongly coupled channels is detected correctly over the range of H that the [specification](doc/spec.rst) states under Number formats (DR-50). The earlier releases and what changed between them are in [Releases](runs/releases.rst).
 
+Release 1.3's GDS breaks the antenna rule on two nets at the SRAM macros when read with the kit's antenna deck made strict (design review DR-53): 253 on Metal4 into `A_BIST_ADDR[7]` of table A's R macro and 229 on Metal3 into `A_ADDR[6]` of table B's, against 200, measured on the GDS of a clean checkout of adb10c8 (not repeated here, since that GDS was not kept). Sign-off passed its own antenna check on that GDS (full-16). The flow now puts a diode of its own beside every SRAM macro input and every gate that a macro output drives, and `make antenna-strict` runs the strict deck on the GDS. Flow run [full-17](runs/full-17.rst) lays the block out with that flow. Its global route (2e47974) ended at setup +0.221 ns and hold +0.073 ns with no layer overflow and 1,813 diodes; its detailed routing, ECO, strict antenna check and sign-off had not finished when this was written, so release 1.3 stays the signed-off release.
+
 ## Targets and results
 
 Every figure below is full-16's. Its stages from the clock tree on were built at 47c9ebe, whose RTL and flow inputs equal those of the release commit, and its sign-off ran at 0b04de4, with the same inputs and the testbench of the release. runs/signoff.csv holds the figures that its `--record` wrote.
@@ -44,6 +46,7 @@ The size is nearly twice the plan because the kit has no full-adder cell and eac
 
 ## Open items
 
+- **Antennas.** Release 1.3 has the two antenna faults above, and no signed-off layout of the flow with the macro diodes exists yet. The strict antenna check has run only on its test layouts; whether full-17's GDS meets it is open.
 - **Margins.** On full-16 (47c9ebe, sign-off at 0b04de4) setup ended at +0.068 ns at sign-off after one ECO round and hold at +0.010 ns. Release 1.2's routings moved setup by about 0.03 ns and the worst clock-network pin by 15 ps between machines, and release 1.3 was routed once ([run record](runs/full-15.rst)).
 - **Detailed placement** reaches +0.290 ns against its 0.3 ns aim on full-15 (57b8f59), whose stage full-16 reuses ([specification](doc/spec.rst), Placement).
 - **Mutants.** Two control mutants survive: `regs_reset_q` held at 0 in the acknowledge clear of `u_table_ctrl.cmd_ack` (rtl/table_ctrl.sv, line 96), a term found redundant, and `u_chan_prep.u_setup_gate`'s enable held at 1. Mutant 25 is equivalent but shows as a survivor when the proof stops without a verdict ([specification](doc/spec.rst), Verification).
@@ -52,9 +55,9 @@ The size is nearly twice the plan because the kit has no full-adder cell and eac
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It runs the model's self-check and the vector comparison (`make vectors-check`), `signoff run signoff/mimo_det.toml --only lock,design,bench,coverage,mutants` (`make ci-function`), the flow through global placement (`make global_place`), `signoff run --early` on the placed database (`make ci-early`) and the floorplan and scan check (`make ci-floorplan`). `make flow` runs the flow through detailed placement and `make final` through fill and the GDS. A stage reruns when the content of its inputs changes, so `build/` may be a link to a cache folder. Detailed routing and the ECO run on `THREADS` threads (default 8), which their stamps include, so a changed count routes again. The stages up to global routing always run on 8 and repeat exactly, while the detailed route differs with the count and with the machine.
+The test command is `bash .ci/run`. It runs the model's self-check and the vector comparison (`make vectors-check`), `signoff run signoff/mimo_det.toml --only lock,design,bench,coverage,mutants` (`make ci-function`), the flow through global placement (`make global_place`), `signoff run --early` on the placed database (`make ci-early`) the floorplan and scan check (`make ci-floorplan`) and the strict antenna check on its three test layouts (`make antenna-strict-bad`). `make flow` runs the flow through detailed placement and `make final` through fill and the GDS. A stage reruns when the content of its inputs changes, so `build/` may be a link to a cache folder. Detailed routing and the ECO run on `THREADS` threads (default 8), which their stamps include, so a changed count routes again. The stages up to global routing always run on 8 and repeat exactly, while the detailed route differs with the count and with the machine.
 
-`make signoff` builds the block from a clean checkout to the GDS, the timing ECO included (`ECO=0` leaves it out), and runs `signoff run signoff/mimo_det.toml` with the project's own checks beside it. It takes hours, so it runs outside CI. The verdicts go to `build/signoff_results/summary.txt`. The own checks are `make utilization` (52 to 56%), `make clock-report` (insertion, skew and slew of both clocks at every corner and mode), `make scan-shift` (every chain of the routed netlist), `make reset-xprop` (no handshake output unknown after reset, in Icarus), `make power-ratio` (the three power targets on the routed netlist), `make views` and `make topmetal2`. `make own-check-faults` shows the netlist simulations, the TopMetal2 check and the views' read-back failing on broken copies. `make power-cts` gives the power ratios on the clock stage's netlist, before routing.
+`make signoff` builds the block from a clean checkout to the GDS, the timing ECO included (`ECO=0` leaves it out), and runs `signoff run signoff/mimo_det.toml` with the project's own checks beside it. It takes hours, so it runs outside CI. The verdicts go to `build/signoff_results/summary.txt`. The own checks are `make utilization` (52 to 56%), `make clock-report` (insertion, skew and slew of both clocks at every corner and mode), `make scan-shift` (every chain of the routed netlist), `make reset-xprop` (no handshake output unknown after reset, in Icarus), `make power-ratio` (the three power targets on the routed netlist), `make views`, `make topmetal2` and `make antenna-strict` (the kit's antenna deck on the GDS, made strict so that a driver or diode counts only from the metal that joins it; a ratio up to 220 against the limit of 200 may stand). `make own-check-faults` shows the netlist simulations, the TopMetal2 check, the views' read-back and the strict antenna check failing on broken copies or test layouts. `make power-cts` gives the power ratios on the clock stage's netlist, before routing.
 
 ## Hand-off views
 
