@@ -44,11 +44,17 @@ Synthesis, floorplan and power grid were copied from a build of adb10c8 in an em
      - setup +0.221 ns, hold +0.073 ns (both modes at the fast corner), no layer overflow, one 2-D edge over; 202 spares moved back and 15 diodes added before the first route (room made beside one read register), 1 moved back and 3 added after the last repairs; 1,813 diodes in all, the farthest 24.2 um from its macro pin and 10.0 um from its gate; no slew, capacitance or fanout violation; utilization 53.38% (845 s)
    * - Detailed route
      - 2e47974, 14 threads
-     - started at 18:43 UTC; first route 31,986 violations (running when this record was written)
+     - 0 router violations (31,986 after the first route); the router's antenna check then found 42 nets and 3 nets in two rounds, which took 53 and 3 diodes, and none after; 1,869 diodes in all; setup -0.024 ns and hold -0.124 ns on its extraction (2,582 s)
+   * - ECO
+     - 2e47974, 14 threads
+     - round 1: 73 cells new or resized, no macro diode missing, 250 nets routed again with 0 violations; setup +0.066 ns, hold +0.039 ns, worst clock-network pin 130 ps at the typical corner, every target met, round 1 kept (1,693 s)
+   * - Final
+     - 2e47974
+     - setup +0.066 ns, hold +0.039 ns, utilization 53.42%, cell area 1.434 mm2 (125 s)
 
-The global-route picture is full17_global_route.png, and full17_excerpts.txt holds the stage figures and the diode lines of the logs.
+The pictures are full17_global_route.png and full17_final.png, and full17_excerpts.txt holds the stage figures, the ECO record and the diode lines of the logs.
 
 What was not run
 ----------------
 
-This record was written while full-17's detailed routing ran. Its ECO, final stage, GDS, strict antenna check and sign-off had not run, so no layout with the macro diodes is signed off and the two faults of release 1.3 stand. The strict check ran only on its three test layouts (``make antenna-strict-bad``: the two bad layouts failed on their gate's Metal2, and the good one passed).
+This record was written while full-17's sign-off ran (``make signoff SIGNOFF_ARGS=--record`` at 655fd19, whose flow inputs equal 2e47974's, and ``signoff run --release`` from a second clone at 655fd19, both on the same build), and while the strict antenna check ran on a GDS streamed from the detailed-route database without the ECO (``make final ECO=0`` in a copy of the build). Neither had a verdict, so no layout with the macro diodes is signed off yet and the two faults of release 1.3 stand. The strict check's verdict on the routed block was not known; it ran only on its three test layouts (``make antenna-strict-bad``: the two bad layouts failed on their gate's Metal2, and the good one passed).
