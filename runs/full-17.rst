@@ -57,4 +57,10 @@ The pictures are full17_global_route.png and full17_final.png, and full17_excerp
 What was not run
 ----------------
 
-This record was written while full-17's sign-off ran (``make signoff SIGNOFF_ARGS=--record`` at 655fd19, whose flow inputs equal 2e47974's, and ``signoff run --release`` from a second clone at 655fd19, both on the same build), and while the strict antenna check ran on a GDS streamed from the detailed-route database without the ECO (``make final ECO=0`` in a copy of the build). Neither had a verdict, so no layout with the macro diodes is signed off yet and the two faults of release 1.3 stand. The strict check's verdict on the routed block was not known; it ran only on its three test layouts (``make antenna-strict-bad``: the two bad layouts failed on their gate's Metal2, and the good one passed).
+This record was written while full-17's sign-off ran: ``make signoff SIGNOFF_ARGS=--record`` at 655fd19, whose flow inputs equal 2e47974's, and ``signoff run --release`` from a second clone at 655fd19, both on the same build. Neither had a verdict, so no layout with the macro diodes is signed off yet, and the two faults of release 1.3 stand.
+
+The strict antenna check had no verdict on full-17 either:
+
+- It was first to run on a GDS streamed from the detailed-route database without the ECO, in a copy of the build. Its ``make antenna-strict``, run without ``ECO=0`` and at the default thread count, started the detailed route again, and was stopped.
+- It was then started on the final GDS by ``scripts/antenna_strict.sh`` and was still running.
+- The check has run only on its three test layouts (``make antenna-strict-bad``): the two bad layouts failed on their gate's Metal2, and the good one passed.
