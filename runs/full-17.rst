@@ -59,4 +59,4 @@ What was not run
 
 This record was written while full-17's sign-off ran: ``make signoff SIGNOFF_ARGS=--record`` at 655fd19, whose flow inputs equal 2e47974's, and ``signoff run --release`` from a second clone at 655fd19, both on the same build. Neither had a verdict, so no layout with the macro diodes is signed off yet, and the two faults of release 1.3 stand.
 
-The strict antenna check (``scripts/antenna_strict.sh`` on full-17's final GDS, 1,469 s) passed: it flagged one gate pair at (1,627.88, 1,524 to 1,526) um, over 200 from Metal3 with a highest ratio of 202.4, which stands below 220, and nothing over 220. A first attempt in a copy of the build, without ``ECO=0`` and at the default thread count, started the detailed route again and was stopped.
+The strict antenna check (``scripts/antenna_strict.sh`` as of ac82e80, on full-17's final GDS of 2e47974, 1,469 s) passed: it flagged one gate pair at (1,627.88, 1,524 to 1,526) um, over 200 from Metal3 with a highest ratio of 202.4, which stands below 220, and nothing over 220. A first attempt in a copy of the build, without ``ECO=0`` and at the default thread count, started the detailed route again and was stopped.

@@ -8,7 +8,7 @@ mimo_det is the 2x2 MIMO sphere-decoding detector of a powerline modem, hardened
 
 Release 1.3 is signed off. It is flow run [full-16](runs/full-15.rst): one `make signoff SIGNOFF_ARGS=--record` on a build that held only the stages up to detailed placement, which flow run full-15 had built from an empty `build/` with the same inputs. It gave SIGNOFF PASS (28 checks) with every own check passing, and `signoff run signoff/mimo_det.toml --release` on the same build gave SIGNOFF PASS (29 checks). signoff/pending is empty. Release 1.3 carries two RTL repairs over release 1.2: a PREP or SWAP access that a core reset cuts now answers SLVERR (design review DR-5), and the first rotated sample has 14 bits, so noise-free 256-QAM through strongly coupled channels is detected correctly over the range of H that the [specification](doc/spec.rst) states under Number formats (DR-50). The earlier releases and what changed between them are in [Releases](runs/releases.rst).
 
-Release 1.3's GDS breaks the antenna rule on two nets at the SRAM macros when read with the kit's antenna deck made strict (design review DR-53): 253 on Metal4 into `A_BIST_ADDR[7]` of table A's R macro and 229 on Metal3 into `A_ADDR[6]` of table B's, against 200, measured on the GDS of a clean checkout of adb10c8 (not repeated here, since that GDS was not kept). Sign-off passed its own antenna check on that GDS (full-16). The flow now puts a diode of its own beside every SRAM macro input and every gate that a macro output drives, and `make antenna-strict` runs the strict deck on the GDS. Flow run [full-17](runs/full-17.rst) lays the block out with that flow. It routed with 0 violations and 1,869 diodes, and its first ECO round met every target (setup +0.066 ns, hold +0.039 ns on its extraction, 2e47974). The strict antenna check passed on its final GDS (one gate pair at 202.4, below 220, nothing over). Its sign-off had no verdict when this was written, so release 1.3 stays the signed-off release.
+Release 1.3's GDS breaks the antenna rule on two nets at the SRAM macros when read with the kit's antenna deck made strict (design review DR-53): 253 on Metal4 into `A_BIST_ADDR[7]` of table A's R macro and 229 on Metal3 into `A_ADDR[6]` of table B's, against 200, measured on the GDS of a clean checkout of adb10c8 (not repeated here, since that GDS was not kept). Sign-off passed its own antenna check on that GDS (full-16). The flow now puts a diode of its own beside every SRAM macro input and every gate that a macro output drives, and `make antenna-strict` runs the strict deck on the GDS. Flow run [full-17](runs/full-17.rst) lays the block out with that flow. It routed with 0 violations and 1,869 diodes, and its first ECO round met every target (setup +0.066 ns, hold +0.039 ns on its extraction, 2e47974). The strict antenna check passed on its final GDS (full-17 at 2e47974, `scripts/antenna_strict.sh`: one gate pair at 202.4, below 220, nothing over). Its sign-off had no verdict when this was written, so release 1.3 stays the signed-off release.
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ The size is nearly twice the plan because the kit has no full-adder cell and eac
 
 ## Open items
 
-- **Antennas.** Release 1.3 has the two antenna faults above, and no signed-off layout of the flow with the macro diodes exists yet. full-17's GDS passes the strict check, but its sign-off had not ended.
+- **Antennas.** Release 1.3 has the two antenna faults above, and no signed-off layout of the flow with the macro diodes exists yet. full-17's GDS (2e47974) passes the strict check, but its sign-off (at 655fd19, same flow inputs) had not ended.
 - **Margins.** On full-16 (47c9ebe, sign-off at 0b04de4) setup ended at +0.068 ns at sign-off after one ECO round and hold at +0.010 ns. Release 1.2's routings moved setup by about 0.03 ns and the worst clock-network pin by 15 ps between machines, and release 1.3 was routed once ([run record](runs/full-15.rst)).
 - **Detailed placement** reaches +0.290 ns against its 0.3 ns aim on full-15 (57b8f59), whose stage full-16 reuses ([specification](doc/spec.rst), Placement).
 - **Mutants.** Two control mutants survive: `regs_reset_q` held at 0 in the acknowledge clear of `u_table_ctrl.cmd_ack` (rtl/table_ctrl.sv, line 96), a term found redundant, and `u_chan_prep.u_setup_gate`'s enable held at 1. Mutant 25 is equivalent but shows as a survivor when the proof stops without a verdict ([specification](doc/spec.rst), Verification).
