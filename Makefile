@@ -75,12 +75,13 @@ vectors:
 	python3 model/check_model.py
 	python3 model/gen_vectors.py
 
-# tests/cases/route_gate holds the routing gate's figures, not model vectors
+# tests/cases/route_gate holds the routing gate's figures and
+# tests/cases/antenna the strict antenna check's test layouts, not model vectors
 vectors-check:
 	python3 model/check_model.py
 	rm -rf build/model/cases
 	python3 model/gen_vectors.py --out build/model/cases
-	diff -r --exclude=route_gate build/model/cases tests/cases
+	diff -r --exclude=route_gate --exclude=antenna build/model/cases tests/cases
 
 # Landing checks, run by .ci/run
 .PHONY: ci-function ci-early ci-floorplan
