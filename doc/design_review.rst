@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work began, from the statement of work and the plan alone, by working concrete cases through it. A second pass over the plan followed later. Each row gives the failing case that was found, its severity, the fix in the design or the reason for none, and the testbench run or script that covers it. Testbench runs are named by their ``+test=`` argument. The last column names the latest run that covers each row, with its figure. Every testbench run named there passes in the sign-off of flow run ``full-16`` (release 1.3), on the RTL (bench, 16 of 16 items) and on the synthesized and final netlists from random and all-ones starts (gatesim, 24 of 24 items).
+The plan was reviewed before design work began, from the statement of work and the plan alone, by working concrete cases through it. A second pass over the plan followed later. Each row gives the failing case that was found, its severity, the fix in the design or the reason for none, and the testbench run or script that covers it. Testbench runs are named by their ``+test=`` argument. The last column names the latest run that covers each row, with its figure. Every testbench run named there passes in the sign-off of flow run ``full-17`` (release 1.4), on the RTL (bench, 16 of 16 items) and on the synthesized and final netlists from random and all-ones starts (gatesim, 24 of 24 items).
 
 .. list-table::
    :header-rows: 1
@@ -276,4 +276,4 @@ The plan was reviewed before design work began, from the statement of work and t
      - Nets across an SRAM macro's edge broke the antenna rule in the GDS while check_antennas passed, since it takes a macro pin's gate and metal from the LEF and not the macro's inner wire, up to 41% of the limit. The kit's antenna deck passes most of them, since it counts a driver that only a higher metal joins. Read with the kit's antenna deck made strict, release 1.3 (flow run ``full-16``) had two: into ``A_BIST_ADDR[7]`` of table A's R macro (253 against 200 on Metal4) and into ``A_ADDR[6]`` of table B's R macro (229 on Metal3). A new route moves such faults to other nets.
      - high
      - Every macro input and every gate that a macro output drives has a diode of its own beside it (flow/macro_diodes.tcl, ac82e80 and 013b255; specification, Routing and ECO). ``make antenna-strict`` runs the strict deck on the GDS as an own check of sign-off.
-     - ``make antenna-strict-bad`` (a gate under 1,000 um of Metal2 and a gate whose diode only Metal3 joins fail, the gate with its diode joined on Metal2 passes). Flow run ``full-17``'s global route holds 1,813 diodes, each target's own within 24.2 um of a macro pin or 10.0 um of a gate, and its ECO found none missing (runs/full-17.rst); the strict check passed on its final GDS, with one gate pair at 202.4 standing below 220
+     - ``make antenna-strict-bad`` (a gate under 1,000 um of Metal2 and a gate whose diode only Metal3 joins fail, the gate with its diode joined on Metal2 passes). Flow run ``full-17``'s global route holds 1,813 diodes, each target's own within 24.2 um of a macro pin or 10.0 um of a gate, and its ECO found none missing; the strict check passes on its final GDS, with one gate pair at 202.4 standing below 220, and its sign-off (release 1.4) gave SIGNOFF PASS (runs/full-17.rst)

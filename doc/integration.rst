@@ -1,14 +1,14 @@
 mimo_det integration notes
 ==========================
 
-mimo_det is delivered as a hard macro of 2,330.88 x 1,564.92 um with its pins on the west, north and east edges, its own supply straps on TopMetal1 and nothing on TopMetal2. These notes give the chip team what it needs to place, route, clock and power the block. The port behaviour is specified in *mimo_det interface*. The figures below come from flow run ``full-16``, a ``make signoff SIGNOFF_ARGS=--record`` in a clone whose ``build/`` held only the stages up to detailed placement of flow run ``full-15``, which were built from an empty ``build/`` at commit 57b8f59 with the same inputs. The clock stage and every later stage were built at commit 47c9ebe, and sign-off ran at commit 0b04de4, whose RTL and flow inputs equal those of 47c9ebe and of the current head.
+mimo_det is delivered as a hard macro of 2,330.88 x 1,564.92 um with its pins on the west, north and east edges, its own supply straps on TopMetal1 and nothing on TopMetal2. These notes give the chip team what it needs to place, route, clock and power the block. The port behaviour is specified in *mimo_det interface*. The figures below come from flow run ``full-17``, a ``make signoff SIGNOFF_ARGS=--record`` at commit 655fd19 on a build whose synthesis, floorplan and power grid were copied from a build of adb10c8 with the same inputs, whose placement and clock stages were built at commit ac82e80 and whose later stages were built at commit 2e47974. The RTL and flow inputs of those commits equal those of the current head for the stages that each built.
 
-The block is signed off. Sign-off of full-16 (release 1.3) gave SIGNOFF PASS, with 28 checks passed (clocks, setup and hold among them), none failed and none left unrun. Sign-off in release mode (``signoff run --release``) on the same build also gave SIGNOFF PASS, with 29 checks passed. The lock check was not applicable in either run, because neither clone that ran them had a locked copy of the limits to compare with. The limits file of the release equals the locked copy. In both runs DRC and LVS took the SRAMs as the kit's black boxes and DRC did not check density, and the release run also left out the kit's extra DRC rules, as it does for a block of over 10,000 cells. Every one of the project's own checks passed as well: utilization, the clock report (no pin of the clock network over 150 ps at the typical corner; the worst is 135 ps, and 88 ps at a register or macro clock pin), views, TopMetal2, scan shift, reset X-propagation and power ratios.
+The block is signed off. Sign-off of full-17 (release 1.4) gave SIGNOFF PASS, with 28 checks passed (clocks, setup and hold among them), none failed and none left unrun. Sign-off in release mode (``signoff run --release``) on the same build also gave SIGNOFF PASS, with 29 checks passed. The lock check was not applicable in either run, because neither clone that ran them had a locked copy of the limits to compare with. The limits file of the release equals the locked copy. In both runs DRC and LVS took the SRAMs as the kit's black boxes and DRC did not check density, and the release run also left out the kit's extra DRC rules, as it does for a block of over 10,000 cells. Every one of the project's own checks passed as well: utilization, the clock report (no pin of the clock network over 150 ps at the typical corner; the worst is 130 ps, and 91 ps at a register or macro clock pin), views, TopMetal2, scan shift, reset X-propagation, power ratios and the strict antenna check (one gate pair at 202.4, which stands below 220).
 
 Views
 -----
 
-``make views`` writes every view from the final database into ``build/mimo_det/views/`` and reads each one back, and ``make signoff`` runs it with the other own checks. On full-16 every view was written and read back without a miss. No view is kept in the repository.
+``make views`` writes every view from the final database into ``build/mimo_det/views/`` and reads each one back, and ``make signoff`` runs it with the other own checks. On full-17 every view was written and read back without a miss. No view is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +45,7 @@ Each read-back check was seen to fail once on a broken copy of one view (``make 
 Outline
 -------
 
-The block is a rectangle with its origin at the lower-left corner of the die, so the LEF's ``FOREIGN mimo_det 0 0`` and the GDS top cell share one origin. The outline was resized for full-6 to give 54% utilization in a 3:2 outline, as derived in *mimo_det specification*, Floorplan. The outline has not changed since. The routed block of full-16 fills 53.11% of the core, counting standard cells without fill plus macros (``make utilization``).
+The block is a rectangle with its origin at the lower-left corner of the die, so the LEF's ``FOREIGN mimo_det 0 0`` and the GDS top cell share one origin. The outline was resized for full-6 to give 54% utilization in a 3:2 outline, as derived in *mimo_det specification*, Floorplan. The outline has not changed since. The routed block of full-17 fills 53.42% of the core, counting standard cells without fill plus macros (``make utilization``).
 
 .. list-table::
    :header-rows: 1
@@ -60,12 +60,12 @@ The block is a rectangle with its origin at the lower-left corner of the die, so
      - 10.08, 11.34
      - 2,320.80, 1,553.58
 
-In full-16, as in full-6, the four 256x48 macros sit in two rows of two in the north-west, from x = 70.08 um to 1,323.20 um, with 60.16 um between the two macros of each row. Table A's row runs from y = 1,432.62 um to 1,551.40 um, just below the core's north edge, and table B's row from y = 1,190.70 um to 1,309.48 um, so the channel between them is 123.14 um high. The two 256x64 macros sit on the south edge of the core, 5.12 um apart, from x = 378.24 um to 1,952.32 um and from y = 11.34 um to 130.12 um. The chip sees none of them through the abstract.
+In full-17, as in full-6, the four 256x48 macros sit in two rows of two in the north-west, from x = 70.08 um to 1,323.20 um, with 60.16 um between the two macros of each row. Table A's row runs from y = 1,432.62 um to 1,551.40 um, just below the core's north edge, and table B's row from y = 1,190.70 um to 1,309.48 um, so the channel between them is 123.14 um high. The two 256x64 macros sit on the south edge of the core, 5.12 um apart, from x = 378.24 um to 1,952.32 um and from y = 11.34 um to 130.12 um. The chip sees none of them through the abstract.
 
 Pins
 ----
 
-Signal pins are 0.2 um wide and 0.72 um deep. They sit on Metal3 on the west and east edges and on Metal2 on the north edge, where they stay east of the W macros and their halo. The table, taken from the abstract of full-16, gives each port's edge and the span of its pin centres along that edge (y on the west and east edges, x on the north edge), counted from the die's origin. Buses on the north edge are interleaved with each other, so their spans overlap.
+Signal pins are 0.2 um wide and 0.72 um deep. They sit on Metal3 on the west and east edges and on Metal2 on the north edge, where they stay east of the W macros and their halo. The table, taken from the abstract of full-17, gives each port's edge and the span of its pin centres along that edge (y on the west and east edges, x on the north edge), counted from the die's origin. Buses on the north edge are interleaved with each other, so their spans overlap.
 
 .. include:: integration_pins.inc
 
@@ -92,7 +92,7 @@ Both clocks come from one source with their rising edges aligned. The chip may d
      - 13.333 ns (75 MHz)
      - 20 ns
 
-The core period is constrained 0.5 ps short so that it is exactly half the register period. The insertion delay below is the earliest and latest register clock pin behind each port in the timing models of full-16 (the minimum and maximum clock tree path of each Liberty clock pin). The models are written from the functional constraints without a driver on the clock ports.
+The core period is constrained 0.5 ps short so that it is exactly half the register period. The insertion delay below is the earliest and latest register clock pin behind each port in the timing models of full-17 (the minimum and maximum clock tree path of each Liberty clock pin). The models are written from the functional constraints without a driver on the clock ports.
 
 .. list-table::
    :header-rows: 1
@@ -101,16 +101,16 @@ The core period is constrained 0.5 ps short so that it is exactly half the regis
      - ``clk`` (ns)
      - ``axi_aclk`` (ns)
    * - slow (1.08 V, 125 C)
-     - 2.198 to 3.264
-     - 3.065 to 3.385
+     - 2.178 to 3.329
+     - 3.035 to 3.358
    * - typical (1.2 V, 25 C)
-     - 1.395 to 2.124
-     - 1.930 to 2.162
+     - 1.388 to 2.166
+     - 1.896 to 2.139
    * - fast (1.32 V, -40 C)
-     - 0.968 to 1.442
-     - 1.322 to 1.457
+     - 0.967 to 1.476
+     - 1.277 to 1.436
 
-The second table gives each clock's registers and their mean arrival, each register's arrival taken halfway between its early and late arrival with 5% on-chip variation (``make clock-report`` on full-16). The ``core_clk`` means include the clock pins of the six macros.
+The second table gives each clock's registers and their mean arrival, each register's arrival taken halfway between its early and late arrival with 5% on-chip variation (``make clock-report`` on full-17). The ``core_clk`` means include the clock pins of the six macros.
 
 .. list-table::
    :header-rows: 1
@@ -121,16 +121,16 @@ The second table gives each clock's registers and their mean arrival, each regis
      - Mean arrival, fast (ns)
    * - ``core_clk``
      - 9,466
-     - 2.805
-     - 1.254
+     - 2.829
+     - 1.265
    * - ``axi_clk``
      - 207
-     - 3.234
-     - 1.390
+     - 3.225
+     - 1.378
 
-Sign-off takes these means at its own capacitance scale, which gives 2.883 ns (slow) and 1.217 ns (fast) for ``core_clk`` and 3.285 ns and 1.368 ns for ``axi_clk`` on full-16. The port budgets count from these.
+Sign-off takes these means at its own capacitance scale, which gives 2.903 ns (slow) and 1.230 ns (fast) for ``core_clk`` and 3.273 ns and 1.359 ns for ``axi_clk`` on full-17. The port budgets count from these.
 
-In full-16 the register tree's mean arrival lies 429 ps after the core tree's at the slow corner, 232 ps at the typical corner and 136 ps at the fast corner (``make clock-report``). The offset is reported and not judged. Every path between the domains is timed with both trees' real arrivals and the chip's 100 ps of port skew in its uncertainty, so the crossings' slack decides. Sign-off of full-16 met setup and hold on all of them. The offset does not change what the chip must deliver.
+In full-17 the register tree's mean arrival lies 396 ps after the core tree's at the slow corner, 204 ps at the typical corner and 113 ps at the fast corner (``make clock-report``). The offset is reported and not judged. Every path between the domains is timed with both trees' real arrivals and the chip's 100 ps of port skew in its uncertainty, so the crossings' slack decides. Sign-off of full-17 met setup and hold on all of them. The offset does not change what the chip must deliver.
 
 Resets
 ------
@@ -188,9 +188,9 @@ Every port delay counts from the clock arrival at one register of the block, the
 
 A budget is the time that the chip's side of the path takes, so an input with 2.7 ns must arrive at the pin at most 2.7 ns after the clock edge reaches the reference register, and an output leaves the chip's side 2.7 ns to reach its register.
 
-Sign-off of full-16 found the block's side of every port path met at the slow, typical and fast corners in both modes. The tightest output is ``bist_rdata[11]``, with 1.28 ns to spare at the slow corner. The memory-test read data leaves a 64-bit register, the last of its three cycles of read latency (see *mimo_det interface*, Memory test). The flow does not fix that register's place, and in full-9 (as in full-6) half of its bits sit within 80 um of their pins (x plus y distance) and the farthest about 750 um away. The least hold margin at an output is 0.093 ns (``tx_out[77]``, fast corner, full-16).
+Sign-off of full-17 found the block's side of every port path met at the slow, typical and fast corners in both modes. The tightest output is ``bist_rdata[23]``, with 1.42 ns to spare at the slow corner. The memory-test read data leaves a 64-bit register, the last of its three cycles of read latency (see *mimo_det interface*, Memory test). The flow does not fix that register's place, and in full-9 (as in full-6) half of its bits sit within 80 um of their pins (x plus y distance) and the farthest about 750 um away. The least hold margin at an output is 0.158 ns (``tx_out[77]``, fast corner, full-17).
 
-Sign-off also bounds how far a register at a port is clocked from its clock's mean arrival, at 0.5 ns in the functional mode and 0.6 ns in shift mode. In full-16 no port register exceeds it at any corner in either mode. The worst of the 509 ``core_clk`` port registers in the functional mode is ``u_coef_store.bist_rdata[30]``, at 0.340 ns after the mean at the slow corner, and the worst of the 667 in shift mode is ``u_table_ctrl.entry_q[0]``, at 0.407 ns. The worst ``axi_clk`` port register is 0.186 ns after its mean. The slack above counts every register's real arrival, so the chip's budgets do not depend on this bound.
+Sign-off also bounds how far a register at a port is clocked from its clock's mean arrival, at 0.5 ns in the functional mode and 0.6 ns in shift mode. In full-17 no port register exceeds it at any corner in either mode. The worst of the 507 ``core_clk`` port registers in the functional mode is ``u_coef_store.bist_rdata[63]``, at 0.313 ns after the mean at the slow corner, and it is also the worst of the 665 in shift mode. The worst ``axi_clk`` port register is 0.170 ns after its mean. The slack above counts every register's real arrival, so the chip's budgets do not depend on this bound.
 
 Memory test
 -----------
@@ -200,7 +200,7 @@ The chip's memory-test controller drives the six macros through the ``bist_*`` p
 Scan
 ----
 
-The block has four scan chains from ``scan_in[i]`` to ``scan_out[i]``. In full-16 each chain holds 2,418 flops (``make scan-shift``). Chain 0 starts with the register domain and passes to the core domain through one lockup latch, and every chain ends in the core domain.
+The block has four scan chains from ``scan_in[i]`` to ``scan_out[i]``. In full-17 each chain holds 2,418 flops (``make scan-shift``). Chain 0 starts with the register domain and passes to the core domain through one lockup latch, and every chain ends in the core domain.
 
 Shift runs at 50 MHz on both clocks with ``scan_en`` and ``scan_mode`` high, which selects every flop's scan input, opens every clock gate and bypasses the reset synchronizers. In functional use the chip must hold both pins low. The constraints cover the functional and shift modes only, so capture at speed is not timed.
 
@@ -212,23 +212,23 @@ The transmit bus ``tx_in[95:0]`` enters on the west edge and leaves as ``tx_out[
 Supplies
 --------
 
-The block has one supply pair, ``VDD`` and ``VSS``, brought out as 31 TopMetal1 straps each. The straps are 2.2 um wide and run south to north from y = 11.12 um to 1,553.80 um, and some ``VSS`` straps reach 0.41 um further at either end (down to y = 10.71 um and up to 1,554.21 um). Each ``VSS`` strap has a ``VDD`` strap 5 um east of it, and the pairs repeat every 75.6 um, from x = 28.98 um to 2,306.38 um. These are the straps of full-16's abstract, which is the same as full-6's.
+The block has one supply pair, ``VDD`` and ``VSS``, brought out as 31 TopMetal1 straps each. The straps are 2.2 um wide and run south to north from y = 11.12 um to 1,553.80 um, and some ``VSS`` straps reach 0.41 um further at either end (down to y = 10.71 um and up to 1,554.21 um). Each ``VSS`` strap has a ``VDD`` strap 5 um east of it, and the pairs repeat every 75.6 um, from x = 28.98 um to 2,306.38 um. These are the straps of full-17's abstract, which is the same as full-6's.
 
 The chip feeds the block from TopMetal2 rails that run west to east across the straps, with TopVia2 at every crossing. Every strap must be crossed by rails of its own net. The kit's TM2.bR spacing (5 um between TopMetal2 lines wider than 5 um that run side by side for over 50 um) applies to those rails.
 
-The specification allows a static drop of 2% per rail, and since the chip's drop to the straps and the block's own drop add, the two share it. In full-16 the block's own drop is 0.085% on ``VSS`` (1.02 mV) and 0.087% on ``VDD`` (1.04 mV), with every strap held at the ideal supply over its whole length (sign-off ``ir``). That leaves the chip about 1.91% per rail up to the straps, as long as its rails cross the straps densely enough to keep the straps near ideal.
+The specification allows a static drop of 2% per rail, and since the chip's drop to the straps and the block's own drop add, the two share it. In full-17 the block's own drop is 0.087% on ``VSS`` (1.04 mV) and 0.087% on ``VDD`` (1.05 mV), with every strap held at the ideal supply over its whole length (sign-off ``ir``). That leaves the chip about 1.91% per rail up to the straps, as long as its rails cross the straps densely enough to keep the straps near ideal.
 
 What the block blocks
 ---------------------
 
-The abstract obstructs Metal1 to Metal5 over the whole outline, and TopMetal1 everywhere except on the supply straps, so the chip can route over the block only on TopMetal2. The GDS of full-16 holds no TopMetal2 shape (``make topmetal2``, reading every TopMetal2 purpose of the kit's layer map through the whole hierarchy, SRAM layouts included).
+The abstract obstructs Metal1 to Metal5 over the whole outline, and TopMetal1 everywhere except on the supply straps, so the chip can route over the block only on TopMetal2. The GDS of full-17 holds no TopMetal2 shape (``make topmetal2``, reading every TopMetal2 purpose of the kit's layer map through the whole hierarchy, SRAM layouts included).
 
 Power
 -----
 
-The table gives full-16's power from the bench's idle, half-load and full-load runs replayed on the routed netlist, at the typical corner on extracted wires (``make power-ratio``). The clock tree, clock gates, flops and logic are the detector's own standard cells, which the specification's ratios compare. The pass-through is every cell on the nets from ``tx_in`` to ``tx_out`` (1,170 cells, 49 of them clock leaves), and all three runs drive ``tx_in`` alike.
+The table gives full-17's power from the bench's idle, half-load and full-load runs replayed on the routed netlist, at the typical corner on extracted wires (``make power-ratio``). The clock tree, clock gates, flops and logic are the detector's own standard cells, which the specification's ratios compare. The pass-through is every cell on the nets from ``tx_in`` to ``tx_out`` (1,161 cells, 48 of them clock leaves), and all three runs drive ``tx_in`` alike.
 
-The macros' row is an estimate, because it rests on the SRAM's Liberty model, with ``A_MEN`` taken as ``A_REN | A_WEN`` as the tables drive it. Left to itself, the tool weighs each kind of access by the duties of ``A_MEN`` and ``A_REN`` as if they were independent. It would count a read at duty(MEN) x duty(REN), about six times too few, and that is why sign-off's power run of full-16 gives the macros only 0.44 mW at full load. The tool gives the macro outputs no activity, so the switching on the ``A_DOUT`` nets is not in the row.
+The macros' row is an estimate, because it rests on the SRAM's Liberty model, with ``A_MEN`` taken as ``A_REN | A_WEN`` as the tables drive it. Left to itself, the tool weighs each kind of access by the duties of ``A_MEN`` and ``A_REN`` as if they were independent. It would count a read at duty(MEN) x duty(REN), about six times too few, and that is why sign-off's power run of full-17 gives the macros only 0.44 mW at full load. The tool gives the macro outputs no activity, so the switching on the ``A_DOUT`` nets is not in the row.
 
 .. list-table::
    :header-rows: 1
@@ -238,36 +238,36 @@ The macros' row is an estimate, because it rests on the SRAM's Liberty model, wi
      - Half load
      - Full load
    * - Clock tree
-     - 0.947
-     - 3.508
-     - 6.068
+     - 0.939
+     - 3.570
+     - 6.200
    * - Clock gates
-     - 0.083
+     - 0.084
      - 0.220
      - 0.349
    * - Flops behind gates
      - 0.012
-     - 6.903
-     - 13.187
+     - 6.914
+     - 13.209
    * - Ungated flops
-     - 0.098
-     - 0.098
-     - 0.098
+     - 0.097
+     - 0.097
+     - 0.097
    * - Logic
-     - 0.252
-     - 4.689
-     - 9.004
+     - 0.267
+     - 4.727
+     - 9.062
    * - Detector
-     - 1.392
-     - 15.418
-     - 28.705
+     - 1.399
+     - 15.528
+     - 28.917
    * - Pass-through
-     - 6.559
-     - 6.559
-     - 6.560
+     - 6.500
+     - 6.500
+     - 6.501
    * - Macros (estimate)
      - 0.001
      - 1.387
      - 2.773
 
-Idle is 4.85% and half load 53.71% of full load, against the specification's 15% and 55%, and 99.73% of the detector's flops (9,454 of 9,480) are behind clock gates. Sign-off's own power run of full-16 (``power``, the full-load run at the typical corner) gives 35.20 mW for the whole block, macros and pass-through included.
+Idle is 4.84% and half load 53.70% of full load, against the specification's 15% and 55%, and 99.73% of the detector's flops (9,454 of 9,480) are behind clock gates. Sign-off's own power run of full-17 (``power``, the full-load run at the typical corner) gives 35.35 mW for the whole block, macros and pass-through included.

@@ -328,10 +328,10 @@ One row a run of the flow that decided something. Timing is at the slow corner (
      - `full-15 <full-15.rst>`_
    * - full-17
      - ac82e80 up to the clock stage, 2e47974 from global routing (8 threads; detailed routing and ECO on 14); RTL of release 1.3
-     - final; sign-off running when recorded
-     - +0.151 (clock stage); +0.221 (global route); -0.024 (detailed route, extracted); +0.066 (ECO round 1, extracted)
-     - 0; 0; -0.060; 0
-     - +0.050; +0.073; -0.124; +0.039
+     - ``make signoff`` at 655fd19: SIGNOFF PASS (28 checks), every own check passing; ``--release`` SIGNOFF PASS (29 checks)
+     - +0.151 (clock stage); +0.221 (global route); -0.024 (detailed route, extracted); +0.066 (ECO round 1, extracted); +0.066 (sign-off)
+     - 0; 0; -0.060; 0; 0
+     - +0.050; +0.073; -0.124; +0.039; +0.039 (sign-off)
      - none (one 2-D edge over by one track, no layer over)
      - 0
      - 1.434

@@ -54,9 +54,25 @@ Synthesis, floorplan and power grid were copied from a build of adb10c8 in an em
 
 The pictures are full17_global_route.png and full17_final.png, and full17_excerpts.txt holds the stage figures, the ECO record and the diode lines of the logs.
 
+Sign-off of full-17 (release 1.4)
+---------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran at 655fd19, whose flow inputs equal 2e47974's, on this build. It gave SIGNOFF PASS with 28 checks passed, and every own check passed. ``signoff run signoff/mimo_det.toml --release`` on the same build, from a second clone at 655fd19, gave SIGNOFF PASS with 29 checks passed (record 17 of 17 against release 1.3's figures). Lines from the reports:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C | 0.065913 ns (at least 0), g_lane[1].u_lane.far_table[105]$_DFF_P_/Q to g_lane[1].u_lane.u_third_children.slice_select[3]$_DFF_P_/D
+   hold/func/fast_1p32V_m40C  | 0.038783 ns (at least 0), u_chan_prep.g_field[11].value[10]$_DFF_P_/Q to u_table_ctrl.read_q[2]$_SDFF_PP0_/SCD
+   port_skew/func/slow_1p08V_125C/core_clk | 0.31276 ns (at most 0.5), u_coef_store.bist_rdata[63]$_DFF_P_/CLK at 3.216, mean 2.903; 0 of 507 port registers over
+   power_idle_pct     4.84  limit <= 15  met
+   power_half_pct    53.70  limit <= 55  met
+   gated_flops_pct   99.73  limit >= 90  met
+   power_full_mw    28.917
+   utilization 53.42 %, band 52.0 to 56.0 %  met
+
+The strict antenna check (``scripts/antenna_strict.sh`` as of ac82e80, on full-17's final GDS of 2e47974, 1,469 s) passed: it flagged one gate pair at (1,627.88, 1,524 to 1,526) um, over 200 from Metal3 with a highest ratio of 202.4, which stands below 220, and nothing over 220. The same check ran again as ``make antenna-strict`` inside ``make signoff`` and gave the same result. A first attempt in a copy of the build, without ``ECO=0`` and at the default thread count, started the detailed route again and was stopped.
+
 What was not run
 ----------------
 
-This record was written while full-17's sign-off ran: ``make signoff SIGNOFF_ARGS=--record`` at 655fd19, whose flow inputs equal 2e47974's, and ``signoff run --release`` from a second clone at 655fd19, both on the same build. Neither had a verdict, so no layout with the macro diodes is signed off yet, and the two faults of release 1.3 stand.
-
-The strict antenna check (``scripts/antenna_strict.sh`` as of ac82e80, on full-17's final GDS of 2e47974, 1,469 s) passed: it flagged one gate pair at (1,627.88, 1,524 to 1,526) um, over 200 from Metal3 with a highest ratio of 202.4, which stands below 220, and nothing over 220. A first attempt in a copy of the build, without ``ECO=0`` and at the default thread count, started the detailed route again and was stopped.
+full-17 was routed once, on 14 threads, and not a second time. The stages up to global routing repeat exactly on 8 threads; the detailed route repeats only at its thread count.

@@ -2,53 +2,52 @@
 
 mimo_det is the 2x2 MIMO sphere-decoding detector of a powerline modem, hardened as a clock-gated macro in IHP SG13G2 at 150 MHz. Firmware loads each tone group's channel estimate and noise covariance over AXI4-Lite, and a channel-preparation unit on the block turns them into whitening and rotation tables, held in six single-port SRAM macros. Each subcarrier is rotated with its table entry, searched by one of two K-best lanes (K = 4, up to 256-QAM a stream) and returned as up to 16 max-log LLRs of 6 bits, one subcarrier every four core cycles. The transmit sample bus passes through from west to east.
 
-![Routed layout, flow run full-16](runs/full16_final.png)
+![Routed layout, flow run full-17](runs/full17_final.png)
 
 ## Status
 
-Release 1.3 is signed off. It is flow run [full-16](runs/full-15.rst): one `make signoff SIGNOFF_ARGS=--record` on a build that held only the stages up to detailed placement, which flow run full-15 had built from an empty `build/` with the same inputs. It gave SIGNOFF PASS (28 checks) with every own check passing, and `signoff run signoff/mimo_det.toml --release` on the same build gave SIGNOFF PASS (29 checks). signoff/pending is empty. Release 1.3 carries two RTL repairs over release 1.2: a PREP or SWAP access that a core reset cuts now answers SLVERR (design review DR-5), and the first rotated sample has 14 bits, so noise-free 256-QAM through strongly coupled channels is detected correctly over the range of H that the [specification](doc/spec.rst) states under Number formats (DR-50). The earlier releases and what changed between them are in [Releases](runs/releases.rst).
-
-Release 1.3's GDS breaks the antenna rule on two nets at the SRAM macros when read with the kit's antenna deck made strict (design review DR-53): 253 on Metal4 into `A_BIST_ADDR[7]` of table A's R macro and 229 on Metal3 into `A_ADDR[6]` of table B's, against 200, measured on the GDS of a clean checkout of adb10c8 (not repeated here, since that GDS was not kept). Sign-off passed its own antenna check on that GDS (full-16). The flow now puts a diode of its own beside every SRAM macro input and every gate that a macro output drives, and `make antenna-strict` runs the strict deck on the GDS. Flow run [full-17](runs/full-17.rst) lays the block out with that flow. It routed with 0 violations and 1,869 diodes, and its first ECO round met every target (setup +0.066 ns, hold +0.039 ns on its extraction, 2e47974). The strict antenna check passed on its final GDS (full-17 at 2e47974, `scripts/antenna_strict.sh`: one gate pair at 202.4, below 220, nothing over). Its sign-off had no verdict when this was written, so release 1.3 stays the signed-off release.
+Release 1.4 is signed off. It is flow run [full-17](runs/full-17.rst): its stages up to the clock tree were built at ac82e80 and the later ones at 2e47974, and `make signoff SIGNOFF_ARGS=--record` ran on that build at 655fd19, whose flow inputs are the same. It gave SIGNOFF PASS (28 checks) with every own check passing, the strict antenna check among them, and `signoff run signoff/mimo_det.toml --release` on the same build gave SIGNOFF PASS (29 checks). signoff/pending is empty. Release 1.4 has release 1.3's RTL. Its flow puts an antenna diode of its own beside every SRAM macro input and every gate that a macro output drives, because release 1.3's GDS broke the antenna rule on two nets at the SRAM macros when read with the kit's antenna deck made strict (design review DR-53): 253 on Metal4 into `A_BIST_ADDR[7]` of table A's R macro and 229 on Metal3 into `A_ADDR[6]` of table B's, against 200, measured on the GDS of a clean checkout of adb10c8 (not repeated here, since that GDS was not kept). Sign-off passed its own antenna check on that GDS (full-16). On full-17's GDS the strict check (`make antenna-strict`) flags one gate pair at 202.4, which stands below 220, and nothing over. The earlier releases and what changed between them are in [Releases](runs/releases.rst).
 
 ## Targets and results
 
-Every figure below is full-16's. Its stages from the clock tree on were built at 47c9ebe, whose RTL and flow inputs equal those of the release commit, and its sign-off ran at 0b04de4, with the same inputs and the testbench of the release. runs/signoff.csv holds the figures that its `--record` wrote.
+Every figure below is full-17's, from the sign-off at 655fd19 of stages built at ac82e80 (up to the clock tree) and 2e47974 (from global routing), whose flow inputs equal 655fd19's. runs/signoff.csv holds the figures that its `--record` wrote.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput, one 1,024-tone symbol | at most 4,096 cycles | 4,093 cycles | full-16 sign-off, bench |
-| Latency, accept to LLR transfer | at most 36 cycles | 35 cycles | same |
-| Bit-exact against the model | all runs | 16 of 16 items pass | same |
-| Gate-level bench, routed netlist | all runs, random and all-ones starts | passes (24 of 24 items) | full-16 sign-off, gatesim |
-| Coverage of lines and branches | 90% | 99.84% of lines, 99.32% of branches | full-16 sign-off, coverage |
-| Mutants caught | 85% and 70% | 96.7% and 90.0% | full-16 sign-off, mutants |
-| Core clock, slow corner with OCV | 6.667 ns | setup +0.068 ns (slow), +1.619 ns (typical), +2.233 ns (fast) | full-16 sign-off, slack |
-| Hold | 0 ns | +0.010 ns at the fast corner in both modes, on a scan-data input of the read-back register; +0.037 ns at the slow corner | same |
-| Port skew at port registers | 0.5 ns (0.6 ns in shift) from the mean | 0.340 ns (0.407 ns in shift), core clock, slow corner; the register clock within 0.186 ns | full-16 sign-off, clocks |
-| Clock slew | 150 ps at the typical corner at register and macro clock pins | 88 ps | full-16, `make clock-report` |
-| Clock-network slew | 150 ps at every clock-network pin (own check) | none over, worst 135 ps | full-16, `make clock-report` |
-| Offset between the two clock trees | reported; the crossings' slack decides | +0.429 ns slow, +0.136 ns fast, +0.232 ns typical | full-16, `make clock-report` |
-| Electrical limits | none over | passes | full-16 sign-off, electrical |
-| Outline | 3:2, long side west to east, at most 3.74 mm2 | 2,310.72 x 1,542.24 um core (ratio 1.498) in a 3.648 mm2 die | full-16 sign-off, goals |
-| Utilization of the routed block | 54% (52 to 56% band) | 53.11% | full-16, `make utilization` |
-| Flops behind clock gates | at least 90% | 99.73% | full-16, `make power-ratio` |
-| Idle and half-load power | 15% and 55% of full load | 4.85% and 53.71% of 28.71 mW (detector, typical corner, extracted wires) | same |
-| Power at full load, whole block | reported | 35.20 mW (typical corner, workload) | full-16 sign-off, power |
-| Static IR drop | 2% per rail | 0.087% (1.04 mV) | full-16 sign-off, ir |
-| DRC and LVS | clean | both pass | full-16 sign-off, drc and lvs |
-| Scan chains | four, balanced | four, flushed without error | full-16, `make scan-shift` |
-| Control outputs after reset | known | known | full-16, `make reset-xprop` |
-| TopMetal2 | no shape | none | full-16, `make topmetal2` |
-| Hand-off views | written and read back | all pass | full-16, `make views` |
-| Size | about 32,000 cells planned | 59,708 logic cells | full-16 sign-off, size |
+| Throughput, one 1,024-tone symbol | at most 4,096 cycles | 4,093 cycles | full-17 sign-off, bench |
+| Latency, accept to LLR transfer | at most 36 cycles | 35 cycles | full-17 sign-off, bench |
+| Bit-exact against the model | all runs | 16 of 16 items pass | full-17 sign-off, bench |
+| Gate-level bench, routed netlist | all runs, random and all-ones starts | passes (24 of 24 items) | full-17 sign-off, gatesim |
+| Coverage of lines and branches | 90% | 99.84% of lines, 99.32% of branches | full-17 sign-off, coverage |
+| Mutants caught | 85% and 70% | 96.7% and 90.0% | full-17 sign-off, mutants |
+| Core clock, slow corner with OCV | 6.667 ns | setup +0.066 ns (slow), +1.584 ns (typical), +2.197 ns (fast) | full-17 sign-off, slack |
+| Hold | 0 ns | +0.039 ns at the fast corner in both modes, on a scan-data input of `u_table_ctrl.read_q`; +0.158 ns at the slow corner | same |
+| Port skew at port registers | 0.5 ns (0.6 ns in shift) from the mean | 0.313 ns (the same in shift), core clock, slow corner; the register clock within 0.170 ns | full-17 sign-off, clocks |
+| Clock slew | 150 ps at the typical corner at register and macro clock pins | 91 ps | full-17 sign-off, clocks |
+| Clock-network slew | 150 ps at every clock-network pin (own check) | none over, worst 130 ps | full-17, `make clock-report` |
+| Offset between the two clock trees | reported; the crossings' slack decides | +0.396 ns slow, +0.113 ns fast, +0.204 ns typical | full-17, `make clock-report` |
+| Electrical limits | none over | passes | full-17 sign-off, electrical |
+| Outline | 3:2, long side west to east, at most 3.74 mm2 | 2,310.72 x 1,542.24 um core (ratio 1.498) in a 3.648 mm2 die | full-17 sign-off, goals |
+| Utilization of the routed block | 54% (52 to 56% band) | 53.42% | full-17, `make utilization` |
+| Flops behind clock gates | at least 90% | 99.73% | full-17, `make power-ratio` |
+| Idle and half-load power | 15% and 55% of full load | 4.84% and 53.70% of 28.92 mW (detector, typical corner, extracted wires) | same |
+| Power at full load, whole block | reported | 35.35 mW (typical corner, workload) | full-17 sign-off, power |
+| Static IR drop | 2% per rail | 0.087% (1.05 mV) | full-17 sign-off, ir |
+| DRC and LVS | clean | both pass | full-17 sign-off, drc and lvs |
+| Scan chains | four, balanced | four, flushed without error | full-17, `make scan-shift` |
+| Control outputs after reset | known | known | full-17, `make reset-xprop` |
+| TopMetal2 | no shape | none | full-17, `make topmetal2` |
+| Antennas, strict reading of the kit's deck (own check) | 200 (up to 220 may stand) | one gate pair at 202.4, none over 220 | full-17, `make antenna-strict` |
+| Hand-off views | written and read back | all pass | full-17, `make views` |
+| Size | about 32,000 cells planned | 59,708 logic cells | full-17 sign-off, size |
 
 The size is nearly twice the plan because the kit has no full-adder cell and each lane keeps two children of every parent ready for its one-cycle merge. `LANES` is 2, the fewest that the throughput allows (specification, Size).
 
 ## Open items
 
-- **Antennas.** Release 1.3 has the two antenna faults above, and no signed-off layout of the flow with the macro diodes exists yet. full-17's GDS (2e47974) passes the strict check, but its sign-off (at 655fd19, same flow inputs) had not ended.
-- **Margins.** On full-16 (47c9ebe, sign-off at 0b04de4) setup ended at +0.068 ns at sign-off after one ECO round and hold at +0.010 ns. Release 1.2's routings moved setup by about 0.03 ns and the worst clock-network pin by 15 ps between machines, and release 1.3 was routed once ([run record](runs/full-15.rst)).
-- **Detailed placement** reaches +0.290 ns against its 0.3 ns aim on full-15 (57b8f59), whose stage full-16 reuses ([specification](doc/spec.rst), Placement).
+- **Antennas.** Release 1.3's GDS (full-16) has the two antenna faults above, which release 1.4 (full-17) no longer has. The block's own input ports get no diodes; that was not looked into.
+- **Margins.** On full-17 (2e47974, sign-off at 655fd19) setup ended at +0.066 ns at sign-off after one ECO round and hold at +0.039 ns. Release 1.2's routings moved setup by about 0.03 ns and the worst clock-network pin by 15 ps between machines, and release 1.4 was routed once, on 14 threads ([run record](runs/full-17.rst)).
+- **Detailed placement** ends at -0.098 ns against its 0.3 ns aim on full-17 (ac82e80), on a chain of 33 rebuffer cells that the clock stage removes; the clock stage ends at +0.151 ns ([run record](runs/full-17.rst)).
 - **Mutants.** Two control mutants survive: `regs_reset_q` held at 0 in the acknowledge clear of `u_table_ctrl.cmd_ack` (rtl/table_ctrl.sv, line 96), a term found redundant, and `u_chan_prep.u_setup_gate`'s enable held at 1. Mutant 25 is equivalent but shows as a survivor when the proof stops without a verdict ([specification](doc/spec.rst), Verification).
 - **Lanes.** The testbench simulates `LANES` = 2 only ([specification](doc/spec.rst), Size).
 - **Flow weaknesses** that are kept are listed in the [design review](doc/design_review.rst) (DR-26, DR-30, DR-31, DR-34, DR-36).
